@@ -26,9 +26,9 @@ run_unit() {
 }
 
 run_unit lane_rx lane_rx static "clk_sample=213 clk_sensor=107" \
-    lane_rx rx_gearbox rx_phase_picker rx_word_aligner sync_bits > "$out/lane_rx.result" &
+    lane_rx rx_gearbox rx_phase_picker rx_word_aligner sync_bits reset_sync > "$out/lane_rx.result" &
 run_unit frame_decoder frame_decoder static "clk_sensor=107" \
-    frame_decoder rx_decoder_lane rx_data_checker > "$out/frame_decoder.result" &
+    frame_decoder rx_decoder_lane rx_data_checker reset_sync > "$out/frame_decoder.result" &
 run_unit align align_array heap "clk_sensor=107 clk_core=107" \
     align_array align_merge merge_tree merge_fifo reorder_buffer sync_bits gray_to_bin reset_sync \
     > "$out/align.result" &

@@ -77,7 +77,12 @@ module concentrator #(
     wire       rst_core;
     wire       rst_sensor_por;
     wire       rst_sensor;
+    wire       rst_sample_early;
+    // every clk_sample flop is in a lane, which holds its own last reset stage
+    /* verilator lint_off UNUSEDSIGNAL */
     wire       rst_sample;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire       rst_sensor_early;
     wire       rst_sdram;
     wire       rst_tx;
     wire       rst_tx_por;
@@ -92,7 +97,8 @@ module concentrator #(
         .soft_reset(soft_reset),
         .rst_lo(rst_lo), .rst_master(rst_master), .rst_core_por(rst_core_por),
         .rst_core(rst_core), .rst_sensor_por(rst_sensor_por), .rst_sensor(rst_sensor),
-        .rst_sample(rst_sample), .rst_sdram(rst_sdram), .rst_tx(rst_tx),
+        .rst_sensor_early(rst_sensor_early), .rst_sample(rst_sample),
+        .rst_sample_early(rst_sample_early), .rst_sdram(rst_sdram), .rst_tx(rst_tx),
         .rst_tx_por(rst_tx_por), .rst_rx(rst_rx)
     );
 
@@ -191,9 +197,9 @@ module concentrator #(
             IDDRX1F u_iddr (.D(lane[lane_index]), .SCLK(clk_sample), .RST(1'b0),
                             .Q0(samples[0]), .Q1(samples[1]));
 
-            lane_rx #(.SLOT_WORDS(SLOT_WORDS), .MAX_LEN(MAX_LEN)) u_lane (
+            lane_rx #(.SLOT_WORDS(SLOT_WORDS), .MAX_LEN(MAX_LEN), .LOCAL_RESET(1)) u_lane (
                 .clk_sample(clk_sample), .clk_sensor(clk_sensor),
-                .rst_sample(rst_sample), .rst_sensor(rst_sensor),
+                .rst_sample(rst_sample_early), .rst_sensor(rst_sensor_early),
                 .sample_in(samples),
                 .word_valid(word_valid[lane_index]),
                 .word(word[lane_index * 16 +: 16]),
@@ -222,8 +228,8 @@ module concentrator #(
             wire         commit;
             wire [127:0] commit_desc;
 
-            frame_decoder #(.SLOT_CYCLES(SLOT_CYCLES), .MAX_LEN(MAX_LEN)) u_decoder (
-                .clk_sensor(clk_sensor), .rst_sensor(rst_sensor),
+            frame_decoder #(.SLOT_CYCLES(SLOT_CYCLES), .MAX_LEN(MAX_LEN), .LOCAL_RESET(1)) u_decoder (
+                .clk_sensor(clk_sensor), .rst_sensor(rst_sensor_early),
                 .d0_word_valid(word_valid[2 * chip]),
                 .d0_word(word[32 * chip +: 16]),
                 .d0_locked(locked[2 * chip]),

@@ -6,9 +6,16 @@
 // While tracking, a header window of +-8 cycles around each lane's last header
 // decides each slot. The frame is read back from the two rings in lock step,
 // D0 then D1 for every word index, which puts the data words in sequence order.
+//
+// The hierarchy is kept so that synthesis does not merge the identical slot
+// and cycle registers of the sixteen decoders. With LOCAL_RESET set, rst_sensor
+// is the stage before the last of the domain synchronizer and the decoder holds
+// its own last stage, releasing in the same cycle as the domain reset.
+(* keep_hierarchy *)
 module frame_decoder #(
     parameter SLOT_CYCLES = 9216,
-    parameter MAX_LEN = 570
+    parameter MAX_LEN = 570,
+    parameter LOCAL_RESET = 0
 ) (
     input  wire         clk_sensor,
     input  wire         rst_sensor,
@@ -41,7 +48,14 @@ module frame_decoder #(
     localparam [1:0] LANE_WAIT = 2'd0, LANE_RUN = 2'd1, LANE_DONE = 2'd2;
 
     wire clk = clk_sensor;
-    wire rst = rst_sensor;
+    wire rst;
+    generate
+        if (LOCAL_RESET) begin : g_local_reset
+            reset_stage u_rst (.clk(clk_sensor), .rst_early(rst_sensor), .rst_out(rst));
+        end else begin : g_domain_reset
+            assign rst = rst_sensor;
+        end
+    endgenerate
 
     // input registers
     reg [1:0]  in_valid;

@@ -22,7 +22,9 @@ module reset_ctrl (
     output wire       rst_core,
     output wire       rst_sensor_por,
     output wire       rst_sensor,
+    output wire       rst_sensor_early,
     output wire       rst_sample,
+    output wire       rst_sample_early,
     output wire       rst_sdram,
     output wire       rst_tx_por,
     output wire       rst_tx,
@@ -83,8 +85,16 @@ module reset_ctrl (
     end
 
     reset_sync u_rst_core (.clk(clk_core), .rst_in(por | soft_level[0]), .rst_out(rst_core));
-    reset_sync u_rst_sensor (.clk(clk_sensor), .rst_in(por | soft_level[1]), .rst_out(rst_sensor));
-    reset_sync u_rst_sample (.clk(clk_sample), .rst_in(por | soft_level[1]), .rst_out(rst_sample));
+    // clk_sensor and clk_sample: two stages here and the last stage in each
+    // unit that holds its own (reset_stage), three in all as in every domain
+    reset_sync #(.STAGES(2)) u_rst_sensor (.clk(clk_sensor), .rst_in(por | soft_level[1]),
+                                          .rst_out(rst_sensor_early));
+    reset_stage u_rst_sensor_last (.clk(clk_sensor), .rst_early(rst_sensor_early),
+                                   .rst_out(rst_sensor));
+    reset_sync #(.STAGES(2)) u_rst_sample (.clk(clk_sample), .rst_in(por | soft_level[1]),
+                                          .rst_out(rst_sample_early));
+    reset_stage u_rst_sample_last (.clk(clk_sample), .rst_early(rst_sample_early),
+                                   .rst_out(rst_sample));
     reset_sync u_rst_sdram (.clk(clk_sdram), .rst_in(por | soft_level[2]), .rst_out(rst_sdram));
     reset_sync u_rst_tx (.clk(clk_tx), .rst_in(por | soft_level[3]), .rst_out(rst_tx));
     reset_sync u_rst_rx (.clk(clk_rx), .rst_in(por | soft_level[4]), .rst_out(rst_rx));

@@ -1,4 +1,6 @@
-// Reset asserted asynchronously, released on the clock
+// Reset asserted asynchronously, released on the clock. The hierarchy is kept
+// so that synthesis never merges the synchronizers of different units.
+(* keep_hierarchy *)
 module reset_sync #(
     parameter STAGES = 3
 ) (

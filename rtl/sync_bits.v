@@ -1,4 +1,5 @@
 // Two-flop synchronizer for independent bits
+(* keep_hierarchy *)
 module sync_bits #(
     parameter WIDTH = 1,
     parameter RESET_VALUE = 0

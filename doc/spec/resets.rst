@@ -13,6 +13,21 @@ session, last sequence number, stored reply) and the datagram sequence number
 are cleared only by the power-up reset, so a soft reset never changes the
 configuration, never stops the chips, and never breaks the host's session.
 
+Reset distribution
+------------------
+
+A domain reset reaches every flop of its domain, and clk_sensor and clk_sample
+span the die: the lanes sit at both side banks. The release of a reset is a
+timed path into each flop's LSR input. So the clk_sensor and clk_sample
+synchronizers are split: two stages in the reset controller, and the third
+stage (``reset_stage``) in each lane receiver and each frame decoder, which
+hold their own. The domain reset net then reaches two flops per lane and one
+per decoder instead of every flop, and the last stage sits next to the flops
+it releases. Every flop of the domain is still released in the same cycle,
+three cycles of its clock after the request, as through one ``reset_sync``.
+The reset controller keeps a full three-stage ``rst_sensor`` for the other
+clk_sensor logic and a ``rst_sample`` output, which has no load.
+
 Power-up
 --------
 

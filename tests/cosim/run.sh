@@ -12,7 +12,7 @@ for tool in verilator python3; do
 done
 
 sources="tests/cosim/cosim_top.v $rtl/frame_timer.v $rtl/lane_rx.v $rtl/rx_gearbox.v $rtl/rx_phase_picker.v
-         $rtl/rx_word_aligner.v $rtl/sync_bits.v $rtl/frame_decoder.v $rtl/rx_decoder_lane.v $rtl/rx_data_checker.v"
+         $rtl/rx_word_aligner.v $rtl/sync_bits.v $rtl/reset_sync.v $rtl/frame_decoder.v $rtl/rx_decoder_lane.v $rtl/rx_data_checker.v"
 
 build_one() {
     name=$1; slot=$2; max_len=$3

@@ -59,7 +59,7 @@ run_tb() {
     esac
 }
 
-lane_rtl="$rtl/lane_rx.v $rtl/rx_gearbox.v $rtl/rx_phase_picker.v $rtl/rx_word_aligner.v $rtl/sync_bits.v"
+lane_rtl="$rtl/lane_rx.v $rtl/rx_gearbox.v $rtl/rx_phase_picker.v $rtl/rx_word_aligner.v $rtl/sync_bits.v $rtl/reset_sync.v"
 decoder_rtl="$rtl/frame_timer.v $rtl/frame_decoder.v $rtl/rx_decoder_lane.v $rtl/rx_data_checker.v"
 
 build_tb gearbox tb_gearbox $tests/tb_gearbox.v $rtl/rx_gearbox.v $rtl/sync_bits.v
