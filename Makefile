@@ -6,7 +6,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.v))
 DEVICE := --85k --package CABGA381 --speed 8
 SEED ?= 1
-CASES ?= basic gaps alias faults master_loss master_slow_lock overload resets registers
+CASES ?= basic gaps alias faults master_loss master_slow_lock overload resets registers reset_regs
 
 .PHONY: ci lint pinplan model-test unit cosim sim sim-full synth pack pnr pnr-seeds model ooc mutate results clean
 
@@ -68,10 +68,11 @@ pack: build/synth/concentrator.json
 pnr: build/synth/concentrator.json
 	@mkdir -p build/pnr/seed$(SEED)
 	$(STAGE) pnr-seed$(SEED) --inputs build/synth/concentrator.json constraints/concentrator.lpf \
-		--outputs build/pnr/seed$(SEED)/concentrator.config -- \
+		flow/floorplan.py --outputs build/pnr/seed$(SEED)/concentrator.config -- \
 		nextpnr-ecp5 $(DEVICE) --json build/synth/concentrator.json \
-		--lpf constraints/concentrator.lpf --placer heap --router router2 --seed $(SEED) \
-		--report build/pnr/seed$(SEED)/report.json \
+		--lpf constraints/concentrator.lpf --pre-place flow/floorplan.py \
+		--placer heap --router router2 --seed $(SEED) \
+		--report build/pnr/seed$(SEED)/report.json --detailed-timing-report \
 		--textcfg build/pnr/seed$(SEED)/concentrator.config \
 		-l build/pnr/seed$(SEED)/nextpnr.log
 	ecppack --compress build/pnr/seed$(SEED)/concentrator.config build/pnr/seed$(SEED)/concentrator.bit

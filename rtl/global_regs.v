@@ -148,7 +148,7 @@ module global_regs (
             run           <= 1'b0;
             chip_enable   <= 16'hFFFF;
             hwm_lines     <= 11'd1200;
-            hwm_desc      <= 7'd96;
+            hwm_desc      <= 7'd2;
             dev_mac_hi    <= 16'h02DA;
             dev_mac_lo    <= 32'h0C000001;
             dev_ip_reg    <= 32'hC0A80A02;

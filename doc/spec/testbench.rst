@@ -229,7 +229,7 @@ session seen so far in requests and replies, sequence 1 and a single write
 of the domain's bit to SOFT_RESET. Because it opens a newer session, the
 case's own client is stale after a reset, so a case with resets should not
 send requests after them. The ``cycles`` field is not used: the length of a
-soft reset is the design's (16 clk_core cycles by the reset chapter).
+soft reset is the design's (about 40 clk_core cycles, by the reset chapter).
 
 Right behind the reset request the client sends reads of ID, each in a
 session of its own, at the minimum frame spacing of 84 byte times (672 ns),
@@ -337,6 +337,14 @@ registers    14     A write whose reply is lost in an uplink pause and its
                     then stale, a second client taking over, a soft-reset
                     write of clk_rx and its retry (replayed, no second
                     reset), and an ARP request.
+reset_regs   28     Register access at the edges of soft resets that the
+                    case's own client writes to SOFT_RESET, one session per
+                    domain (clk_tx, clk_sensor, clk_sdram, clk_core). The
+                    requests queued behind each reset write run inside the
+                    hold, and the next ones reach the register bus 3 to 23
+                    clk_core cycles after the release. ID, SCRATCH (written
+                    and read back across every reset) and HWM_LINES (written
+                    inside the clk_sensor reset) are compared exactly.
 full_basic   4      All chips at full occupancy with full-size frames,
                     drifting lanes and clocks, in the full configuration.
 ===========  =====  ==========================================================
