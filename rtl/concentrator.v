@@ -77,7 +77,7 @@ module concentrator #(
     wire       rst_core;
     wire       rst_sensor_por;
     wire       rst_sensor;
-    wire       rst_sample_early;
+    wire       rst_sample_request;
     // every clk_sample flop is in a lane, which holds its own last reset stage
     /* verilator lint_off UNUSEDSIGNAL */
     wire       rst_sample;
@@ -98,7 +98,7 @@ module concentrator #(
         .rst_lo(rst_lo), .rst_master(rst_master), .rst_core_por(rst_core_por),
         .rst_core(rst_core), .rst_sensor_por(rst_sensor_por), .rst_sensor(rst_sensor),
         .rst_sensor_early(rst_sensor_early), .rst_sample(rst_sample),
-        .rst_sample_early(rst_sample_early), .rst_sdram(rst_sdram), .rst_tx(rst_tx),
+        .rst_sample_request(rst_sample_request), .rst_sdram(rst_sdram), .rst_tx(rst_tx),
         .rst_tx_por(rst_tx_por), .rst_rx(rst_rx)
     );
 
@@ -199,7 +199,7 @@ module concentrator #(
 
             lane_rx #(.SLOT_WORDS(SLOT_WORDS), .MAX_LEN(MAX_LEN), .LOCAL_RESET(1)) u_lane (
                 .clk_sample(clk_sample), .clk_sensor(clk_sensor),
-                .rst_sample(rst_sample_early), .rst_sensor(rst_sensor_early),
+                .rst_sample(rst_sample_request), .rst_sensor(rst_sensor_early),
                 .sample_in(samples),
                 .word_valid(word_valid[lane_index]),
                 .word(word[lane_index * 16 +: 16]),

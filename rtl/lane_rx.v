@@ -4,10 +4,11 @@
 // the word aligner finds the frame structure and cuts words at its phase.
 //
 // The hierarchy is kept so that synthesis does not merge the control flops of
-// the 32 lanes. With LOCAL_RESET set, the reset inputs are the stage before the
-// last of the domain synchronizers and the lane holds its own last stages, so
-// it releases in the same cycle as the domain reset while the domain reset net
-// reaches two flops per lane instead of every lane flop across the die.
+// the 32 lanes. With LOCAL_RESET set, the lane releases its own resets next to
+// its pins. rst_sample is then the asynchronous clk_sample reset request, which
+// the lane synchronizes itself, because no single flop can release lanes at
+// both side banks within one 160 MHz cycle. rst_sensor is the stage before the
+// last of the clk_sensor synchronizer, and the lane holds the last stage.
 (* keep_hierarchy *)
 module lane_rx #(
     parameter SLOT_WORDS = 576,
@@ -30,8 +31,8 @@ module lane_rx #(
     wire rst_sensor_local;
     generate
         if (LOCAL_RESET) begin : g_local_reset
-            reset_stage u_rst_sample (.clk(clk_sample), .rst_early(rst_sample),
-                                      .rst_out(rst_sample_local));
+            reset_sync u_rst_sample (.clk(clk_sample), .rst_in(rst_sample),
+                                     .rst_out(rst_sample_local));
             reset_stage u_rst_sensor (.clk(clk_sensor), .rst_early(rst_sensor),
                                       .rst_out(rst_sensor_local));
         end else begin : g_domain_reset

@@ -24,7 +24,7 @@ module reset_ctrl (
     output wire       rst_sensor,
     output wire       rst_sensor_early,
     output wire       rst_sample,
-    output wire       rst_sample_early,
+    output wire       rst_sample_request,
     output wire       rst_sdram,
     output wire       rst_tx_por,
     output wire       rst_tx,
@@ -91,10 +91,9 @@ module reset_ctrl (
                                           .rst_out(rst_sensor_early));
     reset_stage u_rst_sensor_last (.clk(clk_sensor), .rst_early(rst_sensor_early),
                                    .rst_out(rst_sensor));
-    reset_sync #(.STAGES(2)) u_rst_sample (.clk(clk_sample), .rst_in(por | soft_level[1]),
-                                          .rst_out(rst_sample_early));
-    reset_stage u_rst_sample_last (.clk(clk_sample), .rst_early(rst_sample_early),
-                                   .rst_out(rst_sample));
+    // the lanes synchronize the clk_sample request themselves
+    assign rst_sample_request = por | soft_level[1];
+    reset_sync u_rst_sample (.clk(clk_sample), .rst_in(rst_sample_request), .rst_out(rst_sample));
     reset_sync u_rst_sdram (.clk(clk_sdram), .rst_in(por | soft_level[2]), .rst_out(rst_sdram));
     reset_sync u_rst_tx (.clk(clk_tx), .rst_in(por | soft_level[3]), .rst_out(rst_tx));
     reset_sync u_rst_rx (.clk(clk_rx), .rst_in(por | soft_level[4]), .rst_out(rst_rx));

@@ -83,6 +83,7 @@ module spill_buffer #(
     wire        read_pop;
     wire [63:0] read_out;
     wire        read_empty;
+    wire        read_out_flushing;
 
     spill_fifo #(.WIDTH(64), .ADDR_BITS(FIFO_BITS)) u_read_fifo (
         .wr_clk(clk_sdram),
@@ -98,7 +99,7 @@ module spill_buffer #(
         .rd_data(read_out),
         .rd_empty(read_empty),
         .rd_level(),
-        .rd_flushing()
+        .rd_flushing(read_out_flushing)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
@@ -135,6 +136,7 @@ module spill_buffer #(
         .fifo_pop(read_pop),
         .fifo_data(read_out),
         .fifo_empty(read_empty),
+        .fifo_flushing(read_out_flushing),
         .read_position(read_position),
         .release_gray(release_gray)
     );

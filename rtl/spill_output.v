@@ -1,5 +1,6 @@
-// Spill buffer output side in clk_tx: read FIFO to the packetizer, and the
-// ring positions that a reset of any one domain must not lose.
+// Spill buffer output side in clk_tx: read FIFO to the packetizer through a
+// two-entry register slice, and the ring positions that a reset of any one
+// domain must not lose.
 // The read position counts words handed over, and rd_commit copies it into
 // the commit position. A clk_tx reset rewinds the read position to the
 // commit position. The release count follows the commit position one step a
@@ -17,6 +18,7 @@ module spill_output (
     output wire        fifo_pop,
     input  wire [63:0] fifo_data,
     input  wire        fifo_empty,
+    input  wire        fifo_flushing,
 
     // to the controller, steady while the read FIFO is flushed
     output wire [23:0] read_position,
@@ -24,9 +26,48 @@ module spill_output (
     output wire [23:0] release_gray
 );
 
-    assign rd_valid = !fifo_empty;
-    assign rd_data  = fifo_data;
-    assign fifo_pop = rd_ready;
+    // Output slice. rd_valid and rd_data come from flops and the FIFO is popped
+    // from a flop, so neither the EBR read nor the packetizer's ready has to
+    // cross the other's logic in one cycle. A flush of the read FIFO empties
+    // the slice too, because the controller refetches from the read position,
+    // which counts only the words the packetizer took.
+    reg        out_valid;
+    reg [63:0] out_data;
+    reg        skid_valid;
+    reg [63:0] skid_data;
+    wire       fifo_take = !skid_valid && !fifo_empty;
+
+    assign fifo_pop = !skid_valid;
+    assign rd_valid = out_valid;
+    assign rd_data  = out_data;
+
+    always @(posedge clk_tx or posedge rst_tx) begin
+        if (rst_tx) begin
+            out_valid  <= 1'b0;
+            skid_valid <= 1'b0;
+        end else if (fifo_flushing) begin
+            out_valid  <= 1'b0;
+            skid_valid <= 1'b0;
+        end else if (out_valid && rd_ready) begin
+            if (skid_valid)
+                skid_valid <= 1'b0;
+            else if (!fifo_take)
+                out_valid <= 1'b0;
+        end else if (!out_valid) begin
+            out_valid <= fifo_take;
+        end else if (fifo_take) begin
+            skid_valid <= 1'b1;
+        end
+    end
+
+    always @(posedge clk_tx) begin
+        if (out_valid && rd_ready)
+            out_data <= skid_valid ? skid_data : fifo_data;
+        else if (!out_valid)
+            out_data <= fifo_data;
+        if (!skid_valid)
+            skid_data <= fifo_data;
+    end
 
     // The registers below hold the ring state across a clk_tx reset, so they
     // are set only by configuration. The reset reaches them through a short

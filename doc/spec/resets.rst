@@ -17,16 +17,26 @@ Reset distribution
 ------------------
 
 A domain reset reaches every flop of its domain, and clk_sensor and clk_sample
-span the die: the lanes sit at both side banks. The release of a reset is a
-timed path into each flop's LSR input. So the clk_sensor and clk_sample
-synchronizers are split: two stages in the reset controller, and the third
-stage (``reset_stage``) in each lane receiver and each frame decoder, which
-hold their own. The domain reset net then reaches two flops per lane and one
-per decoder instead of every flop, and the last stage sits next to the flops
-it releases. Every flop of the domain is still released in the same cycle,
+span the die, because the lanes sit at both side banks. The release of a reset
+is a timed path into each flop's LSR input, so these two domains are not
+released from one central flop.
+
+* clk_sample. Each lane receiver synchronizes the clk_sample reset request
+  (the power-up reset or the clk_sensor soft reset) with its own three-stage
+  ``reset_sync`` next to its pins, because no flop can reach lanes at both
+  side banks within one 160 MHz cycle. The request is asynchronous to every
+  lane, so its path into the lanes is a clock crossing.
+* clk_sensor. The synchronizer is split into two stages in the reset
+  controller and a third stage (``reset_stage``) in each lane receiver and
+  each frame decoder. The domain reset net then reaches two flops per lane and
+  one per decoder instead of every flop.
+
+In simulation every flop of the two domains is released in the same cycle,
 three cycles of its clock after the request, as through one ``reset_sync``.
-The reset controller keeps a full three-stage ``rst_sensor`` for the other
-clk_sensor logic and a ``rst_sample`` output, which has no load.
+In the device two lanes can be released one clk_sample cycle apart, which the
+lanes tolerate because each finds its own phase. The reset controller keeps a
+full three-stage ``rst_sensor`` for the other clk_sensor logic and an
+``rst_sample`` output, which has no load.
 
 Power-up
 --------
