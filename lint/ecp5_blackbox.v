@@ -26,6 +26,14 @@ module EHXPLLL #(
 );
 endmodule
 
+module BB (
+    input  wire I,
+    input  wire T,
+    output wire O,
+    inout  wire B
+);
+endmodule
+
 module DCCA (
     input  wire CLKI,
     input  wire CE,

@@ -47,6 +47,7 @@ module concentrator #(
     output wire [12:0] sdram_a,
     output wire [3:0]  sdram_dqm,
     output wire [31:0] sdram_dq_out,
+    output wire [31:0] sdram_dq_t,
     output wire [31:0] sdram_dq_oe,
     input  wire [31:0] sdram_dq_in,
 
@@ -311,7 +312,8 @@ module concentrator #(
         .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n),
         .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n), .sdram_ba(sdram_ba),
         .sdram_a(sdram_a), .sdram_dqm(sdram_dqm),
-        .sdram_dq_out(sdram_dq_out), .sdram_dq_oe(sdram_dq_oe), .sdram_dq_in(sdram_dq_in)
+        .sdram_dq_out(sdram_dq_out), .sdram_dq_t(sdram_dq_t), .sdram_dq_oe(sdram_dq_oe),
+        .sdram_dq_in(sdram_dq_in)
     );
 
     // The SDRAM clock is inverted, so the device samples in the middle of our

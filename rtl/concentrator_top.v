@@ -72,14 +72,18 @@ module concentrator_top #(
 
     // bidirectional pads
     wire [31:0] sdram_dq_out;
-    wire [31:0] sdram_dq_oe;
+    wire [31:0] sdram_dq_t;
+    wire [31:0] sdram_dq_in;
     wire        phy_mdio_out;
     wire        phy_mdio_oe;
 
     genvar bit_index;
     generate
         for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : g_dq
-            assign sdram_dq[bit_index] = sdram_dq_oe[bit_index] ? sdram_dq_out[bit_index] : 1'bz;
+            // The buffer is instantiated so that the output and tristate
+            // registers drive its I and T inputs with no logic between.
+            BB u_dq (.I(sdram_dq_out[bit_index]), .T(sdram_dq_t[bit_index]),
+                     .O(sdram_dq_in[bit_index]), .B(sdram_dq[bit_index]));
         end
     endgenerate
 
@@ -121,8 +125,12 @@ module concentrator_top #(
         .sdram_a(sdram_a),
         .sdram_dqm(sdram_dqm),
         .sdram_dq_out(sdram_dq_out),
-        .sdram_dq_oe(sdram_dq_oe),
-        .sdram_dq_in(sdram_dq),
+        .sdram_dq_t(sdram_dq_t),
+        // the enable is the testbench's view; the pins use sdram_dq_t
+        /* verilator lint_off PINCONNECTEMPTY */
+        .sdram_dq_oe(),
+        /* verilator lint_on PINCONNECTEMPTY */
+        .sdram_dq_in(sdram_dq_in),
         .rgmii_txc(rgmii_txc),
         .rgmii_tx_ctl(rgmii_tx_ctl),
         .rgmii_txd(rgmii_txd),

@@ -45,17 +45,19 @@ module sdram_ctrl #(
     output reg                  write_rebased,
     input  wire [23:0]          read_position,
 
-    // device
-    output reg                  sdram_cke,
-    output reg                  sdram_cs_n,
-    output reg                  sdram_ras_n,
-    output reg                  sdram_cas_n,
-    output reg                  sdram_we_n,
-    output reg  [1:0]           sdram_ba,
-    output reg  [12:0]          sdram_a,
-    output reg  [3:0]           sdram_dqm,
-    output reg  [31:0]          sdram_dq_out,
-    output reg  [31:0]          sdram_dq_oe,
+    // device; every output comes from a flop that sits in its pin's I/O cell
+    (* syn_useioff *) output reg                  sdram_cke,
+    (* syn_useioff *) output reg                  sdram_cs_n,
+    (* syn_useioff *) output reg                  sdram_ras_n,
+    (* syn_useioff *) output reg                  sdram_cas_n,
+    (* syn_useioff *) output reg                  sdram_we_n,
+    (* syn_useioff *) output reg  [1:0]           sdram_ba,
+    (* syn_useioff *) output reg  [12:0]          sdram_a,
+    (* syn_useioff *) output reg  [3:0]           sdram_dqm,
+    (* syn_useioff *) output reg  [31:0]          sdram_dq_out,
+    // DQ output buffer off (1) or driving (0), the T input of the pin buffer
+    (* syn_useioff *) output reg  [31:0]          sdram_dq_t,
+    output wire [31:0]          sdram_dq_oe,
     input  wire [31:0]          sdram_dq_in
 );
 
@@ -125,7 +127,7 @@ module sdram_ctrl #(
         sdram_a      = 13'd0;
         sdram_dqm    = 4'hF;
         sdram_dq_out = 32'd0;
-        sdram_dq_oe  = 32'd0;
+        sdram_dq_t   = 32'hFFFFFFFF;
     end
     /* verilator lint_on PROCASSINIT */
 
@@ -640,21 +642,33 @@ module sdram_ctrl #(
         sdram_ba     <= ba_out;
         sdram_a      <= a_out;
         sdram_dq_out <= high_q ? word_q[63:32] : word_q[31:0];
-        // masked words, and everything outside RUN so that a burst cut off by
-        // a reset writes nothing more
-        sdram_dqm    <= (!running || masked_q) ? 4'hF : 4'h0;
     end
 
-    // One enable register per DQ pin, kept apart so that each can sit in its
-    // pin's output cell.
+    // Masked words, and everything outside RUN so that a burst cut off by a
+    // reset writes nothing more. One register per pin, kept apart as the
+    // tristate registers below.
+    genvar mask_pin;
+    generate
+        for (mask_pin = 0; mask_pin < 4; mask_pin = mask_pin + 1) begin : g_dqm
+            (* keep *)
+            always @(posedge clk_sdram)
+                sdram_dqm[mask_pin] <= !running || masked_q;
+        end
+    endgenerate
+
+    // One tristate register per DQ pin, kept apart so that each can sit in its
+    // pin's I/O cell. It holds the buffer's T input (1 = off) so that no
+    // inverter stands between it and the pin.
     genvar pin;
     generate
         for (pin = 0; pin < 32; pin = pin + 1) begin : g_oe
             (* keep *)
             always @(posedge clk_sdram)
-                sdram_dq_oe[pin] <= drive_q;
+                sdram_dq_t[pin] <= !drive_q;
         end
     endgenerate
+
+    assign sdram_dq_oe = ~sdram_dq_t;
 
     // read capture on the shifted clock, then back to clk_sdram
     reg [31:0] read_capture;

@@ -38,6 +38,7 @@ module spill_buffer #(
     output wire [12:0] sdram_a,
     output wire [3:0]  sdram_dqm,
     output wire [31:0] sdram_dq_out,
+    output wire [31:0] sdram_dq_t,
     output wire [31:0] sdram_dq_oe,
     input  wire [31:0] sdram_dq_in
 );
@@ -171,6 +172,7 @@ module spill_buffer #(
         .sdram_a(sdram_a),
         .sdram_dqm(sdram_dqm),
         .sdram_dq_out(sdram_dq_out),
+        .sdram_dq_t(sdram_dq_t),
         .sdram_dq_oe(sdram_dq_oe),
         .sdram_dq_in(sdram_dq_in)
     );

@@ -95,7 +95,9 @@ FPGA come from the routed design once it exists.
 SDRAM, 133.33 MHz
 ~~~~~~~~~~~~~~~~~
 
-All SDRAM outputs leave from I/O registers on clk_sdram. ``sdram_clk`` is an
+All SDRAM outputs leave from I/O registers on clk_sdram (``syn_useioff`` on
+the controller's pin registers; DQ through a ``BB`` buffer whose I and T
+inputs come straight from a register each). ``sdram_clk`` is an
 ODDRX1F on clk_sdram with D0 low and D1 high, so its rising edge reaches the
 pin half a period (3.75 ns) after the outputs change and sits in the middle
 of their valid window.
@@ -112,7 +114,12 @@ Setup margin (3.75 - 0.5 - 0.1 - 1.5)          1.65 ns
 Hold margin (3.75 - 0.5 - 0.1 - 0.8)           2.35 ns
 =============================================  ========  ========
 
-Read data are captured in I/O registers on clk_sdram_read. Let E be a
+Read data are captured on clk_sdram_read in fabric registers, not in the
+I/O registers: an ECP5 I/O cell has one clock for its input and output
+registers, and the DQ output and tristate registers use clk_sdram. The data
+input delay below therefore includes a fabric route. Its value on each pin
+comes from the routed design: the mean moves the window, which the capture
+phase follows, and the spread between pins comes off both margins. Let E be a
 clk_sdram edge at the I/O registers. The SDRAM clock edge made from E reaches
 the SDRAM at E + 3.75 ns plus the clock output delay and the flight time. The
 data of that edge are valid at the capture registers from E + 3.75 + X +
