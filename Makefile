@@ -64,18 +64,24 @@ pack: build/synth/concentrator.json
 		--pack-only --report build/pack/report.json -l build/pack/nextpnr.log
 	$(PYTHON) tools/utilization.py build/pack/report.json
 
-# place and route of the whole device
+# place and route of the whole device. The heap placer: the static placer
+# does not legalize this many block RAMs (runs/pnr-first.md). Timing misses
+# are allowed through nextpnr so that every run leaves its report and
+# bitstream; timing_report.py then fails the target on a missed clock.
+PNR_DIR = build/pnr/seed$(SEED)
 pnr: build/synth/concentrator.json
-	@mkdir -p build/pnr/seed$(SEED)
+	@mkdir -p $(PNR_DIR)
 	$(STAGE) pnr-seed$(SEED) --inputs build/synth/concentrator.json constraints/concentrator.lpf \
-		flow/floorplan.py --outputs build/pnr/seed$(SEED)/concentrator.config -- \
+		--outputs $(PNR_DIR)/concentrator.config $(PNR_DIR)/report.json $(PNR_DIR)/routed.json -- \
 		nextpnr-ecp5 $(DEVICE) --json build/synth/concentrator.json \
-		--lpf constraints/concentrator.lpf --pre-place flow/floorplan.py \
-		--placer heap --router router2 --seed $(SEED) \
-		--report build/pnr/seed$(SEED)/report.json --detailed-timing-report \
-		--textcfg build/pnr/seed$(SEED)/concentrator.config \
-		-l build/pnr/seed$(SEED)/nextpnr.log
-	ecppack --compress build/pnr/seed$(SEED)/concentrator.config build/pnr/seed$(SEED)/concentrator.bit
+		--lpf constraints/concentrator.lpf \
+		--placer heap --router router2 --seed $(SEED) --timing-allow-fail \
+		--report $(PNR_DIR)/report.json --detailed-timing-report \
+		--write $(PNR_DIR)/routed.json --textcfg $(PNR_DIR)/concentrator.config \
+		-l $(PNR_DIR)/nextpnr.log
+	ecppack --compress $(PNR_DIR)/concentrator.config $(PNR_DIR)/concentrator.bit
+	$(PYTHON) tools/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
+	$(PYTHON) tools/timing_report.py $(PNR_DIR)/report.json
 
 pnr-seeds: build/synth/concentrator.json
 	$(MAKE) -j4 pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4

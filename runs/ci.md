@@ -1,5 +1,31 @@
 # CI on a clean clone
 
+## Commit 3f7b862, stages side by side
+
+`.ci/run` now starts synthesis with packing, and the planted faults, in the
+background, and runs the other stages in order meanwhile; it prints one
+result line per stage and a count at the end. It was run on a fresh clone of
+commit 3f7b862 (with this `.ci/run`), HOME an empty folder and the
+environment otherwise empty but for PATH, while four place-and-route runs
+of the whole device loaded the machine:
+
+| Stage | Result | Time, s |
+|---|---|---|
+| pinplan | pass | 0 |
+| lint | pass | 6 |
+| model-test | pass, 159 tests | 152 |
+| unit (receive, spill, network, sensor control and counters, alignment) | pass, 3 listed misses | 649 |
+| cosim (receive RTL against the model) | pass, 229 cases | 121 |
+| sim (10 short-frame cases) | pass | 64 |
+| synth (background) | pass | 513 |
+| pack (background, after synth) | pass | 27 |
+| mutate (background) | 4 of 4 planted faults caught | 983 |
+| total, wall clock | 9 passed, 0 failed | 992 (16 min 45 s with set-up) |
+
+The planted-fault stage is the longest and sets the total.
+
+## Commit 4f292ef, stages in order
+
 `.ci/run` was run on a fresh clone of commit 4f292ef, with an empty HOME and
 `CI=true`, while other runs loaded the machine (five out-of-context place and
 route jobs side by side), so the times are high:
