@@ -221,23 +221,31 @@ module reorder_buffer (
             freed_index <= freed_index + 8'd1;
     end
 
-    // data ring, three banks of 512 lines
-    reg [63:0] bank0 [0:511];
-    reg [63:0] bank1 [0:511];
-    reg [63:0] bank2 [0:511];
+    // Data ring, eight byte slices of 1,536 lines, each slice one EBR as
+    // 2,048 x 9. A line's eight bytes sit at the same address in every slice,
+    // so each EBR takes 8 of the 64 write bits and gives 8 of the 64 read
+    // bits, and no select logic stands between the EBRs and line_data.
+    genvar slice;
+    wire [63:0] slice_q;
 
-    always @(posedge clk_sensor) begin
-        if (line_we && line_waddr[10:9] == 2'd0)
-            bank0[line_waddr[8:0]] <= line_wdata;
-    end
-    always @(posedge clk_sensor) begin
-        if (line_we && line_waddr[10:9] == 2'd1)
-            bank1[line_waddr[8:0]] <= line_wdata;
-    end
-    always @(posedge clk_sensor) begin
-        if (line_we && line_waddr[10:9] == 2'd2)
-            bank2[line_waddr[8:0]] <= line_wdata;
-    end
+    generate
+        for (slice = 0; slice < 8; slice = slice + 1) begin : g_slice
+            reg [7:0] ring [0:1535];
+            reg [7:0] ring_q;
+
+            always @(posedge clk_sensor) begin
+                if (line_we)
+                    ring[line_waddr] <= line_wdata[slice * 8 +: 8];
+            end
+
+            always @(posedge clk_core) begin
+                if (line_read)
+                    ring_q <= ring[line_addr];
+            end
+
+            assign slice_q[slice * 8 +: 8] = ring_q;
+        end
+    endgenerate
 
     // descriptor staging and write
     always @(posedge clk_sensor) begin
@@ -372,31 +380,9 @@ module reorder_buffer (
         end
     end
 
-    // line reads, bank select follows the data by one cycle
-    reg [63:0] bank0_q;
-    reg [63:0] bank1_q;
-    reg [63:0] bank2_q;
-    reg [2:0]  bank_hit;
-
-    always @(posedge clk_core) begin
-        if (line_read)
-            bank0_q <= bank0[line_addr[8:0]];
-    end
-    always @(posedge clk_core) begin
-        if (line_read)
-            bank1_q <= bank1[line_addr[8:0]];
-    end
-    always @(posedge clk_core) begin
-        if (line_read)
-            bank2_q <= bank2[line_addr[8:0]];
-    end
-
-    always @(posedge clk_core) begin
-        if (line_read)
-            bank_hit <= {line_addr[10:9] == 2'd2, line_addr[10:9] == 2'd1, line_addr[10:9] == 2'd0};
-        line_data <= (bank0_q & {64{bank_hit[0]}}) | (bank1_q & {64{bank_hit[1]}}) |
-                     (bank2_q & {64{bank_hit[2]}});
-    end
+    // line reads, registered once more after the EBR
+    always @(posedge clk_core)
+        line_data <= slice_q;
 
 `ifndef SYNTHESIS
     // Gray index checks, one bit per source cycle at most

@@ -57,9 +57,14 @@ j     d3     d2     d1     d0
 j+1   0      d6     d5     d4
 ====  =====  =====  =====  =====
 
-The data ring has 1,536 lines in three banks of 512 (lines 0 to 511, 512 to
-1,023, 1,024 to 1,535), each bank two EBRs of 512 x 36 side by side. Line
-1,535 is followed by line 0. The eight spare bits of every line are unused.
+The data ring has 1,536 lines in eight byte slices, each one EBR in 2,048 x 9
+mode: byte k of every line is in slice k at the line's address, so an EBR
+takes 8 of the 64 write bits and gives 8 of the 64 read bits. Line 1,535 is
+followed by line 0. The ninth bit and the top 512 addresses of each EBR are
+unused. Three banks of 512 x 36 EBRs (six EBRs, one fewer per buffer) would
+need a 3:1 select between 192 EBR outputs and ``line_data``, and 192 write
+inputs; in the first routed attempts at the whole device those nets were the
+most congested of all (place and route record).
 
 Descriptors
 ~~~~~~~~~~~
@@ -163,10 +168,8 @@ Descriptors in use are those committed and not yet freed.
 Read side
 ~~~~~~~~~
 
-The three banks are read together, and a one-hot bank select registered with
-the address picks one output into ``line_data``. The EBR output latch has a
-reset that could clear the banks not addressed instead, but nextpnr times that
-pin against the write clock in this mode, so we keep the select in the fabric.
+The eight slices are read together at ``line_addr``, and ``line_data`` is
+their output registered once in the fabric.
 
 ==================  ==============================================================
 Port                Behaviour
@@ -335,7 +338,7 @@ Side request                        request_*               1
 Buffer port                         line_read, line_addr,   2
                                     head_release
 EBR output                          (in the buffer)         3
-Bank select                         line_data               4
+Output register                     line_data               4
 Capture per chip                    merge_tree captured     5
 Group of four                       merge_tree quad         6
 Side, chips 0-7 and 8-15            merge_tree left, right  7
@@ -382,14 +385,17 @@ request path and the input register.
 Floorplan
 ---------
 
-Each buffer's seven EBRs must stay close together, because the bank select
-sits between the EBR outputs (4.1 ns from clock to output) and ``line_data``.
-Left free, the placer can scatter them over the die and the read path fails
-at 107 MHz. We hold every buffer in a box of about 30 x 20 tiles around its own
-part of an EBR row, chips 0 to 7 on the left half and 8 to 15 on the right,
-two buffers per EBR row, with the controller in the centre. The return trees
-and request registers are left free so the placer spreads them along the way.
-With that, both clocks close above 140 MHz on three seeds out of context.
+Each buffer's EBRs must stay close together, because the EBR outputs (4.1 ns
+from clock to output) reach ``line_data`` in one cycle. With the earlier
+three-bank ring and its select in that path, the out-of-context runs held
+every buffer in a box of about 30 x 20 tiles around its own part of an EBR
+row, chips 0 to 7 on the left half and 8 to 15 on the right, two buffers per
+EBR row, with the controller in the centre; the return trees and request
+registers were left free. With the boxes both clocks closed above 140 MHz on
+three seeds; left free, the read path failed at 107 MHz. The byte slices take
+the select out of that path and have not been timed out of context. The
+whole-device runs use no boxes, because the heap placer does not legalize
+with region constraints on this design (place and route record).
 
 Resources
 ---------
@@ -401,7 +407,7 @@ takes four LUTs for storage and two for its write port).
 ================  =====  =====  ========  ==========  =====  =====
 Unit              LUT4   CCU2C  DPR16X4   LUT places  FF     EBR
 ================  =====  =====  ========  ==========  =====  =====
-reorder_buffer    498    48     24        738         607    7
+reorder_buffer    367    48     24        607         604    9
 align_merge       2,198  152    82        2,994       6,144  0
 ================  =====  =====  ========  ==========  =====  =====
 

@@ -36,8 +36,9 @@ n's last fragment is expected about 1.25 slots after the start of slot n. The
 latency rule lets the event wait two more slots, and its merge then takes up
 to half a slot (below). By then a chip that is ahead has frames n, n+1 and
 n+2 complete and n+3 in progress, four frames, 4 x 286 = 1,144 lines of the
-1,536. The data memory is six EBRs in 512 x 36 mode, two wide and three deep,
-so 1,536 is the natural size, and the margin is 392 lines (26 %).
+1,536. The data memory is eight EBRs in 2,048 x 9 mode, one per byte of the
+line (alignment chapter); 1,536 lines was the natural size of the six EBRs of
+512 x 36 it first used, and the margin is 392 lines (26 %).
 
 The high-water mark stops the ring from filling when the uplink falls behind.
 With HWM_LINES at its reset value of 1,200, a buffer can reach 1,200 lines
@@ -126,14 +127,15 @@ Field upgrade headroom
 
 The upgrade adds noisy-pixel masking and hit-rate histograms to the decoders.
 It may add at most a tenth of the LUTs, 4,940, which would bring the design
-to 54,340 LUTs (65 %). It has 66 EBRs free.
+to 54,340 LUTs (65 %). The plan leaves 66 EBRs free; the design as built
+uses 167 of the 208 and leaves 41.
 
 A per-pixel mask bitmap does not fit. A chip has 576 x 1,152 = 663,552
 pixels, so 16 chips need 10.6 Mbit, against 208 x 18 Kbit = 3.8 Mbit of EBR
 in the whole device. Masking therefore works on a per-chip list of up to 256
 entries, each a pixel or a whole column. Lists of 16 x 256 entries of 32 bits
 take 8 EBRs, and 512-bin histograms of 32 bits for 16 chips take 16 more,
-24 of the 66 free.
+24 of the 41 free.
 
 Three things are kept free for it:
 
