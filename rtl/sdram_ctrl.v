@@ -113,7 +113,6 @@ module sdram_ctrl #(
 
     /* verilator lint_off PROCASSINIT */
     reg [1:0]  reset_chain = 2'b11;
-    reg        reset_fifo = 1'b1;
     reg [23:0] commit_ptr = 24'd0;
     initial begin
         cmd_q        = CMD_NOP;
@@ -131,11 +130,14 @@ module sdram_ctrl #(
     end
     /* verilator lint_on PROCASSINIT */
 
-    // a separate copy for the FIFOs, which use it as an asynchronous reset
-    always @(posedge clk_sdram) begin
+    always @(posedge clk_sdram)
         reset_chain <= {reset_chain[0], rst_sdram};
-        reset_fifo  <= reset_chain[0];
-    end
+
+    // A separate copy for the FIFOs, which use it as an asynchronous reset. It
+    // is kept apart so that the controller's reset stays next to the
+    // controller instead of being merged with the copy near the FIFOs.
+    wire reset_fifo;
+    keep_flop #(.INIT(1'b1)) u_reset_fifo (.clk(clk_sdram), .d(reset_chain[0]), .q(reset_fifo));
 
     wire reset = reset_chain[1];
     assign reset_retimed  = reset_fifo;

@@ -8,7 +8,7 @@ mkdir -p "$out"
 cd "$root"
 
 rtl="rtl/spill_buffer.v rtl/spill_fifo.v rtl/spill_input.v rtl/spill_output.v
-     rtl/sdram_ctrl.v rtl/sync_bits.v rtl/gray_to_bin.v"
+     rtl/sdram_ctrl.v rtl/keep_flop.v rtl/sync_bits.v rtl/gray_to_bin.v"
 bench="tests/unit/spill/tb_spill.v tests/unit/spill/sdram_model.v"
 passed=0
 failed=0
