@@ -76,8 +76,13 @@ module rx_decoder_lane #(
     wire structure = word_valid && !relock && history == 2'd2 && back2_header && lane_at_most(word, LENGTH_LIMIT);
     // Cycles from the header word to the decision stage's current word. A
     // structure becomes stale 255 cycles on, before the count wraps.
-    reg [7:0] found_stamp;
-    assign found_age = now + ~found_stamp;
+    // found_age is now + ~stamp of the found header, kept in a register: it
+    // steps by one with now and is loaded with the value that sum takes in
+    // the next cycle when a structure is found. Before the first structure
+    // after a reset it differs from the sum, but found_stale is set until then
+    // and nothing reads it.
+    reg [7:0] found_age_q;
+    assign found_age = found_age_q;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -105,6 +110,7 @@ module rx_decoder_lane #(
     end
 
     always @(posedge clk) begin
+        found_age_q <= structure ? now - stamp2 : found_age_q + 8'd1;
         if (word_valid) begin
             back1_header <= is_header;
             back2_header <= back1_header;
@@ -119,25 +125,46 @@ module rx_decoder_lane #(
             found_length <= word[9:0];
             found_index <= {write_index[3] ^ !(write_index[2] | write_index[1]),
                             write_index[2] ^ !write_index[1], !write_index[1], write_index[0]};
-            found_stamp <= stamp2;
             found_cycle <= cycle2;
             found_slot <= slot2;
         end
     end
 
     // header window, in the decision stage
-    // Centres lie well inside the slot, so the distance needs no wrap.
+    // Centres lie well inside the slot, so the distance needs no wrap. The
+    // window flags are registered: the distance in the next cycle is cycle
+    // (which cycle_seen takes next) less the next centre, so it is one of
+    // three differences of registers, picked by the centre's update.
+    function in_window;
+        input [13:0] distance;
+        begin
+            in_window = distance[13:4] == 10'h3FF ? distance[3:0] >= 4'd8 :
+                        distance[13:4] == 10'd0 && distance[3:0] <= 4'd8;
+        end
+    endfunction
+
     reg  [13:0] centre;
-    wire [13:0] distance = cycle_seen - centre;
+    reg         window_open_q;
+    reg         window_last_q;
+    wire [13:0] distance_here  = cycle - cycle_seen;
+    wire [13:0] distance_found = cycle - found_cycle;
+    wire [13:0] distance_kept  = cycle - centre;
     always @(posedge clk) begin
-        if (centre_here)
-            centre <= cycle_seen;
-        else if (centre_from_found)
-            centre <= found_cycle;
+        if (centre_here) begin
+            centre        <= cycle_seen;
+            window_open_q <= in_window(distance_here);
+            window_last_q <= distance_here == 14'd8;
+        end else if (centre_from_found) begin
+            centre        <= found_cycle;
+            window_open_q <= in_window(distance_found);
+            window_last_q <= distance_found == 14'd8;
+        end else begin
+            window_open_q <= in_window(distance_kept);
+            window_last_q <= distance_kept == 14'd8;
+        end
     end
 
-    assign window_open = distance[13:4] == 10'h3FF ? distance[3:0] >= 4'd8 :
-                         distance[13:4] == 10'd0 && distance[3:0] <= 4'd8;
-    assign window_last = distance == 14'd8;
+    assign window_open = window_open_q;
+    assign window_last = window_last_q;
 
 endmodule
