@@ -1,5 +1,5 @@
 // Spill buffer output side in clk_tx: read FIFO to the packetizer through a
-// two-entry register slice, and the ring positions that a reset of any one
+// two-entry register FIFO, and the ring positions that a reset of any one
 // domain must not lose.
 // The read position counts words handed over, and rd_commit copies it into
 // the commit position. A clk_tx reset rewinds the read position to the
@@ -26,47 +26,59 @@ module spill_output (
     output wire [23:0] release_gray
 );
 
-    // Output slice. rd_valid and rd_data come from flops and the FIFO is popped
-    // from a flop, so neither the EBR read nor the packetizer's ready has to
-    // cross the other's logic in one cycle. A flush of the read FIFO empties
-    // the slice too, because the controller refetches from the read position,
-    // which counts only the words the packetizer took.
-    reg        out_valid;
-    reg [63:0] out_data;
-    reg        skid_valid;
-    reg [63:0] skid_data;
-    wire       fifo_take = !skid_valid && !fifo_empty;
+    // Output slice, a two-entry FIFO of registers. The block RAM output goes
+    // straight into the entries' data inputs, each loaded through its enable,
+    // so no logic stands between the slow EBR output and a flop. rd_valid and
+    // the pop come from flops; the entry select sits after the flops. A flush
+    // of the read FIFO empties the slice too, because the controller refetches
+    // from the read position, which counts only the words the packetizer took.
+    reg [63:0] entry0;
+    reg [63:0] entry1;
+    reg        write_sel;
+    reg        read_sel;
+    reg        slice_full;
+    reg        slice_valid;
+    wire       take_in  = !slice_full && !fifo_empty;
+    wire       take_out = slice_valid && rd_ready;
 
-    assign fifo_pop = !skid_valid;
-    assign rd_valid = out_valid;
-    assign rd_data  = out_data;
+    assign fifo_pop = !slice_full;
+    assign rd_valid = slice_valid;
+    assign rd_data  = read_sel ? entry1 : entry0;
 
     always @(posedge clk_tx or posedge rst_tx) begin
         if (rst_tx) begin
-            out_valid  <= 1'b0;
-            skid_valid <= 1'b0;
+            write_sel   <= 1'b0;
+            read_sel    <= 1'b0;
+            slice_full  <= 1'b0;
+            slice_valid <= 1'b0;
         end else if (fifo_flushing) begin
-            out_valid  <= 1'b0;
-            skid_valid <= 1'b0;
-        end else if (out_valid && rd_ready) begin
-            if (skid_valid)
-                skid_valid <= 1'b0;
-            else if (!fifo_take)
-                out_valid <= 1'b0;
-        end else if (!out_valid) begin
-            out_valid <= fifo_take;
-        end else if (fifo_take) begin
-            skid_valid <= 1'b1;
+            write_sel   <= 1'b0;
+            read_sel    <= 1'b0;
+            slice_full  <= 1'b0;
+            slice_valid <= 1'b0;
+        end else begin
+            if (take_in)
+                write_sel <= !write_sel;
+            if (take_out)
+                read_sel <= !read_sel;
+            // two entries: full after a take into one held entry, valid while
+            // one is held or one comes in
+            if (take_in && !take_out)
+                slice_full <= slice_valid;
+            else if (take_out && !take_in)
+                slice_full <= 1'b0;
+            if (take_in)
+                slice_valid <= 1'b1;
+            else if (take_out)
+                slice_valid <= slice_full;
         end
     end
 
     always @(posedge clk_tx) begin
-        if (out_valid && rd_ready)
-            out_data <= skid_valid ? skid_data : fifo_data;
-        else if (!out_valid)
-            out_data <= fifo_data;
-        if (!skid_valid)
-            skid_data <= fifo_data;
+        if (take_in && !write_sel)
+            entry0 <= fifo_data;
+        if (take_in && write_sel)
+            entry1 <= fifo_data;
     end
 
     // The registers below hold the ring state across a clk_tx reset, so they
