@@ -14,7 +14,10 @@ run_unit() {
     dir=$out/$name
     mkdir -p "$dir"
     printf '%s\n' $clocks | awk -F= '{printf "ctx.addClock(\"%s\", %s)\n", $1, $2}' > "$dir/clocks.py"
-    yosys -q -l "$dir/synth.log" -p "read_verilog $files; synth_ecp5 -nowidelut -top $top -json $dir/$top.json" &&
+    # Out of context there are no pin buffers, so registers meant for the I/O
+    # cells (syn_useioff) stay in the fabric.
+    yosys -q -l "$dir/synth.log" -p "read_verilog $files; hierarchy -top $top; setattr -unset syn_useioff */w:*; \
+        synth_ecp5 -nowidelut -top $top -json $dir/$top.json" &&
     nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer "$placer" \
         --json "$dir/$top.json" --freq 107 --seed 1 --pre-pack "$dir/clocks.py" \
         --report "$dir/report.json" -l "$dir/pnr.log" --quiet --timing-allow-fail
@@ -33,7 +36,7 @@ run_unit align align_array heap "clk_sensor=107 clk_core=107" \
     align_array align_merge merge_tree merge_fifo reorder_buffer sync_bits gray_to_bin reset_sync \
     > "$out/align.result" &
 run_unit spill spill_buffer static "clk_sdram=178 clk_sdram_read=178 clk_core=107 clk_tx=167" \
-    spill_buffer spill_fifo spill_input spill_output sdram_ctrl sync_bits gray_to_bin > "$out/spill.result" &
+    spill_buffer spill_fifo spill_input spill_output sdram_ctrl keep_flop sync_bits gray_to_bin > "$out/spill.result" &
 run_unit network net_top static "clk_tx=167 clk_rx=167 clk_core=107" \
     net_top packetizer mac_tx mac_rx reg_engine global_regs net_config_sync crc32_byte async_fifo \
     sync_bits pulse_sync reset_sync gray_to_bin > "$out/network.result" &

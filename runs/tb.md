@@ -188,3 +188,27 @@ What changed between the first table and this one: the clock flags of slots
 the decoder's lock and acquisition rules (alias, faults), the unused words of
 a frame's last line, the value returned by a SOFT_RESET write, and the
 reassembly rule of the checker after lost frames.
+
+## Cases on the design of commit c243324
+
+With the hierarchy kept, the per-lane clk_sample reset synchronizers, the
+SDRAM I/O registers, the byte-sliced reorder buffers, the registered decoder
+windows and the spill output FIFO, `make sim` and `make sim-full` on the RTL
+of commit c243324:
+
+| Case | Result |
+|---|---|
+| basic | pass |
+| gaps | pass |
+| alias | pass |
+| faults | pass |
+| master_loss | pass |
+| master_slow_lock | pass |
+| overload | pass |
+| resets | pass |
+| registers | pass |
+| reset_regs | pass |
+| full_basic (full-size frames) | pass |
+
+The receive co-simulation passed all 229 cases on the decoder of commit
+c16eed8 (the last change to the receive RTL).
