@@ -1,5 +1,5 @@
 // Spill buffer output side in clk_tx: read FIFO to the packetizer through a
-// two-entry register FIFO, and the ring positions that a reset of any one
+// register slice, and the ring positions that a reset of any one
 // domain must not lose.
 // The read position counts words handed over, and rd_commit copies it into
 // the commit position. A clk_tx reset rewinds the read position to the
@@ -26,24 +26,29 @@ module spill_output (
     output wire [23:0] release_gray
 );
 
-    // Output slice, a two-entry FIFO of registers. The block RAM output goes
-    // straight into the entries' data inputs, each loaded through its enable,
-    // so no logic stands between the slow EBR output and a flop. rd_valid and
-    // the pop come from flops; the entry select sits after the flops. A flush
-    // of the read FIFO empties the slice too, because the controller refetches
-    // from the read position, which counts only the words the packetizer took.
+    // Output slice: a two-entry FIFO of registers and an output register. The
+    // block RAM output goes straight into the entries' data inputs, each
+    // loaded through its enable, so no logic stands between the slow EBR
+    // output and a flop; the entry select sits between two flops, and
+    // rd_valid, rd_data and the pop come from flops, because the packetizer
+    // takes rd_data into wide compares. A flush of the read FIFO empties the
+    // slice too, because the controller refetches from the read position,
+    // which counts only the words the packetizer took.
     reg [63:0] entry0;
     reg [63:0] entry1;
     reg        write_sel;
     reg        read_sel;
     reg        slice_full;
     reg        slice_valid;
+    reg        out_valid;
+    reg [63:0] out_data;
+    wire       take_out = out_valid && rd_ready;
     wire       take_in  = !slice_full && !fifo_empty;
-    wire       take_out = slice_valid && rd_ready;
+    wire       move     = slice_valid && (!out_valid || take_out);
 
     assign fifo_pop = !slice_full;
-    assign rd_valid = slice_valid;
-    assign rd_data  = read_sel ? entry1 : entry0;
+    assign rd_valid = out_valid;
+    assign rd_data  = out_data;
 
     always @(posedge clk_tx or posedge rst_tx) begin
         if (rst_tx) begin
@@ -51,26 +56,30 @@ module spill_output (
             read_sel    <= 1'b0;
             slice_full  <= 1'b0;
             slice_valid <= 1'b0;
+            out_valid   <= 1'b0;
         end else if (fifo_flushing) begin
             write_sel   <= 1'b0;
             read_sel    <= 1'b0;
             slice_full  <= 1'b0;
             slice_valid <= 1'b0;
+            out_valid   <= 1'b0;
         end else begin
             if (take_in)
                 write_sel <= !write_sel;
-            if (take_out)
+            if (move)
                 read_sel <= !read_sel;
             // two entries: full after a take into one held entry, valid while
             // one is held or one comes in
-            if (take_in && !take_out)
+            if (take_in && !move)
                 slice_full <= slice_valid;
-            else if (take_out && !take_in)
+            else if (move && !take_in)
                 slice_full <= 1'b0;
             if (take_in)
                 slice_valid <= 1'b1;
-            else if (take_out)
+            else if (move)
                 slice_valid <= slice_full;
+            if (!out_valid || take_out)
+                out_valid <= slice_valid;
         end
     end
 
@@ -79,6 +88,8 @@ module spill_output (
             entry0 <= fifo_data;
         if (take_in && write_sel)
             entry1 <= fifo_data;
+        if (move)
+            out_data <= read_sel ? entry1 : entry0;
     end
 
     // The registers below hold the ring state across a clk_tx reset, so they
