@@ -596,7 +596,6 @@ module sdram_ctrl #(
     reg        slot_on;
     reg [64:0] word_q;
     reg        high_q;
-    reg        drive_q;
     reg        masked_q;
 
     wire [2:0] slot_following = write_slot + 1'b1;
@@ -628,11 +627,9 @@ module sdram_ctrl #(
         high_q <= write_slot[0];
         if (reset) begin
             pop_q    <= 1'b0;
-            drive_q  <= 1'b0;
             masked_q <= 1'b0;
         end else begin
             pop_q    <= write_pop;
-            drive_q  <= write_busy;
             masked_q <= write_busy && !word_on;
         end
     end
@@ -660,13 +657,20 @@ module sdram_ctrl #(
 
     // One tristate register per DQ pin, kept apart so that each can sit in its
     // pin's I/O cell. It holds the buffer's T input (1 = off) so that no
-    // inverter stands between it and the pin.
+    // inverter stands between it and the pin. The DQ pins span about 60
+    // columns, so the release before them is one flop per byte, each kept
+    // apart, instead of one flop for all 32.
+    wire [3:0] release_q;
     genvar pin;
     generate
+        for (pin = 0; pin < 4; pin = pin + 1) begin : g_release
+            keep_flop #(.INIT(1'b1)) u_release (.clk(clk_sdram), .d(reset || !write_busy),
+                                                .q(release_q[pin]));
+        end
         for (pin = 0; pin < 32; pin = pin + 1) begin : g_oe
             (* keep *)
             always @(posedge clk_sdram)
-                sdram_dq_t[pin] <= !drive_q;
+                sdram_dq_t[pin] <= release_q[pin / 8];
         end
     endgenerate
 
