@@ -83,8 +83,13 @@ pnr: build/synth/concentrator.json
 	$(PYTHON) tools/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
 	$(PYTHON) tools/timing_report.py $(PNR_DIR)/report.json
 
+# four seeds side by side; a seed that misses a clock fails its own target, and
+# the release bitstream is the one with the largest worst margin among those
+# that meet every clock
 pnr-seeds: build/synth/concentrator.json
-	$(MAKE) -j4 pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4
+	-$(MAKE) -k -j4 pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4
+	$(PYTHON) tools/pick_seed.py --out build/pnr/concentrator.bit \
+		build/pnr/seed1 build/pnr/seed2 build/pnr/seed3 build/pnr/seed4
 
 pnr-seed-%: build/synth/concentrator.json
 	$(MAKE) pnr SEED=$*
@@ -102,7 +107,7 @@ mutate:
 	$(PYTHON) tools/mutate.py run
 
 # every result from committed files
-results: pinplan lint model-test sim sim-full synth pack pnr-seeds model ooc
+results: pinplan lint model-test unit cosim sim sim-full synth pack pnr-seeds model ooc
 
 clean:
 	rm -rf build/*

@@ -15,6 +15,13 @@ masters sit with the MAC near bank 7. The frame timer and the sensor clock
 and start outputs sit near bank 3 (right, lower), and the clock monitor next
 to them.
 
+No region constraints are used in the whole-device runs: the heap placer
+did not legalize with regions on this design, and the static placer does not
+legalize its block RAMs (place and route records). The placement that the
+pins and the connections give alone follows the plan above: lanes at the side
+banks, decoders inward of them, buffers and the controller in the centre, the
+spill buffer under the top banks and the network at the upper left.
+
 The merge is the hardest closure point. Its read requests leave the centre
 through registered paths, and the data come back through a pipelined 8:1
 tree in each half, a 2:1 stage in the centre and a small skid FIFO, so no

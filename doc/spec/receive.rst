@@ -270,11 +270,13 @@ Unit           LUT4        FF     Budget              Fmax
 =============  ==========  =====  ==================  ==============================
 lane_rx        240         179    300                 clk_sample 488 MHz,
                                                       clk_sensor 136 MHz
-frame_decoder  778         850    750                 clk_sensor 113 MHz
+frame_decoder  870         854    750                 clk_sensor 130 MHz
 frame_timer    126         50                         clk_sensor 227 MHz
 =============  ==========  =====  ==================  ==============================
 
 The decoder's count includes 48 LUTs of distributed RAM for the two rings and
-144 of carry logic. Thirty-two lanes need 7,680 LUTs against 9,600, and
-sixteen decoders 12,448 against 12,000, so the receive path as a whole stays
-1,472 LUTs inside its 21,600.
+202 of carry logic; the three window differences per lane, which let the
+window flags be registered, account for most of the rise from 778. Its
+figures are from the RTL of commit c16eed8 (out-of-context run record).
+Thirty-two lanes need 7,680 LUTs against 9,600, and sixteen decoders 13,920
+against 12,000, so the receive path as a whole takes all of its 21,600.
