@@ -17,7 +17,7 @@ doc/interface.rst, and the review of the plan in doc/design_review.rst.
 |---|---|
 | rtl/ | Verilog of the design, top level concentrator_top |
 | constraints/ | Pin plan generator and the generated .lpf |
-| flow/ | Yosys synthesis script |
+| flow/ | Synthesis script and the out-of-context flow |
 | model/ | Bit-exact reference model, case generator and run checker (Python) |
 | formal/murphi/ | Murphi models of the alignment and register protocols |
 | tests/tb/ | Top-level Verilator testbench (C++ harness, SDRAM and PHY models) |
@@ -34,14 +34,18 @@ and Icarus Verilog 13, with Python 3.11 and pytest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs (`.ci/run` calls it): pin plan check, lint, model tests, the top-level testbench on the short-frame cases, synthesis, packing onto the device, planted faults |
+| `make ci` | The test command: pin plan check, lint, model tests, unit suites, receive co-simulation, the top-level testbench on the short-frame cases, synthesis, packing onto the device, planted faults. `.ci/run` installs what it needs and runs these same targets one by one, synthesis with packing and the planted faults in the background, with one result line per target |
 | `make lint` | `verilator --lint-only -Wall` on the whole design |
 | `make model-test` | pytest of the reference model |
+| `make unit` | The unit suites side by side |
+| `make cosim` | Receive RTL against the model, bit for bit |
 | `make sim` | Builds the short-frame testbench and runs every CI case |
 | `make sim-full` | The full-size frame case, outside CI |
 | `make synth` | synth_ecp5 of the whole design |
 | `make pack` | nextpnr's packer on the synthesized design, with utilization |
-| `make pnr SEED=n` | Place and route of the whole device and the bitstream |
+| `make pnr SEED=n` | Place and route of the whole device (heap placer, router2), bitstream, placement picture and timing summary; fails on a missed clock |
+| `make pnr-seeds` | Seeds 1 to 4 side by side; keeps the bitstream of the seed with the largest worst margin among those that meet every clock (build/pnr/concentrator.bit) |
+| `make ooc` | Every unit alone at a third above its clocks |
 | `make model` | Murphi protocol models, outside CI |
 | `make results` | Every result from the committed files |
 
@@ -49,46 +53,73 @@ and Icarus Verilog 13, with Python 3.11 and pytest.
 
 ## Status
 
-Figures in this section come from commit 4f292ef (a full `.ci/run` on a
-clean clone) and the run records it names. Every run record in runs/ gives its own commands and figures.
+Figures in this section come from the RTL of commit 873f0ae (the last change to
+rtl/) and the run records named in each row; a record gives the commit of
+every figure it holds.
 
 ### Met
 
 | Item | Result | Record |
 |---|---|---|
 | Lint, `verilator --lint-only -Wall`, whole design | no warning | `make lint` |
-| Reference model tests, every data checker error case seen to fail | 159 passed | runs/model-tests.md |
-| Receive RTL against the model, bit for bit | 228 of 228 cases | runs/cosim-receive.md |
-| Top-level testbench, 16 chips, 32 lanes, through SDRAM and RGMII, short frames | 9 of 9 cases pass | runs/tb.md |
+| Reference model tests, every data checker error case seen to fail | 159 passed | runs/model-tests.md, runs/ci.md |
+| Receive RTL against the model, bit for bit | 229 of 229 cases | runs/ci.md, runs/tb.md |
+| Top-level testbench, 16 chips, 32 lanes, through SDRAM and RGMII, short frames | 10 of 10 cases pass | runs/tb.md |
 | Top-level testbench, full-size frames (`make sim-full`) | full_basic passes | runs/tb.md |
 | Unit suites: receive, alignment, spill, network, sensor control and counters | pass, 3 listed misses | tests/known_misses.tsv |
 | Murphi models of the alignment, buffer reset, register and pipeline protocols | no error, each under 5 minutes | runs/model-checking.md |
 | Pin plan checked against the Trellis database (131 ports, 168 pins) | pass | constraints/pinplan.py |
-| Synthesis of the whole design, synth_ecp5 -nowidelut | 33,977 LUT4, 3,304 CCU2C, 626 distributed-RAM cells, 41,242 FF, 135 EBR | `make synth` |
-| Packing onto the LFE5U-85F | fits: 46,624 TRELLIS_COMB (55.7%), 49.3% FF, 135 of 208 EBR (64.9%) | `make pack` |
-| Out-of-context timing at a third above each clock: lane receiver, frame decoder, reorder buffers with merge, spill buffer and SDRAM controller, network | met | runs/ooc-all.md, runs/ooc-*.md |
-| Planted faults in CI (three in RTL, one in constraints) | caught | tests/mutations.tsv |
+| Synthesis of the whole design, synth_ecp5 -nowidelut | 38,325 LUT4, 3,768 CCU2C, 626 distributed-RAM cells, 43,047 FF, 167 EBR | `make synth` |
+| Out-of-context timing at a third above each clock: lane receiver, frame decoder, reorder buffers with merge, spill buffer and SDRAM controller, network | every clock met | runs/ooc-all.md |
+| Place and route of the whole device, real I/O, every clock at its target | routes on every seed; seeds 3 and 4 of four meet every clock; the release bitstream is seed 4's, worst margin +7.9% (clk_sensor 86.35 MHz against 80) | runs/pnr-second.md |
+| CI on a clean clone (commit 17b940e) | 9 of 9 stages pass in 15 min 51 s | runs/ci.md |
+| Planted faults in CI (three in RTL, one in constraints) | 4 of 4 caught | tests/mutations.tsv |
+
+Utilization after placement (seed 4): 52,188 TRELLIS_COMB (62.4%), 42,959
+FF (51.4%), 167 of 208 EBR (80.3%), 626 distributed-RAM cells, 131 I/O, 104
+I/O logic cells, 3 of 4 PLLs.
 
 CI (`.ci/run`) runs the pin plan check, lint, model tests, the unit suites,
 the receive co-simulation, the short-frame cases, synthesis, packing and the
-planted-fault check. A run on a clean clone took 36 minutes on a loaded
-machine (runs/ci.md), against the 20 minutes aimed at; the unit suites and
-the planted faults take most of it. It does not place and route: a bitstream comes from
-`make pnr`, outside CI, and has not been produced yet (below).
+planted-fault check. It does not place and route: a bitstream comes from
+`make pnr` or `make pnr-seeds`, outside CI; a seed took 22 to 41 minutes in
+the recorded runs, depending on what else ran on the machine.
+
+![Placement, seed 4 of make pnr-seeds](runs/placement-second.png)
+
+Colours: lane receivers orange, frame decoders light blue, reorder buffers
+green, alignment and merge dark orange, spill buffer blue, network pink,
+sensor control and counters yellow.
 
 ### Open
 
 These are the known issues, each with its reason. Work has landed with them.
 
-* **Place and route does not finish.** On the unconstrained netlist the
-  static placer cannot legalize the block RAMs, and router1 and router2 do
-  not converge after the heap placer (runs/pnr-first.md). The placement
-  estimates miss clk_sensor (76 MHz against 80), clk_sample (96 against 160),
-  clk_sdram (113 against 133.33) and clk_tx (101 against 125), while every
-  unit met a third above its clock out of context, so the cause is placement
-  and congestion. A floorplan that keeps carry chains whole and a narrower
-  descriptor path into the controller are next. This is the first attempt at
-  the timing targets; no target has been eased.
+* **Timing closure depends on the seed.** Of the four seeds of `make pnr-seeds`, seeds 3 and 4 meet every clock and seeds 1 and 2 miss clk_tx by 3.1 and 3.6% (runs/pnr-second.md). In seed 1 the clk_tx domain reset reaches the spill output slice through the read FIFO's flush signal across 78 tiles; in seed 2 a packetizer flop drives its payload EBR 47 tiles away. The margins are thin where
+  the placement stretches a unit: the SDRAM controller's issue logic along
+  the top edge (clk_sdram, 6.5 to 7.6 ns against 7.5 over the last rounds),
+  the block RAM outputs of the spill read FIFO and of the packetizer
+  (clk_tx), a stretched frame decoder (clk_sensor) and buffer EBRs far from
+  their read registers (clk_core). `make pnr-seeds` keeps the best seed that
+  meets every clock and fails when none does.
+* **The static placer is not used.** The plan names `--placer static` for
+  `make pnr`; on this design it stops with 23.7% of the block RAMs
+  overlapping (three attempts, runs/pnr-first.md and runs/pnr-second.md), so
+  the heap placer is used. No region constraints are used either: the heap
+  placer did not legalize with the regions tried.
+* **Hold times and cross-clock paths are not checked from routed delays.**
+  nextpnr reports no hold figures for this device, and its set_false_path
+  has no effect, so the crossings of the clocks chapter are not constrained;
+  it lists each crossing's worst path, and only the clk_sdram_read to
+  clk_sdram crossing was read against its budget (1.34 ns against 6.09, one
+  run).
+* **SDRAM read capture is in the fabric.** An ECP5 I/O cell has one clock for
+  its input and output registers, and the DQ output and tristate registers
+  use clk_sdram, so the capture registers on clk_sdram_read are fabric
+  flops. The routed pin-to-register delays spread by up to 1.2 ns between
+  DQ pins, more than the 0.5 ns the pin plan chapter assumes, which comes off
+  the read window's margins (1.36 and 1.24 ns). The capture phase has not
+  been set from routed delays.
 * **No DCSC.** nextpnr-ecp5 0.11 cannot route a DCSC output
   (runs/dcsc-routing.md), so the two sensor clock selectors are glitch-free
   selectors in fabric, each followed by a DCCA. This is a deviation from the
@@ -103,22 +134,29 @@ These are the known issues, each with its reason. Work has landed with them.
   count.
 * **MDIO is not built.** MDC is held low and MDIO released; the PHY reset is
   released after power-up.
-* **Register access in the first cycle after each domain reset** is not
-  tested at the top level, because the register client cannot time a
-  request to that cycle. The unit suites of the network, spill and alignment
-  units reset each domain in mid-traffic.
+* **Register access around soft resets is tested in one case with known
+  gaps.** The reset_regs case runs requests inside each domain's hold and 3
+  to 23 clk_core cycles after each release. Its model cannot expect a
+  missing reply (losses are only allowed through the case's reset list), it
+  never predicts status 2, and its timing is calibrated to the present
+  latencies. The model applies a soft reset 2 us after the write and holds
+  it 16 cycles, while the design fires about 4.8 us after the write and holds
+  40 to 42 clk_core cycles. No bound is stated for a request just after a
+  clk_rx reset: a frame 5 cycles after the release got no reply.
 * **Release runs not done yet:** full-length runs at the stated rates (160
   MB/s in, 100 MB/s out), 90% line coverage, the gate-level smoke test, the
   four-state Icarus run of the whole design (done for the receive path only),
-  four place-and-route seeds, the crossing report from routed delays, and the
-  bitstream.
-* **The reorder buffers with the merge meet 107 MHz out of context only with
-  one placement box per buffer** (three seeds); left free, two of three
-  seeds miss narrowly (runs/ooc-align.md). The top-level floorplan must keep
-  each buffer together.
-* **Yosys merges identical reset synchronizers** across unit instances in
-  spite of their keep attribute, so one set of flops can drive the resets of
-  many units across the die. Functionally harmless, but it adds fanout.
+  and the crossing report from routed delays.
+* **Synchronous resets cost LUTs.** Synthesis keeps synchronous set and reset
+  in LUTs (flow/synth.ys), because mapping them to the flops' LSR made 339
+  control sets and the heap placer could not legalize; this costs about
+  5,700 TRELLIS_COMB.
+* **Identical flops inside one unit can still be merged.** The hierarchy of
+  lanes, decoders, buffers and synchronizers is kept, so their copies stay
+  apart, but inside a unit synthesis merges flops with the same input even
+  with a keep attribute; two such merges were found by routing and fixed
+  with `keep_flop` (the SDRAM controller's reset and DQ release). Others may
+  remain.
 * **The shared async_fifo** (used in the network unit) asserts a reset into
   the partner domain asynchronously, and its flags are combinational, which
   limits it to about 166 to 170 MHz out of context. The spill buffer uses its
@@ -127,9 +165,11 @@ These are the known issues, each with its reason. Work has landed with them.
   gap the first frame after power-up, a reset or a restart off the old word
   grid can be lost, and a lane relocks after more than three net phase moves
   in one direction (about 37 ns of drift).
-* **Estimates exceeded:** the frame decoder takes 778 LUT4 against the 750
-  estimate, and the reorder buffers keep a line-end record per descriptor in
-  distributed RAM.
+* **Estimates exceeded:** the frame decoder takes 870 LUTs (LUT4, carry and
+  distributed RAM) against the 750 estimate, so the receive path takes all of
+  its 21,600; the reorder buffers take 9 EBRs each (8 for the byte-sliced
+  data ring), 167 EBRs in all against the requirement's estimate of 140, and
+  keep a line-end record per descriptor in distributed RAM.
 * **Assumptions not checked on hardware:** PLL_M keeps toggling when its
   reference is lost (the fabric selector needs both clocks running); the
   SDRAM and RGMII pin timing rests on assumed data-sheet figures (pin plan

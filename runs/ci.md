@@ -1,8 +1,27 @@
 # CI on a clean clone
 
+## Commit 17b940e
+
+`.ci/run` on a fresh clone of commit 17b940e, HOME an empty folder and the
+environment otherwise empty but for PATH, while four place-and-route runs of
+the whole device (`make pnr-seeds`) loaded the machine:
+
+| Stage | Result | Time, s |
+|---|---|---|
+| pinplan | pass | 0 |
+| lint | pass | 7 |
+| model-test | pass, 159 tests | 117 |
+| unit (receive, spill, network, sensor control and counters, alignment) | pass, 3 listed misses | 626 |
+| cosim (receive RTL against the model) | pass, 229 cases | 117 |
+| sim (10 short-frame cases) | pass | 69 |
+| synth (background) | pass | 424 |
+| pack (background, after synth) | pass | 27 |
+| mutate (background) | 4 of 4 planted faults caught | 929 |
+| total, wall clock | 9 passed, 0 failed | 936 (15 min 51 s with set-up) |
+
 ## Commit 3f7b862, stages side by side
 
-`.ci/run` now starts synthesis with packing, and the planted faults, in the
+`.ci/run` from this commit on starts synthesis with packing, and the planted faults, in the
 background, and runs the other stages in order meanwhile; it prints one
 result line per stage and a count at the end. It was run on a fresh clone of
 commit 3f7b862 (with this `.ci/run`), HOME an empty folder and the

@@ -1,9 +1,9 @@
 # Out-of-context timing of every unit, one run
 
-## RTL of commit c243324
+## RTL of commit 873f0ae
 
-`make ooc` on the RTL of commit c243324, seed 1, the five units side by side
-(10 min 56 s of wall clock, while four whole-device runs shared the machine).
+`make ooc` on the RTL of commit 873f0ae, seed 1, the five units side by side
+(12 min 13 s of wall clock, while four whole-device runs shared the machine).
 flow/ooc.sh now elaborates the hierarchy and removes `syn_useioff` before
 synthesis, because out of context there are no pin buffers for the SDRAM
 I/O registers; without that the spill buffer did not pack. Every clock
@@ -16,9 +16,9 @@ passes:
 | frame_decoder | 940 | 0 | clk_sensor | 107.01 | 130.14 |
 | align_array (16 reorder buffers and the merge) | 13,416 | 144 | clk_core | 107.01 | 117.80 |
 | | | | clk_sensor | 107.01 | 121.71 |
-| spill_buffer | 1,867 | 8 | clk_sdram | 178.03 | 193.99 |
-| | | | clk_core | 107.01 | 189.32 |
-| | | | clk_tx | 167.00 | 194.86 |
+| spill_buffer | 1,866 | 8 | clk_sdram | 178.03 | 192.57 |
+| | | | clk_core | 107.01 | 188.01 |
+| | | | clk_tx | 167.00 | 191.17 |
 | net_top | 4,385 | 5 | clk_rx | 167.00 | 184.74 |
 | | | | clk_tx | 167.00 | 178.38 |
 | | | | clk_core | 107.01 | 132.91 |
@@ -27,9 +27,10 @@ Against the run below: the frame decoder gained 19% from its registered
 header age and window flags, the alignment block lost 2,100 TRELLIS_COMB to
 the byte-sliced data rings and is placed without boxes, and the spill
 buffer's clk_tx now has a path inside the unit (block RAM into the output
-FIFO's entries) where it had none. The run before that fix, on the RTL of
-commit c16eed8, gave the spill buffer's clk_tx 157.9 MHz, a miss, with the
-skid slice's select after the block RAM.
+slice's entries) where it had none. A run on the RTL of commit c16eed8 gave
+the spill buffer's clk_tx 157.9 MHz, a miss, with the first slice's select
+after the block RAM; the same run on commit 387c40f, with the entries loaded
+through enables only, gave 194.86 MHz.
 
 ## RTL of commit 4f292ef
 

@@ -121,8 +121,5 @@ SDRAM and RGMII logic next to their pins, and the unconstrained placer mixes
 the units (picture below, colour per unit). The worst paths of the routed
 design cannot be given until a run routes.
 
-![Placement, heap placer, seed 1](placement-first.png)
-
-Colours: lane receivers orange, frame decoders light blue, reorder buffers
-green, alignment and merge dark orange, spill buffer blue, network pink,
-sensor control and counters yellow.
+The picture of this placement was replaced by that of the first routed run
+(runs/pnr-second.md), so that runs/ keeps one placement picture.

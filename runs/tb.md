@@ -189,12 +189,12 @@ the decoder's lock and acquisition rules (alias, faults), the unused words of
 a frame's last line, the value returned by a SOFT_RESET write, and the
 reassembly rule of the checker after lost frames.
 
-## Cases on the design of commit c243324
+## Cases on the design of commit 873f0ae
 
 With the hierarchy kept, the per-lane clk_sample reset synchronizers, the
 SDRAM I/O registers, the byte-sliced reorder buffers, the registered decoder
 windows and the spill output FIFO, `make sim` and `make sim-full` on the RTL
-of commit c243324:
+of commit 873f0ae:
 
 | Case | Result |
 |---|---|
