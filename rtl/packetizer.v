@@ -233,10 +233,13 @@ module packetizer (
                               (load_word && is_data);
     wire [7:0] buffer_index = (state == S_SETUP) ? 8'd0 : read_next;
 
-    // a fabric register behind the block RAM output, filled a cycle later
+    // A fabric register behind the block RAM output, filled a cycle later.
+    // The block RAM reads at the current address in every cycle, and
+    // buffer_copy takes the word read in the cycle of a buffer_read, so the
+    // read enable, which depends on the MAC's ready, does not have to reach
+    // the EBR.
     always @(posedge clk_tx) begin
-        if (buffer_read)
-            buffer_word <= payload[{send_half, buffer_index}];
+        buffer_word <= payload[{send_half, buffer_index}];
         if (buffer_copy)
             next_word <= buffer_word;
     end

@@ -73,7 +73,8 @@ module spill_buffer #(
         .rd_data(write_out),
         .rd_empty(write_empty),
         .rd_level(write_level),
-        .rd_flushing(write_out_flushing)
+        .rd_flushing(write_out_flushing),
+        .rd_partner_flushing()
     );
 
     // read FIFO
@@ -100,7 +101,8 @@ module spill_buffer #(
         .rd_data(read_out),
         .rd_empty(read_empty),
         .rd_level(),
-        .rd_flushing(read_out_flushing)
+        .rd_flushing(),
+        .rd_partner_flushing(read_out_flushing)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 

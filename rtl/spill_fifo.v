@@ -22,7 +22,9 @@ module spill_fifo #(
     output wire [WIDTH-1:0]     rd_data,
     output reg                  rd_empty,
     output reg  [ADDR_BITS:0]   rd_level,
-    output wire                 rd_flushing
+    output wire                 rd_flushing,
+    // the write side's part of rd_flushing alone, a flop
+    output wire                 rd_partner_flushing
 );
 
     localparam DEPTH = 1 << ADDR_BITS;
@@ -56,6 +58,7 @@ module spill_fifo #(
 
     assign wr_flushing = wr_rst | wr_sees_rd_rst;
     assign rd_flushing = rd_rst | rd_sees_wr_rst;
+    assign rd_partner_flushing = rd_sees_wr_rst;
 
     // Write side. Each pointer keeps its successor in a register, so a push
     // only steers muxes and the full flag is a choice between two compares.

@@ -18,6 +18,8 @@ module spill_output (
     output wire        fifo_pop,
     input  wire [63:0] fifo_data,
     input  wire        fifo_empty,
+    // the read FIFO's flush from its write side; a flush from this side is
+    // rst_tx, which clears the slice asynchronously anyway
     input  wire        fifo_flushing,
 
     // to the controller, steady while the read FIFO is flushed

@@ -7,11 +7,12 @@ seed=${SEED:-1}
 mkdir -p "$out"
 
 rtl=""
-for f in spill_buffer spill_fifo spill_input spill_output sdram_ctrl sync_bits gray_to_bin; do
+for f in spill_buffer spill_fifo spill_input spill_output sdram_ctrl keep_flop sync_bits gray_to_bin; do
     rtl="$rtl $root/rtl/$f.v"
 done
 
-yosys -q -l "$out/synth.log" -p "read_verilog $rtl; synth_ecp5 -nowidelut -top spill_buffer -json $out/spill_buffer.json; tee -q -o $out/synth_stat.txt stat"
+# out of context there are no pin buffers, so the I/O registers stay in the fabric
+yosys -q -l "$out/synth.log" -p "read_verilog $rtl; hierarchy -top spill_buffer; setattr -unset syn_useioff */w:*; synth_ecp5 -nowidelut -top spill_buffer -json $out/spill_buffer.json; tee -q -o $out/synth_stat.txt stat"
 
 # --freq is the target of clk_sdram, and the pre-pack script sets every clock by name
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
