@@ -53,7 +53,7 @@ and Icarus Verilog 13, with Python 3.11 and pytest.
 
 ## Status
 
-Figures in this section come from the RTL of commit 873f0ae (the last change to
+Figures in this section come from the RTL of commit 6908af7 (the last change to
 rtl/) and the run records named in each row; a record gives the commit of
 every figure it holds.
 
@@ -69,13 +69,13 @@ every figure it holds.
 | Unit suites: receive, alignment, spill, network, sensor control and counters | pass, 3 listed misses | tests/known_misses.tsv |
 | Murphi models of the alignment, buffer reset, register and pipeline protocols | no error, each under 5 minutes | runs/model-checking.md |
 | Pin plan checked against the Trellis database (131 ports, 168 pins) | pass | constraints/pinplan.py |
-| Synthesis of the whole design, synth_ecp5 -nowidelut | 38,325 LUT4, 3,768 CCU2C, 626 distributed-RAM cells, 43,047 FF, 167 EBR | `make synth` |
+| Synthesis of the whole design, synth_ecp5 -nowidelut | 38,326 LUT4, 3,764 CCU2C, 626 distributed-RAM cells, 43,047 FF, 167 EBR | `make synth` |
 | Out-of-context timing at a third above each clock: lane receiver, frame decoder, reorder buffers with merge, spill buffer and SDRAM controller, network | every clock met | runs/ooc-all.md |
-| Place and route of the whole device, real I/O, every clock at its target | routes on every seed; seeds 3 and 4 of four meet every clock; the release bitstream is seed 4's, worst margin +7.9% (clk_sensor 86.35 MHz against 80) | runs/pnr-second.md |
-| CI on a clean clone (commit 17b940e) | 9 of 9 stages pass in 15 min 51 s | runs/ci.md |
+| Place and route of the whole device, real I/O, every clock at its target | all four seeds of `make pnr-seeds` route and meet every clock; the release bitstream is seed 3's, worst margin +8.4% (clk_sensor 86.70 MHz against 80); the thinnest seed has +1.7% (clk_sdram) | runs/pnr-second.md |
+| CI on a clean clone (commit 6908af7) | 9 of 9 stages pass in 16 min 41 s | runs/ci.md |
 | Planted faults in CI (three in RTL, one in constraints) | 4 of 4 caught | tests/mutations.tsv |
 
-Utilization after placement (seed 4): 52,188 TRELLIS_COMB (62.4%), 42,959
+Utilization after placement (seed 3): 52,173 TRELLIS_COMB (62.4%), 42,959
 FF (51.4%), 167 of 208 EBR (80.3%), 626 distributed-RAM cells, 131 I/O, 104
 I/O logic cells, 3 of 4 PLLs.
 
@@ -83,9 +83,12 @@ CI (`.ci/run`) runs the pin plan check, lint, model tests, the unit suites,
 the receive co-simulation, the short-frame cases, synthesis, packing and the
 planted-fault check. It does not place and route: a bitstream comes from
 `make pnr` or `make pnr-seeds`, outside CI; a seed took 22 to 41 minutes in
-the recorded runs, depending on what else ran on the machine.
+the recorded runs, depending on what else ran on the machine. The out-of-context
+figures are from commit 873f0ae; of the two units changed after it, the
+spill buffer was run alone again (runs/ooc-all.md) and the network unit was
+not.
 
-![Placement, seed 4 of make pnr-seeds](runs/placement-second.png)
+![Placement, seed 3 of make pnr-seeds](runs/placement-second.png)
 
 Colours: lane receivers orange, frame decoders light blue, reorder buffers
 green, alignment and merge dark orange, spill buffer blue, network pink,
@@ -95,13 +98,15 @@ sensor control and counters yellow.
 
 These are the known issues, each with its reason. Work has landed with them.
 
-* **Timing closure depends on the seed.** Of the four seeds of `make pnr-seeds`, seeds 3 and 4 meet every clock and seeds 1 and 2 miss clk_tx by 3.1 and 3.6% (runs/pnr-second.md). In seed 1 the clk_tx domain reset reaches the spill output slice through the read FIFO's flush signal across 78 tiles; in seed 2 a packetizer flop drives its payload EBR 47 tiles away. The margins are thin where
-  the placement stretches a unit: the SDRAM controller's issue logic along
-  the top edge (clk_sdram, 6.5 to 7.6 ns against 7.5 over the last rounds),
-  the block RAM outputs of the spill read FIFO and of the packetizer
-  (clk_tx), a stretched frame decoder (clk_sensor) and buffer EBRs far from
-  their read registers (clk_core). `make pnr-seeds` keeps the best seed that
-  meets every clock and fails when none does.
+* **Timing margins are thin in places.** All four seeds of `make pnr-seeds`
+  meet every clock, but the thinnest seed has 1.7% on clk_sdram, and the
+  round before this one met every clock on two seeds of four
+  (runs/pnr-second.md). The margins are thin where the placement stretches
+  a unit: the SDRAM controller's issue logic along the top edge
+  (clk_sdram), the register engine's bus across the network area
+  (clk_core), a stretched frame decoder (clk_sensor) and the block RAMs of
+  the network and spill FIFOs (clk_tx). `make pnr-seeds` keeps the best
+  seed that meets every clock and fails when none does.
 * **The static placer is not used.** The plan names `--placer static` for
   `make pnr`; on this design it stops with 23.7% of the block RAMs
   overlapping (three attempts, runs/pnr-first.md and runs/pnr-second.md), so
@@ -111,12 +116,12 @@ These are the known issues, each with its reason. Work has landed with them.
   nextpnr reports no hold figures for this device, and its set_false_path
   has no effect, so the crossings of the clocks chapter are not constrained;
   it lists each crossing's worst path, and only the clk_sdram_read to
-  clk_sdram crossing was read against its budget (1.34 ns against 6.09, one
-  run).
+  clk_sdram crossing was read against its budget (1.34 to 1.62 ns against
+  6.09).
 * **SDRAM read capture is in the fabric.** An ECP5 I/O cell has one clock for
   its input and output registers, and the DQ output and tristate registers
   use clk_sdram, so the capture registers on clk_sdram_read are fabric
-  flops. The routed pin-to-register delays spread by up to 1.2 ns between
+  flops. The routed pin-to-register delays spread by up to 1.4 ns between
   DQ pins, more than the 0.5 ns the pin plan chapter assumes, which comes off
   the read window's margins (1.36 and 1.24 ns). The capture phase has not
   been set from routed delays.
@@ -154,8 +159,8 @@ These are the known issues, each with its reason. Work has landed with them.
 * **Identical flops inside one unit can still be merged.** The hierarchy of
   lanes, decoders, buffers and synchronizers is kept, so their copies stay
   apart, but inside a unit synthesis merges flops with the same input even
-  with a keep attribute; two such merges were found by routing and fixed
-  with `keep_flop` (the SDRAM controller's reset and DQ release). Others may
+  with a keep attribute; one such merge, the SDRAM controller's reset with
+  the FIFOs' copy, was found by routing and fixed with `keep_flop`. Others may
   remain.
 * **The shared async_fifo** (used in the network unit) asserts a reset into
   the partner domain asynchronously, and its flags are combinational, which

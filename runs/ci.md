@@ -1,5 +1,24 @@
 # CI on a clean clone
 
+## Commit 6908af7
+
+`.ci/run` on a fresh clone of commit 6908af7, HOME an empty folder and the
+environment otherwise empty but for PATH, while four place-and-route runs of
+the whole device (`make pnr-seeds`) loaded the machine:
+
+| Stage | Result | Time, s |
+|---|---|---|
+| pinplan | pass | 0 |
+| lint | pass | 7 |
+| model-test | pass, 159 tests | 119 |
+| unit (receive, spill, network, sensor control and counters, alignment) | pass, 3 listed misses | 650 |
+| cosim (receive RTL against the model) | pass, 229 cases | 127 |
+| sim (10 short-frame cases) | pass | 72 |
+| synth (background) | pass | 417 |
+| pack (background, after synth) | pass | 30 |
+| mutate (background) | 4 of 4 planted faults caught | 987 |
+| total, wall clock | 9 passed, 0 failed | 987 (16 min 41 s with set-up) |
+
 ## Commit 17b940e
 
 `.ci/run` on a fresh clone of commit 17b940e, HOME an empty folder and the

@@ -32,6 +32,12 @@ the spill buffer's clk_tx 157.9 MHz, a miss, with the first slice's select
 after the block RAM; the same run on commit 387c40f, with the entries loaded
 through enables only, gave 194.86 MHz.
 
+The spill buffer alone on the RTL of commit 6908af7 (flush and payload
+changes), with tests/unit/spill/ooc.sh, seed 1: clk_sdram 188.57 MHz
+against 178.03, clk_tx 195.05 against 167.00, clk_core 195.35 against
+107.01. The network unit, whose packetizer also changed in that commit, was
+not run alone again.
+
 ## RTL of commit 4f292ef
 
 `make ooc` (flow/ooc.sh) synthesizes each unit alone and places and routes it

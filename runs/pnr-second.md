@@ -19,6 +19,7 @@ stands from commit 3f7b862 on: synchronous set and reset kept in LUTs):
 | n4 | c16eed8 | SDRAM controller reset kept apart from the FIFOs' copy; decoder lanes' header age and window flags registered |
 | n5 | 387c40f | Spill output slice as a two-entry register FIFO loaded through enables |
 | n6 | 873f0ae | Output register after the slice's entries; one DQ release flop per byte |
+| n7 | 6908af7 | The spill slice's flush without the clk_tx reset; the packetizer's payload RAM reads every cycle |
 
 ## Static placer, n1, seed 1: stopped, no placement
 
@@ -212,6 +213,8 @@ In e2 clk_sdram misses by 0.7% in the controller's issue logic
 
 ## Heap placer, n6 (`make pnr-seeds`): two of four seeds meet every clock
 
+The bitstreams of this round were replaced by the next round's.
+
 `make pnr-seeds` on the RTL of commit 873f0ae, the four seeds side by side
 while CI ran on a clean clone on the same machine (41 minutes in all; HeAP
 1,000 to 1,380 s and router2 320 to 360 s per seed). Routed Fmax, MHz:
@@ -278,7 +281,65 @@ Utilization of seed 4 (after packing):
 | EHXPLLL | 3 | 4 | 75.0 |
 | DCCA | 10 | 56 | 17.9 |
 
-![Placement, n6, seed 4](placement-second.png)
+## Heap placer, n7 (`make pnr-seeds`): every seed meets every clock
+
+Fix for the two clk_tx misses of n6: the output slice takes only the write
+side's part of the read FIFO's flush (a flop; its own side's reset is
+`rst_tx`, which already clears the slice asynchronously), and the
+packetizer's payload RAM reads at its address in every cycle, so that its
+read enable, which depends on the MAC's ready, no longer reaches the EBR
+(`buffer_copy` still takes only the word of a read cycle).
+
+`make pnr-seeds` on the RTL of commit 6908af7, the four seeds side by side
+while CI ran on a clean clone on the same machine (40 minutes in all; HeAP
+745 to 873 s and router2 307 to 351 s per seed). Routed Fmax, MHz:
+
+| Seed | clk_sensor | clk_sample | clk_core | clk_sdram | clk_tx | rgmii_rxc | clk_lo |
+|---|---|---|---|---|---|---|---|
+| target | 80 | 160 | 80 | 133.33 | 125 | 125 | 25 |
+| 1 | 82.45 | 324.68 | 100.83 | 136.44 | 129.55 | 173.40 | 130.55 |
+| 2 | 91.27 | 353.86 | 84.39 | 150.72 | 133.39 | 158.93 | 140.49 |
+| 3 | 86.70 | 356.00 | 96.34 | 149.52 | 136.67 | 165.76 | 145.58 |
+| 4 | 98.04 | 313.77 | 93.45 | 135.61 | 128.02 | 163.45 | 147.08 |
+
+tools/pick_seed.py:
+
+```
+| build/pnr/seed1 | $glbnet$clk_sdram | +2.3% | meets every clock |
+| build/pnr/seed2 | $glbnet$clk_core | +5.5% | meets every clock |
+| build/pnr/seed3 | clk_sensor | +8.4% | meets every clock |
+| build/pnr/seed4 | $glbnet$clk_sdram | +1.7% | meets every clock |
+pick_seed: build/pnr/seed3 (worst margin +8.4%) -> build/pnr/concentrator.bit
+```
+
+The worst path of each clock in seed 3, the release bitstream:
+
+| Clock | Path | Delay, ns | Cause |
+|---|---|---|---|
+| clk_sensor | decoder 14, lane `read_index0` through the data checker to `decoded_desc` | 11.53 (9.88 routing, 8 cells) | decoder stretched, a 28-tile route |
+| clk_sdram | controller `group_burst` to `slot_on` | 6.69 (4.71 routing, 8 cells) | issue logic |
+| clk_tx | the register engine's reply FIFO read pointer to its EBR | 7.32 (5.67 routing, 7 cells) | Gray pointer logic into the EBR address |
+| clk_core | register engine `bus_wdata` to a JTAG master's vector RAM output register | 10.38 (8.73 routing, 8 cells) | register bus across the network area |
+| rgmii_rxc | MAC receive logic next to the RGMII pins | 6.03 (5.28 routing, 3 cells) | routing inside the MAC; 33% margin |
+| clk_sample | a lane's gearbox toggle synchronizer to `write_half` | 2.81 (2.05 routing, 3 cells) | local; 122% margin |
+
+The thinnest margins of the other seeds are clk_sdram in seeds 1 and 4 (the
+controller's issue logic, `burst_go` and `group_bank` to `a_q`, 7.33 and
+7.37 ns) and clk_core in seed 2 (the register engine's `bus_addr` to
+`chip_enable`, 11.85 ns). In seed 4 the worst clk_core path is again the
+domain reset `rst_core` into a buffer's reset synchronizer (10.70 ns), an
+asynchronous assertion that nextpnr times as a path.
+
+Other figures of seed 3: the SDRAM DQ input routes are 0.75 to 2.17 ns, a
+spread of 1.4 ns; the clk_sdram_read to clk_sdram crossing takes 1.59 ns
+against its 6.09 ns budget.
+
+Utilization of seed 3 (after packing): TRELLIS_COMB 52,173 (62.4%),
+TRELLIS_FF 42,959 (51.4%), DP16KD 167 of 208 (80.3%), TRELLIS_RAMW 626,
+TRELLIS_IO 131, IOLOGIC 47 and SIOLOGIC 57, EHXPLLL 3 of 4, DCCA 10.
+ecppack wrote each seed's bitstream (1.55 MB compressed).
+
+![Placement, n7, seed 3](placement-second.png)
 
 Colours: lane receivers orange, frame decoders light blue, reorder buffers
 green, alignment and merge dark orange, spill buffer blue, network pink,

@@ -211,4 +211,6 @@ of commit 873f0ae:
 | full_basic (full-size frames) | pass |
 
 The receive co-simulation passed all 229 cases on the decoder of commit
-c16eed8 (the last change to the receive RTL).
+c16eed8 (the last change to the receive RTL). On commit 6908af7 (spill
+flush and packetizer read changes) the ten short-frame cases passed in the
+clean-clone CI run (runs/ci.md), and full_basic passed in `make sim-full`.
