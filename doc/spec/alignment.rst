@@ -61,10 +61,11 @@ The data ring has 1,536 lines in eight byte slices, each one EBR in 2,048 x 9
 mode: byte k of every line is in slice k at the line's address, so an EBR
 takes 8 of the 64 write bits and gives 8 of the 64 read bits. Line 1,535 is
 followed by line 0. The ninth bit and the top 512 addresses of each EBR are
-unused. Three banks of 512 x 36 EBRs (six EBRs, one fewer per buffer) would
+unused. Three banks of 512 x 36 EBRs (six EBRs, two fewer per buffer) would
 need a 3:1 select between 192 EBR outputs and ``line_data``, and 192 write
-inputs; in the first routed attempts at the whole device those nets were the
-most congested of all (place and route record).
+inputs; in the attempts to route the whole device with them, whose routing
+did not converge, those nets were the most congested of all (place and
+route record).
 
 Descriptors
 ~~~~~~~~~~~

@@ -108,7 +108,12 @@ Reading and releasing
 The controller reads committed words in order into the read FIFO, but only
 when the FIFO has room for the whole group, counting words already on their
 way. The packetizer takes words with ``rd_valid`` and ``rd_ready``, and each
-transfer moves the read position on by one.
+transfer moves the read position on by one. Between the read FIFO and the
+packetizer sits a register slice of two entries and an output register, so
+that neither the block RAM output nor the packetizer's logic on ``rd_data``
+shares a cycle with the other; a word reaches ``rd_data`` two clk_tx cycles
+after it leaves the FIFO, and a flush of the read FIFO from the clk_sdram side
+empties the slice.
 
 ``rd_commit`` releases every word transferred up to and including the cycle
 in which it is high. The packetizer must raise it only at an event boundary,
