@@ -83,10 +83,7 @@ CI (`.ci/run`) runs the pin plan check, lint, model tests, the unit suites,
 the receive co-simulation, the short-frame cases, synthesis, packing and the
 planted-fault check. It does not place and route: a bitstream comes from
 `make pnr` or `make pnr-seeds`, outside CI; a seed took 22 to 41 minutes in
-the recorded runs, depending on what else ran on the machine. The out-of-context
-figures are from commit 873f0ae; of the two units changed after it, the
-spill buffer was run alone again (runs/ooc-all.md) and the network unit was
-not.
+the recorded runs, depending on what else ran on the machine.
 
 ![Placement, seed 3 of make pnr-seeds](runs/placement-second.png)
 

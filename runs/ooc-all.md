@@ -1,9 +1,9 @@
 # Out-of-context timing of every unit, one run
 
-## RTL of commit 873f0ae
+## RTL of commit 6908af7
 
-`make ooc` on the RTL of commit 873f0ae, seed 1, the five units side by side
-(12 min 13 s of wall clock, while four whole-device runs shared the machine).
+`make ooc` on the RTL of commit 6908af7, seed 1, the five units side by side
+(11 min 4 s of wall clock).
 flow/ooc.sh now elaborates the hierarchy and removes `syn_useioff` before
 synthesis, because out of context there are no pin buffers for the SDRAM
 I/O registers; without that the spill buffer did not pack. Every clock
@@ -16,12 +16,12 @@ passes:
 | frame_decoder | 940 | 0 | clk_sensor | 107.01 | 130.14 |
 | align_array (16 reorder buffers and the merge) | 13,416 | 144 | clk_core | 107.01 | 117.80 |
 | | | | clk_sensor | 107.01 | 121.71 |
-| spill_buffer | 1,866 | 8 | clk_sdram | 178.03 | 192.57 |
-| | | | clk_core | 107.01 | 188.01 |
-| | | | clk_tx | 167.00 | 191.17 |
-| net_top | 4,385 | 5 | clk_rx | 167.00 | 184.74 |
-| | | | clk_tx | 167.00 | 178.38 |
-| | | | clk_core | 107.01 | 132.91 |
+| spill_buffer | 1,870 | 8 | clk_sdram | 178.03 | 188.57 |
+| | | | clk_core | 107.01 | 195.35 |
+| | | | clk_tx | 167.00 | 195.05 |
+| net_top | 4,400 | 5 | clk_rx | 167.00 | 187.90 |
+| | | | clk_tx | 167.00 | 173.82 |
+| | | | clk_core | 107.01 | 124.07 |
 
 Against the run below: the frame decoder gained 19% from its registered
 header age and window flags, the alignment block lost 2,100 TRELLIS_COMB to
@@ -32,11 +32,10 @@ the spill buffer's clk_tx 157.9 MHz, a miss, with the first slice's select
 after the block RAM; the same run on commit 387c40f, with the entries loaded
 through enables only, gave 194.86 MHz.
 
-The spill buffer alone on the RTL of commit 6908af7 (flush and payload
-changes), with tests/unit/spill/ooc.sh, seed 1: clk_sdram 188.57 MHz
-against 178.03, clk_tx 195.05 against 167.00, clk_core 195.35 against
-107.01. The network unit, whose packetizer also changed in that commit, was
-not run alone again.
+On the RTL of commit 873f0ae (before the spill flush and packetizer read
+changes) the same run gave the spill buffer 192.57, 188.01 and 191.17 MHz
+(clk_sdram, clk_core, clk_tx) and the network unit 184.74, 178.38 and
+132.91 MHz (clk_rx, clk_tx, clk_core); the other units are unchanged.
 
 ## RTL of commit 4f292ef
 
