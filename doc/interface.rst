@@ -167,6 +167,20 @@ Address  Name              Acc.  Reset       Domain      Fields and side effects
                                                          clk_sdram, 3 clk_tx, 4 clk_rx
 0x0032   SLOT_NUMBER       RO    live        clk_sensor  Current slot number of the frame timer
 0x0033   SPILL_USED        RO    live        clk_core    23:0 64-bit words in use in the spill ring
+0x0040   MDIO_COMMAND      WO    0           clk_core    Starts a clause 22 frame: 15:0 write data,
+                                                         20:16 register, 25:21 PHY address, 26
+                                                         write (1) or read (0). Accepted only when
+                                                         idle. Reads return 0
+0x0041   MDIO_STATUS       RO    0           clk_core    0 busy, 1 done (set at the end of a frame,
+                                                         cleared by an accepted command), 2 PHY
+                                                         held in reset, 15:8 commands ignored
+                                                         while busy, wrapping
+0x0042   MDIO_READ_DATA    RO    0           clk_core    15:0 data of the last read, 16 the PHY
+                                                         drove the turnaround bit low
+0x0043   MDIO_DIVIDER      RW    16          clk_core    7:0 MDC half period in clk_core cycles. A
+                                                         value below 16 is stored as 16, so MDC is
+                                                         at most 2.5 MHz
+0x0044   PHY_RESET         RW    0           clk_core    Bit 0 holds phy_rst_n low while set
 =======  ================  ====  ==========  ==========  ===========================================
 
 Side effects and timing of the global registers:
@@ -183,6 +197,23 @@ Side effects and timing of the global registers:
   loaded between frames, so no frame mixes old and new values. The reply to
   the request that writes them still leaves with the old ones.
 * ``SPILL_USED`` is 8,388,608 minus ``spill_free``.
+* An MDIO frame is 64 MDC periods: 32 ones of preamble, start 01, opcode
+  10 for a read or 01 for a write, PHY and register address, turnaround and
+  16 data bits, most significant bit first. MDIO changes after the MDC falling
+  edge and the PHY samples it on the rising edge. On a read the master
+  releases MDIO for the turnaround and samples the PHY's bits on the MDC
+  rising edge that follows the one after which the PHY drove them. The
+  frame takes 64 x 2 x MDIO_DIVIDER clk_core cycles, 25.6 us at the reset
+  value, and MDC idles low between frames.
+* A command while busy is ignored and counted in MDIO_STATUS 15:8, like a
+  JTAG start. A write to MDIO_DIVIDER while busy is not done, and the reply
+  (status 0) shows the unchanged value. A clk_core reset ends a frame at
+  once, releases MDIO and returns MDIO_STATUS and MDIO_READ_DATA to 0.
+  MDIO_DIVIDER and PHY_RESET are configuration and keep their values.
+* phy_rst_n is low for 10 ms after PLL_L locks at power-up, and after that
+  while PHY_RESET bit 0 is set. MDIO_STATUS bit 2 shows it low for either
+  reason. A command while the PHY is in reset still runs on the wires, and a
+  read then returns what the pull-up gives (0xFFFF, bit 16 clear).
 
 Per-chip registers
 ------------------
