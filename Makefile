@@ -8,7 +8,7 @@ DEVICE := --85k --package CABGA381 --speed 8
 SEED ?= 1
 CASES ?= basic gaps alias faults master_loss master_slow_lock overload resets registers reset_regs
 
-.PHONY: ci lint pinplan model-test unit cosim sim sim-full synth pack pnr pnr-seeds model ooc mutate results clean
+.PHONY: ci lint pinplan model-test unit cosim sim sim-full synth pack release-pnr explore-pnr explore-seeds model ooc mutate results clean
 
 SUITE := $(PYTHON) tools/run_suite.py
 UNITS ?= rx spill net sensor align
@@ -64,35 +64,56 @@ pack: build/synth/concentrator.json
 		--pack-only --report build/pack/report.json -l build/pack/nextpnr.log
 	$(PYTHON) tools/utilization.py build/pack/report.json
 
-# place and route of the whole device. The heap placer: the static placer
-# does not legalize this many block RAMs (runs/pnr-first.md). Timing misses
-# are allowed through nextpnr so that every run leaves its report and
-# bitstream; timing_report.py then fails the target on a missed clock.
-PNR_DIR = build/pnr/seed$(SEED)
-pnr: build/synth/concentrator.json
-	@mkdir -p $(PNR_DIR)
-	$(STAGE) pnr-seed$(SEED) --inputs build/synth/concentrator.json constraints/concentrator.lpf \
-		--outputs $(PNR_DIR)/concentrator.config $(PNR_DIR)/report.json $(PNR_DIR)/routed.json -- \
-		nextpnr-ecp5 $(DEVICE) --json build/synth/concentrator.json \
-		--lpf constraints/concentrator.lpf \
-		--placer heap --router router2 --seed $(SEED) --timing-allow-fail \
-		--report $(PNR_DIR)/report.json --detailed-timing-report \
-		--write $(PNR_DIR)/routed.json --textcfg $(PNR_DIR)/concentrator.config \
-		-l $(PNR_DIR)/nextpnr.log
-	ecppack --compress $(PNR_DIR)/concentrator.config $(PNR_DIR)/concentrator.bit
-	$(PYTHON) tools/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
-	$(PYTHON) tools/timing_report.py $(PNR_DIR)/report.json
+# release place and route: the committed seed and three others, without
+# --timing-allow-fail, all four reported. The release fails when the committed
+# seed misses a clock or when all three others do. The heap placer, because
+# the static placer does not legalize this many block RAMs (runs/pnr-first.md).
+RELEASE_SEED := 3
+OTHER_SEEDS := 1 2 4
+PNR_FLAGS = $(DEVICE) --json build/synth/concentrator.json --lpf constraints/concentrator.lpf \
+	--placer heap --router router2 --detailed-timing-report
 
-# four seeds side by side; a seed that misses a clock fails its own target, and
-# the release bitstream is the one with the largest worst margin among those
-# that meet every clock
-pnr-seeds: build/synth/concentrator.json
-	-$(MAKE) -k -j4 pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4
-	$(PYTHON) tools/pick_seed.py --out build/pnr/concentrator.bit \
-		build/pnr/seed1 build/pnr/seed2 build/pnr/seed3 build/pnr/seed4
+release-pnr: build/synth/concentrator.json
+	-$(MAKE) -k -j4 $(foreach seed,$(RELEASE_SEED) $(OTHER_SEEDS),release-seed-$(seed))
+	$(PYTHON) tools/release_seeds.py --release $(RELEASE_SEED) \
+		$(foreach seed,$(RELEASE_SEED) $(OTHER_SEEDS),build/release/seed$(seed))
+	ecppack --compress build/release/seed$(RELEASE_SEED)/concentrator.config \
+		build/release/concentrator.bit
+	$(PYTHON) tools/placement_png.py build/release/seed$(RELEASE_SEED)/routed.json \
+		build/release/placement.png
+	$(PYTHON) tools/timing_report.py build/release/seed$(RELEASE_SEED)/report.json
 
-pnr-seed-%: build/synth/concentrator.json
-	$(MAKE) pnr SEED=$*
+release-seed-%: build/synth/concentrator.json
+	@mkdir -p build/release/seed$*
+	$(STAGE) release-seed$* --inputs build/synth/concentrator.json constraints/concentrator.lpf \
+		--outputs build/release/seed$*/nextpnr.log -- \
+		nextpnr-ecp5 $(PNR_FLAGS) --seed $* \
+		--report build/release/seed$*/report.json --write build/release/seed$*/routed.json \
+		--textcfg build/release/seed$*/concentrator.config -l build/release/seed$*/nextpnr.log
+
+# exploratory place and route: timing misses are allowed through nextpnr so
+# that a failed run still leaves its report, routed netlist and bitstream;
+# timing_report.py then fails the target on a missed clock. Not a release run.
+EXPLORE_DIR = build/explore/seed$(SEED)
+explore-pnr: build/synth/concentrator.json
+	@mkdir -p $(EXPLORE_DIR)
+	$(STAGE) explore-seed$(SEED) --inputs build/synth/concentrator.json constraints/concentrator.lpf \
+		--outputs $(EXPLORE_DIR)/concentrator.config $(EXPLORE_DIR)/report.json $(EXPLORE_DIR)/routed.json -- \
+		nextpnr-ecp5 $(PNR_FLAGS) --seed $(SEED) --timing-allow-fail \
+		--report $(EXPLORE_DIR)/report.json --write $(EXPLORE_DIR)/routed.json \
+		--textcfg $(EXPLORE_DIR)/concentrator.config -l $(EXPLORE_DIR)/nextpnr.log
+	ecppack --compress $(EXPLORE_DIR)/concentrator.config $(EXPLORE_DIR)/concentrator.bit
+	$(PYTHON) tools/placement_png.py $(EXPLORE_DIR)/routed.json $(EXPLORE_DIR)/placement.png
+	$(PYTHON) tools/timing_report.py $(EXPLORE_DIR)/report.json
+
+# four exploratory seeds side by side, with the seed that did best
+explore-seeds: build/synth/concentrator.json
+	-$(MAKE) -k -j4 explore-seed-1 explore-seed-2 explore-seed-3 explore-seed-4
+	$(PYTHON) tools/pick_seed.py --out build/explore/concentrator.bit \
+		build/explore/seed1 build/explore/seed2 build/explore/seed3 build/explore/seed4
+
+explore-seed-%: build/synth/concentrator.json
+	$(MAKE) explore-pnr SEED=$*
 
 # every unit alone at a third above its clocks, outside CI
 ooc:
@@ -107,7 +128,7 @@ mutate:
 	$(PYTHON) tools/mutate.py run
 
 # every result from committed files
-results: pinplan lint model-test unit cosim sim sim-full synth pack pnr-seeds model ooc
+results: pinplan lint model-test unit cosim sim sim-full synth pack release-pnr model ooc
 
 clean:
 	rm -rf build/*

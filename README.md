@@ -43,8 +43,8 @@ and Icarus Verilog 13, with Python 3.11 and pytest.
 | `make sim-full` | The full-size frame case, outside CI |
 | `make synth` | synth_ecp5 of the whole design |
 | `make pack` | nextpnr's packer on the synthesized design, with utilization |
-| `make pnr SEED=n` | Place and route of the whole device (heap placer, router2), bitstream, placement picture and timing summary; fails on a missed clock |
-| `make pnr-seeds` | Seeds 1 to 4 side by side; keeps the bitstream of the seed with the largest worst margin among those that meet every clock (build/pnr/concentrator.bit) |
+| `make release-pnr` | Release place and route (heap placer, router2, no `--timing-allow-fail`) of the committed seed (`RELEASE_SEED` in the Makefile) and three others side by side, a table of every clock of all four, the bitstream, placement picture and timing summary of the committed seed; fails when the committed seed misses a clock or all three others do |
+| `make explore-pnr SEED=n`, `make explore-seeds` | Exploratory place and route with `--timing-allow-fail`, so a failed run keeps its report; not a release run |
 | `make ooc` | Every unit alone at a third above its clocks |
 | `make model` | Murphi protocol models, outside CI |
 | `make results` | Every result from the committed files |
