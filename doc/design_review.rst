@@ -184,3 +184,21 @@ budgeted with assumed figures in the pin plan.
        request equal to the last executed one gets the stored reply without
        being executed.
      - formal/murphi/registers.m, tests/cases/registers
+   * - 15
+     - The SDRAM read window loses its margin to the routed input spread
+     - The read data were captured in fabric flops on clk_sdram_read. The
+       routed pin-to-register delays of the DQ pins spread by up to 1.4 ns
+       between pins, against the 0.5 ns the read budget allowed, which takes
+       most of the 1.36 and 1.24 ns margins, and the spread changes with
+       every placement. The PLL also gave clk_sdram_read 180 degrees where
+       the clock chapter gives 67.5, which put the capture edge 0.1 ns past
+       the end of the window.
+     - Major
+     - Read data are captured in the DQ pins' I/O cells on clk_sdram, next to
+       the output and tristate registers of the same pins, so the input path
+       no longer depends on the placement. The SDRAM clock comes from a PLL_L
+       output 150 degrees after clk_sdram, which centres the read window on
+       the capture edge (margins 1.27 and 1.33 ns) and keeps 1.03 and 2.98
+       ns on the write path.
+     - Spill unit bench and top-level testbench at both ends of the window
+       (runs/sdram-window.md), harness self-test read_phase fault

@@ -35,7 +35,7 @@ run_unit frame_decoder frame_decoder static "clk_sensor=107" \
 run_unit align align_array heap "clk_sensor=107 clk_core=107" \
     align_array align_merge merge_tree merge_fifo reorder_buffer sync_bits gray_to_bin reset_sync \
     > "$out/align.result" &
-run_unit spill spill_buffer static "clk_sdram=178 clk_sdram_read=178 clk_core=107 clk_tx=167" \
+run_unit spill spill_buffer static "clk_sdram=178 clk_core=107 clk_tx=167" \
     spill_buffer spill_fifo spill_input spill_output sdram_ctrl keep_flop sync_bits gray_to_bin > "$out/spill.result" &
 run_unit network net_top static "clk_tx=167 clk_rx=167 clk_core=107" \
     net_top packetizer mac_tx mac_rx reg_engine global_regs net_config_sync crc32_byte async_fifo \

@@ -8,7 +8,7 @@ module clock_gen (
     output wire clk_master,
     output wire clk_core,
     output wire clk_sdram,
-    output wire clk_sdram_read,
+    output wire clk_sdram_out,
     output wire clk_tx,
     output wire clk_tx90,
     output wire clk_sensor,
@@ -38,14 +38,14 @@ module clock_gen (
         .CLKI_DIV(5), .CLKFB_DIV(16), .FEEDBK_PATH("CLKOP"),
         .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(10), .CLKOP_CPHASE(9), .CLKOP_FPHASE(0),
         .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(6), .CLKOS_CPHASE(5), .CLKOS_FPHASE(0),
-        .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(6), .CLKOS2_CPHASE(8), .CLKOS2_FPHASE(0),
+        .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(6), .CLKOS2_CPHASE(7), .CLKOS2_FPHASE(4),
         .CLKOS3_ENABLE("ENABLED"), .CLKOS3_DIV(5), .CLKOS3_CPHASE(4), .CLKOS3_FPHASE(0)
     ) u_pll_local (
         .CLKI(clk_lo_pin), .CLKFB(clk_core),
         .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
         .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
         .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-        .CLKOP(clk_core), .CLKOS(clk_sdram), .CLKOS2(clk_sdram_read),
+        .CLKOP(clk_core), .CLKOS(clk_sdram), .CLKOS2(clk_sdram_out),
         .CLKOS3(clk_local_sample), .LOCK(pll_l_lock)
     );
 

@@ -13,7 +13,7 @@ module concentrator #(
     input  wire        clk_master,
     input  wire        clk_core,
     input  wire        clk_sdram,
-    input  wire        clk_sdram_read,
+    input  wire        clk_sdram_out,
     input  wire        clk_tx,
     input  wire        clk_tx90,
     input  wire        clk_sensor,
@@ -308,7 +308,7 @@ module concentrator #(
         .spill_free(spill_free),
         .clk_tx(clk_tx), .rst_tx(rst_tx),
         .rd_valid(rd_valid), .rd_ready(rd_ready), .rd_data(rd_data), .rd_commit(rd_commit),
-        .clk_sdram(clk_sdram), .clk_sdram_read(clk_sdram_read), .rst_sdram(rst_sdram),
+        .clk_sdram(clk_sdram), .rst_sdram(rst_sdram),
         .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n),
         .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n), .sdram_ba(sdram_ba),
         .sdram_a(sdram_a), .sdram_dqm(sdram_dqm),
@@ -316,9 +316,11 @@ module concentrator #(
         .sdram_dq_in(sdram_dq_in)
     );
 
-    // The SDRAM clock is inverted, so the device samples in the middle of our
-    // command and write data.
-    ODDRX1F u_sdram_clock (.SCLK(clk_sdram), .RST(1'b0), .D0(1'b0), .D1(1'b1),
+    // The SDRAM clock is forwarded from clk_sdram_out, 150 degrees after
+    // clk_sdram. That puts its edge inside our command and write data and
+    // centres the read data on the next-but-one clk_sdram edge, where the I/O
+    // cells capture them.
+    ODDRX1F u_sdram_clock (.SCLK(clk_sdram_out), .RST(1'b0), .D0(1'b1), .D1(1'b0),
                            .Q(sdram_clk));
 
     // network

@@ -42,7 +42,7 @@ module concentrator_top #(
     wire clk_master;
     wire clk_core;
     wire clk_sdram;
-    wire clk_sdram_read;
+    wire clk_sdram_out;
     wire clk_tx;
     wire clk_tx90;
     wire clk_sensor;
@@ -60,7 +60,7 @@ module concentrator_top #(
         .clk_master(clk_master),
         .clk_core(clk_core),
         .clk_sdram(clk_sdram),
-        .clk_sdram_read(clk_sdram_read),
+        .clk_sdram_out(clk_sdram_out),
         .clk_tx(clk_tx),
         .clk_tx90(clk_tx90),
         .clk_sensor(clk_sensor),
@@ -97,7 +97,7 @@ module concentrator_top #(
         .clk_master(clk_master),
         .clk_core(clk_core),
         .clk_sdram(clk_sdram),
-        .clk_sdram_read(clk_sdram_read),
+        .clk_sdram_out(clk_sdram_out),
         .clk_tx(clk_tx),
         .clk_tx90(clk_tx90),
         .clk_sensor(clk_sensor),

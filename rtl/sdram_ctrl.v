@@ -23,7 +23,6 @@ module sdram_ctrl #(
     parameter T_MRD = 2
 ) (
     input  wire                 clk_sdram,
-    input  wire                 clk_sdram_read,
     input  wire                 rst_sdram,
     output wire                 reset_retimed,
 
@@ -88,8 +87,8 @@ module sdram_ctrl #(
     localparam [3:0] WAIT_READ_CLOSE  = BURST + T_RP - 1;
 
     // Cycles from the command in cmd_out to the first read word in read_q: one
-    // for the pin register, CAS to the device, one because the capture edge
-    // falls early in the following cycle, one to come back to clk_sdram.
+    // for the pin register, CAS to the device, one because the data reach the
+    // I/O cells after the following clk_sdram edge, one for read_q.
     localparam READ_DELAY = CAS + 3;
 
     localparam [FIFO_BITS+1:0] FIFO_DEPTH = 1 << FIFO_BITS;
@@ -676,11 +675,13 @@ module sdram_ctrl #(
 
     assign sdram_dq_oe = ~sdram_dq_t;
 
-    // read capture on the shifted clock, then back to clk_sdram
-    reg [31:0] read_capture;
+    // Read data are captured in the DQ pins' I/O cells, which hold the output
+    // and tristate registers on the same clock, so every pin has the same
+    // short input path whatever the placement.
+    (* syn_useioff *) reg [31:0] read_capture;
     reg [31:0] read_q;
 
-    always @(posedge clk_sdram_read)
+    always @(posedge clk_sdram)
         read_capture <= sdram_dq_in;
 
     always @(posedge clk_sdram)

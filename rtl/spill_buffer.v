@@ -27,7 +27,6 @@ module spill_buffer #(
 
     // clk_sdram
     input  wire        clk_sdram,
-    input  wire        clk_sdram_read,
     input  wire        rst_sdram,
     output wire        sdram_cke,
     output wire        sdram_cs_n,
@@ -150,7 +149,6 @@ module spill_buffer #(
         .POWER_UP_CYCLES(POWER_UP_CYCLES)
     ) u_ctrl (
         .clk_sdram(clk_sdram),
-        .clk_sdram_read(clk_sdram_read),
         .rst_sdram(rst_sdram),
         .reset_retimed(reset_sdram),
         .write_empty(write_empty),

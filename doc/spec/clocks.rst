@@ -24,7 +24,7 @@ clk_sensor          80 MHz      12.5 ns    Selector: PLL_M CLKOP or    Lane rece
 clk_sample          160 MHz     6.25 ns    Selector: PLL_M CLKOS or    Lane IDDRX1F and gearbox
                                            PLL_L CLKOS3
 clk_sdram           133.33 MHz  7.5 ns     PLL_L CLKOS                 SDRAM controller and pins
-clk_sdram_read      133.33 MHz  7.5 ns     PLL_L CLKOS2, +67.5 deg     SDRAM read capture registers
+clk_sdram_out       133.33 MHz  7.5 ns     PLL_L CLKOS2, +150 deg      sdram_clk output only        
 clk_tx              125 MHz     8 ns       PLL_E CLKOP                 Packetizer, MAC TX, RGMII TX
 clk_tx90            125 MHz     8 ns       PLL_E CLKOS, +90 degrees    RGMII TXC output only
 clk_rx              125 MHz     8 ns       rgmii_rxc pin               RGMII RX, MAC RX
@@ -78,7 +78,7 @@ PLL         Output          CPHASE  FPHASE  Phase
 ==========  ==============  ======  ======  ===================================
 PLL_L       CLKOP           9       0       Reference
 PLL_L       CLKOS           5       0       0
-PLL_L       CLKOS2          6       1       1.125 VCO periods, 1.406 ns, 67.5 deg
+PLL_L       CLKOS2          7       4       2.5 VCO periods, 3.125 ns, 150 deg  
 PLL_L       CLKOS3          4       0       0, a rising edge on every CLKOP edge
 PLL_E       CLKOP           4       0       Reference
 PLL_E       CLKOS           5       2       1.25 VCO periods, 2.0 ns, 90 deg
@@ -88,7 +88,7 @@ PLL_M       CLKOS           3       0       0, a rising edge on every CLKOP edge
 
 The sensor pair must come out edge-aligned from both PLLs, because the lane
 gearbox depends on every clk_sensor edge falling on a clk_sample edge. The
-67.5 degree read-capture phase comes from the SDRAM read budget in the pin
+150 degree phase of the SDRAM clock comes from the SDRAM budget in the pin
 plan.
 
 Sensor clock selectors
@@ -165,8 +165,6 @@ clk_tx          clk_sdram       Spill read position           Held register,    
                                                               read FIFO flushes
 clk_sdram       clk_core        Spill committed write         Held register,      7.5 ns
                                 pointer after a flush         qualifying level
-clk_sdram_read  clk_sdram       Captured read data            Related clocks,     6.09 ns
-                                                              fixed phase
 clk_rx          clk_core        Register requests             Gray FIFO           8 ns
 clk_core        clk_tx          Register replies              Gray FIFO           8 ns
 clk_tx          clk_core        Reply sent, datagram sent     Toggle              8 ns
@@ -200,11 +198,9 @@ included. The spill buffer does the same with the count of released words
 that gives its free space: a commit that frees a whole event is walked
 forward one step per cycle, and only the walking count crosses.
 
-Two crossings carry something other than a pointer. The captured SDRAM read
-data go from clk_sdram_read to clk_sdram on the next clk_sdram edge, 7.5 ns
-minus the 1.406 ns phase after capture, so the path must stay below 6.09 ns
-less the clk_sdram setup time. The RGMII TXC output is an ODDRX1F on clk_tx90
-with constant inputs, so nothing crosses there.
+Two clocks drive nothing but an output cell, so nothing crosses there. The
+RGMII TXC output is an ODDRX1F on clk_tx90 and the SDRAM clock an ODDRX1F on
+clk_sdram_out, each with constant inputs.
 
 Lane gearbox transfer
 ---------------------

@@ -229,7 +229,7 @@ clk_lo                 in   25 MHz, buffered pin
 clk_master             in   Master clock, buffered pin (for the monitor)
 clk_core               in   80 MHz, PLL_L
 clk_sdram              in   133.33 MHz, PLL_L
-clk_sdram_read         in   133.33 MHz, PLL_L, phase-shifted for capture
+clk_sdram_out          in   133.33 MHz, PLL_L, 150 degrees later, for sdram_clk
 clk_tx                 in   125 MHz, PLL_E
 clk_tx90               in   125 MHz, PLL_E, 90 degrees later
 clk_sensor             in   80 MHz, selector output

@@ -97,34 +97,29 @@ SDRAM, 133.33 MHz
 
 All SDRAM outputs leave from I/O registers on clk_sdram (``syn_useioff`` on
 the controller's pin registers; DQ through a ``BB`` buffer whose I and T
-inputs come straight from a register each). ``sdram_clk`` is an
-ODDRX1F on clk_sdram with D0 low and D1 high, so its rising edge reaches the
-pin half a period (3.75 ns) after the outputs change and sits in the middle
-of their valid window.
+inputs come straight from a register each), and read data are captured in
+the same I/O cells on clk_sdram. ``sdram_clk`` is an ODDRX1F on clk_sdram_out
+with D0 high and D1 low, so its rising edge reaches the pin 150 degrees
+(3.125 ns) after the outputs change. Every register of the interface sits in
+an I/O cell, so its timing at the pins does not depend on the placement.
 
 =============================================  ========  ========
 Write and command path                         Value     Source
 =============================================  ========  ========
-Half period, output change to clock edge       3.75 ns   Derived
+Output change to SDRAM clock edge              3.125 ns  Derived
 Output skew between SDRAM pins                 0.5 ns    Assumed
 Board mismatch, clock against signals          0.1 ns    Assumed
 SDRAM input setup tIS                          1.5 ns    Assumed
 SDRAM input hold tIH                           0.8 ns    Assumed
-Setup margin (3.75 - 0.5 - 0.1 - 1.5)          1.65 ns
-Hold margin (3.75 - 0.5 - 0.1 - 0.8)           2.35 ns
+Setup margin (3.125 - 0.5 - 0.1 - 1.5)         1.03 ns
+Hold margin (7.5 - 3.125 - 0.5 - 0.1 - 0.8)    2.98 ns
 =============================================  ========  ========
 
-Read data are captured on clk_sdram_read in fabric registers, not in the
-I/O registers: an ECP5 I/O cell has one clock for its input and output
-registers, and the DQ output and tristate registers use clk_sdram. The data
-input delay below therefore includes a fabric route. Its value on each pin
-comes from the routed design: the mean moves the window, which the capture
-phase follows, and the spread between pins comes off both margins. Let E be a
-clk_sdram edge at the I/O registers. The SDRAM clock edge made from E reaches
-the SDRAM at E + 3.75 ns plus the clock output delay and the flight time. The
-data of that edge are valid at the capture registers from E + 3.75 + X +
-tAC until one period later plus tOH, where X is the clock output delay, two
-flight times and the data input delay.
+Let E be a clk_sdram edge at the I/O registers. The SDRAM clock edge made
+from E reaches the SDRAM at E + 3.125 ns plus the clock output delay and the
+flight time. The data of that edge are valid at the capture registers from
+E + 3.125 + X + tAC until one period later plus tOH, where X is the clock
+output delay, two flight times and the data input delay into the I/O cell.
 
 =============================================  ========  ========
 Read path                                      Value     Source
@@ -133,23 +128,34 @@ SDRAM tAC at CL 3                              5.4 ns    Assumed
 SDRAM tOH                                      2.5 ns    Assumed
 Clock output delay                             2.5 ns    Assumed
 Flight time, each way                          0.7 ns    Assumed
-Data input delay                               1.0 ns    Assumed
-X, with its variation                          4.9 ns    Assumed
+Data input delay, pin to I/O register          0.3 ns    Assumed
+X, with its variation                          4.2 ns    Assumed
                                                +-0.5 ns
-Window at the registers                        14.05 to  Derived
-                                               18.65 ns
-Window after X variation                       14.55 to  Derived
-                                               18.15 ns
-Capture edge, E + 2 periods + 67.5 deg         16.41 ns  Chosen
+Window at the registers                        12.73 to  Derived
+                                               17.33 ns
+Window after X variation                       13.23 to  Derived
+                                               16.83 ns
+Capture edge, E + 2 periods                    15.0 ns   Derived
 Input register setup and hold                  0.5 ns    Assumed
                                                each
-Setup margin (16.41 - 14.55 - 0.5)             1.36 ns
-Hold margin (18.15 - 16.41 - 0.5)              1.24 ns
+Setup margin (15.0 - 13.23 - 0.5)              1.27 ns
+Hold margin (16.83 - 15.0 - 0.5)               1.33 ns
 =============================================  ========  ========
 
-With CAS latency 3, data for a READ launched on edge E arrive in clk_sdram six
-cycles after E. The capture phase can be moved in steps of 7.5 degrees
-(CLKOS2_FPHASE) if the fitted part's figures shift the window.
+With CAS latency 3, data for a READ launched on edge E arrive in the
+controller's read register six cycles after E. The SDRAM clock phase was
+chosen to centre the read window on the capture edge: a phase p puts the
+window's centre at 15.03 + (p - 3.125 ns), and it can be moved in steps of 7.5
+degrees (CLKOS2_FPHASE) if the fitted part's figures shift it. The write
+margins move the other way, by the same amount. With the X variation and the
+register setup and hold left out, the window holds the capture edge for
+phases from 38.4 to 259.2 degrees. The testbench, which models the read path
+with these figures, passes at 42 and 255 degrees and fails at 35 and 262
+degrees (runs/sdram-window.md).
+
+Because the DQ pins' input registers are in I/O cells, the spread between
+pins is the I/O cells' own and does not depend on where the controller is
+placed.
 
 RGMII, 125 MHz
 ~~~~~~~~~~~~~~

@@ -57,7 +57,6 @@ rd_ready              in   clk_tx          The word is taken when both are high
 rd_data[63:0]         out  clk_tx          Event word, in ring order
 rd_commit             in   clk_tx          Pulse: release every word taken so far
 clk_sdram             in                   133.33 MHz
-clk_sdram_read        in                   clk_sdram delayed by 67.5 degrees
 rst_sdram             in   clk_sdram       Domain reset
 sdram_cke             out  clk_sdram       Held high from the first clock edge on
 sdram_cs_n            out  clk_sdram
@@ -69,7 +68,7 @@ sdram_a[12:0]         out  clk_sdram
 sdram_dqm[3:0]        out  clk_sdram
 sdram_dq_out[31:0]    out  clk_sdram       Write data
 sdram_dq_oe[31:0]     out  clk_sdram       Output enable, one register per pin
-sdram_dq_in[31:0]     in   clk_sdram_read  Read data from the pins
+sdram_dq_in[31:0]     in   clk_sdram       Read data from the pins
 ====================  ===  ==============  =============================================
 
 The SDRAM outputs leave registers that nothing else drives, and
@@ -221,21 +220,22 @@ caught up with the committed pointer.
 Pins and read capture
 ---------------------
 
-We assume the top level makes ``sdram_clk`` with an ODDRX1F on clk_sdram with
-D0 low and D1 high, as the pin plan gives. The SDRAM clock then rises half a
-period after the commands and write data change, in the middle of their valid
-window. Read data are captured on clk_sdram_read, which trails clk_sdram by
-67.5 degrees (1.406 ns). With the pin plan's assumed figures (tAC 5.4 ns, tOH
-2.5 ns, 4.9 ns of clock output, flight and input delay) the data of each SDRAM
-edge are valid at the capture register from 0.95 ns before to 3.65 ns after the
-second clk_sdram edge that follows it, and the capture edge falls 1.4 ns into
-that window. The captured word moves to clk_sdram on the next clk_sdram edge,
-6.1 ns later at 133.33 MHz.
+The top level makes ``sdram_clk`` with an ODDRX1F on clk_sdram_out, the
+PLL_L output 150 degrees (3.125 ns) after clk_sdram, as the pin plan gives.
+The SDRAM clock then rises 3.125 ns after the commands and write data change.
+Read data are captured on clk_sdram in the DQ pins' I/O cells, next to the
+output and tristate registers of the same pins, so every pin has the same
+short input path wherever the placement puts the controller. With the pin
+plan's assumed figures (tAC 5.4 ns, tOH 2.5 ns, 4.2 ns of clock output, flight
+and input delay) the data of each SDRAM edge are valid at the capture
+register from 2.3 ns before to 2.3 ns after the second clk_sdram edge that
+follows the edge that made it, and the capture edge falls in the middle of
+that window. The captured word moves to the controller's read register on the
+next clk_sdram edge.
 
 When a READ leaves the pin register on clk_sdram edge E, word k of its burst
-is in the clk_sdram register at edge E + 5 + k. Another SDRAM model of the
-design must present each word so that it is valid around clk_sdram_read edge
-E + 4 + k.
+is in the read register at edge E + 5 + k. Another SDRAM model of the design
+must present each word so that it is valid around clk_sdram edge E + 4 + k.
 
 DQM is low in read bursts and high in masked write slots. It is also high
 outside normal running, from a reset to the end of the power-up sequence, so a
@@ -324,7 +324,6 @@ clk_tx            clk_sdram       Read position                Held register, sa
 clk_sdram         clk_core        Committed pointer            Held register, qualified by the
                                                                ``write rebased`` level
 clk_sdram         clk_core        ``write rebased``            Two flops
-clk_sdram_read    clk_sdram       Captured read data           Related clocks, next clk_sdram edge
 ================  ==============  ===========================  ======================================
 
 Sizes

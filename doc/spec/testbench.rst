@@ -80,7 +80,7 @@ clk_lo          25 MHz     lo_ppm   oscillator          0
 clk_core        80 MHz     lo_ppm   PLL_L               0
 local 80, 160   80, 160    lo_ppm   PLL_L               0
 clk_sdram       133.33     lo_ppm   PLL_L               0
-clk_sdram_read  133.33     lo_ppm   PLL_L               67.5 degrees (1.406 ns)
+clk_sdram_out   133.33     lo_ppm   PLL_L               150 degrees (3.125 ns)
 clk_tx          125 MHz    lo_ppm   PLL_E               0
 clk_tx90        125 MHz    lo_ppm   PLL_E               90 degrees (2.0 ns)
 clk_master      80 MHz     master   master pin          0
@@ -88,9 +88,10 @@ master 80, 160  80, 160    master   PLL_M               0
 rgmii_rxc       125 MHz    phy_ppm  PHY                 1.37 ns, unrelated
 ==============  =========  =======  ==================  =====================
 
-The read capture phase is the one the clock chapter gives for CLKOS3. It can
-be changed with ``--sdram-read-phase DEG`` or a ``sdram_read_phase_deg`` key
-in harness.json. PLL_L and PLL_E report lock 1 µs after power-up and
+The SDRAM clock phase is the one the clock chapter gives for PLL_L CLKOS2.
+It can be changed with ``--sdram-clock-phase DEG`` or a
+``sdram_clock_phase_deg`` key in harness.json, which moves the read window
+against the capture edge. PLL_L and PLL_E report lock 1 µs after power-up and
 ``reset_btn_n`` is released at 2 µs (``pll_lock_ns`` and ``reset_ns`` in
 harness.json override them).
 
@@ -144,7 +145,7 @@ Figure             Value      Use
 tAC                5.4 ns     Output valid after the clock edge
 tOH                2.5 ns     Output held after the next edge
 tLZ, tHZ           1.0, 5.4   Bus driven from, released after
-Read path X        4.9 ns     Clock output 2.5, flight 0.7 each way, input 1.0
+Read path X        4.2 ns     Clock output 2.5, flight 0.7 each way, input 0.3
 =================  =========  ===============================================
 
 The timing figures of the verification chapter are checked in clock cycles,
@@ -362,7 +363,7 @@ and ``make -C tests/tb coverage`` runs the short cases on a build with line
 coverage and annotates the sources in build/sim/coverage.
 
 The harness alone is ``build/sim/tb/Vtb_top build/sim/CASE``, with the
-options ``--wall-limit S``, ``--sdram-read-phase DEG``, ``--trace-sdram``
+options ``--wall-limit S``, ``--sdram-clock-phase DEG``, ``--trace-sdram``
 (every SDRAM command, and every read of a word never written) and
 ``--verbose`` (every request and reply). Its last lines give the SDRAM
 traffic, the reads of words never written, the longest refresh gap, and the

@@ -28,13 +28,13 @@ struct SdramTiming {
     fs_t refresh_interval = 7812500 * FS_PER_PS;
     int refresh_postpone = 8;
     // Output timing of the device, and the delay from the SDRAM clock pin of
-    // the FPGA to its read capture registers: clock output 2.5 ns, flight
-    // 0.7 ns each way, data input 1.0 ns.
+    // the FPGA to its read capture registers in the I/O cells: clock output
+    // 2.5 ns, flight 0.7 ns each way, data input 0.3 ns.
     fs_t access = 5400 * FS_PER_PS;
     fs_t hold = 2500 * FS_PER_PS;
     fs_t low_z = 1000 * FS_PER_PS;
     fs_t high_z = 5400 * FS_PER_PS;
-    fs_t flight = 4900 * FS_PER_PS;
+    fs_t flight = 4200 * FS_PER_PS;
 };
 
 class Sdram {

@@ -31,7 +31,7 @@ namespace {
 struct Options {
     std::string folder;
     double wall_limit_s = 1800;
-    double sdram_read_phase_deg = 67.5;
+    double sdram_clock_phase_deg = 150.0;
     bool verbose = false;
     bool trace_sdram = false;
 };
@@ -168,8 +168,8 @@ int main(int argc, char** argv) {
         std::string arg = argv[i];
         if (arg == "--wall-limit" && i + 1 < argc)
             options.wall_limit_s = std::atof(argv[++i]);
-        else if (arg == "--sdram-read-phase" && i + 1 < argc)
-            options.sdram_read_phase_deg = std::atof(argv[++i]);
+        else if (arg == "--sdram-clock-phase" && i + 1 < argc)
+            options.sdram_clock_phase_deg = std::atof(argv[++i]);
         else if (arg == "--verbose")
             options.verbose = true;
         else if (arg == "--trace-sdram")
@@ -180,13 +180,13 @@ int main(int argc, char** argv) {
         else if (options.folder.empty())
             options.folder = arg;
         else {
-            std::fprintf(stderr, "usage: %s CASE_FOLDER [--wall-limit S] [--sdram-read-phase DEG] [--trace-sdram] [--verbose]\n",
+            std::fprintf(stderr, "usage: %s CASE_FOLDER [--wall-limit S] [--sdram-clock-phase DEG] [--trace-sdram] [--verbose]\n",
                          argv[0]);
             return 2;
         }
     }
     if (options.folder.empty()) {
-        std::fprintf(stderr, "usage: %s CASE_FOLDER [--wall-limit S] [--sdram-read-phase DEG] [--trace-sdram] [--verbose]\n",
+        std::fprintf(stderr, "usage: %s CASE_FOLDER [--wall-limit S] [--sdram-clock-phase DEG] [--trace-sdram] [--verbose]\n",
                      argv[0]);
         return 2;
     }
@@ -228,8 +228,8 @@ int main(int argc, char** argv) {
     double lo_ppm = clocks.get("lo_ppm", 0.0);
     double master_ppm = clocks.get("master_ppm", 0.0);
     double phy_ppm = clocks.get("phy_ppm", 0.0);
-    double read_phase = harness.get("sdram_read_phase_deg", options.sdram_read_phase_deg);
-    fs_t read_offset = fs_t(std::llround(std::fmod(read_phase + 360.0, 360.0) / 360.0 * 7500.0 * FS_PER_PS));
+    double sdram_phase = harness.get("sdram_clock_phase_deg", options.sdram_clock_phase_deg);
+    fs_t sdram_offset = fs_t(std::llround(std::fmod(sdram_phase + 360.0, 360.0) / 360.0 * 7500.0 * FS_PER_PS));
     uint8_t rx_data_tick = 0;
     const fs_t rx_skew = 2000 * FS_PER_PS;
 
@@ -241,7 +241,7 @@ int main(int argc, char** argv) {
     add("clk_lo", &top->clk_lo, 20000, lo_ppm, 0);
     add("clk_core", &top->clk_core, 6250, lo_ppm, 0);
     add("clk_sdram", &top->clk_sdram, 3750, lo_ppm, 0);
-    add("clk_sdram_read", &top->clk_sdram_read, 3750, lo_ppm, read_offset);
+    add("clk_sdram_out", &top->clk_sdram_out, 3750, lo_ppm, sdram_offset);
     add("clk_local_80", &top->clk_local_80, 6250, lo_ppm, 0);
     add("clk_local_160", &top->clk_local_160, 3125, lo_ppm, 0);
     add("clk_tx", &top->clk_tx, 4000, lo_ppm, 0);

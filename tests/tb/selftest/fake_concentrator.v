@@ -6,13 +6,18 @@
 // harness check must catch.
 module concentrator #(
     parameter SLOT_CYCLES = 9216,
-    parameter MAX_LEN = 570
+    parameter MAX_LEN = 570,
+    // taken so that the testbench can instantiate the stand-in as the design
+    /* verilator lint_off UNUSEDPARAM */
+    parameter SDRAM_POWER_UP_CYCLES = 13334,
+    parameter SPILL_RING_BITS = 23
+    /* verilator lint_on UNUSEDPARAM */
 ) (
     input  wire        clk_lo,
     input  wire        clk_master,
     input  wire        clk_core,
     input  wire        clk_sdram,
-    input  wire        clk_sdram_read,
+    input  wire        clk_sdram_out,
     input  wire        clk_tx,
     input  wire        clk_tx90,
     input  wire        clk_sensor,
@@ -171,7 +176,7 @@ module concentrator #(
 
     // SDRAM: init, then a write burst, a read burst of the same words, refresh
     // the SDRAM clock rises in the middle of the command window
-    ODDRX1F sdram_clock (.D0(1'b0), .D1(1'b1), .SCLK(clk_sdram), .RST(1'b0), .Q(sdram_clk));
+    ODDRX1F sdram_clock (.D0(1'b1), .D1(1'b0), .SCLK(clk_sdram_out), .RST(1'b0), .Q(sdram_clk));
 
 `ifdef FAULT_EARLY
     localparam POWERUP = 14'd100;
@@ -202,7 +207,7 @@ module concentrator #(
     reg [31:0] read_word;
     integer read_errors;
 
-    always @(posedge clk_sdram_read)
+    always @(posedge clk_sdram)
         captured <= sdram_dq_in;
 
     always @(posedge clk_sdram)

@@ -48,7 +48,7 @@ variants=(
     "mode|FAULT_MODE||mode register"
     "refresh|FAULT_NO_REFRESH||refresh overdue"
     "contention|FAULT_CONTENTION||driven by both"
-    "read_phase||--sdram-read-phase 200|SDRAM read"
+    "read_phase||--sdram-clock-phase 300|SDRAM read"
     "preamble|FAULT_PREAMBLE||bad preamble"
     "fcs|FAULT_FCS||bad FCS"
     "gap|FAULT_GAP||gap of"

@@ -53,7 +53,7 @@ mutants=(
     "mutant_wr|12|-DMUTANT_WR|wrap|"
     "mutant_refresh|12|-DMUTANT_REFRESH|wrap|"
     "mutant_free|12|-DMUTANT_FREE|wrap|"
-    "mutant_phase|12|-Ptb_spill.CAPTURE_SHIFT_PS=5156|wrap|"
+    "mutant_phase|12|-Ptb_spill.SDRAM_CLOCK_SHIFT_PS=6250|wrap|"
     "mutant_rewind|12|-DMUTANT_REWIND|reset_tx|"
     "mutant_discard|12|-DMUTANT_DISCARD|reset_sdram|+max_refresh_debt=16"
     "mutant_ev_ready|12|-DMUTANT_EV_READY|reset_core|"

@@ -4,26 +4,25 @@
 module tb_spill;
 
     parameter RING_BITS = 12;
-    parameter CAPTURE_SHIFT_PS = 1406;
+    parameter SDRAM_CLOCK_SHIFT_PS = 3125;
 
     localparam ROW_BITS = (RING_BITS > 10) ? RING_BITS - 10 : 1;
     localparam [31:0] RING_WORDS = 32'd1 << RING_BITS;
 
     // board delays of the pin plan's read budget (assumed figures): clock
-    // output 2.5 ns and flight 0.7 ns out, flight 0.7 ns and input 1.0 ns back
+    // output 2.5 ns and flight 0.7 ns out, flight 0.7 ns and 0.3 ns into the
+    // I/O cell back
     localparam OUT_PS = 3200;
-    localparam IN_PS  = 1700;
+    localparam IN_PS  = 1000;
 
     // clocks, slightly off their nominal values so the phases keep moving
     reg clk_core = 1'b0;
     reg clk_tx = 1'b0;
     reg clk_sdram = 1'b0;
-    reg clk_sdram_read = 1'b0;
 
     always #6253 clk_core = ~clk_core;
     always #3999 clk_tx = ~clk_tx;
     always #3750 clk_sdram = ~clk_sdram;
-    always @(clk_sdram) clk_sdram_read <= #(CAPTURE_SHIFT_PS) clk_sdram;
 
     reg rst_core = 1'b1;
     reg rst_tx = 1'b1;
@@ -54,7 +53,7 @@ module tb_spill;
         .spill_free(spill_free),
         .clk_tx(clk_tx), .rst_tx(rst_tx),
         .rd_valid(rd_valid), .rd_ready(rd_ready), .rd_data(rd_data), .rd_commit(rd_commit),
-        .clk_sdram(clk_sdram), .clk_sdram_read(clk_sdram_read), .rst_sdram(rst_sdram),
+        .clk_sdram(clk_sdram), .rst_sdram(rst_sdram),
         .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n),
         .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n), .sdram_ba(sdram_ba),
         .sdram_a(sdram_a), .sdram_dqm(sdram_dqm), .sdram_dq_out(sdram_dq_out),
@@ -99,13 +98,14 @@ module tb_spill;
     initial force dut.u_ctrl.b_read_room = 1'b1;
 `endif
 
-    // board: the SDRAM clock is clk_sdram inverted by the output DDR cell
+    // board: the SDRAM clock is forwarded from clk_sdram_out, which trails
+    // clk_sdram by SDRAM_CLOCK_SHIFT_PS
     reg        device_clk = 1'b0;
     reg [87:0] device_pins = {1'b0, 4'hF, 2'd0, 13'd0, 4'hF, 32'd0, 32'd0};
     wire [31:0] device_dq;
     wire        device_dq_on;
 
-    always @(clk_sdram) device_clk <= #(OUT_PS) ~clk_sdram;
+    always @(clk_sdram) device_clk <= #(SDRAM_CLOCK_SHIFT_PS + OUT_PS) clk_sdram;
     always @(sdram_cke or sdram_cs_n or sdram_ras_n or sdram_cas_n or sdram_we_n or
              sdram_ba or sdram_a or sdram_dqm or sdram_dq_out or sdram_dq_oe)
         device_pins <= #(OUT_PS) {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
