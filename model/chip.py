@@ -38,10 +38,10 @@ def state_word(column, pixels):
     return (column << 2) | (pixels - 1)
 
 
-def hit_data(rng, occupancy, max_len):
+def hit_data(rng, occupancy, max_len, full=False):
     """Data words of one frame: rows in increasing order, each with its states."""
     limit = 2 * max_len
-    target = min(limit, int(round(occupancy * limit * rng.uniform(0.5, 1.5))))
+    target = limit if full else min(limit, int(round(occupancy * limit * rng.uniform(0.5, 1.5))))
     counts = []
     remaining = target
     while remaining >= 2 and len(counts) < ROWS:
@@ -121,7 +121,7 @@ def chip_frames(case, chip, total_bits):
                 counter = (counter + fault["delta"]) & 0xFFFFFFFF
             if fault["type"] == "counter_flip" and index == fault["frame"]:
                 counter ^= 1 << fault["bit"]
-        data = hit_data(rng, spec["occupancy"], config.max_len)
+        data = hit_data(rng, spec["occupancy"], config.max_len, spec["length"] == "full")
         length, words = frame_words(counter, data)
         frame = Frame(index, start, counter, length, data, words)
         for fault in faults:

@@ -57,7 +57,7 @@ class CaseError(ValueError):
     pass
 
 
-CHIP_DEFAULTS = {"gap": "zero", "occupancy": 0.3, "counter_start": 0}
+CHIP_DEFAULTS = {"gap": "zero", "occupancy": 0.3, "length": "drawn", "counter_start": 0}
 LANE_DEFAULTS = {"delay_ps": 0.0, "drift_ps_per_ms": 0.0}
 CLOCK_DEFAULTS = {"master_ppm": 0.0, "lo_ppm": 0.0, "phy_ppm": 0.0}
 GAPS = ("zero", "one", "toggle", "toggle_b")
@@ -104,6 +104,7 @@ def normalize_case(raw):
         entry.update(chip)
         _require(entry["gap"] in GAPS, f"chip {index}: unknown gap {entry['gap']!r}")
         _require(0 <= entry["occupancy"] <= 1, f"chip {index}: occupancy out of range")
+        _require(entry["length"] in ("drawn", "full"), f"chip {index}: length must be drawn or full")
         _require(0 <= entry["latency"] < config.slot_cycles // 4, f"chip {index}: latency must be under a quarter slot")
         entry["counter_start"] &= 0xFFFFFFFF
         filled.append(entry)
