@@ -6,7 +6,8 @@ module concentrator #(
     parameter SLOT_CYCLES = 9216,
     parameter MAX_LEN = 570,
     parameter SDRAM_POWER_UP_CYCLES = 13334,
-    parameter SPILL_RING_BITS = 23
+    parameter SPILL_RING_BITS = 23,
+    parameter PHY_RESET_CYCLES = 800000
 ) (
     // clocks from clock_gen
     input  wire        clk_lo,
@@ -61,9 +62,7 @@ module concentrator #(
     output wire        phy_mdc,
     output wire        phy_mdio_out,
     output wire        phy_mdio_oe,
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire        phy_mdio_in,
-    /* verilator lint_on UNUSEDSIGNAL */
     output wire        phy_rst_n
 );
 
@@ -373,6 +372,7 @@ module concentrator #(
                                 (bus_addr == 16'h0033);
     wire        select_jtag_regs = (bus_addr[15:8] == 8'h04);
     wire        select_jtag_vectors = (bus_addr[15:11] == 5'b00001);
+    wire        select_mdio = (bus_addr[15:3] == 13'h0008);
     wire [1:0]  jtag_chain = select_jtag_regs ? bus_addr[7:6] : bus_addr[10:9];
     wire        counters_ack;
     wire [31:0] counters_rdata;
@@ -380,6 +380,9 @@ module concentrator #(
     wire [3:0]  jtag_ack;
     wire [127:0] jtag_rdata;
     wire [7:0]  jtag_status;
+    wire        mdio_ack;
+    wire [31:0] mdio_rdata;
+    wire [1:0]  mdio_status;
     reg         unmapped_ack;
 
     always @(posedge clk_core or posedge rst_core) begin
@@ -387,7 +390,7 @@ module concentrator #(
             unmapped_ack <= 1'b0;
         else
             unmapped_ack <= bus_req && !select_counters && !select_jtag_regs &&
-                            !select_jtag_vectors && !select_status;
+                            !select_jtag_vectors && !select_status && !select_mdio;
     end
 
     // RESET_STATUS, SLOT_NUMBER and SPILL_USED
@@ -421,9 +424,11 @@ module concentrator #(
 
     integer chain_index;
     always @(*) begin
-        bus_ack = counters_ack | unmapped_ack | status_ack;
-        bus_rdata = counters_ack ? counters_rdata : status_ack ? status_rdata : 32'd0;
-        bus_status = counters_ack ? counters_status : status_ack ? status_status : 2'd1;
+        bus_ack = counters_ack | unmapped_ack | status_ack | mdio_ack;
+        bus_rdata = counters_ack ? counters_rdata : status_ack ? status_rdata :
+                    mdio_ack ? mdio_rdata : 32'd0;
+        bus_status = counters_ack ? counters_status : status_ack ? status_status :
+                     mdio_ack ? mdio_status : 2'd1;
         for (chain_index = 0; chain_index < 4; chain_index = chain_index + 1) begin
             if (jtag_ack[chain_index]) begin
                 bus_ack = 1'b1;
@@ -451,6 +456,16 @@ module concentrator #(
             );
         end
     endgenerate
+
+    // MDIO master and PHY reset
+    mdio_master #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) u_mdio (
+        .clk(clk_core), .rst(rst_core), .rst_power(rst_core_por),
+        .bus_req(bus_req && select_mdio), .bus_write(bus_write),
+        .bus_index(bus_addr[2:0]), .bus_wdata(bus_wdata[26:0]),
+        .bus_ack(mdio_ack), .bus_rdata(mdio_rdata), .bus_status(mdio_status),
+        .mdc(phy_mdc), .mdio_out(phy_mdio_out), .mdio_oe(phy_mdio_oe),
+        .mdio_in(phy_mdio_in), .phy_rst_n(phy_rst_n)
+    );
 
     // counters
     wire datagram_core;
@@ -502,10 +517,5 @@ module concentrator #(
     end
 
     assign led = {recent_event, run_core, ~sensor_clock_local, pll_l_lock & pll_e_lock};
-
-    assign phy_mdc = 1'b0;
-    assign phy_mdio_out = 1'b0;
-    assign phy_mdio_oe = 1'b0;
-    assign phy_rst_n = ~rst_core_por;
 
 endmodule

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Unit testbenches of the sensor-control units and the counters, with planted faults
+# Unit testbenches of the sensor-control units, the MDIO master and the counters, with planted faults
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here="$root/tests/unit/sensor"
 rtl="$root/rtl"
@@ -39,6 +39,7 @@ result() {
 # builds: name, testbench, extra iverilog options
 builds="
 jtag tb_jtag_master.sv
+mdio tb_mdio_master.sv
 counters tb_counters.sv
 monitor1024 tb_clock_monitor.sv -Ptb_clock_monitor.SLOT=1024
 monitor9216 tb_clock_monitor.sv -Ptb_clock_monitor.SLOT=9216
@@ -52,6 +53,8 @@ reset tb_reset_ctrl.sv
 runs="
 jtag jtag
 jtag_wrap jtag +wrap_only
+mdio mdio +phy_delay=300
+mdio_fast_phy mdio +phy_delay=0
 counters counters
 monitor_short monitor1024
 monitor_full monitor9216
@@ -84,6 +87,18 @@ jtag end_tms +short : end_state
 jtag word2_rdata +short : vector_rw reset_memory
 jtag drop_first_access +short : reset_first_access
 jtag chain_length +short : chain_model
+mdio mdio_flip : frame_format
+mdio mdc_short : mdc_timing
+mdio mdio_late : mdio_on_fall
+mdio oe_hold : turnaround
+mdio phy_slow : read_data
+mdio status_flip : reg_access
+mdio divider_rdata : divider_rules
+mdio busy_mask : busy_done
+mdio ignored_rdata : ignored_count
+mdio reset_early : phy_reset
+mdio reset_oe : core_reset
+mdio drop_first_access : reset_first_access
 counters event_drop : kind_counts burst_all_chips_no_loss snapshot_consistent
 counters chip_swap : status_bit_counts flag_counts
 counters reason_dropped : reason_counts_emitted_only
