@@ -204,16 +204,29 @@ Side effects and timing of the global registers:
   releases MDIO for the turnaround and samples the PHY's bits on the MDC
   rising edge that follows the one after which the PHY drove them. The
   frame takes 64 x 2 x MDIO_DIVIDER clk_core cycles, 25.6 us at the reset
-  value, and MDC idles low between frames.
+  value. Between frames MDC idles low and MDIO is released.
+* For example, a read of register 1 of the PHY at address 1 writes
+  0x00210000 to MDIO_COMMAND and polls MDIO_STATUS until bit 1 is set.
+  MDIO_READ_DATA then holds 0x1796D for a PHY that answers 0x796D, while
+  0x0FFFF means that no PHY answered. MDIO_READ_DATA keeps its value
+  through write frames.
 * A command while busy is ignored and counted in MDIO_STATUS 15:8, like a
   JTAG start. A write to MDIO_DIVIDER while busy is not done, and the reply
   (status 0) shows the unchanged value. A clk_core reset ends a frame at
-  once, releases MDIO and returns MDIO_STATUS and MDIO_READ_DATA to 0.
+  once, drives MDC low, releases MDIO and returns MDIO_READ_DATA and
+  MDIO_STATUS bits 0, 1 and 15:8 to 0. Bit 2 keeps showing phy_rst_n.
   MDIO_DIVIDER and PHY_RESET are configuration and keep their values.
-* phy_rst_n is low for 10 ms after PLL_L locks at power-up, and after that
-  while PHY_RESET bit 0 is set. MDIO_STATUS bit 2 shows it low for either
-  reason. A command while the PHY is in reset still runs on the wires, and a
-  read then returns what the pull-up gives (0xFFFF, bit 16 clear).
+* A clk_core reset during the turnaround or data of a read leaves the PHY
+  driving MDIO until MDC has clocked out the rest of its bits, at most 17.
+  The next frame's preamble can then meet those bits, and the PHY may miss
+  that frame, so the host should repeat the first MDIO command after such a
+  reset.
+* phy_rst_n is low from power-up until 10 ms after the power-up reset ends
+  (so at least 10 ms after PLL_L locks), and after that while PHY_RESET bit
+  0 is set. It follows a write to PHY_RESET within 2 clk_core cycles.
+  MDIO_STATUS bit 2 shows it low for either reason. A command while the PHY
+  is in reset still runs on the wires, and a read then returns what the
+  pull-up gives (0xFFFF, bit 16 clear).
 
 Per-chip registers
 ------------------

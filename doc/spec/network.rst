@@ -286,6 +286,44 @@ What each reset does:
 The toggle inside ``pulse_sync`` is reset with its source domain, so a clk_rx
 reset can add one to a receive count.
 
+PHY management
+--------------
+
+The PHY's management port and its reset are driven by ``mdio_master``, which
+sits in the concentrator next to the JTAG masters, runs in clk_core and
+answers 0x0040 to 0x0047 (``net_top`` passes that range on rather than give
+it to ``global_regs``). The registers and the frame are given in the interface
+document. We keep one 32-bit shift register. A command loads it with start,
+opcode, addresses, turnaround and data, a 6-bit counter supplies the 32 ones
+of the preamble, and every MDC fall shifts the next bit out. MDC, MDIO and the
+MDIO enable come straight from flops, and the MDIO pin comes back through a
+two-flop ``sync_bits``.
+
+On a read we take each bit as we raise MDC, so the sample is the pin about
+two clk_core cycles (25 ns) before that edge. With the smallest divider (16,
+a 400 ns MDC period) the PHY's bit has 375 ns to settle, against the 300 ns
+output delay the pin plan assumes. The same sample is taken into the low bit
+of the shift register, so after the last rise it holds the turnaround bit and
+the 16 data bits.
+
+``phy_rst_n`` is a flop cleared by the power-up reset. A counter then holds it
+low for ``PHY_RESET_CYCLES`` clk_core cycles (800,000, so 10 ms at 80 MHz),
+and after that PHY_RESET bit 0 holds it. The counter, MDIO_DIVIDER and
+PHY_RESET see only the power-up reset. A clk_core soft reset stops a frame
+with MDC low and MDIO released and clears the status and read data.
+
+Two cases can put the master and the PHY on MDIO at the same time. A clk_core
+reset during a read leaves the PHY with up to 17 bits still to send, which it
+sends only as the next frame's MDC runs, so the next frame can fail (the
+interface document tells the host to repeat it). And a PHY may hold its last
+data bit for up to 300 ns after the last MDC rise, while we end the frame one
+half period (200 ns at divider 16) after that rise and drive the preamble of
+an accepted command from the next cycle. The overlap is then at most 100 ns,
+ends before the first MDC rise of the new frame, and needs a command within
+a few cycles of the end of a read. We accept it rather than leave the first
+preamble bit to the pull-up, which may not have brought the line back up by
+then.
+
 Ports
 -----
 
@@ -313,7 +351,7 @@ rd_data[63:0]         in   clk_tx
 rd_ready              out  clk_tx
 rd_commit             out  clk_tx
 datagram_sent         out  clk_tx    Pulse per data datagram, for the counters
-ext_bus_req           out  clk_core  Register bus for 0x0100 and up, as in
+ext_bus_req           out  clk_core  Register bus outside global_regs, as in
 ext_bus_write         out  clk_core  the unit interfaces
 ext_bus_addr[15:0]    out  clk_core
 ext_bus_wdata[31:0]   out  clk_core

@@ -49,8 +49,9 @@ PLL_E are locked. Every domain is then released through its own
 synchronizer, clk_rx as soon as rgmii_rxc runs, which needs the PHY out of
 reset.
 
-``phy_rst_n`` is held low for 10 ms after PLL_L locks (the PHY's own
-requirement is assumed to be shorter). The SDRAM controller waits 100 us
+``phy_rst_n`` is held low until 10 ms after the power-up reset of clk_core
+ends, so at least 10 ms after PLL_L locks (the PHY's own requirement is
+assumed to be shorter). After that the host can hold it low with PHY_RESET. The SDRAM controller waits 100 us
 before its initialization sequence. The counter memory is cleared by a walk
 over its 512 entries. The clock monitor qualifies the master clock as it does
 after a loss and moves the sensor clocks to it (see sensor control).
@@ -103,7 +104,9 @@ clk_core
     and register engine state machines are reset. The global configuration
     registers and the session state are kept. A run in progress on a JTAG
     master stops, the chain is left wherever it was, and the master's
-    registers return to their reset values. The counters are cleared by a
+    registers return to their reset values. An MDIO frame stops with MDC low
+    and MDIO released, while MDIO_DIVIDER, PHY_RESET and ``phy_rst_n`` are
+    kept. The counters are cleared by a
     walk of their memory. The spill buffer discards the partly written event,
     because the ring's write pointer seen by the read side moves only at
     ``ev_last``. The reorder buffers are flushed on both sides (above).
@@ -192,7 +195,8 @@ rgmii_txc                clk_tx      Keeps running
 rgmii_tx_ctl, txd        clk_tx      Low
 rgmii_rx*                clk_rx      Ignored
 phy_mdc, phy_mdio        clk_core    MDC low, MDIO released
-phy_rst_n                power-up    Low for 10 ms after PLL_L lock, else high
+phy_rst_n                power-up    Low until 10 ms after the power-up reset,
+                                     then while PHY_RESET is set
 led[3:0]                 clk_core    led[3] off, others show their inputs
 Reorder write port       clk_sensor  Refuses, decoder commits are dropped
 Reorder read port        clk_core    ``head_valid`` low

@@ -209,8 +209,10 @@ frame goes out at the first byte time after its request time, after at least
 carries the in-band status (link up, 1000 Mb/s, full duplex) between frames,
 and link down during a pause. The receive path is not interrupted by a pause.
 
-The PHY ignores ``phy_rst_n``, because the design holds it low for 10 ms,
-longer than any run. MDIO answers clause 22 reads and writes at every PHY
+The short build sets ``PHY_RESET_CYCLES`` to 4,000, so ``phy_rst_n`` rises
+50 µs after the power-up reset, and the full build keeps the 10 ms. While
+``phy_rst_n`` is low the PHY drops any MDIO frame in progress and leaves MDIO
+to the pull-up. Otherwise MDIO answers clause 22 reads and writes at every PHY
 address with a standard register set, and reports contention and an MDC
 faster than 2.5 MHz.
 

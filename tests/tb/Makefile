@@ -20,7 +20,7 @@ build-full: $(BUILD)/tb_full/Vtb_top
 
 $(BUILD)/tb/Vtb_top: $(SOURCES) $(HARNESS) $(TB)/Makefile
 	mkdir -p $(BUILD)/tb
-	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/tb -GSLOT_CYCLES=1024 -GMAX_LEN=58 -GSPILL_RING_BITS=14 \
+	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/tb -GSLOT_CYCLES=1024 -GMAX_LEN=58 -GSPILL_RING_BITS=14 -GPHY_RESET_CYCLES=4000 \
 		-CFLAGS "-O2 -I$(TB) -DTB_SLOT_CYCLES=1024 -DTB_MAX_LEN=58" \
 		$(SOURCES) $(filter %.cpp,$(HARNESS)) -o Vtb_top
 
@@ -33,7 +33,7 @@ $(BUILD)/tb_full/Vtb_top: $(SOURCES) $(HARNESS) $(TB)/Makefile
 # line coverage of the RTL over the short cases
 $(BUILD)/tb_cov/Vtb_top: $(SOURCES) $(HARNESS) $(TB)/Makefile
 	mkdir -p $(BUILD)/tb_cov
-	verilator $(VERILATOR_FLAGS) --coverage-line -Mdir $(BUILD)/tb_cov -GSLOT_CYCLES=1024 -GMAX_LEN=58 -GSPILL_RING_BITS=14 \
+	verilator $(VERILATOR_FLAGS) --coverage-line -Mdir $(BUILD)/tb_cov -GSLOT_CYCLES=1024 -GMAX_LEN=58 -GSPILL_RING_BITS=14 -GPHY_RESET_CYCLES=4000 \
 		-CFLAGS "-O2 -I$(TB) -DTB_SLOT_CYCLES=1024 -DTB_MAX_LEN=58" \
 		$(SOURCES) $(filter %.cpp,$(HARNESS)) -o Vtb_top
 

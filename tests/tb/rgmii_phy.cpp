@@ -166,10 +166,19 @@ bool MdioPhy::bus(bool out, bool oe) {
     return driving ? drive_level : true;
 }
 
+void MdioPhy::set_reset(bool asserted) {
+    in_reset = asserted;
+    if (!asserted) return;
+    state = Preamble;
+    ones = 0;
+    driving = false;
+}
+
 void MdioPhy::mdc_edge(fs_t now, bool mdio) {
     if (last_rise >= 0 && now - last_rise < 400 * FS_PER_NS)
         Log::error("mdio", "MDC period of " + format_ns(now - last_rise) + " ns, faster than 2.5 MHz");
     last_rise = now;
+    if (in_reset) return;
 
     switch (state) {
     case Preamble:

@@ -102,6 +102,8 @@ class MdioPhy {
     void mdc_edge(fs_t now, bool mdio);
     // MDIO level as the design sees it
     bool bus(bool out, bool oe);
+    // phy_rst_n low: frame dropped, MDIO released
+    void set_reset(bool asserted);
 
     int reads = 0;
     int writes = 0;
@@ -115,6 +117,7 @@ class MdioPhy {
     unsigned data = 0;
     bool driving = false;
     bool drive_level = true;
+    bool in_reset = false;
     fs_t last_rise = -1;
     uint16_t registers[32] = {0x1140, 0x796D, 0x0000, 0x0000, 0x01E1, 0xC1E1, 0, 0, 0, 0x0300, 0x3C00};
 };

@@ -415,6 +415,7 @@ int main(int argc, char** argv) {
         top->reset_btn_n = now >= reset_release;
         top->lane = chips.lanes(now);
         top->sdram_dq_in = sdram.bus(top->sdram_dq_out, top->sdram_dq_oe);
+        mdio.set_reset(!top->phy_rst_n);
         top->phy_mdio_in = mdio.bus(top->phy_mdio_out, top->phy_mdio_oe);
         mdio_level = top->phy_mdio_in;
 

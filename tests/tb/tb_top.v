@@ -2,7 +2,8 @@
 module tb_top #(
     parameter SLOT_CYCLES = 1024,
     parameter MAX_LEN = 58,
-    parameter SPILL_RING_BITS = 23
+    parameter SPILL_RING_BITS = 23,
+    parameter PHY_RESET_CYCLES = 800000
 ) (
     // clocks and locks from the harness
     input  wire        clk_lo,
@@ -118,7 +119,8 @@ module tb_top #(
     concentrator #(
         .SLOT_CYCLES(SLOT_CYCLES),
         .MAX_LEN(MAX_LEN),
-        .SPILL_RING_BITS(SPILL_RING_BITS)
+        .SPILL_RING_BITS(SPILL_RING_BITS),
+        .PHY_RESET_CYCLES(PHY_RESET_CYCLES)
     ) dut (
         .clk_lo(clk_lo),
         .clk_master(clk_master),
