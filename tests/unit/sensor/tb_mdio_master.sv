@@ -189,7 +189,7 @@ module tb_mdio_master;
         fell  = !mdc_seen && q_mdc;
         moved = (oe_seen !== q_oe) || (oe_seen && out_seen !== q_out);
         if (monitor_on) begin
-            if (!in_frame && oe_seen && !q_oe && !rst) begin
+            if (!in_frame && dut.busy && !rst) begin
                 in_frame = 1'b1;
                 frame_start_cycle = cycle;
                 fall_count = 0;
