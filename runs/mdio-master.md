@@ -1,0 +1,86 @@
+# MDIO master and PHY reset
+
+These runs brought in `mdio_master` (registers 0x0040 to 0x0044) in place of
+the tied-off MDC, MDIO and `phy_rst_n`. The RTL of every figure below is that
+of commit 0c85ea7. The later commits changed only the testbench, the
+bench and the documents. Tools: Icarus Verilog 13, Verilator 5.046, Yosys
+0.69, nextpnr-ecp5 0.11.
+
+## Unit bench
+
+`tests/unit/sensor/tb_mdio_master.sv` runs the master against a clause 22
+PHY model that answers at addresses 1 and 3 and records every frame bit at
+the MDC rises. Each frame is compared bit for bit with the one the bench
+expects, including the pull-up answer while the PHY is in reset or absent.
+Two clean runs use a PHY output delay of 300 ns (the pin plan's figure) and
+0 ns. Twelve planted faults, one per check, are each caught by their check.
+
+```
+JOBS=3 make unit UNITS=sensor
+...
+PASS fault phy_slow in mdio caught by read_data
+PASS fault drop_first_access in mdio caught by reset_first_access
+sensor: 237 passed, 3 known misses, 0 problems
+```
+
+The first run of the bench failed `mdc_timing` with `MDC low for 39 cycles,
+divider 37`. A command written while busy took the branch that counts it and
+skipped the frame step for that cycle, so every ignored command stretched the
+current MDC phase by one cycle. The count now sits beside the frame logic,
+and the next run passed. The three known misses are the JTAG bench's, listed
+in tests/known_misses.tsv before this work.
+
+The phy_slow fault (a PHY output delay of 390 ns, beyond the 300 ns the
+master allows for) is the planted bad input of the read path: the master
+then samples the previous bit and `read_data` fails.
+
+## Top-level testbench
+
+`make sim` with the short build, which now holds `phy_rst_n` low for 4,000
+clk_core cycles: 10 of 10 cases pass. No committed case drives the MDIO
+registers yet. One trial request sequence, not committed, read MDIO_READ_DATA
+as 0x1796D after a read of register 1, and the PHY model reported no
+contention or fast MDC.
+
+## Synthesis
+
+`make synth` (synth_ecp5 -nowidelut, whole design), before on the RTL of
+commit 95fd9e3 and after:
+
+| Cell | Before | After | Change |
+|---|---|---|---|
+| LUT4 | 38,326 | 38,385 | +59 |
+| CCU2C | 3,764 | 3,798 | +34 |
+| TRELLIS_FF | 43,047 | 43,177 | +130 |
+| DP16KD | 167 | 167 | 0 |
+| TRELLIS_DPR16X4 | 626 | 626 | 0 |
+
+The module alone maps to 123 LUT4, 30 CCU2C and 130 flops. The LUT change
+of the whole design is smaller than the module's count because ABC maps the
+rest of the design slightly differently from run to run. `make pack` puts
+the MDIO tristate into the pad (`$phy_mdio$iobuf_i: phy_mdio_$_TBUF__Y.Y`),
+with 131 I/O as before.
+
+## Out-of-context timing
+
+`mdio_master` with its synchronizer, alone at 107 MHz (a third above
+clk_core), as flow/ooc.sh times a unit, seed 1:
+
+```
+yosys -p "read_verilog rtl/mdio_master.v rtl/sync_bits.v; hierarchy -top mdio_master; \
+  setattr -unset syn_useioff */w:*; synth_ecp5 -nowidelut -top mdio_master -json mdio_master.json"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+  --json mdio_master.json --freq 107 --seed 1 --pre-pack clocks.py --report report.json
+Info: Max frequency for clock 'clk': 185.49 MHz (PASS at 107.01 MHz)
+Info: 1.88 ns logic, 3.52 ns routing
+```
+
+The worst path runs from the half-period compare to the clock enable of the
+shift register. The network unit was not rerun: its only change is one more
+term in the global window decode.
+
+## Not run
+
+Place and route of the whole device, the harness self-test (its stand-in
+concentrator already lacked the SPILL_RING_BITS parameter that tb_top
+passes, so it does not build) and line coverage.
