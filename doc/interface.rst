@@ -177,8 +177,8 @@ Address  Name              Acc.  Reset       Domain      Fields and side effects
                                                          while busy, wrapping
 0x0042   MDIO_READ_DATA    RO    0           clk_core    15:0 data of the last read, 16 the PHY
                                                          drove the turnaround bit low
-0x0043   MDIO_DIVIDER      RW    16          clk_core    7:0 MDC half period in clk_core cycles. A
-                                                         value below 16 is stored as 16, so MDC is
+0x0043   MDIO_DIVIDER      RW    17          clk_core    7:0 MDC half period in clk_core cycles. A
+                                                         value below 17 is stored as 17, so MDC is
                                                          at most 2.5 MHz
 0x0044   PHY_RESET         RW    0           clk_core    Bit 0 holds phy_rst_n low while set
 =======  ================  ====  ==========  ==========  ===========================================
@@ -203,8 +203,11 @@ Side effects and timing of the global registers:
   edge and the PHY samples it on the rising edge. On a read the master
   releases MDIO for the turnaround and samples the PHY's bits on the MDC
   rising edge that follows the one after which the PHY drove them. The
-  frame takes 64 x 2 x MDIO_DIVIDER clk_core cycles, 25.6 us at the reset
+  frame takes 64 x 2 x MDIO_DIVIDER clk_core cycles, 27.2 us at the reset
   value. Between frames MDC idles low and MDIO is released.
+* The smallest divider is 17 (MDC at 2.35 MHz) because 16 would give
+  exactly 2.5 MHz at the nominal 80 MHz clk_core, and more than the 2.5 MHz
+  limit of clause 22 whenever the oscillator runs fast.
 * For example, a read of register 1 of the PHY at address 1 writes
   0x00210000 to MDIO_COMMAND and polls MDIO_STATUS until bit 1 is set.
   MDIO_READ_DATA then holds 0x1796D for a PHY that answers 0x796D, while

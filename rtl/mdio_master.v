@@ -30,7 +30,9 @@ module mdio_master #(
 );
 
     localparam STATUS_OK = 2'd0, STATUS_NONE = 2'd1, STATUS_READ_ONLY = 2'd3;
-    localparam [7:0] DIVIDER_MIN = 8'd16;
+    // 16 gives exactly 2.5 MHz at the nominal clk_core, too fast whenever
+    // the oscillator runs fast.
+    localparam [7:0] DIVIDER_MIN = 8'd17;
     localparam RESET_BITS = $clog2(PHY_RESET_CYCLES + 1);
     localparam [RESET_BITS-1:0] RESET_LAST = PHY_RESET_CYCLES - 1;
 

@@ -300,8 +300,8 @@ MDIO enable come straight from flops, and the MDIO pin comes back through a
 two-flop ``sync_bits``.
 
 On a read we take each bit as we raise MDC, so the sample is the pin about
-two clk_core cycles (25 ns) before that edge. With the smallest divider (16,
-a 400 ns MDC period) the PHY's bit has 375 ns to settle, against the 300 ns
+two clk_core cycles (25 ns) before that edge. With the smallest divider (17,
+a 425 ns MDC period) the PHY's bit has 400 ns to settle, against the 300 ns
 output delay the pin plan assumes. The same sample is taken into the low bit
 of the shift register, so after the last rise it holds the turnaround bit and
 the 16 data bits.
@@ -317,8 +317,8 @@ reset during a read leaves the PHY with up to 17 bits still to send, which it
 sends only as the next frame's MDC runs, so the next frame can fail (the
 interface document tells the host to repeat it). And a PHY may hold its last
 data bit for up to 300 ns after the last MDC rise, while we end the frame one
-half period (200 ns at divider 16) after that rise and drive the preamble of
-an accepted command from the next cycle. The overlap is then at most 100 ns,
+half period (212.5 ns at divider 17) after that rise and drive the preamble of
+an accepted command from the next cycle. The overlap is then at most 87.5 ns,
 ends before the first MDC rise of the new frame, and needs a command within
 a few cycles of the end of a read. We accept it rather than leave the first
 preamble bit to the pull-up, which may not have brought the line back up by

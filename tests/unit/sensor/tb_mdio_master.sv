@@ -74,7 +74,7 @@ module tb_mdio_master;
         f_reset_oe      = fault == "reset_oe";
         f_drop_first    = fault == "drop_first_access";
         if (f_phy_slow)
-            phy_delay = 390.0;
+            phy_delay = 410.0;
     end
 
     // bus
@@ -173,8 +173,9 @@ module tb_mdio_master;
     end
 
     // pin monitor, sampled 1 ns after every clock edge
-    integer divider = 16;
+    integer divider = 17;
     integer level_cycles = 0;
+    integer low_cycles = 0;
     integer fall_count = 0;
     integer frame_start_cycle = 0;
     integer frame_cycles = 0;
@@ -204,6 +205,12 @@ module tb_mdio_master;
                 check_that(C_MDC_TIMING, level_cycles == divider,
                            $sformatf("MDC %s for %0d cycles, divider %0d", fell ? "high" : "low",
                                      level_cycles, divider));
+                // 2.5 MHz at most with clk_core 100 ppm fast
+                if (fell)
+                    check_that(C_MDC_TIMING, (low_cycles + level_cycles) * 12.5 * 0.9999 >= 400.0,
+                               $sformatf("MDC period of %0d cycles", low_cycles + level_cycles));
+                else
+                    low_cycles = level_cycles;
                 level_cycles = 1;
             end else begin
                 level_cycles = level_cycles + 1;
@@ -346,7 +353,7 @@ module tb_mdio_master;
         // reset values, PHY held in reset
         expect_read(C_REG_ACCESS, MDIO_STATUS, 32'd4, "status after power-up");
         expect_read(C_REG_ACCESS, MDIO_READ_DATA, 32'd0, "read data after power-up");
-        expect_read(C_DIVIDER_RULES, MDIO_DIVIDER, 32'd16, "divider after power-up");
+        expect_read(C_DIVIDER_RULES, MDIO_DIVIDER, 32'd17, "divider after power-up");
         expect_read(C_REG_ACCESS, PHY_RESET, 32'd0, "PHY_RESET after power-up");
         expect_read(C_REG_ACCESS, MDIO_COMMAND, 32'd0, "command read");
 
@@ -371,12 +378,12 @@ module tb_mdio_master;
         bus_access(1'b0, 3'd7, 27'd0);
         check_that(C_REG_ACCESS, last_acked && last_status == 2'd1 && last_rdata == 32'd0,
                    $sformatf("reserved read: status %0d data %h", last_status, last_rdata));
-        expect_write(C_DIVIDER_RULES, MDIO_DIVIDER, 27'd5, 2'd0, "divider 5");
-        expect_read(C_DIVIDER_RULES, MDIO_DIVIDER, 32'd16, "divider below 16");
+        expect_write(C_DIVIDER_RULES, MDIO_DIVIDER, 27'd16, 2'd0, "divider 16");
+        expect_read(C_DIVIDER_RULES, MDIO_DIVIDER, 32'd17, "divider below 17");
         expect_write(C_DIVIDER_RULES, MDIO_DIVIDER, 27'h100, 2'd0, "divider 256");
-        expect_read(C_DIVIDER_RULES, MDIO_DIVIDER, 32'd16, "divider 256 takes bits 7:0");
+        expect_read(C_DIVIDER_RULES, MDIO_DIVIDER, 32'd17, "divider 256 takes bits 7:0");
 
-        // frames at 2.5 MHz
+        // frames at the fastest MDC
         frame(1'b1, 5'd1, 5'd0, 16'h8000);
         frame(1'b0, 5'd1, 5'd0, 16'd0);
         frame(1'b1, 5'd3, 5'd4, 16'hA5C3);

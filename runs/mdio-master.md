@@ -1,9 +1,8 @@
 # MDIO master and PHY reset
 
 These runs brought in `mdio_master` (registers 0x0040 to 0x0044) in place of
-the tied-off MDC, MDIO and `phy_rst_n`. The RTL of every figure below is that
-of commit 0c85ea7. The later commits changed only the testbench, the
-bench and the documents. Tools: Icarus Verilog 13, Verilator 5.046, Yosys
+the tied-off MDC, MDIO and `phy_rst_n`. The figures below come from the RTL
+with the smallest divider at 17, committed together with this record. Tools: Icarus Verilog 13, Verilator 5.046, Yosys
 0.69, nextpnr-ecp5 0.11.
 
 ## Unit bench
@@ -30,17 +29,32 @@ current MDC phase by one cycle. The count now sits beside the frame logic,
 and the next run passed. The three known misses are the JTAG bench's, listed
 in tests/known_misses.tsv before this work.
 
-The phy_slow fault (a PHY output delay of 390 ns, beyond the 300 ns the
-master allows for) is the planted bad input of the read path: the master
-then samples the previous bit and `read_data` fails.
+The phy_slow fault (a PHY output delay of 410 ns, beyond the 400 ns the
+master leaves at divider 17) is the planted bad input of the read path: the
+master then samples the previous bit and `read_data` fails.
+
+## Smallest divider
+
+The interface document first set the smallest MDIO_DIVIDER at 16, which
+gives an MDC period of exactly 400 ns at the nominal clk_core. The testbench
+PHY flags any period below 400 ns, and a case with `lo_ppm` below zero runs
+clk_core fast, so MDC at divider 16 would break the 2.5 MHz limit of clause
+22 (32 x 12.5 ns x (1 - 30e-6) = 399.99 ns at -30 ppm). We keep the external
+limit and make 17 the smallest divider and the reset value (425 ns,
+2.35 MHz). The bench now checks the period with clk_core 100 ppm fast, and a
+copy of the master with the old minimum of 16 failed that check:
+
+```
+ERROR mdc_timing: MDC period of 32 cycles (t=695000)
+```
 
 ## Top-level testbench
 
 `make sim` with the short build, which now holds `phy_rst_n` low for 4,000
 clk_core cycles: 10 of 10 cases pass. No committed case drives the MDIO
-registers yet. One trial request sequence, not committed, read MDIO_READ_DATA
-as 0x1796D after a read of register 1, and the PHY model reported no
-contention or fast MDC.
+registers yet. One trial request sequence, not committed, with `lo_ppm` at
+-100 read MDIO_DIVIDER as 17 and MDIO_READ_DATA as 0x1796D after a read of
+register 1, and the PHY model reported no contention or fast MDC.
 
 ## Synthesis
 
@@ -49,15 +63,14 @@ commit 95fd9e3 and after:
 
 | Cell | Before | After | Change |
 |---|---|---|---|
-| LUT4 | 38,326 | 38,385 | +59 |
-| CCU2C | 3,764 | 3,798 | +34 |
+| LUT4 | 38,326 | 38,451 | +125 |
+| CCU2C | 3,764 | 3,802 | +38 |
 | TRELLIS_FF | 43,047 | 43,177 | +130 |
 | DP16KD | 167 | 167 | 0 |
 | TRELLIS_DPR16X4 | 626 | 626 | 0 |
 
-The module alone maps to 123 LUT4, 30 CCU2C and 130 flops. The LUT change
-of the whole design is smaller than the module's count because ABC maps the
-rest of the design slightly differently from run to run. `make pack` puts
+The module alone maps to 123 LUT4, 34 CCU2C and 130 flops, and the bus
+decode in the concentrator and the network block adds the rest. `make pack` puts
 the MDIO tristate into the pad (`$phy_mdio$iobuf_i: phy_mdio_$_TBUF__Y.Y`),
 with 131 I/O as before.
 
@@ -71,12 +84,12 @@ yosys -p "read_verilog rtl/mdio_master.v rtl/sync_bits.v; hierarchy -top mdio_ma
   setattr -unset syn_useioff */w:*; synth_ecp5 -nowidelut -top mdio_master -json mdio_master.json"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
   --json mdio_master.json --freq 107 --seed 1 --pre-pack clocks.py --report report.json
-Info: Max frequency for clock 'clk': 185.49 MHz (PASS at 107.01 MHz)
-Info: 1.88 ns logic, 3.52 ns routing
+clk   181.82 MHz of 107.01 MHz PASS     (TRELLIS_COMB 225, TRELLIS_FF 130)
+Info: 1.88 ns logic, 3.62 ns routing
 ```
 
 The worst path runs from the half-period compare to the clock enable of the
-shift register. The network unit was not rerun: its only change is one more
+MDIO output flops. The network unit was not rerun: its only change is one more
 term in the global window decode.
 
 ## Not run
