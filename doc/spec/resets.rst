@@ -51,10 +51,11 @@ reset.
 
 ``phy_rst_n`` is held low until 10 ms after the power-up reset of clk_core
 ends, so at least 10 ms after PLL_L locks (the PHY's own requirement is
-assumed to be shorter). After that the host can hold it low with PHY_RESET. The SDRAM controller waits 100 us
-before its initialization sequence. The counter memory is cleared by a walk
-over its 512 entries. The clock monitor qualifies the master clock as it does
-after a loss and moves the sensor clocks to it (see sensor control).
+assumed to be shorter). After that the host can hold it low with PHY_RESET.
+The SDRAM controller waits 100 us before its initialization sequence. The
+counter memory is cleared by a walk over its 512 entries. The clock monitor
+qualifies the master clock as it does after a loss and moves the sensor clocks
+to it (see sensor control).
 
 clk_lo has no soft reset. Its logic is the clock monitor, and the power-up
 reset is the only one that touches it.
@@ -106,10 +107,10 @@ clk_core
     master stops, the chain is left wherever it was, and the master's
     registers return to their reset values. An MDIO frame stops with MDC low
     and MDIO released, while MDIO_DIVIDER, PHY_RESET and ``phy_rst_n`` are
-    kept. The counters are cleared by a
-    walk of their memory. The spill buffer discards the partly written event,
-    because the ring's write pointer seen by the read side moves only at
-    ``ev_last``. The reorder buffers are flushed on both sides (above).
+    kept. The counters are cleared by a walk of their memory. The spill buffer
+    discards the partly written event, because the ring's write pointer seen
+    by the read side moves only at ``ev_last``. The reorder buffers are
+    flushed on both sides (above).
 
 clk_sensor and clk_sample
     Lane receivers, decoders and reorder write sides are reset. The frame

@@ -468,6 +468,47 @@ module tb_mdio_master;
         frame(1'b1, 5'd1, 5'd5, 16'hC001);
         frame(1'b0, 5'd1, 5'd5, 16'd0);
 
+        // power-up reset in the middle of a frame, then an access in its first cycle
+        expect_write(C_PHY_RESET, PHY_RESET, 27'd1, 2'd0, "PHY_RESET set");
+        rise_index = 0;
+        bus_access(1'b1, MDIO_COMMAND, {1'b1, 5'd1, 5'd6, 16'h0FF0});
+        repeat (20 * 2 * 37) @(posedge clk);
+        rst <= 1'b1;
+        rst_power <= 1'b1;
+        @(posedge clk);
+        #2;
+        check_that(C_CORE_RESET, mdc_seen === 1'b0 && oe_seen === 1'b0,
+                   "MDC not low or MDIO still driven in the power-up reset");
+        check_that(C_PHY_RESET, rst_n_seen === 1'b0, "phy_rst_n high in the power-up reset");
+        repeat (3) @(posedge clk);
+        bus_req   <= 1'b1;
+        bus_write <= 1'b0;
+        bus_index <= MDIO_DIVIDER;
+        swallow   <= f_drop_first;
+        rst       <= 1'b0;
+        rst_power <= 1'b0;
+        reset_release_cycle = cycle + 1;
+        divider = 17;
+        @(posedge clk);
+        #1;
+        check_that(C_RESET_ACCESS, bus_ack === 1'b1 && rdata_seen == 32'd17 &&
+                                   status_seen == 2'd0,
+                   $sformatf("access in the first cycle after the power-up reset: ack %0b data %h",
+                             bus_ack, rdata_seen));
+        bus_req <= 1'b0;
+        swallow <= 1'b0;
+        expect_read(C_PHY_RESET, PHY_RESET, 32'd0, "PHY_RESET after the power-up reset");
+        expect_read(C_PHY_RESET, MDIO_STATUS, 32'd4, "status after the power-up reset");
+        waited = 0;
+        while (rst_n_seen !== 1'b1 && waited < 2 * RESET_CYCLES) begin
+            @(posedge clk);
+            waited = waited + 1;
+        end
+        check_that(C_PHY_RESET, cycle - reset_release_cycle <= RESET_CYCLES + 3,
+                   $sformatf("phy_rst_n high %0d cycles after the second power-up reset",
+                             cycle - reset_release_cycle));
+        frame(1'b0, 5'd1, 5'd6, 16'd0);
+
         report_checks;
     end
 

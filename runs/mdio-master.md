@@ -11,6 +11,8 @@ with the smallest divider at 17, committed together with this record. Tools: Ica
 PHY model that answers at addresses 1 and 3 and records every frame bit at
 the MDC rises. Each frame is compared bit for bit with the one the bench
 expects, including the pull-up answer while the PHY is in reset or absent.
+The bench also applies the clk_core reset and then the power-up reset in
+the middle of a frame, and reads a register in the first cycle after each.
 Two clean runs use a PHY output delay of 300 ns (the pin plan's figure) and
 0 ns. Twelve planted faults, one per check, are each caught by their check.
 
