@@ -1,8 +1,9 @@
-// PLLs and the two sensor clock selectors
+// PLLs and the sensor clock switch
 module clock_gen (
     input  wire clk_lo_pin,
     input  wire master_clk_pin,
     input  wire sensor_clock_local,
+    input  wire pll_m_reset,
 
     output wire clk_lo,
     output wire clk_master,
@@ -76,7 +77,7 @@ module clock_gen (
     (* FREQUENCY_PIN_CLKI = "80", FREQUENCY_PIN_CLKOP = "80",
        FREQUENCY_PIN_CLKOS = "160", ICP_CURRENT = "12", LPF_RESISTOR = "8" *)
     EHXPLLL #(
-        .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"),
+        .PLLRST_ENA("ENABLED"), .INTFB_WAKE("DISABLED"),
         .STDBY_ENABLE("DISABLED"), .DPHASE_SOURCE("DISABLED"),
         .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"),
         .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),
@@ -86,7 +87,7 @@ module clock_gen (
     ) u_pll_master (
         .CLKI(master_clk_pin), .CLKFB(clk_master_sensor),
         .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
-        .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+        .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(pll_m_reset),
         .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
         .CLKOP(clk_master_sensor), .CLKOS(clk_master_sample),
         .LOCK(pll_m_lock)
@@ -94,21 +95,18 @@ module clock_gen (
 
     /* verilator lint_on PINMISSING */
 
-    // sensor clock selectors, switched together
+    // sensor clock switch
     // The selectors are built in fabric because nextpnr-ecp5 cannot route a
     // DCSC output (router assertion), so each output is promoted to a global
     // through a DCCA.
     wire clk_sensor_mux;
     wire clk_sample_mux;
 
-    clock_select u_select_sensor (
-        .clk0(clk_master_sensor), .clk1(clk_core),
-        .select_clk1(sensor_clock_local), .clk_out(clk_sensor_mux)
-    );
-
-    clock_select u_select_sample (
-        .clk0(clk_master_sample), .clk1(clk_local_sample),
-        .select_clk1(sensor_clock_local), .clk_out(clk_sample_mux)
+    sensor_clock_switch u_switch (
+        .clk_lo(clk_lo_pin), .select_local(sensor_clock_local),
+        .clk_master_80(clk_master_sensor), .clk_master_160(clk_master_sample),
+        .clk_local_80(clk_core), .clk_local_160(clk_local_sample),
+        .clk_sensor(clk_sensor_mux), .clk_sample(clk_sample_mux)
     );
 
     DCCA u_global_sensor (.CLKI(clk_sensor_mux), .CE(1'b1), .CLKO(clk_sensor));

@@ -1,12 +1,14 @@
 // Master clock monitor and sensor clock switch-over.
 // A divided copy of the master clock is watched in clk_lo. One microsecond
 // without a change of it, or PLL_M out of lock, selects the local clocks at
-// once. A returning master must then hold lock and count the
-// nominal number of edges over one whole slot before it is taken back, and
-// the switch back waits for the next slot start, so the chips stay aligned on
-// the local clock for as long as PLL_M needs to lock.
+// once, and PLL_M is then held in reset until the master has been back for
+// RESET_HOLD cycles. After the release PLL_M must lock, and the master must
+// count the nominal number of edges over one whole slot before it is taken
+// back at the next slot start, so the chips stay aligned on the local clock
+// for as long as PLL_M needs.
 module clock_monitor #(
-    parameter SLOT_CYCLES = 9216
+    parameter SLOT_CYCLES = 9216,
+    parameter LOCK_WAIT_CYCLES = 524288
 ) (
     input  wire clk_master,
     input  wire rst_master,
@@ -17,7 +19,8 @@ module clock_monitor #(
     input  wire timer_running,
     output reg  select_local,
     output reg  master_qualified,
-    output reg  switch_toggle
+    output reg  switch_toggle,
+    output reg  pll_m_reset
 );
 
     // clk_lo is 25 MHz; a slot of SLOT_CYCLES at 80 MHz is SLOT_CYCLES * 5 / 16
@@ -27,6 +30,12 @@ module clock_monitor #(
     localparam QUALIFY_CYCLES = SLOT_CYCLES * 5 / 16;
     localparam EXPECTED_EDGES = SLOT_CYCLES / 4;
     localparam EDGE_TOLERANCE = 2;
+
+    // PLL_M recovery, in clk_lo cycles. The reset waits until the switch has
+    // cleared the master enables (8 cycles after the select), so that the
+    // reset never cuts a PLL_M pulse that still reaches the sensor clocks.
+    localparam [2:0] RESET_DELAY = 3'd6;
+    localparam       RESET_HOLD = 64;
 
     // master divided by 8
     reg [1:0] master_divider;
@@ -60,7 +69,62 @@ module clock_monitor #(
     // loss
     reg  [4:0] silence;
     wire       silent = (silence >= SILENCE_LIMIT - 1);
-    wire       lost = silent || !lock_lo;
+
+    // PLL_M recovery: held in reset, then waiting for lock, then running
+    localparam [1:0] PLL_RESET = 2'd0;
+    localparam [1:0] PLL_LOCKING = 2'd1;
+    localparam [1:0] PLL_RUNNING = 2'd2;
+
+    reg  [1:0]  pll_state;
+    reg  [2:0]  local_age;
+    reg  [6:0]  reset_hold;
+    reg  [19:0] lock_wait;
+    wire        lost = silent || !lock_lo || pll_state != PLL_RUNNING;
+
+    always @(posedge clk_lo or posedge rst_lo) begin
+        if (rst_lo) begin
+            pll_state   <= PLL_RESET;
+            pll_m_reset <= 1'b1;
+            local_age   <= 3'd7;
+            reset_hold  <= 7'd0;
+            lock_wait   <= 20'd0;
+        end else begin
+            if (!select_local)
+                local_age <= 3'd0;
+            else if (local_age != 3'd7)
+                local_age <= local_age + 1'b1;
+
+            case (pll_state)
+                PLL_RUNNING: begin
+                    if (silent || !lock_lo)
+                        pll_state <= PLL_RESET;
+                end
+                PLL_LOCKING: begin
+                    lock_wait <= lock_wait + 1'b1;
+                    if (silent || lock_wait == LOCK_WAIT_CYCLES - 1) begin
+                        pll_state   <= PLL_RESET;
+                        pll_m_reset <= 1'b1;
+                        reset_hold  <= 7'd0;
+                    end else if (lock_lo) begin
+                        pll_state <= PLL_RUNNING;
+                    end
+                end
+                default: begin
+                    if (local_age >= RESET_DELAY - 1'b1)
+                        pll_m_reset <= 1'b1;
+                    if (!pll_m_reset || silent) begin
+                        reset_hold <= 7'd0;
+                    end else if (reset_hold == RESET_HOLD - 1) begin
+                        pll_state   <= PLL_LOCKING;
+                        pll_m_reset <= 1'b0;
+                        lock_wait   <= 20'd0;
+                    end else begin
+                        reset_hold <= reset_hold + 1'b1;
+                    end
+                end
+            endcase
+        end
+    end
 
     // qualification
     reg        counting;

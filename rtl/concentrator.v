@@ -22,6 +22,7 @@ module concentrator #(
     input  wire        pll_e_lock,
     input  wire        pll_m_lock,
     output wire        sensor_clock_local,
+    output wire        pll_m_reset,
 
     // board
     input  wire        reset_btn_n,
@@ -149,7 +150,7 @@ module concentrator #(
         .clk_lo(clk_lo), .rst_lo(rst_lo), .pll_m_lock(pll_m_lock),
         .slot_toggle(slot_toggle), .timer_running(timer_running),
         .select_local(sensor_clock_local), .master_qualified(master_qualified),
-        .switch_toggle(switch_toggle)
+        .switch_toggle(switch_toggle), .pll_m_reset(pll_m_reset)
     );
 
     // clock flags, per slot

@@ -51,11 +51,13 @@ module concentrator_top #(
     wire pll_e_lock;
     wire pll_m_lock;
     wire sensor_clock_local;
+    wire pll_m_reset;
 
     clock_gen u_clocks (
         .clk_lo_pin(clk_lo),
         .master_clk_pin(master_clk),
         .sensor_clock_local(sensor_clock_local),
+        .pll_m_reset(pll_m_reset),
         .clk_lo(clk_lo_buffered),
         .clk_master(clk_master),
         .clk_core(clk_core),
@@ -106,6 +108,7 @@ module concentrator_top #(
         .pll_e_lock(pll_e_lock),
         .pll_m_lock(pll_m_lock),
         .sensor_clock_local(sensor_clock_local),
+        .pll_m_reset(pll_m_reset),
         .reset_btn_n(reset_btn_n),
         .led(led),
         .lane(lane),
