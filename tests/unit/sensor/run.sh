@@ -55,11 +55,10 @@ jtag_wrap jtag +wrap_only
 counters counters
 monitor_short monitor1024
 monitor_full monitor9216
-select_80 select +period0=12.5 +period1=12.5006 +seed=1
-select_160 select +period0=6.25 +period1=6.2503 +seed=2
-select_one_percent select +period0=12.5 +period1=12.626 +seed=3
-select_60 select +period0=12.5 +period1=16.667 +seed=4
-select_60_back select +period0=16.667 +period1=12.5 +seed=5
+select_80 select +master=12.5 +local=12.5006 +seed=1
+select_free_run select +master=13.125 +local=12.5 +seed=2
+select_one_percent select +master=12.626 +local=12.5 +seed=3
+select_60 select +master=16.667 +local=12.5 +seed=4
 bus_8 bus8 +seed=1
 bus_18 bus18 +source=12.37 +seed=2
 reset reset
@@ -117,10 +116,19 @@ monitor1024 toggle_extra : switch_toggle_per_switch
 monitor1024 select_early : powerup_on_local
 monitor1024 master_gap : no_false_loss
 monitor1024 qual_stuck : qualified_cleared_on_loss
-select runt +period0=12.5 +period1=12.5006 : no_runt_pulse
-select stuck +period0=12.5 +period1=12.5006 : follows_selected_clock
-select xout +period0=12.5 +period1=12.5006 : output_known
-select late_switch +period0=12.5 +period1=12.5006 : switch_latency
+monitor1024 reset_early : pll_reset_after_switch
+monitor1024 reset_dropped : pll_reset_held_while_master_absent
+monitor1024 release_late : pll_reset_release_time
+monitor1024 no_retry : pll_reset_again_without_lock
+select runt +switches=20 +rounds=3 : no_runt_pulse
+select stuck +switches=20 +rounds=3 : follows_selected_clock
+select xout +switches=20 +rounds=3 : output_known
+select late_switch +switches=20 +rounds=3 : switch_latency
+select sample_drop +switches=20 +rounds=3 : sensor_rise_on_sample_rise
+select keep_high +switches=20 +rounds=3 : switch_from_stopped_high
+select keep_low +switches=20 +rounds=3 : switch_from_stopped_low
+select slow_hold +switches=20 +rounds=3 : switch_from_slow_master
+select return_hold +switches=20 +rounds=3 : master_return_during_switch
 bus8 mix : never_mixed
 bus8 slow : delivered_within_8_cycles
 bus8 reset_value : reset_value

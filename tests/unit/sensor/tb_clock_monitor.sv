@@ -20,6 +20,10 @@ module tb_clock_monitor;
     localparam C_TIMER_STOPPED   = 11;
     localparam C_OFF_FREQUENCY   = 12;
     localparam C_NEAR_FREQUENCY  = 13;
+    localparam C_RESET_AFTER     = 14;
+    localparam C_RESET_HELD      = 15;
+    localparam C_RESET_RELEASE   = 16;
+    localparam C_LOCK_RETRY      = 17;
 
     initial begin
         declare_check(C_POWERUP_LOCAL,   "powerup_on_local");
@@ -39,14 +43,24 @@ module tb_clock_monitor;
         end
         declare_check(C_OFF_FREQUENCY,   "off_frequency_rejected");
         declare_check(C_NEAR_FREQUENCY,  "near_frequency_accepted");
+        declare_check(C_RESET_AFTER,     "pll_reset_after_switch");
+        declare_check(C_RESET_HELD,      "pll_reset_held_while_master_absent");
+        declare_check(C_RESET_RELEASE,   "pll_reset_release_time");
+        if (SLOT == 1024)
+            declare_check(C_LOCK_RETRY,  "pll_reset_again_without_lock");
     end
 
     localparam real LO_PERIOD = 40.0008;
+    localparam real LOCK_TIME = 2000.0;
+    localparam integer LOCK_WAIT = 2000;
+    localparam integer RESET_DELAY = 6;
+    localparam integer RESET_HOLD = 64;
     localparam integer WINDOW = SLOT * 5 / 16;
 
     // fault flags
     reg f_late_select, f_lock_hidden, f_nominal_master, f_far_master, f_ready_early, f_slot_shift;
     reg f_timer_on, f_toggle_extra, f_select_early, f_master_gap, f_qual_stuck;
+    reg f_reset_early, f_reset_dropped, f_release_late, f_no_retry;
     initial begin
         f_late_select    = fault == "late_select";
         f_lock_hidden    = fault == "lock_hidden";
@@ -59,6 +73,10 @@ module tb_clock_monitor;
         f_select_early   = fault == "select_early";
         f_master_gap     = fault == "master_gap";
         f_qual_stuck     = fault == "qual_stuck";
+        f_reset_early    = fault == "reset_early";
+        f_reset_dropped  = fault == "reset_dropped";
+        f_release_late   = fault == "release_late";
+        f_no_retry       = fault == "no_retry";
     end
 
     // clocks
@@ -102,6 +120,8 @@ module tb_clock_monitor;
         end
 
     reg pll_m_lock = 1'b1;
+    wire select_local, master_qualified, switch_toggle, pll_m_reset;
+    reg model_lock = 1'b0;
     reg rst_lo = 1'b1;
     reg rst_master = 1'b1;
 
@@ -111,18 +131,31 @@ module tb_clock_monitor;
     always @(slot_toggle)
         slot_toggle_late <= #300 slot_toggle;
     wire dut_master = clk_master & ~gap_now;
-    wire dut_lock = f_lock_hidden ? 1'b1 : pll_m_lock;
+    wire dut_lock = f_lock_hidden ? 1'b1 : (pll_m_lock & model_lock);
     wire dut_slot = f_slot_shift ? slot_toggle_late : slot_toggle;
     wire dut_timer = f_timer_on ? 1'b1 : timer_running;
 
-    wire select_local, master_qualified, switch_toggle;
 
-    clock_monitor #(.SLOT_CYCLES(SLOT)) dut (
+    clock_monitor #(.SLOT_CYCLES(SLOT), .LOCK_WAIT_CYCLES(LOCK_WAIT)) dut (
         .clk_master(dut_master), .rst_master(rst_master),
         .clk_lo(clk_lo), .rst_lo(rst_lo),
         .pll_m_lock(dut_lock), .slot_toggle(dut_slot), .timer_running(dut_timer),
         .select_local(select_local), .master_qualified(master_qualified),
-        .switch_toggle(switch_toggle));
+        .switch_toggle(switch_toggle), .pll_m_reset(pll_m_reset));
+
+    // PLL_M as the top-level testbench models it: no lock while in reset,
+    // lock LOCK_TIME after the release if the master runs
+    reg      lock_broken = 1'b0;
+    realtime lock_rise_time = 0;
+    always @(posedge pll_m_reset)
+        model_lock <= 1'b0;
+    always @(negedge pll_m_reset) begin
+        #(LOCK_TIME);
+        if (!pll_m_reset && master_on && !lock_broken)
+            model_lock <= 1'b1;
+    end
+    always @(posedge dut_lock)
+        lock_rise_time = $realtime;
 
     // what the checks see
     reg select_late = 1'b1;
@@ -160,6 +193,55 @@ module tb_clock_monitor;
     always @(negedge pll_m_lock)
         lock_fall_time = $realtime;
 
+    // PLL_M reset as the checks see it
+    reg reset_late = 1'b1;
+    reg retry_mask = 1'b0;
+    always @(pll_m_reset)
+        reset_late <= #800 pll_m_reset;
+    wire reset_seen = f_reset_early ? (pll_m_reset | select_local) :
+                      f_reset_dropped ? (pll_m_reset & master_on) :
+                      f_release_late ? (pll_m_reset | reset_late) :
+                      (pll_m_reset & ~retry_mask);
+
+    realtime local_rise_time = 0, reset_rise_time = 0, rst_release_time = 0;
+    realtime master_start_time = 0, master_stop_time = 0;
+    always @(posedge select_local)
+        local_rise_time = $realtime;
+    always @(negedge rst_lo)
+        rst_release_time = $realtime;
+
+    // the reset comes after the switch has cleared the master enables
+    always @(posedge reset_seen)
+        if ($realtime > 100.0) begin
+            check_that(C_RESET_AFTER, select_local === 1'b1 &&
+                       $realtime - local_rise_time >= RESET_DELAY * LO_PERIOD - 1.0,
+                       $sformatf("PLL_M reset %0.1f ns after the switch to local (select %b)",
+                                 $realtime - local_rise_time, select_local));
+            reset_rise_time = $realtime;
+        end
+
+    // and stays while the master is away
+    always @(posedge clk_lo)
+        if (!rst_lo && !master_on && $realtime - master_stop_time > 1600.0)
+            check_that(C_RESET_HELD, reset_seen === 1'b1,
+                       $sformatf("PLL_M out of reset %0.1f ns after the master stopped",
+                                 $realtime - master_stop_time));
+
+    // released RESET_HOLD cycles after the master is back and the reset is on
+    always @(negedge reset_seen) begin : release_time
+        realtime reference;
+        reference = master_start_time;
+        if (reset_rise_time > reference)
+            reference = reset_rise_time;
+        if (rst_release_time > reference)
+            reference = rst_release_time;
+        check_that(C_RESET_RELEASE, master_on &&
+                   $realtime - reference >= RESET_HOLD * LO_PERIOD - 1.0 &&
+                   $realtime - reference <= (RESET_HOLD + 8) * LO_PERIOD,
+                   $sformatf("PLL_M reset released %0.1f ns after the master and the reset were both there (master %b)",
+                             $realtime - reference, master_on));
+    end
+
     // a switch to the local clocks needs a cause
     always @(posedge select_seen)
         if ($realtime > 100.0)
@@ -181,6 +263,20 @@ module tb_clock_monitor;
         realtime earliest, latest, slot_time, previous;
         integer  s;
         reg      found;
+        // the window starts when PLL_M reports lock after its reset
+        if (dut_lock !== 1'b1)
+            fork : wait_lock
+                begin
+                    wait (dut_lock === 1'b1);
+                    disable wait_lock;
+                end
+                begin
+                    #(RESET_HOLD * LO_PERIOD + LOCK_TIME + 5000.0);
+                    disable wait_lock;
+                end
+            join
+        if (lock_rise_time > ready)
+            ready = lock_rise_time;
         if (f_ready_early)
             ready = ready - 2000.0;
         earliest = ready + (WINDOW - 1) * LO_PERIOD;
@@ -244,11 +340,13 @@ module tb_clock_monitor;
             @(clk_master);
         master_on = 1'b0;
         stopped = $realtime;
+        master_stop_time = $realtime;
     endtask
 
     task automatic start_master;
         #($urandom % 20);
         master_on = 1'b1;
+        master_start_time = $realtime;
     endtask
 
     // loss by a stopped master, with PLL_M still claiming lock
@@ -278,7 +376,7 @@ module tb_clock_monitor;
     endtask
 
     integer  i, seed;
-    realtime ready, glitch_end;
+    realtime ready, glitch_end, retry_start;
 
     initial begin
         if (!$value$plusargs("seed=%d", seed))
@@ -429,6 +527,37 @@ module tb_clock_monitor;
             expect_return(ready, 1'b0, "timer stopped");
             @(posedge clk_sensor);
             timer_running <= 1'b1;
+            #2000;
+
+            // no lock after the release: PLL_M is reset again
+            lock_broken = 1'b1;
+            loss_by_stop("lock retry");
+            #2000;
+            start_master;
+            wait (pll_m_reset === 1'b0);
+            retry_start = $realtime;
+            if (f_no_retry)
+                retry_mask = 1'b1;
+            fork : retry
+                begin
+                    wait (pll_m_reset === 1'b1);
+                    disable retry;
+                end
+                begin
+                    #((LOCK_WAIT + 20) * LO_PERIOD);
+                    disable retry;
+                end
+            join
+            #0.01;
+            check_that(C_LOCK_RETRY, reset_seen === 1'b1 && select_seen === 1'b1 &&
+                       $realtime - retry_start >= (LOCK_WAIT - 1) * LO_PERIOD &&
+                       $realtime - retry_start <= (LOCK_WAIT + 2) * LO_PERIOD,
+                       $sformatf("no lock: PLL_M reset again %0.1f ns after the release (reset %b)",
+                                 $realtime - retry_start, reset_seen));
+            retry_mask = 1'b0;
+            lock_broken = 1'b0;
+            ready = $realtime;
+            expect_return(ready, 1'b1, "after a lock retry");
             #2000;
         end
 

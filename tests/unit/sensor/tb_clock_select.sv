@@ -1,129 +1,255 @@
-// Glitch-free clock selector at random switch times and phases
+// Sensor clock switch with running, stopped, slowed and returning master clocks
 `timescale 1ns/1ps
 module tb_clock_select;
 
 `include "check.vh"
 
-    localparam C_NO_RUNT     = 0;
-    localparam C_FOLLOWS     = 1;
-    localparam C_LATENCY     = 2;
-    localparam C_KNOWN       = 3;
+    localparam C_NO_RUNT      = 0;
+    localparam C_FOLLOWS      = 1;
+    localparam C_LATENCY      = 2;
+    localparam C_KNOWN        = 3;
+    localparam C_IN_STEP      = 4;
+    localparam C_STOPPED_HIGH = 5;
+    localparam C_STOPPED_LOW  = 6;
+    localparam C_SLOW         = 7;
+    localparam C_RETURN       = 8;
 
     initial begin
-        declare_check(C_NO_RUNT, "no_runt_pulse");
-        declare_check(C_FOLLOWS, "follows_selected_clock");
-        declare_check(C_LATENCY, "switch_latency");
-        declare_check(C_KNOWN,   "output_known");
+        declare_check(C_NO_RUNT,      "no_runt_pulse");
+        declare_check(C_FOLLOWS,      "follows_selected_clock");
+        declare_check(C_LATENCY,      "switch_latency");
+        declare_check(C_KNOWN,        "output_known");
+        declare_check(C_IN_STEP,      "sensor_rise_on_sample_rise");
+        declare_check(C_STOPPED_HIGH, "switch_from_stopped_high");
+        declare_check(C_STOPPED_LOW,  "switch_from_stopped_low");
+        declare_check(C_SLOW,         "switch_from_slow_master");
+        declare_check(C_RETURN,       "master_return_during_switch");
     end
 
-    reg f_runt, f_stuck, f_xout, f_late_switch;
+    localparam real LO_PERIOD = 40.0008;
+
+    // fault flags
+    reg f_runt, f_stuck, f_xout, f_late_switch, f_sample_drop, f_keep_high, f_keep_low, f_slow_hold;
+    reg f_return_hold;
     initial begin
         f_runt        = fault == "runt";
         f_stuck       = fault == "stuck";
         f_xout        = fault == "xout";
         f_late_switch = fault == "late_switch";
+        f_sample_drop = fault == "sample_drop";
+        f_keep_high   = fault == "keep_high";
+        f_keep_low    = fault == "keep_low";
+        f_slow_hold   = fault == "slow_hold";
+        f_return_hold = fault == "return_hold";
     end
 
-    real period0, period1, phase1;
-    integer switches, seed;
+    real    master_period, local_period;
+    integer switches, rounds, seed;
     initial begin
-        if (!$value$plusargs("period0=%f", period0))
-            period0 = 12.5;
-        if (!$value$plusargs("period1=%f", period1))
-            period1 = 12.5;
+        if (!$value$plusargs("master=%f", master_period))
+            master_period = 12.5;
+        if (!$value$plusargs("local=%f", local_period))
+            local_period = 12.5006;
         if (!$value$plusargs("switches=%d", switches))
-            switches = 300;
+            switches = 100;
+        if (!$value$plusargs("rounds=%d", rounds))
+            rounds = 12;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         void'($urandom(seed));
-        phase1 = ($urandom % 10000) / 10000.0 * period1;
     end
 
-    reg clk0 = 1'b0;
-    reg clk1 = 1'b0;
+    // clk_lo
+    reg clk_lo = 1'b0;
+    always #(LO_PERIOD / 2) clk_lo = ~clk_lo;
+
+    // local pair, edge-aligned, free-running
+    reg local_80 = 1'b0;
+    reg local_160 = 1'b0;
+    real local_phase;
     initial begin
+        local_phase = ($urandom % 10000) / 10000.0 * local_period;
+        #(0.003 + local_phase);
+        forever begin
+            local_160 = ~local_160;
+            if (local_160)
+                local_80 = ~local_80;
+            #(local_period / 4);
+        end
+    end
+
+    // PLL_M pair. It can stop in any quarter of its cycle, run slow, restart
+    // where it stopped, and be forced low as by its reset.
+    reg  master_80 = 1'b0;
+    reg  master_160 = 1'b0;
+    reg  master_run = 1'b1;
+    reg  master_reset_low = 1'b0;
+    real master_quarter;
+    initial begin
+        master_quarter = master_period / 4;
         #0.001;
-        forever #(period0 / 2) clk0 = ~clk0;
+        forever begin
+            if (!master_run) begin
+                @(master_run);
+            end else begin
+                #(master_quarter);
+                if (master_run) begin
+                    master_160 = ~master_160;
+                    if (master_160)
+                        master_80 = ~master_80;
+                end
+            end
+        end
     end
-    initial begin
-        #(0.002 + phase1);
-        forever #(period1 / 2) clk1 = ~clk1;
-    end
+    wire clk_master_80 = master_80 & ~master_reset_low;
+    wire clk_master_160 = master_160 & ~master_reset_low;
 
-    reg  select_clk1 = 1'b0;
-    wire clk_out;
+    reg  select_local = 1'b1;
+    wire clk_sensor, clk_sample;
 
-    clock_select dut (.clk0(clk0), .clk1(clk1), .select_clk1(select_clk1), .clk_out(clk_out));
+    sensor_clock_switch dut (
+        .clk_lo(clk_lo), .select_local(select_local),
+        .clk_master_80(clk_master_80), .clk_master_160(clk_master_160),
+        .clk_local_80(local_80), .clk_local_160(local_160),
+        .clk_sensor(clk_sensor), .clk_sample(clk_sample));
 
     // what the checks see
     reg runt_pulse = 1'b0;
     reg hold_low = 1'b0;
     reg x_now = 1'b0;
-    wire out_seen = x_now ? 1'bx :
-                    f_stuck ? clk0 :
-                    hold_low ? 1'b0 : (clk_out ^ runt_pulse);
+    reg sample_gap = 1'b0;
+    reg force_high = 1'b0;
+    reg force_low = 1'b0;
+    reg force_master = 1'b0;
+    wire sensor_seen = x_now ? 1'bx :
+                       f_stuck ? clk_master_80 :
+                       force_master ? clk_master_80 :
+                       force_high ? 1'b1 :
+                       (hold_low || force_low) ? 1'b0 : (clk_sensor ^ runt_pulse);
+    wire sample_seen = x_now ? 1'bx :
+                       f_stuck ? clk_master_160 :
+                       force_master ? clk_master_160 :
+                       force_high ? 1'b1 :
+                       (hold_low || force_low || sample_gap) ? 1'b0 : clk_sample;
 
-    real half_min, slow_period;
+    // pulse widths: no phase shorter than the shorter nominal half period
+    // of the two inputs of that output
+    real sensor_min, sample_min;
     initial begin
-        #0.0005;
-        half_min = ((period0 < period1) ? period0 : period1) / 2.0;
-        slow_period = (period0 > period1) ? period0 : period1;
+        sensor_min = ((master_period < local_period) ? master_period : local_period) / 2.0 - 0.001;
+        sample_min = sensor_min / 2.0;
     end
 
-    // pulse widths
-    realtime last_change = 0;
-    reg      out_q = 1'b0;
-    reg      started = 1'b0;
-    realtime shortest = 1.0e9;
-    always @(out_seen) begin
-        if ($realtime > 200.0) begin
-            check_that(C_KNOWN, out_seen === 1'b0 || out_seen === 1'b1,
-                       $sformatf("output is %b", out_seen));
-            if (started) begin
-                check_that(C_NO_RUNT, $realtime - last_change >= half_min - 0.001,
-                           $sformatf("%s pulse of %0.3f ns, shorter half period %0.3f ns",
-                                     out_q ? "high" : "low", $realtime - last_change, half_min));
-                if ($realtime - last_change < shortest)
-                    shortest = $realtime - last_change;
-            end
-            started = 1'b1;
+    realtime sensor_change = 0, sample_change = 0;
+    realtime sensor_shortest = 1.0e9, sample_shortest = 1.0e9;
+    reg      sensor_q = 1'b0, sample_q = 1'b0;
+    always @(sensor_seen) begin
+        if ($realtime > 100.0) begin
+            check_that(C_KNOWN, sensor_seen === 1'b0 || sensor_seen === 1'b1,
+                       $sformatf("clk_sensor is %b", sensor_seen));
+            check_that(C_NO_RUNT, $realtime - sensor_change >= sensor_min,
+                       $sformatf("clk_sensor %s phase of %0.3f ns", sensor_q ? "high" : "low",
+                                 $realtime - sensor_change));
+            if ($realtime - sensor_change < sensor_shortest)
+                sensor_shortest = $realtime - sensor_change;
         end
-        last_change = $realtime;
-        out_q = out_seen;
+        sensor_change = $realtime;
+        sensor_q = sensor_seen;
+    end
+    always @(sample_seen) begin
+        if ($realtime > 100.0) begin
+            check_that(C_KNOWN, sample_seen === 1'b0 || sample_seen === 1'b1,
+                       $sformatf("clk_sample is %b", sample_seen));
+            check_that(C_NO_RUNT, $realtime - sample_change >= sample_min,
+                       $sformatf("clk_sample %s phase of %0.3f ns", sample_q ? "high" : "low",
+                                 $realtime - sample_change));
+            if ($realtime - sample_change < sample_shortest)
+                sample_shortest = $realtime - sample_change;
+        end
+        sample_change = $realtime;
+        sample_q = sample_seen;
     end
 
-    // after a switch has settled the output is the selected clock
-    realtime select_time = 0;
-    reg      settled = 1'b0;
-    always @(clk0 or clk1) begin
+    // every clk_sensor rising edge must come with a clk_sample rising edge
+    realtime sample_rise = -1.0;
+    always @(posedge sample_seen)
+        sample_rise = $realtime;
+    always @(posedge sensor_seen) begin
         #0.0001;
-        settled = $realtime - select_time > 2.0 * (period0 + period1);
-        if (settled && $realtime > 200.0)
-            check_that(C_FOLLOWS, out_seen === (select_clk1 ? clk1 : clk0),
-                       $sformatf("output %b, selected clock %0d is %b", out_seen, select_clk1,
-                                 select_clk1 ? clk1 : clk0));
+        if ($realtime > 100.0)
+            check_that(C_IN_STEP, sample_seen === 1'b1 && $realtime - sample_rise < 0.001,
+                       $sformatf("clk_sensor rose %0.3f ns after the last clk_sample rise",
+                                 $realtime - sample_rise));
     end
 
-    realtime last_rise0 = 0, last_rise1 = 0;
-    always @(posedge clk0)
-        last_rise0 = $realtime;
-    always @(posedge clk1)
-        last_rise1 = $realtime;
+    // once a switch has settled the outputs are the selected clocks
+    realtime select_time = 0;
+    reg      master_ready = 1'b0;
+    always @(master_80 or master_160 or local_80 or local_160) begin
+        #0.0001;
+        if ($realtime - select_time > 1000.0 && (select_local || master_ready))
+            check_that(C_FOLLOWS,
+                       sensor_seen === (select_local ? local_80 : clk_master_80) &&
+                       sample_seen === (select_local ? local_160 : clk_master_160),
+                       $sformatf("outputs %b %b, selected %s clocks %b %b", sensor_seen, sample_seen,
+                                 select_local ? "local" : "master",
+                                 select_local ? local_80 : clk_master_80,
+                                 select_local ? local_160 : clk_master_160));
+    end
 
-    // time from a select change to the first rising output edge of the new clock
+    realtime last_local_rise = 0, last_master_rise = 0;
+    always @(posedge local_80)
+        last_local_rise = $realtime;
+    always @(posedge clk_master_80)
+        last_master_rise = $realtime;
+
+    // select changes on a clk_lo edge, as the clock monitor makes them; the
+    // latency is measured to the first clk_sensor rise from the new source
     realtime worst_latency = 0;
-    task automatic measure_latency(input bit new_select, input realtime changed);
-        realtime edge_time;
+    task automatic change_select(input bit new_select);
+        realtime edge_time, bound;
         reg      found;
+        @(posedge clk_lo);
+        select_local <= new_select;
+        #0.001;
+        select_time = $realtime;
+        if (f_runt)
+            fork
+                begin
+                    #(0.3);
+                    runt_pulse = 1'b1;
+                    #(0.5);
+                    runt_pulse = 1'b0;
+                end
+            join_none
+        if (f_late_switch)
+            fork
+                begin
+                    hold_low = 1'b1;
+                    #(40.0 * LO_PERIOD);
+                    hold_low = 1'b0;
+                end
+            join_none
+        if (f_sample_drop)
+            fork
+                begin
+                    #(1200.0);
+                    @(negedge sensor_seen);
+                    #1.0;
+                    sample_gap = 1'b1;
+                    #(local_period / 2);
+                    sample_gap = 1'b0;
+                end
+            join_none
+        bound = 14.0 * LO_PERIOD + 3.0 * (new_select ? local_period : master_period);
         found = 1'b0;
         edge_time = 0;
         fork : latency
             begin
                 forever begin
-                    @(posedge out_seen);
+                    @(posedge sensor_seen);
                     #0.0001;
-                    if ((new_select ? clk1 : clk0) === 1'b1 &&
-                        (new_select ? $realtime - last_rise1 : $realtime - last_rise0) < 0.01) begin
+                    if ((new_select ? $realtime - last_local_rise : $realtime - last_master_rise) < 0.01) begin
                         found = 1'b1;
                         edge_time = $realtime;
                         disable latency;
@@ -131,52 +257,185 @@ module tb_clock_select;
                 end
             end
             begin
-                #(10.0 * slow_period);
+                #(2.0 * bound);
                 disable latency;
             end
         join
-        check_that(C_LATENCY, found && edge_time - changed <= 5.0 * slow_period + 0.01,
-                   $sformatf("first edge of the new clock %0.3f ns after the select changed (found %b)",
-                             edge_time - changed, found));
-        if (found && edge_time - changed > worst_latency)
-            worst_latency = edge_time - changed;
+        check_that(C_LATENCY, found && edge_time - select_time <= bound,
+                   $sformatf("first clk_sensor edge of the new clock %0.1f ns after the select (found %b)",
+                             edge_time - select_time, found));
+        if (found && edge_time - select_time > worst_latency)
+            worst_latency = edge_time - select_time;
     endtask
 
-    integer i;
-    real    wait_ns;
-    initial begin
-        #(20.0 * ((period0 > period1) ? period0 : period1) + 200.0);
-        for (i = 0; i < switches; i = i + 1) begin
-            wait_ns = 5.0 * slow_period + ($urandom % 100000) / 100000.0 * 35.0 * slow_period;
-            #(wait_ns);
-            select_clk1 = ~select_clk1;
-            select_time = $realtime;
-            if (f_runt)
-                fork
-                    begin
-                        #(0.3);
-                        runt_pulse = 1'b1;
-                        #(0.5);
-                        runt_pulse = 1'b0;
-                    end
-                join_none
-            if (f_late_switch)
-                fork
-                    begin
-                        hold_low = 1'b1;
-                        #(8.0 * slow_period);
-                        hold_low = 1'b0;
-                    end
-                join_none
-            measure_latency(select_clk1, select_time);
+    // PLL_M reset as the clock monitor drives it: six clk_lo cycles after
+    // the select, held end_time the master is back
+    task automatic reset_master_later(input bit forces_low);
+        fork
+            begin
+                repeat (6) @(posedge clk_lo);
+                #1.0;
+                if (forces_low)
+                    master_reset_low = 1'b1;
+            end
+        join_none
+    endtask
+
+    // stop the master in quarter 0 to 3 of its cycle: 0 just after a rising
+    // edge (both high), 1 with 80 high and 160 low, 2 just after a falling
+    // edge of 80 (160 high), 3 with both low
+    task automatic stop_master(input integer quarter, input real after);
+        case (quarter)
+            0: @(posedge master_80);
+            1: begin
+                @(negedge master_160);
+                if (master_80 !== 1'b1)
+                    @(negedge master_160);
+            end
+            2: @(negedge master_80);
+            default: begin
+                @(negedge master_160);
+                if (master_80 !== 1'b0)
+                    @(negedge master_160);
+            end
+        endcase
+        #(after);
+        master_run = 1'b0;
+    endtask
+
+    // restart from low after the reset, as at re-lock
+    task automatic restart_master;
+        master_run = 1'b0;
+        #1;
+        master_80 = 1'b0;
+        master_160 = 1'b0;
+        master_reset_low = 1'b0;
+        master_quarter = master_period / 4;
+        #(master_quarter);
+        master_run = 1'b1;
+        #2000;
+        master_ready = 1'b1;
+    endtask
+
+    // the outputs must be the local clocks after a switch away from a
+    // master that does not run normally
+    task automatic expect_local(input integer id, input string where);
+        integer  rises, errors;
+        realtime end_time;
+        if ($realtime - select_time < 1000.0)
+            #(1000.0 - ($realtime - select_time));
+        rises = 0;
+        errors = 0;
+        end_time = $realtime + 500.0;
+        while ($realtime < end_time) begin
+            @(local_160);
+            #0.0001;
+            if (sensor_seen !== local_80 || sample_seen !== local_160)
+                errors = errors + 1;
+            if (sensor_seen === 1'b1 && local_160 === 1'b1 && local_80 === 1'b1 &&
+                $realtime - last_local_rise < 0.01)
+                rises = rises + 1;
         end
-        #(10.0 * slow_period);
+        check_that(id, errors == 0 && rises >= 30,
+                   $sformatf("%s: %0d samples off the local clocks, %0d clk_sensor rises in 500 ns",
+                             where, errors, rises));
+    endtask
+
+    // back to the master, which must start cleanly
+    task automatic return_to_master;
+        restart_master;
+        change_select(1'b0);
+        #(1500.0 + ($urandom % 1000));
+    endtask
+
+    integer  i, quarter, kind;
+    real     after, factor;
+    realtime t0;
+
+    initial begin
+        // power-up on the local clocks
+        #(2000.0);
+        master_ready = 1'b1;
+        change_select(1'b0);
+        #(2000.0);
+
+        // switches with every clock running
+        for (i = 0; i < switches; i = i + 1) begin
+            #(300.0 + ($urandom % 100000) / 100000.0 * 3000.0);
+            change_select(~select_local);
+        end
+        if (select_local) begin
+            #1500.0;
+            change_select(1'b0);
+        end
+        #1500.0;
+
+        for (i = 0; i < rounds; i = i + 1) begin
+            // master stopped in one of its quarters, reset forcing it low or not
+            quarter = $urandom % 4;
+            after = ($urandom % 1000) / 1000.0 * 0.5;
+            stop_master(quarter, (quarter == 0 || quarter == 2) ? 0.01 + after : after);
+            master_ready = 1'b0;
+            #(($urandom % 1500) * 1.0);
+            reset_master_later(i % 2);
+            change_select(1'b1);
+            if (master_80 === 1'b1) begin
+                if (f_keep_high)
+                    force_high = 1'b1;
+                expect_local(C_STOPPED_HIGH, $sformatf("stopped high in quarter %0d", quarter));
+            end else begin
+                if (f_keep_low)
+                    force_low = 1'b1;
+                expect_local(C_STOPPED_LOW, $sformatf("stopped low in quarter %0d", quarter));
+            end
+            force_high = 1'b0;
+            force_low = 1'b0;
+            $display("INFO round %0d: master stopped in quarter %0d, %0.1f ns after its edge", i, quarter, after);
+            return_to_master;
+
+            // master slowing down by 3 to 40 times, then switched away from
+            kind = $urandom % 3;
+            factor = (kind == 0) ? 3.0 : ((kind == 1) ? 10.0 : 40.0);
+            @(posedge master_160);
+            master_quarter = master_period / 4 * factor;
+            #(($urandom % 1500) * 1.0 + 200.0);
+            master_ready = 1'b0;
+            reset_master_later(1'b1);
+            change_select(1'b1);
+            if (f_slow_hold)
+                force_master = 1'b1;
+            expect_local(C_SLOW, $sformatf("master %0.0f times slower", factor));
+            force_master = 1'b0;
+            return_to_master;
+
+            // master stopped, coming back around the select, before its reset
+            stop_master($urandom % 4, 0.01);
+            master_ready = 1'b0;
+            #(1200.0);
+            t0 = $realtime;
+            fork
+                begin
+                    #((($urandom % 10000) / 10000.0) * (600.0 + 4.0 * LO_PERIOD));
+                    master_run = 1'b1;
+                end
+            join_none
+            #(600.0);
+            reset_master_later(1'b1);
+            change_select(1'b1);
+            if (f_return_hold)
+                force_master = 1'b1;
+            expect_local(C_RETURN, "master back during the switch");
+            force_master = 1'b0;
+            return_to_master;
+        end
+
+        #(1000.0);
         if (f_xout) begin
             x_now = 1'b1;
             #1;
         end
-        $display("INFO %0d switches, shortest output pulse %0.3f ns, worst switch latency %0.3f ns",
-                 switches, shortest, worst_latency);
+        $display("INFO %0d switches and %0d rounds, shortest clk_sensor phase %0.3f ns, clk_sample %0.3f ns, worst latency %0.1f ns",
+                 switches, rounds, sensor_shortest, sample_shortest, worst_latency);
         report_checks;
     end
 
@@ -187,3 +446,22 @@ module tb_clock_select;
     end
 
 endmodule
+
+`ifdef OLD_SELECTOR
+// the two selectors before the switch had its own sequencer, for comparison
+module sensor_clock_switch (
+    input  wire clk_lo,
+    input  wire select_local,
+    input  wire clk_master_80,
+    input  wire clk_master_160,
+    input  wire clk_local_80,
+    input  wire clk_local_160,
+    output wire clk_sensor,
+    output wire clk_sample
+);
+    clock_select u_sensor (.clk0(clk_master_80), .clk1(clk_local_80),
+                           .select_clk1(select_local), .clk_out(clk_sensor));
+    clock_select u_sample (.clk0(clk_master_160), .clk1(clk_local_160),
+                           .select_clk1(select_local), .clk_out(clk_sample));
+endmodule
+`endif
