@@ -19,7 +19,7 @@ module clock_monitor #(
     input  wire timer_running,
     output reg  select_local,
     output reg  master_qualified,
-    output reg  switch_toggle,
+    output wire switch_toggle,
     output reg  pll_m_reset
 );
 
@@ -135,6 +135,21 @@ module clock_monitor #(
     wire        count_good = (count_final >= EXPECTED_EDGES - EDGE_TOLERANCE) &&
                              (count_final <= EXPECTED_EDGES + EDGE_TOLERANCE);
 
+    // The switch event goes out four cycles after the select changes, when
+    // the old sensor clock has already been cut. clk_sensor then sees it only
+    // after the new clock has started, so the flags follow the real switch.
+    reg       switch_request;
+    reg [3:0] switch_delay;
+
+    always @(posedge clk_lo or posedge rst_lo) begin
+        if (rst_lo)
+            switch_delay <= 4'd0;
+        else
+            switch_delay <= {switch_delay[2:0], switch_request};
+    end
+
+    assign switch_toggle = switch_delay[3];
+
     always @(posedge clk_lo or posedge rst_lo) begin
         if (rst_lo) begin
             divided_seen     <= 1'b0;
@@ -145,7 +160,7 @@ module clock_monitor #(
             count_edges      <= 16'd0;
             master_qualified <= 1'b0;
             select_local     <= 1'b1;
-            switch_toggle    <= 1'b0;
+            switch_request   <= 1'b0;
         end else begin
             divided_seen     <= divided_lo;
             slot_toggle_seen <= slot_toggle_lo;
@@ -160,7 +175,7 @@ module clock_monitor #(
                 master_qualified <= 1'b0;
                 if (!select_local) begin
                     select_local  <= 1'b1;
-                    switch_toggle <= ~switch_toggle;
+                    switch_request <= ~switch_request;
                 end
             end else if (!master_qualified) begin
                 if (!counting) begin
@@ -178,7 +193,7 @@ module clock_monitor #(
                 end
             end else if (select_local && (slot_start || !running_lo)) begin
                 select_local  <= 1'b0;
-                switch_toggle <= ~switch_toggle;
+                switch_request <= ~switch_request;
             end
         end
     end

@@ -252,7 +252,7 @@ module tb_clock_monitor;
                                  master_on, $realtime - last_master_rise));
 
     task automatic check_toggles(input string where);
-        repeat (4) @(posedge clk_lo);
+        repeat (6) @(posedge clk_lo);
         check_that(C_SWITCH_TOGGLE, select_changes == toggle_changes,
                    $sformatf("%s: %0d switches, %0d switch_toggle changes", where, select_changes,
                              toggle_changes));
