@@ -5,7 +5,8 @@ Design review
 Before any design work the plan was checked against the requirements,
 independently of its making, by working concrete cases through it and
 recomputing its budgets. Only faults that could be shown with a failing case
-were kept. A second review of the revised plan added findings 10 to 14. Each
+were kept. A second review of the revised plan added findings 10 to 14, and a
+reading of the built sensor clock selectors added finding 15. Each
 fix is part of the specification, and each finding is covered by the test or
 run named in the last column.
 
@@ -184,3 +185,26 @@ budgeted with assumed figures in the pin plan.
        request equal to the last executed one gets the stored reply without
        being executed.
      - formal/murphi/registers.m, tests/cases/registers
+   * - 15
+     - The sensor clock switch hangs when PLL_M stops
+     - The master is lost and PLL_M's outputs stop, high or low, instead of
+       running on. Each fabric selector drops the old enable on a falling
+       edge of the old clock, which never comes, and the new enable waits for
+       that. clk_sensor and clk_sample stop, the chips lose their clock and
+       every chip loses its frames until the master returns.
+     - Critical
+     - One sensor clock switch sequences both outputs in clk_lo. It drops the
+       old enables, clears them outright 10 clk_lo cycles after the select,
+       then starts the new pair, clk_sample before clk_sensor. The clock
+       monitor resets PLL_M 6 cycles after the select, releases it 64 cycles
+       after the master is back and resets it again if LOCK does not follow
+       within 21 ms (clocks, Sensor clock switch; sensor control, PLL_M
+       recovery and Assumptions).
+     - tests/unit/sensor/tb_clock_select.sv (switch_from_stopped_high,
+       switch_from_stopped_low, switch_from_slow_master,
+       master_return_during_switch, no_runt_pulse,
+       sensor_rise_on_sample_rise), tests/unit/sensor/tb_clock_monitor.sv
+       (pll_reset_after_switch, pll_reset_held_while_master_absent,
+       pll_reset_release_time, pll_reset_again_without_lock). The top-level
+       master-loss cases with PLL_M held low, held high and free-running come
+       from the top-level testbench.

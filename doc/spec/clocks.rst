@@ -4,9 +4,9 @@ Clocks
 The design has one free-running reference, the 25 MHz board oscillator
 (clk_lo), and one external clock that can fail, the 80 MHz master clock. Three
 EHXPLLL make everything else. PLL_L and PLL_E run from clk_lo and never stop
-while the board is powered. PLL_M runs from the master clock. Two glitch-free
-selectors pick the sensor clocks from PLL_M or, when the master is missing,
-from PLL_L. Everything downstream of the reorder buffers runs from PLL_L or
+while the board is powered. PLL_M runs from the master clock, and the clock
+monitor can reset it. A glitch-free switch picks the sensor clocks from PLL_M
+or, when the master is missing, from PLL_L. Everything downstream of the reorder buffers runs from PLL_L or
 PLL_E, so a master clock loss is never seen there.
 
 Clock list
@@ -19,9 +19,9 @@ clk_lo              25 MHz      40 ns      Oscillator pin              Clock mon
 clk_master          80 MHz      12.5 ns    Master clock pin            PLL_M, monitor divider
 clk_core            80 MHz      12.5 ns    PLL_L CLKOP                 Alignment, merge, registers,
                                                                        counters, JTAG masters
-clk_sensor          80 MHz      12.5 ns    Selector: PLL_M CLKOP or    Lane receivers, decoders,
+clk_sensor          80 MHz      12.5 ns    Switch: PLL_M CLKOP or      Lane receivers, decoders,
                                            PLL_L CLKOP                 frame timer, sensor outputs
-clk_sample          160 MHz     6.25 ns    Selector: PLL_M CLKOS or    Lane IDDRX1F and gearbox
+clk_sample          160 MHz     6.25 ns    Switch: PLL_M CLKOS or      Lane IDDRX1F and gearbox
                                            PLL_L CLKOS3
 clk_sdram           133.33 MHz  7.5 ns     PLL_L CLKOS                 SDRAM controller and pins
 clk_sdram_read      133.33 MHz  7.5 ns     PLL_L CLKOS2, +67.5 deg     SDRAM read capture registers
@@ -64,6 +64,9 @@ CLKOS3_DIV     5
 CLKOS3         160 MHz
 =============  ==========  ========  ======  =========  =========  =========
 
+PLL_M alone has its reset input enabled (``PLLRST_ENA``). Its RST is
+``pll_m_reset`` from the clock monitor (sensor control, PLL_M recovery).
+
 PLL_L sits exactly at the top of the VCO range. It has to, because 800 MHz is
 the only VCO frequency in range that divides down to 80, 160 and 133.33 MHz
 (80 and 133.33 MHz alone also allow 400 MHz, which cannot make 160 MHz).
@@ -91,37 +94,96 @@ gearbox depends on every clk_sensor edge falling on a clk_sample edge. The
 67.5 degree read-capture phase comes from the SDRAM read budget in the pin
 plan.
 
-Sensor clock selectors
-----------------------
+Sensor clock switch
+-------------------
 
-One selector makes clk_sensor from PLL_M CLKOP or PLL_L CLKOP, and a second
-one makes clk_sample from PLL_M CLKOS or PLL_L CLKOS3. Both take their select
-from ``sensor_clock_local``, which the clock monitor drives in clk_lo. The
-plan used the DCSC primitive for this, but nextpnr-ecp5 cannot route a DCSC
-output, so each selector is built in fabric and its output is put on a global
-clock through a DCCA. Each input's enable is retimed on the falling edge of
-its own clock and waits until the other enable has dropped, so the output is
-held low across a switch and the sensor domain never sees a runt pulse.
+``sensor_clock_switch`` makes the pair clk_sensor and clk_sample from PLL_M
+(CLKOP and CLKOS) or from PLL_L (CLKOP and CLKOS3). Its select is
+``sensor_clock_local``, which the clock monitor drives in clk_lo. The plan
+used the DCSC primitive, but nextpnr-ecp5 cannot route a DCSC output, so the
+switch is built in fabric and clock_gen puts each output on a global clock
+through a DCCA.
 
-The chips get their clock from clk_sensor through the sensor clock outputs,
-so a switch stretches one cycle for the chips and for our receivers alike.
-The chips and the frame timer count the same edges, and the data keep their
-phase relative to clk_sample (see the sensor control chapter).
+Each of the four inputs has an enable of two flops on the falling edge of
+that input, and each output is one gate over two clocks and two enables:
 
-Two points need care:
+``clk_sensor = (master_80 & master_sensor_enable) | (local_80 & local_sensor_enable)``
 
-* A switch completes only if both inputs keep toggling. We rely on PLL_M
-  running on when it loses its reference, as an analog PLL normally does. We
-  found no statement of this in the device documents, so it stays an
-  assumption until it is seen on a board, and the testbench must model PLL_M
-  as free-running at a drifting frequency after a loss.
-* The two selectors may complete their switch in different clk_sensor
-  cycles. The gearbox then finds its write phase again within a few cycles
-  (below), but samples can be repeated or lost meanwhile. A lane that slips a
-  bit this way re-locks, and its chip follows the lost-lane timeline.
+and the same for clk_sample with the two 160 MHz inputs. An enable that
+changes on the falling edge of its own clock can only cut or start that clock
+while it is low, so a running clock loses no part of a pulse. A sequencer in
+clk_lo registers the select, counts the cycles since it last changed and
+derives every request and clear from these two alone. Counted in clk_lo
+cycles after ``sensor_clock_local`` changes, a switch goes as follows:
 
-The fabric selectors also add LUT and routing delay to both clocks, which
-enters the skew between clk_sample and clk_sensor in the gearbox bound below.
+=====  ===================================================================
+Cycle  Step
+=====  ===================================================================
+2      Old sensor request dropped. A running old clock is cut at its
+       second falling edge after this.
+4      Old sample request dropped
+6      PLL_M reset raised, on a switch to the local clocks only (clock
+       monitor)
+10     Both old enables cleared asynchronously, and held cleared until the
+       select changes again
+11     New sample request raised
+13     New sensor request raised. The first new clk_sensor edge follows
+       within two and a half periods of the new clock.
+=====  ===================================================================
+
+A switch thus takes 13 clk_lo cycles and up to 31 ns, 0.55 us in all (the
+unit testbench measured at most 553 ns with both inputs near 80 MHz). The sample clock stops after
+the sensor clock and starts before it, so every clk_sensor rising edge falls
+on a clk_sample rising edge through the switch, as the gearbox transfer
+needs. The two pairs are not related, so the count of clk_sample cycles
+between clk_sensor edges is disturbed once, and the gearbox then finds its
+write phase again (below).
+
+Pulse widths
+~~~~~~~~~~~~
+
+Every high and low phase of clk_sensor and clk_sample is at least the
+shorter nominal half period of its two inputs, 6.25 ns and 3.125 ns, as long
+as the inputs themselves keep it. The last old pulse is whole, the output is
+then low for at least six clk_lo cycles, and the first new pulse is whole. An
+old input that has stopped low is gated off already, and the clear changes
+nothing at the output. An old input that has stopped high holds its output
+high until the clear, which ends a high phase that began before the reset at
+cycle 6 and has therefore lasted at least 160 ns. The unit testbench checks
+every phase of both outputs against these half periods. The top-level
+testbench checks the ``sensor_clk`` pins against 5 ns.
+
+The clear is the only step that does not wait for a falling edge, so it is
+also where the switch depends on PLL_M. A rising edge of an old input in the
+last few nanoseconds before the clear, with its enable still on, would be
+cut short. That needs a PLL_M output that toggles slower than 25 MHz, or
+one that starts again while it is held in reset. The sensor control chapter
+lists these assumptions with their reasons. PLL_L never stops, so a switch
+back to the master finds the local enables off long before the clear.
+
+Reset of the switch
+~~~~~~~~~~~~~~~~~~~
+
+The switch has no reset input. It would have to act in five clock domains,
+two of which may be stopped. The bitstream's initial values start it with
+the select at local and every enable off, so the local pair comes up 13
+clk_lo cycles after configuration, inside the power-up reset. Every request
+and clear is a function of the registered select and the cycle count, so any
+other start state settles within 13 cycles of a steady select as well: an
+enable left on by a stopped clock is cleared at cycle 10, and one of a
+running clock drops at its falling edges. The top-level testbench starts
+every register at zero, which is such a state.
+
+Netlist
+~~~~~~~
+
+Each output must stay one LUT4 whose inputs are the two clocks and the two
+second enable flops. A gate split over two LUTs could pass a glitch from a
+clock that is gated off. synth_ecp5 maps each output to one LUT4 with INIT
+0xECA0 (A and B the local and master enables, C and D the local and master
+clocks), and the enable flops and gate nets carry ``keep``. Only one input of
+such a LUT changes at a time in a way that matters, because an enable changes
+while its clock is low or stopped.
 
 Clock crossings
 ---------------
@@ -175,6 +237,15 @@ clk_rx          clk_tx          ARP request (sender MAC, IP)  Held register,    
 clk_core        clk_tx, clk_rx  Network address registers     Held register,      8 ns
                                                               toggle load
 clk_master      clk_lo          Master clock divided by 8     Two-flop            12.5 ns
+clk_lo          switch inputs   Sensor clock switch enable    Two-flop on the     6.25 ns
+                (PLL_M, PLL_L   requests                      input's falling
+                80 and 160)                                   edge
+clk_lo          switch inputs   Sensor clock switch enable    Asynchronous        none
+                                clears                        clear, only of an
+                                                              enable already off
+                                                              or of a stopped
+                                                              clock
+clk_lo          PLL_M           pll_m_reset                   PLL RST input       none
 clk_lo          clk_sensor      local_clock level             Two-flop            12.5 ns
 clk_lo          clk_sensor      Clock switch event            Toggle              12.5 ns
 clk_sensor      clk_lo          Slot start event              Toggle              12.5 ns
@@ -190,7 +261,9 @@ soft resets                                                   assert, sync
 ==============  ==============  ============================  ==================  =========
 
 Signals without a source clock (PLL lock, pins, reset requests) need no
-delay bound. Every other bound here is the shorter period of the pair, and a
+delay bound. The switch clears and ``pll_m_reset`` leave clk_lo flops but act
+asynchronously, at times that the switch sequence sets in whole clk_lo
+cycles, so they need none either. Every other bound here is the shorter period of the pair, and a
 held register is loaded at least two destination cycles after its data last
 changed, so the same bound covers it with room to spare.
 
@@ -229,7 +302,7 @@ cycles can be lost or repeated.
 
 The transfer is bounded in the routed design by two checks, with the skew
 between the two clock nets taken from the routed design (the fabric
-selectors add to it):
+switch adds to it):
 
 * setup: held register to clk_sensor register below 6.25 ns minus setup
   minus the skew of clk_sensor ahead of clk_sample

@@ -217,7 +217,7 @@ Differential ports are declared by their true pin only, with an LVDS
 I/O type in the constraints.
 
 The top level ``concentrator_top`` holds only the clock generator
-(``clock_gen``: three EHXPLLL and two glitch-free clock selectors) and ``concentrator``, which holds
+(``clock_gen``: three EHXPLLL and the sensor clock switch) and ``concentrator``, which holds
 everything else, I/O cells included. ``concentrator`` has the board ports
 above except ``clk_lo`` and ``master_clk``, plus these clock ports, so a
 testbench can drive the clocks directly:
@@ -237,7 +237,8 @@ clk_sample             in   160 MHz, selector output
 pll_l_lock             in
 pll_e_lock             in
 pll_m_lock             in
-sensor_clock_local     out  Select the local clocks on both selectors
+sensor_clock_local     out  Select the local clocks in the sensor clock switch
+pll_m_reset            out  PLL_M RST, from the clock monitor (clk_lo)
 =====================  ===  ================================================
 
 The rgmii_rxc pin is used as clk_rx inside ``concentrator``.

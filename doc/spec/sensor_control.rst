@@ -96,7 +96,8 @@ Clock monitor
 -------------
 
 The clock monitor runs in clk_lo and owns ``sensor_clock_local``, the select
-of both sensor clock selectors. It starts on the local clocks at power-up.
+of the sensor clock switch, and ``pll_m_reset``, the RST input of PLL_M. It
+starts on the local clocks at power-up with PLL_M in reset.
 
 Loss
 ~~~~
@@ -109,17 +110,51 @@ clk_lo cycles since the last change of that bit and also watches
 change has been seen for 25 cycles (1 us) or as soon as PLL_M is seen out of
 lock. The monitor then sets ``sensor_clock_local`` on the next clk_lo edge.
 
-The worst case from the last master edge to the switch is 50 ns to the
-missing change, 1 us of silence, 80 ns of synchronizer, one 40 ns cycle and
-up to 60 ns in the selector (two falling edges of each clock), about 1.25 us
-against the specification's 2 us.
+The worst case from the last master edge to the select is 50 ns to the
+missing change, 1 us of silence, 80 ns of synchronizer and one 40 ns cycle,
+about 1.17 us. The switch then starts the local clk_sensor 13 clk_lo cycles
+and up to two and a half local periods later (0.55 us, see the clock
+chapter), so the chips have their clock back about 1.72 us after the last
+master edge, against the specification's 2 us. Until then the chips see one
+long high or low phase.
+
+PLL_M recovery
+~~~~~~~~~~~~~~
+
+After every loss the monitor takes PLL_M through its reset, so that PLL_M
+locks again from a known state whatever it did while its reference was
+missing. ``pll_m_reset`` drives the RST input of the PLL_M EHXPLLL, whose
+``PLLRST_ENA`` is enabled.
+
+1. Six clk_lo cycles after ``sensor_clock_local`` rises, the monitor raises
+   ``pll_m_reset``. By then a PLL_M that still runs has been gated off in the
+   switch, and the switch clears the master enables four cycles later.
+2. The reset stays high while the master is silent. Once the divided master
+   has kept changing, with no silence, for 64 clk_lo cycles (2.56 us) with
+   the reset high, the monitor releases it.
+3. PLL_M must then report lock. A silence before that, or no lock within
+   524,288 clk_lo cycles (21 ms, above the 15 ms lock time given below),
+   raises the reset again and returns to step 2.
+4. With lock, the master is qualified as described under Return. A silence
+   or a loss of lock from then on is a new loss.
+
+A loss of lock with the master present takes the same path, and the reset
+is released 64 cycles after it rose. At power-up the reset is high with the
+power-up reset, so PLL_M is first released 64 cycles after ``rst_lo`` ends
+with the master present.
+
+For example, a master that returns at time t after a long loss changes the
+divided bit within about 0.2 us, PLL_M leaves reset at about t + 2.8 us and
+locks its own lock time later. The qualification count starts with the lock
+and takes one slot, and the switch back follows at the next slot start.
 
 Return
 ~~~~~~
 
 A master that comes back is qualified before it is used:
 
-1. PLL_M must be in lock and the divided master must be changing.
+1. PLL_M must be out of reset and in lock, and the divided master must be
+   changing.
 2. The monitor then counts the changes of the divided master over one slot
    of clk_lo, ``SLOT_CYCLES x 5 / 16`` cycles (2,880, or 115.2 us). At 80 MHz
    that is ``SLOT_CYCLES / 4`` changes (2,304), and the count must be within
@@ -127,16 +162,44 @@ A master that comes back is qualified before it is used:
    the qualification again.
 3. Once qualified (STATUS bit 3), the monitor waits for the next slot start
    toggle and clears ``sensor_clock_local`` on the clk_lo edge after it sees
-   it. That lands the switch 2 to 4 clk_lo cycles (7 to 13 clk_sensor
-   cycles) after the slot boundary. When the frame timer is not running
-   there are no slot starts, and the switch is made as soon as the master is
-   qualified.
+   it, 2 to 4 clk_lo cycles after the slot boundary. The first master edge
+   reaches clk_sensor 13 clk_lo cycles and up to two and a half master
+   periods after that, so the switch lands 50 to 57 clk_sensor cycles after
+   the slot boundary. When the frame timer is not running there are no slot
+   starts, and the switch is made as soon as the master is qualified.
 
 PLL_M may take up to 15 ms to lock after the master returns (*ECP5 and
 ECP5-5G Family Data Sheet*, sysCLOCK PLL timing). For all that time, about
 130 slots, the chips run on the local clock and stay aligned, and the events
 carry the local-clock flag. Nothing is re-acquired when the master returns,
 because nothing lost alignment.
+
+Assumptions
+~~~~~~~~~~~
+
+The switch and the recovery rest on the following assumptions about PLL_M,
+none of which we could check against a device document:
+
+* While RST is high, PLL_M's outputs start no new pulse. The switch clears
+  the master enables outright four cycles into the reset, and a rising edge
+  in the few nanoseconds before the clear would be cut short. The testbench
+  models the outputs held low in reset.
+* When its reference goes, each PLL_M output either keeps toggling faster
+  than 25 MHz or stops, high or low, and it does not start again in the
+  80 ns before its reset. A clock that toggles that fast drops its enables at
+  its own falling edges between the request and the reset, so the reset
+  cannot cut one of its pulses. An output that runs slower, or restarts just
+  before the reset, can have one pulse cut by the reset. With its VCO in the
+  400 to 800 MHz range PLL_M's slowest output runs at 50 MHz.
+* A stopped input is not measured as stopped. The switch clears the old
+  enables 10 clk_lo cycles (400 ns) after the select, because the monitor only
+  switches away from the master after 1 us of silence or a loss of lock, and
+  a PLL_M output that still runs has been gated off within 80 ns. A switch
+  back only follows a qualified master, and PLL_L never stops, so on that
+  side the clear finds the enables already off.
+* The reset is held at least 64 clk_lo cycles (2.56 us). We assume that this
+  is above the minimum RST pulse width of the *ECP5 and ECP5-5G Family Data
+  Sheet*, which has not been checked.
 
 Why the lanes keep their phase
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -151,9 +214,12 @@ against the new edges and can be wrong. The phase picker needs a run of
 consistent votes before it moves, so those few bits do not move it, and the
 word lock stays where it was.
 
-The exception is a switch that the two selectors complete in different
-clk_sensor cycles (see the clock chapter). A lane can then slip one bit, and
-its chip re-locks and comes back on the lost-lane timeline.
+The exception is the lane gearbox. Across a switch clk_sample stops after
+clk_sensor and starts before it (see the clock chapter), so the number of
+clk_sample cycles per clk_sensor cycle is disturbed once, and until the
+gearbox has found its write phase again a sample can be lost or repeated. A
+lane can then slip one bit, and its chip re-locks and comes back on the
+lost-lane timeline.
 
 Flags
 ~~~~~
@@ -162,11 +228,16 @@ The monitor tells clk_sensor about every switch through a toggle, and about
 the selected source through a two-flop level. From these the sensor side
 makes the two levels that the decoders take for the current slot:
 
-* ``clock_switch`` rises within 4 clk_sensor cycles after a switch in either
-  direction and stays high until the end of that slot. A second switch in
+* ``clock_switch`` rises within 4 clk_sensor cycles after the first edge of
+  the new clock in either direction and stays high until the end of that
+  slot. The monitor sends the event 4 clk_lo cycles after the select
+  changes, when the old clock is already gated off, so clk_sensor picks it
+  up only once the new clock runs. A second switch in
   the same slot (a loss soon after a return) does not raise it again, so a
   frame whose window opened between the two switches misses the flag.
-* ``local_clock`` is high while the local clocks are selected.
+* ``local_clock`` is high while the local clocks are selected. It follows
+  the select through two flops, so it can change up to 4 cycles of the old
+  clock before the switch.
 
 A descriptor carries ``clock_switch`` if that level rose between the opening
 of its header window and its commit, and ``local_clock`` if that level was

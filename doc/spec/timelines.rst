@@ -162,7 +162,7 @@ Master clock loss and return
 ----------------------------
 
 The master stops at a time in slot L. The monitor switches the sensor clocks
-to the local ones within 1.25 us. The chips and the frame timer run on the
+to the local ones within 1.75 us. The chips and the frame timer run on the
 switched clock, so nothing loses alignment. The master comes back, PLL_M
 locks (up to 15 ms), the monitor qualifies it for one slot, which ends in slot
 Q, and switches back after the boundary of slot R = Q+1.
@@ -177,7 +177,7 @@ L           Frames whose window was open at the switch   7 for those chips,
 L+1 to R-1  Local clock, about 130 slots if PLL_M        0, local flag
             takes 15 ms
 R-1         Frames still in flight at the switch back    7 for those chips,
-            (7 to 13 cycles into slot R)                 else 0, local flag
+            (50 to 57 cycles into slot R)                else 0, local flag
 R           Frames whose window was open at the switch   7 for those chips,
                                                          else 0
 R+1         Master clock                                 0

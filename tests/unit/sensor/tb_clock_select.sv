@@ -262,8 +262,9 @@ module tb_clock_select;
             end
         join
         check_that(C_LATENCY, found && edge_time - select_time <= bound,
-                   $sformatf("first clk_sensor edge of the new clock %0.1f ns after the select (found %b)",
-                             edge_time - select_time, found));
+                   found ? $sformatf("first clk_sensor edge of the new clock %0.1f ns after the select",
+                                     edge_time - select_time) :
+                           $sformatf("no clk_sensor edge of the new clock within %0.1f ns", 2.0 * bound));
         if (found && edge_time - select_time > worst_latency)
             worst_latency = edge_time - select_time;
     endtask
@@ -393,9 +394,10 @@ module tb_clock_select;
             $display("INFO round %0d: master stopped in quarter %0d, %0.1f ns after its edge", i, quarter, after);
             return_to_master;
 
-            // master slowing down by 3 to 40 times, then switched away from
+            // master slowing down to a third of its rate, the slowest that
+            // the switch assumes of a running PLL_M, then switched away from
             kind = $urandom % 3;
-            factor = (kind == 0) ? 3.0 : ((kind == 1) ? 10.0 : 40.0);
+            factor = (kind == 0) ? 1.5 : ((kind == 1) ? 2.0 : 3.0);
             @(posedge master_160);
             master_quarter = master_period / 4 * factor;
             #(($urandom % 1500) * 1.0 + 200.0);
@@ -404,7 +406,7 @@ module tb_clock_select;
             change_select(1'b1);
             if (f_slow_hold)
                 force_master = 1'b1;
-            expect_local(C_SLOW, $sformatf("master %0.0f times slower", factor));
+            expect_local(C_SLOW, $sformatf("master %0.1f times slower", factor));
             force_master = 1'b0;
             return_to_master;
 
