@@ -232,8 +232,8 @@ clk_sdram              in   133.33 MHz, PLL_L
 clk_sdram_read         in   133.33 MHz, PLL_L, phase-shifted for capture
 clk_tx                 in   125 MHz, PLL_E
 clk_tx90               in   125 MHz, PLL_E, 90 degrees later
-clk_sensor             in   80 MHz, selector output
-clk_sample             in   160 MHz, selector output
+clk_sensor             in   80 MHz, switch output
+clk_sample             in   160 MHz, switch output
 pll_l_lock             in
 pll_e_lock             in
 pll_m_lock             in

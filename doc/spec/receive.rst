@@ -50,8 +50,8 @@ holding register ``held``, takes the current and the previous pair together
 once every two clk_sample cycles. clk_sensor copies ``held`` into ``samples``
 at every rising edge.
 
-clk_sample and clk_sensor come from one PLL through two selectors switched
-together, so every clk_sensor rising edge falls on a clk_sample rising edge.
+clk_sample and clk_sensor come from one PLL through the sensor clock switch,
+so every clk_sensor rising edge falls on a clk_sample rising edge.
 We call those clk_sample edges the *outer* edges and the clk_sample edges in
 between the *middle* edges (they fall on the clk_sensor falling edges).
 ``held`` is written only at middle edges. The clk_sample cycle that ends at a

@@ -41,8 +41,8 @@ full three-stage ``rst_sensor`` for the other clk_sensor logic and an
 Power-up
 --------
 
-At power-up every domain is held in reset and the sensor clock selectors are
-set to the local clocks, so the chips get their clock from the local
+At power-up every domain is held in reset and the sensor clock switch starts
+on the local clocks, so the chips get their clock from the local
 oscillator as soon as PLL_L runs. The power-up reset is held in clk_lo until
 the button has been released for 256 clk_lo cycles (10 us) and both PLL_L and
 PLL_E are locked. Every domain is then released through its own

@@ -187,9 +187,9 @@ A full frame ends 32 cycles before the chip's next window opens, so no chip
 has both a frame in flight and a window open at the same moment. Each chip
 therefore loses at most one frame per switch, as a reason 7 placeholder, and
 every chip is back by slot L+1 after the loss and R+1 after the return, which
-is at most 15 ms plus three slots after the master comes back. If the two
-selectors complete a switch in different clk_sensor cycles and a lane slips a
-bit, that chip follows the lost-lane timeline from the switch and is back one
+is at most 15 ms plus three slots after the master comes back. If a lane
+slips a bit while the gearbox finds its write phase again after a switch,
+that chip follows the lost-lane timeline from the switch and is back one
 or two slots later, still within the target.
 
 Latency rule

@@ -202,7 +202,8 @@ failing for its own reason.
   a disagreement, but it is the assumption the crossing rests on.
 - clock_select was not run with an input that stops. The clock chapter
   relies on PLL_M running on after a loss, and the selector needs both inputs
-  to complete a switch.
+  to complete a switch. The sensor clock switch that replaced
+  clock_select is run with stopped inputs in runs/sensor-clock-switch.md.
 - The JTAG chain model uses one TDO cable delay (40 ns) and one bus request
   at a time.
 - reset_ctrl was run with the PLL clocks running through a loss of lock, and
