@@ -26,6 +26,18 @@ def run_length_ns(result):
     return int((result.case["slots"] + 2) * config.slot_ns + wire + DRAIN_NS)
 
 
+def header_offsets(result):
+    """Largest header offset of any chip's frame in each slot, for the latency check."""
+    slot_cycles = result.config.slot_cycles
+    offsets = [0] * (result.case["slots"] + 1)
+    for stream in result.streams:
+        for frame in stream.frames:
+            slot = frame.start // slot_cycles
+            if slot < len(offsets):
+                offsets[slot] = max(offsets[slot], frame.start % slot_cycles)
+    return offsets
+
+
 def harness_json(result):
     case = result.case
     requests = []
@@ -49,8 +61,9 @@ def harness_json(result):
         "lanes": case["lanes"],
         "start_request_ns": case["start_ns"],
         "run_ns": run_length_ns(result),
-        "master_loss": [{key: fault[key] for key in ("from_ns", "to_ns", "lock_ns")}
+        "master_loss": [{key: fault[key] for key in ("from_ns", "to_ns", "lock_ns", "pll_output") if key in fault}
                         for fault in case["faults"] if fault["type"] == "master_loss"],
+        "header_offset_cycles": header_offsets(result),
         "resets": [{key: reset[key] for key in ("domain", "at_ns", "cycles")}
                    for reset in case["resets"]],
         "uplink_pause_ns": case["uplink_pause_ns"],

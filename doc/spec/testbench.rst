@@ -16,11 +16,12 @@ Structure
 ---------
 
 ``tb_top`` (tests/tb/tb_top.v) holds ``concentrator`` with the parameters of
-the build, the two sensor clock selectors and the four JTAG chains. The
-selectors are DCSC instances of our simulation model in its ``NEG`` mode,
-CLK0 from PLL_M and CLK1 from PLL_L, both selected by
-``sensor_clock_local``, as on the board. Each JTAG chain is four chips in
-bypass, a 4-bit shift register on TCK. The split bidirectional pins
+the build, the design's own sensor clock selectors and the four JTAG chains.
+The selectors are the ``clock_select`` pair of ``clock_gen``, CLK0 from PLL_M
+and CLK1 from PLL_L, both selected by ``sensor_clock_local``, so every case
+runs the switch-over logic that goes into the device. ``clock_gen`` itself is
+left out because its PLLs are replaced by the harness's clock models. Each
+JTAG chain is four chips in bypass, a 4-bit shift register on TCK. The split bidirectional pins
 (``sdram_dq_*``, ``phy_mdio_*``) and all clocks come out to the C++ harness,
 which resolves the buses and drives every input.
 
@@ -37,7 +38,9 @@ configuration.
 File                 Content
 ===================  ======================================================
 tb_main.cpp          Event loop, harness.json, pin checks, output files
-clocks.cpp           Oscillator and PLL outputs, master clock and PLL_M
+clocks.cpp           Oscillator and PLL outputs, master clock and PLL_M,
+                     high and low times of the sensor clocks
+latency.cpp          Wait of every event in alignment
 chips.cpp            Replay of lanes.bin on each side's sensor clock
 sdram_model.cpp      SDRAM array, read data timing and timing checks
 rgmii_phy.cpp        RGMII transmit capture and checks, receive driver, MDIO
@@ -47,7 +50,8 @@ selftest/            Stand-in design with planted faults, and its script
 ===================  ======================================================
 
 The simulation models of the ECP5 primitives are in sim/ecp5. Each is written
-from the primitive's documented behaviour and has no timing.
+from the primitive's documented behaviour and has no timing. The DCSC model
+is no longer instantiated by the testbench.
 
 =========  ================================================================
 Primitive  Behaviour in simulation
@@ -94,13 +98,32 @@ in harness.json. PLL_L and PLL_E report lock 1 µs after power-up and
 ``reset_btn_n`` is released at 2 µs (``pll_lock_ns`` and ``reset_ns`` in
 harness.json override them).
 
-During a master loss (``from_ns`` to ``to_ns``) the master pin stays low.
-PLL_M is assumed to behave like an analog PLL that has lost its reference:
-its outputs keep running about 5% slow (period times 1.05) and
-``pll_m_lock`` is low from ``from_ns`` until ``lock_ns`` after the master
-returns. At re-lock the outputs wait, in a stretched low phase, for the next
-rising edge of the master, so they never carry a runt pulse. Both the free-run
-ratio and the instant drop of lock are assumptions, not data-sheet figures.
+During a master loss (``from_ns`` to ``to_ns``) the master pin stays low and
+``pll_m_lock`` drops at once. What PLL_M's outputs do is set per loss by
+``pll_output``, because the device documents do not say:
+
+================  ============================================================
+pll_output        PLL_M outputs during the loss
+================  ============================================================
+free_running      Keep running about 5% slow (period times 1.05), and lock
+                  again by themselves ``lock_ns`` after the master returns.
+                  This is the default.
+held_low          Stop after the next falling edge of the 80 MHz output, with
+                  both outputs low, until a reset.
+held_high         Stop after the next rising edge of the 80 MHz output, with
+                  both outputs high, until a reset.
+================  ============================================================
+
+``pll_m_reset`` from the design is PLL_M's RST. While it is high both
+outputs and ``pll_m_lock`` are low, and a high output is cut at once. After
+its release the outputs free-run, 5% slow, and ``pll_m_lock`` rises
+``lock_ns`` after the release, or ``lock_ns`` after the master returns if it
+is still missing at the release (the outputs stay low until then). A stopped
+PLL_M comes back only through a reset. At every re-lock the outputs wait, in
+a stretched low phase, for the next rising edge of the master, so the model
+itself makes no runt pulse except where a reset cuts a high phase. The
+free-run ratio, the stopping levels and the instant drop of lock are
+assumptions, not data-sheet figures.
 
 Chips
 -----
@@ -257,12 +280,19 @@ Start                     No start pulse, a start pulse not 4 cycles long,
                           or a run that starts on the local oscillator
 Sensor clocks             A high or low phase under 5 ns on either
                           ``sensor_clk`` pin
+Selector outputs          A high or low phase of clk_sensor under 5.0 ns or
+                          of clk_sample under 2.5 ns, or no edge on either
+                          for 2 µs
 Selector hand-off         A clk_sensor rising edge without a clk_sample
                           rising edge, outside 200 ns around a switch
 Master loss               No switch to the local clocks within 2 µs of the
-                          loss, a switch back before PLL_M re-locks or more
-                          than two slots after, a switch to the local
-                          clocks with the master present
+                          loss, a switch back before PLL_M locks again or
+                          more than two slots after, no lock within two
+                          slots of the master's return plus ``lock_ns``, a
+                          switch to the local clocks with the master present
+Latency                   An event classified more than two slots after its
+                          last expected fragment, or still waiting then
+                          (below), or no event classified
 Uplink                    No event at all, or a silence of 8 slots (at
                           least 100 µs) that begins before the chips' last
                           expected frame has been sent
@@ -278,6 +308,40 @@ Input files               A harness.json of another version or slot
 The Gray-coded indices of the clock crossings and the gearbox held register
 of the clock chapter are inside the design, out of reach of a check at the
 ports.
+
+The selector outputs are checked at every edge. The specification gives no
+minimum high or low time for clk_sensor and clk_sample, so we take 40% of the
+nominal period for both, the same share as the 5 ns rule on the
+``sensor_clk`` pins: 5.0 ns for clk_sensor and 2.5 ns for clk_sample. A
+switch may stretch a phase, but no phase may last 2 µs, the specification's
+switch time, since a selector that waits for a stopped clock never completes.
+
+Latency
+~~~~~~~
+
+The latency rule of the specification is checked on two signals probed inside
+the design: the frame timer's slot number and the alignment controller's
+decision state (``S_DECIDE``), in which every classified event is either
+emitted or dropped. The harness notes the time at which the frame timer
+enters each slot. The last expected fragment of event n is at cycle
+``S + D(n) - 32`` of slot n, where ``D(n)`` is the largest header offset of
+any chip's frame in slot n and S the slot length, both in sensor cycles: a
+full frame ends 32 cycles before the chip's next header (recovery timelines
+chapter), so no fragment of slot n can come later. ``D(n)`` comes from the
+model's frame plan, restarts included, as ``header_offset_cycles`` in
+harness.json. Cycles are counted at the nominal 12.5 ns from the start of
+slot n, so a sensor clock that stops does not stop the check, and the
+receive pipeline (a few cycles) is not added.
+
+A case fails when an event is classified more than two slots (2S x 12.5 ns)
+after that point, or when the oldest slot not yet classified passes that
+point without an event of its own or a later one being classified. A slot
+whose heads the controller releases without an event (slot selection) counts
+as gone once a later event is classified. The harness prints the largest
+wait of the run, negative when every event left before its reference, in a
+``latency:`` line. Because the reference is the latest end of a full frame,
+the check is looser than the rule by the unused part of the slot for short
+frames. ``--latency-limit SLOTS`` changes the limit for a scratch run.
 
 Cases
 -----
@@ -298,56 +362,62 @@ design: at 30 lines every event of the run is dropped and the case fails,
 and above the stored amount none is, which the harness shows as no dropped
 slot.
 
-===========  =====  ==========================================================
-Case         Slots  Content
-===========  =====  ==========================================================
-basic        20     All 16 chips and 32 lanes, lane delays across the whole
-                    bit and drifts up to 12 ns/ms, occupancy 0 to 0.5, every
-                    gap kind, clocks at -30, +25 and +40 ppm. Every event
-                    compared, every chip clean.
-gaps         16     Zero, one, toggle and toggle_b gaps at occupancy 0 to
-                    0.05. Every chip must stay clean: no lock loss and no
-                    placeholder.
-alias        16     Counters whose halves hold 0x5555 or its two-bit shifts
-                    (0x5555xxxx, 0x1555, 0x00150015, 0xFFFF5554 running into
-                    0x5555, and more), toggling gaps around trailers, and
-                    empty frames with D1 counter half 0x0001 (chips 0, 1, 15)
-                    that give a second complete structure one word early.
-                    Six chips lose their first frame to an alias as the
-                    model predicts, and are good from slot 1.
-faults       26     Lost lane (chip 2), counter jump (5), counter bit flip
-                    (7), restart out of phase after (9) and before (12) the
-                    old header window, stuck chip (14). The slot of each
-                    chip's first good block is asserted, all within four
-                    slots of the fault clearing, and the other ten chips
-                    stay clean.
-master_loss  18     Master lost for 25 µs from slot 5 and locked 5 µs after
-                    its return. Slots 5 and 9 flagged (reason 7), local-clock
-                    slots in between, every chip good again in slot 10.
-overload     64     Every chip at full occupancy, a 120 µs uplink pause,
-                    HWM_LINES 33 and HWM_DESC 2. Drops allowed, each must
-                    remove a whole event. 64 slots of full frames wrap the
-                    reorder buffer line rings.
-resets       26     clk_core, clk_sensor, clk_sdram, clk_tx and clk_rx reset
-                    one at a time, 4 slots apart, in mid-traffic, each with
-                    its probe train.
-registers    14     A write whose reply is lost in an uplink pause and its
-                    retry (replayed), a late duplicate (out of sequence), a
-                    restarted client opening a new session, the old session
-                    then stale, a second client taking over, a soft-reset
-                    write of clk_rx and its retry (replayed, no second
-                    reset), and an ARP request.
-reset_regs   28     Register access at the edges of soft resets that the
-                    case's own client writes to SOFT_RESET, one session per
-                    domain (clk_tx, clk_sensor, clk_sdram, clk_core). The
-                    requests queued behind each reset write run inside the
-                    hold, and the next ones reach the register bus 3 to 23
-                    clk_core cycles after the release. ID, SCRATCH (written
-                    and read back across every reset) and HWM_LINES (written
-                    inside the clk_sensor reset) are compared exactly.
-full_basic   4      All chips at full occupancy with full-size frames,
-                    drifting lanes and clocks, in the full configuration.
-===========  =====  ==========================================================
+=================  =====  ==========================================================
+Case               Slots  Content
+=================  =====  ==========================================================
+basic              20     All 16 chips and 32 lanes, lane delays across the whole
+                          bit and drifts up to 12 ns/ms, occupancy 0 to 0.5, every
+                          gap kind, clocks at -30, +25 and +40 ppm. Every event
+                          compared, every chip clean.
+gaps               16     Zero, one, toggle and toggle_b gaps at occupancy 0 to
+                          0.05. Every chip must stay clean: no lock loss and no
+                          placeholder.
+alias              16     Counters whose halves hold 0x5555 or its two-bit shifts
+                          (0x5555xxxx, 0x1555, 0x00150015, 0xFFFF5554 running into
+                          0x5555, and more), toggling gaps around trailers, and
+                          empty frames with D1 counter half 0x0001 (chips 0, 1, 15)
+                          that give a second complete structure one word early.
+                          Six chips lose their first frame to an alias as the
+                          model predicts, and are good from slot 1.
+faults             26     Lost lane (chip 2), counter jump (5), counter bit flip
+                          (7), restart out of phase after (9) and before (12) the
+                          old header window, stuck chip (14). The slot of each
+                          chip's first good block is asserted, all within four
+                          slots of the fault clearing, and the other ten chips
+                          stay clean.
+master_loss        18     Master lost for 25 µs from slot 5 and locked 5 µs after
+                          its return. Slots 5 and 9 flagged (reason 7), local-clock
+                          slots in between, every chip good again in slot 10.
+master_loss_low    18     As master_loss, with PLL_M's outputs stopped low
+                          (``held_low``) during the loss.
+master_loss_high   18     As master_loss, with PLL_M's outputs stopped high
+                          (``held_high``) during the loss.
+master_slow_lock   34     As master_loss, with PLL_M locking 250 µs after the
+                          master returns. Slots 5 and 28 flagged.
+overload           64     Every chip at full occupancy, a 120 µs uplink pause,
+                          HWM_LINES 33 and HWM_DESC 2. Drops allowed, each must
+                          remove a whole event. 64 slots of full frames wrap the
+                          reorder buffer line rings.
+resets             26     clk_core, clk_sensor, clk_sdram, clk_tx and clk_rx reset
+                          one at a time, 4 slots apart, in mid-traffic, each with
+                          its probe train.
+registers          14     A write whose reply is lost in an uplink pause and its
+                          retry (replayed), a late duplicate (out of sequence), a
+                          restarted client opening a new session, the old session
+                          then stale, a second client taking over, a soft-reset
+                          write of clk_rx and its retry (replayed, no second
+                          reset), and an ARP request.
+reset_regs         28     Register access at the edges of soft resets that the
+                          case's own client writes to SOFT_RESET, one session per
+                          domain (clk_tx, clk_sensor, clk_sdram, clk_core). The
+                          requests queued behind each reset write run inside the
+                          hold, and the next ones reach the register bus 3 to 23
+                          clk_core cycles after the release. ID, SCRATCH (written
+                          and read back across every reset) and HWM_LINES (written
+                          inside the clk_sensor reset) are compared exactly.
+full_basic         4      All chips at full occupancy with full-size frames,
+                          drifting lanes and clocks, in the full configuration.
+=================  =====  ==========================================================
 
 Running
 -------
@@ -362,7 +432,8 @@ and ``make -C tests/tb coverage`` runs the short cases on a build with line
 coverage and annotates the sources in build/sim/coverage.
 
 The harness alone is ``build/sim/tb/Vtb_top build/sim/CASE``, with the
-options ``--wall-limit S``, ``--sdram-read-phase DEG``, ``--trace-sdram``
+options ``--wall-limit S``, ``--sdram-read-phase DEG``,
+``--latency-limit SLOTS``, ``--trace-sdram``
 (every SDRAM command, and every read of a word never written) and
 ``--verbose`` (every request and reply). Its last lines give the SDRAM
 traffic, the reads of words never written, the longest refresh gap, and the
@@ -381,7 +452,11 @@ power-up wait, missing refresh, bus contention, wrong read capture phase,
 short preamble, bad FCS, short gap, TXC at the data phase, fast TCK, fast
 MDC, short start pulse, runt sensor clock, a late clock switch, a selector
 that breaks the clk_sample hand-off (planted in tb_top with
-``FAULT_SELECTOR``) and a soft reset that is never answered.
+``FAULT_SELECTOR``), short clk_sample pulses (``FAULT_CLOCK_PULSE``, clk_sample
+gated with clk_sdram) and a soft reset that is never answered. The self-test
+builds with ``TB_STANDIN``, which ties off the latency probes, because the
+stand-in has no frame timer or controller. ``SELFTEST_JOBS`` limits how many
+variants build at once and ``SELFTEST_BUILD_JOBS`` the jobs of each build.
 
 Not covered
 -----------
@@ -394,4 +469,5 @@ Not covered
   point, but no pin delay or jitter is modelled.
 * The PHY reset time, the JTAG chips beyond a bypass register and the LEDs.
 * A master clock that returns at another frequency, and PLL_M behaviour
-  other than the free-run assumption above.
+  other than the three output modes above, such as an output that drifts
+  in frequency or duty cycle before it stops.

@@ -6,6 +6,7 @@
 #include "clocks.h"
 #include "common.h"
 #include "json.h"
+#include "latency.h"
 #include "register_client.h"
 #include "rgmii_phy.h"
 #include "sdram_model.h"
@@ -32,6 +33,7 @@ struct Options {
     std::string folder;
     double wall_limit_s = 1800;
     double sdram_read_phase_deg = 67.5;
+    double latency_limit_slots = 2;
     bool verbose = false;
     bool trace_sdram = false;
 };
@@ -170,6 +172,8 @@ int main(int argc, char** argv) {
             options.wall_limit_s = std::atof(argv[++i]);
         else if (arg == "--sdram-read-phase" && i + 1 < argc)
             options.sdram_read_phase_deg = std::atof(argv[++i]);
+        else if (arg == "--latency-limit" && i + 1 < argc)
+            options.latency_limit_slots = std::atof(argv[++i]);
         else if (arg == "--verbose")
             options.verbose = true;
         else if (arg == "--trace-sdram")
@@ -180,13 +184,13 @@ int main(int argc, char** argv) {
         else if (options.folder.empty())
             options.folder = arg;
         else {
-            std::fprintf(stderr, "usage: %s CASE_FOLDER [--wall-limit S] [--sdram-read-phase DEG] [--trace-sdram] [--verbose]\n",
+            std::fprintf(stderr, "usage: %s CASE_FOLDER [--wall-limit S] [--sdram-read-phase DEG] [--latency-limit SLOTS] [--trace-sdram] [--verbose]\n",
                          argv[0]);
             return 2;
         }
     }
     if (options.folder.empty()) {
-        std::fprintf(stderr, "usage: %s CASE_FOLDER [--wall-limit S] [--sdram-read-phase DEG] [--trace-sdram] [--verbose]\n",
+        std::fprintf(stderr, "usage: %s CASE_FOLDER [--wall-limit S] [--sdram-read-phase DEG] [--latency-limit SLOTS] [--trace-sdram] [--verbose]\n",
                      argv[0]);
         return 2;
     }
@@ -284,6 +288,13 @@ int main(int argc, char** argv) {
     }
     ExpectedEvents expected = read_expected(options.folder + "/expected_events.bin");
 
+    // latency of every event, against each slot's largest header offset
+    std::vector<int> header_offsets;
+    for (const Json& offset : harness["header_offset_cycles"].items) header_offsets.push_back(int(offset.integer()));
+    if (header_offsets.empty() && expected.count > 0)
+        Log::error("harness", "harness.json has no header_offset_cycles for the latency check");
+    LatencyCheck latency(12500 * FS_PER_PS, int(slot_cycles), header_offsets, options.latency_limit_slots);
+
     // SDRAM
     SdramTiming sdram_timing;
     Sdram sdram(events, sdram_timing);
@@ -348,7 +359,10 @@ int main(int argc, char** argv) {
         }
         for (const Json& loss : harness["master_loss"].items) {
             MasterPll::Loss l{start + ns(loss.get("from_ns", 0)), start + ns(loss.get("to_ns", 0)),
-                              ns(loss.get("lock_ns", 0))};
+                              ns(loss.get("lock_ns", 0)), MasterPll::Output::free_running};
+            std::string output = loss.get_str("pll_output", "free_running");
+            if (!MasterPll::parse_output(output, l.output))
+                Log::error("harness", "unknown pll_output '" + output + "'");
             losses.push_back(l);
             master->gaps.push_back({l.from, l.to});
         }
@@ -367,6 +381,12 @@ int main(int argc, char** argv) {
 
     // checks on the sensor clock outputs and the selectors
     SideClockCheck sides[2];
+    PulseCheck sensor_pulses("clk_sensor", 5000 * FS_PER_PS, 2 * FS_PER_US);
+    PulseCheck sample_pulses("clk_sample", 2500 * FS_PER_PS, 2 * FS_PER_US);
+    uint8_t previous_pll_m_reset = 0;
+    uint8_t previous_running = 0;
+    uint32_t previous_slot = 0;
+    uint8_t previous_decided = 0;
     uint8_t previous_sensor_clk = 0;
     uint8_t previous_start = 0;
     uint8_t previous_sdram_clk = 0;
@@ -496,6 +516,21 @@ int main(int argc, char** argv) {
             Log::error("clock", "clk_sensor rose without a clk_sample rising edge");
         previous_clk_sensor = clk_sensor;
         previous_clk_sample = clk_sample;
+        sensor_pulses.sample(now, clk_sensor);
+        sample_pulses.sample(now, clk_sample);
+        if (top->pll_m_reset != previous_pll_m_reset) {
+            Log::info("clock", top->pll_m_reset ? "PLL_M reset asserted" : "PLL_M reset released");
+            pll_m.set_reset(now, top->pll_m_reset);
+            previous_pll_m_reset = top->pll_m_reset;
+        }
+
+        // frame timer slots and alignment decisions
+        if (top->timer_running && (!previous_running || top->timer_slot != previous_slot))
+            latency.slot_start(now, top->timer_slot);
+        previous_running = top->timer_running;
+        previous_slot = top->timer_slot;
+        if (top->event_decided != previous_decided) latency.decision(now, top->event_decided_slot);
+        previous_decided = top->event_decided;
 
         // SDRAM commands on the pin clock
         uint8_t sdram_clk = top->sdram_clk;
@@ -524,6 +559,9 @@ int main(int argc, char** argv) {
 
         if ((evaluations & 0xFFFF) == 0) {
             uplink.check(now, start_time, expected, slot_time);
+            sensor_pulses.check(now);
+            sample_pulses.check(now);
+            latency.check(now);
             double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
             if (wall > options.wall_limit_s) {
                 Log::error("harness", "wall-clock limit of " + std::to_string(int(options.wall_limit_s)) +
@@ -541,6 +579,12 @@ int main(int argc, char** argv) {
     phy.finish(now);
     client.finish(now);
     uplink.check(now, start_time, expected, slot_time);
+    sensor_pulses.check(now);
+    sample_pulses.check(now);
+    latency.check(now);
+    latency.report();
+    if (expected.count > 0 && latency.decisions == 0 && !stopped)
+        Log::error("latency", "no event classified, " + std::to_string(expected.count) + " expected");
     if (start_time < 0) Log::error("sensor_start", "no start pulse by " + format_ns(now) + " ns");
     if (expected.count > 0 && uplink.events == 0 && !stopped)
         Log::error("uplink", "no event left the device, " + std::to_string(expected.count) + " expected");
@@ -558,8 +602,16 @@ int main(int argc, char** argv) {
         if (away < 0 || away - loss.from > 2 * FS_PER_US)
             Log::error("clock", "no switch to the local oscillator within 2 us of the master loss at " +
                                     format_ns(loss.from) + " ns");
-        fs_t locked = loss.to + loss.lock;
-        if (now > locked + 2 * slot_time + FS_PER_US) {
+        // LOCK after the master is back, by itself or after a PLL_M reset
+        fs_t locked = -1;
+        for (fs_t rise : pll_m.lock_rises)
+            if (rise >= loss.to && locked < 0) locked = rise;
+        if (locked < 0) {
+            if (now > loss.to + loss.lock + 2 * slot_time + FS_PER_US)
+                Log::error("clock", std::string("PLL_M never locked again after the master returned at ") +
+                                        format_ns(loss.to) + " ns (" + MasterPll::output_name(loss.output) +
+                                        ", " + std::to_string(pll_m.resets.size()) + " PLL_M resets)");
+        } else if (now > locked + 2 * slot_time + FS_PER_US) {
             if (back < 0)
                 Log::error("clock", "no switch back to the master after it re-locked at " + format_ns(locked) + " ns");
             else if (back < locked || back > locked + 2 * slot_time + FS_PER_US)

@@ -1,4 +1,4 @@
-// Testbench top: the concentrator with the board's clock selectors and JTAG chains
+// Testbench top: the concentrator with the design's clock selectors and the board's JTAG chains
 module tb_top #(
     parameter SLOT_CYCLES = 1024,
     parameter MAX_LEN = 58,
@@ -19,11 +19,18 @@ module tb_top #(
     input  wire        pll_l_lock,
     input  wire        pll_e_lock,
     input  wire        pll_m_lock,
+    output wire        pll_m_reset,
 
     // selector outputs, for the harness checks
     output wire        clk_sensor,
     output wire        clk_sample,
     output wire        sensor_clock_local,
+
+    // frame timer and alignment decisions, for the latency check
+    output wire        timer_running,
+    output wire [31:0] timer_slot,
+    output reg         event_decided,
+    output reg  [31:0] event_decided_slot,
 
     input  wire        reset_btn_n,
     output wire [3:0]  led,
@@ -61,17 +68,9 @@ module tb_top #(
     output wire        phy_rst_n
 );
 
-    // Sensor clock selectors, as on the board: CLK0 from PLL_M, CLK1 from PLL_L
-    DCSC #(
-        .DCSMODE("NEG")
-    ) sensor_select (
-        .CLK0(clk_master_80),
-        .CLK1(clk_local_80),
-        .SEL0(sensor_clock_local),
-        .SEL1(1'b0),
-        .MODESEL(1'b0),
-        .DCSOUT(clk_sensor)
-    );
+    // Sensor clock selectors as the design builds them, CLK0 from PLL_M and
+    // CLK1 from PLL_L
+    wire clk_sample_selected;
 
     // The self-test plants a selector fault here to see the hand-off check fail.
 `ifdef FAULT_SELECTOR
@@ -80,16 +79,47 @@ module tb_top #(
     wire sample_select_local = sensor_clock_local;
 `endif
 
-    DCSC #(
-        .DCSMODE("NEG")
-    ) sample_select (
-        .CLK0(clk_master_160),
-        .CLK1(clk_local_160),
-        .SEL0(sample_select_local),
-        .SEL1(1'b0),
-        .MODESEL(1'b0),
-        .DCSOUT(clk_sample)
+    clock_select u_select_sensor (
+        .clk0(clk_master_80), .clk1(clk_local_80),
+        .select_clk1(sensor_clock_local), .clk_out(clk_sensor)
     );
+
+    clock_select u_select_sample (
+        .clk0(clk_master_160), .clk1(clk_local_160),
+        .select_clk1(sample_select_local), .clk_out(clk_sample_selected)
+    );
+
+    // The self-test plants short clk_sample pulses here for the pulse check.
+`ifdef FAULT_CLOCK_PULSE
+    assign clk_sample = clk_sample_selected & clk_sdram;
+`else
+    assign clk_sample = clk_sample_selected;
+`endif
+
+    // The design has no PLL_M reset yet.
+    assign pll_m_reset = 1'b0;
+
+    // Frame timer and the controller's emit-or-drop decision (state
+    // S_DECIDE), probed inside the design. The self-test's stand-in has
+    // neither.
+    initial begin
+        event_decided = 1'b0;
+        event_decided_slot = 32'd0;
+    end
+
+`ifdef TB_STANDIN
+    assign timer_running = 1'b0;
+    assign timer_slot = 32'd0;
+`else
+    assign timer_running = dut.u_timer.timer_running;
+    assign timer_slot = dut.u_timer.slot_number;
+
+    always @(posedge clk_core)
+        if (dut.u_align.state == 4'd5) begin
+            event_decided <= !event_decided;
+            event_decided_slot <= dut.u_align.event_slot;
+        end
+`endif
 
     // JTAG chains, four chips in bypass each
     wire [3:0] jtag_tdo;

@@ -56,27 +56,33 @@ variants=(
     "start|FAULT_START_LENGTH||start high for 3"
     "runt|FAULT_RUNT||a runt pulse"
     "selector|FAULT_SELECTOR||without a clk_sample rising edge|loss"
+    "clock_pulse|FAULT_CLOCK_PULSE||clk_sample: high for"
     "early|FAULT_EARLY||before the power-up wait"
     "txc_phase|FAULT_TXC_PHASE||setup: TXD"
     "mdc|FAULT_MDC||faster than 2.5 MHz"
     "no_reply|||no reply to the reset write|reset"
 )
 
+# the design's sensor clock selectors, which tb_top instantiates
+switch_sources=("$root/rtl/clock_select.v")
+jobs=${SELFTEST_JOBS:-20}
+
 build() {
     local name=$1 define=$2
     rm -f "$out/$name.built"
     local flags=()
     [ -n "$define" ] && flags+=("-D$define")
-    verilator --cc --exe --build -j 4 --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
-        -Mdir "$out/$name" -GSLOT_CYCLES=1024 -GMAX_LEN=58 "${flags[@]}" \
+    verilator --cc --exe --build -j "${SELFTEST_BUILD_JOBS:-4}" --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
+        -Mdir "$out/$name" -GSLOT_CYCLES=1024 -GMAX_LEN=58 -DTB_STANDIN "${flags[@]}" \
         -CFLAGS "-O1 -I$tb -DTB_SLOT_CYCLES=1024 -DTB_MAX_LEN=58" \
-        "$tb/tb_top.v" "$root"/sim/ecp5/*.v "$tb/selftest/fake_concentrator.v" "$tb"/*.cpp \
+        "$tb/tb_top.v" "$root"/sim/ecp5/*.v "${switch_sources[@]}" "$tb/selftest/fake_concentrator.v" "$tb"/*.cpp \
         -o Vtb_top >"$out/$name.build.log" 2>&1
 }
 
 for entry in "${variants[@]}"; do
     IFS='|' read -r name define option expect <<<"$entry"
     (build "$name" "$define" && touch "$out/$name.built") &
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
 done
 wait
 
