@@ -16,11 +16,13 @@ Structure
 ---------
 
 ``tb_top`` (tests/tb/tb_top.v) holds ``concentrator`` with the parameters of
-the build, the design's own sensor clock selectors and the four JTAG chains.
-The selectors are the ``clock_select`` pair of ``clock_gen``, CLK0 from PLL_M
-and CLK1 from PLL_L, both selected by ``sensor_clock_local``, so every case
-runs the switch-over logic that goes into the device. ``clock_gen`` itself is
-left out because its PLLs are replaced by the harness's clock models. Each
+the build, the design's own sensor clock switch and the four JTAG chains.
+The switch is ``sensor_clock_switch`` as ``clock_gen`` instantiates it, with
+PLL_M's and PLL_L's 80 and 160 MHz outputs, ``sensor_clock_local`` as its
+select and clk_lo for its sequencer, so every case runs the switch-over logic
+that goes into the device. ``pll_m_reset`` goes from the design to the PLL_M
+model. ``clock_gen`` itself is left out because its PLLs are replaced by the
+harness's clock models. Each
 JTAG chain is four chips in bypass, a 4-bit shift register on TCK. The split bidirectional pins
 (``sdram_dq_*``, ``phy_mdio_*``) and all clocks come out to the C++ harness,
 which resolves the buses and drives every input.
@@ -452,7 +454,7 @@ power-up wait, missing refresh, bus contention, wrong read capture phase,
 short preamble, bad FCS, short gap, TXC at the data phase, fast TCK, fast
 MDC, short start pulse, runt sensor clock, a late clock switch, a selector
 that breaks the clk_sample hand-off (planted in tb_top with
-``FAULT_SELECTOR``), short clk_sample pulses (``FAULT_CLOCK_PULSE``, clk_sample
+``FAULT_SELECTOR``, which swaps the two 160 MHz inputs of the switch), short clk_sample pulses (``FAULT_CLOCK_PULSE``, clk_sample
 gated with clk_sdram) and a soft reset that is never answered. The self-test
 builds with ``TB_STANDIN``, which ties off the latency probes, because the
 stand-in has no frame timer or controller. ``SELFTEST_JOBS`` limits how many

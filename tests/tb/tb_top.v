@@ -68,25 +68,26 @@ module tb_top #(
     output wire        phy_rst_n
 );
 
-    // Sensor clock selectors as the design builds them, CLK0 from PLL_M and
-    // CLK1 from PLL_L
+    // Sensor clock switch as the design builds it, PLL_M or PLL_L
     wire clk_sample_selected;
+    wire sample_from_master;
+    wire sample_from_local;
 
-    // The self-test plants a selector fault here to see the hand-off check fail.
+    // The self-test plants a selector fault here to see the hand-off check
+    // fail: the two 160 MHz inputs are swapped.
 `ifdef FAULT_SELECTOR
-    wire sample_select_local = !sensor_clock_local;
+    assign sample_from_master = clk_local_160;
+    assign sample_from_local = clk_master_160;
 `else
-    wire sample_select_local = sensor_clock_local;
+    assign sample_from_master = clk_master_160;
+    assign sample_from_local = clk_local_160;
 `endif
 
-    clock_select u_select_sensor (
-        .clk0(clk_master_80), .clk1(clk_local_80),
-        .select_clk1(sensor_clock_local), .clk_out(clk_sensor)
-    );
-
-    clock_select u_select_sample (
-        .clk0(clk_master_160), .clk1(clk_local_160),
-        .select_clk1(sample_select_local), .clk_out(clk_sample_selected)
+    sensor_clock_switch u_clock_switch (
+        .clk_lo(clk_lo), .select_local(sensor_clock_local),
+        .clk_master_80(clk_master_80), .clk_master_160(sample_from_master),
+        .clk_local_80(clk_local_80), .clk_local_160(sample_from_local),
+        .clk_sensor(clk_sensor), .clk_sample(clk_sample_selected)
     );
 
     // The self-test plants short clk_sample pulses here for the pulse check.
@@ -95,9 +96,6 @@ module tb_top #(
 `else
     assign clk_sample = clk_sample_selected;
 `endif
-
-    // The design has no PLL_M reset yet.
-    assign pll_m_reset = 1'b0;
 
     // Frame timer and the controller's emit-or-drop decision (state
     // S_DECIDE), probed inside the design. The self-test's stand-in has
@@ -163,6 +161,7 @@ module tb_top #(
         .pll_e_lock(pll_e_lock),
         .pll_m_lock(pll_m_lock),
         .sensor_clock_local(sensor_clock_local),
+        .pll_m_reset(pll_m_reset),
         .reset_btn_n(reset_btn_n),
         .led(led),
         .lane(lane),

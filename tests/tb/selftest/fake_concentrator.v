@@ -22,6 +22,7 @@ module concentrator #(
     input  wire        pll_e_lock,
     input  wire        pll_m_lock,
     output wire        sensor_clock_local,
+    output wire        pll_m_reset,
     input  wire        reset_btn_n,
     output wire [3:0]  led,
     input  wire [31:0] lane,
@@ -57,6 +58,7 @@ module concentrator #(
 );
 
     assign led = 4'd0;
+    assign pll_m_reset = 1'b0;
     assign jtag_tms = 4'hF;
     assign jtag_tdi = 4'h0;
     assign phy_mdio_out = 1'b0;

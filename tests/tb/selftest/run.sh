@@ -64,7 +64,7 @@ variants=(
 )
 
 # the design's sensor clock selectors, which tb_top instantiates
-switch_sources=("$root/rtl/clock_select.v")
+switch_sources=("$root/rtl/sensor_clock_switch.v")
 jobs=${SELFTEST_JOBS:-20}
 
 build() {
