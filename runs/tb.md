@@ -214,3 +214,91 @@ The receive co-simulation passed all 229 cases on the decoder of commit
 c16eed8 (the last change to the receive RTL). On commit 6908af7 (spill
 flush and packetizer read changes) the ten short-frame cases passed in the
 clean-clone CI run (runs/ci.md), and full_basic passed in `make sim-full`.
+
+## Master loss with PLL_M stopped, and the latency rule
+
+The testbench used to put DCSC models where the design has its fabric
+selectors, and its PLL_M model always free-ran after a loss. We now run the
+design's own selectors, let PLL_M stop low or high during a loss
+(master_loss_low, master_loss_high), drive PLL_M's reset from the design, and
+fail a case on a clk_sensor or clk_sample phase under 5.0 or 2.5 ns, on a
+selector output without an edge for 2 us, and on an event classified more
+than two slots after its last expected fragment.
+
+On the RTL of commit 95fd9e3 (two clock_select instances, no PLL_M reset)
+with `tests/run_cases.sh`, both stopped cases fail at the harness. The select
+changes at 267,965 ns, but clock_select waits for a falling edge of the
+stopped clock, so both outputs stay where PLL_M left them and every chip
+loses its frames:
+
+    ERROR 281150.623 ns clk_sensor: stopped low at 267848.214 ns, no edge for 2000.000 ns
+    ERROR 314990.674 ns latency: event 5 still in alignment 34798.6 ns past its last expected fragment, limit 25600.0 ns
+    ERROR 382670.153 ns uplink: no frame for 111886.737 ns while events are outstanding
+    ERROR 642881.607 ns clock: PLL_M never locked again after the master returned at 292850.224 ns (held_low, 0 PLL_M resets)
+
+master_loss_high fails the same way with both clocks stopped high at
+267,854.777 ns. With the real selectors, master_loss and master_slow_lock,
+which passed on the DCSC models, fail at the checker: clk_sample comes back
+on the local clock at 267,986.6 ns and clk_sensor only at 268,005.4 ns, so
+the reason-7 placeholders of slot 5 carry data checker status bits (chips 2,
+3 and 7: 0xC0003000, 0x80000080, 0xC0003900, where the model has 0xC0000000)
+and chip 3 has the relocked flag in slot 6. Running the same build with the
+DCSC models put back, master_loss and master_slow_lock passed again.
+
+On the same RTL with sensor_clock_switch and the clock monitor's PLL_M reset
+merged (commit 4dc2f84), all four cases pass every harness check: no short
+pulse, no stopped clock, PLL_M reset 240 ns after the switch and released
+2.7 us after the master returns, lock 5 us later and the switch back within
+two slots. They still fail at the checker. clk_sensor is held low for 434 ns
+at the loss switch and clk_sample for 284 ns, stopping 62 ns later and
+starting 88 ns earlier, so the lanes of frames in flight lose or repeat
+bits. With PLL_M stopped, chip 15 also carries the relocked flag in slot 6.
+The case expectations (every chip clean, the reason-7 slots, the first good
+slots) are met in all four.
+
+| Case | 95fd9e3, clock_select | 4dc2f84, sensor_clock_switch |
+|---|---|---|
+| master_loss | fail at check: status bits in slot 5 (chips 2, 3, 7), relocked chip 3 slot 6 | fail at check: status bits in slot 5 (chips 4, 5, 7, 8, 10, 11, 15) |
+| master_loss_low | fail at harness: clocks stop low, 5 events of 18 | fail at check: status bits in slot 5 (chips 5, 8, 10, 15), relocked chip 15 slot 6 |
+| master_loss_high | fail at harness: clocks stop high, 5 events of 18 | fail at check: status bits in slot 5 (chips 2, 8, 11, 15), relocked chip 15 slot 6 |
+| master_slow_lock | fail at check, as master_loss | fail at check: status bits in slot 5 (chips 7, 8, 10, 11, 15) |
+| other eight short cases | pass | pass |
+
+The four failures are listed in tests/known_misses.tsv. In master_loss_high
+the stopped high phase (350.6 ns) ends when the design asserts PLL_M's reset,
+which the model lets cut the output, 120 ns before the switch's own clear, so
+that case does not show the clear of a clock stuck high.
+
+The pulse check was seen to fail on the self-test's planted
+`FAULT_CLOCK_PULSE` (`clk_sample: high for 0.625 ns from 52.500 ns, under the
+2.500 ns minimum`), and the other 20 self-test variants still pass. The
+latency check was seen to fail on overload with the limit tightened to 0.1
+slot (`--latency-limit 0.1`: `event 0 classified 1437.5 ns past its last
+expected fragment, limit 1280.0 ns`), and its waiting-event check on the
+stopped clocks above.
+
+Largest wait per case past the last expected fragment (cycle S + D - 32 of
+slot n), with sensor_clock_switch merged. A negative wait is an event
+classified before that point, since short frames end well before it. The
+limit is two slots, 25.6 us short and 230.4 us full.
+
+| Case | Events classified | Largest wait |
+|---|---|---|
+| basic | 41 | -862.8 ns (-0.067 slot) |
+| gaps | 26 | -862.5 ns (-0.067 slot) |
+| alias | 29 | -837.5 ns (-0.065 slot) |
+| faults | 48 | -862.5 ns (-0.067 slot) |
+| master_loss | 34 | -424.0 ns (-0.033 slot) |
+| master_loss_low | 34 | -211.5 ns (-0.017 slot) |
+| master_loss_high | 34 | -224.0 ns (-0.017 slot) |
+| master_slow_lock | 60 | -424.0 ns (-0.033 slot) |
+| overload | 221 | +1,862.5 ns (0.146 slot) |
+| resets | 43 | -837.5 ns (-0.065 slot) |
+| registers | 32 | -862.5 ns (-0.067 slot) |
+| reset_regs | 41 | -837.5 ns (-0.065 slot) |
+| full_basic | 15 | +1,846.0 ns (0.016 slot) |
+
+Not checked: a PLL_M whose output drifts in frequency or duty cycle before it
+stops, a stuck-high PLL_M that its reset does not release, and the latency of
+slots released by slot selection without an event, which count as gone once
+a later event is classified.
