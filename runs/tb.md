@@ -246,7 +246,8 @@ and chip 3 has the relocked flag in slot 6. Running the same build with the
 DCSC models put back, master_loss and master_slow_lock passed again.
 
 On the same RTL with sensor_clock_switch and the clock monitor's PLL_M reset
-merged (commit 4dc2f84), all four cases pass every harness check: no short
+merged (commit 4dc2f84, and again with commit 737fc46, which gave the same
+figures and failures), all four cases pass every harness check: no short
 pulse, no stopped clock, PLL_M reset 240 ns after the switch and released
 2.7 us after the master returns, lock 5 us later and the switch back within
 two slots. They still fail at the checker. clk_sensor is held low for 434 ns
