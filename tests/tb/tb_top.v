@@ -1,4 +1,4 @@
-// Testbench top: the concentrator with the design's clock selectors and the board's JTAG chains
+// Testbench top: the concentrator with the design's sensor clock switch and the board's JTAG chains
 module tb_top #(
     parameter SLOT_CYCLES = 1024,
     parameter MAX_LEN = 58,
