@@ -16,16 +16,16 @@ Structure
 ---------
 
 ``tb_top`` (tests/tb/tb_top.v) holds ``concentrator`` with the parameters of
-the build, the design's own sensor clock switch and the four JTAG chains.
-The switch is ``sensor_clock_switch`` as ``clock_gen`` instantiates it, with
+the build, the design's own sensor clock switch and the four JTAG chains. The
+switch is ``sensor_clock_switch`` as ``clock_gen`` instantiates it, with
 PLL_M's and PLL_L's 80 and 160 MHz outputs, ``sensor_clock_local`` as its
 select and clk_lo for its sequencer, so every case runs the switch-over logic
 that goes into the device. ``pll_m_reset`` goes from the design to the PLL_M
 model. ``clock_gen`` itself is left out because its PLLs are replaced by the
-harness's clock models. Each
-JTAG chain is four chips in bypass, a 4-bit shift register on TCK. The split bidirectional pins
-(``sdram_dq_*``, ``phy_mdio_*``) and all clocks come out to the C++ harness,
-which resolves the buses and drives every input.
+harness's clock models. Each JTAG chain is four chips in bypass, a 4-bit
+shift register on TCK. The split bidirectional pins (``sdram_dq_*``,
+``phy_mdio_*``) and all clocks come out to the C++ harness, which resolves
+the buses and drives every input.
 
 The C++ harness in tests/tb is a loop over timed events in femtoseconds. At
 each time it toggles the clocks due, runs the model actions due (SDRAM output
@@ -282,9 +282,9 @@ Start                     No start pulse, a start pulse not 4 cycles long,
                           or a run that starts on the local oscillator
 Sensor clocks             A high or low phase under 5 ns on either
                           ``sensor_clk`` pin
-Selector outputs          A high or low phase of clk_sensor under 5.0 ns or
-                          of clk_sample under 2.5 ns, or no edge on either
-                          for 2 µs
+Selector outputs          A high or low phase of clk_sensor under 6.25 ns or
+                          of clk_sample under 3.125 ns (less the clocks'
+                          ppm offset), or no edge on either for 2 µs
 Selector hand-off         A clk_sensor rising edge without a clk_sample
                           rising edge, outside 200 ns around a switch
 Master loss               No switch to the local clocks within 2 µs of the
@@ -311,12 +311,14 @@ The Gray-coded indices of the clock crossings and the gearbox held register
 of the clock chapter are inside the design, out of reach of a check at the
 ports.
 
-The selector outputs are checked at every edge. The specification gives no
-minimum high or low time for clk_sensor and clk_sample, so we take 40% of the
-nominal period for both, the same share as the 5 ns rule on the
-``sensor_clk`` pins: 5.0 ns for clk_sensor and 2.5 ns for clk_sample. A
-switch may stretch a phase, but no phase may last 2 µs, the specification's
-switch time, since a selector that waits for a stopped clock never completes.
+The selector outputs are checked at every edge against the pulse widths of
+the clock chapter: every high and low phase lasts at least the shorter
+nominal half period of the two inputs, 6.25 ns for clk_sensor and 3.125 ns
+for clk_sample. The harness shortens both by the larger positive ppm offset
+of the case's clocks (and 2 fs of rounding), since that is what the inputs
+themselves keep. A switch may stretch a phase, but no phase may last 2 µs,
+the specification's switch time, since a switch that waits for a stopped
+clock never completes.
 
 Latency
 ~~~~~~~
@@ -454,11 +456,12 @@ power-up wait, missing refresh, bus contention, wrong read capture phase,
 short preamble, bad FCS, short gap, TXC at the data phase, fast TCK, fast
 MDC, short start pulse, runt sensor clock, a late clock switch, a selector
 that breaks the clk_sample hand-off (planted in tb_top with
-``FAULT_SELECTOR``, which swaps the two 160 MHz inputs of the switch), short clk_sample pulses (``FAULT_CLOCK_PULSE``, clk_sample
-gated with clk_sdram) and a soft reset that is never answered. The self-test
-builds with ``TB_STANDIN``, which ties off the latency probes, because the
-stand-in has no frame timer or controller. ``SELFTEST_JOBS`` limits how many
-variants build at once and ``SELFTEST_BUILD_JOBS`` the jobs of each build.
+``FAULT_SELECTOR``, which swaps the two 160 MHz inputs of the switch), short
+clk_sample pulses (``FAULT_CLOCK_PULSE``, clk_sample gated with clk_sdram)
+and a soft reset that is never answered. The self-test builds with
+``TB_STANDIN``, which ties off the latency probes, because the stand-in has
+no frame timer or controller. ``SELFTEST_JOBS`` limits how many variants
+build at once and ``SELFTEST_BUILD_JOBS`` the jobs of each build.
 
 Not covered
 -----------

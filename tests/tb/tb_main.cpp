@@ -11,6 +11,7 @@
 #include "rgmii_phy.h"
 #include "sdram_model.h"
 
+#include <algorithm>
 #include <chrono>
 #include <cmath>
 #include <cstring>
@@ -381,8 +382,14 @@ int main(int argc, char** argv) {
 
     // checks on the sensor clock outputs and the selectors
     SideClockCheck sides[2];
-    PulseCheck sensor_pulses("clk_sensor", 5000 * FS_PER_PS, 2 * FS_PER_US);
-    PulseCheck sample_pulses("clk_sample", 2500 * FS_PER_PS, 2 * FS_PER_US);
+    // The minimum phase is the shorter half period of the two inputs as the
+    // models make them, so a fast ppm offset is not taken for a runt.
+    auto shortest_half = [&](fs_t half) {
+        double fastest = std::max({lo_ppm, master_ppm, 0.0});
+        return fs_t(std::floor(double(half) * 1e6 / (1e6 + fastest))) - 2;
+    };
+    PulseCheck sensor_pulses("clk_sensor", shortest_half(6250 * FS_PER_PS), 2 * FS_PER_US);
+    PulseCheck sample_pulses("clk_sample", shortest_half(3125 * FS_PER_PS), 2 * FS_PER_US);
     uint8_t previous_pll_m_reset = 0;
     uint8_t previous_running = 0;
     uint32_t previous_slot = 0;

@@ -90,7 +90,10 @@ module concentrator #(
     // Clock selection follows the master PLL lock, the fault makes it slow
     reg [1:0] lock_sync;
     reg [7:0] lost_count;
-    reg local_clock;
+    // The select starts on the local clocks, as the design's monitor does
+    // under its power-up reset. A select that flips within two clk_lo
+    // cycles leaves both sample inputs of the switch enabled.
+    reg local_clock = 1'b1;
 
 `ifdef FAULT_SLOW_SWITCH
     localparam [7:0] SWITCH_DELAY = 8'd100;

@@ -270,6 +270,20 @@ the stopped high phase (350.6 ns) ends when the design asserts PLL_M's reset,
 which the model lets cut the output, 120 ns before the switch's own clear, so
 that case does not show the clear of a clock stuck high.
 
+The pulse limits in the runs on 95fd9e3, 4dc2f84 and 737fc46 were 5.0 ns
+for clk_sensor and 2.5 ns for clk_sample. Once the clock chapter gave the
+pulse widths (commit fc8a34d), the limits became its figures, the shorter
+nominal half period of the two inputs (6.25 and 3.125 ns, less the case's
+largest positive ppm offset), and the twelve short cases gave the same
+results as in the table. With those limits the self-test's clean
+master-loss run failed once (`clk_sample: low for 3.115 ns from 128.127 ns,
+under the 3.124 ns minimum`): the stand-in's select went from 0 to 1 at the
+first clk_lo edge, the switch's sequencer saw two changes in two cycles and
+enabled both 160 MHz inputs, and the stand-in keeps PLL_M running at power-up,
+so clk_sample was the OR of the two. The design's select is 1 from time zero
+and its PLL_M is in reset then, so the cases do not show it. The stand-in now
+starts its select at 1.
+
 The pulse check was seen to fail on the self-test's planted
 `FAULT_CLOCK_PULSE` (`clk_sample: high for 0.625 ns from 52.500 ns, under the
 2.500 ns minimum`), and the other 20 self-test variants still pass. The
