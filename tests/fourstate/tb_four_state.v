@@ -57,10 +57,11 @@ module tb_four_state;
     wire clk_sensor;
     wire clk_sample;
 
-    clock_select u_select_sensor (.clk0(clk_master_80), .clk1(clk_local_80),
-                                  .select_clk1(sensor_clock_local), .clk_out(clk_sensor));
-    clock_select u_select_sample (.clk0(clk_master_160), .clk1(clk_local_160),
-                                  .select_clk1(sensor_clock_local), .clk_out(clk_sample));
+    sensor_clock_switch u_switch (
+        .clk_lo(clk_lo), .select_local(sensor_clock_local),
+        .clk_master_80(clk_master_80), .clk_master_160(clk_master_160),
+        .clk_local_80(clk_local_80), .clk_local_160(clk_local_160),
+        .clk_sensor(clk_sensor), .clk_sample(clk_sample));
 
     // chips, lanes held low (every block a placeholder)
     wire [31:0] lane = 32'd0;
@@ -86,10 +87,20 @@ module tb_four_state;
     always @(device_dq)
         sdram_dq_in <= #1000 device_dq;
 
-    sdram_model #(.ROW_BITS(4)) u_sdram (
-        .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
-        .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm),
-        .dq_host(sdram_dq_out), .dq_host_oe(sdram_dq_oe),
+
+    // board: clock output and flight, as in the pin plan's read budget
+    wire        device_clk;
+    wire [87:0] device_pins;
+
+    assign #3200 device_clk = sdram_clk;
+    assign #3200 device_pins = {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
+                                sdram_ba, sdram_a, sdram_dqm, sdram_dq_out, sdram_dq_oe};
+
+    sdram_model #(.ROW_BITS(4), .POWER_UP_NS(1000.0)) u_sdram (
+        .clk(device_clk), .cke(device_pins[87]), .cs_n(device_pins[86]),
+        .ras_n(device_pins[85]), .cas_n(device_pins[84]), .we_n(device_pins[83]),
+        .ba(device_pins[82:81]), .a(device_pins[80:68]), .dqm(device_pins[67:64]),
+        .dq_host(device_pins[63:32]), .dq_host_oe(device_pins[31:0]),
         .dq_device(device_dq), .dq_device_on(device_dq_on)
     );
 
@@ -100,6 +111,7 @@ module tb_four_state;
     reg         rgmii_rx_ctl = 1'b0;
     reg  [3:0]  rgmii_rxd = 4'd0;
     wire        phy_mdc, phy_mdio_out, phy_mdio_oe, phy_rst_n;
+    wire        pll_m_reset;
     reg  [4:0]  request [0:4095];
     integer     request_length = 0;
     integer     request_index = 0;
@@ -116,8 +128,10 @@ module tb_four_state;
         #20_000_000 request_on = 1'b1;
     end
 
+    // Each nibble is driven 2 ns after the edge before the one that samples
+    // it, so the low nibble of a byte starts after a falling edge.
     always @(rgmii_rxc) begin
-        if (request_on && request_index < request_length) begin
+        if (request_on && request_index < request_length && (request_index > 0 || !rgmii_rxc)) begin
             {rgmii_rx_ctl, rgmii_rxd} <= #2000 request[request_index];
             request_index <= request_index + 1;
         end else begin
@@ -131,7 +145,7 @@ module tb_four_state;
 
     concentrator #(
         .SLOT_CYCLES(SLOT_CYCLES), .MAX_LEN(MAX_LEN), .SDRAM_POWER_UP_CYCLES(200),
-        .SPILL_RING_BITS(14)
+        .SPILL_RING_BITS(14), .PHY_RESET_CYCLES(100)
     ) dut (
         .clk_lo(clk_lo), .clk_master(clk_master), .clk_core(clk_core), .clk_sdram(clk_sdram),
         .clk_sdram_out(clk_sdram_out), .clk_tx(clk_tx), .clk_tx90(clk_tx90),
@@ -149,12 +163,12 @@ module tb_four_state;
         .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
         .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
         .phy_mdc(phy_mdc), .phy_mdio_out(phy_mdio_out), .phy_mdio_oe(phy_mdio_oe),
-        .phy_mdio_in(1'b1), .phy_rst_n(phy_rst_n)
+        .phy_mdio_in(1'b1), .phy_rst_n(phy_rst_n), .pll_m_reset(pll_m_reset)
     );
 
-`ifdef REMOVE_SDRAM_RESET
-    // planted fault: the SDRAM domain never sees its reset
-    initial force dut.rst_sdram = 1'b0;
+`ifdef REMOVE_CORE_RESET
+    // planted fault: the clk_core domain never sees its reset
+    initial force dut.rst_core = 1'b0;
 `endif
 
     // control outputs, checked on every edge of the fastest clock
@@ -162,9 +176,14 @@ module tb_four_state;
         sensor_clk, sensor_start, sensor_clock_local, jtag_tck, jtag_tms, jtag_tdi,
         sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
         sdram_ba, sdram_a, sdram_dqm, sdram_dq_oe,
-        rgmii_txc, rgmii_tx_ctl, phy_mdc, phy_mdio_oe, phy_rst_n, led,
-        clk_sensor, clk_sample, 20'd0
+        rgmii_txc, rgmii_tx_ctl, phy_mdc, phy_mdio_oe, phy_rst_n, led, pll_m_reset,
+        clk_sensor, clk_sample, 19'd0
     };
+
+    // write data count only in bytes that DQM lets through; masked slots
+    // carry whatever the write FIFO's memory held
+    wire [31:0] byte_enable = {{8{!sdram_dqm[3]}}, {8{!sdram_dqm[2]}}, {8{!sdram_dqm[1]}},
+                               {8{!sdram_dqm[0]}}};
 
     integer unknown = 0;
     integer samples = 0;
@@ -175,12 +194,12 @@ module tb_four_state;
     always @(clk_local_160 or clk_sdram or clk_tx) begin
         if ($time >= CHECK_FROM_PS) begin
             samples = samples + 1;
-            if (^control === 1'bx || ((^(sdram_dq_out & sdram_dq_oe)) === 1'bx) ||
+            if (^control === 1'bx || ((^(sdram_dq_out & sdram_dq_oe & byte_enable)) === 1'bx) ||
                 (rgmii_tx_ctl && ^rgmii_txd === 1'bx)) begin
                 unknown = unknown + 1;
                 if (unknown <= 10)
                     $display("%0t ps: unknown control output %b dq %h txd %b", $time, control,
-                             sdram_dq_out & sdram_dq_oe, rgmii_txd);
+                             sdram_dq_out & sdram_dq_oe & byte_enable, rgmii_txd);
             end
         end
     end

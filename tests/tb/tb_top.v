@@ -1,4 +1,4 @@
-// Testbench top: the concentrator with the board's clock selectors and JTAG chains
+// Testbench top: the concentrator with the design's sensor clock switch and the board's JTAG chains
 module tb_top #(
     parameter SLOT_CYCLES = 1024,
     parameter MAX_LEN = 58,
@@ -20,11 +20,18 @@ module tb_top #(
     input  wire        pll_l_lock,
     input  wire        pll_e_lock,
     input  wire        pll_m_lock,
+    output wire        pll_m_reset,
 
     // selector outputs, for the harness checks
     output wire        clk_sensor,
     output wire        clk_sample,
     output wire        sensor_clock_local,
+
+    // frame timer and alignment decisions, for the latency check
+    output wire        timer_running,
+    output wire [31:0] timer_slot,
+    output reg         event_decided,
+    output reg  [31:0] event_decided_slot,
 
     input  wire        reset_btn_n,
     output wire [3:0]  led,
@@ -62,35 +69,56 @@ module tb_top #(
     output wire        phy_rst_n
 );
 
-    // Sensor clock selectors, as on the board: CLK0 from PLL_M, CLK1 from PLL_L
-    DCSC #(
-        .DCSMODE("NEG")
-    ) sensor_select (
-        .CLK0(clk_master_80),
-        .CLK1(clk_local_80),
-        .SEL0(sensor_clock_local),
-        .SEL1(1'b0),
-        .MODESEL(1'b0),
-        .DCSOUT(clk_sensor)
-    );
+    // Sensor clock switch as the design builds it, PLL_M or PLL_L
+    wire clk_sample_selected;
+    wire sample_from_master;
+    wire sample_from_local;
 
-    // The self-test plants a selector fault here to see the hand-off check fail.
+    // The self-test plants a selector fault here to see the hand-off check
+    // fail: the two 160 MHz inputs are swapped.
 `ifdef FAULT_SELECTOR
-    wire sample_select_local = !sensor_clock_local;
+    assign sample_from_master = clk_local_160;
+    assign sample_from_local = clk_master_160;
 `else
-    wire sample_select_local = sensor_clock_local;
+    assign sample_from_master = clk_master_160;
+    assign sample_from_local = clk_local_160;
 `endif
 
-    DCSC #(
-        .DCSMODE("NEG")
-    ) sample_select (
-        .CLK0(clk_master_160),
-        .CLK1(clk_local_160),
-        .SEL0(sample_select_local),
-        .SEL1(1'b0),
-        .MODESEL(1'b0),
-        .DCSOUT(clk_sample)
+    sensor_clock_switch u_clock_switch (
+        .clk_lo(clk_lo), .select_local(sensor_clock_local),
+        .clk_master_80(clk_master_80), .clk_master_160(sample_from_master),
+        .clk_local_80(clk_local_80), .clk_local_160(sample_from_local),
+        .clk_sensor(clk_sensor), .clk_sample(clk_sample_selected)
     );
+
+    // The self-test plants short clk_sample pulses here for the pulse check.
+`ifdef FAULT_CLOCK_PULSE
+    assign clk_sample = clk_sample_selected & clk_sdram;
+`else
+    assign clk_sample = clk_sample_selected;
+`endif
+
+    // Frame timer and the controller's emit-or-drop decision (state
+    // S_DECIDE), probed inside the design. The self-test's stand-in has
+    // neither.
+    initial begin
+        event_decided = 1'b0;
+        event_decided_slot = 32'd0;
+    end
+
+`ifdef TB_STANDIN
+    assign timer_running = 1'b0;
+    assign timer_slot = 32'd0;
+`else
+    assign timer_running = dut.u_timer.timer_running;
+    assign timer_slot = dut.u_timer.slot_number;
+
+    always @(posedge clk_core)
+        if (dut.u_align.state == 4'd5) begin
+            event_decided <= !event_decided;
+            event_decided_slot <= dut.u_align.event_slot;
+        end
+`endif
 
     // JTAG chains, four chips in bypass each
     wire [3:0] jtag_tdo;
@@ -135,6 +163,7 @@ module tb_top #(
         .pll_e_lock(pll_e_lock),
         .pll_m_lock(pll_m_lock),
         .sensor_clock_local(sensor_clock_local),
+        .pll_m_reset(pll_m_reset),
         .reset_btn_n(reset_btn_n),
         .led(led),
         .lane(lane),

@@ -26,6 +26,7 @@ module concentrator #(
     input  wire        pll_e_lock,
     input  wire        pll_m_lock,
     output wire        sensor_clock_local,
+    output wire        pll_m_reset,
     input  wire        reset_btn_n,
     output wire [3:0]  led,
     input  wire [31:0] lane,
@@ -61,6 +62,7 @@ module concentrator #(
 );
 
     assign led = 4'd0;
+    assign pll_m_reset = 1'b0;
     assign jtag_tms = 4'hF;
     assign jtag_tdi = 4'h0;
     assign phy_mdio_out = 1'b0;
@@ -92,7 +94,10 @@ module concentrator #(
     // Clock selection follows the master PLL lock, the fault makes it slow
     reg [1:0] lock_sync;
     reg [7:0] lost_count;
-    reg local_clock;
+    // The select starts on the local clocks, as the design's monitor does
+    // under its power-up reset. A select that flips within two clk_lo
+    // cycles leaves both sample inputs of the switch enabled.
+    reg local_clock = 1'b1;
 
 `ifdef FAULT_SLOW_SWITCH
     localparam [7:0] SWITCH_DELAY = 8'd100;
