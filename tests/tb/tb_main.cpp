@@ -131,12 +131,15 @@ class Uplink {
         // checker's event count.
         fs_t first_due = run_start + fs_t(expected.first_slot + 4) * slot_time;
         fs_t data_end = run_start + fs_t(expected.last_slot + 2) * slot_time;
-        fs_t since = std::max(last_frame, first_due);
+        fs_t since = std::max({last_frame, first_due, excused_until});
         if (since < data_end && now - since > limit) {
             Log::error("uplink", "no frame for " + format_ns(now - since) + " ns while events are outstanding");
             reported = true;
         }
     }
+
+    // The SDRAM power-up sequence after a clk_sdram reset stops the output.
+    void excuse(fs_t until) { excused_until = std::max(excused_until, until); }
 
     uint64_t datagrams = 0;
     uint64_t events = 0;
@@ -149,6 +152,7 @@ class Uplink {
     DeviceAddress device;
     fs_t limit;
     fs_t last_frame = 0;
+    fs_t excused_until = 0;
     bool reported = false;
 };
 
@@ -335,7 +339,7 @@ int main(int argc, char** argv) {
         if (top->sensor_clock_local) Log::error("clock", "the run started on the local oscillator");
         chips.set_epoch(start);
         for (const Json& request : requests.items)
-            if (request.get_str("base", "start") != "power_up") send_request(request, start);
+            if (request.get_str("base", "start") == "start") send_request(request, start);
         for (const Json& reset : harness["resets"].items) {
             std::string domain = reset.get_str("domain", "");
             int bit = -1;
@@ -387,6 +391,26 @@ int main(int argc, char** argv) {
     bool stopped = false;
     std::string stop_reason;
     fs_t now = 0;
+
+    // Requests with base "reset" go out at_ns after the reset_count-th
+    // assertion, or release, of their domain's reset since the start.
+    uint8_t previous_resets = 0;
+    int assertions[5] = {0, 0, 0, 0, 0};
+    int releases[5] = {0, 0, 0, 0, 0};
+    auto reset_edges = [&](uint8_t resets) {
+        for (int b = 0; b < 5; b++) {
+            bool asserted = resets >> b & 1;
+            if (asserted == bool(previous_resets >> b & 1) || start_time < 0) continue;
+            int count = asserted ? ++assertions[b] : ++releases[b];
+            if (asserted && b == 2) uplink.excuse(now + 105 * FS_PER_US);
+            for (const Json& request : requests.items)
+                if (request.get_str("base", "start") == "reset" && request.get_str("reset_domain", "") == domains[b] &&
+                    request.get_str("reset_edge", "assert") == (asserted ? "assert" : "release") &&
+                    request.get_int("reset_count", 1) == count)
+                    send_request(request, now);
+        }
+        previous_resets = resets;
+    };
 
     while (true) {
         fs_t next = events.next();
@@ -445,6 +469,8 @@ int main(int argc, char** argv) {
             stop_reason = "design finish";
             break;
         }
+
+        reset_edges(top->domain_reset);
 
         // sensor clock and start, per side
         uint8_t sensor_clk = top->sensor_clk;

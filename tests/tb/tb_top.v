@@ -58,8 +58,13 @@ module tb_top #(
     output wire        phy_mdio_out,
     output wire        phy_mdio_oe,
     input  wire        phy_mdio_in,
-    output wire        phy_rst_n
+    output wire        phy_rst_n,
+
+    // domain resets in SOFT_RESET bit order, for requests timed to a reset
+    output wire [4:0]  domain_reset
 );
+
+    assign domain_reset = {dut.rst_rx, dut.rst_tx, dut.rst_sdram, dut.rst_sensor, dut.rst_core};
 
     // Sensor clock selectors, as on the board: CLK0 from PLL_M, CLK1 from PLL_L
     DCSC #(
@@ -166,5 +171,105 @@ module tb_top #(
         .phy_mdio_in(phy_mdio_in),
         .phy_rst_n(phy_rst_n)
     );
+
+
+    // reset monitors, one per port where a transfer meets a domain
+    reg rx_ctl_before = 1'b0;
+
+    always @(posedge rgmii_rxc)
+        rx_ctl_before <= rgmii_rx_ctl;
+
+    wire request_first = dut.u_net.request_write && dut.u_net.request_write_data[33:32] == 2'b01;
+    wire reply_waiting = dut.u_net.u_reg_engine.state == 4'd11;
+
+    reset_port_monitor #(.NAME("rx_pins"), .CLOSED(0)) monitor_rx_pins (
+        .clk(rgmii_rxc), .rst(dut.rst_rx), .presented(rgmii_rx_ctl && !rx_ctl_before), .ready(1'b1),
+        .transfer(rgmii_rx_ctl && !rx_ctl_before));
+    reset_port_monitor #(.NAME("rx_config"), .CLOSED(0)) monitor_rx_config (
+        .clk(rgmii_rxc), .rst(dut.rst_rx), .presented(1'b1), .ready(dut.u_net.rx_cfg_valid),
+        .transfer(dut.u_net.rx_cfg_valid));
+    reset_port_monitor #(.NAME("core_request")) monitor_core_request (
+        .clk(rgmii_rxc), .rst(dut.u_net.u_request_fifo.rst_any_wr), .presented(request_first),
+        .ready(!dut.u_net.request_write_full), .transfer(request_first && !dut.u_net.request_write_full));
+    reset_port_monitor #(.NAME("core_engine")) monitor_core_engine (
+        .clk(clk_core), .rst(dut.rst_core), .presented(!dut.u_net.request_empty), .ready(dut.u_net.request_pop),
+        .transfer(dut.u_net.request_pop && !dut.u_net.request_empty));
+    reset_port_monitor #(.NAME("tx_reply")) monitor_tx_reply (
+        .clk(clk_core), .rst(dut.u_net.u_reply_fifo.rst_any_wr), .presented(reply_waiting),
+        .ready(!dut.u_net.reply_write_full), .transfer(dut.u_net.reply_write && !dut.u_net.reply_write_full));
+    reset_port_monitor #(.NAME("tx_data")) monitor_tx_data (
+        .clk(clk_tx), .rst(dut.rst_tx), .presented(dut.rd_valid), .ready(dut.rd_ready),
+        .transfer(dut.rd_valid && dut.rd_ready));
+    reset_port_monitor #(.NAME("sdram_event"), .GRACE(5)) monitor_sdram_event (
+        .clk(clk_core), .rst(dut.rst_sdram), .presented(dut.ev_valid), .ready(dut.ev_ready),
+        .transfer(dut.ev_valid && dut.ev_ready));
+    reset_port_monitor #(.NAME("sdram_output"), .GRACE(5)) monitor_sdram_output (
+        .clk(clk_tx), .rst(dut.rst_sdram), .presented(dut.rd_valid), .ready(dut.rd_ready),
+        .transfer(dut.rd_valid && dut.rd_ready));
+    reset_port_monitor #(.NAME("sensor_lane")) monitor_sensor_lane (
+        .clk(clk_sensor), .rst(dut.rst_sensor), .presented(lane[0]), .ready(dut.locked[0]),
+        .transfer(dut.word_valid[0]));
+    reset_port_monitor #(.NAME("sensor_commit")) monitor_sensor_commit (
+        .clk(clk_sensor), .rst(dut.rst_sensor), .presented(dut.g_chip[0].frame_start), .ready(1'b1),
+        .transfer(dut.g_chip[0].commit));
+
+endmodule
+
+// After every release of a reset (number 0 at power-up), prints the cycles in
+// which a transfer was first presented, the port was first ready and the
+// first transfer took place. Cycle 1 is the first clock edge at which the
+// logic behind the port is out of reset, and 0 means not seen before the
+// first transfer. Where the port must be closed, a transfer while the reset
+// is asserted fails, except in the first GRACE cycles after the assertion
+// for a port that learns of the reset through a synchronizer.
+module reset_port_monitor #(
+    parameter NAME = "port",
+    parameter CLOSED = 1,
+    parameter GRACE = 0
+) (
+    input wire clk,
+    input wire rst,
+    input wire presented,
+    input wire ready,
+    input wire transfer
+);
+
+    integer release_count = -1;
+    integer held_cycles = 0;
+    integer cycle = 0;
+    integer presented_cycle = 0;
+    integer ready_cycle = 0;
+    reg     waiting = 1'b0;
+    reg     held = 1'b1;
+    time    release_time = 0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            held_cycles = held ? held_cycles + 1 : 1;
+            if (CLOSED != 0 && transfer && held_cycles > GRACE)
+                $error("reset_monitor %0s: transfer in cycle %0d of the reset", NAME, held_cycles);
+            held = 1'b1;
+        end else begin
+            if (held) begin
+                release_count = release_count + 1;
+                cycle = 0;
+                presented_cycle = 0;
+                ready_cycle = 0;
+                waiting = 1'b1;
+                held = 1'b0;
+                release_time = $time;
+            end
+            cycle = cycle + 1;
+            if (waiting && presented && presented_cycle == 0)
+                presented_cycle = cycle;
+            if (waiting && ready && ready_cycle == 0)
+                ready_cycle = cycle;
+            if (waiting && transfer) begin
+                $display("reset_monitor %0s release %0d at %0t ps: presented in cycle %0d, ready in cycle %0d, first transfer in cycle %0d",
+                         NAME, release_count, release_time, presented_cycle, ready_cycle, cycle);
+                waiting = 1'b0;
+            end
+        end
+    end
 
 endmodule
