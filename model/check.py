@@ -1,6 +1,7 @@
 """python3 -m model.check CASE.json OUTDIR: compare a testbench capture with the model."""
 
 import os
+import re
 import struct
 import sys
 
@@ -8,7 +9,12 @@ from .config import CaseError, load_case
 from .event import from_bytes, parse_event, read_expected, set_drop_count
 from .expect import expectation_failures
 from .net import PIECE_BYTES, parse_fragment, parse_frame, udp_frame
+from .regs import HEADER, IN_RESET, OPERATION
+from .resets import ANSWERED
 from .run import simulate
+
+MONITOR_LINE = re.compile(r"reset_monitor (?P<port>\w+) release (?P<release>\d+) at \d+ ps: presented in cycle "
+                          r"(?P<presented>\d+), ready in cycle (?P<ready>\d+), first transfer in cycle (?P<cycle>\d+)")
 
 SHOWN_PER_CHECK = 20
 
@@ -54,9 +60,10 @@ def read_frames(path):
     return frames
 
 
-def disturbed(case):
-    """Whether the case can lose frames on the uplink or reset the transmit path."""
-    return bool(case["uplink_pause_ns"]) or any(r["domain"] in ("tx", "sdram", "core") for r in case["resets"])
+def disturbed(case, result):
+    """Whether the case can lose frames on the uplink or reset the transmit path,
+    through its reset list or through SOFT_RESET writes."""
+    return bool(case["uplink_pause_ns"]) or any(r["domain"] in ("tx", "sdram", "core") for r in result.resets)
 
 
 def check_data(report, case, result, frames):
@@ -66,7 +73,7 @@ def check_data(report, case, result, frames):
     expected_sequence = 0
     events = []
     pending = None
-    lossy = disturbed(case)
+    lossy = disturbed(case, result)
 
     for time_ps, frame, fields in frames:
         fragment = None
@@ -130,7 +137,7 @@ def rebuild_frame(payload, addresses, sequence):
 def check_events(report, case, result, events):
     expected = dict(result.expected())
     slots = case["slots"]
-    lossy = disturbed(case)
+    lossy = disturbed(case, result)
     previous = None
     reasons = {}
     seen = set()
@@ -200,10 +207,11 @@ def check_replies(report, case, result, frames):
         start = register_index
         matched = None
         while register_index < len(registers):
-            if reply_matches(frame, fields, registers[register_index]):
+            request = registers[register_index]
+            if request.reply is not None and reply_matches(frame, fields, request):
                 matched = register_index
                 break
-            if not lossy:
+            if not (lossy or request.outcome != ANSWERED):
                 break
             register_index += 1
         if report.check("register reply", matched is not None,
@@ -212,8 +220,10 @@ def check_replies(report, case, result, frames):
         else:
             register_index = start + 1
     if not lossy:
-        report.check("register reply count", register_index >= len(registers),
-                     f"{len(registers) - register_index} register replies never arrived")
+        missing = [index for index in range(register_index, len(registers))
+                   if registers[index].outcome == ANSWERED]
+        report.check("register reply count", not missing,
+                     f"{len(missing)} register replies never arrived, the first to request {missing[:1]}")
         report.check("ARP reply count", arp_index >= len(arps), f"{len(arps) - arp_index} ARP replies never arrived")
 
 
@@ -226,7 +236,65 @@ def reply_matches(frame, fields, request):
     want = parse_frame(expected)["payload"]
     if len(payload) != len(want) or frame[42 + len(payload):-4] != expected[42 + len(want):-4]:
         return False
-    return all((got ^ ref) & keep == 0 for got, ref, keep in zip(payload, want, mask))
+    reset_ops = {HEADER.size + OPERATION.size * index: op.in_reset
+                 for index, op in enumerate(request.reply.operations) if op.in_reset is not False}
+    position = 0
+    while position < len(payload):
+        if position in reset_ops:
+            got = payload[position:position + OPERATION.size]
+            ref = want[position:position + OPERATION.size]
+            keep = mask[position:position + OPERATION.size]
+            in_reset = got[:3] == ref[:3] and got[3] == IN_RESET and got[4:] == bytes(4)
+            served = all((a ^ b) & k == 0 for a, b, k in zip(got, ref, keep))
+            if not (in_reset if reset_ops[position] is True else in_reset or served):
+                return False
+            position += OPERATION.size
+            continue
+        if (payload[position] ^ want[position]) & mask[position]:
+            return False
+        position += 1
+    return True
+
+
+def check_monitor(report, case, outdir):
+    """Reset monitor claims of the case against the testbench's log."""
+    claims = list(case.get("monitor", []))
+    for entry in case["registers"]:
+        if "lands" in entry:
+            claims.append(entry["lands"])
+    if not claims:
+        return
+    path = os.path.join(outdir, "harness.log")
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        report.check("reset monitor", False, f"{path}: {error}")
+        return
+    seen = {}
+    for line in lines:
+        found = MONITOR_LINE.search(line)
+        if found:
+            seen[(found["port"], int(found["release"]))] = {name: int(found[name])
+                                                             for name in ("presented", "ready", "cycle")}
+    for claim in claims:
+        key = (claim["port"], claim["release"])
+        if not report.check("reset monitor", key in seen,
+                            f"no first transfer at {claim['port']} after its release {claim['release']}"):
+            continue
+        for name, value in seen[key].items():
+            if name in claim:
+                report.check("reset monitor", value == claim[name],
+                             f"{claim['port']} release {claim['release']}: {name} in cycle {value}, "
+                             f"the case says {claim[name]}")
+            if claim.get("taken_when_ready") and name == "cycle":
+                report.check("reset monitor", value == seen[key]["ready"],
+                             f"{claim['port']} release {claim['release']}: first transfer in cycle {value}, "
+                             f"the port was ready in cycle {seen[key]['ready']}")
+            if name + "_max" in claim:
+                report.check("reset monitor", 0 < value <= claim[name + "_max"],
+                             f"{claim['port']} release {claim['release']}: {name} in cycle {value}, "
+                             f"the case allows at most {claim[name + '_max']}")
 
 
 def split_capture(report, result, frames):
@@ -276,6 +344,12 @@ def main(argv):
         report.check("expect", False, failure)
     if case["expect"]:
         report.check("expect", True)
+    # expectations from the specification on slots the model leaves unchecked
+    capture_expect = case.get("expect_capture", {})
+    for failure in expectation_failures(capture_expect, reasons, case["slots"]):
+        report.check("expect", False, failure)
+    if capture_expect:
+        report.check("expect", True)
 
     reply_frames = []
     for time_ps, frame in replies:
@@ -284,6 +358,7 @@ def main(argv):
         except ValueError as error:
             report.check("reply frame", False, f"reply at {time_ps} ps: {error}")
     check_replies(report, case, result, reply_frames)
+    check_monitor(report, case, outdir)
     return report.finish()
 
 

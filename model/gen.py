@@ -35,8 +35,11 @@ def harness_json(result):
                  "src_port": request.client_port, "frame_hex": request.frame.hex()}
         if request.kind == "register":
             entry["payload_hex"] = request.payload.hex()
+        if request.anchor is not None:
+            entry.update(at_ns=request.anchor.get("offset_ns", 0), reset_domain=request.anchor["domain"],
+                         reset_count=request.anchor.get("count", 1), reset_edge=request.anchor.get("edge", "assert"))
         requests.append(entry)
-    requests.sort(key=lambda entry: (entry["base"] != "power_up", entry["at_ns"]))
+    requests.sort(key=lambda entry: (entry["base"] != "power_up", entry["base"] == "reset", entry["at_ns"]))
     return {
         "version": 1,
         "config": result.config.name,

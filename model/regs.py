@@ -33,6 +33,18 @@ GLOBALS = {
 }
 SOFT_RESET_DOMAINS = ("core", "sensor", "sdram", "tx", "rx")
 
+# Per-chip registers in clk_sensor, which answer status 2 while that domain
+# is in reset
+CHIP_SENSOR_OFFSETS = (6, 7, 8)
+
+
+def reset_domain(address):
+    """Domain whose reset makes the register answer status 2, or None."""
+    if 0x0100 <= address <= 0x01FF and address & 0xF in CHIP_SENSOR_OFFSETS:
+        return "sensor"
+    return None
+
+
 # Windows the model does not predict: status and data are compared under a zero mask.
 UNPREDICTED = [(0x0000, 0x00FF), (0x0100, 0x01FF), (0x0200, 0x03FF), (0x0400, 0x04FF), (0x0800, 0x0FFF),
                (0x1000, 0x3FFF)]
@@ -46,6 +58,8 @@ class Predicted:
     data: int
     status_mask: int = 0xFF
     data_mask: int = 0xFFFFFFFF
+    # status 2 with data 0 instead: False never, True always, None either
+    in_reset: object = False
 
 
 @dataclass

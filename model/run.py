@@ -5,14 +5,14 @@ from dataclasses import dataclass, field
 
 from . import chip as chipgen
 from .align import AlignmentController
+from . import resets as reset_timing
 from .config import (CASE_CLIENT, CHIPS, CLASSIFY_LATENCY, CLOCK_MARGIN_NS, CLOCK_SWITCH_NS, CONFIGS, CYCLE_NS,
                      EDGE_MARGIN, REGISTER_LATENCY_NS, REGISTER_MARGIN_NS, RX_LATENCY, CaseError)
 from .event import Block, event_words
 from .net import Addresses, arp_reply, arp_request, parse_ip, parse_mac, reply_frame, request_frame
 from .receive import Decoder, LaneReceiver
-from .regs import GLOBALS, Protocol, request_payload
+from .regs import GLOBALS, Protocol, reset_domain, request_payload
 
-SOFT_RESET_CYCLES = 16
 DONT_CARE_AFTER = {"sensor": 1, "core": 2}
 
 
@@ -29,6 +29,8 @@ class Request:
     reply: object = None
     reply_frame: bytes = None
     effect_ns: float = None
+    outcome: str = reset_timing.ANSWERED
+    anchor: dict = None
 
 
 @dataclass
@@ -96,16 +98,95 @@ def client_of(entry):
             entry.get("src_port", CASE_CLIENT["port"]))
 
 
+def case_reset_window(reset):
+    """Window of a reset from the case's list, which the testbench writes
+    through its own register client at at_ns."""
+    frame = bytes(reset_timing.CLIENT_FRAME_BYTES)
+    return reset_timing.soft_reset_window(reset["domain"], reset["at_ns"], frame, frame)
+
+
+def reset_entry(window):
+    """A reset as the receive model and the event checks take it: from the
+    earliest assertion to the latest release."""
+    cycles = math.ceil((window.release_last - window.assert_first) / CYCLE_NS)
+    return {"domain": window.domain, "at_ns": window.assert_first, "cycles": cycles, "soft": True, "window": window}
+
+
+def request_time(entry, windows):
+    """Start of a running request at the pins, or None while the reset it is
+    timed to is not known yet."""
+    anchor = entry.get("after_reset")
+    if anchor is None:
+        return entry["at_ns"]
+    matching = sorted((w for w in windows if w.domain == anchor["domain"]), key=lambda w: w.assert_first)
+    if len(matching) < anchor.get("count", 1):
+        return None
+    window = matching[anchor.get("count", 1) - 1]
+    return reset_timing.anchored(window, anchor.get("offset_ns", 0), anchor.get("edge", "assert"))[1]
+
+
+def anchor_window(entry, windows):
+    anchor = entry["after_reset"]
+    matching = sorted((w for w in windows if w.domain == anchor["domain"]), key=lambda w: w.assert_first)
+    return matching[anchor.get("count", 1) - 1]
+
+
+def outcome_of(entry, at_ns, frame, windows):
+    """LOST, MAYBE or ANSWERED for a request under every reset around it."""
+    outcomes = []
+    anchored = None
+    if "after_reset" in entry:
+        anchored = anchor_window(entry, windows)
+        if "lands" in entry:
+            outcomes.append(reset_timing.landing_outcome(entry["lands"]))
+        else:
+            anchor = entry["after_reset"]
+            exact, start = reset_timing.anchored(anchored, anchor.get("offset_ns", 0), anchor.get("edge", "assert"))
+            outcomes.append(reset_timing.request_outcome(exact, start, frame))
+    for window in windows:
+        if window is not anchored:
+            outcomes.append(reset_timing.request_outcome(window, at_ns, frame))
+    for outcome in (reset_timing.LOST, reset_timing.MAYBE):
+        if outcome in outcomes:
+            return outcome
+    return reset_timing.ANSWERED
+
+
+def mark_in_reset(reply, at_ns, frame, windows):
+    """Operations on a register whose domain may be in reset when they run."""
+    for op in reply.operations:
+        domain = reset_domain(op.address)
+        if domain is None or op.status_mask == 0:
+            continue
+        states = [reset_timing.register_in_reset(w, at_ns, frame) for w in windows if w.domain == domain]
+        if True in states:
+            op.in_reset = True
+        elif None in states:
+            op.in_reset = None
+
+
 def build_requests(case):
     """Every request in the order the device sees it, with replies and register effects."""
     protocol = Protocol()
-    setup = sorted((r for r in case["registers"] if r["at_ns"] < 0), key=lambda r: r["at_ns"])
-    running = sorted((r for r in case["registers"] if r["at_ns"] >= 0), key=lambda r: r["at_ns"])
+    setup = sorted((r for r in case["registers"] if "after_reset" not in r and r["at_ns"] < 0),
+                   key=lambda r: r["at_ns"])
+    running = [r for r in case["registers"] if "after_reset" in r or r["at_ns"] >= 0]
     requests = []
     writes = []
+    windows = [case_reset_window(r) for r in case["resets"]]
     resets = []
-    timeline = [("setup", entry) for entry in setup] + [("run", None)] + [("running", entry) for entry in running]
-    for phase, entry in timeline:
+    uncertain_session = None
+    timeline = [("setup", entry) for entry in setup] + [("run", None)]
+    while timeline or running:
+        if timeline:
+            phase, entry = timeline.pop(0)
+        else:
+            timed = [(request_time(r, windows), index) for index, r in enumerate(running)]
+            timed = [(t, index) for t, index in timed if t is not None]
+            if not timed:
+                raise CaseError("a request is timed to a reset that no earlier request or case reset makes")
+            _, index = min(timed)
+            phase, entry = "running", running.pop(index)
         if phase == "run":
             spec = dict(case.get("run_request", {}))
             if "session" not in spec:
@@ -120,7 +201,21 @@ def build_requests(case):
         else:
             payload = request_payload(entry["session"], entry["sequence"], entry["ops"], entry.get("open", False))
         before = Addresses.from_registers(protocol.registers.values)
-        reply, effects = protocol.handle(payload, ip, port)
+        frame = request_frame(payload, before, mac, ip, port)
+        at_ns = request_time(entry, windows) if phase == "running" else entry["at_ns"]
+        outcome = outcome_of(entry, at_ns, frame, windows) if phase == "running" else reset_timing.ANSWERED
+        if uncertain_session is not None and outcome != reset_timing.LOST:
+            if not entry.get("open") or not 0 < (entry["session"] - uncertain_session) % (1 << 32) < 1 << 31:
+                raise CaseError("the request after one that may be lost must open a newer session")
+            uncertain_session = None
+        if outcome == reset_timing.LOST:
+            reply, effects = None, []
+        else:
+            reply, effects = protocol.handle(payload, ip, port)
+        if outcome == reset_timing.MAYBE:
+            if not entry.get("open") or effects:
+                raise CaseError("a request that may be lost must open its own session and only read")
+            uncertain_session = entry["session"]
         after = Addresses.from_registers(protocol.registers.values)
         if phase == "setup":
             base, at_ns, effect_ns = "power_up", case["start_ns"] + entry["at_ns"], None
@@ -129,16 +224,20 @@ def build_requests(case):
             if not protocol.registers.values[0x0005] & 1:
                 raise CaseError("the run request was not executed, so the frame timer never starts")
         else:
-            base, at_ns, effect_ns = "start", entry["at_ns"], entry["at_ns"] + REGISTER_LATENCY_NS
-        request = Request("register", base, at_ns, mac, ip, port, payload,
-                          request_frame(payload, before, mac, ip, port), reply,
-                          reply_frame(reply.payload(), after, mac, ip, port), effect_ns)
+            base, effect_ns = "reset" if "after_reset" in entry else "start", at_ns + REGISTER_LATENCY_NS
+        if reply is not None:
+            mark_in_reset(reply, at_ns, frame, windows)
+        request = Request("register", base, at_ns, mac, ip, port, payload, frame, reply,
+                          None if reply is None else reply_frame(reply.payload(), after, mac, ip, port), effect_ns,
+                          outcome, entry.get("after_reset"))
         requests.append(request)
         for effect in effects:
             if effect[0] == "write":
                 writes.append((effect_ns, effect[1], effect[2]))
             elif effect_ns is not None:
-                resets.append({"domain": effect[1], "at_ns": effect_ns, "cycles": SOFT_RESET_CYCLES, "soft": True})
+                window = reset_timing.soft_reset_window(effect[1], at_ns, frame, request.reply_frame)
+                windows.append(window)
+                resets.append(reset_entry(window))
             elif effect[1] != "rx":
                 raise CaseError("a soft reset before the run is not modelled")
     for effect_ns, address, value in writes:
@@ -216,7 +315,7 @@ def simulate(case):
 
     requests += arp_requests(case, addresses_at)
 
-    resets = [dict(r) for r in case["resets"]] + soft_resets
+    resets = [reset_entry(case_reset_window(r)) for r in case["resets"]] + soft_resets
     flags = clock_slots(case, config)
 
     total_bits, streams = chipgen.generate(case)
