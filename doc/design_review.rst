@@ -184,3 +184,25 @@ budgeted with assumed figures in the pin plan.
        request equal to the last executed one gets the stored reply without
        being executed.
      - formal/murphi/registers.m, tests/cases/registers
+   * - R3
+     - The first access after a reset has no stated outcome and no test
+     - The register reset case sends requests 3 to 23 clk_core cycles after a
+       release, and its model places a soft reset 2 us after the write for 16
+       cycles, while the design asserts it about 4.8 us after the write for 40
+       to 42 clk_core cycles, so the case holds only by calibration. A request
+       frame 5 rgmii_rxc cycles after a clk_rx release gets no reply, which no
+       rule allows. The SDRAM controller waits 100 us before it repeats the
+       initialization after a clk_sdram reset, which the resets chapter does
+       not say.
+     - Major
+     - The resets chapter gives the soft reset timing of the design and the
+       outcome of a transfer presented in the first cycle after each release,
+       with a bound for clk_rx (a frame within 16 cycles is dropped or
+       received whole, from cycle 17 on it is received). The 100 us wait is
+       kept, because the controller cannot tell a soft reset from one after a
+       loss of PLL_E lock. The model places each reset in a window from these
+       figures and expects missing replies and status 2 where they are
+       allowed. The clock flags that a clk_sensor reset raises in the first
+       slot are not fixed and stay a listed miss.
+     - tests/cases/reset_first, tests/cases/reset_lane (listed
+       miss), tests/cases/reset_regs, with the testbench's reset monitors

@@ -322,14 +322,21 @@ Two control clients
 
 Access during a domain reset
     The register answers status 2 and nothing is done. While clk_core itself
-    is held, no request is taken at all and none is answered.
+    is held, no request is taken at all and none is answered: a request with
+    an entry that meets the reset at the request FIFO, or that waits there
+    behind the SOFT_RESET write, is dropped whole. A frame that starts at the
+    RGMII pins during a clk_rx reset is dropped whole.
 
 Access in the first cycle after a reset ends
     The answer is status 2 until the release has been seen in clk_core (at
     most 3 cycles of the unit's clock and 3 clk_core cycles). After that the
-    access is served and sees the unit's reset state. The first request taken
-    after a clk_core reset is handled by the session rules as usual, because
-    the session state is kept.
+    access is served and sees the unit's reset state. A request whose first
+    entry reaches the request FIFO in the first cycle after a clk_core reset
+    is taken and handled by the session rules as usual, because the session
+    state is kept. A frame that starts at the pins within 16 rgmii_rxc cycles
+    after a clk_rx reset is either dropped whole or received, and from the
+    17th cycle on it is received. The other ports are given in the resets
+    chapter of the specification.
 
 JTAG start while busy
     Ignored and counted in JTAG_STATUS 31:16, including a start in the cycle

@@ -145,14 +145,36 @@ of a switch slot have reason 7 and the chips stay aligned.
 Resets
 ------
 
-A reset of clk_sensor (from the case or from ``SOFT_RESET``) clears the lane
-receivers and decoders at its time and for its length, and the decoders
-start again from the slot in which it ends. A clk_core reset sets every chip
-to acquiring. The model cannot say which events near a reset survive, so the
-slots from one before the reset to one (sensor) or two (core) after its end
-are left out of ``expected_events.bin`` and are not compared. A soft reset
-pulse is taken as 16 cycles. Register values survive soft resets. Resets of
-clk_sdram, clk_tx and clk_rx leave the events unchanged.
+Every reset, whether a ``SOFT_RESET`` write of the case or an entry of its
+``resets`` list (which the testbench's reset client writes), is placed in a
+window taken from the soft reset timing of the resets chapter. It is asserted
+no earlier than 258 clk_core cycles after the reply could have left, counting
+both frames on the wire from the request's start, and no later than 14.3 us
+after that (one longest data frame ahead of the reply, and 2 us for the
+engine). It is held 39 clk_core cycles and released two to three cycles of
+its own clock later.
+
+A reset of clk_sensor clears the lane receivers and decoders from the start
+of its window to the end, and the decoders start again from the slot in which
+it ends. A clk_core reset sets every chip to acquiring. The model cannot say
+which events near a reset survive, so the slots from one before the window to
+one (sensor) or two (core) after its end are left out of
+``expected_events.bin`` and are not compared. Register values survive soft
+resets. Resets of clk_sdram, clk_tx and clk_rx leave the events unchanged.
+
+Each register request is answered, lost, or either, by the rules of the
+resets chapter. Only clk_core and clk_rx resets lose requests: every request
+after the ``SOFT_RESET`` write that starts before the release is lost (it
+waits in the request FIFO, which the reset flushes, or meets the reset), and
+so is a clk_core request whose first entry (50 bytes into the frame) reaches
+the FIFO before the release. A request is answered when its first entry
+comes three rgmii_rxc cycles after the latest release (clk_core), or when it
+starts 16 rgmii_rxc cycles after it (clk_rx). A lost request changes no state
+in the model. A request that may be lost must open its own session and only
+read, and the request after it must open a newer session, so that the
+protocol state does not depend on its fate. Operations on a predicted
+register whose domain may be in reset accept status 2 with data 0, and
+require it where the whole operation falls inside the hold.
 
 Registers
 ---------
@@ -213,7 +235,23 @@ expect              Checked by ``model.gen`` on the model and by
 start_ns            Harness time of the run request, default 200,000 ns.
 run_request         ``{session, sequence, open}`` of the run request.
 arp                 ARP requests ``{at_ns, src_mac, src_ip, target_ip}``.
+monitor             Claims on the testbench's reset monitors (below).
+expect_capture      Like ``expect``, checked only on the capture, for
+                    slots that the model leaves out around a reset.
 ==================  =======================================================
+
+A register entry may be timed to a reset instead of ``at_ns``:
+``after_reset`` is ``{domain, count, edge, offset_ns}``, and the request goes
+out ``offset_ns`` after the ``count``-th assertion (``edge`` ``assert``, the
+default) or release (``release``) of that domain's reset since the start.
+``lands`` ``{port, release, presented}`` states in which cycle after that
+port's release the request is first presented, as a reset monitor reports
+it, and the model takes the request's outcome from it: at ``rx_pins`` a
+frame presented in cycles 1 to 16 may be lost, and at ``core_request`` and
+``tx_reply`` a request presented in cycle 1 or later is answered. A
+``monitor`` claim is ``{port, release}`` with any of ``presented``,
+``ready`` and ``cycle`` (exact), ``ready_max`` and ``cycle_max`` (bounds) and
+``taken_when_ready`` (the first transfer in the first ready cycle).
 
 A register entry may give ``payload_hex`` instead of its fields to send a
 raw, possibly malformed, payload. The source defaults are 02:00:00:00:00:10,
@@ -246,8 +284,9 @@ of clk_sensor with ``sensor_start`` high.
 ``lanes`` (32 delays and drifts), ``start_request_ns``, ``run_ns`` (run length
 after the start pulse), ``master_loss``, ``resets``, ``uplink_pause_ns`` and
 ``requests``. Each request has ``kind`` (register or arp), ``base``
-(``power_up`` for harness time, ``start`` for time after the start pulse),
-``at_ns``, ``src_mac``, ``src_ip``, ``src_port``, ``payload_hex`` (register
+(``power_up`` for harness time, ``start`` for time after the start pulse,
+``reset`` for time after a reset edge, with ``reset_domain``,
+``reset_count`` and ``reset_edge``), ``at_ns``, ``src_mac``, ``src_ip``, ``src_port``, ``payload_hex`` (register
 requests) and ``frame_hex``, the whole Ethernet frame with FCS addressed to
 the device.
 
@@ -278,12 +317,17 @@ drop count             As above, 0 for the first event.
 event count            Every slot arrived, unless drops are allowed.
 expect                 Every ``expect`` entry holds.
 register reply,        Every reply equals the model's under the mask, in
-ARP reply              order, and none is missing.
+ARP reply              order, and none is missing. A reply to a lost request
+                       fails, and a request that may be lost may go
+                       unanswered.
+reset monitor          Every ``monitor`` and ``lands`` claim matches a line
+                       of the testbench's reset monitors in harness.log.
 =====================  ======================================================
 
 Sequence gaps, incomplete events, lost replies and lower drop counts are
 accepted only when the case has uplink pauses or resets of clk_tx, clk_sdram,
-clk_core (and clk_rx for replies). Events of slot ``slots`` and later are
+clk_core (and clk_rx for replies). For the events, the resets that the case
+writes to ``SOFT_RESET`` count as well. Events of slot ``slots`` and later are
 checked for order but not compared.
 
 Recovery timelines
@@ -356,9 +400,9 @@ uplink rate, drops, reorder buffer overflow and the high-water marks are not
 modelled, so the checker takes drop counts from the gaps it sees. Lane
 delay, drift, clock ppm and the phase picker are not modelled, and the edge
 rule keeps them from mattering. Counters, STATUS, per-chip registers and the
-JTAG masters are not predicted, and status 2 (unit in reset) is never
-expected. Within a reset window the outcome is left open, as described
-above. Clearing RUN during a run is not modelled and ``model.gen`` refuses
+JTAG masters are not predicted, so status 2 (unit in reset) is expected only
+for registers that are predicted. Within a reset window the outcome is left
+open, as described above. Clearing RUN during a run is not modelled and ``model.gen`` refuses
 it.
 
 Open points and the model's choice

@@ -63,12 +63,25 @@ Soft reset requests
 
 Writing 1 to a bit of SOFT_RESET (bit 0 clk_core, 1 clk_sensor, 2 clk_sdram,
 3 clk_tx, 4 clk_rx) arms that domain's reset. clk_sample is reset together
-with clk_sensor. The reply to the request that wrote the bit is sent first.
-The register engine fires the armed resets when the reply has left the reply
-FIFO and the MAC, or after a timeout if that never happens, for example
-because clk_tx is itself held. The reset is then asserted for about 40
-clk_core cycles, long enough for the slowest domain to see it. A retry of the
-same request then gets the stored reply and does not reset the domain again.
+with clk_sensor. The reply to the request that wrote the bit is sent first,
+and the register engine takes no other request until the reset has fired.
+The engine fires the armed resets when the reply FIFO has shown empty for 256
+consecutive clk_core cycles (3.2 us), which leaves time for the reply frame to
+leave the MAC, or 65,536 cycles (819 us) after the reply if the FIFO never
+empties, for example because clk_tx is itself held. A retry of the same
+request then gets the stored reply and does not reset the domain again.
+
+The reset controller asserts the domain's reset two clk_core cycles after the
+engine fires and holds the request for 39 clk_core cycles (487.5 ns). The
+domain's own synchronizer then releases it on the third edge of the domain's
+clock, so a soft reset holds its domain for 39 clk_core cycles plus two to
+three cycles of the domain's clock, and clk_core itself for 42 cycles. With
+an idle uplink the reset is asserted about 4.8 us after the request frame
+starts at the pins. A data frame that the packetizer has already begun
+delays the reply, and so the reset, by up to one longest frame (12.3 us).
+These figures are taken from the design (register engine, global registers
+and reset controller), since nothing had fixed them beyond a length of about
+40 clk_core cycles.
 
 Crossing handshake
 ------------------
@@ -124,8 +137,14 @@ clk_sdram
     committed event. What the ring keeps through the reset, and what each
     spill port shows meanwhile, is given in the spill buffer chapter. Events
     that are lost show as a gap in event numbers, not in the drop count.
-    After release the controller repeats the SDRAM initialization. Output
-    always resumes at the start of a whole event.
+    After the release the controller runs the whole power-up sequence of the
+    spill buffer chapter again, 100 us of NOP included, so the ring output
+    stops for about 102 us. The controller sees one reset and cannot tell a
+    soft reset from a power-up reset after a loss of PLL_E lock, when the
+    SDRAM clock has been out of specification and the device needs the wait.
+    The wait costs only uplink time: events keep arriving and wait in the
+    write FIFO and the reorder buffers, which drop whole frames on every chip
+    if they fill. Output always resumes at the start of a whole event.
 
 clk_tx
     The packetizer, MAC TX and RGMII TX are reset. The frame on the wire is
@@ -140,7 +159,9 @@ clk_tx
 clk_rx
     RGMII RX and MAC RX are reset. The frame being received is lost, and so
     is any request in the request FIFO that the register engine has not yet
-    started. A request is executed whole or not at all.
+    started. A request is executed whole or not at all. The MAC takes its
+    address and port from clk_core again after the release, and drops every
+    frame that starts before it has them (below).
 
 clk_lo
     Only by the power-up reset.
@@ -202,9 +223,73 @@ Async FIFOs              either      Full to the writer, empty to the reader
 Register bus             per unit    Status 2 (unit in reset), no data
 =======================  ==========  ===========================================
 
+A port in another domain than the reset learns of it through a synchronizer
+and closes within 5 cycles of its own clock after the assertion. After a
+clk_sdram reset the spill ``ev_*`` port closes this way, and the words it
+takes meanwhile belong to the event that the reset drops. The ``rd_*`` port
+closes this way too, and the words it passes meanwhile were read from the
+ring before the reset and are sent as usual.
+
 A register access to a unit whose domain is in reset is answered with status
 2 until the release has been seen in clk_core, which takes at most 3 cycles of
 the unit's clock and 3 clk_core cycles. From then on it is served normally and
 sees the unit's reset state. During a clk_core reset the register engine
 itself is held, the request FIFO shows full to the MAC, and requests are
 dropped without a reply.
+
+First access after a release
+----------------------------
+
+The table gives what happens to a transfer that is presented at the port
+behind a reset in the first cycle after the release, which is the first edge
+of the port's clock at which that logic is out of reset. At every port the
+transfer is either taken whole or refused whole, and a transfer that began
+at the port during the reset is always dropped whole.
+
+=============  ========================  ===================================  ==========================================
+Domain         Port                      Presented in the first cycle         Outcome
+=============  ========================  ===================================  ==========================================
+clk_core       Request FIFO, written by  First entry of a request             Taken in that cycle, executed under the
+               the MAC in clk_rx                                              session rules, which the reset keeps,
+                                                                              and answered. A request with an entry
+                                                                              that met the reset, or that waited in
+                                                                              the FIFO when the reset was asserted,
+                                                                              is dropped whole without a reply
+clk_rx         RGMII RX pins and MAC RX  First nibble of a frame              Dropped whole or received whole while
+                                                                              the frame starts within 16 rgmii_rxc
+                                                                              cycles of the release, received from
+                                                                              cycle 17 on
+clk_tx         Reply FIFO, written by    A reply that was executed during     Written in cycle 3 (the engine's own
+               the engine in clk_core    the reset and waits in the engine    handshake) and sent once the packetizer
+                                                                              has its addresses again
+clk_sdram      Spill ``ev_*`` port       An event word of the merge           ``ev_ready`` rises within 16 clk_core
+                                                                              cycles and the word is taken in that
+                                                                              cycle. The output resumes about 102 us
+                                                                              after the release
+clk_sensor,    Lanes and reorder write   The first bit of a frame header      Decoded and committed in its own slot,
+clk_sample     port                                                           like every later frame, except where
+                                                                              the receive limits apply. A frame
+                                                                              whose header came before the release
+                                                                              can be lost
+=============  ========================  ===================================  ==========================================
+
+Each lane's clk_sample logic is released by its own synchronizer three
+clk_sample cycles after the request ends, one to two clk_sensor cycles before
+the clk_sensor logic, so it already samples the bits that arrive in the last
+cycles of the clk_sensor reset. The reference model drops the bits up to two
+cycles after the end of the reset request and keeps the rest, and the receive
+co-simulation compares the lanes with it across resets. Both come before the
+release of the clk_sensor logic, so a header in the first cycle after the
+release is received.
+
+The receive MAC has no address after a clk_rx reset until the configuration
+snapshot has crossed from clk_core again, which takes about 10 rgmii_rxc
+cycles with the line idle, and it takes the snapshot only between frames. A
+frame that starts earlier is therefore dropped whole, and the snapshot is
+taken after it. The bound of 16 cycles leaves room for the synchronizers.
+
+A request that reaches the request FIFO during a clk_core reset meets a full
+FIFO, so the MAC closes it as bad and the engine drops it whole. Because the
+MAC writes the first entry only after the UDP header, a frame can start at
+the pins up to about 50 rgmii_rxc cycles before the release and still be
+taken whole.

@@ -229,7 +229,8 @@ session seen so far in requests and replies, sequence 1 and a single write
 of the domain's bit to SOFT_RESET. Because it opens a newer session, the
 case's own client is stale after a reset, so a case with resets should not
 send requests after them. The ``cycles`` field is not used: the length of a
-soft reset is the design's (about 40 clk_core cycles, by the reset chapter).
+soft reset is the design's (39 clk_core cycles plus the domain's
+synchronizer, by the reset chapter).
 
 Right behind the reset request the client sends reads of ID, each in a
 session of its own, at the minimum frame spacing of 84 byte times (672 ns),
@@ -243,6 +244,41 @@ with the ID value or status 2 (unit in reset), and the last probe of each
 train to be answered. Probes before it may be lost, as the reset chapter
 allows for the rx, tx and core domains. A train that sees no reply to its
 reset write after 200 probes fails.
+
+A request with ``base`` ``reset`` goes out ``at_ns`` after the
+``reset_count``-th assertion or release (``reset_edge``) of its domain's
+reset since the start. tb_top brings the five domain resets out for this,
+and the harness notes every assertion and release in its log.
+
+Reset monitors
+--------------
+
+tb_top watches the ports where a transfer meets a domain that can be reset.
+After every release (number 0 is the power-up release) each monitor prints
+one line to the harness log with the cycle in which a transfer was first
+presented at the port, the cycle in which the port was first ready and the
+cycle of the first transfer. Cycle 1 is the first edge of the port's clock at
+which the logic behind it is out of reset. A monitor of a port that must be
+closed fails the run on a transfer while the reset is asserted, after a grace
+of 5 cycles where the port learns of the reset through a synchronizer.
+
+=============  ==========  ====================  ================================  ======
+Monitor        Clock       Reset                 Presented, ready, transfer        Closed
+=============  ==========  ====================  ================================  ======
+rx_pins        rgmii_rxc   clk_rx                Frame start at the RX_CTL pin     no
+rx_config      rgmii_rxc   clk_rx                Receive configuration valid       no
+core_request   rgmii_rxc   request FIFO write    First entry of a request, not     yes
+                           side                  full, entry written
+core_engine    clk_core    clk_core              FIFO not empty, pop, pop          yes
+tx_reply       clk_core    reply FIFO write      Engine waits with a reply, not    yes
+                           side                  full, entry written
+tx_data        clk_tx      clk_tx                ``rd_valid``, ``rd_ready``, both  yes
+sdram_event    clk_core    clk_sdram             ``ev_valid``, ``ev_ready``, both  grace
+sdram_output   clk_tx      clk_sdram             ``rd_valid``, ``rd_ready``, both  grace
+sensor_lane    clk_sensor  clk_sensor            Lane 0 high, locked, word         yes
+sensor_commit  clk_sensor  clk_sensor            Chip 0 frame start, always,       yes
+                                                 commit
+=============  ==========  ====================  ================================  ======
 
 Checks at the ports
 -------------------
@@ -265,7 +301,11 @@ Master loss               No switch to the local clocks within 2 µs of the
                           clocks with the master present
 Uplink                    No event at all, or a silence of 8 slots (at
                           least 100 µs) that begins before the chips' last
-                          expected frame has been sent
+                          expected frame has been sent. A silence is counted
+                          from 105 µs after a clk_sdram reset at the
+                          earliest, because of the SDRAM power-up sequence
+Reset monitors            A transfer into a closed port while its reset is
+                          asserted
 SDRAM                     Every rule of the SDRAM table
 RGMII transmit            Every rule of the PHY section
 MDIO, JTAG                MDC above 2.5 MHz, TCK above 10 MHz, MDIO
@@ -341,10 +381,25 @@ reset_regs   28     Register access at the edges of soft resets that the
                     case's own client writes to SOFT_RESET, one session per
                     domain (clk_tx, clk_sensor, clk_sdram, clk_core). The
                     requests queued behind each reset write run inside the
-                    hold, and the next ones reach the register bus 3 to 23
-                    clk_core cycles after the release. ID, SCRATCH (written
+                    hold, and the requests after the clk_rx and clk_core
+                    resets are timed to the reset itself (about 25
+                    rgmii_rxc cycles and 3 clk_core cycles after the
+                    release). ID, SCRATCH (written
                     and read back across every reset) and HWM_LINES (written
                     inside the clk_sensor reset) are compared exactly.
+reset_first  34     In mid-traffic, a frame that starts inside a clk_rx
+                    reset (lost), one in the first rgmii_rxc cycle after
+                    the release (lost or received) and one in cycle 17
+                    (received), a request whose first entry reaches the
+                    request FIFO in the first cycle after a clk_core reset
+                    (answered) and one whose entries meet the reset (lost),
+                    a reply waiting in the engine through a clk_tx reset,
+                    and an event word waiting at the spill port through a
+                    clk_sdram reset (taken in the first ready cycle, within
+                    16 cycles).
+reset_lane   16     Chip 0's header reaches its lane in the first
+                    clk_sensor cycle after a clk_sensor reset and must be
+                    delivered in its own slot. A listed miss.
 full_basic   4      All chips at full occupancy with full-size frames,
                     drifting lanes and clocks, in the full configuration.
 ===========  =====  ==========================================================

@@ -402,6 +402,7 @@ int main(int argc, char** argv) {
             bool asserted = resets >> b & 1;
             if (asserted == bool(previous_resets >> b & 1) || start_time < 0) continue;
             int count = asserted ? ++assertions[b] : ++releases[b];
+            Log::info("reset", std::string(domains[b]) + (asserted ? " reset asserted" : " reset released"));
             if (asserted && b == 2) uplink.excuse(now + 105 * FS_PER_US);
             for (const Json& request : requests.items)
                 if (request.get_str("base", "start") == "reset" && request.get_str("reset_domain", "") == domains[b] &&
