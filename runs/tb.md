@@ -214,3 +214,62 @@ The receive co-simulation passed all 229 cases on the decoder of commit
 c16eed8 (the last change to the receive RTL). On commit 6908af7 (spill
 flush and packetizer read changes) the ten short-frame cases passed in the
 clean-clone CI run (runs/ci.md), and full_basic passed in `make sim-full`.
+
+## First access after each reset
+
+`make sim` on the RTL of commit 6908af7 (the last change to rtl/), with the
+reset monitors in tb_top and the model's reset windows of commit fed06fd.
+The two new cases put a transfer into the port behind each domain reset in
+the first cycle after its release, in mid-traffic. The harness times the
+requests to the reset edges it sees, and the monitors report the cycle in
+which each transfer was presented and taken:
+
+```
+267850.000 ns reset: rx reset asserted
+268361.370 ns reset: rx reset released
+reset_monitor rx_pins release 2 at 268369370 ps: presented in cycle 1, ready in cycle 1, first transfer in cycle 1
+reset_monitor rx_config release 2 at 268369370 ps: presented in cycle 1, ready in cycle 89, first transfer in cycle 89
+reset_monitor rx_config release 3 at 296441370 ps: presented in cycle 1, ready in cycle 10, first transfer in cycle 10
+reset_monitor core_request release 4 at 311217370 ps: presented in cycle 1, ready in cycle 1, first transfer in cycle 1
+reset_monitor tx_reply release 3 at 361212500 ps: presented in cycle 1, ready in cycle 1, first transfer in cycle 3
+reset_monitor sdram_event release 1 at 395400000 ps: presented in cycle 1, ready in cycle 13, first transfer in cycle 13
+reset_monitor sensor_lane release 1 at 267550000 ps: presented in cycle 1, ready in cycle 0, first transfer in cycle 54
+```
+
+| Domain | Transfer in the first cycle | Outcome | Case |
+|---|---|---|---|
+| clk_rx | frame starting inside the hold | dropped whole | reset_first, pass |
+| clk_rx | frame starting in cycle 1 | dropped whole (the receive configuration arrives in cycle 89, after the frame) | reset_first, pass |
+| clk_rx | frame starting in cycle 17 | answered (configuration in cycle 10) | reset_first, pass |
+| clk_core | first request entry into the request FIFO in cycle 1 | taken in cycle 1, executed, answered | reset_first, pass |
+| clk_core | request whose entries meet the reset | dropped whole | reset_first, pass |
+| clk_tx | reply waiting in the engine | written in cycle 3, sent | reset_first, pass |
+| clk_sdram | event word waiting at ev_* | taken in the first ready cycle, 13 or 14 | reset_first, pass |
+| clk_sensor | chip 0's header in cycle 1 | not delivered: every block of the slot has reason 7 and the event carries the clock-switch flag | reset_lane, listed miss |
+
+Cause of the clk_sensor miss: the clock-flag synchronizer and switch_seen in
+the top level are reset by rst_sensor, so after a clk_sensor soft reset the
+switch toggle looks new and the slot is flagged as a clock switch. With both
+reset by rst_sensor_por alone (tried in a local build, not committed, since
+the fix lies outside the reset files), slot 5 has chip 0 at reason 0 and
+chips 1 to 15 at reason 5, and the case passes.
+
+Before and after in the model and the cases:
+
+| | Before | After |
+|---|---|---|
+| Soft reset in the model | 2 us after the write, 16 cycles | 258 clk_core cycles after the earliest reply end to 14.3 us later, 39 clk_core cycles plus 2 to 3 domain cycles |
+| Measured (reset_first) | | asserted 4.8 us after the write with an idle uplink, 6.7 us behind a data frame; clk_core held 525 ns (42 cycles), clk_rx 504 to 511 ns |
+| Missing reply | only with a reset in the case list | where the resets chapter allows it, required where a request meets the reset |
+| Status 2 | never expected | allowed or required for predicted registers of a domain in reset (none is predicted yet) |
+| Short cases | 10 pass | 11 pass, reset_lane a listed miss |
+
+The checks were seen to fail on bad inputs: a monitor claim of cycle 1 where
+the port reported cycle 29 (sdram_event, before its request was moved), a
+case that calls the lost clk_core request answered (register reply count
+fails) and one that calls the cycle-1 clk_rx frame answered, and the
+sdram_event monitor with no grace, which stops the run on a transfer in
+cycle 1 of the clk_sdram reset. The spill ev_* port takes words for up to 5
+clk_core cycles after a clk_sdram reset asserts, until the reset has crossed
+into clk_core. The full-size case and the receive co-simulation were not run
+for this change.
