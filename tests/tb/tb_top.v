@@ -64,7 +64,12 @@ module tb_top #(
     output wire [4:0]  domain_reset
 );
 
+    // The harness self-test runs a stand-in design without these signals.
+`ifdef STAND_IN_DESIGN
+    assign domain_reset = 5'd0;
+`else
     assign domain_reset = {dut.rst_rx, dut.rst_tx, dut.rst_sdram, dut.rst_sensor, dut.rst_core};
+`endif
 
     // Sensor clock selectors, as on the board: CLK0 from PLL_M, CLK1 from PLL_L
     DCSC #(
@@ -172,7 +177,7 @@ module tb_top #(
         .phy_rst_n(phy_rst_n)
     );
 
-
+`ifndef STAND_IN_DESIGN
     // reset monitors, one per port where a transfer meets a domain
     reg rx_ctl_before = 1'b0;
 
@@ -212,6 +217,7 @@ module tb_top #(
     reset_port_monitor #(.NAME("sensor_commit")) monitor_sensor_commit (
         .clk(clk_sensor), .rst(dut.rst_sensor), .presented(dut.g_chip[0].frame_start), .ready(1'b1),
         .transfer(dut.g_chip[0].commit));
+`endif
 
 endmodule
 

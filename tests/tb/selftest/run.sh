@@ -68,7 +68,7 @@ build() {
     local flags=()
     [ -n "$define" ] && flags+=("-D$define")
     verilator --cc --exe --build -j 4 --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
-        -Mdir "$out/$name" -GSLOT_CYCLES=1024 -GMAX_LEN=58 "${flags[@]}" \
+        -Mdir "$out/$name" -GSLOT_CYCLES=1024 -GMAX_LEN=58 -DSTAND_IN_DESIGN "${flags[@]}" \
         -CFLAGS "-O1 -I$tb -DTB_SLOT_CYCLES=1024 -DTB_MAX_LEN=58" \
         "$tb/tb_top.v" "$root"/sim/ecp5/*.v "$tb/selftest/fake_concentrator.v" "$tb"/*.cpp \
         -o Vtb_top >"$out/$name.build.log" 2>&1
