@@ -243,8 +243,7 @@ First access after a release
 The table gives what happens to a transfer that is presented at the port
 behind a reset in the first cycle after the release, which is the first edge
 of the port's clock at which that logic is out of reset. At every port the
-transfer is either taken whole or refused whole, and a transfer that began
-at the port during the reset is always dropped whole.
+transfer is either taken whole or refused whole.
 
 =============  ========================  ===================================  ==========================================
 Domain         Port                      Presented in the first cycle         Outcome
@@ -273,7 +272,7 @@ clk_sample     port                                                           li
                                                                               can be lost
 =============  ========================  ===================================  ==========================================
 
-Each lane's clk_sample logic is released by its own synchronizer three
+Each lane's clk_sample logic is released by its own synchronizer two to three
 clk_sample cycles after the request ends, one to two clk_sensor cycles before
 the clk_sensor logic, so it already samples the bits that arrive in the last
 cycles of the clk_sensor reset. The reference model drops the bits up to two
