@@ -273,3 +273,8 @@ cycle 1 of the clk_sdram reset. The spill ev_* port takes words for up to 5
 clk_core cycles after a clk_sdram reset asserts, until the reset has crossed
 into clk_core. The full-size case and the receive co-simulation were not run
 for this change.
+
+The harness self-test (`make -C tests/tb selftest`) had stopped building
+after tb_top began to pass SPILL_RING_BITS, which the stand-in design did not
+take. With the parameter added and the reset monitors left out of the
+stand-in build, all 20 variants pass (run in batches of three builds).
