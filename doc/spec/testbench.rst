@@ -257,7 +257,8 @@ session seen so far in requests and replies, sequence 1 and a single write
 of the domain's bit to SOFT_RESET. Because it opens a newer session, the
 case's own client is stale after a reset, so a case with resets should not
 send requests after them. The ``cycles`` field is not used: the length of a
-soft reset is the design's (about 40 clk_core cycles, by the reset chapter).
+soft reset is the design's (39 clk_core cycles plus the domain's
+synchronizer, by the reset chapter).
 
 Right behind the reset request the client sends reads of ID, each in a
 session of its own, at the minimum frame spacing of 84 byte times (672 ns),
@@ -271,6 +272,41 @@ with the ID value or status 2 (unit in reset), and the last probe of each
 train to be answered. Probes before it may be lost, as the reset chapter
 allows for the rx, tx and core domains. A train that sees no reply to its
 reset write after 200 probes fails.
+
+A request with ``base`` ``reset`` goes out ``at_ns`` after the
+``reset_count``-th assertion or release (``reset_edge``) of its domain's
+reset since the start. tb_top brings the five domain resets out for this,
+and the harness notes every assertion and release in its log.
+
+Reset monitors
+--------------
+
+tb_top watches the ports where a transfer meets a domain that can be reset.
+After every release (number 0 is the power-up release) each monitor prints
+one line to the harness log with the cycle in which a transfer was first
+presented at the port, the cycle in which the port was first ready and the
+cycle of the first transfer. Cycle 1 is the first edge of the port's clock at
+which the logic behind it is out of reset. A monitor of a port that must be
+closed fails the run on a transfer while the reset is asserted, after a grace
+of 5 cycles where the port learns of the reset through a synchronizer.
+
+=============  ==========  ====================  ================================  ======
+Monitor        Clock       Reset                 Presented, ready, transfer        Closed
+=============  ==========  ====================  ================================  ======
+rx_pins        rgmii_rxc   clk_rx                Frame start at the RX_CTL pin     no
+rx_config      rgmii_rxc   clk_rx                Receive configuration valid       no
+core_request   rgmii_rxc   request FIFO write    First entry of a request, not     yes
+                           side                  full, entry written
+core_engine    clk_core    clk_core              FIFO not empty, pop, pop          yes
+tx_reply       clk_core    reply FIFO write      Engine waits with a reply, not    yes
+                           side                  full, entry written
+tx_data        clk_tx      clk_tx                ``rd_valid``, ``rd_ready``, both  yes
+sdram_event    clk_core    clk_sdram             ``ev_valid``, ``ev_ready``, both  grace
+sdram_output   clk_tx      clk_sdram             ``rd_valid``, ``rd_ready``, both  grace
+sensor_lane    clk_sensor  clk_sensor            Lane 0 high, locked, word         yes
+sensor_commit  clk_sensor  clk_sensor            Chip 0 frame start, always,       yes
+                                                 commit
+=============  ==========  ====================  ================================  ======
 
 Checks at the ports
 -------------------
@@ -300,7 +336,11 @@ Latency                   An event classified more than two slots after its
                           (below), or no event classified
 Uplink                    No event at all, or a silence of 8 slots (at
                           least 100 µs) that begins before the chips' last
-                          expected frame has been sent
+                          expected frame has been sent. A silence is counted
+                          from 105 µs after a clk_sdram reset at the
+                          earliest, because of the SDRAM power-up sequence
+Reset monitors            A transfer into a closed port while its reset is
+                          asserted
 SDRAM                     Every rule of the SDRAM table
 RGMII transmit            Every rule of the PHY section
 MDIO, JTAG                MDC above 2.5 MHz, TCK above 10 MHz, MDIO
@@ -369,63 +409,7 @@ design: at 30 lines every event of the run is dropped and the case fails,
 and above the stored amount none is, which the harness shows as no dropped
 slot.
 
-=================  =====  ==========================================================
-Case               Slots  Content
-=================  =====  ==========================================================
-basic              20     All 16 chips and 32 lanes, lane delays across the whole
-                          bit and drifts up to 12 ns/ms, occupancy 0 to 0.5, every
-                          gap kind, clocks at -30, +25 and +40 ppm. Every event
-                          compared, every chip clean.
-gaps               16     Zero, one, toggle and toggle_b gaps at occupancy 0 to
-                          0.05. Every chip must stay clean: no lock loss and no
-                          placeholder.
-alias              16     Counters whose halves hold 0x5555 or its two-bit shifts
-                          (0x5555xxxx, 0x1555, 0x00150015, 0xFFFF5554 running into
-                          0x5555, and more), toggling gaps around trailers, and
-                          empty frames with D1 counter half 0x0001 (chips 0, 1, 15)
-                          that give a second complete structure one word early.
-                          Six chips lose their first frame to an alias as the
-                          model predicts, and are good from slot 1.
-faults             26     Lost lane (chip 2), counter jump (5), counter bit flip
-                          (7), restart out of phase after (9) and before (12) the
-                          old header window, stuck chip (14). The slot of each
-                          chip's first good block is asserted, all within four
-                          slots of the fault clearing, and the other ten chips
-                          stay clean.
-master_loss        18     Master lost for 25 µs from slot 5 and locked 5 µs after
-                          its return. Slots 5 and 9 flagged (reason 7), local-clock
-                          slots in between, every chip good again in slot 10.
-master_loss_low    18     As master_loss, with PLL_M's outputs stopped low
-                          (``held_low``) during the loss.
-master_loss_high   18     As master_loss, with PLL_M's outputs stopped high
-                          (``held_high``) during the loss.
-master_slow_lock   34     As master_loss, with PLL_M locking 250 µs after the
-                          master returns. Slots 5 and 28 flagged.
-overload           64     Every chip at full occupancy, a 120 µs uplink pause,
-                          HWM_LINES 33 and HWM_DESC 2. Drops allowed, each must
-                          remove a whole event. 64 slots of full frames wrap the
-                          reorder buffer line rings.
-resets             26     clk_core, clk_sensor, clk_sdram, clk_tx and clk_rx reset
-                          one at a time, 4 slots apart, in mid-traffic, each with
-                          its probe train.
-registers          14     A write whose reply is lost in an uplink pause and its
-                          retry (replayed), a late duplicate (out of sequence), a
-                          restarted client opening a new session, the old session
-                          then stale, a second client taking over, a soft-reset
-                          write of clk_rx and its retry (replayed, no second
-                          reset), and an ARP request.
-reset_regs         28     Register access at the edges of soft resets that the
-                          case's own client writes to SOFT_RESET, one session per
-                          domain (clk_tx, clk_sensor, clk_sdram, clk_core). The
-                          requests queued behind each reset write run inside the
-                          hold, and the next ones reach the register bus 3 to 23
-                          clk_core cycles after the release. ID, SCRATCH (written
-                          and read back across every reset) and HWM_LINES (written
-                          inside the clk_sensor reset) are compared exactly.
-full_basic         4      All chips at full occupancy with full-size frames,
-                          drifting lanes and clocks, in the full configuration.
-=================  =====  ==========================================================
-
+=================  =====  ===================================================
 Running
 -------
 
