@@ -409,7 +409,77 @@ design: at 30 lines every event of the run is dropped and the case fails,
 and above the stored amount none is, which the harness shows as no dropped
 slot.
 
-=================  =====  ===================================================
+=================  =====  ==========================================================
+Case               Slots  Content
+=================  =====  ==========================================================
+basic              20     All 16 chips and 32 lanes, lane delays across the whole
+                          bit and drifts up to 12 ns/ms, occupancy 0 to 0.5, every
+                          gap kind, clocks at -30, +25 and +40 ppm. Every event
+                          compared, every chip clean.
+gaps               16     Zero, one, toggle and toggle_b gaps at occupancy 0 to
+                          0.05. Every chip must stay clean: no lock loss and no
+                          placeholder.
+alias              16     Counters whose halves hold 0x5555 or its two-bit shifts
+                          (0x5555xxxx, 0x1555, 0x00150015, 0xFFFF5554 running into
+                          0x5555, and more), toggling gaps around trailers, and
+                          empty frames with D1 counter half 0x0001 (chips 0, 1, 15)
+                          that give a second complete structure one word early.
+                          Six chips lose their first frame to an alias as the
+                          model predicts, and are good from slot 1.
+faults             26     Lost lane (chip 2), counter jump (5), counter bit flip
+                          (7), restart out of phase after (9) and before (12) the
+                          old header window, stuck chip (14). The slot of each
+                          chip's first good block is asserted, all within four
+                          slots of the fault clearing, and the other ten chips
+                          stay clean.
+master_loss        18     Master lost for 25 µs from slot 5 and locked 5 µs after
+                          its return. Slots 5 and 9 flagged (reason 7), local-clock
+                          slots in between, every chip good again in slot 10.
+master_loss_low    18     As master_loss, with PLL_M's outputs stopped low
+                          (``held_low``) during the loss.
+master_loss_high   18     As master_loss, with PLL_M's outputs stopped high
+                          (``held_high``) during the loss.
+master_slow_lock   34     As master_loss, with PLL_M locking 250 µs after the
+                          master returns. Slots 5 and 28 flagged.
+overload           64     Every chip at full occupancy, a 120 µs uplink pause,
+                          HWM_LINES 33 and HWM_DESC 2. Drops allowed, each must
+                          remove a whole event. 64 slots of full frames wrap the
+                          reorder buffer line rings.
+resets             26     clk_core, clk_sensor, clk_sdram, clk_tx and clk_rx reset
+                          one at a time, 4 slots apart, in mid-traffic, each with
+                          its probe train.
+registers          14     A write whose reply is lost in an uplink pause and its
+                          retry (replayed), a late duplicate (out of sequence), a
+                          restarted client opening a new session, the old session
+                          then stale, a second client taking over, a soft-reset
+                          write of clk_rx and its retry (replayed, no second
+                          reset), and an ARP request.
+reset_regs         28     Register access at the edges of soft resets that the
+                          case's own client writes to SOFT_RESET, one session per
+                          domain (clk_tx, clk_sensor, clk_sdram, clk_core). The
+                          requests queued behind each reset write run inside the
+                          hold, and the requests after the clk_rx and clk_core
+                          resets are timed to the reset itself (about 25 rgmii_rxc
+                          cycles and 3 clk_core cycles after the release). ID,
+                          SCRATCH (written and read back across every reset) and
+                          HWM_LINES (written inside the clk_sensor reset) are
+                          compared exactly.
+reset_first        34     In mid-traffic, a frame that starts inside a clk_rx reset
+                          (lost), one in the first rgmii_rxc cycle after the release
+                          (lost or received) and one in cycle 17 (received), a
+                          request whose first entry reaches the request FIFO in the
+                          first cycle after a clk_core reset (answered) and one
+                          whose entries meet the reset (lost), a reply waiting in
+                          the engine through a clk_tx reset, and an event word
+                          waiting at the spill port through a clk_sdram reset (taken
+                          in the first ready cycle, within 16 cycles).
+reset_lane         16     Chip 0's header reaches its lane in the first clk_sensor
+                          cycle after a clk_sensor reset and must be delivered in
+                          its own slot. A listed miss.
+full_basic         4      All chips at full occupancy with full-size frames,
+                          drifting lanes and clocks, in the full configuration.
+=================  =====  ==========================================================
+
 Running
 -------
 
