@@ -1,6 +1,7 @@
 """python3 -m model.check CASE.json OUTDIR: compare a testbench capture with the model."""
 
 import os
+import re
 import struct
 import sys
 
@@ -249,6 +250,24 @@ def split_capture(report, result, frames):
     return data, other
 
 
+def check_spill_drops(report, least, path):
+    """The harness's spill ring line: at least this many drops for space, none at the mark."""
+    line = None
+    try:
+        with open(path) as handle:
+            line = next((text for text in handle if text.startswith("spill ring:")), None)
+    except OSError as error:
+        report.check("expect", False, f"spill_drops: {error}")
+        return
+    match = re.search(r"drops for space (\d+), at the high-water mark (\d+)", line or "")
+    if not report.check("expect", match is not None, f"spill_drops: no spill ring line in {path}"):
+        return
+    space, mark = int(match.group(1)), int(match.group(2))
+    report.check("expect", space >= least and mark == 0,
+                 f"spill_drops: {space} drops for space and {mark} at the high-water mark, "
+                 f"expected at least {least} and none")
+
+
 def main(argv):
     if len(argv) != 2:
         print("usage: python3 -m model.check CASE.json OUTDIR", file=sys.stderr)
@@ -276,6 +295,8 @@ def main(argv):
         report.check("expect", False, failure)
     if case["expect"]:
         report.check("expect", True)
+    if "spill_drops" in case["expect"]:
+        check_spill_drops(report, case["expect"]["spill_drops"], os.path.join(outdir, "harness.log"))
 
     reply_frames = []
     for time_ps, frame in replies:

@@ -121,7 +121,11 @@ def chip_frames(case, chip, total_bits):
                 counter = (counter + fault["delta"]) & 0xFFFFFFFF
             if fault["type"] == "counter_flip" and index == fault["frame"]:
                 counter ^= 1 << fault["bit"]
-        data = hit_data(rng, spec["occupancy"], config.max_len)
+        occupancy = spec["occupancy"]
+        for first, value in spec["occupancy_steps"]:
+            if index >= first:
+                occupancy = value
+        data = hit_data(rng, occupancy, config.max_len)
         length, words = frame_words(counter, data)
         frame = Frame(index, start, counter, length, data, words)
         for fault in faults:

@@ -104,6 +104,10 @@ def normalize_case(raw):
         entry.update(chip)
         _require(entry["gap"] in GAPS, f"chip {index}: unknown gap {entry['gap']!r}")
         _require(0 <= entry["occupancy"] <= 1, f"chip {index}: occupancy out of range")
+        steps = entry.setdefault("occupancy_steps", [])
+        _require(all(len(step) == 2 and 0 <= step[1] <= 1 for step in steps)
+                 and [step[0] for step in steps] == sorted(step[0] for step in steps),
+                 f"chip {index}: occupancy_steps must be [frame, occupancy] pairs in frame order")
         _require(0 <= entry["latency"] < config.slot_cycles // 4, f"chip {index}: latency must be under a quarter slot")
         entry["counter_start"] &= 0xFFFFFFFF
         filled.append(entry)

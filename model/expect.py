@@ -27,6 +27,10 @@ def expectation_failures(expect, reasons_by_slot, slots):
                if slot < slots and reasons[chip] not in (0, CLOCK)]
         if bad:
             failures.append(f"expect clean_chips: chip {chip} has a placeholder in slots {bad[:8]}")
+    if "all_from_slot" in expect:
+        missing = [slot for slot in range(expect["all_from_slot"], slots) if slot not in reasons_by_slot]
+        if missing:
+            failures.append(f"expect all_from_slot: slots {missing[:8]} never arrived")
     if "events" in expect:
         count = sum(1 for slot in reasons_by_slot if slot < slots)
         if count != expect["events"]:

@@ -125,3 +125,13 @@ def test_lanes_file(tmp_path):
     first = streams[0].frames[0].start
     assert blob[16 + first // 8] >> (first % 8) & 1 == 1
     assert read_lanes(path) == (total_bits, lane_list(streams))
+
+
+def test_occupancy_steps():
+    chips = [{"occupancy": 1.0, "occupancy_steps": [[4, 0.0]]} for _ in range(16)]
+    case = short_case(chips=chips)
+    frames = chip_frames(case, 3, (case["slots"] + 1) * SHORT.slot_cycles)
+    assert all(len(frame.data) > 0 for frame in frames[:4])
+    assert all(len(frame.data) == 0 for frame in frames[4:])
+    with pytest.raises(ValueError):
+        short_case(chips=[{"occupancy_steps": [[4, 0.1], [2, 0.5]]}] * 16)
