@@ -167,4 +167,50 @@ module tb_top #(
         .phy_rst_n(phy_rst_n)
     );
 
+`ifndef STAND_IN
+    // Spill ring level and drop causes, read inside the design, so the
+    // self-test's stand-in leaves them out. The free space counts only while
+    // the input side is open, since it reads zero through a reset or flush.
+    // The causes are taken in the judge state (4'd14), from the registered
+    // inputs that the decision uses.
+    reg [23:0] spill_free_lowest;
+    reg        judged_space;
+    reg        judged_hwm;
+    integer    drops_space;
+    integer    drops_hwm;
+    integer    largest_event;
+
+    initial begin
+        spill_free_lowest = 24'hFFFFFF;
+        judged_space = 1'b0;
+        judged_hwm = 1'b0;
+        drops_space = 0;
+        drops_hwm = 0;
+        largest_event = 0;
+    end
+
+    always @(posedge clk_core) begin
+        if (dut.u_spill.u_input.rebased && dut.spill_free < spill_free_lowest)
+            spill_free_lowest <= dut.spill_free;
+
+        if (dut.u_align.state == 4'd14) begin
+            judged_space <= dut.u_align.spill_free_q < {8'd0, dut.u_align.event_length};
+            judged_hwm   <= dut.u_align.above_q != 16'd0;
+            if ({16'd0, dut.u_align.event_length} > largest_event)
+                largest_event <= {16'd0, dut.u_align.event_length};
+        end
+
+        if (dut.event_dropped) begin
+            if (judged_hwm)
+                drops_hwm <= drops_hwm + 1;
+            if (judged_space && !judged_hwm)
+                drops_space <= drops_space + 1;
+        end
+    end
+
+    final
+        $display("spill ring: %0d words, lowest free %0d, largest event %0d, drops for space %0d, at the high-water mark %0d",
+                 32'd1 << SPILL_RING_BITS, spill_free_lowest, largest_event, drops_space, drops_hwm);
+`endif
+
 endmodule

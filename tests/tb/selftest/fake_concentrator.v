@@ -6,7 +6,8 @@
 // harness check must catch.
 module concentrator #(
     parameter SLOT_CYCLES = 9216,
-    parameter MAX_LEN = 570
+    parameter MAX_LEN = 570,
+    parameter SPILL_RING_BITS = 23
 ) (
     input  wire        clk_lo,
     input  wire        clk_master,

@@ -65,7 +65,7 @@ variants=(
 build() {
     local name=$1 define=$2
     rm -f "$out/$name.built"
-    local flags=()
+    local flags=(-DSTAND_IN)
     [ -n "$define" ] && flags+=("-D$define")
     verilator --cc --exe --build -j 4 --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
         -Mdir "$out/$name" -GSLOT_CYCLES=1024 -GMAX_LEN=58 "${flags[@]}" \
