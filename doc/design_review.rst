@@ -5,7 +5,8 @@ Design review
 Before any design work the plan was checked against the requirements,
 independently of its making, by working concrete cases through it and
 recomputing its budgets. Only faults that could be shown with a failing case
-were kept. A second review of the revised plan added findings 10 to 14. Each
+were kept. A second review of the revised plan added findings 10 to 14, and
+a reading of the landed design added the findings numbered from R1. Each
 fix is part of the specification, and each finding is covered by the test or
 run named in the last column.
 
@@ -184,3 +185,19 @@ budgeted with assumed figures in the pin plan.
        request equal to the last executed one gets the stored reply without
        being executed.
      - formal/murphi/registers.m, tests/cases/registers
+   * - R2
+     - Spill overflow has no top-level test
+     - The overload case drops events only because it writes HWM_LINES 33.
+       In that case the short build's 16,384-word spill ring never holds
+       more than 2,142 words, and a paused link does not fill it, because
+       the MAC goes on sending and the frames are lost. So the drop rule's
+       comparison of spill_free with the event length, the path the
+       requirements name for an uplink that falls behind, is never taken at
+       the top level.
+     - Major
+     - No design change. The spill_full case sends more than the uplink
+       carries until the ring is full, with the high-water marks at reset,
+       and checks that the drops are for spill space, that every emitted
+       event is whole and equal to the model's, and that data taking
+       resumes.
+     - tests/cases/spill_full

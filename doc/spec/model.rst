@@ -231,6 +231,11 @@ raw, possibly malformed, payload. The source defaults are 02:00:00:00:00:10,
 ``clean_chips``    List of chips that have reason 0 or 7 in every event of
                    the run.
 ``events``         Exactly this many events of slots below ``slots``.
+``all_from_slot``  Every slot from this one to ``slots - 1`` arrives.
+``spill_drops``    The harness's spill ring line shows at least this many
+                   drops for spill space and none at the high-water mark.
+                   Checked by ``model.check`` alone, and a missing line
+                   fails.
 =================  ==========================================================
 
 The run starts with a register request that the model adds: ``RUN = 1``,

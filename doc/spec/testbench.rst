@@ -286,10 +286,21 @@ The CI cases use the short configuration (1,024-cycle slots, MAX_LEN 58) and
 run through ``make sim`` at the top level. The full-size case has its own
 target.
 
-The PHY cannot slow the device down, since a paused link only loses frames,
-and the spill buffer keeps up with all 16 chips at full occupancy in the
-short configuration, so the overload case makes its drops with a low
-high-water mark. A full short frame takes 29 lines, and when event n starts,
+The PHY cannot slow the device down, since a paused link only loses frames
+and the MAC goes on sending. The uplink falls behind only when the chips send
+more than it carries. At full occupancy a short event holds about 450 words,
+280 MB/s against the 118 MB/s that leave as datagrams, so the spill ring of
+the short build (16,384 words, ``SPILL_RING_BITS`` 14) fills after about 60
+slots. The spill_full case runs that long with the high-water marks at
+their reset values, and its drops come from the spill free space alone. The
+ring is still 34 times the largest short event (479 words in the recorded
+run, testbench run record), as the drop rule needs. Free space comes back a whole event at a time, when the
+packetizer commits one, and a full short event takes about 33 us on the
+wire, so the first small events after the flood may still be dropped. The
+case therefore asks for every slot from the fourth one after the flood.
+
+The overload case is shorter and makes its drops with a low high-water mark
+instead. A full short frame takes 29 lines, and when event n starts,
 the chips with early headers have already stored the first lines of frame
 n+1. At 33 lines a buffer is above the mark in some slots and not in others,
 which gives a mix of emitted and dropped events. How much of frame n+1 is
@@ -328,6 +339,13 @@ overload     64     Every chip at full occupancy, a 120 µs uplink pause,
                     HWM_LINES 33 and HWM_DESC 2. Drops allowed, each must
                     remove a whole event. 64 slots of full frames wrap the
                     reorder buffer line rings.
+spill_full   90     Every chip at full occupancy for 76 slots, then at
+                    0.05, with the high-water marks at their reset values
+                    and no uplink pause. At least five events must be
+                    dropped for spill space and none at the high-water
+                    mark, and every slot from 80 on must arrive. Since no
+                    frame is lost, every datagram, every event and every
+                    drop count is checked exactly.
 resets       26     clk_core, clk_sensor, clk_sdram, clk_tx and clk_rx reset
                     one at a time, 4 slots apart, in mid-traffic, each with
                     its probe train.
@@ -367,7 +385,10 @@ options ``--wall-limit S``, ``--sdram-read-phase DEG``, ``--trace-sdram``
 ``--verbose`` (every request and reply). Its last lines give the SDRAM
 traffic, the reads of words never written, the longest refresh gap, and the
 frames, events, dropped slots and first fragments without the event marker
-that it saw. A read of a word never written is legal, since a burst can run
+that it saw. One line more comes from tb_top, which watches signals inside
+the design: the spill ring size, the lowest ``spill_free`` while the input
+side is open, the largest event judged, and the drops whose judge inputs
+showed too little spill space or a buffer above its high-water mark. A read of a word never written is legal, since a burst can run
 past the data, so it is only counted, but a large count next to a bad event
 points at the spill buffer.
 

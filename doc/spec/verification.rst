@@ -29,7 +29,9 @@ seed                Seed for hit data
 chips               List of 16 objects: ``latency`` (cycles from start to
                     the first header bit), ``gap`` (zero, one, toggle,
                     toggle_b), ``occupancy`` (0 to 1, mean fraction of the
-                    maximum length), ``counter_start``
+                    maximum length), ``occupancy_steps`` (``[frame,
+                    occupancy]`` pairs in frame order, each taking over
+                    from that frame on), ``counter_start``
 lanes               List of 32 objects: ``delay_ps``, ``drift_ps_per_ms``
 clocks              ``master_ppm``, ``lo_ppm``, ``phy_ppm``
 faults              List of faults, below

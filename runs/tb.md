@@ -214,3 +214,62 @@ The receive co-simulation passed all 229 cases on the decoder of commit
 c16eed8 (the last change to the receive RTL). On commit 6908af7 (spill
 flush and packetizer read changes) the ten short-frame cases passed in the
 clean-clone CI run (runs/ci.md), and full_basic passed in `make sim-full`.
+
+## Spill ring overflow at the top level
+
+The overload case drops only at its low high-water mark, so the drop rule's
+spill free space comparison was never taken at the top level. The new
+spill_full case sends more than the uplink carries until the ring is full,
+with HWM_LINES and HWM_DESC at their reset values (1,200 and 2) and no uplink
+pause, on the short build with its 16,384-word ring. The RTL is that of
+commit 6908af7; the case, the checker keys and the spill line of tb_top are
+new.
+
+    CASE_JOBS=3 make sim          (11 cases, 45 s)
+
+    spill ring: 16384 words, lowest free 9, largest event 479, drops for space 11, at the high-water mark 0
+    3787144.000 ns harness: 403 frames captured (0 lost on link down), 1 replies, 402 data datagrams, 268 events, 11 slots dropped, 0 bad event headers, 6789369 evaluations in 27.9 s
+    1374 passed, 0 failed
+
+| Case | Lowest free (words) | Drops for space | Drops at the mark | Frames lost |
+|---|---|---|---|---|
+| overload (HWM_LINES 33, 120 us pause) | 14,242 | 0 | 40 | 7 |
+| spill_full (marks at reset, no pause) | 9 | 11 | 0 | 0 |
+
+The dropped slots are 60, 62, 64, 66, 67, 69, 70, 72, 74, 76 and 77. The
+ring stays within one event of full from slot 60 to the end of the flood at
+slot 75 and emits seven of those sixteen events, about the uplink's share.
+Slots 76 and 77 are small events dropped because free space returns only when
+the packetizer commits a whole event, about every 33 us. Every slot from 78
+to 89 arrived.
+
+Every drop removes the slot from every chip. With no frame lost on the link
+the checker accepts no gap: datagram sequence numbers run without a break,
+every event is reassembled whole, each event's drop count equals the slots
+skipped since the previous event, and each of the 79 events of slots 0 to 89
+equals the model's event bit for bit, all sixteen blocks with the model's
+frame of that slot. A chip that lost a slot on its own would show in the
+next events as another chip's frame or a placeholder. The cause of each drop
+comes from tb_top, which copies the controller's registered judge inputs
+(``spill_free_q`` against ``event_length``, and ``above_q``) in the judge
+state and counts them at ``event_dropped``.
+
+The checks were seen to fail. With all_from_slot 76 the checker failed
+(`slots [76, 77] never arrived`). The spill_drops check failed on the
+overload capture (`0 drops for space and 40 at the high-water mark`), with
+the spill line removed from harness.log (`no spill ring line`) and with no
+harness.log. On a build whose drop rule had the spill term removed from
+``drop_now`` in align_merge.v (scratch copy, not committed) the case failed
+with `0 drops for space and 9 at the high-water mark`: the ring filled to 0
+free words, ``ev_ready`` stalled the merge, and the buffers crossed HWM_DESC.
+Every event was still whole there, so only the cause check caught it.
+
+The harness self-test had not built since the short build gained
+SPILL_RING_BITS, because the stand-in lacked the parameter. With it added,
+and with tb_top's spill probe left out of the stand-in build, the clean and
+selector variants passed; the other eighteen variants were not run.
+
+Not checked: the ring filling at the full-size configuration, a link that
+stays down (the MAC ignores the link state, so a paused link loses events
+instead of filling the ring), and the design's own spill high-water counter,
+which the model does not predict.
