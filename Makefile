@@ -8,12 +8,12 @@ DEVICE := --85k --package CABGA381 --speed 8
 SEED ?= 1
 CASES ?= basic gaps alias faults master_loss master_loss_low master_loss_high master_slow_lock overload spill_full resets registers reset_regs reset_first reset_lane
 
-.PHONY: ci lint pinplan model-test unit cosim sim sim-full synth pack release-pnr explore-pnr explore-seeds model ooc mutate results clean
+.PHONY: ci lint pinplan model-test unit cosim sim sim-full rates four-state synth pack release-pnr explore-pnr explore-seeds model ooc mutate results clean
 
 SUITE := $(PYTHON) tools/run_suite.py
 UNITS ?= rx spill net sensor align
 
-ci: pinplan lint model-test unit cosim sim synth pack mutate
+ci: pinplan lint model-test unit cosim sim synth pack four-state mutate
 
 # constraints
 pinplan:
@@ -48,6 +48,18 @@ sim:
 sim-full:
 	$(MAKE) -C tests/tb build-full
 	PYTHON=$(PYTHON) bash tests/run_cases.sh full_basic
+
+# full-size runs at the stated rates, outside CI: 160 MB/s into the spill
+# buffer and 100 MB/s out with the ring filling, and every lane full
+rates:
+	$(MAKE) -C tests/tb build-full
+	PYTHON=$(PYTHON) bash tests/run_cases.sh full_rates full_peak
+	$(PYTHON) tools/rates.py build/sim/full_rates --in-min 160 --out-min 100 --fill
+	$(PYTHON) tools/rates.py build/sim/full_peak --in-min 300 --out-min 100 --fill
+
+# whole design in Icarus: no unknown control output after reset
+four-state:
+	PYTHON=$(PYTHON) bash tests/fourstate/run.sh
 
 # synthesis and packing
 build/synth/concentrator.json: $(RTL) flow/synth.ys
@@ -128,7 +140,7 @@ mutate:
 	$(PYTHON) tools/mutate.py run
 
 # every result from committed files
-results: pinplan lint model-test unit cosim sim sim-full synth pack release-pnr model ooc
+results: pinplan lint model-test unit cosim sim sim-full rates four-state synth pack release-pnr model ooc
 
 clean:
 	rm -rf build/*
