@@ -311,6 +311,10 @@ module tb_jtag_master;
         bus_access(1'b1, 1'b0, index, value);
     endtask
 
+    // Starts ignored since the last reset, counted here rather than read back,
+    // so a constant error in the count cannot cancel out of a difference.
+    integer ignored_model = 0;
+
     // host copy of the vector memory
     reg [31:0] vector_host [0:511];
 
@@ -418,9 +422,7 @@ module tb_jtag_master;
 
     // start requested a set number of cycles after another start
     task automatic start_pair(input integer gap, output integer rises, output integer ignored_delta);
-        integer count_before, begin_cycle;
-        reg_read(JTAG_STATUS);
-        count_before = last_rdata[31:16];
+        integer begin_cycle;
         run_half = 4;
         run_length = 2;
         rise_count = 0;
@@ -445,7 +447,9 @@ module tb_jtag_master;
         rises = rise_count;
         run_active = 1'b0;
         reg_read(JTAG_STATUS);
-        ignored_delta = (last_rdata[31:16] - count_before) & 16'hffff;
+        ignored_delta = (last_rdata[31:16] - ignored_model) & 16'hffff;
+        if (rises == 2)
+            ignored_model = (ignored_model + 1) & 16'hffff;
     endtask
 
     // main sequence
@@ -485,15 +489,15 @@ module tb_jtag_master;
         if (wrap_only) begin
             load_vector(512, 1'b1, 8192);
             reg_read(JTAG_STATUS);
-            before_count = last_rdata[31:16];
+            check_that(C_IGNORED_WRAP, last_rdata[31:16] == 0,
+                       $sformatf("ignored count %0d before any start", last_rdata[31:16]));
             run_begin(8192, 16);
             for (i = 0; i < 65537; i = i + 1)
                 reg_write(JTAG_CONTROL, 32'd1);
             reg_read(JTAG_STATUS);
-            check_that(C_IGNORED_WRAP, last_rdata[0] === 1'b1 &&
-                       last_rdata[31:16] == ((before_count + 65537) & 16'hffff),
-                       $sformatf("ignored count %0d after 65,537 starts from %0d (busy %b)", last_rdata[31:16],
-                                 before_count, last_rdata[0]));
+            check_that(C_IGNORED_WRAP, last_rdata[0] === 1'b1 && last_rdata[31:16] == 1,
+                       $sformatf("ignored count %0d after 65,537 starts while busy, expected 1 (busy %b)",
+                                 last_rdata[31:16], last_rdata[0]));
             run_finish(8192);
             report_checks;
         end
@@ -596,7 +600,10 @@ module tb_jtag_master;
         // requests while busy
         load_vector(6, 1'b1, 64);
         reg_read(JTAG_STATUS);
-        before_count = last_rdata[31:16];
+        check_that(C_IGNORED_COUNT, last_rdata[31:16] == ignored_model,
+               $sformatf("ignored count %0d before any start while busy, expected %0d", last_rdata[31:16],
+                         ignored_model));
+        before_count = ignored_model;
         run_begin(64, 8);
         repeat (3) begin
             reg_write(JTAG_CONTROL, 32'd1);
@@ -616,6 +623,7 @@ module tb_jtag_master;
         reg_write(JTAG_DIVIDER, 20);
         check_that(C_BUSY_CONFIG, last_acked && last_status == 0 && last_rdata == 8,
                $sformatf("DIVIDER write while busy answered status %0d data %0d", last_status, last_rdata));
+        ignored_model = (ignored_model + 3) & 16'hffff;
         reg_read(JTAG_STATUS);
         check_that(C_IGNORED_COUNT, last_rdata[31:16] == ((before_count + 3) & 16'hffff) && last_rdata[0],
                $sformatf("ignored count %0d after three starts while busy, was %0d", last_rdata[31:16],
@@ -653,7 +661,13 @@ module tb_jtag_master;
         // clk_core reset in mid-run
         load_vector(8, 1'b1, 100);
         run_begin(100, 4);
-        wait (rise_count == 37);
+        waited = 0;
+        while (rise_count < 37 && waited < 100 * 2 * 4 + 2000) begin
+            @(posedge clk);
+            waited = waited + 1;
+        end
+        check_that(C_BUSY_DONE, rise_count == 37,
+               $sformatf("run of 100 cycles reached %0d TCK cycles in %0d clock cycles", rise_count, waited));
         repeat (2) @(posedge clk);
         #3;
         reset_cut = 1'b1;
@@ -667,6 +681,7 @@ module tb_jtag_master;
         check_that(C_RESET_PINS, tck_seen === 1'b0 && tms_seen === 1'b1 && tdi_seen === 1'b0,
                $sformatf("pins held in reset TCK %b TMS %b TDI %b", tck_seen, tms_seen, tdi_seen));
         run_active = 1'b0;
+        ignored_model = 0;
         @(posedge clk);
         rst <= 1'b0;
         if (f_drop_first)
