@@ -207,7 +207,8 @@ def check_replies(report, case, result, frames):
                 break
             register_index += 1
         if report.check("register reply", matched is not None,
-                        f"reply at {time_ps} ps does not equal the model's reply to request {start}"):
+                        f"reply at {time_ps} ps does not equal the model's reply to request {start}"
+                        f"{operation_difference(fields, registers[start]) if start < len(registers) else ''}"):
             register_index = matched + 1
         else:
             register_index = start + 1
@@ -227,6 +228,20 @@ def reply_matches(frame, fields, request):
     if len(payload) != len(want) or frame[42 + len(payload):-4] != expected[42 + len(want):-4]:
         return False
     return all((got ^ ref) & keep == 0 for got, ref, keep in zip(payload, want, mask))
+
+
+def operation_difference(fields, request):
+    """The first operation whose status or data differs from the model, as text."""
+    payload = fields.get("payload", b"")
+    for index, op in enumerate(request.reply.operations):
+        offset = 12 + 8 * index
+        if offset + 8 > len(payload):
+            return f", reply ends before operation {index}"
+        address, opcode, status, data = struct.unpack_from("<HBBI", payload, offset)
+        if address != op.address or (status ^ op.status) & op.status_mask or (data ^ op.data) & op.data_mask:
+            return (f", operation {index} at {address:#06x} answered status {status} data {data:#x}, "
+                    f"model status {op.status} data {op.data:#x}")
+    return ""
 
 
 def split_capture(report, result, frames):

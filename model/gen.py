@@ -9,6 +9,7 @@ from .config import CYCLE_NS, CaseError, load_case
 from .event import write_expected
 from .expect import expectation_failures
 from .net import ip_text, mac_text
+from .periph import harness_config
 from .run import simulate
 
 WIRE_NS_PER_BYTE = 8
@@ -37,6 +38,11 @@ def harness_json(result):
             entry["payload_hex"] = request.payload.hex()
         requests.append(entry)
     requests.sort(key=lambda entry: (entry["base"] != "power_up", entry["at_ns"]))
+    peripherals = harness_config()
+    # the power-up hold of phy_rst_n is checked only where the case uses MDIO, the
+    # one place that depends on it
+    peripherals["mdio"]["check_reset"] = int(any(0x0040 <= op[0] <= 0x0044 for entry in case["registers"]
+                                                 for op in entry.get("ops", [])))
     return {
         "version": 1,
         "config": result.config.name,
@@ -55,6 +61,7 @@ def harness_json(result):
                    for reset in case["resets"]],
         "uplink_pause_ns": case["uplink_pause_ns"],
         "requests": requests,
+        **peripherals,
     }
 
 

@@ -3,6 +3,8 @@
 import struct
 from dataclasses import dataclass, field
 
+from .periph import Peripherals
+
 MAGIC = 0x5243
 VERSION = 1
 MAX_OPS = 64
@@ -101,8 +103,13 @@ def parse_request(payload):
 class RegisterFile:
     def __init__(self):
         self.values = {address: entry[2] for address, entry in GLOBALS.items()}
+        self.peripherals = Peripherals()
+        self.now_ns = None
 
     def access(self, address, opcode, data, effects):
+        reply = self.peripherals.access(address, opcode, data, self.now_ns)
+        if reply is not None:
+            return Predicted(address, opcode, *reply)
         entry = GLOBALS.get(address)
         if entry is None:
             if any(low <= address <= high for low, high in UNPREDICTED):
@@ -120,6 +127,8 @@ class RegisterFile:
             for bit, domain in enumerate(SOFT_RESET_DOMAINS):
                 if data >> bit & 1:
                     effects.append(("reset", domain))
+            if data & 1 and self.now_ns is not None:
+                self.peripherals.core_reset(self.now_ns)
             return Predicted(address, opcode, OK, 0)
         self.values[address] = data & bits
         effects.append(("write", address, data & bits))

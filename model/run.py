@@ -120,6 +120,7 @@ def build_requests(case):
         else:
             payload = request_payload(entry["session"], entry["sequence"], entry["ops"], entry.get("open", False))
         before = Addresses.from_registers(protocol.registers.values)
+        protocol.registers.now_ns = entry["at_ns"] if phase == "running" else None
         reply, effects = protocol.handle(payload, ip, port)
         after = Addresses.from_registers(protocol.registers.values)
         if phase == "setup":

@@ -16,13 +16,12 @@ Structure
 ---------
 
 ``tb_top`` (tests/tb/tb_top.v) holds ``concentrator`` with the parameters of
-the build, the two sensor clock selectors and the four JTAG chains. The
-selectors are DCSC instances of our simulation model in its ``NEG`` mode,
-CLK0 from PLL_M and CLK1 from PLL_L, both selected by
-``sensor_clock_local``, as on the board. Each JTAG chain is four chips in
-bypass, a 4-bit shift register on TCK. The split bidirectional pins
-(``sdram_dq_*``, ``phy_mdio_*``) and all clocks come out to the C++ harness,
-which resolves the buses and drives every input.
+the build and the two sensor clock selectors. The selectors are DCSC
+instances of our simulation model in its ``NEG`` mode, CLK0 from PLL_M and
+CLK1 from PLL_L, both selected by ``sensor_clock_local``, as on the board.
+The split bidirectional pins (``sdram_dq_*``, ``phy_mdio_*``), the JTAG pins
+and all clocks come out to the C++ harness, which resolves the buses, models
+the JTAG chains and drives every input.
 
 The C++ harness in tests/tb is a loop over timed events in femtoseconds. At
 each time it toggles the clocks due, runs the model actions due (SDRAM output
@@ -41,6 +40,7 @@ clocks.cpp           Oscillator and PLL outputs, master clock and PLL_M
 chips.cpp            Replay of lanes.bin on each side's sensor clock
 sdram_model.cpp      SDRAM array, read data timing and timing checks
 rgmii_phy.cpp        RGMII transmit capture and checks, receive driver, MDIO
+jtag_chain.cpp       Four TAPs on each JTAG chain
 register_client.cpp  Requests, soft resets, ARP, reply sorting
 json.cpp             Reader for harness.json
 selftest/            Stand-in design with planted faults, and its script
@@ -209,10 +209,77 @@ frame goes out at the first byte time after its request time, after at least
 carries the in-band status (link up, 1000 Mb/s, full duplex) between frames,
 and link down during a pause. The receive path is not interrupted by a pause.
 
-The PHY ignores ``phy_rst_n``, because the design holds it low for 10 ms,
-longer than any run. MDIO answers clause 22 reads and writes at every PHY
-address with a standard register set, and reports contention and an MDC
-faster than 2.5 MHz.
+MDIO
+----
+
+The PHY answers clause 22 frames at PHY address 1 only, so a frame to any
+other address meets the pull-up. It holds the register set below, which
+harness.json gives (``mdio``) from the model's copy, so the model predicts
+every read. Registers 1 to 3 ignore writes, and every other register keeps
+the 16 bits written.
+
+========  ======  ==============================
+Register  Reset   Meaning
+========  ======  ==============================
+0         0x1140  Control
+1         0x796D  Status, read-only
+2, 3      0x0022  PHY identifier, read-only
+          0x1622
+4, 5      0x01E1  Advertisement, link partner
+          0xC1E1
+6         0x000D  Expansion
+9, 10     0x0300  1000BASE-T control and status
+          0x3C00
+others    0
+========  ======  ==============================
+
+A read puts the turnaround 0 and then the data on MDIO after MDC rises. The
+bits change alternately at once and 300 ns after the rise (the output delay
+of the pin plan), so only a master that samples each bit on the rise after
+the one that started it reads every bit right. The PHY fails the run on:
+
+* an MDC period under 400 ns, or a high or low phase under 160 ns, or MDC
+  high for more than 4 µs (it must idle low);
+* a change of the master's MDIO while MDC is high, or less than 10 ns before
+  a rise;
+* a preamble of other than 32 ones before the start bits, start bits other
+  than 01, an opcode other than 10 or 01, and a header bit the master does
+  not drive;
+* a write turnaround other than 1 then 0 driven by the master, and a master
+  that drives MDIO in the turnaround or data of a read;
+* MDIO driven by both sides.
+
+The PHY answers while ``phy_rst_n`` is low. The design holds the pin low for
+10 ms after PLL_L locks, longer than any run, so a PHY that obeyed it would
+answer nothing. Where the case uses the MDIO registers, the harness instead
+checks that ``phy_rst_n`` stays low from 1 µs after the lock to the end of
+the run.
+
+JTAG chains
+-----------
+
+Each chain is four TAPs in the harness, chip 4m nearest TDI and chip 4m+3
+driving TDO, each following the IEEE 1149.1 state machine from
+Test-Logic-Reset at power-up. A TAP takes TMS and TDI as they were before the
+TCK rise, captures and shifts on the rise, updates on the fall and drives
+TDO from the fall while it is in Shift-IR or Shift-DR. Between the chips and
+at TDO an idle TAP reads as 1 (the pull-up).
+
+===========  ======  ==================================================
+Instruction  Code    Data register
+===========  ======  ==================================================
+IDCODE       0x0E    32 bits, 0x10000001 + 0x1000 x chip, selected at
+                     Test-Logic-Reset
+USER         0x02    16 bits, 0xA500 + chip after power-up, loaded at
+                     Update-DR
+BYPASS       0x1F    1 bit, captures 0
+===========  ======  ==================================================
+
+The instruction register is 5 bits and captures 00001. The harness fails the
+run when TCK is high or low for less than 50 ns or high for more than 4 µs,
+when TMS or TDI changes while TCK is high or less than 20 ns before a rise,
+and when a TAP is given an instruction it does not have. At the end it
+prints each chain's TCK count and TAP states.
 
 Host and soft resets
 --------------------
@@ -268,8 +335,8 @@ Uplink                    No event at all, or a silence of 8 slots (at
                           expected frame has been sent
 SDRAM                     Every rule of the SDRAM table
 RGMII transmit            Every rule of the PHY section
-MDIO, JTAG                MDC above 2.5 MHz, TCK above 10 MHz, MDIO
-                          contention
+MDIO, JTAG                Every rule of the MDIO and JTAG chain
+                          sections, TCK above 10 MHz
 Soft resets               The replies described above
 Input files               A harness.json of another version or slot
                           length, or lanes.bin of another length
@@ -345,6 +412,21 @@ reset_regs   28     Register access at the edges of soft resets that the
                     clk_core cycles after the release. ID, SCRATCH (written
                     and read back across every reset) and HWM_LINES (written
                     inside the clk_sensor reset) are compared exactly.
+mdio         29     MDIO frames through the register port while data flows:
+                    reads and a write of the PHY (each polled after its
+                    25.6 us), a command while busy (ignored, counted), a
+                    divider write while busy (not done), divider writes
+                    of 8 and 0x128 (16 and 40), a write to a read-only
+                    PHY register, a read and a write to absent PHY
+                    addresses (0xFFFF), PHY_RESET set and cleared, and
+                    the PHY's reset hold in MDIO_STATUS.
+jtag         15     Three runs on each of the four masters (dividers 4 to
+                    7): the IDCODEs of the chain, USER loaded in chips
+                    0, 1 and 3 with BYPASS in chip 2 and written, then
+                    read back in two runs split in Pause-DR. A start,
+                    vector accesses and length and divider writes while
+                    busy, a start with length 0, the length and divider
+                    limits, and every vector word read back.
 full_basic   4      All chips at full occupancy with full-size frames,
                     drifting lanes and clocks, in the full configuration.
 ===========  =====  ==========================================================
@@ -374,13 +456,17 @@ points at the spill buffer.
 ``make -C tests/tb selftest`` builds the harness around a stand-in design
 (tests/tb/selftest/fake_concentrator.v) that forwards the sensor clocks,
 gives one start pulse, runs an SDRAM write and read loop with a check of the
-data read back, sends frames and checks the frames it receives. The clean
-stand-in must pass, with and without a master loss, and each planted fault
-must fail with its own message: tRCD, tWR, mode register, a command in the
-power-up wait, missing refresh, bus contention, wrong read capture phase,
-short preamble, bad FCS, short gap, TXC at the data phase, fast TCK, fast
-MDC, short start pulse, runt sensor clock, a late clock switch, a selector
-that breaks the clk_sample hand-off (planted in tb_top with
+data read back, sends frames and checks the frames it receives, and sends an
+MDIO read of PHY register 2 and a write. The clean stand-in must pass, with
+and without a master loss, and each planted fault must fail with its own
+message: tRCD, tWR, mode register, a command in the power-up wait, missing
+refresh, bus contention, wrong read capture phase, short preamble, bad FCS,
+short gap, TXC at the data phase, fast TCK, TMS moved while TCK is high,
+fast MDC, an MDIO preamble of 31 ones, a master driving the read
+turnaround, a master sampling MDIO on the fall (its read of register 2 comes
+out wrong), ``phy_rst_n`` released early (with the check on in
+harness.json), short start pulse, runt sensor clock, a late clock switch, a
+selector that breaks the clk_sample hand-off (planted in tb_top with
 ``FAULT_SELECTOR``) and a soft reset that is never answered.
 
 Not covered
@@ -392,6 +478,9 @@ Not covered
   within one minimum frame time of it.
 * Setup and hold at the SDRAM and lane pins. The lane delays move the sample
   point, but no pin delay or jitter is modelled.
-* The PHY reset time, the JTAG chips beyond a bypass register and the LEDs.
+* The effect of PHY_RESET and the end of the 10 ms hold on ``phy_rst_n``,
+  both beyond the end of every run, and the LEDs.
+* A clk_core reset during an MDIO frame or a JTAG run: the model refuses
+  such a case.
 * A master clock that returns at another frequency, and PLL_M behaviour
   other than the free-run assumption above.

@@ -1,5 +1,7 @@
 #include "rgmii_phy.h"
 
+#include "json.h"
+
 #include <iterator>
 
 RgmiiPhy::RgmiiPhy(EventQueue& queue, const PhyTiming& timing, uint8_t* ctl_pin, uint8_t* data_pins)
@@ -160,77 +162,177 @@ void RgmiiPhy::rx_step(fs_t now, bool after_rising) {
     }
 }
 
+void MdioPhy::configure(const Json& config) {
+    phy_address = int(config.get_int("phy_address", phy_address));
+    if (config.has("registers")) {
+        const Json& values = config["registers"];
+        if (values.size() != 32) Log::error("mdio", "harness.json mdio registers must list 32 values");
+        for (size_t r = 0; r < values.size() && r < 32; r++) registers[r] = uint16_t(values[r].integer());
+    }
+    if (config.has("read_only")) {
+        read_only = 0;
+        for (const Json& r : config["read_only"].items) read_only |= 1u << (r.integer() & 31);
+    }
+    output_delay = fs_t(config.get("output_delay_ns", 300.0) * double(FS_PER_NS));
+    check_reset = config.get_int("check_reset", 0) != 0;
+}
+
 bool MdioPhy::bus(bool out, bool oe) {
     if (oe && driving) Log::error("mdio", "MDIO driven by both the MAC and the PHY");
     if (oe) return out;
     return driving ? drive_level : true;
 }
 
-void MdioPhy::mdc_edge(fs_t now, bool mdio) {
-    if (last_rise >= 0 && now - last_rise < 400 * FS_PER_NS)
-        Log::error("mdio", "MDC period of " + format_ns(now - last_rise) + " ns, faster than 2.5 MHz");
-    last_rise = now;
+// The PHY's bits change at once after one rise and at the full output delay
+// after the next, so a master only reads every bit right at the rise that
+// follows.
+void MdioPhy::drive_after(fs_t now, bool value) {
+    uint64_t serial = frame_serial;
+    slow_bit = !slow_bit;
+    if (!slow_bit) {
+        if (answering) {
+            driving = true;
+            drive_level = value;
+        }
+        return;
+    }
+    events.at(now + output_delay, [this, serial, value]() {
+        if (serial != frame_serial || !answering) return;
+        driving = true;
+        drive_level = value;
+    });
+}
 
+void MdioPhy::pins(fs_t now, bool new_mdc, bool out, bool oe, bool level) {
+    // the MAC moves MDIO only while MDC is low, 10 ns ahead of the rise
+    bool moved = oe != mac_oe || (oe && out != mac_out);
+    if (moved) {
+        if (new_mdc) Log::error("mdio", "MDIO changed by the MAC while MDC is high");
+        last_change = now;
+    }
+
+    if (new_mdc && !mdc) {
+        if (last_rise >= 0 && now - last_rise < 400 * FS_PER_NS)
+            Log::error("mdio", "MDC period of " + format_ns(now - last_rise) + " ns, faster than 2.5 MHz");
+        if (last_fall >= 0 && now - last_fall < 160 * FS_PER_NS)
+            Log::error("mdio", "MDC low for " + format_ns(now - last_fall) + " ns, under 160 ns");
+        if (last_change >= 0 && now - last_change < 10 * FS_PER_NS && !moved)
+            Log::error("mdio", "MDIO changed " + format_ns(now - last_change) + " ns before the MDC rise");
+        last_rise = now;
+        high_reported = false;
+        rise(now, level);
+    } else if (!new_mdc && mdc) {
+        if (now - last_rise < 160 * FS_PER_NS)
+            Log::error("mdio", "MDC high for " + format_ns(now - last_rise) + " ns, under 160 ns");
+        last_fall = now;
+    } else if (new_mdc && !high_reported && now - last_rise > 4 * FS_PER_US) {
+        Log::error("mdio", "MDC high for more than 4 us, it must idle low");
+        high_reported = true;
+    }
+    mdc = new_mdc;
+    mac_oe = oe;
+    mac_out = out;
+}
+
+// One bit of the frame, at the MDC rise, with MDIO and the MAC's enable as
+// they were before the edge
+void MdioPhy::rise(fs_t now, bool level) {
     switch (state) {
     case Preamble:
-        if (mdio) {
+        if (level) {
             ones++;
-        } else {
-            state = ones >= 32 ? Start : Preamble;
-            ones = 0;
+            break;
         }
+        if (ones != 32)
+            Log::error("mdio", "preamble of " + std::to_string(ones) + " ones before the start bits, expected 32");
+        if (!mac_oe) Log::error("mdio", "start bit 0 not driven by the MAC");
+        state = Start;
         break;
     case Start:
-        state = mdio ? Header : Preamble;
+        if (!level) Log::error("mdio", "start bits 00, expected 01");
+        if (!mac_oe) Log::error("mdio", "start bit 1 not driven by the MAC");
+        state = Header;
         count = 0;
         header = 0;
         break;
     case Header:
-        header = header << 1 | (mdio ? 1 : 0);
-        if (++count == 12) {
-            state = Turnaround;
-            count = 0;
-        }
+        if (!mac_oe) Log::error("mdio", "opcode or address bit " + std::to_string(count) + " not driven by the MAC");
+        header = header << 1 | (level ? 1 : 0);
+        if (++count < 12) break;
+        if ((header >> 10) != 1 && (header >> 10) != 2)
+            Log::error("mdio", "opcode " + std::to_string(header >> 11) + std::to_string(header >> 10 & 1) +
+                                   ", expected 10 (read) or 01 (write)");
+        answering = int(header >> 5 & 31) == phy_address;
+        if (!answering) absent++;
+        frame_serial++;
+        slow_bit = false;
+        state = Turnaround;
+        count = 0;
         break;
     case Turnaround:
         count++;
         if ((header >> 10) == 2) {
-            // read: drive the turnaround zero, then the data
+            if (mac_oe) Log::error("mdio", "MAC drives MDIO in turnaround bit " + std::to_string(count) + " of a read");
             if (count == 1) {
-                driving = true;
-                drive_level = false;
+                drive_after(now, false);
             } else {
                 state = ReadData;
                 count = 0;
                 data = registers[header & 31];
-                drive_level = data >> 15 & 1;
-                reads++;
+                drive_after(now, data >> 15 & 1);
+                if (answering) reads++;
             }
-        } else if (count == 2) {
+            break;
+        }
+        if (!mac_oe || level != (count == 1))
+            Log::error("mdio", "write turnaround bit " + std::to_string(count) + " is " +
+                                   (mac_oe ? std::to_string(level) : std::string("released")) + ", expected " +
+                                   (count == 1 ? "1" : "0"));
+        if (count == 2) {
             state = WriteData;
             count = 0;
             data = 0;
         }
         break;
     case ReadData:
+        if (mac_oe) Log::error("mdio", "MAC drives MDIO in data bit " + std::to_string(15 - count) + " of a read");
         count++;
         if (count < 16) {
-            drive_level = data >> (15 - count) & 1;
-        } else {
-            driving = false;
-            state = Preamble;
-            ones = 0;
+            drive_after(now, data >> (15 - count) & 1);
+            break;
         }
+        // released at the last rise, so the next frame can start at the fall after it
+        frame_serial++;
+        driving = false;
+        state = Preamble;
+        ones = 0;
+        if (Log::verbose)
+            Log::info("mdio", "read PHY " + std::to_string(header >> 5 & 31) + " register " +
+                                  std::to_string(header & 31) + (answering ? "" : ", no PHY at that address"));
         break;
     case WriteData:
-        data = data << 1 | (mdio ? 1 : 0);
-        if (++count == 16) {
+        if (!mac_oe) Log::error("mdio", "write data bit " + std::to_string(15 - count) + " not driven by the MAC");
+        data = data << 1 | (level ? 1 : 0);
+        if (++count < 16) break;
+        if (answering) {
             unsigned reg = header & 31;
-            if (reg != 1 && reg != 2 && reg != 3) registers[reg] = uint16_t(data);
+            if (!(read_only >> reg & 1)) registers[reg] = uint16_t(data);
             writes++;
-            state = Preamble;
-            ones = 0;
         }
+        if (Log::verbose)
+            Log::info("mdio", "write PHY " + std::to_string(header >> 5 & 31) + " register " +
+                                  std::to_string(header & 31) + " data " + hex32(data));
+        state = Preamble;
+        ones = 0;
         break;
+    }
+}
+
+void MdioPhy::reset_pin(fs_t now, bool phy_rst_n, fs_t lock_time) {
+    if (!check_reset || reset_reported || !phy_rst_n) return;
+    if (now >= lock_time + FS_PER_US && now < lock_time + 10 * FS_PER_MS) {
+        Log::error("mdio", "phy_rst_n released " + format_ns(now - lock_time) +
+                               " ns after PLL_L lock, before the 10 ms power-up hold");
+        reset_reported = true;
     }
 }

@@ -96,25 +96,55 @@ class RgmiiPhy {
     void end_frame();
 };
 
+class Json;
+
+// Clause 22 PHY on MDC and MDIO. It answers at one PHY address only, so a
+// frame to any other address reads the pull-up.
 class MdioPhy {
   public:
-    // rising MDC edge, with the resolved MDIO level before it
-    void mdc_edge(fs_t now, bool mdio);
-    // MDIO level as the design sees it
+    explicit MdioPhy(EventQueue& queue) : events(queue) {}
+    void configure(const Json& config);
+
+    // MDIO level as the design sees it, before each eval
     bool bus(bool out, bool oe);
+    // after each eval, with the level that the design saw before it
+    void pins(fs_t now, bool mdc, bool out, bool oe, bool level);
+    // phy_rst_n after each eval, against the power-up hold from PLL_L lock
+    void reset_pin(fs_t now, bool phy_rst_n, fs_t lock_time);
 
     int reads = 0;
     int writes = 0;
+    int absent = 0;
+    bool check_reset = false;
 
   private:
     enum State { Preamble, Start, Header, Turnaround, ReadData, WriteData };
+    void rise(fs_t now, bool level);
+    void drive_after(fs_t now, bool value);
+
+    EventQueue& events;
+    int phy_address = 1;
+    uint32_t read_only = 1u << 1 | 1u << 2 | 1u << 3;
+    uint16_t registers[32] = {0x1140, 0x796D, 0x0022, 0x1622, 0x01E1, 0xC1E1, 0x000D, 0, 0, 0x0300, 0x3C00};
+    fs_t output_delay = 300 * FS_PER_NS;
+
     State state = Preamble;
     int ones = 0;
     int count = 0;
     unsigned header = 0;
     unsigned data = 0;
+    bool answering = false;
     bool driving = false;
     bool drive_level = true;
+    uint64_t frame_serial = 0;
+    bool slow_bit = false;
+
+    bool mdc = false;
+    bool mac_oe = false;
+    bool mac_out = false;
     fs_t last_rise = -1;
-    uint16_t registers[32] = {0x1140, 0x796D, 0x0000, 0x0000, 0x01E1, 0xC1E1, 0, 0, 0, 0x0300, 0x3C00};
+    fs_t last_fall = -1;
+    fs_t last_change = -1;
+    bool high_reported = false;
+    bool reset_reported = false;
 };

@@ -5,6 +5,7 @@
 #include "chips.h"
 #include "clocks.h"
 #include "common.h"
+#include "jtag_chain.h"
 #include "json.h"
 #include "register_client.h"
 #include "rgmii_phy.h"
@@ -293,7 +294,13 @@ int main(int argc, char** argv) {
     PhyTiming phy_timing;
     phy_timing.tx_sample_delay = fs_t(std::llround(harness.get("phy_tx_delay_ps", 0.0) * FS_PER_PS));
     RgmiiPhy phy(events, phy_timing, &top->rgmii_rx_ctl, &top->rgmii_rxd);
-    MdioPhy mdio;
+    MdioPhy mdio(events);
+    if (harness.has("mdio")) mdio.configure(harness["mdio"]);
+    std::vector<JtagChain> chains;
+    for (int chain = 0; chain < 4; chain++) {
+        chains.emplace_back(chain);
+        chains.back().configure(harness["jtag"]);
+    }
 
     DeviceAddress device;
     RegisterClient client(phy, events, device);
@@ -371,7 +378,6 @@ int main(int argc, char** argv) {
     uint8_t previous_start = 0;
     uint8_t previous_sdram_clk = 0;
     uint8_t previous_txc = 0;
-    uint8_t previous_mdc = 0;
     uint8_t previous_tck = 0;
     uint8_t previous_clk_sensor = 0;
     uint8_t previous_clk_sample = 0;
@@ -416,6 +422,7 @@ int main(int argc, char** argv) {
         top->lane = chips.lanes(now);
         top->sdram_dq_in = sdram.bus(top->sdram_dq_out, top->sdram_dq_oe);
         top->phy_mdio_in = mdio.bus(top->phy_mdio_out, top->phy_mdio_oe);
+        top->jtag_tdo = uint8_t(chains[0].tdo() | chains[1].tdo() << 1 | chains[2].tdo() << 2 | chains[3].tdo() << 3);
         mdio_level = top->phy_mdio_in;
 
         pins.cke = top->sdram_cke;
@@ -509,10 +516,11 @@ int main(int argc, char** argv) {
         previous_txc = txc;
 
         // MDIO and JTAG clocks
-        uint8_t mdc = top->phy_mdc;
-        if (mdc && !previous_mdc) mdio.mdc_edge(now, mdio_level);
-        previous_mdc = mdc;
+        mdio.pins(now, top->phy_mdc, top->phy_mdio_out, top->phy_mdio_oe, mdio_level);
+        mdio.reset_pin(now, top->phy_rst_n, lock_time);
         uint8_t tck = top->jtag_tck;
+        for (int chain = 0; chain < 4; chain++)
+            chains[size_t(chain)].pins(now, tck >> chain & 1, top->jtag_tms >> chain & 1, top->jtag_tdi >> chain & 1);
         for (int chain = 0; chain < 4; chain++) {
             if (!(tck >> chain & 1) || (previous_tck >> chain & 1)) continue;
             if (last_tck[chain] >= 0 && now - last_tck[chain] < 100 * FS_PER_NS)
@@ -540,6 +548,10 @@ int main(int argc, char** argv) {
     top->final();
     phy.finish(now);
     client.finish(now);
+    for (JtagChain& chain : chains) chain.finish(now);
+    if (mdio.reads + mdio.writes + mdio.absent > 0)
+        Log::info("mdio", std::to_string(mdio.reads) + " reads, " + std::to_string(mdio.writes) + " writes, " +
+                              std::to_string(mdio.absent) + " frames to an absent PHY");
     uplink.check(now, start_time, expected, slot_time);
     if (start_time < 0) Log::error("sensor_start", "no start pulse by " + format_ns(now) + " ns");
     if (expected.count > 0 && uplink.events == 0 && !stopped)

@@ -1,4 +1,4 @@
-// Testbench top: the concentrator with the board's clock selectors and JTAG chains
+// Testbench top: the concentrator with the board's clock selectors
 module tb_top #(
     parameter SLOT_CYCLES = 1024,
     parameter MAX_LEN = 58,
@@ -34,6 +34,7 @@ module tb_top #(
     output wire [3:0]  jtag_tck,
     output wire [3:0]  jtag_tms,
     output wire [3:0]  jtag_tdi,
+    input  wire [3:0]  jtag_tdo,
 
     output wire        sdram_clk,
     output wire        sdram_cke,
@@ -90,30 +91,6 @@ module tb_top #(
         .MODESEL(1'b0),
         .DCSOUT(clk_sample)
     );
-
-    // JTAG chains, four chips in bypass each
-    wire [3:0] jtag_tdo;
-
-    genvar chain;
-    generate
-        for (chain = 0; chain < 4; chain = chain + 1) begin : jtag_chain
-            reg [3:0] bypass;
-            reg tdo;
-
-            initial begin
-                bypass = 4'b0;
-                tdo = 1'b0;
-            end
-
-            always @(posedge jtag_tck[chain])
-                bypass <= {bypass[2:0], jtag_tdi[chain]};
-
-            always @(negedge jtag_tck[chain])
-                tdo <= bypass[3];
-
-            assign jtag_tdo[chain] = tdo;
-        end
-    endgenerate
 
     concentrator #(
         .SLOT_CYCLES(SLOT_CYCLES),

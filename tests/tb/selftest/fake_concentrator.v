@@ -1,12 +1,13 @@
 // Stand-in for the concentrator that drives the harness models, with planted faults
 //
 // It forwards the sensor clocks, gives one start pulse, runs an SDRAM
-// write-then-read loop and checks the data it reads back, and sends a short
-// Ethernet frame now and then. Each FAULT_* define breaks one rule that a
+// write-then-read loop and checks the data it reads back, sends a short
+// Ethernet frame now and then, and one MDIO read and write. Each FAULT_* define breaks one rule that a
 // harness check must catch.
 module concentrator #(
     parameter SLOT_CYCLES = 9216,
-    parameter MAX_LEN = 570
+    parameter MAX_LEN = 570,
+    parameter SPILL_RING_BITS = 23
 ) (
     input  wire        clk_lo,
     input  wire        clk_master,
@@ -56,10 +57,7 @@ module concentrator #(
 );
 
     assign led = 4'd0;
-    assign jtag_tms = 4'hF;
     assign jtag_tdi = 4'h0;
-    assign phy_mdio_out = 1'b0;
-    assign phy_mdio_oe = 1'b0;
     assign phy_rst_n = 1'b1;
 
     // resets
@@ -162,12 +160,92 @@ module concentrator #(
 
     assign jtag_tck = {4{tck}};
 
-    // MDC idles low, the fault runs it at 20 MHz
+    // TMS stays high, the fault moves it while TCK is high
+`ifdef FAULT_TMS
+    assign jtag_tms = {4{!(tck && tck_count == 3'd1)}};
+`else
+    assign jtag_tms = 4'hF;
+`endif
+
+    // MDIO: a read of PHY 1 register 2, then a write, at 2.5 MHz. MDC idles
+    // low, the fault runs it at 20 MHz.
+    localparam [63:0] READ_FRAME  = {32'hFFFFFFFF, 4'b0110, 5'd1, 5'd2, 18'd0};
+    localparam [63:0] WRITE_FRAME = {32'hFFFFFFFF, 4'b0101, 5'd1, 5'd4, 2'b10, 16'h0DE1};
+    localparam [63:0] READ_ENABLE = {46'h3FFFFFFFFFFF, 18'd0};
+
+    reg [12:0] mdio_wait;
+    reg [1:0]  mdio_frame;
+    reg [6:0]  mdio_bit;
+    reg [3:0]  mdio_half;
+    reg        mdc;
+    reg        mdio_out;
+    reg        mdio_oe;
+    reg [15:0] mdio_data;
+
+    wire [63:0] frame_bits = mdio_frame == 2'd0 ? READ_FRAME : WRITE_FRAME;
+    wire [63:0] frame_enable = mdio_frame == 2'd0 ? READ_ENABLE : ~64'd0;
+`ifdef FAULT_MDIO_PREAMBLE
+    localparam [6:0] FIRST_BIT = 7'd62;
+`else
+    localparam [6:0] FIRST_BIT = 7'd63;
+`endif
+
+    always @(posedge clk_core)
+        if (core_reset[1]) begin
+            mdio_wait <= 13'd0;
+            mdio_frame <= 2'd0;
+            mdio_bit <= FIRST_BIT;
+            mdio_half <= 4'd0;
+            mdc <= 1'b0;
+            mdio_out <= 1'b0;
+            mdio_oe <= 1'b0;
+            mdio_data <= 16'd0;
+        end else if (mdio_wait != 13'h1FFF) begin
+            mdio_wait <= mdio_wait + 13'd1;
+        end else if (mdio_frame != 2'd2) begin
+            mdio_half <= mdio_half + 4'd1;
+            if (mdio_half == 4'd0 && !mdc) begin
+                mdio_out <= frame_bits[mdio_bit[5:0]];
+`ifdef FAULT_MDIO_TURNAROUND
+                mdio_oe <= frame_enable[mdio_bit[5:0]] || mdio_bit == 7'd17;
+`else
+                mdio_oe <= frame_enable[mdio_bit[5:0]];
+`endif
+            end
+            if (mdio_half == 4'd15) begin
+                mdc <= !mdc;
+                if (mdc) begin
+                    if (mdio_bit == 7'd0) begin
+                        mdio_bit <= FIRST_BIT;
+                        mdio_frame <= mdio_frame + 2'd1;
+                    end else begin
+                        mdio_bit <= mdio_bit - 7'd1;
+                    end
+                end
+`ifdef FAULT_MDIO_SAMPLE
+                if (mdc && mdio_frame == 2'd0 && mdio_bit < 7'd16)
+`else
+                if (!mdc && mdio_frame == 2'd0 && mdio_bit < 7'd16)
+`endif
+                    mdio_data <= {mdio_data[14:0], phy_mdio_in};
+            end
+        end else begin
+            mdio_oe <= 1'b0;
+        end
+
+    // PHY register 2 of the harness is 0x0022
+    always @(posedge clk_core)
+        if (!core_reset[1] && mdio_frame == 2'd1 && mdio_bit == 7'd63 && mdio_half == 4'd0 && !mdc &&
+            mdio_data != 16'h0022)
+            $error("fake: MDIO read gave %h, expected 0022", mdio_data);
+
 `ifdef FAULT_MDC
     assign phy_mdc = tck_count[1];
 `else
-    assign phy_mdc = 1'b0;
+    assign phy_mdc = mdc;
 `endif
+    assign phy_mdio_out = mdio_out;
+    assign phy_mdio_oe = mdio_oe;
 
     // SDRAM: init, then a write burst, a read burst of the same words, refresh
     // the SDRAM clock rises in the middle of the command window

@@ -5,11 +5,12 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 tb=$root/tests/tb
 out=$root/build/sim/selftest
-mkdir -p "$out/case" "$out/loss" "$out/reset"
+mkdir -p "$out/case" "$out/loss" "$out/reset" "$out/phyreset"
 
 # case folders: idle lanes, no events, three requests, 200 us from the start
-# pulse, then the same with a master clock loss or a soft reset
-python3 - "$out/case" "$out/loss" "$out/reset" <<'PY'
+# pulse, then the same with a master clock loss, a soft reset or the check of
+# the PHY reset hold
+python3 - "$out/case" "$out/loss" "$out/reset" "$out/phyreset" <<'PY'
 import json, struct, sys
 folder = sys.argv[1]
 bits = 64
@@ -36,6 +37,12 @@ for name in ("lanes.bin", "expected_events.bin"):
 del harness["master_loss"]
 harness["resets"] = [{"domain": "core", "at_ns": 20000, "cycles": 16}]
 json.dump(harness, open(f"{reset}/harness.json", "w"))
+phyreset = sys.argv[4]
+for name in ("lanes.bin", "expected_events.bin"):
+    open(f"{phyreset}/{name}", "wb").write(open(f"{folder}/{name}", "rb").read())
+del harness["resets"]
+harness["mdio"] = {"check_reset": 1}
+json.dump(harness, open(f"{phyreset}/harness.json", "w"))
 PY
 
 # variant, define, harness option, text the failure must contain, case folder
@@ -59,6 +66,11 @@ variants=(
     "early|FAULT_EARLY||before the power-up wait"
     "txc_phase|FAULT_TXC_PHASE||setup: TXD"
     "mdc|FAULT_MDC||faster than 2.5 MHz"
+    "mdio_preamble|FAULT_MDIO_PREAMBLE||preamble of 31 ones"
+    "mdio_turnaround|FAULT_MDIO_TURNAROUND||MAC drives MDIO in turnaround"
+    "mdio_sample|FAULT_MDIO_SAMPLE||MDIO read gave"
+    "phy_reset|||phy_rst_n released|phyreset"
+    "tms|FAULT_TMS||TMS or TDI changed while TCK is high"
     "no_reply|||no reply to the reset write|reset"
 )
 
