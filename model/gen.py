@@ -38,11 +38,7 @@ def harness_json(result):
             entry["payload_hex"] = request.payload.hex()
         requests.append(entry)
     requests.sort(key=lambda entry: (entry["base"] != "power_up", entry["at_ns"]))
-    peripherals = harness_config()
-    # the power-up hold of phy_rst_n is checked only where the case uses MDIO, the
-    # one place that depends on it
-    peripherals["mdio"]["check_reset"] = int(any(0x0040 <= op[0] <= 0x0044 for entry in case["registers"]
-                                                 for op in entry.get("ops", [])))
+    peripherals = harness_config(result.config.name)
     return {
         "version": 1,
         "config": result.config.name,

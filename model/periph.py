@@ -8,8 +8,11 @@ OK, NO_REGISTER, IN_RESET, READ_ONLY = range(4)
 # depends on its length and the traffic. Reads closer than this to the end of
 # a frame or a run could see either side of it, so the case is refused.
 EDGE_MARGIN_NS = 3000
-PHY_HOLD_NS = 10_000_000
-PHY_HOLD_MARGIN_NS = 500_000
+
+# phy_rst_n is held PHY_RESET_CYCLES after the power-up reset: 4,000 in the
+# short testbench build, 10 ms in the full one. Request times count from the
+# start pulse, at least 200 us after power-up.
+PHY_HOLD_NS = {"short": 50_000, "full": 10_000_000}
 
 MDIO_COMMAND, MDIO_STATUS, MDIO_READ_DATA, MDIO_DIVIDER, PHY_RESET = range(0x0040, 0x0045)
 MDIO_FRAME_BITS = 64
@@ -40,10 +43,11 @@ def user_reset(chip):
     return 0xA500 | chip
 
 
-def harness_config():
+def harness_config(config):
     """PHY and chain settings for harness.json, so the harness holds what the model predicts."""
     return {
-        "mdio": {"phy_address": PHY_ADDRESS, "registers": PHY_REGISTERS, "read_only": list(PHY_READ_ONLY)},
+        "mdio": {"phy_address": PHY_ADDRESS, "registers": PHY_REGISTERS, "read_only": list(PHY_READ_ONLY),
+                 "check_reset": 1, "reset_hold_ns": PHY_HOLD_NS[config]},
         "jtag": {"ir_length": IR_LENGTH, "idcode_instruction": IDCODE, "user_instruction": USER,
                  "bypass_instruction": BYPASS, "user_length": USER_LENGTH,
                  "idcode": [idcode(chip) for chip in range(MASTERS * TAPS)],
@@ -69,7 +73,9 @@ class Window:
 
 
 class Mdio:
-    def __init__(self):
+    def __init__(self, config):
+        # the run starts long after the short build's hold and long before the full one's
+        self.power_up_hold = config == "full"
         self.divider = 16
         self.phy_reset = 0
         self.phy = list(PHY_REGISTERS)
@@ -94,7 +100,7 @@ class Mdio:
         write = self.command >> 26 & 1
         phy = self.command >> 21 & 31
         register = self.command >> 16 & 31
-        if phy == PHY_ADDRESS:
+        if phy == PHY_ADDRESS and not self.held():
             if write and register not in PHY_READ_ONLY:
                 self.phy[register] = self.command & 0xFFFF
             if not write:
@@ -104,12 +110,12 @@ class Mdio:
         self.frame = None
         self.done = 1
 
+    def held(self):
+        return bool(self.phy_reset or self.power_up_hold)
+
     def status(self, now_ns):
         busy = self.busy(now_ns)
-        if abs(now_ns - PHY_HOLD_NS) < PHY_HOLD_MARGIN_NS:
-            raise CaseError(f"MDIO_STATUS read at {now_ns} ns is too close to the end of the PHY's power-up hold")
-        held = self.phy_reset or now_ns < PHY_HOLD_NS
-        return self.ignored << 8 | held << 2 | self.done << 1 | busy
+        return self.ignored << 8 | self.held() << 2 | self.done << 1 | busy
 
     def access(self, address, opcode, data, now_ns):
         busy = self.busy(now_ns)
@@ -132,6 +138,10 @@ class Mdio:
                 self.divider = max(data & 0xFF, 16)
             return OK, self.divider
         if opcode:
+            if self.busy(now_ns):
+                raise CaseError(f"PHY_RESET write at {now_ns} ns during an MDIO frame")
+            if data & 1 and not self.phy_reset:
+                self.phy = list(PHY_REGISTERS)
             self.phy_reset = data & 1
         return OK, self.phy_reset
 
@@ -259,8 +269,8 @@ class JtagMaster:
 class Peripherals:
     """Register replies of the MDIO and JTAG masters at a request's time."""
 
-    def __init__(self):
-        self.mdio = Mdio()
+    def __init__(self, config="short"):
+        self.mdio = Mdio(config)
         self.jtag = [JtagMaster(index) for index in range(MASTERS)]
         self.reset_after = None
         self.used_mdio = False

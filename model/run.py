@@ -10,6 +10,7 @@ from .config import (CASE_CLIENT, CHIPS, CLASSIFY_LATENCY, CLOCK_MARGIN_NS, CLOC
 from .event import Block, event_words
 from .net import Addresses, arp_reply, arp_request, parse_ip, parse_mac, reply_frame, request_frame
 from .receive import Decoder, LaneReceiver
+from .periph import Peripherals
 from .regs import GLOBALS, Protocol, request_payload
 
 SOFT_RESET_CYCLES = 16
@@ -99,6 +100,7 @@ def client_of(entry):
 def build_requests(case):
     """Every request in the order the device sees it, with replies and register effects."""
     protocol = Protocol()
+    protocol.registers.peripherals = Peripherals(case["config"])
     setup = sorted((r for r in case["registers"] if r["at_ns"] < 0), key=lambda r: r["at_ns"])
     running = sorted((r for r in case["registers"] if r["at_ns"] >= 0), key=lambda r: r["at_ns"])
     requests = []

@@ -249,11 +249,14 @@ the one that started it reads every bit right. The PHY fails the run on:
   that drives MDIO in the turnaround or data of a read;
 * MDIO driven by both sides.
 
-The PHY answers while ``phy_rst_n`` is low. The design holds the pin low for
-10 ms after PLL_L locks, longer than any run, so a PHY that obeyed it would
-answer nothing. Where the case uses the MDIO registers, the harness instead
-checks that ``phy_rst_n`` stays low from 1 µs after the lock to the end of
-the run.
+The short build sets ``PHY_RESET_CYCLES`` to 4,000, so ``phy_rst_n`` rises
+50 µs after the power-up reset, and the full build keeps the 10 ms. While
+``phy_rst_n`` is low the PHY leaves MDIO to the pull-up and answers no frame,
+but it still checks the master's bits. When the pin falls, a frame in
+progress is dropped and the registers return to their reset values. The
+harness fails a run in which ``phy_rst_n`` rises within the hold of the build
+after PLL_L locks (``reset_hold_ns`` in harness.json, 50 µs or 10 ms), which
+is a lower bound because the power-up reset ends after the lock.
 
 JTAG chains
 -----------
@@ -412,14 +415,16 @@ reset_regs   28     Register access at the edges of soft resets that the
                     clk_core cycles after the release. ID, SCRATCH (written
                     and read back across every reset) and HWM_LINES (written
                     inside the clk_sensor reset) are compared exactly.
-mdio         29     MDIO frames through the register port while data flows:
-                    reads and a write of the PHY (each polled after its
+mdio         33     MDIO frames through the register port while data flows:
+                    reads and writes of the PHY (each polled after its
                     25.6 us), a command while busy (ignored, counted), a
                     divider write while busy (not done), divider writes
                     of 8 and 0x128 (16 and 40), a write to a read-only
                     PHY register, a read and a write to absent PHY
-                    addresses (0xFFFF), PHY_RESET set and cleared, and
-                    the PHY's reset hold in MDIO_STATUS.
+                    addresses (0xFFFF), and PHY_RESET set and cleared
+                    with a read in between (0xFFFF) and a read after it
+                    that finds the written register back at its reset
+                    value.
 jtag         15     Three runs on each of the four masters (dividers 4 to
                     7): the IDCODEs of the chain, USER loaded in chips
                     0, 1 and 3 with BYPASS in chip 2 and written, then
@@ -478,8 +483,7 @@ Not covered
   within one minimum frame time of it.
 * Setup and hold at the SDRAM and lane pins. The lane delays move the sample
   point, but no pin delay or jitter is modelled.
-* The effect of PHY_RESET and the end of the 10 ms hold on ``phy_rst_n``,
-  both beyond the end of every run, and the LEDs.
+* The 10 ms hold of ``phy_rst_n`` in the full build, and the LEDs.
 * A clk_core reset during an MDIO frame or a JTAG run: the model refuses
   such a case.
 * A master clock that returns at another frequency, and PLL_M behaviour

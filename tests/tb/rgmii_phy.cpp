@@ -2,6 +2,7 @@
 
 #include "json.h"
 
+#include <algorithm>
 #include <iterator>
 
 RgmiiPhy::RgmiiPhy(EventQueue& queue, const PhyTiming& timing, uint8_t* ctl_pin, uint8_t* data_pins)
@@ -162,6 +163,10 @@ void RgmiiPhy::rx_step(fs_t now, bool after_rising) {
     }
 }
 
+MdioPhy::MdioPhy(EventQueue& queue) : events(queue) {
+    std::copy(registers, registers + 32, reset_values);
+}
+
 void MdioPhy::configure(const Json& config) {
     phy_address = int(config.get_int("phy_address", phy_address));
     if (config.has("registers")) {
@@ -175,6 +180,19 @@ void MdioPhy::configure(const Json& config) {
     }
     output_delay = fs_t(config.get("output_delay_ns", 300.0) * double(FS_PER_NS));
     check_reset = config.get_int("check_reset", 0) != 0;
+    reset_hold = fs_t(config.get("reset_hold_ns", 0.0) * double(FS_PER_NS));
+    std::copy(registers, registers + 32, reset_values);
+}
+
+// In reset the PHY still follows the frames, for the checks of the master's
+// bits, but answers none of them.
+void MdioPhy::set_reset(bool asserted) {
+    if (asserted && !in_reset) {
+        answering = false;
+        driving = false;
+        std::copy(reset_values, reset_values + 32, registers);
+    }
+    in_reset = asserted;
 }
 
 bool MdioPhy::bus(bool out, bool oe) {
@@ -262,8 +280,8 @@ void MdioPhy::rise(fs_t now, bool level) {
         if ((header >> 10) != 1 && (header >> 10) != 2)
             Log::error("mdio", "opcode " + std::to_string(header >> 11) + std::to_string(header >> 10 & 1) +
                                    ", expected 10 (read) or 01 (write)");
-        answering = int(header >> 5 & 31) == phy_address;
-        if (!answering) absent++;
+        answering = int(header >> 5 & 31) == phy_address && !in_reset;
+        if (int(header >> 5 & 31) != phy_address) absent++;
         frame_serial++;
         slow_bit = false;
         state = Turnaround;
@@ -308,7 +326,7 @@ void MdioPhy::rise(fs_t now, bool level) {
         ones = 0;
         if (Log::verbose)
             Log::info("mdio", "read PHY " + std::to_string(header >> 5 & 31) + " register " +
-                                  std::to_string(header & 31) + (answering ? "" : ", no PHY at that address"));
+                                  std::to_string(header & 31) + (answering ? "" : ", no answer"));
         break;
     case WriteData:
         if (!mac_oe) Log::error("mdio", "write data bit " + std::to_string(15 - count) + " not driven by the MAC");
@@ -330,9 +348,9 @@ void MdioPhy::rise(fs_t now, bool level) {
 
 void MdioPhy::reset_pin(fs_t now, bool phy_rst_n, fs_t lock_time) {
     if (!check_reset || reset_reported || !phy_rst_n) return;
-    if (now >= lock_time + FS_PER_US && now < lock_time + 10 * FS_PER_MS) {
-        Log::error("mdio", "phy_rst_n released " + format_ns(now - lock_time) +
-                               " ns after PLL_L lock, before the 10 ms power-up hold");
+    if (now >= lock_time + FS_PER_US && now < lock_time + reset_hold) {
+        Log::error("mdio", "phy_rst_n released " + format_ns(now - lock_time) + " ns after PLL_L lock, before the " +
+                               format_ns(reset_hold) + " ns power-up hold");
         reset_reported = true;
     }
 }

@@ -102,13 +102,15 @@ class Json;
 // frame to any other address reads the pull-up.
 class MdioPhy {
   public:
-    explicit MdioPhy(EventQueue& queue) : events(queue) {}
+    explicit MdioPhy(EventQueue& queue);
     void configure(const Json& config);
 
     // MDIO level as the design sees it, before each eval
     bool bus(bool out, bool oe);
     // after each eval, with the level that the design saw before it
     void pins(fs_t now, bool mdc, bool out, bool oe, bool level);
+    // phy_rst_n low: MDIO released, registers back to their reset values
+    void set_reset(bool asserted);
     // phy_rst_n after each eval, against the power-up hold from PLL_L lock
     void reset_pin(fs_t now, bool phy_rst_n, fs_t lock_time);
 
@@ -126,6 +128,9 @@ class MdioPhy {
     int phy_address = 1;
     uint32_t read_only = 1u << 1 | 1u << 2 | 1u << 3;
     uint16_t registers[32] = {0x1140, 0x796D, 0x0022, 0x1622, 0x01E1, 0xC1E1, 0x000D, 0, 0, 0x0300, 0x3C00};
+    uint16_t reset_values[32] = {};
+    fs_t reset_hold = 0;
+    bool in_reset = false;
     fs_t output_delay = 300 * FS_PER_NS;
 
     State state = Preamble;
