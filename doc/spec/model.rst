@@ -188,6 +188,31 @@ is not 12 plus a multiple of 8, its magic or version is wrong, it has more
 than 64 operations, or an operation has an opcode above 1 or a nonzero status
 byte. Flag bits other than OPEN are ignored.
 
+MDIO and JTAG masters
+~~~~~~~~~~~~~~~~~~~~~
+
+For requests sent during the run, the model predicts the MDIO registers
+(0x0040 to 0x0044), the JTAG master registers and the vector memories
+exactly, in place of the masks above. A frame of the MDIO master occupies it
+from the request that wrote the command for 64 x 2 x MDIO_DIVIDER cycles, and
+a JTAG run for LENGTH x 2 x JTAG_DIVIDER cycles, both counted from the
+request's time in the case. Because a request executes some time after it
+is sent, a case whose request falls within 3 µs of the end of a frame or run
+is refused rather than predicted either way.
+
+At the end of a frame the model applies it to its copy of the testbench
+PHY, which answers at address 1 and holds the register set of the testbench
+chapter. At the end of a run it clocks the vector through its copy of the
+chain of four TAPs and writes the TDO bits over the TDI bits of the cycles
+run, as the master does. The chain keeps its state from run to run. In the
+short build the PHY's power-up hold has ended before the run starts, and in
+the full build it lasts past the end, so MDIO_STATUS bit 2 follows PHY_RESET
+in the first and stays set in the second. Setting PHY_RESET returns the PHY
+registers to their reset values, and a read while it is set gives 0xFFFF.
+A case that writes PHY_RESET during a frame, or resets clk_core during a
+frame or run, is refused. Requests before the run start are not predicted
+for these registers.
+
 Datagrams
 ---------
 

@@ -7,7 +7,8 @@
 module concentrator #(
     parameter SLOT_CYCLES = 9216,
     parameter MAX_LEN = 570,
-    parameter SPILL_RING_BITS = 23
+    parameter SPILL_RING_BITS = 23,
+    parameter PHY_RESET_CYCLES = 800000
 ) (
     input  wire        clk_lo,
     input  wire        clk_master,

@@ -41,7 +41,7 @@ phyreset = sys.argv[4]
 for name in ("lanes.bin", "expected_events.bin"):
     open(f"{phyreset}/{name}", "wb").write(open(f"{folder}/{name}", "rb").read())
 del harness["resets"]
-harness["mdio"] = {"check_reset": 1}
+harness["mdio"] = {"check_reset": 1, "reset_hold_ns": 50000}
 json.dump(harness, open(f"{phyreset}/harness.json", "w"))
 PY
 

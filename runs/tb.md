@@ -214,3 +214,58 @@ The receive co-simulation passed all 229 cases on the decoder of commit
 c16eed8 (the last change to the receive RTL). On commit 6908af7 (spill
 flush and packetizer read changes) the ten short-frame cases passed in the
 clean-clone CI run (runs/ci.md), and full_basic passed in `make sim-full`.
+
+## MDIO and JTAG cases
+
+The mdio and jtag cases drive the MDIO master and the four JTAG masters
+through the register port while the chips stream at the default occupancy,
+and the model predicts every reply of those registers (the model chapter).
+Behind the pins the harness now has a clause 22 PHY that checks each frame bit
+by bit and a chain of four TAPs per master that follows the 1149.1 state
+machine, so a scan's TDO read back from the vector memory is known in
+advance. jtag.json is written by tests/cases/jtag_case.py.
+
+We ran both cases first on the RTL of main, where the MDIO master is not
+built, and then with the MDIO master branch merged (commit 01a92f8, its RTL
+at 168b775). On main the mdio case failed at the harness and at the checker,
+as expected:
+
+    ERROR 12312.500 ns mdio: phy_rst_n released 11312.500 ns after PLL_L lock, before the 10 ms power-up hold
+    FAIL register reply: reply at 233778000 ps does not equal the model's reply to request 1,
+         operation 0 at 0x0041 answered status 1 data 0x0, model status 0 data 0x4
+
+| Case | RTL of main (commit b9ec4e1) | With the MDIO master (commit 01a92f8) |
+|---|---|---|
+| mdio | fail, 11 of 11 MDIO replies status 1 | pass, 348 checks, 5 PHY reads, 3 writes, 2 frames to absent PHYs |
+| jtag | pass, 350 TCK cycles per chain | pass |
+| the ten earlier short cases | pass | pass (`cases: 12 passed, 0 known misses`, 3 side by side) |
+
+The two cases take 11 s and 5 to 15 s. No disagreement between the MDIO or
+JTAG RTL and the interface document was found by these cases.
+
+Each new check was seen to fail once on a bad input. A PHY register changed
+in harness.json (register 2 read as 0x0023) failed three mdio replies, an
+IDCODE changed for chip 5 failed two jtag replies at vector word 0x0A05, and
+a BYPASS code the TAPs lack stopped the harness (`chip 2 loaded instruction
+0x0000001F, which it does not have`). The harness self-test plants an MDIO
+preamble of 31 ones, a master driving the read turnaround, a master sampling
+MDIO on the MDC fall, an early `phy_rst_n` and TMS moving while TCK is high,
+and each fails with its own message (25 of 25 variants pass). The self-test
+had stopped building when tb_top gained the SPILL_RING_BITS and then the
+PHY_RESET_CYCLES parameter, which the stand-in design now has.
+
+The JTAG unit bench in the sensor suite had three listed misses. busy_mask
+made the bench wait forever for the 37th TCK cycle of the reset run, so it
+hit the watchdog without a result, and ignored_rdata (a count read one high)
+cancelled out of the difference of two reads. The bench now bounds that wait
+under busy_done and compares the count with its own model count from reset.
+The suite went from three known misses to `sensor: 204 passed, 0 known
+misses, 0 problems`, and to 240 passed with the MDIO bench merged.
+
+Not checked: the 10 ms hold of the full build (the short build holds 50 us,
+and the harness checks only that `phy_rst_n` does not rise earlier), a clk_core
+reset during a frame or run (the model refuses such a case), and TDO or MDIO
+delays on the cables beyond the PHY's alternating 0 and 300 ns output delay.
+The model's timing rests on a request executing within 3 us of its time in
+the case; a case closer than that to the end of a frame or run is refused,
+not predicted.
