@@ -228,6 +228,7 @@ void MdioPhy::pins(fs_t now, bool new_mdc, bool out, bool oe, bool level) {
         if (new_mdc) Log::error("mdio", "MDIO changed by the MAC while MDC is high");
         last_change = now;
     }
+    if (oe && !mac_oe) drive_start = now;
 
     if (new_mdc && !mdc) {
         if (last_rise >= 0 && now - last_rise < 400 * FS_PER_NS)
@@ -246,7 +247,11 @@ void MdioPhy::pins(fs_t now, bool new_mdc, bool out, bool oe, bool level) {
     } else if (new_mdc && !high_reported && now - last_rise > 4 * FS_PER_US) {
         Log::error("mdio", "MDC high for more than 4 us, it must idle low");
         high_reported = true;
+    } else if (!new_mdc && oe && !idle_reported && now - std::max(last_fall, drive_start) > 4 * FS_PER_US) {
+        Log::error("mdio", "MDIO driven by the MAC with MDC idle for more than 4 us, it must be released");
+        idle_reported = true;
     }
+    if (!oe) idle_reported = false;
     mdc = new_mdc;
     mac_oe = oe;
     mac_out = out;

@@ -151,5 +151,7 @@ class MdioPhy {
     fs_t last_fall = -1;
     fs_t last_change = -1;
     bool high_reported = false;
+    bool idle_reported = false;
+    fs_t drive_start = 0;
     bool reset_reported = false;
 };
