@@ -16,6 +16,7 @@ PHY_HOLD_NS = {"short": 50_000, "full": 10_000_000}
 
 MDIO_COMMAND, MDIO_STATUS, MDIO_READ_DATA, MDIO_DIVIDER, PHY_RESET = range(0x0040, 0x0045)
 MDIO_FRAME_BITS = 64
+MDIO_MIN_DIVIDER = 17
 
 # testbench PHY: its address, clause 22 registers at reset, read-only registers
 PHY_ADDRESS = 1
@@ -76,7 +77,7 @@ class Mdio:
     def __init__(self, config):
         # the run starts long after the short build's hold and long before the full one's
         self.power_up_hold = config == "full"
-        self.divider = 16
+        self.divider = MDIO_MIN_DIVIDER
         self.phy_reset = 0
         self.phy = list(PHY_REGISTERS)
         self.core_reset()
@@ -135,7 +136,7 @@ class Mdio:
             return (READ_ONLY if opcode else OK), self.read_data
         if address == MDIO_DIVIDER:
             if opcode and not busy:
-                self.divider = max(data & 0xFF, 16)
+                self.divider = max(data & 0xFF, MDIO_MIN_DIVIDER)
             return OK, self.divider
         if opcode:
             if self.busy(now_ns):

@@ -239,7 +239,8 @@ of the pin plan), so only a master that samples each bit on the rise after
 the one that started it reads every bit right. The PHY fails the run on:
 
 * an MDC period under 400 ns, or a high or low phase under 160 ns, or MDC
-  high for more than 4 µs (it must idle low);
+  high for more than 4 µs (it must idle low), or MDIO driven by the master
+  while MDC has been low for more than 4 µs (it must be released);
 * a change of the master's MDIO while MDC is high, or less than 10 ns before
   a rise;
 * a preamble of other than 32 ones before the start bits, start bits other
@@ -417,9 +418,9 @@ reset_regs   28     Register access at the edges of soft resets that the
                     inside the clk_sensor reset) are compared exactly.
 mdio         33     MDIO frames through the register port while data flows:
                     reads and writes of the PHY (each polled after its
-                    25.6 us), a command while busy (ignored, counted), a
+                    27.2 us), a command while busy (ignored, counted), a
                     divider write while busy (not done), divider writes
-                    of 8 and 0x128 (16 and 40), a write to a read-only
+                    of 8 and 0x128 (17 and 40), a write to a read-only
                     PHY register, a read and a write to absent PHY
                     addresses (0xFFFF), and PHY_RESET set and cleared
                     with a read in between (0xFFFF) and a read after it
@@ -469,7 +470,7 @@ refresh, bus contention, wrong read capture phase, short preamble, bad FCS,
 short gap, TXC at the data phase, fast TCK, TMS moved while TCK is high,
 fast MDC, an MDIO preamble of 31 ones, a master driving the read
 turnaround, a master sampling MDIO on the fall (its read of register 2 comes
-out wrong), ``phy_rst_n`` released early (with the check on in
+out wrong), MDIO left driven after the frames, ``phy_rst_n`` released early (with the check on in
 harness.json), short start pulse, runt sensor clock, a late clock switch, a
 selector that breaks the clk_sample hand-off (planted in tb_top with
 ``FAULT_SELECTOR``) and a soft reset that is never answered.

@@ -22,33 +22,33 @@ def test_mdio_read_busy_and_ignored():
     assert units.access(COMMAND, 1, read(1, 2), 0) == (OK, 0)
     assert units.access(STATUS, 0, 0, 0) == (OK, 0b01)
     assert units.access(COMMAND, 1, read(1, 3), 100) == (OK, 0)
-    assert units.access(DIVIDER, 1, 40, 200) == (OK, 16)
+    assert units.access(DIVIDER, 1, 40, 200) == (OK, 17)
     assert units.access(READ_DATA, 0, 0, 300) == (OK, 0)
     assert units.access(STATUS, 1, 0, 400) == (READ_ONLY, 0x101)
-    assert units.access(STATUS, 0, 0, 30_000) == (OK, 0x102)
-    assert units.access(READ_DATA, 0, 0, 30_000) == (OK, 0x10022)
+    assert units.access(STATUS, 0, 0, 31_000) == (OK, 0x102)
+    assert units.access(READ_DATA, 0, 0, 31_000) == (OK, 0x10022)
 
 
 def test_mdio_write_absent_phy_and_reset():
     units = Peripherals("short")
     units.access(COMMAND, 1, write(1, 4, 0x0DE1), 0)
-    units.access(COMMAND, 1, read(1, 4), 30_000)
-    assert units.access(READ_DATA, 0, 0, 60_000) == (OK, 0x10DE1)
-    units.access(COMMAND, 1, read(5, 4), 60_000)
-    assert units.access(READ_DATA, 0, 0, 90_000) == (OK, 0xFFFF)
-    assert units.access(PHY_RESET, 1, 3, 90_000) == (OK, 1)
-    assert units.access(STATUS, 0, 0, 90_000) == (OK, 0b110)
-    units.access(PHY_RESET, 1, 0, 90_000)
-    units.access(COMMAND, 1, read(1, 4), 90_000)
-    assert units.access(READ_DATA, 0, 0, 120_000) == (OK, 0x101E1)
-    assert units.access(DIVIDER, 1, 3, 120_000) == (OK, 16)
+    units.access(COMMAND, 1, read(1, 4), 31_000)
+    assert units.access(READ_DATA, 0, 0, 62_000) == (OK, 0x10DE1)
+    units.access(COMMAND, 1, read(5, 4), 62_000)
+    assert units.access(READ_DATA, 0, 0, 93_000) == (OK, 0xFFFF)
+    assert units.access(PHY_RESET, 1, 3, 93_000) == (OK, 1)
+    assert units.access(STATUS, 0, 0, 93_000) == (OK, 0b110)
+    units.access(PHY_RESET, 1, 0, 93_000)
+    units.access(COMMAND, 1, read(1, 4), 93_000)
+    assert units.access(READ_DATA, 0, 0, 124_000) == (OK, 0x101E1)
+    assert units.access(DIVIDER, 1, 3, 124_000) == (OK, 17)
 
 
 def test_request_at_the_end_of_a_frame_is_refused():
     units = Peripherals("short")
     units.access(COMMAND, 1, read(1, 2), 0)
     with pytest.raises(CaseError):
-        units.access(STATUS, 0, 0, 25_600)
+        units.access(STATUS, 0, 0, 27_200)
 
 
 def test_chain_idcode_scan():

@@ -231,7 +231,9 @@ module concentrator #(
                     mdio_data <= {mdio_data[14:0], phy_mdio_in};
             end
         end else begin
+`ifndef FAULT_MDIO_IDLE
             mdio_oe <= 1'b0;
+`endif
         end
 
     // PHY register 2 of the harness is 0x0022

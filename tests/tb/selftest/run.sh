@@ -69,6 +69,7 @@ variants=(
     "mdio_preamble|FAULT_MDIO_PREAMBLE||preamble of 31 ones"
     "mdio_turnaround|FAULT_MDIO_TURNAROUND||MAC drives MDIO in turnaround"
     "mdio_sample|FAULT_MDIO_SAMPLE||MDIO read gave"
+    "mdio_idle|FAULT_MDIO_IDLE||with MDC idle"
     "phy_reset|||phy_rst_n released|phyreset"
     "tms|FAULT_TMS||TMS or TDI changed while TCK is high"
     "no_reply|||no reply to the reset write|reset"

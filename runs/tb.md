@@ -227,8 +227,8 @@ advance. jtag.json is written by tests/cases/jtag_case.py.
 
 We ran both cases first on the RTL of main, where the MDIO master is not
 built, and then with the MDIO master branch merged (commit 01a92f8, its RTL
-at 168b775). On main the mdio case failed at the harness and at the checker,
-as expected:
+at 168b775, and again at 95861cc). On main the mdio case failed at the
+harness and at the checker, as expected:
 
     ERROR 12312.500 ns mdio: phy_rst_n released 11312.500 ns after PLL_L lock, before the 10 ms power-up hold
     FAIL register reply: reply at 233778000 ps does not equal the model's reply to request 1,
@@ -240,8 +240,13 @@ as expected:
 | jtag | pass, 350 TCK cycles per chain | pass |
 | the ten earlier short cases | pass | pass (`cases: 12 passed, 0 known misses`, 3 side by side) |
 
-The two cases take 11 s and 5 to 15 s. No disagreement between the MDIO or
-JTAG RTL and the interface document was found by these cases.
+The MDIO master's second version raised the divider's reset value and
+minimum from 16 to 17, with the interface document. Before the model
+followed, the mdio case failed on exactly those replies (`operation 2 at
+0x0043 answered status 0 data 0x11, model status 0 data 0x10`, three
+replies), and with the model at 17 it passed again. The two cases take 11
+to 15 s and 5 to 15 s. No disagreement between the MDIO or JTAG RTL and the
+interface document was found by these cases.
 
 Each new check was seen to fail once on a bad input. A PHY register changed
 in harness.json (register 2 read as 0x0023) failed three mdio replies, an
@@ -250,7 +255,8 @@ a BYPASS code the TAPs lack stopped the harness (`chip 2 loaded instruction
 0x0000001F, which it does not have`). The harness self-test plants an MDIO
 preamble of 31 ones, a master driving the read turnaround, a master sampling
 MDIO on the MDC fall, an early `phy_rst_n` and TMS moving while TCK is high,
-and each fails with its own message (25 of 25 variants pass). The self-test
+and MDIO left driven after the frames, and each fails with its own message
+(26 of 26 variants pass). The self-test
 had stopped building when tb_top gained the SPILL_RING_BITS and then the
 PHY_RESET_CYCLES parameter, which the stand-in design now has.
 
