@@ -9,8 +9,8 @@ from .config import (CASE_CLIENT, CHIPS, CLASSIFY_LATENCY, CLOCK_MARGIN_NS, CLOC
                      EDGE_MARGIN, REGISTER_LATENCY_NS, REGISTER_MARGIN_NS, RX_LATENCY, CaseError)
 from .event import Block, event_words
 from .net import Addresses, arp_reply, arp_request, parse_ip, parse_mac, reply_frame, request_frame
-from .receive import Decoder, LaneReceiver
 from .periph import Peripherals
+from .receive import Decoder, LaneReceiver
 from .regs import GLOBALS, Protocol, request_payload
 
 SOFT_RESET_CYCLES = 16
