@@ -215,7 +215,8 @@ def check_replies(report, case, result, frames):
                 break
             register_index += 1
         if report.check("register reply", matched is not None,
-                        f"reply at {time_ps} ps does not equal the model's reply to request {start}"):
+                        f"reply at {time_ps} ps does not equal the model's reply to request {start}"
+                        f"{operation_difference(fields, registers[start]) if start < len(registers) else ''}"):
             register_index = matched + 1
         else:
             register_index = start + 1
@@ -295,6 +296,20 @@ def check_monitor(report, case, outdir):
                 report.check("reset monitor", 0 < value <= claim[name + "_max"],
                              f"{claim['port']} release {claim['release']}: {name} in cycle {value}, "
                              f"the case allows at most {claim[name + '_max']}")
+
+
+def operation_difference(fields, request):
+    """The first operation whose status or data differs from the model, as text."""
+    payload = fields.get("payload", b"")
+    for index, op in enumerate(request.reply.operations):
+        offset = 12 + 8 * index
+        if offset + 8 > len(payload):
+            return f", reply ends before operation {index}"
+        address, opcode, status, data = struct.unpack_from("<HBBI", payload, offset)
+        if address != op.address or (status ^ op.status) & op.status_mask or (data ^ op.data) & op.data_mask:
+            return (f", operation {index} at {address:#06x} answered status {status} data {data:#x}, "
+                    f"model status {op.status} data {op.data:#x}")
+    return ""
 
 
 def split_capture(report, result, frames):

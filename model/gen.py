@@ -9,6 +9,7 @@ from .config import CYCLE_NS, CaseError, load_case
 from .event import write_expected
 from .expect import expectation_failures
 from .net import ip_text, mac_text
+from .periph import harness_config
 from .run import simulate
 
 WIRE_NS_PER_BYTE = 8
@@ -52,6 +53,7 @@ def harness_json(result):
                          reset_count=request.anchor.get("count", 1), reset_edge=request.anchor.get("edge", "assert"))
         requests.append(entry)
     requests.sort(key=lambda entry: (entry["base"] != "power_up", entry["base"] == "reset", entry["at_ns"]))
+    peripherals = harness_config(result.config.name)
     return {
         "version": 1,
         "config": result.config.name,
@@ -71,6 +73,7 @@ def harness_json(result):
                    for reset in case["resets"]],
         "uplink_pause_ns": case["uplink_pause_ns"],
         "requests": requests,
+        **peripherals,
     }
 
 

@@ -10,6 +10,7 @@ from .config import (CASE_CLIENT, CHIPS, CLASSIFY_LATENCY, CLOCK_MARGIN_NS, CLOC
                      EDGE_MARGIN, REGISTER_LATENCY_NS, REGISTER_MARGIN_NS, RX_LATENCY, CaseError)
 from .event import Block, event_words
 from .net import Addresses, arp_reply, arp_request, parse_ip, parse_mac, reply_frame, request_frame
+from .periph import Peripherals
 from .receive import Decoder, LaneReceiver
 from .regs import GLOBALS, Protocol, reset_domain, request_payload
 
@@ -168,6 +169,7 @@ def mark_in_reset(reply, at_ns, frame, windows):
 def build_requests(case):
     """Every request in the order the device sees it, with replies and register effects."""
     protocol = Protocol()
+    protocol.registers.peripherals = Peripherals(case["config"])
     setup = sorted((r for r in case["registers"] if "after_reset" not in r and r["at_ns"] < 0),
                    key=lambda r: r["at_ns"])
     running = [r for r in case["registers"] if "after_reset" in r or r["at_ns"] >= 0]
@@ -211,6 +213,7 @@ def build_requests(case):
         if outcome == reset_timing.LOST:
             reply, effects = None, []
         else:
+            protocol.registers.now_ns = at_ns if phase == "running" else None
             reply, effects = protocol.handle(payload, ip, port)
         if outcome == reset_timing.MAYBE:
             if not entry.get("open") or effects:

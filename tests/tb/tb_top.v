@@ -1,4 +1,4 @@
-// Testbench top: the concentrator with the design's sensor clock switch and the board's JTAG chains
+// Testbench top: the concentrator with the design's sensor clock switch
 module tb_top #(
     parameter SLOT_CYCLES = 1024,
     parameter MAX_LEN = 58,
@@ -42,6 +42,7 @@ module tb_top #(
     output wire [3:0]  jtag_tck,
     output wire [3:0]  jtag_tms,
     output wire [3:0]  jtag_tdi,
+    input  wire [3:0]  jtag_tdo,
 
     output wire        sdram_clk,
     output wire        sdram_cke,
@@ -129,30 +130,6 @@ module tb_top #(
             event_decided_slot <= dut.u_align.event_slot;
         end
 `endif
-
-    // JTAG chains, four chips in bypass each
-    wire [3:0] jtag_tdo;
-
-    genvar chain;
-    generate
-        for (chain = 0; chain < 4; chain = chain + 1) begin : jtag_chain
-            reg [3:0] bypass;
-            reg tdo;
-
-            initial begin
-                bypass = 4'b0;
-                tdo = 1'b0;
-            end
-
-            always @(posedge jtag_tck[chain])
-                bypass <= {bypass[2:0], jtag_tdi[chain]};
-
-            always @(negedge jtag_tck[chain])
-                tdo <= bypass[3];
-
-            assign jtag_tdo[chain] = tdo;
-        end
-    endgenerate
 
     concentrator #(
         .SLOT_CYCLES(SLOT_CYCLES),
