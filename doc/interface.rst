@@ -218,11 +218,7 @@ Side effects and timing of the global registers:
 Per-chip registers
 ------------------
 
-Chip c's registers are at 0x0100 + 16c + offset. Registers in clk_sensor are
-read through a request and acknowledge handshake and answer within 32
-clk_core cycles, or with status 2 when clk_sensor is in reset or does not
-answer in that time (for example while the master clock is lost and before
-the switch).
+Chip c's registers are at 0x0100 + 16c + offset.
 
 ======  ==============  ====  =====  ==========  ==========================================
 Offset  Name            Acc.  Reset  Domain      Fields
@@ -231,26 +227,72 @@ Offset  Name            Acc.  Reset  Domain      Fields
                                                  disabled), 2 candidate valid, 7:4 reason
                                                  in the last classified event, 11:8
                                                  descriptor flags 5:2 of that event
+                                                 (local_clock, clock_switch, lock_lost,
+                                                 relocked)
 1       COUNTER_OFFSET  RO    0      clk_core    Offset, expected counter = slot + offset
-2       CANDIDATE       RO    0      clk_core    Candidate offset, valid with bit 2 above
+                                                 modulo 2^32. 0 unless the state is 1
+2       CANDIDATE       RO    0      clk_core    Candidate offset. 0 unless bit 2 above
+                                                 is set
 3       LAST_STATUS     RO    0      clk_core    Status word of the last classified
                                                  descriptor
 4       LAST_COUNTER    RO    0      clk_core    Frame counter of that descriptor
-5       LAST_SLOT       RO    0      clk_core    Slot of that descriptor
+5       LAST_SLOT       RO    0      clk_core    Slot of that descriptor, the event number
 6       LANE_STATUS     RO    0      clk_sensor  0 D0 locked, 1 D1 locked, 3:2 D0 phase,
                                                  5:4 D1 phase, 8 decoder tracking
 7       WINDOW_CENTRES  RO    0      clk_sensor  13:0 D0 window centre, 29:16 D1 window
-                                                 centre, in cycles of the slot
+                                                 centre, in cycles of the slot. 0 unless
+                                                 LANE_STATUS bit 8 is set
 8       BUFFER_USE      RO    0      clk_sensor  10:0 lines in use, 23:16 descriptors in
                                                  use
 9       ENABLE          RW    1      clk_core    Bit 0, the same bit as CHIP_ENABLE bit c
 10-15   Reserved                                 Status 1
 ======  ==============  ====  =====  ==========  ==========================================
 
-The clk_core registers show the state after the last classified event,
-emitted or dropped, and go back to their reset values after a clk_core reset.
-The clk_sensor registers show the live state and go back to 0 after a
-clk_sensor reset.
+The clk_core registers (offsets 0 to 5) show the chip after the last
+classified event, emitted or dropped. The alignment controller writes all six
+at once when it classifies the chip, so during the 64-cycle classification
+pass a read of chip 0 can already show event n while chip 15 still shows the
+event before. A head released by the slot selection changes none of them,
+even when its ``relocked`` flag sets the chip acquiring, and the next
+classified event shows that. State 2 means the chip was disabled when the
+event was classified. After a clk_core reset all six read 0 until the chip's
+next classification. A read is answered 3 clk_core cycles after the request.
+
+A read of a clk_sensor register (offsets 6 to 8) is a request and acknowledge
+handshake. clk_core holds the chip and offset and toggles a request bit,
+clk_sensor picks the word through two register stages and toggles an
+acknowledge bit, and clk_core takes the word once the acknowledge has crossed,
+about 12 clk_core cycles after the request. The read answers status 2 with
+data 0 when RESET_STATUS shows clk_sensor in reset at the request or at the
+answer, and when no answer has come 32 clk_core cycles after the request, for
+example while the sensor clock is stopped. A request left unanswered stays out,
+and the next one waits for its answer before it changes the chip and offset,
+so a late answer never reaches another read. The handshake's own flops are
+reset only at power-up, because a soft reset of one side could otherwise make
+an old acknowledge look like a new one.
+
+The clk_sensor values and their resets:
+
+==============  ==========================================================
+Field           Source
+==============  ==========================================================
+D0, D1 locked   Word aligner lock of lanes 2c and 2c+1, 0 in reset
+D0, D1 phase    Sample position of the lane's phase picker, 0 in reset
+Tracking        The frame decoder is tracking, 0 in reset
+Window centres  The decoder lanes' window centres. They are not reset, so
+                the register shows them only while the decoder tracks
+Lines in use    The count that the high-water mark compares. It includes a
+                frame still being written, and after a reset the lines kept
+                over the flush until the first new descriptor is released
+Descriptors     Committed and not yet freed. 0 after a reset of either
+in use          clk_sensor or clk_core, since either flushes the buffer
+==============  ==========================================================
+
+A write to offsets 0 to 8 answers status 3 and changes nothing (status 2 for
+offsets 6 to 8 while clk_sensor is in reset), and the reply carries the value
+read back after it. A write to ENABLE changes only bit c of CHIP_ENABLE and
+answers with the new bit. Like CHIP_ENABLE, it keeps its value over soft
+resets.
 
 Counter snapshot
 ----------------

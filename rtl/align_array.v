@@ -20,7 +20,14 @@ module align_array (
     output wire          ev_last,
     output wire          event_done,
     output wire          event_dropped,
-    output wire [63:0]   chip_reason
+    output wire [63:0]   chip_reason,
+    output wire [31:0]   chip_kind,
+    output wire [63:0]   chip_flags,
+    output wire [511:0]  chip_status,
+    output wire [175:0]  lines_used,
+    output wire [127:0]  desc_used,
+    output wire          record_valid,
+    output wire [180:0]  record_data
 );
 
     wire [15:0]   head_valid;
@@ -44,6 +51,8 @@ module align_array (
                 .commit_desc(commit_desc[128*c +: 128]),
                 .hwm_lines(hwm_lines),
                 .hwm_desc(hwm_desc),
+                .lines_used(lines_used[11*c +: 11]),
+                .desc_used(desc_used[8*c +: 8]),
                 .clk_core(clk_core),
                 .rst_core(rst_core),
                 .head_valid(head_valid[c]),
@@ -74,6 +83,23 @@ module align_array (
         .ev_last(ev_last),
         .event_done(event_done),
         .event_dropped(event_dropped),
-        .chip_reason(chip_reason));
+        .chip_reason(chip_reason),
+        .chip_kind(chip_kind),
+        .chip_flags(chip_flags),
+        .chip_status(chip_status),
+        .record_valid(record_valid),
+        .record_chip(record_data[180:177]),
+        .record_flags(record_data[174:171]),
+        .record_reason(record_data[170:167]),
+        .record_state(record_data[166:165]),
+        .record_cand_valid(record_data[160]),
+        .record_offset(record_data[159:128]),
+        .record_cand(record_data[127:96]),
+        .record_status(record_data[95:64]),
+        .record_counter(record_data[63:32]),
+        .record_slot(record_data[31:0]));
+
+    assign record_data[176:175] = 2'd0;
+    assign record_data[164:161] = 4'd0;
 
 endmodule

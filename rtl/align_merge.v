@@ -28,7 +28,23 @@ module align_merge (
     output wire          ev_last,
     output reg           event_done,
     output reg           event_dropped,
-    output reg  [63:0]   chip_reason
+    output reg  [63:0]   chip_reason,
+    output reg  [31:0]   chip_kind,
+    output reg  [63:0]   chip_flags,
+    output reg  [511:0]  chip_status,
+
+    // one record per chip and classified event
+    output reg           record_valid,
+    output reg  [3:0]    record_chip,
+    output reg  [3:0]    record_flags,
+    output reg  [3:0]    record_reason,
+    output reg  [1:0]    record_state,
+    output reg           record_cand_valid,
+    output reg  [31:0]   record_offset,
+    output reg  [31:0]   record_cand,
+    output reg  [31:0]   record_status,
+    output reg  [31:0]   record_counter,
+    output reg  [31:0]   record_slot
 );
 
     // snapshot fields of one descriptor
@@ -182,6 +198,7 @@ module align_merge (
 
     // classification pipeline
     reg  [31:0] cls_counter;
+    reg  [31:0] cls_status;
     reg         cls_status_ok;
     reg  [1:0]  cls_kind;
     reg  [3:0]  cls_flags;
@@ -309,6 +326,7 @@ module align_merge (
             event_done     <= 1'b0;
             event_dropped  <= 1'b0;
             chip_reason    <= 64'd0;
+            record_valid   <= 1'b0;
         end else begin
             issue_word    <= 1'b0;
             issue_read    <= 1'b0;
@@ -317,6 +335,7 @@ module align_merge (
             scan_select   <= 16'd0;
             event_done    <= 1'b0;
             event_dropped <= 1'b0;
+            record_valid  <= state == S_CLASSIFY && step == 2'd3;
 
             // heads that vanish while held were flushed by a buffer reset
             lost <= lost | (holding & ~head_valid_q);
@@ -565,6 +584,7 @@ module align_merge (
             case (step)
                 2'd0: begin
                     cls_counter    <= snap_counter;
+                    cls_status     <= snap_status;
                     cls_status_ok  <= (snap_status & 32'hFFFFFFFB) == 32'hC0000000;
                     cls_kind       <= snap_kind;
                     cls_flags      <= snap_flags;
@@ -585,6 +605,28 @@ module align_merge (
                 default: begin
                 end
             endcase
+        end
+    end
+
+    // classification record for the per-chip registers and counters
+    wire cls_aligned_next    = (cls_enabled && !cls_acquiring) || cls_adopt;
+    wire cls_cand_valid_next = cls_enabled && !cls_clear_cand && (cls_new_cand || cls_cand_valid);
+
+    always @(posedge clk_core) begin
+        if (state == S_CLASSIFY && step == 2'd3) begin
+            record_chip       <= chip;
+            record_flags      <= cls_flags;
+            record_reason     <= cls_reason;
+            record_state      <= !cls_enabled ? 2'd2 : {1'b0, cls_aligned_next};
+            record_cand_valid <= cls_cand_valid_next;
+            record_offset     <= !cls_aligned_next ? 32'd0 : cls_adopt ? cls_diff : cls_offset;
+            record_cand       <= !cls_cand_valid_next ? 32'd0 : cls_new_cand ? cls_diff : cls_cand;
+            record_status     <= cls_status;
+            chip_kind[2*chip +: 2]     <= cls_kind;
+            chip_flags[4*chip +: 4]    <= cls_flags;
+            chip_status[32*chip +: 32] <= cls_status;
+            record_counter    <= cls_counter;
+            record_slot       <= event_slot;
         end
     end
 

@@ -185,10 +185,7 @@ module concentrator #(
     wire [511:0] word;
     wire [31:0]  locked;
     wire [31:0]  relock;
-    // phase goes to the per-chip lane status register, which is not built yet
-    /* verilator lint_off UNUSEDSIGNAL */
     wire [63:0]  phase;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     genvar lane_index;
     generate
@@ -219,6 +216,10 @@ module concentrator #(
     wire [15:0]   line_read;
     wire [1023:0] line_data;
     wire [15:0]   above_hwm;
+    wire [15:0]   decoder_tracking;
+    wire [447:0]  window_centres;
+    wire [175:0]  lines_used;
+    wire [127:0]  desc_used;
 
     genvar chip;
     generate
@@ -243,7 +244,9 @@ module concentrator #(
                 .timer_running(timer_running),
                 .clock_switch(clock_switch_event), .local_clock(local_sensor),
                 .frame_start(frame_start), .data_valid(data_valid), .data_word(data_word),
-                .commit(commit), .commit_desc(commit_desc)
+                .commit(commit), .commit_desc(commit_desc),
+                .tracking_state(decoder_tracking[chip]),
+                .window_centres(window_centres[28 * chip +: 28])
             );
 
             reorder_buffer u_buffer (
@@ -251,6 +254,8 @@ module concentrator #(
                 .frame_start(frame_start), .data_valid(data_valid), .data_word(data_word),
                 .commit(commit), .commit_desc(commit_desc),
                 .hwm_lines(hwm_lines), .hwm_desc(hwm_desc),
+                .lines_used(lines_used[11 * chip +: 11]),
+                .desc_used(desc_used[8 * chip +: 8]),
                 .clk_core(clk_core), .rst_core(rst_core),
                 .head_valid(head_valid[chip]),
                 .head_desc(head_desc[128 * chip +: 128]),
@@ -272,6 +277,20 @@ module concentrator #(
     wire        event_done;
     wire        event_dropped;
     wire [63:0] chip_reason;
+    wire [31:0] chip_kind;
+    wire [63:0] chip_flags;
+    wire [511:0] chip_status;
+    wire        record_valid;
+    wire [3:0]  record_chip;
+    wire [3:0]  record_flags;
+    wire [3:0]  record_reason;
+    wire [1:0]  record_state;
+    wire        record_cand_valid;
+    wire [31:0] record_offset;
+    wire [31:0] record_cand;
+    wire [31:0] record_status;
+    wire [31:0] record_counter;
+    wire [31:0] record_slot;
 
     wire [15:0]   head_valid_flagged;
     wire [2047:0] head_desc_flagged;
@@ -293,7 +312,13 @@ module concentrator #(
         .line_addr(line_addr), .line_read(line_read), .line_data(line_data),
         .above_hwm(above_hwm),
         .ev_valid(ev_valid), .ev_ready(ev_ready), .ev_data(ev_data), .ev_last(ev_last),
-        .event_done(event_done), .event_dropped(event_dropped), .chip_reason(chip_reason)
+        .event_done(event_done), .event_dropped(event_dropped), .chip_reason(chip_reason),
+        .chip_kind(chip_kind), .chip_flags(chip_flags), .chip_status(chip_status),
+        .record_valid(record_valid), .record_chip(record_chip),
+        .record_flags(record_flags), .record_reason(record_reason), .record_state(record_state),
+        .record_cand_valid(record_cand_valid), .record_offset(record_offset),
+        .record_cand(record_cand), .record_status(record_status),
+        .record_counter(record_counter), .record_slot(record_slot)
     );
 
     // spill buffer and SDRAM pads
@@ -336,6 +361,9 @@ module concentrator #(
     reg         bus_ack;
     reg  [31:0] bus_rdata;
     reg  [1:0]  bus_status;
+    wire        enable_write;
+    wire [3:0]  enable_chip;
+    wire        enable_value;
 
     rgmii_tx u_rgmii_tx (
         .clk_tx(clk_tx), .clk_tx90(clk_tx90), .rst_tx(rst_tx),
@@ -363,6 +391,8 @@ module concentrator #(
         .pll_l_lock(pll_l_lock), .pll_e_lock(pll_e_lock), .pll_m_lock(pll_m_lock),
         .master_qualified(master_qualified), .local_clock(sensor_clock_local),
         .run(run_core), .chip_enable(chip_enable),
+        .chip_enable_write(enable_write), .chip_enable_chip(enable_chip),
+        .chip_enable_value(enable_value),
         .hwm_lines(hwm_lines_core), .hwm_desc(hwm_desc_core),
         .soft_reset(soft_reset)
     );
@@ -371,12 +401,16 @@ module concentrator #(
     wire        select_counters = (bus_addr[15:9] == 7'b0000_001) || (bus_addr == 16'h0030);
     wire        select_status = (bus_addr == 16'h0031) || (bus_addr == 16'h0032) ||
                                 (bus_addr == 16'h0033);
+    wire        select_chip_regs = (bus_addr[15:8] == 8'h01);
     wire        select_jtag_regs = (bus_addr[15:8] == 8'h04);
     wire        select_jtag_vectors = (bus_addr[15:11] == 5'b00001);
     wire [1:0]  jtag_chain = select_jtag_regs ? bus_addr[7:6] : bus_addr[10:9];
     wire        counters_ack;
     wire [31:0] counters_rdata;
     wire [1:0]  counters_status;
+    wire        chip_regs_ack;
+    wire [31:0] chip_regs_rdata;
+    wire [1:0]  chip_regs_status;
     wire [3:0]  jtag_ack;
     wire [127:0] jtag_rdata;
     wire [7:0]  jtag_status;
@@ -387,7 +421,7 @@ module concentrator #(
             unmapped_ack <= 1'b0;
         else
             unmapped_ack <= bus_req && !select_counters && !select_jtag_regs &&
-                            !select_jtag_vectors && !select_status;
+                            !select_jtag_vectors && !select_status && !select_chip_regs;
     end
 
     // RESET_STATUS, SLOT_NUMBER and SPILL_USED
@@ -421,9 +455,11 @@ module concentrator #(
 
     integer chain_index;
     always @(*) begin
-        bus_ack = counters_ack | unmapped_ack | status_ack;
-        bus_rdata = counters_ack ? counters_rdata : status_ack ? status_rdata : 32'd0;
-        bus_status = counters_ack ? counters_status : status_ack ? status_status : 2'd1;
+        bus_ack = counters_ack | unmapped_ack | status_ack | chip_regs_ack;
+        bus_rdata = counters_ack ? counters_rdata : status_ack ? status_rdata :
+                    chip_regs_ack ? chip_regs_rdata : 32'd0;
+        bus_status = counters_ack ? counters_status : status_ack ? status_status :
+                     chip_regs_ack ? chip_regs_status : 2'd1;
         for (chain_index = 0; chain_index < 4; chain_index = chain_index + 1) begin
             if (jtag_ack[chain_index]) begin
                 bus_ack = 1'b1;
@@ -432,6 +468,25 @@ module concentrator #(
             end
         end
     end
+
+    // per-chip registers
+    chip_regs u_chip_regs (
+        .clk_core(clk_core), .rst_core(rst_core), .rst_core_power(rst_core_por),
+        .clk_sensor(clk_sensor), .rst_sensor_power(rst_sensor_por),
+        .sensor_in_reset(resets_core[0]),
+        .bus_req(bus_req && select_chip_regs), .bus_write(bus_write),
+        .bus_index(bus_addr[7:0]), .bus_wdata_bit(bus_wdata[0]),
+        .bus_ack(chip_regs_ack), .bus_rdata(chip_regs_rdata), .bus_status(chip_regs_status),
+        .record_valid(record_valid), .record_chip(record_chip), .record_state(record_state),
+        .record_cand_valid(record_cand_valid), .record_reason(record_reason),
+        .record_flags(record_flags), .record_offset(record_offset), .record_cand(record_cand),
+        .record_status(record_status), .record_counter(record_counter),
+        .record_slot(record_slot),
+        .chip_enable(chip_enable), .enable_write(enable_write), .enable_chip(enable_chip),
+        .enable_value(enable_value),
+        .lane_locked(locked), .lane_phase(phase), .decoder_tracking(decoder_tracking),
+        .window_centres(window_centres), .lines_used(lines_used), .desc_used(desc_used)
+    );
 
     // JTAG masters
     genvar chain;
@@ -474,8 +529,8 @@ module concentrator #(
     counters u_counters (
         .clk(clk_core), .rst(rst_core),
         .event_valid(event_done | event_dropped), .event_emitted(event_done),
-        .event_reasons(chip_reason), .event_kinds(32'd0), .event_flags(64'd0),
-        .event_status(512'd0), .spill_used((24'd1 << SPILL_RING_BITS) - spill_free),
+        .event_reasons(chip_reason), .event_kinds(chip_kind), .event_flags(chip_flags),
+        .event_status(chip_status), .spill_used((24'd1 << SPILL_RING_BITS) - spill_free),
         .global_pulse({12'd0, switch_core, datagram_core, event_dropped, event_done}),
         .bus_req(bus_req && select_counters), .bus_write(bus_write),
         .bus_snapshot_window(bus_addr[15:9] == 7'b0000_001),

@@ -106,9 +106,10 @@ module counters (
         item_hit = 1'b0;
         item_counter = K_FRAMES;
         if (scan_item == 5'd0) begin
-            item_hit = (chip_kind != 2'd3);
+            // kind 3 counts as Missing, as the controller treats it
+            item_hit = 1'b1;
             item_counter = (chip_kind == 2'd1) ? K_TRUNCATED :
-                           (chip_kind == 2'd2) ? K_MISSING : K_FRAMES;
+                           chip_kind[1] ? K_MISSING : K_FRAMES;
         end else if (scan_item <= 5'd16) begin
             item_hit = (chip_kind == 2'd0) && chip_status[scan_item - 1'b1];
             item_counter = K_STATUS_BASE + scan_item - 1'b1;

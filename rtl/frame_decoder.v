@@ -36,7 +36,9 @@ module frame_decoder #(
     output reg          data_valid,
     output reg  [15:0]  data_word,
     output reg          commit,
-    output reg  [127:0] commit_desc
+    output reg  [127:0] commit_desc,
+    output wire         tracking_state,
+    output wire [27:0]  window_centres
 );
 
     localparam [15:0] TRAILER = 16'h8001;
@@ -156,7 +158,8 @@ module frame_decoder #(
         .found(found[0]), .found_new(found_new[0]), .found_length(found_length[9:0]),
         .found_index(found_index[3:0]), .found_age(found_age[7:0]), .found_stale(found_stale[0]), .found_slot(found_slot),
         .centre_here(centre_here[0]), .centre_from_found(centre_from_found),
-        .window_open(window_open[0]), .window_last(window_last[0]));
+        .window_open(window_open[0]), .window_last(window_last[0]),
+        .window_centre(window_centres[13:0]));
 
     // A frame belongs to the slot of its D0 header, so D1's slot stamp is
     // left unconnected.
@@ -168,7 +171,8 @@ module frame_decoder #(
         .found(found[1]), .found_new(found_new[1]), .found_length(found_length[19:10]),
         .found_index(found_index[7:4]), .found_age(found_age[15:8]), .found_stale(found_stale[1]), .found_slot(),
         .centre_here(centre_here[1]), .centre_from_found(centre_from_found),
-        .window_open(window_open[1]), .window_last(window_last[1]));
+        .window_open(window_open[1]), .window_last(window_last[1]),
+        .window_centre(window_centres[27:14]));
     /* verilator lint_on PINCONNECTEMPTY */
 
     // decision stage: the words of the previous cycle, their ring places and
@@ -236,6 +240,7 @@ module frame_decoder #(
     wire       ages_close = age_gap[8] ? age_gap[7:0] >= 8'd128 : age_gap[7:0] <= 8'd128;
     wire [7:0] age_older = age_gap[8] ? age1 : age0;
     reg        tracking;
+    assign tracking_state = tracking;
     reg        acquired_open;
     reg        round_active;
 

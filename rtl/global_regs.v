@@ -29,6 +29,9 @@ module global_regs (
 
     output reg         run,
     output reg  [15:0] chip_enable,
+    input  wire        enable_write,
+    input  wire [3:0]  enable_chip,
+    input  wire        enable_value,
     output reg  [10:0] hwm_lines,
     output reg  [6:0]  hwm_desc,
 
@@ -157,8 +160,11 @@ module global_regs (
             host_mac_lo   <= 32'hFFFFFFFF;
             host_ip_reg   <= 32'hC0A80A01;
             host_port_reg <= 16'h1388;
-        end else if (do_write) begin
-            case (bus_addr)
+        end else begin
+            // per-chip ENABLE, the same bits as CHIP_ENABLE
+            if (enable_write)
+                chip_enable[enable_chip] <= enable_value;
+            if (do_write) case (bus_addr)
                 8'h02: scratch       <= bus_wdata;
                 8'h05: run           <= bus_wdata[0];
                 8'h06: chip_enable   <= bus_wdata[15:0];

@@ -43,6 +43,9 @@ module net_top (
     input  wire        local_clock,
     output wire        run,
     output wire [15:0] chip_enable,
+    input  wire        chip_enable_write,
+    input  wire [3:0]  chip_enable_chip,
+    input  wire        chip_enable_value,
     output wire [10:0] hwm_lines,
     output wire [6:0]  hwm_desc,
     output wire [4:0]  soft_reset
@@ -233,6 +236,8 @@ module net_top (
         .count_ip_error(core_counts[2]), .count_length_error(core_counts[3]),
         .count_dropped(core_counts[4]),
         .run(run), .chip_enable(chip_enable), .hwm_lines(hwm_lines), .hwm_desc(hwm_desc),
+        .enable_write(chip_enable_write), .enable_chip(chip_enable_chip),
+        .enable_value(chip_enable_value),
         .soft_reset_pending(reset_pending), .soft_reset_release(reset_release),
         .soft_reset(soft_reset),
         .dev_mac(dev_mac), .dev_ip(dev_ip), .ctrl_port(ctrl_port), .data_port(data_port),

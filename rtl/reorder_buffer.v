@@ -22,6 +22,8 @@ module reorder_buffer (
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire [10:0]  hwm_lines,
     input  wire [6:0]   hwm_desc,
+    output reg  [10:0]  lines_used,
+    output reg  [7:0]   desc_used,
 
     input  wire         clk_core,
     input  wire         rst_core,
@@ -101,7 +103,6 @@ module reorder_buffer (
     // ring state
     wire        desc_ring_full = (write_index[7] != freed_index[7]) &&
                                  (write_index[6:0] == freed_index[6:0]);
-    reg  [10:0] lines_used;
     wire [10:0] line_span = write_line[10:0] - free_line[10:0];
 
     // commit
@@ -294,7 +295,6 @@ module reorder_buffer (
     end
 
     // high-water mark
-    reg  [7:0]  desc_used;
     reg         above_write;
 
     always @(posedge clk_sensor or posedge rst_write) begin

@@ -33,7 +33,8 @@ module rx_decoder_lane #(
     input  wire        centre_here,
     input  wire        centre_from_found,
     output wire        window_open,
-    output wire        window_last
+    output wire        window_last,
+    output wire [13:0] window_centre
 );
 
     localparam [15:0] HEADER = 16'h5555;
@@ -166,5 +167,6 @@ module rx_decoder_lane #(
 
     assign window_open = window_open_q;
     assign window_last = window_last_q;
+    assign window_centre = centre;
 
 endmodule

@@ -277,7 +277,21 @@ event_done        One pulse when the last word of an emitted event is taken
 event_dropped     One pulse at the decision for an event dropped by the
                   emit-or-drop rule, with its reasons on chip_reason
 chip_reason       Reason of chip c in bits 4c+3:4c, valid with either pulse
+chip_kind,        Kind (2 bits), flags 5:2 (4 bits) and status word (32
+chip_flags,       bits) of chip c's classified descriptor at 2c, 4c and 32c.
+chip_status       Each chip's part is written as it is classified, so all
+                  three are complete from the judge step and hold until the
+                  next classification, which is after either pulse
+record_*          One record per chip as it is classified, with
+                  ``record_valid`` for one cycle after its fourth step: chip,
+                  flags, reason, state (0 acquiring, 1 aligned, 2 disabled),
+                  candidate valid, offset (0 unless aligned), candidate (0
+                  unless valid), status word, counter and the event's slot
 ================  ==========================================================
+
+The records feed the per-chip registers, and chip_kind, chip_flags and
+chip_status feed the counters. All of them are registered from the
+classification's own registers and load no path of the controller.
 
 Heads released by the slot selection give no pulse. The counters count every
 classified event from these pulses, and a slot that was never classified shows

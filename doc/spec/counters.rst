@@ -21,9 +21,11 @@ difference between two snapshots. Bits 35:32 of every entry are zero.
 =========  ==================================  ==========================================
 Item       Counter                             Counted when a classified descriptor
 =========  ==================================  ==========================================
-0          Frames                              is a Frame
-1          Truncated frames                    is Truncated
-2          Missing frames                      is Missing
+0          Frames                              is a Frame (kind 0)
+1          Truncated frames                    is Truncated (kind 1)
+2          Missing frames                      is Missing (kind 2, or kind 3,
+                                               which the controller also takes
+                                               as Missing)
 3 to 18    Frames with status bit 0 to 15 set  is a Frame with status bit item - 3 set
            (one counter per error class)
 19         Resynchronizations                  has ``relocked`` set
@@ -54,16 +56,19 @@ field upgrade.
 Sources
 -------
 
-Every per-chip count comes from the alignment controller, in clk_core. With
-each classified event it hands over an event record with the kind, flags,
-status word and reason of all 16 chips. The descriptors have already crossed
-from clk_sensor inside the reorder buffers, so no per-chip count crosses a
-clock domain on its own.
+Every per-chip count comes from the alignment controller, in clk_core. As it
+classifies each chip it writes the descriptor's kind, flags and status word
+and the chip's reason into an event record of all 16 chips, and it hands the
+record over with the ``event_done`` or ``event_dropped`` pulse of that event.
+The record stays unchanged until the next classification, which starts at
+least 30 cycles after the pulse, and the engine copies it in the cycle after
+the pulse. The descriptors have already crossed from clk_sensor inside the
+reorder buffers, so no per-chip count crosses a clock domain on its own.
 
 The global counts arrive as single pulses in clk_core. Datagrams sent cross
 from clk_tx, and clock switches from clk_lo, through toggle synchronizers.
-Each pulse source has a pending bit that holds one pulse until the engine
-takes it. The high-water mark is updated once per emitted event from the
+Each pulse source has a pending count that holds up to 15 pulses until the
+engine takes them. The high-water mark is updated once per emitted event from the
 spill buffer's free space.
 
 Engine
@@ -81,8 +86,9 @@ short configuration and a tenth of the full one. The controller can classify
 events faster than one per slot when it drops a backlog, so an event record
 that arrives while the scanner is busy must wait for it and must never
 overwrite the record being scanned. If an increment or a global pulse is ever
-lost, because the queue is full or a pulse arrives while the previous one
-from the same source is still pending, the sticky overflow bit in
+lost, because the queue is full, a record arrives while another one is
+already waiting, or a pulse arrives while 15 from the same source are still
+pending, the sticky overflow bit in
 COUNTER_CONTROL is set. A test must see that bit stay clear.
 
 Snapshot

@@ -81,5 +81,15 @@ else
     result 1 "align_array build"
 fi
 
+# per-chip register window
+if iverilog -g2005 -o "$out/tb_chip_regs.vvp" "$here/tb_chip_regs.v" "$root/rtl/chip_regs.v" \
+        "$root/rtl/sync_bits.v" > "$out/tb_chip_regs.build.log" 2>&1; then
+    vvp -n "$out/tb_chip_regs.vvp" > "$out/tb_chip_regs.log" 2>&1
+    grep -q "^PASS tb_chip_regs" "$out/tb_chip_regs.log"
+    result $? chip_regs
+else
+    result 1 "chip_regs build"
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]
