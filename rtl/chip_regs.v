@@ -243,33 +243,47 @@ module chip_regs #(
         end
     end
 
-    // chip words: lines, descriptors, centres, tracking, phases, locks
-    wire [53:0] chip_word [0:15];
+    // One-hot selects per chip and word, so that each chip's word is its
+    // source bits ANDed with a select and the chips meet in a plain OR. The
+    // centres are selected only while the decoder tracks.
+    reg [15:0] take_lane;
+    reg [15:0] take_centres;
+    reg [15:0] take_buffer;
+    integer    chip_index;
+
+    always @(posedge clk_sensor) begin
+        for (chip_index = 0; chip_index < 16; chip_index = chip_index + 1) begin
+            take_lane[chip_index]    <= select_chip == chip_index[3:0] && select_word == 2'd0;
+            take_centres[chip_index] <= select_chip == chip_index[3:0] && select_word == 2'd1 &&
+                                        decoder_tracking[chip_index];
+            take_buffer[chip_index]  <= select_chip == chip_index[3:0] && select_word == 2'd2;
+        end
+    end
+
+    wire [511:0] chip_term;
     genvar c;
     generate
-        for (c = 0; c < 16; c = c + 1) begin : g_word
-            assign chip_word[c] = {lines_used[11*c +: 11], desc_used[8*c +: 8],
-                                   window_centres[28*c +: 28], decoder_tracking[c],
-                                   lane_phase[4*c+2 +: 2], lane_phase[4*c +: 2],
-                                   lane_locked[2*c+1], lane_locked[2*c]};
+        for (c = 0; c < 16; c = c + 1) begin : g_term
+            assign chip_term[32*c +: 32] =
+                ({23'd0, decoder_tracking[c], 2'd0, lane_phase[4*c+2 +: 2], lane_phase[4*c +: 2],
+                  lane_locked[2*c+1], lane_locked[2*c]} & {32{take_lane[c]}}) |
+                ({2'd0, window_centres[28*c+14 +: 14], 2'd0, window_centres[28*c +: 14]} &
+                 {32{take_centres[c]}}) |
+                ({8'd0, desc_used[8*c +: 8], 5'd0, lines_used[11*c +: 11]} & {32{take_buffer[c]}});
         end
     endgenerate
 
-    reg [53:0] quad [0:3];
-    reg [53:0] picked;
-    integer    group;
+    // pairs of chips, then all eight pairs
+    reg [255:0] pair;
+    integer     pair_index;
 
     always @(posedge clk_sensor) begin
-        for (group = 0; group < 4; group = group + 1)
-            quad[group] <= chip_word[4 * group + {30'd0, select_chip[1:0]}];
-        picked <= quad[select_chip[3:2]];
-        if (answer_due) begin
-            case (select_word)
-                2'd0:    answer <= {23'd0, picked[6], 2'd0, picked[5:4], picked[3:2], picked[1:0]};
-                2'd1:    answer <= picked[6] ? {2'd0, picked[34:21], 2'd0, picked[20:7]} : 32'd0;
-                default: answer <= {8'd0, picked[42:35], 5'd0, picked[53:43]};
-            endcase
-        end
+        for (pair_index = 0; pair_index < 8; pair_index = pair_index + 1)
+            pair[32*pair_index +: 32] <= chip_term[64*pair_index +: 32] |
+                                         chip_term[64*pair_index+32 +: 32];
+        if (answer_due)
+            answer <= pair[31:0] | pair[63:32] | pair[95:64] | pair[127:96] |
+                      pair[159:128] | pair[191:160] | pair[223:192] | pair[255:224];
     end
 
 endmodule
