@@ -68,6 +68,8 @@ line_addr[10:0]        in   clk_core    Data line to read
 line_read              in   clk_core    Read strobe
 line_data[63:0]        out  clk_core    Two cycles after line_read
 above_hwm              out  clk_core    Synchronized level
+lines_used[10:0],      out  clk_sensor  Lines and descriptors in use, as
+desc_used[7:0]                          the high-water mark compares them
 =====================  ===  ==========  ===================================
 
 align_merge (one)
@@ -89,6 +91,11 @@ event_done             out  Pulse per emitted event
 event_dropped          out  Pulse per event dropped by the emit-or-drop rule
 chip_reason[63:0]      out  4-bit reason per chip, valid with
                             event_done or event_dropped
+chip_kind[31:0],       out  Kind, flags 5:2 and status word of each
+chip_flags[63:0],           chip's classified descriptor, valid with
+chip_status[511:0]          event_done or event_dropped
+record_*               out  One record per chip as it is classified,
+                            for the per-chip registers
 =====================  ===  ===========================================
 
 spill_buffer (one)
