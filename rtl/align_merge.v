@@ -622,13 +622,23 @@ module align_merge (
             record_offset     <= !cls_aligned_next ? 32'd0 : cls_adopt ? cls_diff : cls_offset;
             record_cand       <= !cls_cand_valid_next ? 32'd0 : cls_new_cand ? cls_diff : cls_cand;
             record_status     <= cls_status;
-            chip_kind[2*chip +: 2]     <= cls_kind;
-            chip_flags[4*chip +: 4]    <= cls_flags;
-            chip_status[32*chip +: 32] <= cls_status;
             record_counter    <= cls_counter;
             record_slot       <= event_slot;
         end
     end
+
+    // event record for the counters, one enable per chip
+    generate
+        for (c = 0; c < 16; c = c + 1) begin : g_event_record
+            always @(posedge clk_core) begin
+                if (state == S_CLASSIFY && step == 2'd3 && chip == c) begin
+                    chip_kind[2*c +: 2]     <= cls_kind;
+                    chip_flags[4*c +: 4]    <= cls_flags;
+                    chip_status[32*c +: 32] <= cls_status;
+                end
+            end
+        end
+    endgenerate
 
     // ------------------------------------------------------------------
     // request paths, two registers to every buffer
