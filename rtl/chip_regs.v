@@ -38,8 +38,7 @@ module chip_regs #(
 
     // ENABLE, stored in the global registers
     input  wire [15:0]   chip_enable,
-    output reg           enable_write,
-    output reg  [3:0]    enable_chip,
+    output reg  [15:0]   enable_write,
     output reg           enable_value,
 
     // live state in clk_sensor
@@ -164,8 +163,7 @@ module chip_regs #(
             bus_ack      <= 1'b0;
             bus_rdata    <= 32'd0;
             bus_status   <= STATUS_OK;
-            enable_write <= 1'b0;
-            enable_chip  <= 4'd0;
+            enable_write <= 16'd0;
             enable_value <= 1'b0;
             waiting      <= 1'b0;
             started      <= 1'b0;
@@ -174,7 +172,7 @@ module chip_regs #(
             pending_word <= 2'd0;
         end else begin
             bus_ack      <= 1'b0;
-            enable_write <= 1'b0;
+            enable_write <= 16'd0;
 
             if (read_q) begin
                 bus_rdata  <= 32'd0;
@@ -186,8 +184,7 @@ module chip_regs #(
                 end else if (offset_r == 4'd9) begin
                     bus_rdata    <= {31'd0, write_r ? wbit_r : chip_enable[chip_r]};
                     bus_status   <= STATUS_OK;
-                    enable_write <= write_r;
-                    enable_chip  <= chip_r;
+                    enable_write <= {15'd0, write_r} << chip_r;
                     enable_value <= wbit_r;
                 end else if (sensor_word && (write_r || sensor_in_reset)) begin
                     bus_status <= sensor_in_reset ? STATUS_RESET : STATUS_RO;

@@ -361,8 +361,7 @@ module concentrator #(
     reg         bus_ack;
     reg  [31:0] bus_rdata;
     reg  [1:0]  bus_status;
-    wire        enable_write;
-    wire [3:0]  enable_chip;
+    wire [15:0] enable_write;
     wire        enable_value;
 
     rgmii_tx u_rgmii_tx (
@@ -391,8 +390,7 @@ module concentrator #(
         .pll_l_lock(pll_l_lock), .pll_e_lock(pll_e_lock), .pll_m_lock(pll_m_lock),
         .master_qualified(master_qualified), .local_clock(sensor_clock_local),
         .run(run_core), .chip_enable(chip_enable),
-        .chip_enable_write(enable_write), .chip_enable_chip(enable_chip),
-        .chip_enable_value(enable_value),
+        .chip_enable_write(enable_write), .chip_enable_value(enable_value),
         .hwm_lines(hwm_lines_core), .hwm_desc(hwm_desc_core),
         .soft_reset(soft_reset)
     );
@@ -482,8 +480,7 @@ module concentrator #(
         .record_flags(record_flags), .record_offset(record_offset), .record_cand(record_cand),
         .record_status(record_status), .record_counter(record_counter),
         .record_slot(record_slot),
-        .chip_enable(chip_enable), .enable_write(enable_write), .enable_chip(enable_chip),
-        .enable_value(enable_value),
+        .chip_enable(chip_enable), .enable_write(enable_write), .enable_value(enable_value),
         .lane_locked(locked), .lane_phase(phase), .decoder_tracking(decoder_tracking),
         .window_centres(window_centres), .lines_used(lines_used), .desc_used(desc_used)
     );

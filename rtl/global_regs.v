@@ -29,8 +29,7 @@ module global_regs (
 
     output reg         run,
     output reg  [15:0] chip_enable,
-    input  wire        enable_write,
-    input  wire [3:0]  enable_chip,
+    input  wire [15:0] enable_write,
     input  wire        enable_value,
     output reg  [10:0] hwm_lines,
     output reg  [6:0]  hwm_desc,
@@ -127,6 +126,7 @@ module global_regs (
     end
 
     wire do_write = bus_req && bus_write && writable;
+    integer chip;
 
     // bus response, one cycle after the request
     always @(posedge clk_core or posedge rst_core_power) begin
@@ -162,8 +162,9 @@ module global_regs (
             host_port_reg <= 16'h1388;
         end else begin
             // per-chip ENABLE, the same bits as CHIP_ENABLE
-            if (enable_write)
-                chip_enable[enable_chip] <= enable_value;
+            for (chip = 0; chip < 16; chip = chip + 1)
+                if (enable_write[chip])
+                    chip_enable[chip] <= enable_value;
             if (do_write) case (bus_addr)
                 8'h02: scratch       <= bus_wdata;
                 8'h05: run           <= bus_wdata[0];

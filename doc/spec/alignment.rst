@@ -423,12 +423,15 @@ takes four LUTs for storage and two for its write port).
 Unit              LUT4   CCU2C  DPR16X4   LUT places  FF     EBR
 ================  =====  =====  ========  ==========  =====  =====
 reorder_buffer    367    48     24        607         604    9
-align_merge       2,198  152    82        2,994       6,144  0
+align_merge       2,307  151    82        3,101       6,959  0
 ================  =====  =====  ========  ==========  =====  =====
 
 Most of the merge's flip-flops are the two return trees (16 x 124 and 16 x 64
 capture bits), which cost no LUTs because the capture clears through the
-flip-flop's own reset.
+flip-flop's own reset. The chip records for the counters and the per-chip
+registers add 815 flip-flops and 97 LUT4 to the figures without them (2,210
+LUT4, 6,144 FF), because every chip's part loads through its own clock
+enable.
 
 The run record of the out-of-context timing lists the totals and the timing.
 

@@ -35,8 +35,7 @@ module tb_chip_regs;
     reg  [31:0] record_slot = 32'd0;
 
     reg  [15:0] chip_enable = 16'hFFFF;
-    wire        enable_write;
-    wire [3:0]  enable_chip;
+    wire [15:0] enable_write;
     wire        enable_value;
 
     reg  [31:0]  lane_locked = 32'd0;
@@ -58,15 +57,16 @@ module tb_chip_regs;
         .record_flags(record_flags), .record_offset(record_offset), .record_cand(record_cand),
         .record_status(record_status), .record_counter(record_counter),
         .record_slot(record_slot),
-        .chip_enable(chip_enable), .enable_write(enable_write), .enable_chip(enable_chip),
-        .enable_value(enable_value),
+        .chip_enable(chip_enable), .enable_write(enable_write), .enable_value(enable_value),
         .lane_locked(lane_locked), .lane_phase(lane_phase), .decoder_tracking(decoder_tracking),
         .window_centres(window_centres), .lines_used(lines_used), .desc_used(desc_used));
 
     // global register storage of the enables
+    integer bit_index;
     always @(posedge clk_core)
-        if (enable_write)
-            chip_enable[enable_chip] <= enable_value;
+        for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1)
+            if (enable_write[bit_index])
+                chip_enable[bit_index] <= enable_value;
 
     integer errors = 0;
     integer checks = 0;
