@@ -1,5 +1,37 @@
 # Out-of-context timing of every unit, one run
 
+## Per-chip registers, RTL of commit a9d0d8b
+
+The units that the per-chip registers touch, each run alone with the
+`run_unit` commands of flow/ooc.sh (seed 1, same targets), not through
+`make ooc`. lane_rx and spill_buffer did not change and were not run again.
+chip_regs (the register window with its clk_sensor handshake) and counters are
+not units of flow/ooc.sh; they were run the same way, counters with its one
+clock named clk.
+
+| Unit | TRELLIS_COMB | DP16KD | Clock | Target MHz | Achieved MHz |
+|---|---|---|---|---|---|
+| frame_decoder | 950 | 0 | clk_sensor | 107.01 | 137.70 |
+| align_array (16 reorder buffers and the merge) | 13,559 | 144 | clk_core | 107.01 | 126.82 |
+| | | | clk_sensor | 107.01 | 119.37 |
+| net_top | 4,398 | 5 | clk_rx | 167.00 | 173.07 |
+| | | | clk_tx | 167.00 | 181.65 |
+| | | | clk_core | 107.01 | 141.24 |
+| chip_regs | 1,316 | 0 | clk_core | 107.01 | 208.99 |
+| | | | clk_sensor | 107.01 | 375.52 |
+| counters | 905 | 2 | clk | 107.01 | 120.54 |
+
+The first net_top run, with the ENABLE write decoded inside global_regs,
+missed two clocks on paths in the packetizer that the change did not touch
+(clk_tx 158.00 MHz, clk_rx 165.23 MHz, 4,463 TRELLIS_COMB). The same commands
+on the unchanged network RTL gave the figures of the run below (187.90,
+173.82, 124.07 MHz), so the miss came from the new placement; with the decode
+moved into chip_regs the unit meets every clock. The frame decoder and the
+alignment block were run on commit c10e8e4, whose files for these units are
+those of a9d0d8b. The counters unit, 120.5 MHz, has the least margin of the
+new logic: its scanner picks a chip's status bit through a 16-chip mux in one
+cycle.
+
 ## RTL of commit 6908af7
 
 `make ooc` on the RTL of commit 6908af7, seed 1, the five units side by side
