@@ -277,7 +277,21 @@ event_done        One pulse when the last word of an emitted event is taken
 event_dropped     One pulse at the decision for an event dropped by the
                   emit-or-drop rule, with its reasons on chip_reason
 chip_reason       Reason of chip c in bits 4c+3:4c, valid with either pulse
+chip_kind,        Kind (2 bits), flags 5:2 (4 bits) and status word (32
+chip_flags,       bits) of chip c's classified descriptor at 2c, 4c and 32c.
+chip_status       Each chip's part is written as it is classified, so all
+                  three are complete from the judge step and hold until the
+                  next classification, which is after either pulse
+record_*          One record per chip as it is classified, with
+                  ``record_valid`` for one cycle after its fourth step: chip,
+                  flags, reason, state (0 acquiring, 1 aligned, 2 disabled),
+                  candidate valid, offset (0 unless aligned), candidate (0
+                  unless valid), status word, counter and the event's slot
 ================  ==========================================================
+
+The records feed the per-chip registers, and chip_kind, chip_flags and
+chip_status feed the counters. All of them are registered from the
+classification's own registers and load no path of the controller.
 
 Heads released by the slot selection give no pulse. The counters count every
 classified event from these pulses, and a slot that was never classified shows
@@ -409,12 +423,15 @@ takes four LUTs for storage and two for its write port).
 Unit              LUT4   CCU2C  DPR16X4   LUT places  FF     EBR
 ================  =====  =====  ========  ==========  =====  =====
 reorder_buffer    367    48     24        607         604    9
-align_merge       2,198  152    82        2,994       6,144  0
+align_merge       2,307  151    82        3,101       6,959  0
 ================  =====  =====  ========  ==========  =====  =====
 
 Most of the merge's flip-flops are the two return trees (16 x 124 and 16 x 64
 capture bits), which cost no LUTs because the capture clears through the
-flip-flop's own reset.
+flip-flop's own reset. The chip records for the counters and the per-chip
+registers add 815 flip-flops and 97 LUT4 to the figures without them (2,210
+LUT4, 6,144 FF), because every chip's part loads through its own clock
+enable.
 
 The run record of the out-of-context timing lists the totals and the timing.
 
