@@ -6,7 +6,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.v))
 DEVICE := --85k --package CABGA381 --speed 8
 SEED ?= 1
-CASES ?= basic gaps alias faults master_loss master_slow_lock overload resets registers reset_regs
+CASES ?= basic gaps alias faults master_loss master_slow_lock overload resets registers reset_regs chip_registers
 
 .PHONY: ci lint pinplan model-test unit cosim sim sim-full synth pack pnr pnr-seeds model ooc mutate results clean
 

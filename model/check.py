@@ -8,6 +8,7 @@ from .config import CaseError, load_case
 from .event import from_bytes, parse_event, read_expected, set_drop_count
 from .expect import expectation_failures
 from .net import PIECE_BYTES, parse_fragment, parse_frame, udp_frame
+from .regs import HEADER, OPERATION, counter_totals, tighten_counters
 from .run import simulate
 
 SHOWN_PER_CHECK = 20
@@ -208,6 +209,7 @@ def check_replies(report, case, result, frames):
             register_index += 1
         if report.check("register reply", matched is not None,
                         f"reply at {time_ps} ps does not equal the model's reply to request {start}"):
+            check_operations(report, registers[matched], fields["payload"], time_ps)
             register_index = matched + 1
         else:
             register_index = start + 1
@@ -215,6 +217,41 @@ def check_replies(report, case, result, frames):
         report.check("register reply count", register_index >= len(registers),
                      f"{len(registers) - register_index} register replies never arrived")
         report.check("ARP reply count", arp_index >= len(arps), f"{len(arps) - arp_index} ARP replies never arrived")
+
+
+def reply_operations(payload):
+    count = (len(payload) - HEADER.size) // OPERATION.size
+    return [OPERATION.unpack_from(payload, HEADER.size + index * OPERATION.size) for index in range(count)]
+
+
+def check_operations(report, request, payload, time_ps):
+    """The per-chip register and counter reads, one by one, against their predicted values."""
+    for op, (_, _, status, data) in zip(request.reply.operations, reply_operations(payload)):
+        if op.check == "register reply":
+            continue
+        report.check(op.check, op.accepts(status, data),
+                     f"{op.label} at {op.address:#06x} ({'write' if op.opcode else 'read'}, request at "
+                     f"{request.at_ns} ns, reply at {time_ps} ps): status {status}, {data:#x}; expected "
+                     f"{op.expected_text()}")
+
+
+def check_counter_totals(report, result, frames):
+    """Sums that every snapshot must meet, from the replies to the final reads."""
+    final = {(request.reply.session, request.reply.sequence): request for request in result.requests
+             if request.final and request.reply is not None}
+    if not final:
+        return
+    values = {}
+    for _, _, fields in frames:
+        if fields["kind"] != "udp" or len(fields["payload"]) < HEADER.size:
+            continue
+        _, _, _, session, sequence = HEADER.unpack_from(fields["payload"])
+        if (session, sequence) in final:
+            for address, opcode, status, data in reply_operations(fields["payload"]):
+                if opcode == 0 and status == 0:
+                    values[address] = data
+    for ok, message in counter_totals(values):
+        report.check("counter totals", ok, message)
 
 
 def reply_matches(frame, fields, request):
@@ -272,6 +309,7 @@ def main(argv):
     data, _ = split_capture(report, result, capture)
     events = check_data(report, case, result, data)
     reasons = check_events(report, case, result, events)
+    tighten_counters(result, data, events)
     for failure in expectation_failures(case["expect"], reasons, case["slots"]):
         report.check("expect", False, failure)
     if case["expect"]:
@@ -284,6 +322,7 @@ def main(argv):
         except ValueError as error:
             report.check("reply frame", False, f"reply at {time_ps} ps: {error}")
     check_replies(report, case, result, reply_frames)
+    check_counter_totals(report, result, reply_frames)
     return report.finish()
 
 

@@ -14,6 +14,7 @@ from .run import simulate
 WIRE_NS_PER_BYTE = 8
 FRAME_OVERHEAD = 8 + 12 + 14 + 20 + 8 + 16 + 4
 DRAIN_NS = 50_000
+REPLY_WAIT_NS = 50_000
 
 
 def run_length_ns(result):
@@ -23,7 +24,9 @@ def run_length_ns(result):
         size = 8 * len(words)
         pieces = -(-size // 1456)
         wire += (size + pieces * FRAME_OVERHEAD) * WIRE_NS_PER_BYTE
-    return int((result.case["slots"] + 2) * config.slot_ns + wire + DRAIN_NS)
+    length = int((result.case["slots"] + 2) * config.slot_ns + wire + DRAIN_NS)
+    final = [request.at_ns for request in result.requests if request.final]
+    return max([length] + [int(at_ns + REPLY_WAIT_NS) for at_ns in final])
 
 
 def harness_json(result):
@@ -87,7 +90,41 @@ def main(argv):
         print(f"slot {slot:5d}  reasons {reasons}  words {len(result.events[slot])}")
     if result.dont_care:
         print(f"slots left unchecked around resets: {sorted(result.dont_care)}")
+    for line in prediction_summary(result):
+        print(line)
     return 0
+
+
+def prediction_summary(result):
+    """How exactly the per-chip and counter reads are predicted."""
+    counts = {}
+    for request in result.requests:
+        if request.kind != "register":
+            continue
+        for op in request.reply.operations:
+            if op.check == "register reply":
+                continue
+            if op.status_mask == 0 and op.data_mask == 0:
+                kind = "not compared"
+            elif op.fields is not None and op.fields[0] != op.fields[1] or op.low is not None and op.low != op.high:
+                kind = "range"
+            elif op.allowed is not None:
+                kind = "several values"
+            elif op.data_mask == 0:
+                kind = "status only"
+            elif op.data_mask != 0xFFFFFFFF:
+                kind = "under a mask"
+            else:
+                kind = "exact"
+            counts.setdefault(op.check, {}).setdefault(kind, 0)
+            counts[op.check][kind] += 1
+    lines = []
+    for check, kinds in sorted(counts.items()):
+        lines.append(f"{check} reads: " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
+    if result.view.stop_ns is not None:
+        lines.append(f"RUN cleared at {result.view.stop_ns:.0f} ns, events counted up to "
+                     f"{max(r.slot for r in result.view.records if r.ns < result.view.stop_ns)}")
+    return lines
 
 
 if __name__ == "__main__":

@@ -4,16 +4,30 @@ import math
 from dataclasses import dataclass, field
 
 from . import chip as chipgen
-from .align import AlignmentController
+from .align import DATA, DISABLED, MISMATCH, AlignmentController
 from .config import (CASE_CLIENT, CHIPS, CLASSIFY_LATENCY, CLOCK_MARGIN_NS, CLOCK_SWITCH_NS, CONFIGS, CYCLE_NS,
                      EDGE_MARGIN, REGISTER_LATENCY_NS, REGISTER_MARGIN_NS, RX_LATENCY, CaseError)
 from .event import Block, event_words
-from .net import Addresses, arp_reply, arp_request, parse_ip, parse_mac, reply_frame, request_frame
+from .net import PIECE_BYTES, Addresses, arp_reply, arp_request, parse_ip, parse_mac, reply_frame, request_frame
 from .receive import Decoder, LaneReceiver
-from .regs import GLOBALS, Protocol, request_payload
+from .regs import (CHIP_BASE, COUNTER_BASE, COUNTER_CONTROL, COUNTER_ENTRIES, EARLY_NS, GLOBALS, LATE_NS, ChipView, Record, RunView,
+                   Protocol, request_payload)
 
 SOFT_RESET_CYCLES = 16
 DONT_CARE_AFTER = {"sensor": 1, "core": 2}
+
+# End of a case with final reads: slots modelled past the chips' last frame, and the request times
+TAIL_SLOTS = 4
+WIRE_NS_PER_BYTE = 8
+FRAME_OVERHEAD = 8 + 12 + 14 + 20 + 8 + 16 + 4
+STOP_WINDOW_NS = 2000
+COMMIT_MARGIN_NS = 1000
+DRAIN_WAIT_NS = 60_000
+COPY_WAIT_NS = 20_000
+READ_SPACING_NS = 12_000
+FINAL_SESSION = 0x00010000
+FINAL_READS = ("counters", "all")
+STATES = {"acquiring": 0, "aligned": 1, "disabled": 2}
 
 
 @dataclass
@@ -29,6 +43,9 @@ class Request:
     reply: object = None
     reply_frame: bytes = None
     effect_ns: float = None
+    addresses_after: object = None
+    window: tuple = None
+    final: bool = False
 
 
 @dataclass
@@ -47,6 +64,7 @@ class Result:
     resets: list = field(default_factory=list)
     clock_slots: dict = field(default_factory=dict)
     classify_ns: dict = field(default_factory=dict)
+    view: object = None
 
     def expected(self):
         return [(slot, self.events[slot]) for slot in sorted(self.events)]
@@ -96,9 +114,9 @@ def client_of(entry):
             entry.get("src_port", CASE_CLIENT["port"]))
 
 
-def build_requests(case):
+def build_requests(case, protocol=None):
     """Every request in the order the device sees it, with replies and register effects."""
-    protocol = Protocol()
+    protocol = protocol or Protocol()
     setup = sorted((r for r in case["registers"] if r["at_ns"] < 0), key=lambda r: r["at_ns"])
     running = sorted((r for r in case["registers"] if r["at_ns"] >= 0), key=lambda r: r["at_ns"])
     requests = []
@@ -132,9 +150,12 @@ def build_requests(case):
             base, at_ns, effect_ns = "start", entry["at_ns"], entry["at_ns"] + REGISTER_LATENCY_NS
         request = Request("register", base, at_ns, mac, ip, port, payload,
                           request_frame(payload, before, mac, ip, port), reply,
-                          reply_frame(reply.payload(), after, mac, ip, port), effect_ns)
+                          reply_frame(reply.payload(), after, mac, ip, port), effect_ns, after,
+                          None if effect_ns is None else (at_ns, effect_ns))
         requests.append(request)
         for effect in effects:
+            if effect[0] == "snapshot":
+                continue
             if effect[0] == "write":
                 writes.append((effect_ns, effect[1], effect[2]))
             elif effect_ns is not None:
@@ -144,7 +165,114 @@ def build_requests(case):
     for effect_ns, address, value in writes:
         if effect_ns is not None and address == 0x0005 and not value & 1:
             raise CaseError("clearing RUN during the run is not modelled")
-    return requests, writes, resets
+    return requests, writes, resets, protocol
+
+
+def drained_ns(records, stop_ns):
+    """When the last event before the stop has left at the latest: the uplink is taken as busy from each
+    event's classification with that event and every later one, all assumed emitted."""
+    wire = [datagram_wire_ns(record.words) for record in records if record.ns < stop_ns]
+    times = [record.ns for record in records if record.ns < stop_ns]
+    return max([stop_ns] + [at_ns + sum(wire[number:]) for number, at_ns in enumerate(times)])
+
+
+def datagram_wire_ns(words):
+    size = 8 * words
+    pieces = -(-size // PIECE_BYTES)
+    return (size + pieces * FRAME_OVERHEAD) * WIRE_NS_PER_BYTE
+
+
+def final_requests(case, protocol, stop_ns, records):
+    """RUN cleared in a quiet gap after the chips' last frame, then a counter snapshot once every event
+    has left, the copy's status, and the reads."""
+    reads = [[COUNTER_BASE + entry, 0, 0] for entry in range(COUNTER_ENTRIES)]
+    if case["final_reads"] == "all":
+        reads = [[CHIP_BASE + offset, 0, 0] for offset in range(256)] + reads
+    snapshot_ns = drained_ns(records, stop_ns) + DRAIN_WAIT_NS
+    schedule = [(stop_ns, [[0x0005, 1, 0]]), (snapshot_ns, [[COUNTER_CONTROL, 1, 1]]),
+                (snapshot_ns + COPY_WAIT_NS, [[COUNTER_CONTROL, 0, 0]])]
+    for number in range(0, len(reads), 64):
+        schedule.append((snapshot_ns + COPY_WAIT_NS + READ_SPACING_NS * (1 + number // 64), reads[number:number + 64]))
+    mac, ip, port = client_of({})
+    requests = []
+    for sequence, (at_ns, ops) in enumerate(schedule, start=1):
+        payload = request_payload(FINAL_SESSION, sequence, ops, open_session=sequence == 1)
+        before = Addresses.from_registers(protocol.registers.values)
+        reply, _ = protocol.handle(payload, ip, port)
+        after = Addresses.from_registers(protocol.registers.values)
+        requests.append(Request("register", "start", at_ns, mac, ip, port, payload,
+                                request_frame(payload, before, mac, ip, port), reply,
+                                reply_frame(reply.payload(), after, mac, ip, port), at_ns + REGISTER_LATENCY_NS,
+                                after, (at_ns, at_ns + REGISTER_LATENCY_NS), final=True))
+    return requests
+
+
+def quiet_stop(records, descriptors, first_slot):
+    """Send time of the RUN clear: the first gap after event first_slot in which no descriptor is
+    committed and no event classified, wide enough for the write's landing time and the margins."""
+    busy = [(record.ns - EARLY_NS, record.ns + LATE_NS) for record in records]
+    busy += [(d.time * CYCLE_NS - COMMIT_MARGIN_NS, d.time * CYCLE_NS + COMMIT_MARGIN_NS)
+             for chip_descriptors in descriptors for d in chip_descriptors]
+    busy.sort()
+    start = next((record.ns for record in records if record.slot == first_slot), None)
+    if start is None:
+        raise CaseError(f"final reads: the model classifies no event {first_slot} after the chips' last frame")
+    edge = start
+    for low, high in busy:
+        if high <= edge:
+            continue
+        if low - edge >= STOP_WINDOW_NS:
+            return (edge + low - STOP_WINDOW_NS) / 2
+        edge = max(edge, high)
+    raise CaseError("final reads: no quiet gap after the chips' last frame for clearing RUN")
+
+
+def resolve_replies(requests, view):
+    """Predictions of the per-chip and counter reads, and the reply frames that carry them."""
+    for request in requests:
+        if request.kind != "register" or request.reply is None:
+            continue
+        changed = False
+        for index, op in enumerate(request.reply.operations):
+            if op.deferred is not None and op.opcode in (0, 1):
+                view.resolve(op, request.window, index)
+                changed = True
+        if changed:
+            request.reply_frame = reply_frame(request.reply.payload(), request.addresses_after, request.client_mac,
+                                              request.client_ip, request.client_port)
+
+
+class TracedDecoder(Decoder):
+    """Frame decoder that keeps its tracking state and window centres over time."""
+
+    def run(self, horizon):
+        self.trace = [(0, "acquiring", (0, 0), False)]
+        self.acquired = False
+        return super().run(horizon)
+
+    def note(self, now):
+        if self.state == "tracking":
+            self.acquired = True
+        entry = (self.state, tuple(self.centres), self.acquired)
+        if entry != self.trace[-1][1:]:
+            self.trace.append((now,) + entry)
+
+    def on_cycle(self, now, batch):
+        super().on_cycle(now, batch)
+        self.note(now)
+
+    def on_after(self, now):
+        super().on_after(now)
+        self.note(now)
+
+    def commit_frame(self, now, kind, timeout=False):
+        super().commit_frame(now, kind, timeout)
+        self.note(now)
+
+    def apply_reset(self, start, cycles):
+        super().apply_reset(start, cycles)
+        self.acquired = False
+        self.note(start)
 
 
 def arp_requests(case, addresses_at):
@@ -200,7 +328,10 @@ def check_edges(case, config, streams):
 def simulate(case):
     config = CONFIGS[case["config"]]
     slot_cycles = config.slot_cycles
-    requests, writes, soft_resets = build_requests(case)
+    final = case.get("final_reads")
+    if final is not None and final not in FINAL_READS:
+        raise CaseError(f"final_reads must be one of {FINAL_READS}")
+    requests, writes, soft_resets, protocol = build_requests(case)
 
     address_configs = []
     initial = Addresses.from_registers(register_state(writes, None))
@@ -233,14 +364,20 @@ def simulate(case):
             if reset["domain"] == "core":
                 core_rebase.add(last + 1)
 
+    # With final reads the lanes are followed past their last bit, where they are low.
+    tail = TAIL_SLOTS if final else 0
+    model_bits = total_bits + tail * slot_cycles
     lane_outputs = []
     descriptors = []
-    horizon = total_bits + RX_LATENCY + 64
+    traces = []
+    horizon = model_bits + RX_LATENCY + 64
     for stream in streams:
-        outputs = [LaneReceiver(stream.lanes[side], total_bits, config, sensor_resets).run() for side in (0, 1)]
+        outputs = [LaneReceiver(stream.lanes[side], model_bits, config, sensor_resets).run() for side in (0, 1)]
         lane_outputs += outputs
-        decoder = Decoder(config, outputs, lambda slot: flags.get(slot, (False, False)), sensor_resets)
+        decoder = TracedDecoder(config, outputs, lambda slot: flags.get(slot, (False, False)),
+                                sensor_resets)
         descriptors.append(decoder.run(horizon))
+        traces.append(decoder.trace)
 
     by_slot = [{d.slot: d for d in chip_descriptors} for chip_descriptors in descriptors]
     for chip, chip_descriptors in enumerate(descriptors):
@@ -248,15 +385,20 @@ def simulate(case):
         if len(set(slots)) != len(slots):
             raise AssertionError(f"chip {chip}: two descriptors for one slot")
 
-    result = Result(case, config, total_bits, streams, lane_outputs, descriptors, dont_care=dont_care,
+    result = Result(case, config, total_bits, streams, lane_outputs[:], descriptors, dont_care=dont_care,
                     requests=requests, addresses=address_configs, resets=resets, clock_slots=flags)
     controller = AlignmentController(CHIPS)
+    candidates = [None] * CHIPS
+    records = []
     enable_writes = [(t, v) for t, a, v in writes if a == 0x0006 and t is not None]
-    for slot in range(case["slots"]):
+    for slot in range(case["slots"] + tail):
         if slot in core_rebase:
             controller.reset()
+            candidates = [None] * CHIPS
         heads = [chip_slots.get(slot) for chip_slots in by_slot]
         if None in heads:
+            if slot >= case["slots"]:
+                break
             if slot in dont_care:
                 continue
             raise AssertionError(f"slot {slot}: no descriptor from chips "
@@ -272,10 +414,55 @@ def simulate(case):
         blocks = [Block(chip, reason, d.flags, d.counter, d.status, d.data if reason == 0 else [])
                   for chip, (reason, d) in enumerate(zip(reasons, heads))]
         event_flags = any(d.local_clock for d in heads) | any(d.clock_switch for d in heads) << 1
-        if slot not in dont_care:
-            result.events[slot] = event_words(slot, blocks, event_flags)
+        words = event_words(slot, blocks, event_flags)
+        if slot not in dont_care and slot < case["slots"]:
+            result.events[slot] = words
             result.reasons[slot] = reasons
+        records.append(Record(slot, classify_ns, reasons, heads, chip_views(controller, candidates, reasons, heads,
+                                                                            slot), len(words), slot in dont_care))
+
+    result.view = run_view(case, config, records, traces, lane_outputs, descriptors, resets, dont_care)
+    if final:
+        result.view.stop_ns = quiet_stop(records, descriptors, case["slots"])
+        requests += final_requests(case, protocol, result.view.stop_ns, records)
+    resolve_replies(requests, result.view)
     return result
+
+
+def chip_views(controller, candidates, reasons, heads, slot):
+    """Register views after one classified event. Rules 2 to 6 leave the candidate as it is, so a relock
+    keeps a valid candidate until the chip's next data block (the model's controller drops it at once,
+    which changes no reason)."""
+    views = []
+    for chip, (reason, descriptor) in enumerate(zip(reasons, heads)):
+        state = controller.chips[chip]
+        if reason in (DATA, DISABLED):
+            candidates[chip] = None
+        elif reason == MISMATCH:
+            candidates[chip] = state.candidate
+        candidate = candidates[chip]
+        views.append(ChipView(STATES[state.state], candidate is not None, reason, descriptor.flags, state.offset,
+                              candidate or 0, descriptor.status, descriptor.counter, slot))
+    return views
+
+
+def run_view(case, config, records, traces, lane_outputs, descriptors, resets, dont_care):
+    cores = sorted((r for r in resets if r["domain"] == "core"), key=lambda r: r["at_ns"])
+    cleared = cores[-1]["at_ns"] if cores else None
+    first_counted = 0
+    core_slots = None
+    if cleared is not None:
+        first_counted = ns_to_cycles(cleared) // config.slot_cycles - 1
+        core_slots = (first_counted, (ns_to_cycles(cleared) + cores[-1]["cycles"]) // config.slot_cycles
+                      + DONT_CARE_AFTER["core"])
+    uncertain = {slot for slot in dont_care if slot >= first_counted}
+    losses = [f for f in case["faults"] if f["type"] == "master_loss" and (cleared is None or f["from_ns"] > cleared)]
+    delays = [lambda at_ns, lane=lane: (lane["delay_ps"] + lane["drift_ps_per_ms"] * at_ns / 1e6) / 1000
+              for lane in case["lanes"]]
+    return RunView(records, traces, lane_outputs, descriptors, resets, delays, config.slot_ns, config.max_len,
+                   allow_drops=case["allow_drops"], master_losses=len(losses), uncertain_slots=uncertain,
+                   cleared_before=cleared, first_counted=max(first_counted, 0), core_slots=core_slots,
+                   tx_reset=any(r["domain"] == "tx" for r in resets))
 
 
 def register_state(writes, at_ns):

@@ -40,7 +40,7 @@ def test_unknown_addresses():
     first, second, chip_register, unlisted = reply.operations
     assert first.status == NO_REGISTER and first.status_mask == 0xFF and first.data_mask == 0
     assert second.status == NO_REGISTER
-    assert chip_register.status_mask == 0 and chip_register.data_mask == 0
+    assert chip_register.deferred == ("chip", 2, 3)
     assert unlisted.status_mask == 0
 
 
