@@ -123,7 +123,7 @@ def prediction_summary(result):
         lines.append(f"{check} reads: " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
     if result.view.stop_ns is not None:
         lines.append(f"RUN cleared at {result.view.stop_ns:.0f} ns, events counted up to "
-                     f"{max(r.slot for r in result.view.records if r.ns < result.view.stop_ns)}")
+                     f"{result.view.records[-1].slot}")
     return lines
 
 

@@ -255,6 +255,16 @@ MAX_DESCRIPTORS = 0xFF
 MAX_LINES = 0x7FF
 
 
+RX_EXTRA_CYCLES = 4
+
+
+def commit_cycle(descriptor, slot_cycles):
+    """Cycle at which the RTL's decoder hands the descriptor over. One of the current slot waits in the
+    output stage until the slot's last cycle, where its clock flags are known, and the RTL's lanes are 4
+    cycles later than the model's."""
+    return max(descriptor.time + RX_EXTRA_CYCLES, (descriptor.slot + 1) * slot_cycles - 1)
+
+
 @dataclass
 class ChipView:
     """What the clk_core registers of one chip show after a classified event."""
@@ -271,7 +281,10 @@ class ChipView:
     def register(self, offset):
         if offset == 0:
             return self.state | self.candidate_valid << 2 | self.reason << 4 | self.flags << 8
-        return (None, self.offset, self.candidate, self.status, self.counter, self.slot)[offset]
+        # the offset reads 0 unless the chip is aligned, the candidate 0 unless it is valid
+        offset_value = self.offset if self.state == 1 else 0
+        candidate_value = self.candidate if self.candidate_valid else 0
+        return (None, offset_value, candidate_value, self.status, self.counter, self.slot)[offset]
 
 
 @dataclass
@@ -299,6 +312,7 @@ class RunView:
     lane_delays_ns: list
     slot_ns: float
     max_len: int
+    slot_cycles: int = 0
     stop_ns: float = None
     allow_drops: bool = False
     master_losses: int = 0
@@ -363,11 +377,6 @@ class RunView:
             return
         views = self.views_in(window)
         values = sorted({view[chip].register(offset) if view else 0 for view in views})
-        if offset == 2:
-            # CANDIDATE is compared only while bit 2 of CHIP_STATE says it is valid
-            valid = {view[chip].candidate_valid if view else False for view in views}
-            if valid != {True}:
-                op.data_mask = 0
         op.data = values[0]
         if len(values) > 1:
             op.allowed = tuple(values)
@@ -394,9 +403,14 @@ class RunView:
         trace = trace_between(self.traces[chip], cycles)
         if offset == 6:
             # the sample phases depend on the harness's analog lane delays
-            mask = 0x103
+            # before the run the lanes are idle, so no phase has moved from its reset value
+            mask = 0x103 if window is not None else 0xFFFFFFFF
             locked = [levels_between(self.lane_outputs[2 * chip + side], cycles) for side in (0, 1)]
             tracking = {entry[1] == "tracking" for entry in trace}
+            if self.stopped(window):
+                # what a stopped frame timer does to the decoder is not specified
+                mask &= ~0x100
+                tracking = {False}
             values = sorted({a | b << 1 | t << 8 for a in locked[0] for b in locked[1] for t in tracking})
             op.data_mask = mask
             op.data = values[0]
@@ -410,9 +424,16 @@ class RunView:
             op.data = low[0] | low[1] << 16
             op.fields = (low, high)
 
+    def stopped(self, window):
+        return self.stop_ns is not None and window is not None and window[0] >= self.stop_ns
+
     def resolve_centres(self, op, chip, trace, window):
+        if self.stopped(window):
+            op.data_mask = 0
+            return
+        # the centres read 0 while the decoder does not track
         states = {entry[1] for entry in trace}
-        if states == {"acquiring"} and not any(entry[3] for entry in trace):
+        if "tracking" not in states:
             op.data = 0
             return
         if states != {"tracking"}:
@@ -436,7 +457,7 @@ class RunView:
             release[record.slot] = (record.ns - EARLY_NS, record.ns + LATE_NS + record.words * CYCLE_NS)
         low_lines = low_count = high_lines = high_count = 0
         for descriptor in self.descriptors[chip]:
-            commit = descriptor.time * CYCLE_NS
+            commit = commit_cycle(descriptor, self.slot_cycles) * CYCLE_NS
             if self.stop_ns is not None and commit > self.stop_ns:
                 break
             lines = (len(descriptor.data) + 3) // 4
@@ -459,7 +480,7 @@ class RunView:
 
 
 def trace_between(trace, cycles):
-    """Trace entries (cycle, state, centres, acquired) in force at any time within cycles."""
+    """Trace entries (cycle, state, centres) in force at any time within cycles."""
     out = []
     for number, entry in enumerate(trace):
         following = trace[number + 1][0] if number + 1 < len(trace) else float("inf")
@@ -510,7 +531,7 @@ def counter_bounds(view):
     allowed) are tightened by the checker."""
     low = [0] * COUNTER_ENTRIES
     high = [0] * COUNTER_ENTRIES
-    counted = [record for record in view.records if record.ns < view.stop_ns and record.slot >= view.first_counted]
+    counted = [record for record in view.records if record.slot >= view.first_counted]
     last_slot = max((record.slot for record in counted), default=-1)
     words = 0
     for record in counted:

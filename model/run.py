@@ -10,7 +10,7 @@ from .config import (CASE_CLIENT, CHIPS, CLASSIFY_LATENCY, CLOCK_MARGIN_NS, CLOC
 from .event import Block, event_words
 from .net import PIECE_BYTES, Addresses, arp_reply, arp_request, parse_ip, parse_mac, reply_frame, request_frame
 from .receive import Decoder, LaneReceiver
-from .regs import (CHIP_BASE, COUNTER_BASE, COUNTER_CONTROL, COUNTER_ENTRIES, EARLY_NS, GLOBALS, LATE_NS, ChipView, Record, RunView,
+from .regs import (CHIP_BASE, RX_EXTRA_CYCLES, commit_cycle, COUNTER_BASE, COUNTER_CONTROL, COUNTER_ENTRIES, EARLY_NS, GLOBALS, LATE_NS, ChipView, Record, RunView,
                    Protocol, request_payload)
 
 SOFT_RESET_CYCLES = 16
@@ -169,10 +169,10 @@ def build_requests(case, protocol=None):
 
 
 def drained_ns(records, stop_ns):
-    """When the last event before the stop has left at the latest: the uplink is taken as busy from each
-    event's classification with that event and every later one, all assumed emitted."""
-    wire = [datagram_wire_ns(record.words) for record in records if record.ns < stop_ns]
-    times = [record.ns for record in records if record.ns < stop_ns]
+    """When the last event has left at the latest: the uplink is taken as busy from each event's
+    classification with that event and every later one, all assumed emitted."""
+    wire = [datagram_wire_ns(record.words) for record in records]
+    times = [record.ns for record in records]
     return max([stop_ns] + [at_ns + sum(wire[number:]) for number, at_ns in enumerate(times)])
 
 
@@ -207,24 +207,21 @@ def final_requests(case, protocol, stop_ns, records):
     return requests
 
 
-def quiet_stop(records, descriptors, first_slot):
-    """Send time of the RUN clear: the first gap after event first_slot in which no descriptor is
-    committed and no event classified, wide enough for the write's landing time and the margins."""
-    busy = [(record.ns - EARLY_NS, record.ns + LATE_NS) for record in records]
-    busy += [(d.time * CYCLE_NS - COMMIT_MARGIN_NS, d.time * CYCLE_NS + COMMIT_MARGIN_NS)
-             for chip_descriptors in descriptors for d in chip_descriptors]
-    busy.sort()
-    start = next((record.ns for record in records if record.slot == first_slot), None)
-    if start is None:
-        raise CaseError(f"final reads: the model classifies no event {first_slot} after the chips' last frame")
-    edge = start
-    for low, high in busy:
-        if high <= edge:
+def quiet_stop(records, descriptors, first_slot, slot_cycles):
+    """Send time of the RUN clear, and the last event it lets through. The clear lands in slot j once every
+    chip has decided its slot-j descriptor and event j - 1 has been classified, and before the slot's last
+    cycle. The decoders then hand over the descriptors they hold, so event j is the last one."""
+    by_slot = {record.slot: record for record in records}
+    for slot in range(first_slot, max(by_slot)):
+        heads = [d for chip_descriptors in descriptors for d in chip_descriptors if d.slot == slot]
+        if slot - 1 not in by_slot or slot not in by_slot or len(heads) < CHIPS:
             continue
-        if low - edge >= STOP_WINDOW_NS:
-            return (edge + low - STOP_WINDOW_NS) / 2
-        edge = max(edge, high)
-    raise CaseError("final reads: no quiet gap after the chips' last frame for clearing RUN")
+        decided = max(d.time + RX_EXTRA_CYCLES for d in heads) * CYCLE_NS
+        low = max(by_slot[slot - 1].ns + LATE_NS, decided + COMMIT_MARGIN_NS)
+        high = ((slot + 1) * slot_cycles - 1) * CYCLE_NS - COMMIT_MARGIN_NS - STOP_WINDOW_NS
+        if low <= high:
+            return (low + high) / 2, slot
+    raise CaseError("final reads: no slot after the chips' last frame leaves room for clearing RUN")
 
 
 def resolve_replies(requests, view):
@@ -246,14 +243,11 @@ class TracedDecoder(Decoder):
     """Frame decoder that keeps its tracking state and window centres over time."""
 
     def run(self, horizon):
-        self.trace = [(0, "acquiring", (0, 0), False)]
-        self.acquired = False
+        self.trace = [(0, "acquiring", (0, 0))]
         return super().run(horizon)
 
     def note(self, now):
-        if self.state == "tracking":
-            self.acquired = True
-        entry = (self.state, tuple(self.centres), self.acquired)
+        entry = (self.state, tuple(self.centres))
         if entry != self.trace[-1][1:]:
             self.trace.append((now,) + entry)
 
@@ -271,7 +265,6 @@ class TracedDecoder(Decoder):
 
     def apply_reset(self, start, cycles):
         super().apply_reset(start, cycles)
-        self.acquired = False
         self.note(start)
 
 
@@ -403,7 +396,7 @@ def simulate(case):
                 continue
             raise AssertionError(f"slot {slot}: no descriptor from chips "
                                  f"{[c for c, d in enumerate(heads) if d is None]}")
-        classify_ns = (max(d.time for d in heads) + CLASSIFY_LATENCY) * CYCLE_NS
+        classify_ns = (max(commit_cycle(d, slot_cycles) for d in heads) + CLASSIFY_LATENCY) * CYCLE_NS
         result.classify_ns[slot] = classify_ns
         for effect_ns, _ in enable_writes:
             if abs(effect_ns - classify_ns) < REGISTER_MARGIN_NS:
@@ -423,8 +416,12 @@ def simulate(case):
 
     result.view = run_view(case, config, records, traces, lane_outputs, descriptors, resets, dont_care)
     if final:
-        result.view.stop_ns = quiet_stop(records, descriptors, case["slots"])
-        requests += final_requests(case, protocol, result.view.stop_ns, records)
+        stop_ns, last_slot = quiet_stop(records, descriptors, case["slots"], slot_cycles)
+        # nothing is classified after the stop, and the last event is classified at it
+        records[:] = [record for record in records if record.slot <= last_slot]
+        records[-1].ns = min(records[-1].ns, stop_ns)
+        result.view.stop_ns = stop_ns
+        requests += final_requests(case, protocol, stop_ns, records)
     resolve_replies(requests, result.view)
     return result
 
@@ -460,6 +457,7 @@ def run_view(case, config, records, traces, lane_outputs, descriptors, resets, d
     delays = [lambda at_ns, lane=lane: (lane["delay_ps"] + lane["drift_ps_per_ms"] * at_ns / 1e6) / 1000
               for lane in case["lanes"]]
     return RunView(records, traces, lane_outputs, descriptors, resets, delays, config.slot_ns, config.max_len,
+                   config.slot_cycles,
                    allow_drops=case["allow_drops"], master_losses=len(losses), uncertain_slots=uncertain,
                    cleared_before=cleared, first_counted=max(first_counted, 0), core_slots=core_slots,
                    tx_reset=any(r["domain"] == "tx" for r in resets))

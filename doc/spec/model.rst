@@ -61,7 +61,10 @@ margins, and ``model.gen`` refuses a case that breaks one of them:
 * A register write during the run takes effect 2 µs after the harness sends
   it. A ``CHIP_ENABLE`` write must take effect at least 3 µs from the
   classification time of every slot, which the model estimates as the last
-  descriptor commit of that slot plus 32 cycles.
+  descriptor commit of that slot plus 32 cycles. A descriptor is committed
+  when the decoder decides it plus the 4 cycles of the RTL's longer lane
+  latency, but not before the last cycle of its slot, because the decoder's
+  output stage holds a descriptor of the current slot until then.
 * The delay of a lane plus its drift over the run stays below 400 ns.
 
 Chip streams
@@ -355,11 +358,13 @@ The model has no notion of throughput. The spill buffer, the SDRAM, the
 uplink rate, drops, reorder buffer overflow and the high-water marks are not
 modelled, so the checker takes drop counts from the gaps it sees. Lane
 delay, drift, clock ppm and the phase picker are not modelled, and the edge
-rule keeps them from mattering. Counters, STATUS, per-chip registers and the
-JTAG masters are not predicted, and status 2 (unit in reset) is never
-expected. Within a reset window the outcome is left open, as described
-above. Clearing RUN during a run is not modelled and ``model.gen`` refuses
-it.
+rule keeps them from mattering. STATUS and the JTAG masters are not
+predicted, and status 2 (unit in reset) is never expected. The per-chip
+registers and the counter snapshot are predicted as the testbench chapter
+describes, some fields as a range. Within a reset window the outcome is left
+open, as described above. Clearing RUN during a run is not modelled and
+``model.gen`` refuses it, except for the RUN clear that the ``final_reads``
+key adds after the chips' last frame.
 
 Open points and the model's choice
 ----------------------------------

@@ -298,56 +298,181 @@ design: at 30 lines every event of the run is dropped and the case fails,
 and above the stored amount none is, which the harness shows as no dropped
 slot.
 
-===========  =====  ==========================================================
-Case         Slots  Content
-===========  =====  ==========================================================
-basic        20     All 16 chips and 32 lanes, lane delays across the whole
-                    bit and drifts up to 12 ns/ms, occupancy 0 to 0.5, every
-                    gap kind, clocks at -30, +25 and +40 ppm. Every event
-                    compared, every chip clean.
-gaps         16     Zero, one, toggle and toggle_b gaps at occupancy 0 to
-                    0.05. Every chip must stay clean: no lock loss and no
-                    placeholder.
-alias        16     Counters whose halves hold 0x5555 or its two-bit shifts
-                    (0x5555xxxx, 0x1555, 0x00150015, 0xFFFF5554 running into
-                    0x5555, and more), toggling gaps around trailers, and
-                    empty frames with D1 counter half 0x0001 (chips 0, 1, 15)
-                    that give a second complete structure one word early.
-                    Six chips lose their first frame to an alias as the
-                    model predicts, and are good from slot 1.
-faults       26     Lost lane (chip 2), counter jump (5), counter bit flip
-                    (7), restart out of phase after (9) and before (12) the
-                    old header window, stuck chip (14). The slot of each
-                    chip's first good block is asserted, all within four
-                    slots of the fault clearing, and the other ten chips
-                    stay clean.
-master_loss  18     Master lost for 25 µs from slot 5 and locked 5 µs after
-                    its return. Slots 5 and 9 flagged (reason 7), local-clock
-                    slots in between, every chip good again in slot 10.
-overload     64     Every chip at full occupancy, a 120 µs uplink pause,
-                    HWM_LINES 33 and HWM_DESC 2. Drops allowed, each must
-                    remove a whole event. 64 slots of full frames wrap the
-                    reorder buffer line rings.
-resets       26     clk_core, clk_sensor, clk_sdram, clk_tx and clk_rx reset
-                    one at a time, 4 slots apart, in mid-traffic, each with
-                    its probe train.
-registers    14     A write whose reply is lost in an uplink pause and its
-                    retry (replayed), a late duplicate (out of sequence), a
-                    restarted client opening a new session, the old session
-                    then stale, a second client taking over, a soft-reset
-                    write of clk_rx and its retry (replayed, no second
-                    reset), and an ARP request.
-reset_regs   28     Register access at the edges of soft resets that the
-                    case's own client writes to SOFT_RESET, one session per
-                    domain (clk_tx, clk_sensor, clk_sdram, clk_core). The
-                    requests queued behind each reset write run inside the
-                    hold, and the next ones reach the register bus 3 to 23
-                    clk_core cycles after the release. ID, SCRATCH (written
-                    and read back across every reset) and HWM_LINES (written
-                    inside the clk_sensor reset) are compared exactly.
-full_basic   4      All chips at full occupancy with full-size frames,
-                    drifting lanes and clocks, in the full configuration.
-===========  =====  ==========================================================
+==============  =====  ==========================================================
+Case            Slots  Content
+==============  =====  ==========================================================
+basic           20     All 16 chips and 32 lanes, lane delays across the whole
+                       bit and drifts up to 12 ns/ms, occupancy 0 to 0.5, every
+                       gap kind, clocks at -30, +25 and +40 ppm. Every event
+                       compared, every chip clean.
+gaps            16     Zero, one, toggle and toggle_b gaps at occupancy 0 to
+                       0.05. Every chip must stay clean: no lock loss and no
+                       placeholder.
+alias           16     Counters whose halves hold 0x5555 or its two-bit shifts
+                       (0x5555xxxx, 0x1555, 0x00150015, 0xFFFF5554 running into
+                       0x5555, and more), toggling gaps around trailers, and
+                       empty frames with D1 counter half 0x0001 (chips 0, 1, 15)
+                       that give a second complete structure one word early.
+                       Six chips lose their first frame to an alias as the
+                       model predicts, and are good from slot 1.
+faults          26     Lost lane (chip 2), counter jump (5), counter bit flip
+                       (7), restart out of phase after (9) and before (12) the
+                       old header window, stuck chip (14). The slot of each
+                       chip's first good block is asserted, all within four
+                       slots of the fault clearing, and the other ten chips
+                       stay clean. Counter snapshot at the end.
+master_loss     18     Master lost for 25 µs from slot 5 and locked 5 µs after
+                       its return. Slots 5 and 9 flagged (reason 7), local-clock
+                       slots in between, every chip good again in slot 10.
+                       Counter snapshot at the end.
+overload        64     Every chip at full occupancy, a 120 µs uplink pause,
+                       HWM_LINES 33 and HWM_DESC 2. Drops allowed, each must
+                       remove a whole event. 64 slots of full frames wrap the
+                       reorder buffer line rings. Counter snapshot at the
+                       end.
+resets          26     clk_core, clk_sensor, clk_sdram, clk_tx and clk_rx reset
+                       one at a time, 4 slots apart, in mid-traffic, each with
+                       its probe train. Counter snapshot at the end.
+registers       14     A write whose reply is lost in an uplink pause and its
+                       retry (replayed), a late duplicate (out of sequence), a
+                       restarted client opening a new session, the old session
+                       then stale, a second client taking over, a soft-reset
+                       write of clk_rx and its retry (replayed, no second
+                       reset), and an ARP request.
+reset_regs      28     Register access at the edges of soft resets that the
+                       case's own client writes to SOFT_RESET, one session per
+                       domain (clk_tx, clk_sensor, clk_sdram, clk_core). The
+                       requests queued behind each reset write run inside the
+                       hold, and the next ones reach the register bus 3 to 23
+                       clk_core cycles after the release. ID, SCRATCH (written
+                       and read back across every reset) and HWM_LINES (written
+                       inside the clk_sensor reset) are compared exactly.
+chip_registers  14     Per-chip registers of chips with a counter jump (5), a
+                       lost lane (2), a stuck chip (9), a chip disabled through
+                       its ENABLE (12) and one disabled through CHIP_ENABLE and
+                       enabled again through its ENABLE (14), each read a few
+                       µs after a classification. The ENABLE alias in both
+                       directions and in both orders within one request,
+                       reserved offsets, writes to read-only registers, every
+                       per-chip register and the counter snapshot at the end.
+full_basic      4      All chips at full occupancy with full-size frames,
+                       drifting lanes and clocks, in the full configuration.
+==============  =====  ==========================================================
+
+Per-chip registers and counters
+-------------------------------
+
+The model predicts every per-chip register and the whole counter snapshot
+from its own alignment. It keeps, for every classified event, what the six
+clk_core registers of each chip show after it, and for every chip the times
+at which its lanes lock and unlock and its decoder starts and stops tracking,
+with the window centres. A read is given the window from the moment the
+harness sends it to 2 µs later, plus 0.4 µs for each operation before it in
+the request (a clk_sensor read takes up to 32 clk_core cycles). The
+classification time is the model's estimate of the reference model chapter,
+which holds a descriptor of the current slot until the slot's last cycle. An
+event counts as shown from 3 µs after it and may already be shown from 1 µs
+before it, so a read more than that far from every classification has one
+answer. Otherwise each event that may be the last one shown adds its value
+to the allowed set. The clk_sensor fields take
+1 µs of margin on each side of a lock or tracking change.
+
+With ``"final_reads": "counters"`` (or ``"all"``) in a case, ``model.gen``
+adds the reads of the end of the run. The model follows the lanes four slots
+past their last bit, where they are low, so the chips' last frame, a Missing
+event and resynchronizing events are predicted like any other. It then
+clears RUN in the first slot j from slot ``slots`` on in which the write can
+land (2 µs) after every chip has decided its slot-j descriptor (1 µs of
+margin) and event j - 1 has been classified (3 µs), and before the slot's
+last cycle (1 µs). The decoders hand over the descriptors they hold when the
+timer stops, so event j is the last one and nothing else is classified.
+Once every event has left (the uplink taken as busy from each event's
+classification with that event and all later ones, plus 60 µs), it
+writes COUNTER_CONTROL bit 0, reads COUNTER_CONTROL 20 µs later and then the
+512 entries, 64 to a request and 12 µs apart. With ``"all"`` the 256
+addresses of the per-chip window are read first. These requests open
+session 0x10000, newer than any session of the case or the harness's reset
+client, and the run is lengthened to 50 µs past the last of them.
+
+=================  =========================================================
+Register, field    Prediction
+=================  =========================================================
+CHIP_STATE         Exact: state (2 when the chip was disabled at the
+                   event), candidate valid, reason and descriptor flags
+COUNTER_OFFSET     Exact, 0 unless the chip is aligned
+CANDIDATE          Exact, 0 unless the candidate is valid
+LAST_STATUS,       Exact, from the chip's classified descriptor
+LAST_COUNTER,
+LAST_SLOT
+LANE_STATUS        Bits 0 and 1 exact (lock of each lane), bit 8 (decoder
+                   tracking) exact until RUN is cleared. Bits 5:2 (the
+                   phases) are not compared during and after the run, and
+                   read 0 before it
+WINDOW_CENTRES     0 while the decoder does not track. While it tracks, each
+                   centre lies from the model's centre plus the lane's delay
+                   in whole cycles to 8 cycles later. Not compared after
+                   RUN is cleared
+BUFFER_USE         Between the lines and descriptors committed and surely
+                   not yet released and those possibly in use, including a
+                   frame still being written. 0 and 0 after the stop
+ENABLE             Exact, the bit of CHIP_ENABLE, read and written through
+                   both addresses in request order
+Offsets 10 to 15   Status 1, data 0
+Counter items      Exact counts of the classified events before the stop,
+0 to 27            after the last clk_core reset. Placeholders count only in
+                   emitted events
+Events emitted,    Exact without drops. With drops allowed, emitted at
+dropped            least the captured events, dropped at least the sum of
+                   their drop counts
+Datagrams sent     The last captured sequence number plus one, which counts
+                   the frames lost in a pause
+Clock switches     Two per master loss, plus one for the power-up switch
+                   from the local clocks to the master
+High-water mark    From 1 (when an event was emitted) to the words of all
+                   counted events
+COUNTER_CONTROL    0 when read after the copy: not clearing, not busy, and
+                   the sticky overflow clear. The reply to the snapshot
+                   write may show busy
+=================  =========================================================
+
+These fields cannot be predicted exactly, and are compared as stated:
+
+* The lane phases (LANE_STATUS 5:2), which follow the harness's analog lane
+  delays and drifts, not the model's bits. They are masked.
+* The window centres, because the model's receive latency is 4 cycles short
+  of the RTL's and the chips start a fraction of a cycle after the start
+  pulse. They get an 8-cycle range.
+* BUFFER_USE during the run, because the model has no time for a buffer's
+  write and release. It gets a range, and is exact after the stop.
+* The spill high-water mark, because the model has no spill buffer. It gets
+  a range.
+* Around a reset of clk_core or clk_sensor, a read of a register of that
+  domain is not compared, and the slots that the model leaves open around
+  the reset may add one to any counter of items 0 to 27 and to events
+  emitted and dropped. After a clk_core reset only datagrams of events after
+  the reset's open slots surely count, and those of events before them never.
+  A frame cut by a clk_tx reset may count or not.
+
+Besides the entries one by one, the checker requires of every final snapshot
+that each chip's Frames, Truncated and Missing add up to events emitted plus
+dropped, and that its placeholders are no more than the events emitted. Each
+per-chip and counter read is reported on its own line (checks ``chip
+register``, ``counter snapshot``, ``counter control`` and ``counter
+totals``), with the address, the request time, the value read and the
+allowed values. ``model.gen`` prints how many reads of each kind are
+predicted exactly, as a set or as a range.
+
+Where the documents leave a choice, the model takes these readings. A
+relocked or lost lane leaves a valid candidate as it is (rules 2 to 6 leave
+the candidate), so CHIP_STATE bit 2 can stay set while the chip acquires,
+until its next data block. Clearing RUN stops the frame timer, and the
+decoders hand over the descriptors of the current slot that they have
+decided, so a slot whose descriptors are all decided still gives its event
+(the receive chapter says only that the timer stops). What the stop does to
+the decoders' tracking is not stated, so LANE_STATUS bit 8 and the window
+centres are not compared after it. The power-up switch to the master clock
+counts as a clock switch, and a clk_core reset, which changes no clock,
+counts none.
 
 Running
 -------

@@ -70,27 +70,26 @@ def predictions(result, label):
 def test_candidate_after_a_counter_jump(chip_case):
     _, result = chip_case
     # event 5 has chip 5's jumped counter: aligned, candidate valid, reason 4
-    state = [op for request, op in predictions(result, "chip 5 CHIP_STATE") if request.at_ns == 74650]
-    candidate = [op for request, op in predictions(result, "chip 5 CANDIDATE") if request.at_ns == 74650]
+    state = [op for request, op in predictions(result, "chip 5 CHIP_STATE") if request.at_ns == 80800]
+    candidate = [op for request, op in predictions(result, "chip 5 CANDIDATE") if request.at_ns == 80800]
     assert state[0].data == 1 | 1 << 2 | 4 << 4 and state[0].allowed is None
     assert candidate[0].data == 300 and candidate[0].data_mask == 0xFFFFFFFF
-    offset = [op for request, op in predictions(result, "chip 5 COUNTER_OFFSET") if request.at_ns == 87300]
+    offset = [op for request, op in predictions(result, "chip 5 COUNTER_OFFSET") if request.at_ns == 93600]
     assert offset[0].data == 300
 
 
 def test_disabled_chip_and_lost_lane(chip_case):
     _, result = chip_case
-    state = [op for request, op in predictions(result, "chip 12 CHIP_STATE") if request.at_ns == 125300]
+    state = [op for request, op in predictions(result, "chip 12 CHIP_STATE") if request.at_ns == 132000]
     assert state[0].data == 2 | 6 << 4
-    lanes = [op for request, op in predictions(result, "chip 2 LANE_STATUS") if request.at_ns == 131000]
+    lanes = [op for request, op in predictions(result, "chip 2 LANE_STATUS") if request.at_ns == 137000]
     assert lanes[0].data_mask == 0x103 and lanes[0].data & 3 == 2
 
 
 def test_final_reads_after_the_stop(chip_case):
     case, result = chip_case
     view = result.view
-    counted = [record.slot for record in view.records if record.ns < view.stop_ns]
-    assert counted == list(range(case["slots"] + 1))
+    assert [record.slot for record in view.records] == list(range(case["slots"] + 1))
     for chip in range(16):
         final = [op for request, op in predictions(result, f"chip {chip} BUFFER_USE") if request.final]
         assert final[0].fields == ((0, 0), (0, 0))
@@ -139,7 +138,10 @@ def test_stop_lands_in_a_quiet_gap():
     raw = json.load(open(os.path.join(CASES, "faults.json")))
     result = simulate(normalize_case(raw))
     view = result.view
-    for record in view.records:
-        assert record.ns + 3000 < view.stop_ns or record.ns - 1000 > view.stop_ns + 2000
+    last = view.records[-1]
+    assert last.slot == raw["slots"] + 1 and last.ns == view.stop_ns
+    assert view.records[-2].ns + 3000 <= view.stop_ns <= (last.slot + 1) * view.slot_ns - 3000
+    decided = max(d.time for chip in view.descriptors for d in chip if d.slot == last.slot) * 12.5
+    assert decided + 1000 <= view.stop_ns
     low, high = counter_bounds(view)
     assert [entry for entry in range(512) if low[entry] != high[entry]] == [global_entry(4)]
