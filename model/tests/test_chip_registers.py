@@ -70,17 +70,17 @@ def predictions(result, label):
 def test_candidate_after_a_counter_jump(chip_case):
     _, result = chip_case
     # event 5 has chip 5's jumped counter: aligned, candidate valid, reason 4
-    state = [op for request, op in predictions(result, "chip 5 CHIP_STATE") if request.at_ns == 80800]
-    candidate = [op for request, op in predictions(result, "chip 5 CANDIDATE") if request.at_ns == 80800]
+    state = [op for request, op in predictions(result, "chip 5 CHIP_STATE") if request.at_ns == 82200]
+    candidate = [op for request, op in predictions(result, "chip 5 CANDIDATE") if request.at_ns == 82200]
     assert state[0].data == 1 | 1 << 2 | 4 << 4 and state[0].allowed is None
     assert candidate[0].data == 300 and candidate[0].data_mask == 0xFFFFFFFF
-    offset = [op for request, op in predictions(result, "chip 5 COUNTER_OFFSET") if request.at_ns == 93600]
+    offset = [op for request, op in predictions(result, "chip 5 COUNTER_OFFSET") if request.at_ns == 95000]
     assert offset[0].data == 300
 
 
 def test_disabled_chip_and_lost_lane(chip_case):
     _, result = chip_case
-    state = [op for request, op in predictions(result, "chip 12 CHIP_STATE") if request.at_ns == 132000]
+    state = [op for request, op in predictions(result, "chip 12 CHIP_STATE") if request.at_ns == 133400]
     assert state[0].data == 2 | 6 << 4
     lanes = [op for request, op in predictions(result, "chip 2 LANE_STATUS") if request.at_ns == 137000]
     assert lanes[0].data_mask == 0x103 and lanes[0].data & 3 == 2
