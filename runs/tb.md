@@ -214,3 +214,60 @@ The receive co-simulation passed all 229 cases on the decoder of commit
 c16eed8 (the last change to the receive RTL). On commit 6908af7 (spill
 flush and packetizer read changes) the ten short-frame cases passed in the
 clean-clone CI run (runs/ci.md), and full_basic passed in `make sim-full`.
+
+## Per-chip registers and the counter snapshot
+
+The model now predicts the per-chip registers and the counter snapshot (the
+testbench chapter's section on them). The new chip_registers case reads the
+registers of chips with a counter jump, a lost lane, a stuck chip and two
+disabled chips at fixed points of the run and every register at the end, and
+faults, master_loss, overload and resets read all 512 snapshot entries after
+RUN is cleared and every event has left (`"final_reads"`). Runs of
+`tests/run_cases.sh` with three cases side by side, on the RTL of main
+(commit b26d1e0, per-chip registers not built) and of the per-chip register
+branch (commit c0fa4e4) merged into this one:
+
+| Case | main b26d1e0 | with c0fa4e4 |
+|---|---|---|
+| chip_registers | 634 passed, 108 failed: every per-chip register answers status 1, ENABLE writes are not done (chip 3 stays disabled, 11 events differ), items 0 to 20 wrong | pass, 903 checks |
+| faults | 649 passed, 63 failed: items 0 to 20 (item 0 counts every event, items 1 to 20 stay 0) | pass |
+| master_loss | 653 passed, 16 failed, as above | pass |
+| overload | 735 passed, 86 failed, as above | pass |
+| resets | 732 passed, 1 failed: clock switches | 732 passed, 1 failed: clock switches |
+
+The remaining failure is a design fault. After the clk_core soft reset of
+the resets case the snapshot shows one clock switch (global 3, entry 0x021F,
+read 1, expected 0) where none happened: the clk_core side of the switch
+toggle in the concentrator resets its seen bit to 0 while the synchronized
+toggle is already 1 from the power-up switch, so the first compare after the
+reset makes a pulse. It is listed in tests/known_misses.tsv.
+
+A first run with the branch merged failed 121 checks of chip_registers: the
+registers still showed the event before the one the model expected, a few
+microseconds after the model's classification time. The model took a
+descriptor's commit as the moment the decoder decides it, but the decoder
+holds a descriptor of the current slot until the slot's last cycle (receive
+chapter, descriptor and data output), so events were classified up to a slot
+later. With the hold in the model's estimate, and the reads moved to 5 us
+after it, every read is exact or a stated range. The same run showed that
+clearing RUN hands over the descriptors the decoders hold, so the stop was
+moved to land after every chip has decided its slot.
+
+Each new comparison was seen to fail on a bad input, on the captures of the
+passing run:
+
+| Bad input | Result |
+|---|---|
+| LAST_SLOT predicted one high | 23 chip register failures |
+| Window centres predicted 12 cycles late | 7 chip register failures |
+| BUFFER_USE predicted 0 during the run | 4 chip register failures |
+| Reserved offsets predicted status 0 | register reply failures |
+| Item 19 never counted (faults) | 16 counter snapshot failures |
+| One datagram more (overload) | 1 counter snapshot failure |
+| Events dropped above the capture's bound (overload) | 1 counter snapshot failure |
+| Overflow bit predicted set (master_loss) | 1 counter control failure |
+| Chip 7's frames one low in a reply, new FCS (faults) | counter snapshot and counter totals fail |
+
+`make sim` with chip_registers added: 10 passed, 2 known misses, 0 problems,
+in 49 s with three cases side by side. Not run: the full-size case with the
+new reads, and CI as a whole.
