@@ -229,7 +229,7 @@ branch (commit c0fa4e4) merged into this one:
 
 | Case | main b26d1e0 | with c0fa4e4 |
 |---|---|---|
-| chip_registers | 634 passed, 108 failed: every per-chip register answers status 1, ENABLE writes are not done (chip 3 stays disabled, 11 events differ), items 0 to 20 wrong | pass, 903 checks |
+| chip_registers | 636 passed, 108 failed: every per-chip register answers status 1, ENABLE writes are not done (chip 3 stays disabled, 11 events differ), items 0 to 20 wrong | pass, 903 checks |
 | faults | 649 passed, 63 failed: items 0 to 20 (item 0 counts every event, items 1 to 20 stay 0) | pass |
 | master_loss | 653 passed, 16 failed, as above | pass |
 | overload | 735 passed, 86 failed, as above | pass |
