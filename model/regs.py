@@ -367,7 +367,7 @@ class RunView:
         op.check = "chip register"
         op.label = f"chip {chip} {CHIP_REGISTERS[offset]}"
         sensor = offset in SENSOR_OFFSETS
-        # Around a reset the answer (status 2, reset values) belongs to the reset-access model.
+        # reads around a reset are left to the reset-access rules
         if self.reset_near(window, ("core", "sensor") if sensor else ("core",)):
             op.status_mask = op.data_mask = 0
             op.check = "register reply"
@@ -402,8 +402,8 @@ class RunView:
             cycles = (int((window[0] - margin) / CYCLE_NS), int((window[1] + margin) / CYCLE_NS) + 1)
         trace = trace_between(self.traces[chip], cycles)
         if offset == 6:
-            # the sample phases depend on the harness's analog lane delays
-            # before the run the lanes are idle, so no phase has moved from its reset value
+            # The phases follow the harness's analog lane delays. Before the run the lanes are idle, so
+            # no phase has left its reset value.
             mask = 0x103 if window is not None else 0xFFFFFFFF
             locked = [levels_between(self.lane_outputs[2 * chip + side], cycles) for side in (0, 1)]
             tracking = {entry[1] == "tracking" for entry in trace}
@@ -420,7 +420,7 @@ class RunView:
             self.resolve_centres(op, chip, trace, window)
         else:
             low, high = self.buffer_use(chip, window)
-            # lines and descriptors are two ranges, so each field gets its own op check
+            # lines and descriptors, one range each
             op.data = low[0] | low[1] << 16
             op.fields = (low, high)
 
@@ -464,8 +464,6 @@ class RunView:
             if descriptor.kind != 0:
                 lines = 0
             early, late = release.get(descriptor.slot, (float("inf"), float("inf")))
-            if self.stop_ns is not None and descriptor.slot not in release:
-                early = late = float("inf")
             surely = commit + EARLY_NS < window[0] and early > window[1]
             maybe = commit - self.slot_ns <= window[1] and late >= window[0]
             if surely:

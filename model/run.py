@@ -10,8 +10,8 @@ from .config import (CASE_CLIENT, CHIPS, CLASSIFY_LATENCY, CLOCK_MARGIN_NS, CLOC
 from .event import Block, event_words
 from .net import PIECE_BYTES, Addresses, arp_reply, arp_request, parse_ip, parse_mac, reply_frame, request_frame
 from .receive import Decoder, LaneReceiver
-from .regs import (CHIP_BASE, RX_EXTRA_CYCLES, commit_cycle, COUNTER_BASE, COUNTER_CONTROL, COUNTER_ENTRIES, EARLY_NS, GLOBALS, LATE_NS, ChipView, Record, RunView,
-                   Protocol, request_payload)
+from .regs import (CHIP_BASE, COUNTER_BASE, COUNTER_CONTROL, COUNTER_ENTRIES, EARLY_NS, GLOBALS, LATE_NS,
+                   RX_EXTRA_CYCLES, ChipView, Protocol, Record, RunView, commit_cycle, request_payload)
 
 SOFT_RESET_CYCLES = 16
 DONT_CARE_AFTER = {"sensor": 1, "core": 2}
@@ -114,9 +114,9 @@ def client_of(entry):
             entry.get("src_port", CASE_CLIENT["port"]))
 
 
-def build_requests(case, protocol=None):
+def build_requests(case):
     """Every request in the order the device sees it, with replies and register effects."""
-    protocol = protocol or Protocol()
+    protocol = Protocol()
     setup = sorted((r for r in case["registers"] if r["at_ns"] < 0), key=lambda r: r["at_ns"])
     running = sorted((r for r in case["registers"] if r["at_ns"] >= 0), key=lambda r: r["at_ns"])
     requests = []
@@ -183,8 +183,8 @@ def datagram_wire_ns(words):
 
 
 def final_requests(case, protocol, stop_ns, records):
-    """RUN cleared in a quiet gap after the chips' last frame, then a counter snapshot once every event
-    has left, the copy's status, and the reads."""
+    """RUN cleared after the chips' last frame, then a counter snapshot once every event has left, the
+    copy's status, and the reads."""
     reads = [[COUNTER_BASE + entry, 0, 0] for entry in range(COUNTER_ENTRIES)]
     if case["final_reads"] == "all":
         reads = [[CHIP_BASE + offset, 0, 0] for offset in range(256)] + reads

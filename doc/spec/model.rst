@@ -216,6 +216,10 @@ expect              Checked by ``model.gen`` on the model and by
 start_ns            Harness time of the run request, default 200,000 ns.
 run_request         ``{session, sequence, open}`` of the run request.
 arp                 ARP requests ``{at_ns, src_mac, src_ip, target_ip}``.
+final_reads         ``counters`` or ``all``: the reads of the counter
+                    snapshot, and with ``all`` of the per-chip registers,
+                    after RUN is cleared at the end of the run (testbench
+                    chapter, per-chip registers and counters).
 ==================  =======================================================
 
 A register entry may give ``payload_hex`` instead of its fields to send a
