@@ -267,6 +267,8 @@ passing run:
 | Events dropped above the capture's bound (overload) | 1 counter snapshot failure |
 | Overflow bit predicted set (master_loss) | 1 counter control failure |
 | Chip 7's frames one low in a reply, new FCS (faults) | counter snapshot and counter totals fail |
+| Scratch copy of the RTL: the counters take status bit k + 1 for item 3 + k (faults) | 10 counter snapshot failures |
+| Scratch copy of the RTL: LAST_STATUS reads the frame counter (chip_registers) | 22 chip register failures |
 
 `make sim` with chip_registers added: 10 passed, 2 known misses, 0 problems,
 in 49 s with three cases side by side. Not run: the full-size case with the
