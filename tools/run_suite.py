@@ -8,7 +8,9 @@ a line "N passed, M failed". tests/known_misses.tsv lists, per suite, the
 failure lines (by prefix) that are known misses, each with its reason. The
 suite passes only when its failures are exactly the listed ones: a new
 failure fails it, and so does a listed miss that no longer fails, so the list
-stays true. A command that crashes, times out or prints no closing line fails.
+stays true. A listed miss whose test did not run (no PASS or FAIL line starts
+with its first two words, as when make sim runs a few cases) is not required.
+A command that crashes, times out or prints no closing line fails.
 """
 
 import csv
@@ -18,6 +20,12 @@ import sys
 
 MISSES = "tests/known_misses.tsv"
 CLOSING = re.compile(r"^(\d+) passed, (\d+) failed")
+
+
+def ran(row, lines):
+    words = row["failure"].split()
+    name = " ".join(words[1:2]) + " "
+    return any(line.strip().startswith(("PASS " + name, "FAIL " + name)) for line in lines)
 
 
 def main():
@@ -53,6 +61,8 @@ def main():
         else:
             problems.append("new failure: " + failure)
     for row in listed:
+        if not ran(row, lines):
+            continue
         if not any(f.startswith(row["failure"]) for f in failures):
             problems.append("listed miss no longer fails, update %s: %s" % (MISSES, row["failure"]))
 
