@@ -271,5 +271,6 @@ passing run:
 | Scratch copy of the RTL: LAST_STATUS reads the frame counter (chip_registers) | 22 chip register failures |
 
 `make sim` with chip_registers added: 10 passed, 2 known misses, 0 problems,
-in 49 s with three cases side by side. Not run: the full-size case with the
+in 49 s with three cases side by side, and the same after merging the
+branch's commit c10e8e4. Not run: the full-size case with the
 new reads, and CI as a whole.
