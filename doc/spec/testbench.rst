@@ -579,6 +579,14 @@ jtag               15     Three runs on each of the four masters (dividers 4 to 
                           length and divider writes while busy, a start with length
                           0, the length and divider limits, and every vector word
                           read back.
+chip_registers     14     Per-chip registers of chips with a counter jump (5), a
+                          lost lane (2), a stuck chip (9), a chip disabled through
+                          its ENABLE (12) and one disabled through CHIP_ENABLE and
+                          enabled again through its ENABLE (14), each read a few µs
+                          after a classification. The ENABLE alias in both
+                          directions and in both orders within one request, reserved
+                          offsets, writes to read-only registers, every per-chip
+                          register and the counter snapshot at the end.
 full_basic         4      All chips at full occupancy with full-size frames,
                           drifting lanes and clocks, in the full configuration.
 =================  =====  ==========================================================
