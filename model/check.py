@@ -337,6 +337,8 @@ def check_monitor(report, case, outdir):
 def operation_difference(fields, request):
     """The first operation whose status or data differs from the model, as text."""
     payload = fields.get("payload", b"")
+    if request.reply is None:
+        return ", the model expects no reply to that request"
     for index, op in enumerate(request.reply.operations):
         offset = 12 + 8 * index
         if offset + 8 > len(payload):

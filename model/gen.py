@@ -118,7 +118,7 @@ def prediction_summary(result):
     """How exactly the per-chip and counter reads are predicted."""
     counts = {}
     for request in result.requests:
-        if request.kind != "register":
+        if request.kind != "register" or request.reply is None:
             continue
         for op in request.reply.operations:
             if op.check == "register reply":

@@ -158,12 +158,14 @@ module concentrator #(
     reg  switch_seen;
     wire clock_switch_event = switch_sensor ^ switch_seen;
 
+    // The switch history is kept through soft resets. A soft reset that
+    // cleared it would turn the current toggle level into a clock switch.
     sync_bits #(.WIDTH(2), .RESET_VALUE(2'b10)) u_sync_switch (
-        .clk(clk_sensor), .rst(rst_sensor),
+        .clk(clk_sensor), .rst(rst_sensor_por),
         .in({sensor_clock_local, switch_toggle}), .out({local_sensor, switch_sensor}));
 
-    always @(posedge clk_sensor or posedge rst_sensor) begin
-        if (rst_sensor)
+    always @(posedge clk_sensor or posedge rst_sensor_por) begin
+        if (rst_sensor_por)
             switch_seen <= 1'b0;
         else
             switch_seen <= switch_sensor;
@@ -530,10 +532,11 @@ module concentrator #(
 
     wire switch_toggle_core;
     reg  switch_toggle_seen;
-    sync_bits u_sync_switch_core (.clk(clk_core), .rst(rst_core), .in(switch_toggle),
+    // kept through soft resets, as the clk_sensor copy
+    sync_bits u_sync_switch_core (.clk(clk_core), .rst(rst_core_por), .in(switch_toggle),
                                   .out(switch_toggle_core));
-    always @(posedge clk_core or posedge rst_core) begin
-        if (rst_core)
+    always @(posedge clk_core or posedge rst_core_por) begin
+        if (rst_core_por)
             switch_toggle_seen <= 1'b0;
         else
             switch_toggle_seen <= switch_toggle_core;
