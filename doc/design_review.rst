@@ -264,3 +264,43 @@ budgeted with assumed figures in the pin plan.
        event is whole and equal to the model's, and that data taking
        resumes.
      - tests/cases/spill_full
+   * - R4
+     - The JTAG bench misses three planted faults
+     - A fault that masks the busy bit makes the bench wait for busy until its
+       watchdog ends the run, so the busy check never fails by name. A fault
+       that offsets every read of the ignored-start count cancels out,
+       because the check compared two reads of the same count.
+     - Minor
+     - The bench compares the ignored-start count with its own count from
+       reset and bounds every wait. A top-level case runs scans on all four
+       masters through the register port while data flow, with four TAPs per
+       chain in the testbench that check the TMS and TDI stream and return
+       TDO, and a start while busy.
+     - tests/unit/sensor (busy_done, ignored_count, ignored_count_wrap now
+       catch their faults), tests/cases/jtag
+   * - R5
+     - The latency rule has no check
+     - No case failed when an event waited in alignment longer than two frame
+       periods past its last expected fragment, so a controller that held
+       events back would have passed every case.
+     - Major
+     - The testbench takes the end of the latest full frame of slot n as the
+       last expected fragment of event n and fails a case when the event is
+       classified more than two slots later, or when the oldest unclassified
+       slot passes that point. Every case prints its largest wait.
+     - Every top-level case (largest wait 0.146 slot, in overload); seen to
+       fail with the limit set to 0.1 slot
+   * - R6
+     - Release runs allowed timing failures and picked the seed afterwards
+     - The place and route target ran nextpnr with --timing-allow-fail and
+       kept whichever of four seeds did best, so a release could ship a seed
+       chosen after the fact, against the rule of a committed seed and one of
+       three others meeting every clock without that option.
+     - Major
+     - The release seed is committed in the Makefile. `make release-pnr` runs
+       nextpnr without --timing-allow-fail on it and on three other seeds,
+       reports every clock of all four and fails if the committed seed misses
+       or all three others do. The exploratory targets keep reports of failed
+       runs and are named as such.
+     - `make release-pnr` (tools/release_seeds.py, seen to fail on a log with
+       a missed clock and on a cut log)

@@ -46,7 +46,7 @@ KINDS = {
         "files": "rtl",
         "operators": ["eq_to_ne", "ne_to_eq", "and_to_or", "or_to_and", "plus_to_minus",
                       "one_to_zero", "zero_to_one", "invert_condition"],
-        "skip_files": {"clock_gen.v", "clock_select.v", "concentrator_top.v"},
+        "skip_files": {"clock_gen.v", "concentrator_top.v"},
     },
     "constraints": {
         "files": "constraints",
