@@ -40,11 +40,15 @@ run_unit spill spill_buffer static "clk_sdram=178 clk_core=107 clk_tx=167" \
 run_unit network net_top static "clk_tx=167 clk_rx=167 clk_core=107" \
     net_top packetizer mac_tx mac_rx reg_engine global_regs net_config_sync crc32_byte async_fifo \
     sync_bits pulse_sync reset_sync gray_to_bin > "$out/network.result" &
+run_unit counters counters static "clk_core=107" counters > "$out/counters.result" &
+run_unit chip_regs chip_regs static "clk_core=107 clk_sensor=107" chip_regs sync_bits \
+    > "$out/chip_regs.result" &
+run_unit mdio mdio_master static "clk_core=107" mdio_master sync_bits > "$out/mdio.result" &
 wait
 
 passed=0
 failed=0
-for unit in lane_rx frame_decoder align spill network; do
+for unit in lane_rx frame_decoder align spill network counters chip_regs mdio; do
     if grep -q "^PASS" "$out/$unit.result" 2>/dev/null; then
         passed=$((passed + 1))
     else
