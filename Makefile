@@ -8,7 +8,7 @@ DEVICE := --85k --package CABGA381 --speed 8
 SEED ?= 1
 CASES ?= basic gaps alias faults master_loss master_slow_lock overload resets registers reset_regs
 
-.PHONY: ci lint pinplan model-test unit cosim sim sim-full synth pack pnr pnr-seeds model ooc mutate results clean
+.PHONY: ci lint pinplan model-test unit cosim sim sim-full synth pack pnr pnr-seeds hold crossings hold-case model ooc mutate results clean
 
 SUITE := $(PYTHON) tools/run_suite.py
 UNITS ?= rx spill net sensor align
@@ -72,12 +72,14 @@ PNR_DIR = build/pnr/seed$(SEED)
 pnr: build/synth/concentrator.json
 	@mkdir -p $(PNR_DIR)
 	$(STAGE) pnr-seed$(SEED) --inputs build/synth/concentrator.json constraints/concentrator.lpf \
-		--outputs $(PNR_DIR)/concentrator.config $(PNR_DIR)/report.json $(PNR_DIR)/routed.json -- \
+		--outputs $(PNR_DIR)/concentrator.config $(PNR_DIR)/report.json $(PNR_DIR)/routed.json \
+		$(PNR_DIR)/routed.sdf -- \
 		nextpnr-ecp5 $(DEVICE) --json build/synth/concentrator.json \
 		--lpf constraints/concentrator.lpf \
 		--placer heap --router router2 --seed $(SEED) --timing-allow-fail \
 		--report $(PNR_DIR)/report.json --detailed-timing-report \
-		--write $(PNR_DIR)/routed.json --textcfg $(PNR_DIR)/concentrator.config \
+		--write $(PNR_DIR)/routed.json --sdf $(PNR_DIR)/routed.sdf \
+		--textcfg $(PNR_DIR)/concentrator.config \
 		-l $(PNR_DIR)/nextpnr.log
 	ecppack --compress $(PNR_DIR)/concentrator.config $(PNR_DIR)/concentrator.bit
 	$(PYTHON) tools/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
@@ -93,6 +95,20 @@ pnr-seeds: build/synth/concentrator.json
 
 pnr-seed-%: build/synth/concentrator.json
 	$(MAKE) pnr SEED=$*
+
+# hold and clock crossings from the routed delays of one run (after make pnr).
+# nextpnr-ecp5 prints no hold check and does not time the crossings.
+SEED_DIR ?= build/pnr/seed$(SEED)
+HOLD_RELATED := --related clk_sample:clk_sensor --related clk_sdram_read:clk_sdram
+hold:
+	$(PYTHON) tools/hold_report.py $(SEED_DIR) $(HOLD_RELATED)
+
+crossings:
+	$(PYTHON) tools/crossing_report.py $(SEED_DIR)
+
+# the hold check on a case built to miss hold
+hold-case:
+	bash flow/hold_case.sh
 
 # every unit alone at a third above its clocks, outside CI
 ooc:

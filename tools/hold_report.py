@@ -1,0 +1,178 @@
+#!/usr/bin/env python3
+"""Worst hold slack per clock from the routed delays of one nextpnr run.
+
+usage: hold_report.py RUN_DIR [--related CLOCK:CLOCK ...]
+
+RUN_DIR holds routed.sdf, routed.json and nextpnr.log of one run. Exits 1 on
+a negative hold slack, 2 when the run cannot be read or a check cannot be
+decided.
+"""
+
+import argparse
+import math
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from sdf_timing import Design, TimingError, clean_clock, fail, pll_phases  # noqa: E402
+
+
+def log_periods(path):
+    periods = {}
+    try:
+        with open(path) as handle:
+            for line in handle:
+                match = re.search(r"constraining clock net '([^']+)' to ([\d.]+) MHz", line)
+                if not match:
+                    match = re.search(r"Derived frequency constraint of ([\d.]+) MHz for net (\S+)", line)
+                    if match:
+                        periods[clean_clock(match.group(2))] = 1000.0 / float(match.group(1))
+                    continue
+                periods[clean_clock(match.group(1))] = 1000.0 / float(match.group(2))
+    except OSError as error:
+        raise TimingError("cannot read %s: %s" % (path, error))
+    return periods
+
+
+def hold_separation(launch_phase, launch_period, capture_phase, capture_period):
+    """Least time from a launch edge back to the latest capture edge at or before it."""
+    unit = 1000
+    launch_ps = round(launch_period * unit)
+    capture_ps = round(capture_period * unit)
+    span = launch_ps * capture_ps // math.gcd(launch_ps, capture_ps)
+    least = math.inf
+    for step in range(span // launch_ps):
+        edge = launch_phase + step * launch_period
+        before = capture_phase + math.floor((edge - capture_phase) / capture_period + 1e-6) * capture_period
+        least = min(least, edge - before)
+    return least
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Worst hold slack per clock from routed delays")
+    parser.add_argument("run_dir")
+    parser.add_argument("--related", action="append", default=[],
+                        help="two clock nets on outputs of one PLL that are timed as synchronous, A:B")
+    args = parser.parse_args()
+
+    try:
+        design = Design(os.path.join(args.run_dir, "routed.sdf"), os.path.join(args.run_dir, "routed.json"))
+        periods = log_periods(os.path.join(args.run_dir, "nextpnr.log"))
+    except TimingError as error:
+        fail("hold_report: %s" % error)
+    phases = pll_phases(design)
+    related = set()
+    for pair in args.related:
+        names = pair.split(":")
+        if len(names) != 2:
+            fail("hold_report: --related takes A:B, got %s" % pair)
+        related.add(tuple(sorted(names)))
+
+    # clock domains, one per root, net and edge
+    domains = {}
+    for instance, clock_pin, edge in design.registers():
+        net = design.clock_net(clock_pin)
+        for root, insertion in design.clock_arrival(clock_pin).items():
+            domains.setdefault((root, net, edge), []).append((instance, clock_pin, insertion))
+
+    def root_timing(root):
+        if root in phases:
+            phase, period, pll = phases[root]
+            return phase, period, pll
+        net = design.net_of(root)
+        return 0.0, periods.get(clean_clock(net)) if net else None, None
+
+    def separation(launch_key, capture_key):
+        launch_root, launch_net, launch_edge = launch_key
+        capture_root, capture_net, capture_edge = capture_key
+        launch_phase, launch_period, launch_pll = root_timing(launch_root)
+        capture_phase, capture_period, capture_pll = root_timing(capture_root)
+        if launch_root != capture_root:
+            if launch_pll is None or launch_pll != capture_pll:
+                return None
+            if tuple(sorted((launch_net, capture_net))) not in related:
+                return None
+        if launch_root == capture_root and launch_edge == capture_edge:
+            return 0.0
+        if launch_period is None or capture_period is None:
+            raise TimingError("no period for %s or %s, cannot place their edges"
+                              % (design.name(launch_root), design.name(capture_root)))
+        if launch_edge == "negedge":
+            launch_phase += launch_period / 2
+        if capture_edge == "negedge":
+            capture_phase += capture_period / 2
+        return hold_separation(launch_phase, launch_period, capture_phase, capture_period)
+
+    # capture side of every check
+    endpoints = {}
+    for instance, data, clock, edge, _, hold_min, hold_max in design.checks:
+        data_pin = design.pin_index.get((instance, data))
+        clock_pin = design.pin_index.get((instance, clock))
+        if data_pin is None or clock_pin is None or not design.fanin[data_pin]:
+            continue
+        net = design.clock_net(clock_pin)
+        for root, insertion in design.clock_arrival(clock_pin).items():
+            key = (data_pin, (root, net, edge))
+            old = endpoints.get(key)
+            if old is None or hold_max > old[2]:
+                endpoints[key] = (insertion, hold_min, hold_max)
+
+    by_pin = {}
+    for (data_pin, capture_key), value in endpoints.items():
+        by_pin.setdefault(data_pin, []).append((capture_key, value))
+
+    worst = {}
+    checked = {}
+    unrelated = 0
+    try:
+        for launch_key, members in sorted(domains.items(), key=lambda item: str(item[0])):
+            starts = {}
+            for instance, clock_pin, (early, late) in members:
+                for output, arcs in design.launch_for(instance):
+                    for source, low, high in arcs:
+                        if source != clock_pin:
+                            continue
+                        old = starts.get(output)
+                        value = (early + low, late + high)
+                        starts[output] = value if old is None else (min(old[0], value[0]), max(old[1], value[1]))
+            if not starts:
+                continue
+            short_min, short_max, long_max = design.propagate(starts)
+            for data_pin, captures in by_pin.items():
+                if long_max[data_pin] == -math.inf:
+                    continue
+                for capture_key, ((early, late), hold_min, hold_max) in captures:
+                    gap = separation(launch_key, capture_key)
+                    if gap is None:
+                        unrelated += 1
+                        continue
+                    slack = min(short_min[data_pin] + gap - (early + hold_min),
+                                short_max[data_pin] + gap - (late + hold_max))
+                    clock = capture_key[1]
+                    checked[clock] = checked.get(clock, 0) + 1
+                    if clock not in worst or slack < worst[clock][0]:
+                        source = design.trace_shortest(data_pin, short_min)
+                        worst[clock] = (slack, launch_key[1], source, design.name(data_pin))
+    except TimingError as error:
+        fail("hold_report: %s" % error)
+
+    if not checked:
+        fail("hold_report: no register-to-register path found to check")
+
+    print("| Capture clock | Checks | Worst hold slack, ns | Launch clock | From | To |")
+    print("|---|---|---|---|---|---|")
+    failed = False
+    for clock in sorted(worst):
+        slack, launch, source, sink = worst[clock]
+        failed |= slack < 0
+        print("| %s | %d | %+.3f%s | %s | %s | %s |" % (
+            clock, checked[clock], slack, "" if slack >= 0 else " FAIL", launch, source, sink))
+    print()
+    print("Endpoints on unrelated clocks, left to the crossing report: %d" % unrelated)
+    print("hold_report: %s" % ("FAIL, negative hold slack" if failed else "every checked path meets hold"))
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
