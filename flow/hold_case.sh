@@ -27,7 +27,7 @@ if [ $status -ne 1 ]; then
     echo "FAIL hold case: hold_report.py exited $status, expected 1"
     exit 1
 fi
-if ! grep -q "^| clk_chain\[8\] .*FAIL" "$out/hold.txt" || grep -q "^| clk | .*FAIL" "$out/hold.txt"; then
+if ! grep -q "^| clk_chain\[8\] | clk | .*FAIL" "$out/hold.txt" || grep -q "^| clk | clk | .*FAIL" "$out/hold.txt"; then
     echo "FAIL hold case: expected a miss on clk_chain[8] only"
     exit 1
 fi

@@ -173,7 +173,8 @@ def main():
         clocks = [design.pin_index[(instance, clock)] for clock in pins if (instance, clock) in design.pin_index]
         for port, direction in directions.items():
             pin = design.pin_index.get((instance, port))
-            if direction != "input" or port in pins or pin is None or pin in endpoints or not design.fanin[pin]:
+            if direction != "input" or port in pins or pin is None or pin in endpoints or not design.fanin[pin] \
+                    or design.has_comb_output(pin):
                 continue
             endpoints[pin] = {clock: 0.0 for clock in clocks}
 
@@ -183,43 +184,56 @@ def main():
         for clock_pin, low, high in arcs:
             if clock_pin not in clock_of:
                 continue
-            name, edge, early, late = clock_of[clock_pin]
-            group = groups.setdefault((name, edge), ({}, {}))
-            for starts, value in ((group[0], (low, high)), (group[1], (early + low, late + high))):
-                old = starts.get(output)
-                starts[output] = value if old is None else (min(old[0], value[0]), max(old[1], value[1]))
+            name, edge, _, _ = clock_of[clock_pin]
+            starts = groups.setdefault((name, edge), {})
+            old = starts.get(output)
+            starts[output] = (low, high) if old is None else (min(old[0], low), max(old[1], high))
     unclocked = {}
     for pin, (instance, port) in enumerate(design.pin_names):
         if design.fanin[pin] or pin in design.launch or not design.fanout[pin]:
             continue
         if design.cell_type.get(instance) in ("TRELLIS_IO", "EHXPLLL"):
             unclocked[pin] = (0.0, 0.0)
-    groups[("none", "")] = (unclocked, unclocked)
+    groups[("none", "")] = unclocked
+
+    def skewed(source, capture_pin, figure):
+        """Delay with both clock insertions, over root pairs on one PLL or pin."""
+        arcs = design.launch.get(source)
+        if not arcs:
+            return None
+        launch_roots = design.clock_arrival(arcs[0][0])
+        capture_roots = design.clock_arrival(capture_pin)
+        values = [figure + launch[1] - capture[1]
+                  for launch_root, launch in launch_roots.items()
+                  for capture_root, capture in capture_roots.items()
+                  if design.pin_names[launch_root][0] == design.pin_names[capture_root][0]]
+        return max(values) if values else None
 
     # every path between two clocks, one record per endpoint and launch clock
     crossings = []
-    for (launch, edge), (plain, inserted) in sorted(groups.items()):
-        if not plain:
+    for (launch, edge), starts in sorted(groups.items()):
+        if not starts:
             continue
-        _, _, delay = design.propagate(plain)
-        early_arrival, _, late_arrival = design.propagate(inserted)
+        shortest, _, delay = design.propagate(starts)
         for pin, clocks in endpoints.items():
             if delay[pin] == -math.inf:
                 continue
             for clock_pin, setup in clocks.items():
-                capture, capture_edge, capture_early, capture_late = clock_of[clock_pin]
+                capture = clock_of[clock_pin][0]
                 if capture == launch:
                     continue
                 instance, port = design.pin_names[pin]
                 sources = design.sources(pin, delay)
+                worst_source = design.trace(pin, delay, True)
                 crossings.append({
                     "launch": launch, "capture": capture, "pin": pin, "cell": instance, "port": port,
                     "delay": delay[pin] + setup,
-                    "late": late_arrival[pin] - capture_early + setup,
-                    "early": early_arrival[pin] - capture_late,
-                    "sources": sources,
+                    "late": delay[pin],
+                    "early": shortest[pin],
+                    "skewed": skewed(worst_source, clock_pin, delay[pin] + setup) if worst_source is not None else None,
                     "source_cells": {design.pin_names[source][0] for source in sources},
-                    "worst_source": design.trace_longest(pin, delay),
+                    "worst_source": design.label(worst_source),
+                    "sink": design.label(pin),
                 })
     if not crossings:
         fail("crossing_report: no path between two clocks found")
@@ -231,7 +245,7 @@ def main():
         if not named(crossing["launch"], entry["from"]) or not named(crossing["capture"], entry["to"]):
             return None
         for kind, value in entry["patterns"]:
-            if kind == "none":
+            if kind == "none" or (kind == "path" and crossing["port"] == "LSR"):
                 continue
             if kind == "module":
                 if module_of(design, crossing["cell"]) == value:
@@ -286,12 +300,16 @@ def main():
                 entry["number"], entry["From"], entry["To"], entry["What crosses"], entry["Synchronizer"],
                 "none" if entry["bound"] is None else "%.2f" % entry["bound"], verdict))
             continue
-        measure = "late" if "clock skew" in entry["Bound"] else "delay"
+        measure = "skewed" if "clock skew" in entry["Bound"] else "delay"
+        if any(crossing[measure] is None for _, crossing in found):
+            failures.append("row %d: no clock root common to both ends, cannot time it with clock skew"
+                            % entry["number"])
+            measure = "delay"
         worst = max(found, key=lambda item: item[1][measure])
         figure = worst[1][measure]
         by_group = {}
         for group, crossing in found:
-            by_group.setdefault(group, []).append(crossing)
+            by_group.setdefault((crossing["launch"], crossing["capture"], group), []).append(crossing)
         skew = 0.0
         multi = False
         for members in by_group.values():
@@ -310,7 +328,7 @@ def main():
         print("| %d | %s | %s | %s | %s | %d | %.2f | %s | %s | %s | %s to %s |" % (
             entry["number"], entry["From"], entry["To"], entry["What crosses"], entry["Synchronizer"],
             len(found), figure, "%.2f" % skew if multi else "", "none" if entry["bound"] is None
-            else "%.2f" % entry["bound"], verdict, worst[1]["worst_source"], design.name(worst[1]["pin"])))
+            else "%.2f" % entry["bound"], verdict, worst[1]["worst_source"], worst[1]["sink"]))
 
     unlisted = {}
     for index, crossing in enumerate(crossings):
@@ -322,8 +340,7 @@ def main():
     for (launch, capture, where), members in sorted(unlisted.items()):
         example = max(members, key=lambda member: member["delay"])
         failures.append("unlisted crossing %s to %s into %s: %d paths, worst %.2f ns, e.g. %s to %s" % (
-            launch, capture, where, len(members), example["delay"], example["worst_source"],
-            design.name(example["pin"])))
+            launch, capture, where, len(members), example["delay"], example["worst_source"], example["sink"]))
 
     print()
     for line in failures:

@@ -83,16 +83,30 @@ def main():
         net = design.net_of(root)
         return 0.0, periods.get(clean_clock(net)) if net else None, None
 
+    net_roots = {}
+    for root, net, _ in domains:
+        net_roots.setdefault(net, set()).add(root)
+
     def separation(launch_key, capture_key):
+        """Hold edge separation of two domains, or None for unrelated clocks.
+
+        Two clock nets are related when they are one net, when both come from
+        one root alone (a clock derived through LUTs), or when they are named
+        with --related and come from outputs of one PLL.
+        """
         launch_root, launch_net, launch_edge = launch_key
         capture_root, capture_net, capture_edge = capture_key
         launch_phase, launch_period, launch_pll = root_timing(launch_root)
         capture_phase, capture_period, capture_pll = root_timing(capture_root)
-        if launch_root != capture_root:
-            if launch_pll is None or launch_pll != capture_pll:
+        declared = tuple(sorted((clean_clock(launch_net).split(".")[-1],
+                                 clean_clock(capture_net).split(".")[-1]))) in related
+        if launch_net != capture_net:
+            derived = net_roots[launch_net] == net_roots[capture_net] == {launch_root}
+            same_pll = launch_pll is not None and launch_pll == capture_pll
+            if not derived and not (declared and same_pll):
                 return None
-            if tuple(sorted((launch_net, capture_net))) not in related:
-                return None
+        elif launch_root != capture_root:
+            return None
         if launch_root == capture_root and launch_edge == capture_edge:
             return 0.0
         if launch_period is None or capture_period is None:
@@ -149,25 +163,25 @@ def main():
                         continue
                     slack = min(short_min[data_pin] + gap - (early + hold_min),
                                 short_max[data_pin] + gap - (late + hold_max))
-                    clock = capture_key[1]
+                    clock = (clean_clock(capture_key[1]), clean_clock(launch_key[1]))
                     checked[clock] = checked.get(clock, 0) + 1
                     if clock not in worst or slack < worst[clock][0]:
-                        source = design.trace_shortest(data_pin, short_min)
-                        worst[clock] = (slack, launch_key[1], source, design.name(data_pin))
+                        source = design.label(design.trace(data_pin, short_min, False))
+                        worst[clock] = (slack, source, design.label(data_pin))
     except TimingError as error:
         fail("hold_report: %s" % error)
 
     if not checked:
         fail("hold_report: no register-to-register path found to check")
 
-    print("| Capture clock | Checks | Worst hold slack, ns | Launch clock | From | To |")
+    print("| Capture clock | Launch clock | Checks | Worst hold slack, ns | From | To |")
     print("|---|---|---|---|---|---|")
     failed = False
     for clock in sorted(worst):
-        slack, launch, source, sink = worst[clock]
+        slack, source, sink = worst[clock]
         failed |= slack < 0
-        print("| %s | %d | %+.3f%s | %s | %s | %s |" % (
-            clock, checked[clock], slack, "" if slack >= 0 else " FAIL", launch, source, sink))
+        print("| %s | %s | %d | %+.3f%s | %s | %s |" % (
+            clock[0], clock[1], checked[clock], slack, "" if slack >= 0 else " FAIL", source, sink))
     print()
     print("Endpoints on unrelated clocks, left to the crossing report: %d" % unrelated)
     print("hold_report: %s" % ("FAIL, negative hold slack" if failed else "every checked path meets hold"))

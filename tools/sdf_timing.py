@@ -211,37 +211,39 @@ class Design:
                 self.launch_index.setdefault(self.pin_names[output][0], []).append((output, arcs))
         return self.launch_index.get(instance, [])
 
-    def trace_shortest(self, pin, arrival):
-        """Name of the register output at the start of the shortest path to a pin."""
+    def trace(self, pin, arrival, longest):
+        """Start of the longest or shortest path to a pin: a register output or an unclocked start."""
         current = pin
-        for _ in range(10000):
-            if current in self.launch:
-                return self.name(current)
+        for _ in range(100000):
+            if current in self.launch or not self.fanin[current]:
+                return current
             best = None
-            for source, low, _ in self.fanin[current]:
-                if arrival[source] + low <= arrival[current] + 1e-9:
+            for source, low, high in self.fanin[current]:
+                if longest and arrival[source] + high >= arrival[current] - 1e-9:
+                    best = source
+                    break
+                if not longest and arrival[source] + low <= arrival[current] + 1e-9:
                     best = source
                     break
             if best is None:
-                return "?"
+                return None
             current = best
-        return "?"
+        return None
 
-    def trace_longest(self, pin, arrival):
-        """Name of the register output at the start of the longest path to a pin."""
-        current = pin
-        for _ in range(10000):
-            if current in self.launch:
-                return self.name(current)
-            best = None
-            for source, _, high in self.fanin[current]:
-                if arrival[source] + high >= arrival[current] - 1e-9:
-                    best = source
-                    break
-            if best is None:
-                return "?"
-            current = best
-        return "?"
+    def label(self, pin):
+        """Signal name of a register output or input: its net, or its cell and pin."""
+        if pin is None:
+            return "?"
+        instance, port = self.pin_names[pin]
+        if pin in self.launch or not self.fanin[pin]:
+            net = self.port_net.get((instance, port))
+        else:
+            net = self.port_net.get((instance, "Q"))
+        return net if net else self.name(pin)
+
+    def has_comb_output(self, pin):
+        instance = self.pin_names[pin][0]
+        return any(self.pin_names[sink][0] == instance for sink, _, _ in self.fanout[pin])
 
     def name(self, pin):
         instance, port = self.pin_names[pin]

@@ -16,7 +16,7 @@ Clock list
 Clock               Frequency   Period     Source                      Used by
 ==================  ==========  =========  ==========================  ===============================
 clk_lo              25 MHz      40 ns      Oscillator pin              Clock monitor, PLL_L, PLL_E
-clk_master          80 MHz      12.5 ns    Master clock pin            PLL_M, monitor divider
+clk_master          80 MHz      12.5 ns    master_clk pin              PLL_M, monitor divider
 clk_core            80 MHz      12.5 ns    PLL_L CLKOP                 Alignment, merge, registers,
                                                                        counters, JTAG masters
 clk_sensor          80 MHz      12.5 ns    Selector: PLL_M CLKOP or    Lane receivers, decoders,
@@ -127,72 +127,317 @@ Clock crossings
 ---------------
 
 Every pair of unrelated clocks meets only in one of the structures below.
-nextpnr reports paths between different clock nets as cross-domain paths and
-does not check them, so the routed-delay bounds in the last column are
-checked from the routed design's timing report. Each bound is the largest
-allowed delay from the source register to the first destination register of
-any path in that crossing. For a Gray index this also bounds the skew between
-its bits, which must stay below the shorter of the two periods so that the
-destination never sees two steps at once.
+nextpnr lists the paths between different clock nets as cross-domain paths
+but does not check them, and its ``set_false_path`` has no effect, so the
+crossings are not constrained in place and route. Their bounds are checked
+after routing instead, from the delays of the routed design (``make
+crossings``, tools/crossing_report.py). The check reads this table: From and
+To name the launching and capturing clocks, and Instances names the
+synchronizer or the registers on either end of the crossing, as instance
+paths under the concentrator with ``*`` for an index, or every instance of a
+module.
 
-==============  ==============  ============================  ==================  =========
-From            To              What crosses                  Synchronizer        Bound
-==============  ==============  ============================  ==================  =========
-lane pins       clk_sample      Lane bits, unknown phase      IDDRX1F, then one   6.25 ns
-                                                              fabric register
-clk_sample      clk_sensor      Four samples per cycle        Held register,      6.25 ns
-                                                              2:1 synchronous     less skew
-clk_sensor      clk_sample      Gearbox phase toggle          Two-flop            6.25 ns
-clk_sensor      clk_core        Reorder descriptor write      Gray, 8 bits,       12.5 ns
-                                index                         two-flop
-clk_sensor      clk_core        Reorder data and descriptor   Dual-clock EBR,     12.5 ns
-                                memories                      guarded by index
-clk_core        clk_sensor      Reorder descriptor read       Gray, 8 bits,       12.5 ns
-                                index                         two-flop
-clk_sensor      clk_core        above_hwm per chip            Two-flop level      12.5 ns
-clk_sensor      clk_core        Per-chip status for           Held register,      12.5 ns
-                                registers                     toggle request and
-                                                              acknowledge
-clk_core        clk_sensor      HWM_LINES, HWM_DESC           Held register,      12.5 ns
-                                                              toggle load
-clk_core        clk_sensor      RUN                           Two-flop level      12.5 ns
-clk_core        clk_sdram       Spill write FIFO              Gray FIFO           7.5 ns
-clk_sdram       clk_tx          Spill read FIFO               Gray FIFO           7.5 ns
-clk_tx          clk_core        Spill release count for the   Gray, one step      8 ns
-                                free space                    per cycle
-clk_tx          clk_sdram       Spill read position           Held register,      7.5 ns
-                                                              steady while the
-                                                              read FIFO flushes
-clk_sdram       clk_core        Spill committed write         Held register,      7.5 ns
-                                pointer after a flush         qualifying level
-clk_sdram_read  clk_sdram       Captured read data            Related clocks,     6.09 ns
-                                                              fixed phase
-clk_rx          clk_core        Register requests             Gray FIFO           8 ns
-clk_core        clk_tx          Register replies              Gray FIFO           8 ns
-clk_tx          clk_core        Reply sent, datagram sent     Toggle              8 ns
-clk_rx          clk_tx          ARP request (sender MAC, IP)  Held register,      8 ns
-                                                              toggle
-clk_core        clk_tx, clk_rx  Network address registers     Held register,      8 ns
-                                                              toggle load
-clk_master      clk_lo          Master clock divided by 8     Two-flop            12.5 ns
-clk_lo          clk_sensor      local_clock level             Two-flop            12.5 ns
-clk_lo          clk_sensor      Clock switch event            Toggle              12.5 ns
-clk_sensor      clk_lo          Slot start event              Toggle              12.5 ns
-clk_lo          clk_core        Monitor status bits           Two-flop            12.5 ns
-clk_lo          clk_core        Clock switch count event      Toggle              12.5 ns
-PLL LOCK        clk_lo,         pll_l_lock, pll_e_lock,       Two-flop            none
-outputs         clk_core        pll_m_lock
-jtag_tdo,       clk_core        Chain and MDIO inputs         Two-flop            none
-phy_mdio
-reset_btn_n,    every domain    Reset requests                reset_sync, async   none
-soft resets                                                   assert, sync
-                                                              release
-==============  ==============  ============================  ==================  =========
+The bound of a row is the largest allowed delay from a source register's
+clock pin to the destination register, its setup time included. A bound
+"with clock skew" also includes both clock insertion delays, because the two
+clocks are related and the path is timed against a fixed edge. For a crossing
+of more than one bit (a Gray index, a bus taken when two samples agree, a
+held register) the same bound also applies to the skew between the bits: the
+spread of their arrival times at the destination registers, clock insertion
+included, must stay below it. For a Gray index this keeps the data-to-pointer
+skew below one destination period, so that the destination never sees two
+steps at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 22 22 22 8
+
+   * - From
+     - To
+     - What crosses
+     - Synchronizer
+     - Instances
+     - Bound
+   * - none (lane pins)
+     - clk_sample
+     - Lane bits, unknown phase
+     - IDDRX1F in the lane's I/O cell
+     - lane[*]
+     - none
+   * - clk_sample
+     - clk_sensor
+     - Four samples per cycle
+     - Held register, 2:1 synchronous
+     - g_lane[*].u_lane.u_gearbox
+     - 6.25 ns with clock skew
+   * - clk_sensor
+     - clk_sample
+     - Gearbox phase toggle
+     - Two-flop
+     - g_lane[*].u_lane.u_gearbox.u_sync_toggle
+     - 6.25 ns
+   * - clk_sensor
+     - clk_core
+     - Reorder descriptor write index
+     - Gray, 8 bits, two-flop
+     - g_chip[*].u_buffer.u_sync_write
+     - 12.5 ns
+   * - clk_sensor
+     - clk_core
+     - Reorder data and descriptor memories
+     - Dual-clock EBR, guarded by the write index
+     - g_chip[*].u_buffer.g_slice[*].ring, g_chip[*].u_buffer.desc_mem
+     - none
+   * - clk_core
+     - clk_sensor
+     - Reorder descriptor read index
+     - Gray, 8 bits, two-flop
+     - g_chip[*].u_buffer.u_sync_read
+     - 12.5 ns
+   * - clk_sensor
+     - clk_core
+     - above_hwm per chip
+     - Two-flop level
+     - g_chip[*].u_buffer.u_sync_above
+     - 12.5 ns
+   * - clk_sensor
+     - clk_core
+     - Per-chip status for registers
+     - Held register, toggle request and acknowledge
+     - none
+     - 12.5 ns
+   * - clk_core
+     - clk_sensor
+     - HWM_LINES, HWM_DESC
+     - Two-flop per bit, taken when two samples agree
+     - u_sync_hwm
+     - 12.5 ns
+   * - clk_core
+     - clk_sensor
+     - RUN
+     - Two-flop level
+     - u_sync_run, u_timer.u_sync_run
+     - 12.5 ns
+   * - clk_sensor
+     - clk_core
+     - Slot number
+     - Two-flop per bit, taken when two samples agree
+     - u_sync_slot
+     - 12.5 ns
+   * - clk_sensor
+     - clk_core
+     - Slot flags record
+     - Held register, toggle
+     - u_slot_flags
+     - 12.5 ns
+   * - clk_core
+     - clk_sdram
+     - Spill write FIFO write pointer and flush flag
+     - Gray FIFO
+     - u_spill.u_write_fifo
+     - 7.5 ns
+   * - clk_sdram
+     - clk_core
+     - Spill write FIFO read pointer and flush flag
+     - Gray FIFO
+     - u_spill.u_write_fifo
+     - 7.5 ns
+   * - clk_sdram
+     - clk_tx
+     - Spill read FIFO write pointer and flush flag
+     - Gray FIFO
+     - u_spill.u_read_fifo
+     - 7.5 ns
+   * - clk_tx
+     - clk_sdram
+     - Spill read FIFO read pointer and flush flag
+     - Gray FIFO
+     - u_spill.u_read_fifo
+     - 7.5 ns
+   * - clk_tx
+     - clk_core
+     - Spill release count for the free space
+     - Gray, one step per cycle
+     - u_spill.u_input.u_sync_release
+     - 8 ns
+   * - clk_tx
+     - clk_sdram
+     - Spill read position
+     - Held register, steady while the read FIFO flushes
+     - u_spill.u_ctrl.u_sync_position
+     - 7.5 ns
+   * - clk_sdram
+     - clk_core
+     - Spill committed write pointer after a flush
+     - Held register, qualifying level
+     - u_spill.u_input.u_sync_commit, u_spill.u_input.u_sync_rebased
+     - 7.5 ns
+   * - none (DQ pins)
+     - clk_sdram_read
+     - SDRAM read data
+     - Capture registers in the fabric
+     - u_spill.u_ctrl.read_capture
+     - none
+   * - clk_sdram_read
+     - clk_sdram
+     - Captured read data
+     - Related clocks, fixed phase
+     - u_spill.u_ctrl.read_q
+     - 6.09 ns with clock skew
+   * - none (RGMII receive pins)
+     - clk_rx
+     - Receive data and control
+     - IDDRX1F in the pin's I/O cell, clocked by rgmii_rxc
+     - rgmii_rxd[*], rgmii_rx_ctl
+     - none
+   * - clk_rx
+     - clk_core
+     - Register request FIFO write pointer
+     - Gray FIFO
+     - u_net.u_request_fifo
+     - 8 ns
+   * - clk_core
+     - clk_rx
+     - Register request FIFO read pointer
+     - Gray FIFO
+     - u_net.u_request_fifo
+     - 8 ns
+   * - clk_core
+     - clk_tx
+     - Register reply FIFO write pointer
+     - Gray FIFO
+     - u_net.u_reply_fifo
+     - 8 ns
+   * - clk_tx
+     - clk_core
+     - Register reply FIFO read pointer
+     - Gray FIFO
+     - u_net.u_reply_fifo
+     - 8 ns
+   * - clk_tx
+     - clk_core
+     - Reply sent, datagram sent
+     - Toggle
+     - u_datagram_pulse
+     - 8 ns
+   * - clk_rx
+     - clk_tx
+     - ARP request FIFO write pointer
+     - Gray FIFO
+     - u_net.u_arp_fifo
+     - 8 ns
+   * - clk_tx
+     - clk_rx
+     - ARP request FIFO read pointer
+     - Gray FIFO
+     - u_net.u_arp_fifo
+     - 8 ns
+   * - clk_core
+     - clk_tx, clk_rx
+     - Network address registers and handshake acknowledge
+     - Held register, four-phase handshake
+     - u_net.u_tx_config, u_net.u_rx_config
+     - 8 ns
+   * - clk_tx, clk_rx
+     - clk_core
+     - Network address handshake request
+     - Two-flop
+     - u_net.u_tx_config, u_net.u_rx_config
+     - 8 ns
+   * - clk_rx
+     - clk_core
+     - Receive counter events
+     - Toggle
+     - u_net.g_count[*].u_count
+     - 8 ns
+   * - clk_sensor, clk_sdram, clk_tx, clk_rx
+     - clk_core
+     - Domain reset levels for the status register
+     - Two-flop level
+     - u_sync_resets
+     - 7.5 ns
+   * - clk_master
+     - clk_lo
+     - Master clock divided by 8
+     - Two-flop
+     - u_monitor.u_sync
+     - 12.5 ns
+   * - clk_sensor
+     - clk_lo
+     - Slot start event, timer running
+     - Toggle, two-flop level
+     - u_monitor.u_sync
+     - 12.5 ns
+   * - clk_lo
+     - clk_sensor
+     - local_clock level, clock switch event
+     - Two-flop, toggle
+     - u_sync_switch
+     - 12.5 ns
+   * - clk_lo
+     - clk_core
+     - Monitor status bits
+     - Two-flop
+     - u_net.u_global_regs.u_sync_status
+     - 12.5 ns
+   * - clk_lo
+     - clk_core
+     - Clock switch count event
+     - Toggle
+     - u_sync_switch_core
+     - 12.5 ns
+   * - clk_lo
+     - clk_master_sensor, clk_core, clk_master_sample, clk_local_sample
+     - Clock selector select
+     - Two-flop on the falling edge of each selector input
+     - u_clocks.u_select_sensor, u_clocks.u_select_sample
+     - 6.25 ns
+   * - clk_master_sensor, clk_core, clk_master_sample, clk_local_sample
+     - clk_master_sensor, clk_core, clk_master_sample, clk_local_sample
+     - The other selector input's enable
+     - Two-flop on the falling edge
+     - u_clocks.u_select_sensor, u_clocks.u_select_sample
+     - 6.25 ns
+   * - none (PLL LOCK outputs)
+     - clk_lo, clk_core
+     - pll_l_lock, pll_e_lock, pll_m_lock
+     - Two-flop
+     - u_monitor.u_sync, u_net.u_global_regs.u_sync_status
+     - none
+   * - none (jtag_tdo, phy_mdio pins)
+     - clk_core
+     - Chain and MDIO inputs
+     - Two-flop
+     - g_jtag[*].u_jtag.u_sync_tdo
+     - none
+   * - none (reset_btn_n pin)
+     - clk_lo
+     - Reset button
+     - Two-flop
+     - u_resets.u_sync_button
+     - none
+   * - any
+     - any
+     - Reset assertion, soft resets and the partner resets of the dual-clock FIFOs and reorder buffers
+     - reset_sync, asynchronous assertion, release on the destination clock
+     - module reset_sync
+     - none
 
 Signals without a source clock (PLL lock, pins, reset requests) need no
-delay bound. Every other bound here is the shorter period of the pair, and a
-held register is loaded at least two destination cycles after its data last
-changed, so the same bound covers it with room to spare.
+delay bound. Neither does a dual-clock memory: no path runs through it
+between its clocks, and its data are written at least one source cycle before
+the index that makes them readable crosses. Every other bound here is the
+shorter period of the pair, and a held register is loaded at least two
+destination cycles after its data last changed, so the same bound covers it
+with room to spare. A row whose instance is "none" is specified but not built
+(the per-chip registers), so the check fails on it until it is.
+
+The check also fails on a path between two clocks that no row names, and on a
+reset from another domain that reaches any register other than a reset_sync
+chain, because such a reset would be released without a synchronizer. The
+partner resets of async_fifo and of the reorder buffers go through a
+reset_sync in each domain (the OR of both sides' resets), so they pass this
+rule.
 
 A Gray-coded value must move by at most one step per source cycle. The
 reorder buffer keeps to this by releasing one descriptor at a time, drops
