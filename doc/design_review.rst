@@ -184,3 +184,33 @@ budgeted with assumed figures in the pin plan.
        request equal to the last executed one gets the stored reply without
        being executed.
      - formal/murphi/registers.m, tests/cases/registers
+   * - R7
+     - Hold is not checked after routing
+     - A flop whose clock passes through eight LUTs captures from a flop on
+       the undelayed clock over a 0.3 ns route. Its routed hold slack is
+       -3.9 ns, and nextpnr-ecp5 0.11 prints no hold violation for it. The
+       sensor clocks reach their globals through the fabric selectors, and
+       the gearbox times clk_sample and clk_sensor as synchronous, so a hold
+       miss between them would go unseen.
+     - Major
+     - ``make pnr`` writes the SDF, and ``make hold`` computes the hold
+       slack of every path within a clock and between the related pairs
+       (clk_sample and clk_sensor, clk_sdram_read to clk_sdram) in the min
+       and max corners. It fails on a negative slack.
+     - tests/cases/hold (``make hold-case``), ``make hold`` on every seed
+       (runs/hold.md)
+   * - R8
+     - Clock crossings are not bounded in the routed design
+     - nextpnr lists the cross-domain paths but does not check them, and
+       its set_false_path has no effect. A Gray index routed with 13 ns
+       between two of its bits into clk_core can be sampled with two bits
+       changed, and a crossing added without a synchronizer would route
+       without notice.
+     - Major
+     - The crossing table of the clocks chapter names the instances and the
+       bound of every crossing. ``make crossings`` times each row from the
+       routed SDF (delay, and bit skew for a multi-bit crossing) and fails on
+       a row over its bound, a row without a path, a path between two clocks
+       that no row names, and a reset from another domain that reaches any
+       register but a reset_sync.
+     - ``make crossings`` on every seed (runs/crossings.md)

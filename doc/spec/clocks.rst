@@ -216,7 +216,7 @@ steps at once.
      - clk_sensor
      - RUN
      - Two-flop level
-     - u_sync_run, u_timer.u_sync_run
+     - u_sync_run
      - 12.5 ns
    * - clk_sensor
      - clk_core
