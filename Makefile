@@ -99,7 +99,10 @@ pnr-seed-%: build/synth/concentrator.json
 # hold and clock crossings from the routed delays of one run (after make pnr).
 # nextpnr-ecp5 prints no hold check and does not time the crossings.
 SEED_DIR ?= build/pnr/seed$(SEED)
-HOLD_RELATED := --related clk_sample:clk_sensor --related clk_sdram_read:clk_sdram
+# The gearbox writes its held register only on the clk_sample edge between
+# two clk_sensor edges, so its hold edge is one clk_sample period later.
+HOLD_RELATED := --related clk_sample:clk_sensor --related clk_sdram_read:clk_sdram \
+	--offset clk_sample:clk_sensor:u_gearbox.held=6.25
 hold:
 	$(PYTHON) tools/hold_report.py $(SEED_DIR) $(HOLD_RELATED)
 

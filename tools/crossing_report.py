@@ -309,7 +309,8 @@ def main():
         figure = worst[1][measure]
         by_group = {}
         for group, crossing in found:
-            by_group.setdefault((crossing["launch"], crossing["capture"], group), []).append(crossing)
+            bus = re.sub(r"\[\d+\]$", "", crossing["worst_source"])
+            by_group.setdefault((crossing["launch"], crossing["capture"], group, bus), []).append(crossing)
         skew = 0.0
         multi = False
         for members in by_group.values():

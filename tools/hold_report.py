@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Worst hold slack per clock from the routed delays of one nextpnr run.
 
-usage: hold_report.py RUN_DIR [--related CLOCK:CLOCK ...]
+usage: hold_report.py RUN_DIR [--related CLOCK:CLOCK ...] [--offset LAUNCH:CAPTURE:SOURCE=NS ...]
 
 RUN_DIR holds routed.sdf, routed.json and nextpnr.log of one run. Exits 1 on
 a negative hold slack, 2 when the run cannot be read or a check cannot be
@@ -54,6 +54,9 @@ def main():
     parser.add_argument("run_dir")
     parser.add_argument("--related", action="append", default=[],
                         help="two clock nets on outputs of one PLL that are timed as synchronous, A:B")
+    parser.add_argument("--offset", action="append", default=[],
+                        help="hold edge moved later by NS for paths from register cells whose name contains SOURCE, "
+                             "LAUNCH:CAPTURE:SOURCE=NS")
     args = parser.parse_args()
 
     try:
@@ -68,6 +71,13 @@ def main():
         if len(names) != 2:
             fail("hold_report: --related takes A:B, got %s" % pair)
         related.add(tuple(sorted(names)))
+
+    offsets = []
+    for text in args.offset:
+        match = re.fullmatch(r"([^:]+):([^:]+):([^=]+)=([\d.]+)", text)
+        if not match:
+            fail("hold_report: --offset takes LAUNCH:CAPTURE:SOURCE=NS, got %s" % text)
+        offsets.append((match.group(1), match.group(2), match.group(3), float(match.group(4))))
 
     # clock domains, one per root, net and edge
     domains = {}
@@ -138,36 +148,63 @@ def main():
 
     worst = {}
     checked = {}
-    unrelated = 0
+    unrelated = [0]
+    synchronizer = {}
+
+    def module_of(pin):
+        source = design.cells.get(design.pin_names[pin][0], {}).get("attributes", {}).get("src", "")
+        return os.path.splitext(os.path.basename(source.split("|")[0].split(":")[0]))[0]
+
+    # A two-flop synchronizer takes its input at either edge by design, so a
+    # hold miss into its first flop from another clock net only moves the
+    # change by one cycle. Such paths are listed apart and do not fail.
+    sync_inputs = {pin for pin in by_pin if module_of(pin) == "sync_bits"}
+
+    def check_pass(launch_key, rule, starts):
+        short_min, short_max, long_max = design.propagate(starts)
+        for data_pin, captures in by_pin.items():
+            if long_max[data_pin] == -math.inf:
+                continue
+            for capture_key, ((early, late), hold_min, hold_max) in captures:
+                gap = separation(launch_key, capture_key)
+                if gap is None:
+                    unrelated[0] += 1
+                    continue
+                capture_name = clean_clock(capture_key[1]).split(".")[-1]
+                if rule is not None and rule[1] == capture_name:
+                    gap += rule[3]
+                slack = min(short_min[data_pin] + gap - (early + hold_min),
+                            short_max[data_pin] + gap - (late + hold_max))
+                clock = (clean_clock(capture_key[1]), clean_clock(launch_key[1]))
+                table = worst
+                if clock[0] != clock[1] and data_pin in sync_inputs:
+                    table = synchronizer
+                else:
+                    checked[clock] = checked.get(clock, 0) + 1
+                if clock not in table or slack < table[clock][0]:
+                    source = design.label(design.trace(data_pin, short_min, False))
+                    table[clock] = (slack, source, design.label(data_pin))
+
     try:
         for launch_key, members in sorted(domains.items(), key=lambda item: str(item[0])):
-            starts = {}
+            launch_name = clean_clock(launch_key[1]).split(".")[-1]
+            passes = {None: {}}
             for instance, clock_pin, (early, late) in members:
                 for output, arcs in design.launch_for(instance):
+                    rule = None
+                    for offset in offsets:
+                        if offset[0] == launch_name and offset[2] in design.pin_names[output][0]:
+                            rule = offset
+                    starts = passes.setdefault(rule, {})
                     for source, low, high in arcs:
                         if source != clock_pin:
                             continue
                         old = starts.get(output)
                         value = (early + low, late + high)
                         starts[output] = value if old is None else (min(old[0], value[0]), max(old[1], value[1]))
-            if not starts:
-                continue
-            short_min, short_max, long_max = design.propagate(starts)
-            for data_pin, captures in by_pin.items():
-                if long_max[data_pin] == -math.inf:
-                    continue
-                for capture_key, ((early, late), hold_min, hold_max) in captures:
-                    gap = separation(launch_key, capture_key)
-                    if gap is None:
-                        unrelated += 1
-                        continue
-                    slack = min(short_min[data_pin] + gap - (early + hold_min),
-                                short_max[data_pin] + gap - (late + hold_max))
-                    clock = (clean_clock(capture_key[1]), clean_clock(launch_key[1]))
-                    checked[clock] = checked.get(clock, 0) + 1
-                    if clock not in worst or slack < worst[clock][0]:
-                        source = design.label(design.trace(data_pin, short_min, False))
-                        worst[clock] = (slack, source, design.label(data_pin))
+            for rule, starts in passes.items():
+                if starts:
+                    check_pass(launch_key, rule, starts)
     except TimingError as error:
         fail("hold_report: %s" % error)
 
@@ -183,7 +220,14 @@ def main():
         print("| %s | %s | %d | %+.3f%s | %s | %s |" % (
             clock[0], clock[1], checked[clock], slack, "" if slack >= 0 else " FAIL", source, sink))
     print()
-    print("Endpoints on unrelated clocks, left to the crossing report: %d" % unrelated)
+    for clock in sorted(synchronizer):
+        slack, source, sink = synchronizer[clock]
+        print("Not checked, synchronizer input from %s into %s: worst slack %+.3f ns, %s to %s" % (
+            clock[1], clock[0], slack, source, sink))
+    for offset in offsets:
+        print("Hold edge %.2f ns later for %s to %s paths from registers named *%s*" % (
+            offset[3], offset[0], offset[1], offset[2]))
+    print("Endpoints on unrelated clocks, left to the crossing report: %d" % unrelated[0])
     print("hold_report: %s" % ("FAIL, negative hold slack" if failed else "every checked path meets hold"))
     sys.exit(1 if failed else 0)
 

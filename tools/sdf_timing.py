@@ -141,11 +141,17 @@ class Design:
         if len(tops) != 1:
             raise TimingError("%s: no single top module" % path)
         top = tops[0]
+        # name each bit by its deepest, then shortest, public net name
         bit_name = {}
         for name, net in top["netnames"].items():
-            for bit in net["bits"]:
-                if isinstance(bit, int) and (bit not in bit_name or bit_name[bit].startswith("$")):
-                    bit_name[bit] = name
+            rank = (name.startswith("$"), -name.count("."), len(name))
+            for index, bit in enumerate(net["bits"]):
+                if not isinstance(bit, int):
+                    continue
+                label = name if len(net["bits"]) == 1 else "%s[%d]" % (name, index + net.get("offset", 0))
+                if bit not in bit_name or rank < bit_name[bit][0]:
+                    bit_name[bit] = (rank, label)
+        bit_name = {bit: value[1] for bit, value in bit_name.items()}
         self.port_net = {}
         self.cells = top["cells"]
         for cell_name, cell in self.cells.items():

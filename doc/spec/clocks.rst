@@ -481,6 +481,10 @@ selectors add to it):
 * hold: the same path above the hold time plus the skew of clk_sensor behind
   clk_sample, less 6.25 ns, which any routed path meets
 
+``make crossings`` checks the first (the four samples row of the crossing
+table, with clock skew) and ``make hold`` the second, with the hold edge of
+paths from the held register one clk_sample period later.
+
 Its logic is covered in two ways:
 
 * The gearbox carries a simulation check that the held register is never

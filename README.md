@@ -45,6 +45,9 @@ and Icarus Verilog 13, with Python 3.11 and pytest.
 | `make pack` | nextpnr's packer on the synthesized design, with utilization |
 | `make pnr SEED=n` | Place and route of the whole device (heap placer, router2), bitstream, placement picture and timing summary; fails on a missed clock |
 | `make pnr-seeds` | Seeds 1 to 4 side by side; keeps the bitstream of the seed with the largest worst margin among those that meet every clock (build/pnr/concentrator.bit) |
+| `make hold SEED_DIR=build/pnr/seedN` | Worst hold slack per clock pair from the run's SDF; fails on a miss |
+| `make crossings SEED_DIR=build/pnr/seedN` | Every crossing of the clocks chapter against its bound, from the run's SDF |
+| `make hold-case` | The hold check on a small case built to miss hold |
 | `make ooc` | Every unit alone at a third above its clocks |
 | `make model` | Murphi protocol models, outside CI |
 | `make results` | Every result from the committed files |
@@ -109,12 +112,17 @@ These are the known issues, each with its reason. Work has landed with them.
   overlapping (three attempts, runs/pnr-first.md and runs/pnr-second.md), so
   the heap placer is used. No region constraints are used either: the heap
   placer did not legalize with the regions tried.
-* **Hold times and cross-clock paths are not checked from routed delays.**
-  nextpnr reports no hold figures for this device, and its set_false_path
-  has no effect, so the crossings of the clocks chapter are not constrained;
-  it lists each crossing's worst path, and only the clk_sdram_read to
-  clk_sdram crossing was read against its budget (1.34 to 1.62 ns against
-  6.09).
+* **Hold and crossings are checked with nextpnr's delay model.** nextpnr
+  prints no hold violation for this device even on a case built to miss
+  hold, and its set_false_path has no effect, so `make hold` and `make
+  crossings` compute them from the SDF that `make pnr` writes. On the four
+  seeds of commit 6908af7 every checked path meets hold, and every crossing
+  of the clocks chapter is within its bound except the per-chip status
+  crossing, which is not built (runs/hold.md, runs/crossings.md). nextpnr
+  gives global clock routes zero delay, so global skew is in neither figure.
+  The gearbox toggle's synchronizer input misses hold by 0.88 ns in seed 2
+  (not checked, a synchronizer), and the clocks chapter's 67.5 degree read
+  phase differs from the netlist's CLKOS2 setting (180 degrees).
 * **SDRAM read capture is in the fabric.** An ECP5 I/O cell has one clock for
   its input and output registers, and the DQ output and tristate registers
   use clk_sdram, so the capture registers on clk_sdram_read are fabric
@@ -146,9 +154,9 @@ These are the known issues, each with its reason. Work has landed with them.
   40 to 42 clk_core cycles. No bound is stated for a request just after a
   clk_rx reset: a frame 5 cycles after the release got no reply.
 * **Release runs not done yet:** full-length runs at the stated rates (160
-  MB/s in, 100 MB/s out), 90% line coverage, the gate-level smoke test, the
-  four-state Icarus run of the whole design (done for the receive path only),
-  and the crossing report from routed delays.
+  MB/s in, 100 MB/s out), 90% line coverage, the gate-level smoke test and
+  the four-state Icarus run of the whole design (done for the receive path
+  only).
 * **Synchronous resets cost LUTs.** Synthesis keeps synchronous set and reset
   in LUTs (flow/synth.ys), because mapping them to the flops' LSR made 339
   control sets and the heap placer could not legalize; this costs about

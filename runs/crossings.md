@@ -1,0 +1,175 @@
+# Clock crossings against their bounds in the routed delays
+
+`make crossings` (tools/crossing_report.py) reads the crossing table of the
+clocks chapter and the SDF and routed JSON of one run. For every row it
+finds the paths from the row's launching clock to its capturing clock whose
+destination register, or one of whose source registers, lies in the row's
+instances, and takes the worst datapath delay from the source register's
+clock pin to the destination's data pin, setup included. For a multi-bit
+crossing it also takes the bit skew: the spread between the latest and the
+earliest arrival over the bits of one source bus at one destination. Two
+rows are between related clocks and are timed with both clock insertions
+("with clock skew" in the chapter). The script fails on a row over its
+bound, on a row without a path, on a path between two clocks that no row
+claims, and on a reset from another domain that reaches any register but a
+reset_sync chain.
+
+We read the delays from the SDF rather than from the routed JSON or the
+timing report. The routed JSON holds each net's wires and pips but no
+delays. The report's detailed net timing gives each endpoint's worst arrival
+per launching clock, with the launch clock's insertion already added and
+without the source register, so neither the crossing's own delay nor the
+source bus of a bit can be told from it. The SDF has every routed arc and
+every cell arc of the same run in min and max triples, which is what the
+datapath delay, the skew and the source trace need.
+
+## The four seeds of commit 6908af7
+
+The SDFs come from the reruns described in runs/hold.md, whose routing is
+byte for byte the recorded one. Each cell gives the worst delay, then the
+bit skew where the crossing has more than one bit, in ns (assembled from the
+four reports):
+
+| No. | From | To | What crosses | Bound, ns | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|
+| 1 | none (lane pins) | clk_sample | Lane bits, unknown phase | none | 0.05 | 0.05 | 0.05 | 0.05 |
+| 2 | clk_sample | clk_sensor | Four samples per cycle | 6.25 | 1.99 / 1.01 | 3.29 / 0.97 | 2.13 / 0.61 | 1.71 / 0.98 |
+| 3 | clk_sensor | clk_sample | Gearbox phase toggle | 6.25 | 1.12 | 1.38 | 1.11 | 1.17 |
+| 4 | clk_sensor | clk_core | Reorder descriptor write index | 12.50 | 1.93 / 1.15 | 2.16 / 1.34 | 3.62 / 2.98 | 2.23 / 1.55 |
+| 5 | clk_sensor | clk_core | Reorder data and descriptor memories | none | 144 memories, no path | 144 memories, no path | 144 memories, no path | 144 memories, no path |
+| 6 | clk_core | clk_sensor | Reorder descriptor read index | 12.50 | 1.81 / 1.17 | 1.89 / 1.12 | 2.05 / 1.35 | 2.09 / 1.45 |
+| 7 | clk_sensor | clk_core | above_hwm per chip | 12.50 | 1.88 | 3.30 | 2.10 | 1.55 |
+| 8 | clk_sensor | clk_core | Per-chip status for registers | 12.50 | 0 FAIL, no path | 0 FAIL, no path | 0 FAIL, no path | 0 FAIL, no path |
+| 9 | clk_core | clk_sensor | HWM_LINES, HWM_DESC | 12.50 | 2.46 / 1.70 | 2.48 / 1.30 | 2.24 / 1.15 | 2.03 / 0.92 |
+| 10 | clk_core | clk_sensor | RUN | 12.50 | 3.67 | 3.36 | 4.65 | 3.61 |
+| 11 | clk_sensor | clk_core | Slot number | 12.50 | 6.09 / 4.43 | 3.84 / 2.55 | 2.52 / 1.74 | 5.62 / 4.22 |
+| 12 | clk_sensor | clk_core | Slot flags record | 12.50 | 1.10 / 0.46 | 1.39 / 0.76 | 1.56 / 0.78 | 1.83 / 1.07 |
+| 13 | clk_core | clk_sdram | Spill write FIFO write pointer and flush flag | 7.50 | 1.35 / 0.57 | 1.12 / 0.36 | 1.36 / 0.35 | 1.19 / 0.36 |
+| 14 | clk_sdram | clk_core | Spill write FIFO read pointer and flush flag | 7.50 | 1.31 / 0.54 | 1.37 / 0.42 | 1.34 / 0.70 | 1.82 / 0.40 |
+| 15 | clk_sdram | clk_tx | Spill read FIFO write pointer and flush flag | 7.50 | 0.96 / 0.32 | 1.39 / 0.67 | 1.02 / 0.38 | 1.13 / 0.36 |
+| 16 | clk_tx | clk_sdram | Spill read FIFO read pointer and flush flag | 7.50 | 1.12 / 0.49 | 1.16 / 0.53 | 1.33 / 0.69 | 1.10 / 0.47 |
+| 17 | clk_tx | clk_core | Spill release count for the free space | 8.00 | 1.37 / 0.60 | 1.40 / 0.76 | 1.39 / 0.63 | 1.35 / 0.71 |
+| 18 | clk_tx | clk_sdram | Spill read position | 7.50 | 1.54 / 0.90 | 1.91 / 1.26 | 1.58 / 0.95 | 1.36 / 0.72 |
+| 19 | clk_sdram | clk_core | Spill committed write pointer after a flush | 7.50 | 1.94 / 1.18 | 2.58 / 1.78 | 1.63 / 1.00 | 2.65 / 1.89 |
+| 20 | none (DQ pins) | clk_sdram_read | SDRAM read data | none | 2.19 / 1.56 | 2.12 / 1.50 | 2.17 / 1.54 | 1.74 / 1.01 |
+| 21 | clk_sdram_read | clk_sdram | Captured read data | 6.09 | 2.26 / 1.63 | 1.65 / 1.02 | 1.58 / 0.95 | 1.46 / 0.69 |
+| 22 | none (RGMII receive pins) | clk_rx | Receive data and control | none | 0.05 | 0.05 | 0.05 | 0.05 |
+| 23 | clk_rx | clk_core | Register request FIFO write pointer | 8.00 | 1.38 / 0.59 | 1.40 / 0.76 | 1.33 / 0.54 | 1.31 / 0.55 |
+| 24 | clk_core | clk_rx | Register request FIFO read pointer | 8.00 | 1.53 / 0.88 | 1.36 / 0.60 | 1.20 / 0.37 | 1.35 / 0.55 |
+| 25 | clk_core | clk_tx | Register reply FIFO write pointer | 8.00 | 1.94 / 0.68 | 1.32 / 0.69 | 1.81 / 0.91 | 1.32 / 0.54 |
+| 26 | clk_tx | clk_core | Register reply FIFO read pointer | 8.00 | 1.33 / 0.52 | 1.59 / 0.60 | 2.46 / 1.69 | 1.73 / 0.49 |
+| 27 | clk_tx | clk_core | Reply sent, datagram sent | 8.00 | 1.58 | 1.20 | 0.97 | 1.83 |
+| 28 | clk_rx | clk_tx | ARP request FIFO write pointer | 8.00 | 1.37 | 1.11 | 1.30 | 1.18 |
+| 29 | clk_tx | clk_rx | ARP request FIFO read pointer | 8.00 | 1.16 | 1.11 | 0.98 | 1.17 |
+| 30 | clk_core | clk_tx, clk_rx | Network address registers and handshake acknowledge | 8.00 | 1.63 / 1.00 | 1.89 / 1.26 | 2.02 / 1.38 | 1.66 / 1.03 |
+| 31 | clk_tx, clk_rx | clk_core | Network address handshake request | 8.00 | 0.94 | 1.13 | 0.94 | 1.02 |
+| 32 | clk_rx | clk_core | Receive counter events | 8.00 | 1.36 | 1.24 | 1.21 | 1.55 |
+| 33 | clk_sensor, clk_sdram, clk_tx, clk_rx | clk_core | Domain reset levels for the status register | 7.50 | 4.36 | 5.01 | 3.96 | 3.29 |
+| 34 | clk_master | clk_lo | Master clock divided by 8 | 12.50 | 1.35 | 1.38 | 0.78 | 0.97 |
+| 35 | clk_sensor | clk_lo | Slot start event, timer running | 12.50 | 3.65 | 2.35 | 3.56 | 3.91 |
+| 36 | clk_lo | clk_sensor | local_clock level, clock switch event | 12.50 | 1.77 | 2.43 | 1.85 | 2.45 |
+| 37 | clk_lo | clk_core | Monitor status bits | 12.50 | 2.30 | 2.15 | 2.15 | 1.84 |
+| 38 | clk_lo | clk_core | Clock switch count event | 12.50 | 0.93 | 1.74 | 1.40 | 0.94 |
+| 39 | clk_lo | clk_master_sensor, clk_core, clk_master_sample, clk_local_sample | Clock selector select | 6.25 | 2.51 | 3.66 | 2.47 | 2.54 |
+| 40 | clk_master_sensor, clk_core, clk_master_sample, clk_local_sample | clk_master_sensor, clk_core, clk_master_sample, clk_local_sample | The other selector input's enable | 6.25 | 1.64 | 1.78 | 1.40 | 1.56 |
+| 41 | none (PLL LOCK outputs) | clk_lo, clk_core | pll_l_lock, pll_e_lock, pll_m_lock | none | 7.99 | 7.49 | 7.35 | 7.99 |
+| 42 | none (jtag_tdo, phy_mdio pins) | clk_core | Chain and MDIO inputs | none | 1.10 | 1.22 | 1.20 | 1.20 |
+| 43 | none (reset_btn_n pin) | clk_lo | Reset button | none | 1.74 | 2.16 | 1.52 | 1.47 |
+| 44 | any | any | Reset assertion, soft resets and the partner resets of the dual-clock FIFOs and reorder buffers | none | 15.49 / 5.98 | 15.90 / 4.88 | 16.81 / 5.46 | 15.16 / 5.87 |
+
+Every seed gives the same result: 36 rows within their bounds (the dual-clock
+memories among them, found with no path), 7 rows without a bound, and one
+failure, row 8, the per-chip status crossing to the per-chip registers,
+which are specified but not built (a known issue). No path between two
+clocks is outside the table, and every reset from another domain ends at a
+reset_sync chain, so the partner resets of async_fifo (request, reply and
+ARP FIFOs) and of the reorder buffers are released in their own domains.
+The row closest to its bound is the domain reset levels into the status
+register in seed 2 (5.01 ns against 7.5 ns), then the clock selector select
+in seed 2 (3.66 ns against 6.25 ns). The largest skew is the slot number bus
+in seed 1 (4.43 ns against 12.5 ns). The longest reset assertion path is
+16.81 ns (seed 3), an asynchronous assertion with no bound.
+
+The read capture crossing (row 21) is checked against the chapter's 6.09 ns,
+which assumes the 67.5 degree read phase of the PLL table. The netlist's
+PLL_L has CLKOS2_CPHASE 8 and CLKOS2_FPHASE 0, which by the chapter's rule is
+three VCO periods, 3.75 ns (180 degrees); the hold check uses that phase. At
+that phase the bound would be 3.75 ns, and every seed still meets it (1.46
+to 2.26 ns).
+
+## Release seed 3, full report
+
+```
+| No. | From | To | What crosses | Synchronizer | Paths | Worst delay, ns | Bit skew, ns | Bound, ns | Verdict | Worst path |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | none (lane pins) | clk_sample | Lane bits, unknown phase | IDDRX1F in the lane's I/O cell | 32 | 0.05 |  | none | no bound | lane[31]$TRELLIS_IO_IN to lane[31]$tr_io$IOL/PADDI |
+| 2 | clk_sample | clk_sensor | Four samples per cycle | Held register, 2:1 synchronous | 128 | 2.13 | 0.61 | 6.25 | pass | g_lane[0].u_lane.u_gearbox.held[2] to g_lane[0].u_lane.u_gearbox.samples_LUT4_B_A[0] |
+| 3 | clk_sensor | clk_sample | Gearbox phase toggle | Two-flop | 32 | 1.11 |  | 6.25 | pass | g_lane[9].u_lane.u_gearbox.sensor_toggle to g_lane[9].u_lane.u_gearbox.u_sync_toggle.meta |
+| 4 | clk_sensor | clk_core | Reorder descriptor write index | Gray, 8 bits, two-flop | 128 | 3.62 | 2.98 | 12.50 | pass | g_chip[0].u_buffer.write_gray[2] to g_chip[0].u_buffer.u_sync_write.meta[2] |
+| 5 | clk_sensor | clk_core | Reorder data and descriptor memories | Dual-clock EBR, guarded by the write index | 144 memories, no path | | | none | pass | |
+| 6 | clk_core | clk_sensor | Reorder descriptor read index | Gray, 8 bits, two-flop | 128 | 2.05 | 1.35 | 12.50 | pass | g_chip[13].u_buffer.read_gray[3] to g_chip[13].u_buffer.u_sync_read.meta[3] |
+| 7 | clk_sensor | clk_core | above_hwm per chip | Two-flop level | 16 | 2.10 |  | 12.50 | pass | g_chip[0].u_buffer.above_write to g_chip[0].u_buffer.u_sync_above.meta |
+| 8 | clk_sensor | clk_core | Per-chip status for registers | Held register, toggle request and acknowledge | 0 | | | 12.50 | FAIL, no path | |
+| 9 | clk_core | clk_sensor | HWM_LINES, HWM_DESC | Two-flop per bit, taken when two samples agree | 18 | 2.24 | 1.15 | 12.50 | pass | hwm_desc_core[5] to u_sync_hwm.u_sync.meta[5] |
+| 10 | clk_core | clk_sensor | RUN | Two-flop level | 1 | 4.65 |  | 12.50 | pass | led[2]$TRELLIS_IO_OUT to u_sync_run.meta |
+| 11 | clk_sensor | clk_core | Slot number | Two-flop per bit, taken when two samples agree | 32 | 2.52 | 1.74 | 12.50 | pass | slot_number[14] to u_sync_slot.u_sync.meta[14] |
+| 12 | clk_sensor | clk_core | Slot flags record | Held register, toggle | 11 | 1.56 | 0.78 | 12.50 | pass | u_slot_flags.record[2] to u_align.head_valid_LUT4_Z_D_CCU2C_S1_CIN_CCU2C_COUT_S1_CCU2C_S0_A0 |
+| 13 | clk_core | clk_sdram | Spill write FIFO write pointer and flush flag | Gray FIFO | 12 | 1.36 | 0.35 | 7.50 | pass | u_spill.u_write_fifo.wr_bin_TRELLIS_FF_Q_1_DI_LUT4_Z_C_CCU2C_B1_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_B0_LUT4_C_Z_LUT4_Z_7_C_LUT4_C_Z_LUT4_Z_D_LUT4_Z_2_D[0] to u_spill.u_write_fifo.u_sync_wr.meta[4] |
+| 14 | clk_sdram | clk_core | Spill write FIFO read pointer and flush flag | Gray FIFO | 12 | 1.34 | 0.70 | 7.50 | pass | u_spill.u_write_fifo.rd_gray[9] to u_spill.u_write_fifo.u_sync_rd.meta[9] |
+| 15 | clk_sdram | clk_tx | Spill read FIFO write pointer and flush flag | Gray FIFO | 12 | 1.02 | 0.38 | 7.50 | pass | u_spill.u_read_fifo.wr_gray[3] to u_spill.u_read_fifo.u_sync_wr.meta[3] |
+| 16 | clk_tx | clk_sdram | Spill read FIFO read pointer and flush flag | Gray FIFO | 12 | 1.33 | 0.69 | 7.50 | pass | u_spill.u_read_fifo.rd_gray[4] to u_spill.u_read_fifo.u_sync_rd.meta[4] |
+| 17 | clk_tx | clk_core | Spill release count for the free space | Gray, one step per cycle | 24 | 1.39 | 0.63 | 8.00 | pass | u_spill.release_gray[18] to u_spill.u_input.u_sync_release.meta[18] |
+| 18 | clk_tx | clk_sdram | Spill read position | Held register, steady while the read FIFO flushes | 24 | 1.58 | 0.95 | 7.50 | pass | u_spill.read_position[7] to u_spill.u_ctrl.u_sync_position.meta[7] |
+| 19 | clk_sdram | clk_core | Spill committed write pointer after a flush | Held register, qualifying level | 25 | 1.63 | 1.00 | 7.50 | pass | u_spill.commit_pointer[13] to u_spill.u_input.u_sync_commit.meta[13] |
+| 20 | none (DQ pins) | clk_sdram_read | SDRAM read data | Capture registers in the fabric | 32 | 2.17 | 1.54 | none | no bound | sdram_dq_in[31] to u_spill.u_ctrl.read_capture[31] |
+| 21 | clk_sdram_read | clk_sdram | Captured read data | Related clocks, fixed phase | 32 | 1.58 | 0.95 | 6.09 | pass | u_spill.u_ctrl.read_capture[0] to u_spill.read_in[32] |
+| 22 | none (RGMII receive pins) | clk_rx | Receive data and control | IDDRX1F in the pin's I/O cell, clocked by rgmii_rxc | 5 | 0.05 |  | none | no bound | rgmii_rxd[0]$TRELLIS_IO_IN to rgmii_rxd[0]$tr_io$IOL/PADDI |
+| 23 | clk_rx | clk_core | Register request FIFO write pointer | Gray FIFO | 10 | 1.33 | 0.54 | 8.00 | pass | u_net.u_request_fifo.wr_gray[6] to u_net.u_request_fifo.u_sync_wr.meta[6] |
+| 24 | clk_core | clk_rx | Register request FIFO read pointer | Gray FIFO | 10 | 1.20 | 0.37 | 8.00 | pass | u_net.u_request_fifo.rd_bin_LUT4_B_Z_LUT4_Z_D[0] to u_net.u_request_fifo.u_sync_rd.meta[1] |
+| 25 | clk_core | clk_tx | Register reply FIFO write pointer | Gray FIFO | 10 | 1.81 | 0.91 | 8.00 | pass | u_net.u_reg_engine.state_TRELLIS_FF_Q_6_DI_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_D_LUT4_Z_D_LUT4_Z_3_D[0] to u_net.u_reply_fifo.u_sync_wr.meta[3] |
+| 26 | clk_tx | clk_core | Register reply FIFO read pointer | Gray FIFO | 10 | 2.46 | 1.69 | 8.00 | pass | u_net.u_reply_fifo.rd_gray[8] to u_net.u_reply_fifo.u_sync_rd.meta[8] |
+| 27 | clk_tx | clk_core | Reply sent, datagram sent | Toggle | 1 | 0.97 |  | 8.00 | pass | u_datagram_pulse.toggle_src to u_datagram_pulse.u_sync.meta |
+| 28 | clk_rx | clk_tx | ARP request FIFO write pointer | Gray FIFO | 3 | 1.30 |  | 8.00 | pass | u_net.u_arp_fifo.rd_gray_sync_LUT4_D_Z[0] to u_net.u_arp_fifo.u_sync_wr.meta[1] |
+| 29 | clk_tx | clk_rx | ARP request FIFO read pointer | Gray FIFO | 3 | 0.98 |  | 8.00 | pass | u_net.u_arp_fifo.rd_gray[0] to u_net.u_arp_fifo.u_sync_rd.meta[0] |
+| 30 | clk_core | clk_tx, clk_rx | Network address registers and handshake acknowledge | Held register, four-phase handshake | 306 | 2.02 | 1.38 | 8.00 | pass | u_net.u_tx_config.hold[15] to u_net.u_packetizer.lookup_network_LUT4_Z_4_D_LUT4_Z_D_LUT4_Z_1_C_CCU2C_A1_S1_CCU2C_S1_A0_LUT4_Z_B_LUT4_B_Z_LUT4_D_Z_LUT4_Z_1_A_LUT4_B_Z_LUT4_Z_C_LUT4_Z_B_LUT4_C_Z_LUT4_Z_12_B[0] |
+| 31 | clk_tx, clk_rx | clk_core | Network address handshake request | Two-flop | 2 | 0.94 |  | 8.00 | pass | u_net.u_tx_config.acknowledge_seen_LUT4_D_Z_LUT4_D_Z_TRELLIS_FF_CE_Q[0] to u_net.u_tx_config.u_sync_request.meta |
+| 32 | clk_rx | clk_core | Receive counter events | Toggle | 5 | 1.21 |  | 8.00 | pass | u_net.g_count[1].u_count.toggle_src to u_net.g_count[1].u_count.u_sync.meta |
+| 33 | clk_sensor, clk_sdram, clk_tx, clk_rx | clk_core | Domain reset levels for the status register | Two-flop level | 4 | 3.96 |  | 7.50 | pass | rst_sensor to u_sync_resets.meta[0] |
+| 34 | clk_master | clk_lo | Master clock divided by 8 | Two-flop | 1 | 0.78 |  | 12.50 | pass | u_monitor.master_toggle to u_monitor.u_sync.meta[3] |
+| 35 | clk_sensor | clk_lo | Slot start event, timer running | Toggle, two-flop level | 2 | 3.56 |  | 12.50 | pass | slot_toggle_register_TRELLIS_FF_Q_CE_LUT4_Z_D_LUT4_Z_D[0] to u_monitor.u_sync.meta[0] |
+| 36 | clk_lo | clk_sensor | local_clock level, clock switch event | Two-flop, toggle | 2 | 1.85 |  | 12.50 | pass | sensor_clock_local to u_sync_switch.meta[1] |
+| 37 | clk_lo | clk_core | Monitor status bits | Two-flop | 2 | 2.15 |  | 12.50 | pass | sensor_clock_local to u_net.u_global_regs.u_sync_status.meta[4] |
+| 38 | clk_lo | clk_core | Clock switch count event | Toggle | 1 | 1.40 |  | 12.50 | pass | switch_toggle to u_sync_switch_core.meta |
+| 39 | clk_lo | clk_master_sensor, clk_core, clk_master_sample, clk_local_sample | Clock selector select | Two-flop on the falling edge of each selector input | 4 | 2.47 |  | 6.25 | pass | sensor_clock_local to u_clocks.u_select_sensor.enable1_sync[0] |
+| 40 | clk_master_sensor, clk_core, clk_master_sample, clk_local_sample | clk_master_sensor, clk_core, clk_master_sample, clk_local_sample | The other selector input's enable | Two-flop on the falling edge | 4 | 1.40 |  | 6.25 | pass | u_clocks.u_select_sample.enable1_sync[1] to u_clocks.u_select_sample.enable0_sync[0] |
+| 41 | none (PLL LOCK outputs) | clk_lo, clk_core | pll_l_lock, pll_e_lock, pll_m_lock | Two-flop | 4 | 7.35 |  | none | no bound | pll_m_lock to u_net.u_global_regs.u_sync_status.meta[2] |
+| 42 | none (jtag_tdo, phy_mdio pins) | clk_core | Chain and MDIO inputs | Two-flop | 4 | 1.20 |  | none | no bound | jtag_tdo[3]$TRELLIS_IO_IN to g_jtag[3].u_jtag.u_sync_tdo.meta |
+| 43 | none (reset_btn_n pin) | clk_lo | Reset button | Two-flop | 1 | 1.52 |  | none | no bound | reset_btn_n$TRELLIS_IO_IN to u_resets.u_sync_button.meta |
+| 44 | any | any | Reset assertion, soft resets and the partner resets of the dual-clock FIFOs and reorder buffers | reset_sync, asynchronous assertion, release on the destination clock | 477 | 16.81 | 5.46 | none | no bound | pll_e_lock to g_lane[2].u_lane.rst_sample_local |
+```
+
+## Seen to fail
+
+With a copy of the chapter in which row 4 has a 1 ns bound and row 10 names
+`u_sync_rum` instead of `u_sync_run`, seed 3 fails on both rows and on the
+RUN crossing left without a row:
+
+```
+FAIL: row 4 (clk_sensor to clk_core, Reorder descriptor write index): 3.62 ns delay, 2.98 ns skew against 1.00 ns
+FAIL: row 8 (clk_sensor to clk_core, Per-chip status for registers): no matching path
+FAIL: row 10 (clk_core to clk_sensor, RUN): no matching path
+FAIL: unlisted crossing clk_core to clk_sensor into u_concentrator.u_sync_run: 1 paths, worst 4.65 ns, e.g. led[2]$TRELLIS_IO_OUT to u_concentrator.u_sync_run.meta
+```
+
+A table row with a missing cell stops the script with exit status 2
+(`crossing row 9 has 5 cells`).
+
+## Not checked
+
+The delays are nextpnr's, with zero delay on every global clock route after
+its DCCA, so the skew of a bus includes no global clock skew. The pin rows
+(lane, RGMII receive, DQ, JTAG and reset button inputs, PLL lock) have no
+bound here; the pin timing belongs to the pin plan's budgets. The
+dual-clock memories have no timing arc between their clocks and are only
+found, not timed. A multi-bit crossing whose source bus is renamed by
+synthesis can be split into smaller groups, which understates its skew.
