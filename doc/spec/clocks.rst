@@ -132,19 +132,22 @@ but does not check them, and its ``set_false_path`` has no effect, so the
 crossings are not constrained in place and route. Their bounds are checked
 after routing instead, from the delays of the routed design (``make
 crossings``, tools/crossing_report.py). The check reads this table: From and
-To name the launching and capturing clocks, and Instances names the
-synchronizer or the registers on either end of the crossing, as instance
-paths under the concentrator with ``*`` for an index, or every instance of a
-module.
+To name the launching and capturing clocks ("none" for a start without a
+clock, such as a pin or a PLL lock output, and "any" for every clock), and
+Instances names the synchronizer or the registers on either end of the
+crossing, as instance paths under the concentrator with ``*`` for an index,
+or every instance of a module. A clock that the clock list gives by its
+source pin (clk_master, clk_rx) is found by the pin's name.
 
 The bound of a row is the largest allowed delay from a source register's
 clock pin to the destination register, its setup time included. A bound
 "with clock skew" also includes both clock insertion delays, because the two
 clocks are related and the path is timed against a fixed edge. For a crossing
 of more than one bit (a Gray index, a bus taken when two samples agree, a
-held register) the same bound also applies to the skew between the bits: the
-spread of their arrival times at the destination registers, clock insertion
-included, must stay below it. For a Gray index this keeps the data-to-pointer
+held register) the same bound also applies to the skew between the bits of
+one source bus: the latest arrival at the destination registers less the
+earliest one must stay below it. The bits share their clock nets, so their
+clock insertion cancels. For a Gray index this keeps the data-to-pointer
 skew below one destination period, so that the destination never sees two
 steps at once.
 
