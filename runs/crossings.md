@@ -161,6 +161,14 @@ FAIL: row 10 (clk_core to clk_sensor, RUN): no matching path
 FAIL: unlisted crossing clk_core to clk_sensor into u_concentrator.u_sync_run: 1 paths, worst 4.65 ns, e.g. led[2]$TRELLIS_IO_OUT to u_concentrator.u_sync_run.meta
 ```
 
+The reset rule was seen to fail on a two-clock design made for it, outside
+the repository, in which a flop on clk_a drives the asynchronous reset of a
+flop on clk_b directly (a one-row table naming every reset_sync):
+
+```
+FAIL: reset from clk_a reaches q_TRELLIS_FF_Q (bad_reset.v:5.3-6.43, Q net q$TRELLIS_IO_OUT) without a reset synchronizer
+```
+
 A table row with a missing cell stops the script with exit status 2
 (`crossing row 9 has 5 cells`).
 
