@@ -8,7 +8,7 @@ DEVICE := --85k --package CABGA381 --speed 8
 SEED ?= 1
 CASES ?= basic gaps alias faults master_loss master_slow_lock overload resets registers reset_regs
 
-.PHONY: ci lint pinplan model-test unit cosim sim sim-full synth pack pnr pnr-seeds hold crossings hold-case model ooc mutate results clean
+.PHONY: ci lint pinplan model-test unit cosim sim sim-full synth pack pnr pnr-seeds hold crossings hold-case crossing-case model ooc mutate results clean
 
 SUITE := $(PYTHON) tools/run_suite.py
 UNITS ?= rx spill net sensor align
@@ -109,9 +109,12 @@ hold:
 crossings:
 	$(PYTHON) tools/crossing_report.py $(SEED_DIR)
 
-# the hold check on a case built to miss hold
+# the hold and crossing checks on cases built to fail them
 hold-case:
 	bash flow/hold_case.sh
+
+crossing-case:
+	bash flow/crossing_case.sh
 
 # every unit alone at a third above its clocks, outside CI
 ooc:

@@ -47,7 +47,7 @@ and Icarus Verilog 13, with Python 3.11 and pytest.
 | `make pnr-seeds` | Seeds 1 to 4 side by side; keeps the bitstream of the seed with the largest worst margin among those that meet every clock (build/pnr/concentrator.bit) |
 | `make hold SEED_DIR=build/pnr/seedN` | Worst hold slack per clock pair from the run's SDF; fails on a miss |
 | `make crossings SEED_DIR=build/pnr/seedN` | Every crossing of the clocks chapter against its bound, from the run's SDF |
-| `make hold-case` | The hold check on a small case built to miss hold |
+| `make hold-case`, `make crossing-case` | The hold and crossing checks on small cases built to fail them |
 | `make ooc` | Every unit alone at a third above its clocks |
 | `make model` | Murphi protocol models, outside CI |
 | `make results` | Every result from the committed files |

@@ -161,12 +161,14 @@ FAIL: row 10 (clk_core to clk_sensor, RUN): no matching path
 FAIL: unlisted crossing clk_core to clk_sensor into u_concentrator.u_sync_run: 1 paths, worst 4.65 ns, e.g. led[2]$TRELLIS_IO_OUT to u_concentrator.u_sync_run.meta
 ```
 
-The reset rule was seen to fail on a two-clock design made for it, outside
-the repository, in which a flop on clk_a drives the asynchronous reset of a
-flop on clk_b directly (a one-row table naming every reset_sync):
+The reset rule fails on tests/cases/crossing (`make crossing-case`), a
+two-clock design in which a flop on clk_a drives the asynchronous reset of a
+flop on clk_b directly:
 
 ```
-FAIL: reset from clk_a reaches q_TRELLIS_FF_Q (bad_reset.v:5.3-6.43, Q net q$TRELLIS_IO_OUT) without a reset synchronizer
+FAIL: reset from clk_a reaches q_TRELLIS_FF_Q (.../tests/cases/crossing/bad_reset.v:16.5-21.8, Q net q$TRELLIS_IO_OUT) without a reset synchronizer
+FAIL: unlisted crossing clk_a to clk_b into q: 1 paths, worst 1.13 ns, e.g. rst_a to q$TRELLIS_IO_OUT
+PASS crossing case: the reset released without a synchronizer is named
 ```
 
 A table row with a missing cell stops the script with exit status 2
