@@ -213,4 +213,5 @@ budgeted with assumed figures in the pin plan.
        a row over its bound, a row without a path, a path between two clocks
        that no row names, and a reset from another domain that reaches any
        register but a reset_sync.
-     - ``make crossings`` on every seed (runs/crossings.md)
+     - tests/cases/crossing (``make crossing-case``), ``make crossings`` on
+       every seed (runs/crossings.md)
