@@ -8,7 +8,7 @@ DEVICE := --85k --package CABGA381 --speed 8
 SEED ?= 1
 CASES ?= basic gaps alias faults master_loss master_loss_low master_loss_high master_slow_lock overload spill_full resets registers reset_regs reset_first reset_lane mdio jtag chip_registers
 
-.PHONY: ci lint pinplan model-test unit cosim sim sim-full rates four-state synth pack release-pnr explore-pnr explore-seeds model ooc mutate results clean
+.PHONY: ci lint pinplan model-test unit cosim sim sim-full rates four-state synth pack release-pnr explore-pnr explore-seeds hold crossings hold-case crossing-case model ooc mutate results clean
 
 SUITE := $(PYTHON) tools/run_suite.py
 UNITS ?= rx spill net sensor align
@@ -94,6 +94,7 @@ release-pnr: build/synth/concentrator.json
 	$(PYTHON) tools/placement_png.py build/release/seed$(RELEASE_SEED)/routed.json \
 		build/release/placement.png
 	$(PYTHON) tools/timing_report.py build/release/seed$(RELEASE_SEED)/report.json
+	$(MAKE) hold crossings SEED_DIR=build/release/seed$(RELEASE_SEED)
 
 release-seed-%: build/synth/concentrator.json
 	@mkdir -p build/release/seed$*
@@ -101,6 +102,7 @@ release-seed-%: build/synth/concentrator.json
 		--outputs build/release/seed$*/nextpnr.log -- \
 		nextpnr-ecp5 $(PNR_FLAGS) --seed $* \
 		--report build/release/seed$*/report.json --write build/release/seed$*/routed.json \
+		--sdf build/release/seed$*/routed.sdf \
 		--textcfg build/release/seed$*/concentrator.config -l build/release/seed$*/nextpnr.log
 
 # exploratory place and route: timing misses are allowed through nextpnr so
@@ -113,6 +115,7 @@ explore-pnr: build/synth/concentrator.json
 		--outputs $(EXPLORE_DIR)/concentrator.config $(EXPLORE_DIR)/report.json $(EXPLORE_DIR)/routed.json -- \
 		nextpnr-ecp5 $(PNR_FLAGS) --seed $(SEED) --timing-allow-fail \
 		--report $(EXPLORE_DIR)/report.json --write $(EXPLORE_DIR)/routed.json \
+		--sdf $(EXPLORE_DIR)/routed.sdf \
 		--textcfg $(EXPLORE_DIR)/concentrator.config -l $(EXPLORE_DIR)/nextpnr.log
 	ecppack --compress $(EXPLORE_DIR)/concentrator.config $(EXPLORE_DIR)/concentrator.bit
 	$(PYTHON) tools/placement_png.py $(EXPLORE_DIR)/routed.json $(EXPLORE_DIR)/placement.png
@@ -126,6 +129,27 @@ explore-seeds: build/synth/concentrator.json
 
 explore-seed-%: build/synth/concentrator.json
 	$(MAKE) explore-pnr SEED=$*
+
+# hold and clock crossings from the routed delays of one run (after
+# make release-pnr). nextpnr-ecp5 prints no hold check and does not time the
+# crossings.
+SEED_DIR ?= build/release/seed$(RELEASE_SEED)
+# The gearbox writes its held register only on the clk_sample edge between
+# two clk_sensor edges, so its hold edge is one clk_sample period later.
+HOLD_RELATED := --related clk_sample:clk_sensor \
+	--offset clk_sample:clk_sensor:u_gearbox.held=6.25
+hold:
+	$(PYTHON) tools/hold_report.py $(SEED_DIR) $(HOLD_RELATED)
+
+crossings:
+	$(PYTHON) tools/crossing_report.py $(SEED_DIR)
+
+# the hold and crossing checks on cases built to fail them
+hold-case:
+	bash flow/hold_case.sh
+
+crossing-case:
+	bash flow/crossing_case.sh
 
 # every unit alone at a third above its clocks, outside CI
 ooc:
