@@ -145,17 +145,22 @@ module sdram_ctrl #(
     // power-up sequence
     reg [2:0]  phase;
     reg [13:0] init_wait;
+    reg        wait_over;
     reg        running;
     reg        init_issue;
 
+    // wait_over is init_wait == 0 a cycle early, so the long compare stays
+    // off the step logic
     always @(posedge clk_sdram) begin
         if (reset) begin
             phase      <= INIT_POWER;
             init_wait  <= POWER_UP_CYCLES - 1;
+            wait_over  <= POWER_UP_CYCLES == 1;
             running    <= 1'b0;
             init_issue <= 1'b0;
-        end else if (init_wait != 14'd0) begin
+        end else if (!wait_over) begin
             init_wait  <= init_wait - 1'b1;
+            wait_over  <= init_wait == 14'd1;
             init_issue <= init_wait == 14'd1 && phase != INIT_SETTLE;
         end else begin
             init_issue <= 1'b0;
@@ -163,18 +168,22 @@ module sdram_ctrl #(
                 INIT_POWER: begin
                     phase     <= INIT_REFRESH_1;
                     init_wait <= T_RP - 1;
+                    wait_over <= T_RP == 1;
                 end
                 INIT_REFRESH_1: begin
                     phase     <= INIT_REFRESH_2;
                     init_wait <= T_RFC - 1;
+                    wait_over <= T_RFC == 1;
                 end
                 INIT_REFRESH_2: begin
                     phase     <= INIT_MODE;
                     init_wait <= T_RFC - 1;
+                    wait_over <= T_RFC == 1;
                 end
                 INIT_MODE: begin
                     phase     <= INIT_SETTLE;
                     init_wait <= T_MRD - 1;
+                    wait_over <= T_MRD == 1;
                 end
                 default: begin
                     phase   <= RUN;
