@@ -64,21 +64,32 @@ module async_fifo #(
     wire [ADDR_BITS:0] rd_bin_next = rd_bin + 1'b1;
     reg  [WIDTH-1:0]   rd_word;
 
-    assign rd_empty = rst_any_rd || (rd_gray == wr_gray_sync);
+    // Empty is registered, from the read pointer after this cycle's read and
+    // the synchronized write pointer of this cycle, so it keeps the compare
+    // off the read address. A word written shows one cycle later.
+    wire               rd_take = rd_en && !rd_empty;
+    wire [ADDR_BITS:0] rd_gray_next = rd_bin_next ^ (rd_bin_next >> 1);
+    reg                empty_q;
+
+    assign rd_empty = rst_any_rd || empty_q;
 
     always @(posedge rd_clk or posedge rst_any_rd) begin
         if (rst_any_rd) begin
             rd_bin  <= 0;
             rd_gray <= 0;
-        end else if (rd_en && !rd_empty) begin
-            rd_bin  <= rd_bin_next;
-            rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+            empty_q <= 1'b1;
+        end else begin
+            if (rd_take) begin
+                rd_bin  <= rd_bin_next;
+                rd_gray <= rd_gray_next;
+            end
+            empty_q <= (rd_take ? rd_gray_next : rd_gray) == wr_gray_sync;
         end
     end
 
     // first-word fall-through through a registered read
     always @(posedge rd_clk) begin
-        rd_word <= storage[(rd_en && !rd_empty) ? rd_bin_next[ADDR_BITS-1:0] : rd_bin[ADDR_BITS-1:0]];
+        rd_word <= storage[rd_take ? rd_bin_next[ADDR_BITS-1:0] : rd_bin[ADDR_BITS-1:0]];
     end
     assign rd_data = rd_word;
 

@@ -254,18 +254,16 @@ module packetizer (
     // Header bytes are looked up two bytes ahead, in four quarters of 16
     // positions, so that no wide multiplexer sits in front of tx_data. The
     // position within a quarter is a one-hot slot register, which turns
-    // each lookup into a shallow AND-OR.
+    // each lookup into a shallow AND-OR. Each lookup is registered as two
+    // halves of eight positions, and the halves are ORed where the byte is
+    // taken, to keep the AND-OR within three LUT levels.
     reg [5:0]  index_ahead;
     reg [15:0] slot;
     reg [7:0]  header_ahead;
-    reg [7:0]  lookup_ethernet;
-    reg [7:0]  lookup_network;
-    reg [7:0]  lookup_transport;
-    reg [7:0]  lookup_fragment;
-    reg [7:0]  ahead_ethernet;
-    reg [7:0]  ahead_network;
-    reg [7:0]  ahead_transport;
-    reg [7:0]  ahead_fragment;
+    reg [15:0] ahead_ethernet;
+    reg [15:0] ahead_network;
+    reg [15:0] ahead_transport;
+    reg [15:0] ahead_fragment;
 
     function [7:0] pick;
         input       enable;
@@ -274,82 +272,89 @@ module packetizer (
     endfunction
 
     // Ethernet
-    always @(*) begin
-        lookup_ethernet =
-            pick(slot[0], job_mac[47:40]) |
-            pick(slot[1], job_mac[39:32]) |
-            pick(slot[2], job_mac[31:24]) |
-            pick(slot[3], job_mac[23:16]) |
-            pick(slot[4], job_mac[15:8]) |
-            pick(slot[5], job_mac[7:0]) |
-            pick(slot[6], dev_mac[47:40]) |
-            pick(slot[7], dev_mac[39:32]) |
-            pick(slot[8], dev_mac[31:24]) |
-            pick(slot[9], dev_mac[23:16]) |
-            pick(slot[10], dev_mac[15:8]) |
-            pick(slot[11], dev_mac[7:0]) |
-            pick(slot[12], 8'h08) |
-            pick(slot[13], job_arp ? 8'h06 : 8'h00) |
-            pick(slot[14], job_arp ? 8'h00 : 8'h45) |
-            pick(slot[15], job_arp ? 8'h01 : 8'h00);
-    end
+    function [7:0] ethernet_byte;
+        input [15:0] at;
+        ethernet_byte =
+            pick(at[0], job_mac[47:40]) |
+            pick(at[1], job_mac[39:32]) |
+            pick(at[2], job_mac[31:24]) |
+            pick(at[3], job_mac[23:16]) |
+            pick(at[4], job_mac[15:8]) |
+            pick(at[5], job_mac[7:0]) |
+            pick(at[6], dev_mac[47:40]) |
+            pick(at[7], dev_mac[39:32]) |
+            pick(at[8], dev_mac[31:24]) |
+            pick(at[9], dev_mac[23:16]) |
+            pick(at[10], dev_mac[15:8]) |
+            pick(at[11], dev_mac[7:0]) |
+            pick(at[12], 8'h08) |
+            pick(at[13], job_arp ? 8'h06 : 8'h00) |
+            pick(at[14], job_arp ? 8'h00 : 8'h45) |
+            pick(at[15], job_arp ? 8'h01 : 8'h00);
+    endfunction
 
     // IPv4, or the fixed part and sender of the ARP reply
-    always @(*) begin
-        lookup_network =
-            pick(slot[0], job_arp ? 8'h08 : ip_length[15:8]) |
-            pick(slot[1], job_arp ? 8'h00 : ip_length[7:0]) |
-            pick(slot[2], job_arp ? 8'h06 : job_ip_id[15:8]) |
-            pick(slot[3], job_arp ? 8'h04 : job_ip_id[7:0]) |
-            pick(slot[4], job_arp ? 8'h00 : 8'h40) |
-            pick(slot[5], job_arp ? 8'h02 : 8'h00) |
-            pick(slot[6], job_arp ? dev_mac[47:40] : 8'h40) |
-            pick(slot[7], job_arp ? dev_mac[39:32] : 8'h11) |
-            pick(slot[8], job_arp ? dev_mac[31:24] : checksum[15:8]) |
-            pick(slot[9], job_arp ? dev_mac[23:16] : checksum[7:0]) |
-            pick(slot[10], job_arp ? dev_mac[15:8]  : dev_ip[31:24]) |
-            pick(slot[11], job_arp ? dev_mac[7:0]   : dev_ip[23:16]) |
-            pick(slot[12], job_arp ? dev_ip[31:24]  : dev_ip[15:8]) |
-            pick(slot[13], job_arp ? dev_ip[23:16]  : dev_ip[7:0]) |
-            pick(slot[14], job_arp ? dev_ip[15:8]   : job_ip[31:24]) |
-            pick(slot[15], job_arp ? dev_ip[7:0]    : job_ip[23:16]);
-    end
+    function [7:0] network_byte;
+        input [15:0] at;
+        network_byte =
+            pick(at[0], job_arp ? 8'h08 : ip_length[15:8]) |
+            pick(at[1], job_arp ? 8'h00 : ip_length[7:0]) |
+            pick(at[2], job_arp ? 8'h06 : job_ip_id[15:8]) |
+            pick(at[3], job_arp ? 8'h04 : job_ip_id[7:0]) |
+            pick(at[4], job_arp ? 8'h00 : 8'h40) |
+            pick(at[5], job_arp ? 8'h02 : 8'h00) |
+            pick(at[6], job_arp ? dev_mac[47:40] : 8'h40) |
+            pick(at[7], job_arp ? dev_mac[39:32] : 8'h11) |
+            pick(at[8], job_arp ? dev_mac[31:24] : checksum[15:8]) |
+            pick(at[9], job_arp ? dev_mac[23:16] : checksum[7:0]) |
+            pick(at[10], job_arp ? dev_mac[15:8]  : dev_ip[31:24]) |
+            pick(at[11], job_arp ? dev_mac[7:0]   : dev_ip[23:16]) |
+            pick(at[12], job_arp ? dev_ip[31:24]  : dev_ip[15:8]) |
+            pick(at[13], job_arp ? dev_ip[23:16]  : dev_ip[7:0]) |
+            pick(at[14], job_arp ? dev_ip[15:8]   : job_ip[31:24]) |
+            pick(at[15], job_arp ? dev_ip[7:0]    : job_ip[23:16]);
+    endfunction
 
     // UDP, or the target of the ARP reply
-    always @(*) begin
-        lookup_transport =
-            pick(slot[0], job_arp ? job_mac[47:40] : job_ip[15:8]) |
-            pick(slot[1], job_arp ? job_mac[39:32] : job_ip[7:0]) |
-            pick(slot[2], job_arp ? job_mac[31:24] : job_src_port[15:8]) |
-            pick(slot[3], job_arp ? job_mac[23:16] : job_src_port[7:0]) |
-            pick(slot[4], job_arp ? job_mac[15:8]  : job_port[15:8]) |
-            pick(slot[5], job_arp ? job_mac[7:0]   : job_port[7:0]) |
-            pick(slot[6], job_arp ? job_ip[31:24]  : udp_length[15:8]) |
-            pick(slot[7], job_arp ? job_ip[23:16]  : udp_length[7:0]) |
-            pick(slot[8], job_arp ? job_ip[15:8]   : 8'h00) |
-            pick(slot[9], job_arp ? job_ip[7:0]    : 8'h00) |
-            pick(slot[10], 8'h01) |
-            pick(slot[11], {6'd0, job_last, job_first}) |
-            pick(slot[12], job_length[7:0]) |
-            pick(slot[13], {5'd0, job_length[10:8]}) |
-            pick(slot[14], sequence_number[7:0]) |
-            pick(slot[15], sequence_number[15:8]);
-    end
+    function [7:0] transport_byte;
+        input [15:0] at;
+        transport_byte =
+            pick(at[0], job_arp ? job_mac[47:40] : job_ip[15:8]) |
+            pick(at[1], job_arp ? job_mac[39:32] : job_ip[7:0]) |
+            pick(at[2], job_arp ? job_mac[31:24] : job_src_port[15:8]) |
+            pick(at[3], job_arp ? job_mac[23:16] : job_src_port[7:0]) |
+            pick(at[4], job_arp ? job_mac[15:8]  : job_port[15:8]) |
+            pick(at[5], job_arp ? job_mac[7:0]   : job_port[7:0]) |
+            pick(at[6], job_arp ? job_ip[31:24]  : udp_length[15:8]) |
+            pick(at[7], job_arp ? job_ip[23:16]  : udp_length[7:0]) |
+            pick(at[8], job_arp ? job_ip[15:8]   : 8'h00) |
+            pick(at[9], job_arp ? job_ip[7:0]    : 8'h00) |
+            pick(at[10], 8'h01) |
+            pick(at[11], {6'd0, job_last, job_first}) |
+            pick(at[12], job_length[7:0]) |
+            pick(at[13], {5'd0, job_length[10:8]}) |
+            pick(at[14], sequence_number[7:0]) |
+            pick(at[15], sequence_number[15:8]);
+    endfunction
 
     // fragment header, little-endian
-    always @(*) begin
-        lookup_fragment =
-            pick(slot[0], sequence_number[23:16]) |
-            pick(slot[1], sequence_number[31:24]) |
-            pick(slot[2], event_number[7:0]) |
-            pick(slot[3], event_number[15:8]) |
-            pick(slot[4], event_number[23:16]) |
-            pick(slot[5], event_number[31:24]) |
-            pick(slot[6], send_offset[7:0]) |
-            pick(slot[7], send_offset[15:8]) |
-            pick(slot[8], send_offset[23:16]) |
-            pick(slot[9], send_offset[31:24]);
-    end
+    // positions 10 to 15 of the fragment quarter are not used
+    /* verilator lint_off UNUSEDSIGNAL */
+    function [7:0] fragment_byte;
+        input [15:0] at;
+        fragment_byte =
+            pick(at[0], sequence_number[23:16]) |
+            pick(at[1], sequence_number[31:24]) |
+            pick(at[2], event_number[7:0]) |
+            pick(at[3], event_number[15:8]) |
+            pick(at[4], event_number[23:16]) |
+            pick(at[5], event_number[31:24]) |
+            pick(at[6], send_offset[7:0]) |
+            pick(at[7], send_offset[15:8]) |
+            pick(at[8], send_offset[23:16]) |
+            pick(at[9], send_offset[31:24]);
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // header look-ahead, stepped with the bytes; byte 0 and 1 come straight
     // from job_mac at the end of the setup
@@ -360,10 +365,10 @@ module packetizer (
             index_ahead       <= 6'd0;
             slot              <= 16'd0;
             header_ahead      <= 8'h00;
-            ahead_ethernet    <= 8'h00;
-            ahead_network     <= 8'h00;
-            ahead_transport   <= 8'h00;
-            ahead_fragment    <= 8'h00;
+            ahead_ethernet    <= 16'h0000;
+            ahead_network     <= 16'h0000;
+            ahead_transport   <= 16'h0000;
+            ahead_fragment    <= 16'h0000;
         end else begin
             if (setup_last) begin
                 index_ahead  <= 6'd2;
@@ -375,18 +380,18 @@ module packetizer (
                 index_ahead  <= index_ahead + 6'd1;
                 slot         <= {slot[14:0], slot[15]};
                 case (index_ahead[5:4])
-                    2'd0:    header_ahead <= ahead_ethernet;
-                    2'd1:    header_ahead <= ahead_network;
-                    2'd2:    header_ahead <= ahead_transport;
-                    default: header_ahead <= ahead_fragment;
+                    2'd0:    header_ahead <= ahead_ethernet[15:8] | ahead_ethernet[7:0];
+                    2'd1:    header_ahead <= ahead_network[15:8] | ahead_network[7:0];
+                    2'd2:    header_ahead <= ahead_transport[15:8] | ahead_transport[7:0];
+                    default: header_ahead <= ahead_fragment[15:8] | ahead_fragment[7:0];
                 endcase
             end
 
             if (state == S_SETUP || advance) begin
-                ahead_ethernet  <= lookup_ethernet;
-                ahead_network   <= lookup_network;
-                ahead_transport <= lookup_transport;
-                ahead_fragment  <= lookup_fragment;
+                ahead_ethernet  <= {ethernet_byte(slot & 16'hFF00), ethernet_byte(slot & 16'h00FF)};
+                ahead_network   <= {network_byte(slot & 16'hFF00), network_byte(slot & 16'h00FF)};
+                ahead_transport <= {transport_byte(slot & 16'hFF00), transport_byte(slot & 16'h00FF)};
+                ahead_fragment  <= {fragment_byte(slot & 16'hFF00), fragment_byte(slot & 16'h00FF)};
             end
         end
     end
