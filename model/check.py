@@ -6,7 +6,7 @@ import struct
 import sys
 
 from .config import CaseError, load_case
-from .event import from_bytes, parse_event, read_expected, set_drop_count
+from .event import first_difference, from_bytes, parse_event, read_expected, set_drop_count
 from .expect import expectation_failures
 from .net import PIECE_BYTES, parse_fragment, parse_frame, udp_frame
 from .regs import HEADER, IN_RESET, OPERATION, counter_totals, tighten_counters
@@ -168,8 +168,10 @@ def check_events(report, case, result, events):
         if not report.check("event content", model is not None, f"event {slot} has no model event"):
             continue
         model = set_drop_count(model, fields["drop_count"])
-        if words != model:
-            report.check("event content", False, describe_difference(slot, words, model))
+        mask = result.masks.get(slot)
+        index = first_difference(words, model, mask)
+        if index is not None:
+            report.check("event content", False, describe_difference(slot, words, model, index, mask))
         else:
             report.check("event content", True)
 
@@ -182,11 +184,13 @@ def check_events(report, case, result, events):
     return reasons
 
 
-def describe_difference(slot, words, model):
-    for index, (got, want) in enumerate(zip(words, model)):
-        if got != want:
-            return f"event {slot} word {index} is {got:#018x}, model {want:#018x}"
-    return f"event {slot} has {len(words)} words, model {len(model)}"
+def describe_difference(slot, words, model, index, mask=None):
+    if index >= min(len(words), len(model)):
+        return f"event {slot} has {len(words)} words, model {len(model)}"
+    text = f"event {slot} word {index} is {words[index]:#018x}, model {model[index]:#018x}"
+    if mask is not None and ~mask[index] & 0xFFFFFFFFFFFFFFFF:
+        text += f" outside the open bits {~mask[index] & 0xFFFFFFFFFFFFFFFF:#018x}"
+    return text
 
 
 def check_replies(report, case, result, frames):

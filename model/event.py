@@ -9,6 +9,12 @@ CHIPS = 16
 
 REASONS = ("data", "missing", "truncated", "format", "mismatch", "resync", "disabled", "clock")
 
+# Fields left open by a clock switch: the status bits that the data after the
+# counter and length words decide, and the relocked and lock_lost flags.
+SWITCH_OPEN_STATUS = 0x4000FFE0
+SWITCH_OPEN_FLAGS = 0x3
+ALL_BITS = 0xFFFFFFFFFFFFFFFF
+
 
 @dataclass
 class Block:
@@ -39,6 +45,24 @@ def event_words(slot, blocks, flags, drop_count=0):
     length = 2 + len(body)
     header = (EVENT_MARKER << 48) | (CHIPS << 40) | (flags << 32) | length
     return [header, (drop_count << 32) | slot] + body
+
+
+def event_mask(blocks, open_status, open_flags):
+    """Compare mask of an event's words, with the open status and flag bits of every block cleared."""
+    mask = [ALL_BITS, ALL_BITS]
+    for block in blocks:
+        mask += [ALL_BITS & ~(open_flags << 44), ALL_BITS & ~(open_status << 32)]
+        mask += [ALL_BITS] * block.lines
+    return mask
+
+
+def first_difference(words, model, mask=None):
+    """Index of the first word that differs under the mask, len(model) for a length difference, or None."""
+    mask = mask or [ALL_BITS] * len(model)
+    for index, (got, want, keep) in enumerate(zip(words, model, mask)):
+        if (got ^ want) & keep:
+            return index
+    return None if len(words) == len(model) else min(len(words), len(model))
 
 
 def to_bytes(words):

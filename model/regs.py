@@ -3,6 +3,7 @@
 import struct
 from dataclasses import dataclass, field
 
+from .event import SWITCH_OPEN_STATUS
 from .periph import Peripherals
 
 MAGIC = 0x5243
@@ -304,6 +305,8 @@ class ChipView:
     status: int = 0
     counter: int = 0
     slot: int = 0
+    # register offset -> bits that a clock switch leaves open
+    open: dict = field(default_factory=dict)
 
     def register(self, offset):
         if offset == 0:
@@ -325,6 +328,8 @@ class Record:
     words: int
     uncertain: bool = False
     emitted: bool = True
+    switch: bool = False
+    after_switch: bool = False
 
 
 @dataclass
@@ -407,6 +412,9 @@ class RunView:
         op.data = values[0]
         if len(values) > 1:
             op.allowed = tuple(values)
+        for view in views:
+            if view:
+                op.data_mask &= ~view[chip].open.get(offset, 0)
 
     def views_in(self, window):
         """Register views of every event that may be the last classified one in the window."""
@@ -546,6 +554,16 @@ def descriptor_items(descriptor):
     return items
 
 
+def open_items(descriptor, switch, after_switch):
+    """Items that the open fields of a switch slot, or of the slot after it, may add or leave out."""
+    items = set()
+    if switch and descriptor.kind == 0:
+        items |= {3 + bit for bit in range(16) if SWITCH_OPEN_STATUS >> bit & 1}
+    if switch or after_switch:
+        items |= {19, 20}
+    return items
+
+
 def global_entry(number):
     return ITEMS * (number // 4) + GLOBAL_ITEMS + number % 4
 
@@ -564,8 +582,10 @@ def counter_bounds(view):
             continue
         emitted = None if view.allow_drops else record.emitted
         for chip in range(16):
-            for item in descriptor_items(record.heads[chip]):
-                low[ITEMS * chip + item] += 1
+            items = descriptor_items(record.heads[chip])
+            loose = open_items(record.heads[chip], record.switch, record.after_switch)
+            for item in set(items) | loose:
+                low[ITEMS * chip + item] += item in items and item not in loose
                 high[ITEMS * chip + item] += 1
             reason = record.reasons[chip]
             if reason:

@@ -8,7 +8,7 @@ from .align import DATA, DISABLED, MISMATCH, AlignmentController
 from . import resets as reset_timing
 from .config import (CASE_CLIENT, CHIPS, CLASSIFY_LATENCY, CLOCK_MARGIN_NS, CLOCK_SWITCH_NS, CONFIGS, CYCLE_NS,
                      EDGE_MARGIN, REGISTER_LATENCY_NS, REGISTER_MARGIN_NS, RX_LATENCY, CaseError)
-from .event import Block, event_words
+from .event import SWITCH_OPEN_FLAGS, SWITCH_OPEN_STATUS, Block, event_mask, event_words
 from .net import PIECE_BYTES, Addresses, arp_reply, arp_request, parse_ip, parse_mac, reply_frame, request_frame
 from .periph import Peripherals
 from .receive import Decoder, LaneReceiver
@@ -61,6 +61,7 @@ class Result:
     lane_outputs: list
     descriptors: list
     events: dict = field(default_factory=dict)
+    masks: dict = field(default_factory=dict)
     reasons: dict = field(default_factory=dict)
     dont_care: set = field(default_factory=set)
     requests: list = field(default_factory=list)
@@ -487,6 +488,7 @@ def simulate(case):
     candidates = [None] * CHIPS
     records = []
     enable_writes = [(t, v) for t, a, v in writes if a == 0x0006 and t is not None]
+    switches = {slot for slot, (switch, _) in flags.items() if switch}
     for slot in range(case["slots"] + tail):
         if slot in core_rebase:
             controller.reset()
@@ -511,11 +513,16 @@ def simulate(case):
                   for chip, (reason, d) in enumerate(zip(reasons, heads))]
         event_flags = any(d.local_clock for d in heads) | any(d.clock_switch for d in heads) << 1
         words = event_words(slot, blocks, event_flags)
+        open_status = SWITCH_OPEN_STATUS if slot in switches else 0
+        open_flags = SWITCH_OPEN_FLAGS if slot in switches or slot - 1 in switches else 0
         if slot not in dont_care and slot < case["slots"]:
             result.events[slot] = words
             result.reasons[slot] = reasons
-        records.append(Record(slot, classify_ns, reasons, heads, chip_views(controller, candidates, reasons, heads,
-                                                                            slot), len(words), slot in dont_care))
+            if open_flags:
+                result.masks[slot] = event_mask(blocks, open_status, open_flags)
+        views = chip_views(controller, candidates, reasons, heads, slot, slot in switches, slot - 1 in switches)
+        records.append(Record(slot, classify_ns, reasons, heads, views, len(words), slot in dont_care,
+                              switch=slot in switches, after_switch=slot - 1 in switches))
 
     result.view = run_view(case, config, records, traces, lane_outputs, descriptors, resets, dont_care)
     if final:
@@ -529,10 +536,11 @@ def simulate(case):
     return result
 
 
-def chip_views(controller, candidates, reasons, heads, slot):
+def chip_views(controller, candidates, reasons, heads, slot, switch=False, after_switch=False):
     """Register views after one classified event. Rules 2 to 6 leave the candidate as it is, so a relock
     keeps a valid candidate until the chip's next data block (the model's controller drops it at once,
-    which changes no reason)."""
+    which changes no reason). A clock switch leaves the fields open that it leaves open in the event, and
+    after a switch slot the state, offset and candidate too, since a relock there makes the chip acquiring."""
     views = []
     for chip, (reason, descriptor) in enumerate(zip(reasons, heads)):
         state = controller.chips[chip]
@@ -541,8 +549,13 @@ def chip_views(controller, candidates, reasons, heads, slot):
         elif reason == MISMATCH:
             candidates[chip] = state.candidate
         candidate = candidates[chip]
-        views.append(ChipView(STATES[state.state], candidate is not None, reason, descriptor.flags, state.offset,
-                              candidate or 0, descriptor.status, descriptor.counter, slot))
+        view = ChipView(STATES[state.state], candidate is not None, reason, descriptor.flags, state.offset,
+                        candidate or 0, descriptor.status, descriptor.counter, slot)
+        if switch:
+            view.open = {0: 0x7 | SWITCH_OPEN_FLAGS << 8, 1: 0xFFFFFFFF, 2: 0xFFFFFFFF, 3: SWITCH_OPEN_STATUS}
+        elif after_switch:
+            view.open = {0: SWITCH_OPEN_FLAGS << 8}
+        views.append(view)
     return views
 
 

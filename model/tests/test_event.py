@@ -1,6 +1,14 @@
 """Event and block header layout."""
 
-from model.event import Block, event_words, from_bytes, parse_event, set_drop_count, to_bytes
+import os
+
+from model.config import load_case
+from model.event import (SWITCH_OPEN_FLAGS, SWITCH_OPEN_STATUS, Block, event_mask, event_words, first_difference,
+                         from_bytes, parse_event, set_drop_count, to_bytes)
+from model.regs import counter_bounds
+from model.run import simulate
+
+CASES = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases")
 
 
 def test_block_words():
@@ -38,3 +46,57 @@ def test_event_header_and_round_trip():
 def test_largest_event():
     blocks = [Block(chip, 0, 0, 0, 0xC0000000, [0] * 1140) for chip in range(16)]
     assert len(event_words(0, blocks, 0)) == 4594
+
+
+def test_switch_mask_opens_the_named_fields_only():
+    blocks = [Block(chip, 7, 0b0100, 100 + chip, 0xC0000000, [chip] * (chip % 3)) for chip in range(16)]
+    model = event_words(5, blocks, 0b11)
+    mask = event_mask(blocks, SWITCH_OPEN_STATUS, SWITCH_OPEN_FLAGS)
+    assert len(mask) == len(model)
+    assert first_difference(model, model, mask) is None
+
+    def changed(index, bits):
+        words = list(model)
+        words[index] ^= bits
+        return first_difference(words, model, mask)
+
+    block = 2 + 2 + 2 + 1
+    # checker bits 5 to 15, trailer bit 30, relocked and lock_lost are open
+    assert changed(block + 1, 1 << 45) is None
+    assert changed(block + 1, 0x4000FFE0 << 32) is None
+    assert changed(block, 0b0011 << 44) is None
+    # every other bit is compared
+    for bit in (0, 1, 2, 3, 4, 16, 29, 31):
+        assert changed(block + 1, 1 << (32 + bit)) == block + 1
+    assert changed(block + 1, 1) == block + 1
+    assert changed(block, 0b0100 << 44) == block
+    assert changed(block, 1 << 48) == block
+    assert changed(block + 2, 1) == block + 2
+    assert changed(0, 1 << 32) == 0
+    assert first_difference(model[:-1], model, mask) == len(model) - 1
+    assert first_difference(model, model[:-1], mask) == len(model) - 1
+
+
+def test_master_loss_masks_and_counter_ranges():
+    result = simulate(load_case(os.path.join(CASES, "master_loss.json")))
+    # loss switch in slot 5, return in slot 9, and the flags of the slot after each
+    assert sorted(result.masks) == [5, 6, 9, 10]
+    events = dict(result.expected())
+
+    def open_bits(slot):
+        """(open flags, open status) of every block"""
+        position, out = 2, []
+        for block in parse_event(events[slot])["blocks"]:
+            mask = result.masks[slot]
+            out.append((~mask[position] >> 44 & 0xF, ~mask[position + 1] >> 32 & 0xFFFFFFFF))
+            position += 2 + block["lines"]
+        return out
+
+    assert open_bits(5) == [(SWITCH_OPEN_FLAGS, SWITCH_OPEN_STATUS)] * 16
+    assert open_bits(6) == [(SWITCH_OPEN_FLAGS, 0)] * 16
+    low, high = counter_bounds(result.view)
+    for chip in range(16):
+        # two switch slots can add status bits 5 to 15 and relocked, four slots lock_lost
+        assert [high[32 * chip + item] - low[32 * chip + item] for item in range(8, 19)] == [2] * 11
+        assert high[32 * chip + 19] - low[32 * chip + 19] == 4
+        assert low[32 * chip + 0] == high[32 * chip + 0]

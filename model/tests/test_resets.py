@@ -81,7 +81,7 @@ def test_model_drops_requests_in_a_receive_reset():
         {"after_reset": {"domain": "rx", "edge": "release", "offset_ns": 2000}, "session": 7, "sequence": 1,
          "open": True, "ops": [[2, 0, 0]]},
     ])
-    requests, _, soft = build_requests(case)
+    requests, _, soft, _ = build_requests(case)
     outcomes = [r.outcome for r in requests[1:]]
     assert outcomes == [resets.ANSWERED, resets.LOST, resets.MAYBE, resets.ANSWERED]
     assert soft[0]["domain"] == "rx"
