@@ -3,7 +3,8 @@
 // middle of a clk_sensor period, so clk_sensor samples it with half a period of
 // margin on either side. The middle edges are found from a clk_sensor toggle seen
 // through a synchronizer; four disagreeing sightings in a row move the write phase
-// by one clk_sample cycle, which never writes in two consecutive cycles.
+// by one clk_sample cycle, which never writes in two consecutive cycles. The first
+// sighting after clk_sensor has stopped (a clock switch) sets the phase at once.
 module rx_gearbox (
     input  wire       clk_sample,
     input  wire       rst_sample,
@@ -33,23 +34,33 @@ module rx_gearbox (
     reg       toggle_last;
     reg       write_half;
     reg [1:0] disagree;
+    reg [1:0] quiet;
     reg [1:0] pair_prev;
     reg [3:0] held;
 
+    // A running clk_sensor shows a change every second cycle, so three quiet
+    // cycles mean it stopped. Without the early slip the lane would read half a
+    // bit off for four cycles after a switch and could lose a bit.
     wire toggle_change = toggle_seen ^ toggle_last;
-    wire slip = toggle_change && !write_half && disagree == 2'd3;
+    wire restart = quiet == 2'd3;
+    wire slip = toggle_change && !write_half && (disagree == 2'd3 || restart);
 
     always @(posedge clk_sample or posedge rst_sample) begin
         if (rst_sample) begin
             toggle_last <= 1'b0;
             write_half  <= 1'b0;
             disagree    <= 2'd0;
+            quiet       <= 2'd0;
             pair_prev   <= 2'b00;
             held        <= 4'b0000;
         end else begin
             toggle_last <= toggle_seen;
             if (toggle_change)
                 disagree <= (write_half || slip) ? 2'd0 : disagree + 2'd1;
+            if (toggle_change)
+                quiet <= 2'd0;
+            else if (!restart)
+                quiet <= quiet + 2'd1;
             write_half <= slip ? write_half : ~write_half;
             pair_prev <= sample_in;
             if (write_half)

@@ -75,6 +75,8 @@ iverilog -g2012 -o "$build/receive.vvp" -I$tests -Ptb_receive.SLOT_WORDS=64 -Ptb
 # gearbox
 pass gearbox +seed=1
 pass gearbox +seed=2 +slips=3
+pass gearbox +seed=3 +slips=3 +hold=21 +settle=5
+pass gearbox +seed=4 +slips=2 +hold=45 +settle=5
 catch gearbox +fault=1
 
 # lane receiver: gaps 0 zero, 1 one, 2 toggle, 3 toggle_b

@@ -4,6 +4,10 @@ module tb_gearbox;
 
     integer fault = 0;          // 1 forces writes on every clk_sample edge
     integer slips = 0;          // clock switches that shift clk_sensor by one clk_sample cycle
+    integer hold = 1;           // clk_sample cycles that clk_sensor stops for at each of them
+    // After a long stop one capture may still come from the old write phase,
+    // which the checker counts as a second resync.
+    integer settle = 0;         // if nonzero, clk_sensor cycles after a switch within which a resync must fall
 
     reg clk_sample = 1'b0;
     reg clk_sensor = 1'b0;
@@ -38,6 +42,7 @@ module tb_gearbox;
     integer position = -1;
     integer checked = 0;
     integer resyncs = 0;
+    integer since_switch = 1000000;
     integer k, candidate;
 
     reg [15:0] recent = 16'd0;
@@ -72,7 +77,11 @@ module tb_gearbox;
                         candidate = k;
                 if (position >= 0) begin
                     resyncs = resyncs + 1;
-                    if (resyncs > slips && errors < 10) begin
+                    if (settle > 0 && since_switch > settle && errors < 10) begin
+                        $display("ERROR resync %0d cycles after the switch at %0t", since_switch, $time);
+                        errors = errors + 1;
+                    end
+                    if (resyncs > slips * (hold > 1 ? 2 : 1) && errors < 10) begin
                         $display("ERROR samples %b do not follow at %0t", samples, $time);
                         errors = errors + 1;
                     end
@@ -81,6 +90,7 @@ module tb_gearbox;
             end
         end
         recent = {samples, recent[15:4]};
+        since_switch = since_switch + 1;
     end
 
     integer i, seed, slip;
@@ -89,6 +99,8 @@ module tb_gearbox;
         seed = $urandom(seed);
         if ($value$plusargs("fault=%d", fault)) ;
         if ($value$plusargs("slips=%d", slips)) ;
+        if ($value$plusargs("hold=%d", hold)) ;
+        if ($value$plusargs("settle=%d", settle)) ;
         for (i = 0; i < DEPTH; i = i + 1)
             stream[i] = $urandom % 2;
         #100000;
@@ -99,8 +111,9 @@ module tb_gearbox;
             #2000000;
             @(posedge clk_sample);
             hold_sensor = 1'b1;
-            @(posedge clk_sample);
+            repeat (hold) @(posedge clk_sample);
             hold_sensor = 1'b0;
+            since_switch = 0;
         end
         if (fault != 0) begin
             #1000000;
