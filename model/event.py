@@ -9,9 +9,9 @@ CHIPS = 16
 
 REASONS = ("data", "missing", "truncated", "format", "mismatch", "resync", "disabled", "clock")
 
-# Fields left open by a clock switch: the status bits that the data after the
-# counter and length words decide, and the relocked and lock_lost flags.
-SWITCH_OPEN_STATUS = 0x4000FFE0
+# Fields left open by a clock switch: the status bits that the words after
+# the counter word decide, and the relocked and lock_lost flags.
+SWITCH_OPEN_STATUS = 0xC000FFF9
 SWITCH_OPEN_FLAGS = 0x3
 ALL_BITS = 0xFFFFFFFFFFFFFFFF
 

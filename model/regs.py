@@ -555,10 +555,12 @@ def descriptor_items(descriptor):
 
 
 def open_items(descriptor, switch, after_switch):
-    """Items that the open fields of a switch slot, or of the slot after it, may add or leave out."""
+    """Items that the open fields of a switch slot, or of the slot after it, may add or leave out. A switch
+    slot's Frame may end as Truncated, which counts none of its status bits."""
     items = set()
     if switch and descriptor.kind == 0:
-        items |= {3 + bit for bit in range(16) if SWITCH_OPEN_STATUS >> bit & 1}
+        status = SWITCH_OPEN_STATUS | descriptor.status
+        items |= {0, 1} | {3 + bit for bit in range(16) if status >> bit & 1}
     if switch or after_switch:
         items |= {19, 20}
     return items

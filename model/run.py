@@ -17,6 +17,7 @@ from .regs import (CHIP_BASE, COUNTER_BASE, COUNTER_CONTROL, COUNTER_ENTRIES, EA
                    request_payload)
 
 DONT_CARE_AFTER = {"sensor": 1, "core": 2}
+STOP_MARGIN = 3
 
 # End of a case with final reads: slots modelled past the chips' last frame, and the request times
 TAIL_SLOTS = 4
@@ -411,6 +412,16 @@ def check_edges(case, config, streams):
                     if frame.start - EDGE_MARGIN < edge < frame.start + RX_LATENCY + EDGE_MARGIN:
                         raise CaseError(f"{fault['type']} edge at bit {edge} is within {EDGE_MARGIN} cycles of "
                                         f"chip {chip}'s header at bit {frame.start}")
+        if fault["type"] == "master_loss":
+            # The chips' clock stops at the loss (PLL_M held) or at the switch (running on), and the bit
+            # before the last one sent is replaced.
+            first = int(fault["from_ns"] / CYCLE_NS) - STOP_MARGIN
+            last = int((fault["from_ns"] + CLOCK_SWITCH_NS) / CYCLE_NS) + STOP_MARGIN
+            for stream in streams:
+                for frame in stream.frames:
+                    if first < frame.start + 32 and frame.start < last:
+                        raise CaseError(f"master_loss from_ns {fault['from_ns']}: the clock may stop in the header "
+                                        f"or counter word of chip {stream.chip} at bit {frame.start}")
         if fault["type"] == "restart":
             earlier = [f.start for f in streams[fault["chip"]].frames if f.start < fault["bit"]]
             if earlier:

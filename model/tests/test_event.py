@@ -2,7 +2,9 @@
 
 import os
 
-from model.config import load_case
+import pytest
+
+from model.config import CaseError, load_case
 from model.event import (SWITCH_OPEN_FLAGS, SWITCH_OPEN_STATUS, Block, event_mask, event_words, first_difference,
                          from_bytes, parse_event, set_drop_count, to_bytes)
 from model.regs import counter_bounds
@@ -61,12 +63,12 @@ def test_switch_mask_opens_the_named_fields_only():
         return first_difference(words, model, mask)
 
     block = 2 + 2 + 2 + 1
-    # checker bits 5 to 15, trailer bit 30, relocked and lock_lost are open
+    # status bits 0 and 3 to 15, 30 and 31, relocked and lock_lost are open
     assert changed(block + 1, 1 << 45) is None
-    assert changed(block + 1, 0x4000FFE0 << 32) is None
+    assert changed(block + 1, 0xC000FFF9 << 32) is None
     assert changed(block, 0b0011 << 44) is None
     # every other bit is compared
-    for bit in (0, 1, 2, 3, 4, 16, 29, 31):
+    for bit in (1, 2, 16, 29):
         assert changed(block + 1, 1 << (32 + bit)) == block + 1
     assert changed(block + 1, 1) == block + 1
     assert changed(block, 0b0100 << 44) == block
@@ -96,7 +98,16 @@ def test_master_loss_masks_and_counter_ranges():
     assert open_bits(6) == [(SWITCH_OPEN_FLAGS, 0)] * 16
     low, high = counter_bounds(result.view)
     for chip in range(16):
-        # two switch slots can add status bits 5 to 15 and relocked, four slots lock_lost
-        assert [high[32 * chip + item] - low[32 * chip + item] for item in range(8, 19)] == [2] * 11
+        # two switch slots can end as Truncated and add status bits 0 and 3 to 15, four slots the flags
+        assert high[32 * chip + 0] - low[32 * chip + 0] == 2
+        assert high[32 * chip + 1] - low[32 * chip + 1] == 2
+        assert low[32 * chip + 2] == high[32 * chip + 2]
+        assert [high[32 * chip + item] - low[32 * chip + item] for item in range(3, 19)] == [2, 0, 0] + [2] * 13
         assert high[32 * chip + 19] - low[32 * chip + 19] == 4
-        assert low[32 * chip + 0] == high[32 * chip + 0]
+
+
+def test_clock_stop_in_a_header_is_refused():
+    case = load_case(os.path.join(CASES, "master_loss.json"))
+    case["faults"][0]["from_ns"] -= 80
+    with pytest.raises(CaseError, match="header or counter word of chip 15"):
+        simulate(case)
