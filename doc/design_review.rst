@@ -206,8 +206,11 @@ budgeted with assumed figures in the pin plan.
        sensor_rise_on_sample_rise), tests/unit/sensor/tb_clock_monitor.sv
        (pll_reset_after_switch, pll_reset_held_while_master_absent,
        pll_reset_release_time, pll_reset_again_without_lock). The top-level
-       master-loss cases with PLL_M held low, held high and free-running come
-       from the top-level testbench.
+       master-loss cases with PLL_M held low, held high and free-running
+       pass against the model, which masks the fields that the bit in flight
+       at a switch leaves open (sensor control, What a switch leaves open).
+       The gearbox unit testbench stops clk_sensor for 21 and 45 clk_sample
+       cycles.
    * - 16
      - The SDRAM read window loses its margin to the routed input spread
      - The read data were captured in fabric flops on clk_sdram_read. The

@@ -292,9 +292,11 @@ The gearbox finds the middle edges from a register in clk_sensor that toggles
 every cycle, seen in clk_sample through a two-flop synchronizer. It keeps its
 own write phase and moves it by one clk_sample cycle only after four sightings
 in a row disagree with it, and a move never writes in two consecutive
-cycles. After a clock switch or a reset of either domain the write phase can
-be wrong for up to about eight clk_sample cycles, and the samples of those
-cycles can be lost or repeated.
+cycles. After a reset of either domain the write phase can be wrong for up
+to about eight clk_sample cycles, and the samples of those cycles can be lost
+or repeated. After a clock switch, when three clk_sample cycles have passed
+without a sighting, the first sighting sets the write phase at once, so at
+most one capture comes from the old phase.
 
 The transfer is bounded in the routed design by two checks, with the skew
 between the two clock nets taken from the routed design (the fabric

@@ -58,6 +58,9 @@ margins, and ``model.gen`` refuses a case that breaks one of them:
 * A master loss starts at least 1 µs after a slot edge and 3 µs before the
   next one, and the return time (below) lies at least 3 µs from a slot edge.
   Each earlier loss adds 2 µs and the clock offset adds ``ppm x t`` to both.
+* A master loss must not stop the chips' clock in a header or counter word.
+  No chip's bits from a header bit to that bit + 31 may lie within 3 bits of
+  ``[from_ns, from_ns + 2 µs]``, counted at 12.5 ns a bit.
 * A register write during the run takes effect 2 µs after the harness sends
   it. A ``CHIP_ENABLE`` write must take effect at least 3 µs from the
   classification time of every slot, which the model estimates as the last
@@ -144,6 +147,21 @@ into slots at 12.5 ns a cycle.
 
 Every chip's descriptor of a flagged slot carries the flags, so all 16 blocks
 of a switch slot have reason 7 and the chips stay aligned.
+
+The model predicts a switch slot without the bit that the switch replaces,
+so its statuses are clean. The fields that the sensor control chapter leaves
+open at a switch are compared under a mask or as a range:
+
+* In every block of the switch slot, status bits 0, 3 to 15, 30 and 31 and
+  the ``relocked`` and ``lock_lost`` flags are masked. In the next slot only
+  the two flags are.
+* A read of the chip state register after the switch slot's classification
+  masks its flag, state and candidate bits, and a read of the offset or
+  candidate register is not compared. After the next slot only the flag bits
+  are masked.
+* In the counter snapshot, items 0, 1 and 3 to 18 of a switch slot's Frame
+  descriptors and items 19 and 20 of the switch slot and the next one are a
+  range, in which each of these descriptors may count or not.
 
 Resets
 ------
@@ -349,7 +367,8 @@ reassembly             Fragments continue their event without interleaving,
                        and every event is completed.
 event structure,       Events parse, have increasing slots, and equal the
 event order,           model's event bit for bit with the drop count set to
-event content          the slots skipped since the previous event.
+event content          the slots skipped since the previous event, except
+                       for the fields a clock switch leaves open.
 drop count             As above, 0 for the first event.
 event count            Every slot arrived, unless drops are allowed.
 expect                 Every ``expect`` entry holds.

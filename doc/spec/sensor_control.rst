@@ -208,18 +208,34 @@ The chips are clocked from the switched clock itself. A switch stretches one
 clock cycle, for the chips and for our receivers alike. Each chip still sends
 one bit per cycle of the clock it receives, and the frame timer and the lane
 receivers count the same cycles, so the chips' frames stay in step with our
-slots and no bit is gained or lost. Only the bits in flight during the
-switch, about one round trip of the sensor clock and lane cables, are sampled
-against the new edges and can be wrong. The phase picker needs a run of
-consistent votes before it moves, so those few bits do not move it, and the
-word lock stays where it was.
+slots and no bit is gained or lost. The phase picker needs a run of
+consistent votes before it moves, so the pause does not move it, and the word
+lock stays where it was.
 
-The exception is the lane gearbox. Across a switch clk_sample stops after
-clk_sensor and starts before it (see the clock chapter), so the number of
-clk_sample cycles per clk_sensor cycle is disturbed once, and until the
-gearbox has found its write phase again a sample can be lost or repeated. A
-lane can then slip one bit, and its chip re-locks and comes back on the
-lost-lane timeline.
+What a switch does cost is the bit in flight. A lane bit reaches our
+capture more than a cycle after the clock edge that made the chip send it
+(the sensor_clk pin is clk_sensor inverted, and the cable, the IDDR and the
+gearbox add the rest). When the clock stops, the last bit the chip sent stays
+on the lane through the pause, and the first capture after the pause takes
+it in place of the bit before it, which arrived while clk_sensor was stopped.
+The bit count is unchanged, but that bit is replaced by its successor. The
+clock stops when PLL_M's outputs stop, at the loss itself, or at the switch
+when they run on. The testbench shows it in master_loss_low, where a D0 data
+word 0x0C90 of chip 5 arrived as 0x8C90. The same errors appeared with every
+lane delay set to 0.4 ns and to 12 ns, so they come from the capture path
+and not from the cable. Where the two bits are equal nothing is lost.
+
+The lane gearbox also loses its write phase at a switch. clk_sample stops
+after clk_sensor and starts before it (see the clock chapter), and the count
+of clk_sample cycles in the pause is odd or even by chance. The gearbox
+therefore watches for three clk_sample cycles without a clk_sensor edge and
+takes the first edge after such a stop as its write phase at once, instead
+of waiting for four disagreeing sightings. At most one capture after the
+pause then comes from the old phase, and it holds the bit that stayed on the
+lane through the pause. With the voting alone the lane read half a bit off
+for about seven cycles after every other switch, and could slip a bit. The
+gearbox unit testbench stops clk_sensor for 21 and 45 clk_sample cycles and
+requires the samples to follow again within 5 cycles.
 
 Flags
 ~~~~~
@@ -250,3 +266,43 @@ caused, if any.
 
 The monitor also sends a toggle per switch to clk_core, where the counters
 count it.
+
+What a switch leaves open
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where the replaced bit falls depends on when the master goes and on the
+monitor's timing, so the fields that it can change are not defined. They are
+the following, for the switch slot (the slot whose descriptors carry
+``clock_switch``) and the slot after it. The event blocks and the chip
+registers that show these descriptors leave the same fields open.
+
+=================  ===========================================  ========================================
+Slot               Field                                        Why
+=================  ===========================================  ========================================
+Switch slot        Status bits 0, 3 to 15, 30 and 31 of every   The bit can fall in the length word, a
+                   chip's descriptor, and whether it is a       data word or the trailer. A longer
+                   Frame or Truncated                           length can run into the deadline.
+Switch slot        ``relocked`` and ``lock_lost``               A trailer out of place leaves the lane's
+                                                                lock stale
+Next slot          ``relocked`` and ``lock_lost``               The next header then relocks the lane
+Switch slot        State and candidate bits of the chip state   A relocked or lock_lost flag makes the
+                   register, the offset and candidate           chip acquiring (alignment rule 2) until
+                   registers                                    the next slot is classified
+Both slots         Counter items 0, 1 and 3 to 18 (switch       They count the fields above
+                   slot only), 19 and 20
+=================  ===========================================  ========================================
+
+Everything else is fixed. In the switch slot every chip's block has reason 7,
+N = 0, the counter that was received and status bits 1 and 2, which the
+header and counter words decide. In the next slot every chip has the reason
+and the data it would have had without the switch, because a chip that
+relocks finds its counter offset unchanged and resumes at once. In
+master_loss_low, for example, the clock stopped in the length word of chip
+15, whose frame then ended with bit 7 in place of bit 30 and whose lanes
+relocked on the next header.
+
+This holds when the clock does not stop in a header or counter word. A bit
+replaced there costs that chip's frame as a lost lane would (see the receive
+chapter), and the chip comes back on the lost-lane timeline. The model
+refuses a master loss that could stop the clock there (see the model
+chapter).

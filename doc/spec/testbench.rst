@@ -515,6 +515,10 @@ faults             26     Lost lane (chip 2), counter jump (5), counter bit flip
 master_loss        18     Master lost for 25 µs from slot 5 and locked 5 µs after
                           its return. Slots 5 and 9 flagged (reason 7), local-clock
                           slots in between, every chip good again in slot 10.
+                          The fields a switch leaves open are compared under the
+                          model's mask. The clock stop hits data words of several
+                          chips (and chip 15's length word with PLL_M held), so
+                          their slot 5 statuses carry checker bits.
 master_loss_low    18     As master_loss, with PLL_M's outputs stopped low
                           (``held_low``) during the loss.
 master_loss_high   18     As master_loss, with PLL_M's outputs stopped high

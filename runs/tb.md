@@ -560,3 +560,63 @@ passing run:
 in 49 s with three cases side by side, and the same after merging the
 branch's commit c10e8e4. Not run: the full-size case with the
 new reads, and CI as a whole.
+
+## Master loss against the model, bit for bit
+
+master_loss, master_loss_low, master_loss_high and master_slow_lock passed
+every harness check but failed the event comparison in slot 5, the slot of
+the loss switch, and master_loss also the counter snapshot. Several chips'
+reason-7 blocks carried data checker bits (for example `event 5 word 11 is
+0xc000200000000005, model 0xc000000000000005`), and with PLL_M stopped chip
+15 carried `relocked` in slot 6.
+
+We printed the lane words around the switch from a scratch copy of the lane
+receiver. In master_loss_low lane 10 (chip 5, D0) sent the data word 0x0C90
+of frame 5 and delivered 0x8C90, two words after the pause: its last bit
+had been replaced by the first bit of the next word. The gearbox did not
+move its write phase and no phase picker moved at that switch. The lost bit
+is the one in flight when the clock stops, which the first capture after
+the pause replaces by the bit that stayed on the lane. Setting every lane
+delay to 0.4 ns or to 12 ns gave the same errors, so the cable is not the
+cause and no change to the receive logic can recover that bit. With PLL_M
+held the clock stops at the loss itself, 3 us into slot 5, which is bit 240
+of the slot and inside chip 15's length word (bits 237 to 252). Its frame
+then ended with bit 7 in place of bit 30 (status 0x80000080), and the next
+header relocked both lanes, hence `relocked` in slot 6. Three bits earlier
+the stop would have hit chip 15's counter word.
+
+The sensor control chapter now names the fields that this leaves open
+(status bits 0, 3 to 15, 30 and 31 and the Frame or Truncated kind of the
+switch slot, `relocked` and `lock_lost` of that slot and the next, and the
+chip registers and counter items that show them), and the model compares
+them under a mask or as a range. `model.gen` refuses a master loss that
+could stop the clock in a header or counter word, where the chip would lose
+its frame. The gearbox
+now takes its write phase from the first clk_sensor sighting after a stop of
+three clk_sample cycles, where it used to wait for four disagreeing
+sightings. At the switch back of master_loss_low all 32 lanes took that
+early slip, so every lane had started on the wrong phase. The change did not
+alter any result of the four cases, since the lanes carry the bit held
+through the pause during those captures, but it keeps a lane from reading
+half a bit off for about seven cycles where jitter could flip bits.
+
+| Case | Before | After |
+|---|---|---|
+| master_loss | 9 failed (1 event, 8 counter snapshot) | 669 passed |
+| master_loss_low | 2 failed (events 5 and 6) | 143 passed |
+| master_loss_high | 2 failed (events 5 and 6) | 143 passed |
+| master_slow_lock | 1 failed (event 5) | 256 passed |
+
+Each new comparison was seen to fail on a bad input:
+
+| Bad input | Result |
+|---|---|
+| Status bits 5 to 7 and `relocked` compared (mask 0x4000FF00, flags 0x2) | master_loss and master_loss_low fail in events 5 and 6 and the counter snapshot |
+| master_loss with the loss 80 ns earlier | `model.gen` refuses it: the clock may stop in chip 15's counter word |
+| Previous gearbox with the new unit tests (+hold=21, +hold=45) | resync 7 cycles after the switch, FAIL |
+| Model unit test: status bits 1, 2, 16 or 29, the counter, the reason, `clock_switch` or a data line changed under the switch mask | every one reported at its word |
+
+Out of context the lane receiver meets 371.6 MHz on clk_sample (213 MHz
+asked) and 125.8 MHz on clk_sensor (107 MHz), with 251 LUTs and 181 flops,
+against 559.6 MHz, 127.0 MHz, 248 and 179 for the previous gearbox in the
+same run.
