@@ -591,10 +591,11 @@ switch slot, `relocked` and `lock_lost` of that slot and the next, and the
 chip registers and counter items that show them), and the model compares
 them under a mask or as a range. `model.gen` refuses a master loss that
 could stop the clock in a header or counter word, where the chip would lose
-its frame. The gearbox
-now takes its write phase from the first clk_sensor sighting after a stop of
-three clk_sample cycles, where it used to wait for four disagreeing
-sightings. At the switch back of master_loss_low all 32 lanes took that
+its frame.
+
+The gearbox now takes its write phase from the first clk_sensor sighting
+after a stop of three clk_sample cycles, where it used to wait for four
+disagreeing sightings. At the switch back of master_loss_low all 32 lanes took that
 early slip, so every lane had started on the wrong phase. The change did not
 alter any result of the four cases, since the lanes carry the bit held
 through the pause during those captures, but it keeps a lane from reading
@@ -611,12 +612,19 @@ Each new comparison was seen to fail on a bad input:
 
 | Bad input | Result |
 |---|---|
-| Status bits 5 to 7 and `relocked` compared (mask 0x4000FF00, flags 0x2) | master_loss and master_loss_low fail in events 5 and 6 and the counter snapshot |
+| Status bits 5 to 7 and `relocked` compared (mask 0x4000FF00, flags 0x2) | master_loss fails in event 5 and the counter snapshot, master_loss_low in events 5 and 6 |
 | master_loss with the loss 80 ns earlier | `model.gen` refuses it: the clock may stop in chip 15's counter word |
 | Previous gearbox with the new unit tests (+hold=21, +hold=45) | resync 7 cycles after the switch, FAIL |
 | Model unit test: status bits 1, 2, 16 or 29, the counter, the reason, `clock_switch` or a data line changed under the switch mask | every one reported at its word |
 
 Out of context the lane receiver meets 371.6 MHz on clk_sample (213 MHz
 asked) and 125.8 MHz on clk_sensor (107 MHz), with 251 LUTs and 181 flops,
-against 559.6 MHz, 127.0 MHz, 248 and 179 for the previous gearbox in the
-same run.
+against 559.6 MHz, 127.0 MHz, 248 and 179 for the previous gearbox, both
+placed with the lane_rx settings of flow/ooc.sh (seed 1).
+
+With these commits: `make sim` (three cases side by side) 18 passed, 0
+known misses; `make sim-full` full_basic passed in 17 s; `make unit
+UNITS="rx sensor"` 32 and 272 passed; `make cosim` 239 passed; `make
+model-test` 190 passed; `make lint` clean. Not run: the other unit suites,
+synthesis and packing, the four-state run of the whole design, and CI as a
+whole.
