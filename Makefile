@@ -127,6 +127,12 @@ explore-seeds: build/synth/concentrator.json
 explore-seed-%: build/synth/concentrator.json
 	$(MAKE) explore-pnr SEED=$*
 
+# routed FPGA figures of the I/O budgets, from one routed run's folder
+.PHONY: io-report
+SEED_DIR ?= build/release/seed$(RELEASE_SEED)
+io-report:
+	$(PYTHON) tools/io_report.py $(SEED_DIR)
+
 # every unit alone at a third above its clocks, outside CI
 ooc:
 	bash flow/ooc.sh
