@@ -39,13 +39,14 @@ rgmii_txd[3:0]           out   LVCMOS33   7     Transmit data, both edges
 rgmii_rxc                in    LVCMOS33   7     Receive clock, PCLK pin, delayed in the PHY
 rgmii_rx_ctl             in    LVCMOS33   7     RX valid and error, both edges
 rgmii_rxd[3:0]           in    LVCMOS33   7     Receive data, both edges
-phy_mdc                  out   LVCMOS33   7     MDIO clock, 2.5 MHz at most
-phy_mdio                 io    LVCMOS33   7     MDIO data, pull-up
+phy_mdc                  out   LVCMOS33   7     MDIO clock, 2.35 MHz at most
+phy_mdio                 io    LVCMOS33   7     MDIO data, pull-up on the board
 phy_rst_n                out   LVCMOS33   7     PHY reset, low for 10 ms after power-up
 jtag_tck[3:0]            out   LVCMOS33   7     TCK of chains 0 to 3, at most 10 MHz
 jtag_tms[3:0]            out   LVCMOS33   7     TMS
 jtag_tdi[3:0]            out   LVCMOS33   7     TDI, to the first chip of the chain
-jtag_tdo[3:0]            in    LVCMOS33   7     TDO, from the last chip, pull-up
+jtag_tdo[3:0]            in    LVCMOS33   7     TDO, from the last chip, pull-up on the
+                                                board
 reset_btn_n              in    LVCMOS33   8     Board reset, low active, pull-up
 led[3:0]                 out   LVCMOS33   8     Status LEDs, below
 =======================  ====  =========  ====  ===============================================
@@ -74,22 +75,27 @@ Status  Name              Meaning
 ======  ================  ==============================================
 0       OK                Done. A read returns the value, a write returns
                           the value now in the register
-1       No such register  Unmapped or reserved address. Nothing is done,
-                          the data returned is 0
+1       No such register  Unmapped or reserved address, or no unit
+                          answered within 64 clk_core cycles. Nothing
+                          is done, the data returned is 0
 2       Unit in reset     The unit behind the register is in reset or
-                          did not answer, or the address is a vector
-                          memory whose master is running. Nothing is
-                          done, the data is 0
+                          did not answer in its own time limit, or the
+                          address is a vector memory whose master is
+                          running. Nothing is done, the data is 0
 3       Read-only         Write to a read-only register. Nothing is
                           done, the data is the current value
 ======  ================  ==============================================
 
 A read of a write-only register returns 0 with status 0. Bits not defined in
-a register read as 0 and ignore writes.
+a register read as 0 and ignore writes. The engine follows every write with a
+read of the same address, and the write's reply carries the value of that
+read together with the write's status.
 
 The global configuration registers (the RW registers of the global window)
 and the per-chip ENABLE are set to their reset values only by the power-up
-reset, so a soft reset never changes the configuration. Status registers
+reset, so a soft reset never changes the configuration. The receive
+statistics RX_GOOD to RX_DROPPED also count from power-up through every soft
+reset, and wrap at 2^32. Status registers
 show the state of their logic and follow its resets, as stated with each
 table. The operations of one request are executed in order, so a
 later write to the same address wins, and each operation's reply shows the
@@ -179,7 +185,7 @@ Address  Name              Acc.  Reset       Domain      Fields and side effects
                                                          drove the turnaround bit low
 0x0043   MDIO_DIVIDER      RW    17          clk_core    7:0 MDC half period in clk_core cycles. A
                                                          value below 17 is stored as 17, so MDC is
-                                                         at most 2.5 MHz
+                                                         at most 2.35 MHz
 0x0044   PHY_RESET         RW    0           clk_core    Bit 0 holds phy_rst_n low while set
 =======  ================  ====  ==========  ==========  ===========================================
 
@@ -194,8 +200,11 @@ Side effects and timing of the global registers:
 * CHIP_ENABLE is sampled when an event is classified. An event already
   classified keeps the enables it was classified with.
 * The network registers cross to clk_tx and clk_rx as whole values and are
-  loaded between frames, so no frame mixes old and new values. The reply to
-  the request that writes them still leaves with the old ones.
+  loaded between frames, so no frame mixes old and new values. The crossing
+  repeats continuously, and the reply to the request that writes them can
+  leave with either the old or the new values. A host
+  that changes DEV_MAC, DEV_IP or DEV_PORTS must accept that reply from
+  either address.
 * ``SPILL_USED`` is 8,388,608 minus ``spill_free``.
 * An MDIO frame is 64 MDC periods: 32 ones of preamble, start 01, opcode
   10 for a read or 01 for a write, PHY and register address, turnaround and
@@ -226,7 +235,8 @@ Side effects and timing of the global registers:
   reset.
 * phy_rst_n is low from power-up until 10 ms after the power-up reset ends
   (so at least 10 ms after PLL_L locks), and after that while PHY_RESET bit
-  0 is set. It follows a write to PHY_RESET within 2 clk_core cycles.
+  0 is set. It follows a write to PHY_RESET within 2 clk_core cycles, also
+  in the middle of a frame, which then runs on to its end.
   MDIO_STATUS bit 2 shows it low for either reason. A command while the PHY
   is in reset still runs on the wires, and a read then returns what the
   pull-up gives (0xFFFF, bit 16 clear).
@@ -282,6 +292,13 @@ To read the counters the host writes 1 to COUNTER_CONTROL bit 0, polls until
 bit 1 (busy) reads 0, and then reads the window. A copy takes 512 clk_core
 cycles after the increment in progress.
 
+A clk_core reset clears the live counters by a walk of 512 clk_core cycles,
+during which COUNTER_CONTROL bit 0 (clearing) reads 1, and returns the
+overflow bit and the spill high-water mark to 0. The snapshot memory is not
+cleared, so the window keeps the last snapshot until the next one. A
+snapshot requested during the walk is held (bit 1 reads 1) and copied when
+the walk ends.
+
 JTAG masters
 ------------
 
@@ -292,7 +309,8 @@ Offset  Name           Acc.  Reset  Fields
 ======  =============  ====  =====  ==================================================
 0       JTAG_CONTROL   WO    0      Bit 0 start. Accepted only when idle and the
                                     length is not zero. A start while busy is
-                                    ignored and counted
+                                    ignored and counted, a start with length 0
+                                    is ignored and not counted
 1       JTAG_STATUS    RO    0      0 busy, 1 done (set at the end of a run, cleared
                                     by an accepted start), 31:16 starts ignored
                                     while busy, wrapping
@@ -312,7 +330,9 @@ Master m's vector memory is at 0x0800 + 512m + w, 512 words. The word format
 is in the sensor control chapter of the specification (TDI in 15:0, replaced
 by TDO as the run goes, and TMS in 31:16). The memory is RW while the master
 is idle. While it is busy every access answers status 2 and is not done. The
-memory holds zeros after configuration and is not touched by any reset.
+memory holds zeros after configuration and is not cleared by any reset. A
+clk_core reset in the middle of a run leaves the words already written back
+with their TDO bits and the others as they were.
 
 Where requests meet
 ===================
@@ -323,9 +343,10 @@ fixed below, or the order is stated to be free.
 Host write against a hardware update
     The host and the hardware never write the same bits. In COUNTER_CONTROL
     the host writes only the snapshot command and the hardware only the
-    status bits, so both take effect in the same cycle. Registers that the hardware updates
-    are read-only to the host (status 3, no change). The per-chip ENABLE and
-    CHIP_ENABLE are one storage, and the later operation wins.
+    status bits, so both take effect in the same cycle. Registers that the
+    hardware updates are read-only to the host (status 3, no change). The
+    per-chip ENABLE and CHIP_ENABLE are one storage, and the later operation
+    wins.
 
 Two control clients
     Requests are executed one at a time, in the order in which they arrived
@@ -336,28 +357,58 @@ Two control clients
     session rules then decide the outcome of each. Replies go to each
     request's own source.
 
+Two clients and a soft reset
+    After a request that writes SOFT_RESET has been answered, the engine
+    takes no other request until the reset has fired, and later requests
+    wait in the request FIFO. A clk_core reset flushes that FIFO, and a
+    clk_rx reset loses the requests still in the MAC and the FIFO, so the
+    waiting requests of either client are dropped whole without a reply and
+    must be retried. After a reset of clk_sensor, clk_sdram or clk_tx the
+    waiting requests are executed as soon as the reset has fired, while that
+    domain is still held, and see it as the reset table gives.
+
 Access during a domain reset
-    The register answers status 2 and nothing is done. While clk_core itself
-    is held, no request is taken at all and none is answered: a request with
-    an entry that meets the reset at the request FIFO, or that waits there
-    behind the SOFT_RESET write, is dropped whole. A frame that starts at the
-    RGMII pins during a clk_rx reset is dropped whole.
+    A register whose unit is in reset answers status 2 and nothing is done.
+    In this release the only such registers are the per-chip clk_sensor
+    registers. Every other register is in clk_core and answers normally
+    during a reset of another domain: RESET_STATUS shows the domain held,
+    SLOT_NUMBER runs on because the frame timer takes only the power-up
+    reset, and SPILL_USED shows the free space that the spill buffer chapter
+    gives for a clk_sdram reset. While clk_core itself is held, no request
+    is taken at all and none is answered. A request with an entry that meets
+    the reset at the request FIFO, or that waits there behind the SOFT_RESET
+    write, is dropped whole. A frame that starts at the RGMII pins during a
+    clk_rx reset is dropped whole.
 
 Access in the first cycle after a reset ends
-    The answer is status 2 until the release has been seen in clk_core (at
-    most 3 cycles of the unit's clock and 3 clk_core cycles). After that the
-    access is served and sees the unit's reset state. A request whose first
-    entry reaches the request FIFO in the first cycle after a clk_core reset
-    is taken and handled by the session rules as usual, because the session
-    state is kept. A frame that starts at the pins within 16 rgmii_rxc cycles
-    after a clk_rx reset is either dropped whole or received, and from the
-    17th cycle on it is received. The other ports are given in the resets
-    chapter of the specification.
+    A per-chip clk_sensor register answers status 2 until the release has
+    been seen in clk_core (at most 3 cycles of the unit's clock and 3
+    clk_core cycles), and after that it is served and sees the unit's reset
+    state. A request whose first entry reaches the request FIFO in the first
+    cycle after a clk_core reset is taken and handled by the session rules as
+    usual, because the session state is kept. Its operations see the
+    clk_core units' reset state: JTAG masters idle with their reset values,
+    MDIO idle, and the counters clearing (above). A frame that starts at the
+    pins within 16 rgmii_rxc cycles after a clk_rx reset is either dropped
+    whole or received, and from the 17th cycle on it is received. The other
+    ports are given in the resets chapter of the specification.
 
 JTAG start while busy
     Ignored and counted in JTAG_STATUS 31:16, including a start in the cycle
-    in which the run ends. A vector memory access while busy answers status 2
-    and is not done.
+    in which the run ends. A vector memory access while busy answers status
+    2 and is not done.
+
+MDIO command, divider and PHY reset during a frame
+    A write to MDIO_COMMAND while a frame runs is ignored and counted, and a
+    write to MDIO_DIVIDER is not done. A write to PHY_RESET is done at once
+    and moves phy_rst_n within 2 clk_core cycles, and the frame runs on to
+    its end on the wires. A read frame then returns the PHY's bits up to its
+    reset and the board's pull-up after it, and sets done as usual.
+
+Network address write against a reply
+    The reply to the request that writes DEV_MAC, DEV_IP or DEV_PORTS can
+    leave with the old or the new addresses. The order is free (global
+    registers above).
 
 Clock switch during traffic
     No register access and no transfer of the data path is refused. Frames
@@ -372,7 +423,15 @@ Counter read during an increment
     low.
 
 Snapshot request while busy
-    Ignored, or one more copy when it lands in the copy's last cycle.
+    Ignored, or one more copy when it lands in the copy's last cycle. A
+    request during the clearing walk after a clk_core reset is held and
+    copied when the walk ends.
+
+Snapshot request and a clk_core reset
+    A request that arrives while clk_core is held never reaches the counters
+    (the engine is held too) and is dropped whole. A copy that a clk_core
+    reset interrupts leaves the snapshot memory partly copied, and the host
+    must request a new snapshot after the reset.
 
 Soft reset and other operations in one request
     All operations of the request are executed in order and answered, and
