@@ -4,23 +4,50 @@ Floorplan and budgets
 Floorplan
 ---------
 
-The floorplan follows the pins. Chips 0 to 7 come in on bank 6 (left, lower)
-and chips 8 to 15 on bank 2 (right, upper), so each half of the die holds
-eight chips' lane receivers, decoders and reorder buffers. The alignment
-controller and merge sit in the centre, between the two halves, with the
-counters next to them. The spill buffer sits below the top banks 0 and 1,
-which carry the SDRAM, and the MAC, packetizer and register engine sit near
-bank 7 (left, upper), which carries RGMII and the JTAG chains. The JTAG
-masters sit with the MAC near bank 7. The frame timer and the sensor clock
-and start outputs sit near bank 3 (right, lower), and the clock monitor next
-to them.
+The floorplan follows the pins, and nothing but the pins holds it. Chips 0 to
+7 come in on bank 6 (left, lower) and chips 8 to 15 on bank 2 (right,
+upper), so each half of the die holds eight chips' lane receivers, decoders
+and reorder buffers, and the alignment controller sits between the halves.
+The figures below are from seed 3 of the last round of place and route (RTL
+of commit 6908af7, runs/pnr-second.md), the bitstream that round released.
+Each box holds the middle 80 % of a unit's LUTs (10th to 90th percentile of
+x and of y, in tiles, x 0 at the left and y 0 at the top; the die is 126 by
+95).
 
-No region constraints are used in the whole-device runs: the heap placer
-did not legalize with regions on this design, and the static placer does not
-legalize its block RAMs (place and route records). The placement that the
-pins and the connections give alone follows the plan above: lanes at the side
-banks, decoders inward of them, buffers and the controller in the centre, the
-spill buffer under the top banks and the network at the upper left.
+==============================  =========  =======  ===============================
+Unit                            x          y        Why it sits there
+==============================  =========  =======  ===============================
+Lane receivers 0 to 15          5-29       62-80    Pins on the left edge, y 47-92
+Lane receivers 16 to 31         109-122    5-79     Pins on the right edge, y 11-44
+Frame decoders 0 to 7           13-56      44-76    Between their lanes and buffers
+Frame decoders 8 to 15          93-117     12-74    Same, on the right
+Reorder buffers 0 to 7          41-72      18-59    Block RAM rows 22, 46, 70, 82,
+Reorder buffers 8 to 15         80-100     11-69    beside the controller
+Alignment controller and merge  57-97      8-64     Reads all sixteen buffers
+Spill buffer and SDRAM          15-81      2-11     SDRAM pins on the top edge
+controller
+Network (MAC, packetizer,       6-32       5-32     RGMII pins in bank 7, upper
+register engine)                                    left
+JTAG masters                    4-21       25-41    JTAG pins in bank 7
+Counters and clock monitor      31-62      12-23    Beside the register engine
+Frame timer                     34-68      28-64    Between the decoders it feeds
+==============================  =========  =======  ===============================
+
+The placement picture of that run (runs/placement-second.png) shows the
+units in colour. Two things differ from what the pins alone would suggest.
+The right lanes spread down the whole right edge, although their pins end at
+y 44, because their decoders and buffers fill the upper right. No cell at all is
+placed in rows 85 to 93, in any of the four seeds of that round, although
+those rows hold about 1,100 slice tiles (8,900 LUTs). We have not found why
+the heap placer leaves them empty.
+
+No placement constraint is used in the whole-device runs, for two reasons
+found in the place and route records. The heap placer did not legalize with
+the regions tried (a region split a carry chain and placement stopped), and
+the static placer does not legalize this design's block RAMs (23.7 % of them
+stay overlapping). With the pins alone the heap placer gives the arrangement
+above, and seed 1 of the same round, measured the same way, puts every box
+within a few tiles of these.
 
 The merge is the hardest closure point. Its read requests leave the centre
 through registered paths, and the data come back through a pipelined 8:1
@@ -29,6 +56,33 @@ path has to cross half the die in one cycle. Each unit is first timed alone
 (out of context) at a third above its clock, that is 106.7 MHz for the 80 MHz
 units, 213.3 MHz for clk_sample, 177.8 MHz for clk_sdram and 166.7 MHz for
 clk_tx and clk_rx.
+
+Room for the field upgrade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The upgrade adds at most 4,940 LUTs, about 310 per decoder, which brings the
+device from 62.4 % to 68.3 % of its LUTs. It must close again on the same
+pins and clocks with no placement constraint, unless one is made to work
+first. What the release run shows about where that logic can go:
+
+* The used rows (up to y 84) hold LUTs in 69.8 % of their slots. Within the
+  boxes above the fill is 75 % for decoders 0 to 7, 68 % for decoders 8 to
+  15, 83 and 76 % for the left and right lanes, and 59 % in the centre (x 56
+  to 112, y 20 to 50) between the buffers and the controller. Rows 85 to 93
+  are empty and lie directly below the left lanes, decoders 0 to 3 and
+  decoders 12 and 13.
+* The decoders are already the stretched units. Their middle 90 % spans 24
+  to 55 tiles (half perimeter), and the worst clk_sensor path of the run is
+  inside decoder 14, 11.53 ns against 12.5 ns (+8.4 %). The added logic must
+  sit in the pipeline stage kept free between decode and the buffer write,
+  so that no present decoder path gets longer.
+* The other thin clocks are outside the decoders, but a larger design moves
+  them too: clk_sdram in the controller's issue logic along the top edge
+  (+1.7 % and +2.3 % on seeds 4 and 1), clk_core on the register bus across
+  the network area (+5.5 % on seed 2) and clk_tx from the reply FIFO's
+  pointer into its EBR (+9.3 % on seed 3).
+* The I/O registers must stay in their I/O cells, which ``make io-report``
+  checks on the routed run.
 
 Reorder buffer depth
 --------------------
