@@ -15,16 +15,19 @@ Clock list
 ==================  ==========  =========  ==========================  ===============================
 Clock               Frequency   Period     Source                      Used by
 ==================  ==========  =========  ==========================  ===============================
-clk_lo              25 MHz      40 ns      Oscillator pin              Clock monitor, PLL_L, PLL_E
+clk_lo              25 MHz      40 ns      Oscillator pin              PLL_L, PLL_E, clock monitor,
+                                                                       switch sequencer, power-up
+                                                                       reset
 clk_master          80 MHz      12.5 ns    Master clock pin            PLL_M, monitor divider
-clk_core            80 MHz      12.5 ns    PLL_L CLKOP                 Alignment, merge, registers,
-                                                                       counters, JTAG masters
+clk_core            80 MHz      12.5 ns    PLL_L CLKOP                 Alignment, merge, spill write
+                                                                       side, registers, counters,
+                                                                       JTAG and MDIO masters
 clk_sensor          80 MHz      12.5 ns    Switch: PLL_M CLKOP or      Lane receivers, decoders,
                                            PLL_L CLKOP                 frame timer, sensor outputs
 clk_sample          160 MHz     6.25 ns    Switch: PLL_M CLKOS or      Lane IDDRX1F and gearbox
                                            PLL_L CLKOS3
 clk_sdram           133.33 MHz  7.5 ns     PLL_L CLKOS                 SDRAM controller and pins
-clk_sdram_out       133.33 MHz  7.5 ns     PLL_L CLKOS2, +150 deg      sdram_clk output only        
+clk_sdram_out       133.33 MHz  7.5 ns     PLL_L CLKOS2, +150 deg      sdram_clk output only
 clk_tx              125 MHz     8 ns       PLL_E CLKOP                 Packetizer, MAC TX, RGMII TX
 clk_tx90            125 MHz     8 ns       PLL_E CLKOS, +90 degrees    RGMII TXC output only
 clk_rx              125 MHz     8 ns       rgmii_rxc pin               RGMII RX, MAC RX
@@ -65,7 +68,10 @@ CLKOS3         160 MHz
 =============  ==========  ========  ======  =========  =========  =========
 
 PLL_M alone has its reset input enabled (``PLLRST_ENA``). Its RST is
-``pll_m_reset`` from the clock monitor (sensor control, PLL_M recovery).
+``pll_m_reset`` from the clock monitor (sensor control, PLL_M recovery),
+which holds PLL_M in reset from power-up, and from six clk_lo cycles after
+every switch to the local clocks, until the master has run for 64 clk_lo
+cycles. PLL_L and PLL_E have their RST tied low.
 
 PLL_L sits exactly at the top of the VCO range. It has to, because 800 MHz is
 the only VCO frequency in range that divides down to 80, 160 and 133.33 MHz
@@ -81,7 +87,7 @@ PLL         Output          CPHASE  FPHASE  Phase
 ==========  ==============  ======  ======  ===================================
 PLL_L       CLKOP           9       0       Reference
 PLL_L       CLKOS           5       0       0
-PLL_L       CLKOS2          7       4       2.5 VCO periods, 3.125 ns, 150 deg  
+PLL_L       CLKOS2          7       4       2.5 VCO periods, 3.125 ns, 150 deg
 PLL_L       CLKOS3          4       0       0, a rising edge on every CLKOP edge
 PLL_E       CLKOP           4       0       Reference
 PLL_E       CLKOS           5       2       1.25 VCO periods, 2.0 ns, 90 deg
@@ -179,11 +185,14 @@ Netlist
 
 Each output must stay one LUT4 whose inputs are the two clocks and the two
 second enable flops. A gate split over two LUTs could pass a glitch from a
-clock that is gated off. synth_ecp5 maps each output to one LUT4 with INIT
-0xECA0 (A and B the local and master enables, C and D the local and master
-clocks), and the enable flops and gate nets carry ``keep``. Only one input of
-such a LUT changes at a time in a way that matters, because an enable changes
-while its clock is low or stopped.
+clock that is gated off. synth_ecp5 maps each output to one LUT4, and the
+enable flops and gate nets carry ``keep``. In the synthesis of the RTL of
+commit d9454ce, A and B are the local and master enables of both gates. C
+and D are the local and master clocks for clk_sensor (INIT 0xECA0) and the
+master and local clocks for clk_sample (INIT 0xEAC0), the same function with
+its clock inputs swapped. Only one input of such a LUT changes at a time in
+a way that matters, because an enable changes while its clock is low or
+stopped.
 
 Clock crossings
 ---------------
