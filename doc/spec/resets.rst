@@ -54,8 +54,10 @@ ends, so at least 10 ms after PLL_L locks (the PHY's own requirement is
 assumed to be shorter). After that the host can hold it low with PHY_RESET.
 The SDRAM controller waits 100 us before its initialization sequence. The
 counter memory is cleared by a walk over its 512 entries. The clock monitor
+holds PLL_M in reset until the master clock has run for 64 clk_lo cycles,
 qualifies the master clock as it does after a loss and moves the sensor clocks
-to it (see sensor control).
+to it (see sensor control). PLL_M is the only PLL with a reset, and a loss of
+its lock resets no domain, because the sensor clocks then come from PLL_L.
 
 clk_lo has no soft reset. Its logic is the clock monitor, and the power-up
 reset is the only one that touches it.
@@ -116,11 +118,12 @@ Reset of one domain
 clk_core
     The alignment controller, merge, spill write side, counters, JTAG masters
     and register engine state machines are reset. The global configuration
-    registers and the session state are kept. A run in progress on a JTAG
+    registers, the receive statistics and the session state are kept. A run in progress on a JTAG
     master stops, the chain is left wherever it was, and the master's
     registers return to their reset values. An MDIO frame stops with MDC low
     and MDIO released, while MDIO_DIVIDER, PHY_RESET and ``phy_rst_n`` are
-    kept. The counters are cleared by a walk of their memory. The spill buffer
+    kept. The counters are cleared by a walk of their memory, and the
+    snapshot memory keeps its contents. The spill buffer
     discards the partly written event, because the ring's write pointer seen
     by the read side moves only at ``ev_last``. The reorder buffers are
     flushed on both sides (above).
@@ -225,7 +228,8 @@ Reorder read port        clk_core    ``head_valid`` low
 Spill ev_* port          clk_core    ``ev_ready`` low
 Spill rd_* port          clk_tx      ``rd_valid`` low
 Async FIFOs              either      Full to the writer, empty to the reader
-Register bus             per unit    Status 2 (unit in reset), no data
+Register bus             per unit    Status 2 (unit in reset), no data, from
+                                     the per-chip clk_sensor registers
 =======================  ==========  ===========================================
 
 A port in another domain than the reset learns of it through a synchronizer
@@ -237,7 +241,9 @@ ring before the reset and are sent as usual.
 
 A register access to a unit whose domain is in reset is answered with status
 2 until the release has been seen in clk_core, which takes at most 3 cycles of
-the unit's clock and 3 clk_core cycles. From then on it is served normally and
+the unit's clock and 3 clk_core cycles. In this release the per-chip
+clk_sensor registers are the only such unit, because every other register is
+in clk_core. From then on it is served normally and
 sees the unit's reset state. During a clk_core reset the register engine
 itself is held, the request FIFO shows full to the MAC, and requests are
 dropped without a reply.
