@@ -95,11 +95,10 @@ The global configuration registers (the RW registers of the global window)
 and the per-chip ENABLE are set to their reset values only by the power-up
 reset, so a soft reset never changes the configuration. The receive
 statistics RX_GOOD to RX_DROPPED also count from power-up through every soft
-reset, and wrap at 2^32. Status registers
-show the state of their logic and follow its resets, as stated with each
-table. The operations of one request are executed in order, so a
-later write to the same address wins, and each operation's reply shows the
-register after that operation.
+reset, and wrap at 2^32. Status registers show the state of their logic and
+follow its resets, as stated with each table. The operations of one request
+are executed in order, so a later write to the same address wins, and each
+operation's reply shows the register after that operation.
 
 Register map
 ============
@@ -202,9 +201,8 @@ Side effects and timing of the global registers:
 * The network registers cross to clk_tx and clk_rx as whole values and are
   loaded between frames, so no frame mixes old and new values. The crossing
   repeats continuously, and the reply to the request that writes them can
-  leave with either the old or the new values. A host
-  that changes DEV_MAC, DEV_IP or DEV_PORTS must accept that reply from
-  either address.
+  leave with either the old or the new values. A host that changes DEV_MAC,
+  DEV_IP or DEV_PORTS must accept that reply from either address.
 * ``SPILL_USED`` is 8,388,608 minus ``spill_free``.
 * An MDIO frame is 64 MDC periods: 32 ones of preamble, start 01, opcode
   10 for a read or 01 for a write, PHY and register address, turnaround and
