@@ -35,8 +35,8 @@ Frame timer                     34-68      28-64    Between the decoders it feed
 
 The placement picture of that run (runs/placement-second.png) shows the
 units in colour. Two things differ from what the pins alone would suggest.
-The right lanes spread down the whole right edge, although their pins end at
-y 44, because their decoders and buffers fill the upper right. No cell at all is
+The right lanes spread down the right edge to y 81, although their pins end
+at y 44, and their decoders and buffers take the upper right. No cell at all is
 placed in rows 85 to 93, in any of the four seeds of that round, although
 those rows hold about 1,100 slice tiles (8,900 LUTs). We have not found why
 the heap placer leaves them empty.
