@@ -15,12 +15,16 @@ import os
 import re
 import sys
 
-# Delays come from the report written with --report --detailed-timing-report:
-# it holds nextpnr's routed delay, min and max, of every net to every sink by
-# cell and port. The routed netlist has no delays but tells which register
-# sits in which I/O cell and on which clock. nextpnr times no path between a
-# pin and its I/O cell (the IOLOGIC pad ports are not timed and the PIO has
-# no cell delay), so an I/O-registered pin has no routed fabric delay at all
+# Delays come from the report written with --report --detailed-timing-report.
+# Its per-net entries are nextpnr's arrival times, min and max, at every
+# timing endpoint: at an output pad, clock-to-output of the launching register
+# plus the routes (and LUTs) after it; at a register fed by an input pad, the
+# route from the pad. Both take the route at its slow corner, so min and max
+# differ only by the cells' own corners. The routed netlist has no delays but
+# tells which
+# register sits in which I/O cell and on which clock. nextpnr times no path
+# between a pin and its I/O cell (the IOLOGIC pad ports are not timed and the
+# PIO has no cell delay), so an I/O-registered pin has no routed figure at all
 # and its I/O cell figures are the budget's assumed ones.
 
 FABRIC_ROUTE_LIMIT = 4.0
@@ -54,8 +58,8 @@ KIND_TEXT = {
     "in_reg": "input register in the I/O cell",
     "out_ddr": "ODDRX1F in the I/O cell",
     "in_ddr": "IDDRX1F in the I/O cell",
-    "out_fabric": "fabric register to pin",
-    "tristate_fabric": "fabric register to pin enable",
+    "out_fabric": "fabric register clock to pin",
+    "tristate_fabric": "fabric register clock to pin enable, one LUT allowed",
     "in_fabric": "pin to fabric register",
 }
 
@@ -175,13 +179,21 @@ def fabric_delays(design, timings, pad, kind, clock):
         bit = design.pad_net(pad, port)
         if bit is None or bit not in design.driver:
             return "pad input %s not driven" % port
-        source, source_port = design.driver[bit]
+        driver, driver_port = design.driver[bit]
+        source, source_port = driver, driver_port
+        # The packer turns an output enable into the pad's active-high T
+        # through one inverter LUT, so an enable may come through one LUT.
+        inputs = [bits[0] for lut_port, bits in design.cells[driver]["connections"].items()
+                  if bits and design.cells[driver]["port_directions"][lut_port] == "input"]
+        if kind == "tristate_fabric" and design.cells[driver]["type"] == "TRELLIS_COMB" \
+                and len(inputs) == 1 and inputs[0] in design.driver:
+            source, source_port = design.driver[inputs[0]]
         if design.cells[source]["type"] != "TRELLIS_FF" or source_port != "Q":
             return "pad input %s driven by %s %s, not by a register" % (
                 port, design.cells[source]["type"], source)
-        entry = timings.get((source, source_port, pad, port))
+        entry = timings.get((driver, driver_port, pad, port))
         if entry is None:
-            return "no routed delay from %s to %s.%s in the report" % (source, pad, port)
+            return "no routed delay from %s to %s.%s in the report" % (driver, pad, port)
         register_clock = design.clock_names(source)
         if clock and not clock_matches(register_clock, clock):
             return "register %s clocked by %s, not %s" % (source, ", ".join(register_clock), clock)

@@ -102,7 +102,8 @@ lies between register and pin, and the remaining delays are the I/O cell's
 own. nextpnr does not model them (the pad ports of its I/O logic cells are
 not timed and the pad buffer has no delay), so they are assumed here. Where
 a fabric register drives a pin or samples one, the budget allows the routed
-delay between register and pin up to an allowance, and ``make io-report``
+delay between them up to an allowance (for an output from the register's
+clock to the pad, its clock-to-output included), and ``make io-report``
 (``tools/io_report.py`` on a routed run) checks every pin against it. The
 same check fails when a pin that a budget counts as I/O-registered is not,
 or its register is on another clock. Routed figures come from the run named
@@ -304,8 +305,7 @@ two clk_core cycles before that edge, so the round trip has
 TDO round trip at 10 MHz                       Value     Source
 =============================================  ========  ========
 TCK fall launch to TDO sample, 6 cycles        75 ns     Derived
-TCK register clock to output                   0.4 ns    Assumed
-Fabric route, TCK register to pin              4.0 ns    Allowed
+TCK register clock to pin, routed              4.0 ns    Allowed
 TCK output buffer, LVCMOS33, slow slew         4 ns      Assumed
 Cable to the last chip, 2 m                    10 ns     Assumed
 Chip TCK-to-TDO delay                          20 ns     Assumed
@@ -313,14 +313,12 @@ Cable back, 2 m                                10 ns     Assumed
 TDO input buffer                               1 ns      Assumed
 Fabric route, pin to synchronizer              4.0 ns    Allowed
 Synchronizer setup                             0.2 ns    Assumed
-Setup margin                                   21.4 ns
+Setup margin                                   21.8 ns
 =============================================  ========  ========
 
 Hold needs no budget. The bit is sampled two clk_core cycles before the TCK
-fall that lets the chain change TDO again. The routed routes of all four
-chains are within their allowances (runs/io-budgets.md), and the skew
-between TCK and TMS or TDI of a chain is at most the 4.0 ns allowance, small
-against 50 ns.
+fall that lets the chain change TDO again. The skew between TCK and TMS or
+TDI of a chain is at most the 4.0 ns allowance, small against 50 ns.
 
 MDIO, MDC at most 2.35 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -341,15 +339,14 @@ before.
 MDIO read at MDIO_DIVIDER 17                   Value     Source
 =============================================  ========  ========
 MDC rise launch to MDIO sample, 32 cycles      400 ns    Derived
-MDC register clock to output                   0.4 ns    Assumed
-Fabric route, MDC register to pin              4.0 ns    Allowed
+MDC register clock to pin, routed              4.0 ns    Allowed
 MDC output buffer, LVCMOS33, slow slew         4 ns      Assumed
 Board, each way                                1 ns      Assumed
 PHY MDC-to-MDIO delay, clause 22 maximum       300 ns
 MDIO input buffer                              1 ns      Assumed
 Fabric route, pin to synchronizer              4.0 ns    Allowed
 Synchronizer setup                             0.2 ns    Assumed
-Setup margin                                   84.4 ns
+Setup margin                                   84.8 ns
 =============================================  ========  ========
 
 As with TDO, the sample comes two clk_core cycles before the MDC edge after
