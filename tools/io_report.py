@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Routed FPGA figures of the external interface budgets.
-
-usage: io_report.py RUN_DIR     (routed.json and report.json of one nextpnr run)
-       io_report.py --routed ROUTED.json --report REPORT.json
-
-Exits 1 when a pin, I/O register or path is missing or a figure exceeds its
-budget's allowance, 2 when an input cannot be read.
-"""
+"""Routed FPGA figures of the external interface budgets, checked against their allowances."""
 
 import argparse
 import collections
@@ -17,19 +10,18 @@ import sys
 
 # Delays come from the report written with --report --detailed-timing-report.
 # Its per-net entries are nextpnr's arrival times, min and max, at every
-# timing endpoint: at an output pad, clock-to-output of the launching register
-# plus the routes (and LUTs) after it; at a register fed by an input pad, the
-# route from the pad. Both take the route at its slow corner, so min and max
-# differ only by the cells' own corners. The routed netlist has no delays but
-# tells which
-# register sits in which I/O cell and on which clock. nextpnr times no path
-# between a pin and its I/O cell (the IOLOGIC pad ports are not timed and the
-# PIO has no cell delay), so an I/O-registered pin has no routed figure at all
-# and its I/O cell figures are the budget's assumed ones.
+# timing endpoint: at an output pad the launching register's clock-to-output
+# plus the routes (and LUTs) after it, at a register fed by an input pad the
+# route from the pad. Both take routes at the slow corner, so min and max
+# differ only by the cells' corners. The routed netlist has no delays but
+# tells which register sits in which I/O cell and on which clock. nextpnr
+# times nothing between a pin and its I/O cell (the IOLOGIC pad ports are not
+# timed and the PIO has no cell delay), so an I/O-registered pin has no routed
+# figure and its I/O cell figures are the budget's assumed ones.
 
-FABRIC_ROUTE_LIMIT = 4.0
+FABRIC_PATH_LIMIT = 4.0
 
-# interface, group, ports, path kind, clock net, allowance on the route (ns)
+# interface, group, ports, path kind, clock net, allowance on the fabric path (ns)
 GROUPS = [
     ("SDRAM", "address, bank, masks, command", ["sdram_a", "sdram_ba", "sdram_dqm", "sdram_cke",
      "sdram_cs_n", "sdram_ras_n", "sdram_cas_n", "sdram_we_n"], "out_reg", "clk_sdram", None),
@@ -43,13 +35,13 @@ GROUPS = [
     ("LVDS lanes", "lanes 0 to 15", [("lane", range(0, 16))], "in_ddr", "clk_sample", None),
     ("LVDS lanes", "lanes 16 to 31", [("lane", range(16, 32))], "in_ddr", "clk_sample", None),
     ("Sensor", "clock and start", ["sensor_clk", "sensor_start"], "out_ddr", "clk_sensor", None),
-    ("JTAG", "TCK", ["jtag_tck"], "out_fabric", "clk_core", FABRIC_ROUTE_LIMIT),
-    ("JTAG", "TMS, TDI", ["jtag_tms", "jtag_tdi"], "out_fabric", "clk_core", FABRIC_ROUTE_LIMIT),
-    ("JTAG", "TDO", ["jtag_tdo"], "in_fabric", "clk_core", FABRIC_ROUTE_LIMIT),
-    ("MDIO", "MDC", ["phy_mdc"], "out_fabric", "clk_core", FABRIC_ROUTE_LIMIT),
-    ("MDIO", "MDIO out", ["phy_mdio"], "out_fabric", "clk_core", FABRIC_ROUTE_LIMIT),
-    ("MDIO", "MDIO enable", ["phy_mdio"], "tristate_fabric", "clk_core", FABRIC_ROUTE_LIMIT),
-    ("MDIO", "MDIO in", ["phy_mdio"], "in_fabric", "clk_core", FABRIC_ROUTE_LIMIT),
+    ("JTAG", "TCK", ["jtag_tck"], "out_fabric", "clk_core", FABRIC_PATH_LIMIT),
+    ("JTAG", "TMS, TDI", ["jtag_tms", "jtag_tdi"], "out_fabric", "clk_core", FABRIC_PATH_LIMIT),
+    ("JTAG", "TDO", ["jtag_tdo"], "in_fabric", "clk_core", FABRIC_PATH_LIMIT),
+    ("MDIO", "MDC", ["phy_mdc"], "out_fabric", "clk_core", FABRIC_PATH_LIMIT),
+    ("MDIO", "MDIO out", ["phy_mdio"], "out_fabric", "clk_core", FABRIC_PATH_LIMIT),
+    ("MDIO", "MDIO enable", ["phy_mdio"], "tristate_fabric", "clk_core", FABRIC_PATH_LIMIT),
+    ("MDIO", "MDIO in", ["phy_mdio"], "in_fabric", "clk_core", FABRIC_PATH_LIMIT),
 ]
 
 KIND_TEXT = {
@@ -62,7 +54,6 @@ KIND_TEXT = {
     "tristate_fabric": "fabric register clock to pin enable, one LUT allowed",
     "in_fabric": "pin to fabric register",
 }
-
 
 FABRIC_KIND = {
     "out_reg": "out_fabric",
