@@ -8,7 +8,7 @@ DEVICE := --85k --package CABGA381 --speed 8
 SEED ?= 1
 CASES ?= basic gaps alias faults master_loss master_loss_low master_loss_high master_slow_lock overload spill_full resets registers reset_regs reset_first reset_lane mdio jtag chip_registers
 
-.PHONY: ci lint pinplan model-test unit cosim sim sim-full rates four-state synth pack release-pnr explore-pnr explore-seeds hold crossings hold-case crossing-case model ooc mutate results clean
+.PHONY: ci lint pinplan model-test unit cosim sim sim-full rates four-state synth pack release-pnr explore-pnr explore-seeds hold crossings hold-case crossing-case io-report model ooc mutate coverage gate-level results clean
 
 SUITE := $(PYTHON) tools/run_suite.py
 UNITS ?= rx spill net sensor align
@@ -150,6 +150,10 @@ hold-case:
 
 crossing-case:
 	bash flow/crossing_case.sh
+
+# routed FPGA figures of the I/O budgets, from one routed run's folder
+io-report:
+	$(PYTHON) tools/io_report.py $(SEED_DIR)
 
 # every unit alone at a third above its clocks, outside CI
 ooc:
