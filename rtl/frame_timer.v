@@ -19,17 +19,29 @@ module frame_timer #(
 
     localparam [13:0] LAST_CYCLE = SLOT_CYCLES - 1;
 
+    // A start after a stop begins at the next slot number, so slot numbers
+    // never go back and the controller needs no re-basing.
+    reg started;
+    reg first_slot;
+
     always @(posedge clk_sensor or posedge rst_power) begin
         if (rst_power) begin
             slot_number <= 32'd0;
             slot_cycle <= 14'd0;
             timer_running <= 1'b0;
             start_pulse <= 1'b0;
+            started <= 1'b0;
+            first_slot <= 1'b0;
         end else if (!timer_running) begin
-            slot_number <= 32'd0;
             slot_cycle <= 14'd0;
             timer_running <= run_sync;
             start_pulse <= run_sync;
+            first_slot <= run_sync;
+            if (run_sync) begin
+                started <= 1'b1;
+                if (started)
+                    slot_number <= slot_number + 32'd1;
+            end
         end else if (!run_sync) begin
             timer_running <= 1'b0;
             start_pulse <= 1'b0;
@@ -37,9 +49,10 @@ module frame_timer #(
             if (slot_cycle == LAST_CYCLE) begin
                 slot_cycle <= 14'd0;
                 slot_number <= slot_number + 32'd1;
+                first_slot <= 1'b0;
             end else
                 slot_cycle <= slot_cycle + 14'd1;
-            start_pulse <= slot_number == 32'd0 && slot_cycle < 14'd3;
+            start_pulse <= first_slot && slot_cycle < 14'd3;
         end
     end
 
