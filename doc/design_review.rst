@@ -6,7 +6,7 @@ Before any design work the plan was checked against the requirements,
 independently of its making, by working concrete cases through it and
 recomputing its budgets. Only faults that could be shown with a failing case
 were kept. A second review of the revised plan added findings 10 to 14, and
-a reading of the landed design added the findings numbered from R1. Each
+a reading of the landed design added findings 15 to 23. Each
 fix is part of the specification, and each finding is covered by the test or
 run named in the last column.
 
@@ -212,24 +212,22 @@ budgeted with assumed figures in the pin plan.
        The gearbox unit testbench stops clk_sensor for 21 and 45 clk_sample
        cycles.
    * - 16
-     - The SDRAM read window loses its margin to the routed input spread
-     - The read data were captured in fabric flops on clk_sdram_read. The
-       routed pin-to-register delays of the DQ pins spread by up to 1.4 ns
-       between pins, against the 0.5 ns the read budget allowed, which takes
-       most of the 1.36 and 1.24 ns margins, and the spread changes with
-       every placement. The PLL also gave clk_sdram_read 180 degrees where
-       the clock chapter gives 67.5, which put the capture edge 0.1 ns past
-       the end of the window.
+     - Spill overflow has no top-level test
+     - The overload case drops events only because it writes HWM_LINES 33.
+       In that case the short build's 16,384-word spill ring never holds
+       more than 2,142 words, and a paused link does not fill it, because
+       the MAC goes on sending and the frames are lost. So the drop rule's
+       comparison of spill_free with the event length, the path the
+       requirements name for an uplink that falls behind, is never taken at
+       the top level.
      - Major
-     - Read data are captured in the DQ pins' I/O cells on clk_sdram, next to
-       the output and tristate registers of the same pins, so the input path
-       no longer depends on the placement. The SDRAM clock comes from a PLL_L
-       output 150 degrees after clk_sdram, which centres the read window on
-       the capture edge (margins 1.27 and 1.33 ns) and keeps 1.03 and 2.98
-       ns on the write path.
-     - Spill unit bench and top-level testbench at both ends of the window
-       (runs/sdram-window.md), harness self-test read_phase fault
-   * - R3
+     - No design change. The spill_full case sends more than the uplink
+       carries until the ring is full, with the high-water marks at reset,
+       and checks that the drops are for spill space, that every emitted
+       event is whole and equal to the model's, and that data taking
+       resumes.
+     - tests/cases/spill_full
+   * - 17
      - The first access after a reset has no stated outcome and no test
      - The register reset case sends requests 3 to 23 clk_core cycles after a
        release, and its model places a soft reset 2 us after the write for 16
@@ -251,23 +249,7 @@ budgeted with assumed figures in the pin plan.
        slot are not fixed and stay a listed miss.
      - tests/cases/reset_first, tests/cases/reset_lane (listed
        miss), tests/cases/reset_regs, with the testbench's reset monitors
-   * - R2
-     - Spill overflow has no top-level test
-     - The overload case drops events only because it writes HWM_LINES 33.
-       In that case the short build's 16,384-word spill ring never holds
-       more than 2,142 words, and a paused link does not fill it, because
-       the MAC goes on sending and the frames are lost. So the drop rule's
-       comparison of spill_free with the event length, the path the
-       requirements name for an uplink that falls behind, is never taken at
-       the top level.
-     - Major
-     - No design change. The spill_full case sends more than the uplink
-       carries until the ring is full, with the high-water marks at reset,
-       and checks that the drops are for spill space, that every emitted
-       event is whole and equal to the model's, and that data taking
-       resumes.
-     - tests/cases/spill_full
-   * - R4
+   * - 18
      - The JTAG bench misses three planted faults
      - A fault that masks the busy bit makes the bench wait for busy until its
        watchdog ends the run, so the busy check never fails by name. A fault
@@ -281,7 +263,7 @@ budgeted with assumed figures in the pin plan.
        TDO, and a start while busy.
      - tests/unit/sensor (busy_done, ignored_count, ignored_count_wrap now
        catch their faults), tests/cases/jtag
-   * - R5
+   * - 19
      - The latency rule has no check
      - No case failed when an event waited in alignment longer than two frame
        periods past its last expected fragment, so a controller that held
@@ -293,7 +275,7 @@ budgeted with assumed figures in the pin plan.
        slot passes that point. Every case prints its largest wait.
      - Every top-level case (largest wait 0.146 slot, in overload); seen to
        fail with the limit set to 0.1 slot
-   * - R6
+   * - 20
      - Release runs allowed timing failures and picked the seed afterwards
      - The place and route target ran nextpnr with --timing-allow-fail and
        kept whichever of four seeds did best, so a release could ship a seed
@@ -307,7 +289,7 @@ budgeted with assumed figures in the pin plan.
        runs and are named as such.
      - `make release-pnr` (tools/release_seeds.py, seen to fail on a log with
        a missed clock and on a cut log)
-   * - R7
+   * - 21
      - Hold is not checked after routing
      - A flop whose clock passes through eight LUTs captures from a flop on
        the undelayed clock over a 0.3 ns route. Its routed hold slack is
@@ -322,7 +304,7 @@ budgeted with assumed figures in the pin plan.
        and max corners. It fails on a negative slack.
      - tests/cases/hold (``make hold-case``), ``make hold`` on every seed
        (runs/hold.md)
-   * - R8
+   * - 22
      - Clock crossings are not bounded in the routed design
      - nextpnr lists the cross-domain paths but does not check them, and
        its set_false_path has no effect. A Gray index routed with 13 ns
@@ -338,3 +320,21 @@ budgeted with assumed figures in the pin plan.
        register but a reset_sync.
      - tests/cases/crossing (``make crossing-case``), ``make crossings`` on
        every seed (runs/crossings.md)
+   * - 23
+     - The SDRAM read window loses its margin to the routed input spread
+     - The read data were captured in fabric flops on clk_sdram_read. The
+       routed pin-to-register delays of the DQ pins spread by up to 1.4 ns
+       between pins, against the 0.5 ns the read budget allowed, which takes
+       most of the 1.36 and 1.24 ns margins, and the spread changes with
+       every placement. The PLL also gave clk_sdram_read 180 degrees where
+       the clock chapter gives 67.5, which put the capture edge 0.1 ns past
+       the end of the window.
+     - Major
+     - Read data are captured in the DQ pins' I/O cells on clk_sdram, next to
+       the output and tristate registers of the same pins, so the input path
+       no longer depends on the placement. The SDRAM clock comes from a PLL_L
+       output 150 degrees after clk_sdram, which centres the read window on
+       the capture edge (margins 1.27 and 1.33 ns) and keeps 1.03 and 2.98
+       ns on the write path.
+     - Spill unit bench and top-level testbench at both ends of the window
+       (runs/sdram-window.md), harness self-test read_phase fault
