@@ -1,5 +1,26 @@
 # CI on a clean clone
 
+## Commit 6e1b460
+
+`.ci/run` on a fresh clone of commit 6e1b460, HOME an empty folder and the
+environment otherwise empty but for PATH, while four place-and-route runs of
+the whole device (`make release-pnr`) and the full-size rate cases loaded the
+machine:
+
+| Stage | Result | Time, s |
+|---|---|---|
+| pinplan | pass | 0 |
+| lint | pass | 9 |
+| model-test | pass, 190 tests | 148 |
+| unit (receive, spill, network, sensor control and counters, alignment) | pass: rx 32, spill 25, net 14, sensor 272, align 11, no listed miss | 672 |
+| cosim (receive RTL against the model) | pass, 239 cases | 151 |
+| sim (18 short-frame cases) | pass, no listed miss | 56 |
+| synth (background) | pass | 535 |
+| pack (background, after synth) | pass | 33 |
+| four-state (background) | pass, and the planted fault caught | 443 |
+| mutate (background) | 4 of 4 planted faults caught | 1008 |
+| total, wall clock | 10 passed, 0 failed | 1036 (17 min 29 s with set-up) |
+
 ## Commit 6908af7
 
 `.ci/run` on a fresh clone of commit 6908af7, HOME an empty folder and the
