@@ -94,7 +94,7 @@ release-pnr: build/synth/concentrator.json
 	$(PYTHON) tools/placement_png.py build/release/seed$(RELEASE_SEED)/routed.json \
 		build/release/placement.png
 	$(PYTHON) tools/timing_report.py build/release/seed$(RELEASE_SEED)/report.json
-	$(MAKE) hold crossings SEED_DIR=build/release/seed$(RELEASE_SEED)
+	$(MAKE) hold crossings io-report SEED_DIR=build/release/seed$(RELEASE_SEED)
 
 release-seed-%: build/synth/concentrator.json
 	@mkdir -p build/release/seed$*

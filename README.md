@@ -34,13 +34,15 @@ and Icarus Verilog 13, with Python 3.11 and pytest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: pin plan check, lint, model tests, unit suites, receive co-simulation, the top-level testbench on the short-frame cases, synthesis, packing onto the device, planted faults. `.ci/run` installs what it needs and runs these same targets one by one, synthesis with packing and the planted faults in the background, with one result line per target |
+| `make ci` | The test command: pin plan check, lint, model tests, unit suites, receive co-simulation, the top-level testbench on the short-frame cases, synthesis, packing onto the device, the four-state run, planted faults. `.ci/run` installs what it needs and runs these same targets one by one, synthesis with packing, the four-state run and the planted faults in the background, with one result line per target |
 | `make lint` | `verilator --lint-only -Wall` on the whole design |
 | `make model-test` | pytest of the reference model |
 | `make unit` | The unit suites side by side |
 | `make cosim` | Receive RTL against the model, bit for bit |
 | `make sim` | Builds the short-frame testbench and runs every CI case |
 | `make sim-full` | The full-size frame case, outside CI |
+| `make rates` | Full-size runs at the stated rates and with every lane full, measured by tools/rates.py; fails below 160 MB/s in, 100 MB/s out or 300 MB/s with full lanes |
+| `make four-state` | The whole design in Icarus with every register starting unknown: no unknown control output after reset, and the same run with the clk_core reset removed must fail |
 | `make synth` | synth_ecp5 of the whole design |
 | `make pack` | nextpnr's packer on the synthesized design, with utilization |
 | `make release-pnr` | Release place and route (heap placer, router2, no `--timing-allow-fail`) of the committed seed (`RELEASE_SEED` in the Makefile) and three others side by side, a table of every clock of all four, the bitstream, placement picture and timing summary of the committed seed; fails when the committed seed misses a clock or all three others do |
@@ -48,6 +50,7 @@ and Icarus Verilog 13, with Python 3.11 and pytest.
 | `make hold SEED_DIR=build/release/seedN` | Worst hold slack per clock pair from the run's SDF; fails on a miss |
 | `make crossings SEED_DIR=build/release/seedN` | Every crossing of the clocks chapter against its bound, from the run's SDF |
 | `make hold-case`, `make crossing-case` | The hold and crossing checks on small cases built to fail them |
+| `make io-report SEED_DIR=build/release/seedN` | The routed FPGA figures of the I/O timing budgets |
 | `make ooc` | Every unit alone at a third above its clocks |
 | `make model` | Murphi protocol models, outside CI |
 | `make results` | Every result from the committed files |
