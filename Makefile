@@ -8,7 +8,7 @@ DEVICE := --85k --package CABGA381 --speed 8
 SEED ?= 1
 CASES ?= basic gaps alias faults master_loss master_loss_low master_loss_high master_slow_lock overload spill_full resets registers reset_regs reset_first reset_lane mdio jtag
 
-.PHONY: ci lint pinplan model-test unit cosim sim sim-full rates four-state synth pack release-pnr explore-pnr explore-seeds model ooc mutate results clean
+.PHONY: ci lint pinplan model-test unit cosim sim sim-full rates coverage gate-level four-state synth pack release-pnr explore-pnr explore-seeds model ooc mutate results clean
 
 SUITE := $(PYTHON) tools/run_suite.py
 UNITS ?= rx spill net sensor align
@@ -56,6 +56,14 @@ rates:
 	PYTHON=$(PYTHON) bash tests/run_cases.sh full_rates full_peak
 	$(PYTHON) tools/rates.py build/sim/full_rates --in-min 160 --out-min 100 --fill
 	$(PYTHON) tools/rates.py build/sim/full_peak --in-min 300 --out-min 100 --fill
+
+# release runs outside CI: line coverage of the RTL over the short cases and
+# full_basic, at least 90%, and the basic case on the synthesized netlist
+coverage:
+	CASE_JOBS=3 $(MAKE) -C tests/tb coverage JOBS=3
+
+gate-level:
+	$(MAKE) -C tests/tb gate-level JOBS=3
 
 # whole design in Icarus: no unknown control output after reset
 four-state:
@@ -140,7 +148,7 @@ mutate:
 	$(PYTHON) tools/mutate.py run
 
 # every result from committed files
-results: pinplan lint model-test unit cosim sim sim-full rates four-state synth pack release-pnr model ooc
+results: pinplan lint model-test unit cosim sim sim-full rates coverage gate-level four-state synth pack release-pnr model ooc
 
 clean:
 	rm -rf build/*

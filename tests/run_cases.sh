@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Run testbench cases end to end: model, harness, checker.
 # Usage: tests/run_cases.sh [CASE ...]   (default: every case except full_*)
-# CASE_JOBS sets how many cases run side by side, TB_BINARY another short build.
+# CASE_JOBS sets how many cases run side by side, TB_BINARY another short build
+# and TB_FULL_BINARY another full-size build.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -29,7 +30,7 @@ run_case() {
     local name=$1
     local out=$build/$name
     local binary=${TB_BINARY:-$build/tb/Vtb_top}
-    case "$name" in full_*) binary=$build/tb_full/Vtb_top ;; esac
+    case "$name" in full_*) binary=${TB_FULL_BINARY:-$build/tb_full/Vtb_top} ;; esac
     rm -rf "$out"
     mkdir -p "$out"
     local start=$SECONDS

@@ -12,7 +12,7 @@ SOURCES := $(TB)/tb_top.v $(PRIMITIVES) $(RTL)
 
 VERILATOR_FLAGS := --cc --exe --build -j $(JOBS) --top-module tb_top -Wno-fatal -MAKEFLAGS OPT_FAST=-O2
 
-.PHONY: all build build-full build-coverage run ci full_basic coverage selftest clean
+.PHONY: all build build-full build-coverage build-gate run ci full_basic coverage gate-level selftest clean
 
 all build: $(BUILD)/tb/Vtb_top
 
@@ -30,21 +30,68 @@ $(BUILD)/tb_full/Vtb_top: $(SOURCES) $(HARNESS) $(TB)/Makefile
 		-CFLAGS "-O2 -I$(TB) -DTB_SLOT_CYCLES=9216 -DTB_MAX_LEN=570" \
 		$(SOURCES) $(filter %.cpp,$(HARNESS)) -o Vtb_top
 
-# line coverage of the RTL over the short cases
+# line coverage of the RTL: the short cases on the short build, the full cases
+# on a full-size build, merged into one result
+COVERAGE := $(BUILD)/coverage
+COVERAGE_FULL ?= full_basic
+
 $(BUILD)/tb_cov/Vtb_top: $(SOURCES) $(HARNESS) $(TB)/Makefile
 	mkdir -p $(BUILD)/tb_cov
 	verilator $(VERILATOR_FLAGS) --coverage-line -Mdir $(BUILD)/tb_cov -GSLOT_CYCLES=1024 -GMAX_LEN=58 -GSPILL_RING_BITS=14 -GPHY_RESET_CYCLES=4000 \
 		-CFLAGS "-O2 -I$(TB) -DTB_SLOT_CYCLES=1024 -DTB_MAX_LEN=58" \
 		$(SOURCES) $(filter %.cpp,$(HARNESS)) -o Vtb_top
 
-build-coverage: $(BUILD)/tb_cov/Vtb_top
+$(BUILD)/tb_full_cov/Vtb_top: $(SOURCES) $(HARNESS) $(TB)/Makefile
+	mkdir -p $(BUILD)/tb_full_cov
+	verilator $(VERILATOR_FLAGS) --coverage-line -Mdir $(BUILD)/tb_full_cov -GSLOT_CYCLES=9216 -GMAX_LEN=570 \
+		-CFLAGS "-O2 -I$(TB) -DTB_SLOT_CYCLES=9216 -DTB_MAX_LEN=570" \
+		$(SOURCES) $(filter %.cpp,$(HARNESS)) -o Vtb_top
+
+build-coverage: $(BUILD)/tb_cov/Vtb_top $(BUILD)/tb_full_cov/Vtb_top
 
 SHORT_CASES := $(filter-out full_%,$(basename $(notdir $(wildcard $(ROOT)/tests/cases/*.json))))
+COVERAGE_CASES := $(SHORT_CASES) $(COVERAGE_FULL)
 
+# A failing case still counts the lines it reached, so the case results are
+# kept in the case list and only a missing coverage.dat stops the merge.
 coverage: build-coverage
-	-TB_BINARY=$(BUILD)/tb_cov/Vtb_top $(ROOT)/tests/run_cases.sh $(SHORT_CASES)
-	verilator_coverage --annotate $(BUILD)/coverage --annotate-min 1 \
-		$(foreach name,$(SHORT_CASES),$(BUILD)/$(name)/coverage.dat)
+	rm -rf $(COVERAGE) && mkdir -p $(COVERAGE)
+	-TB_BINARY=$(BUILD)/tb_cov/Vtb_top TB_FULL_BINARY=$(BUILD)/tb_full_cov/Vtb_top \
+		$(ROOT)/tests/run_cases.sh $(COVERAGE_CASES) > $(COVERAGE)/cases.txt
+	cat $(COVERAGE)/cases.txt
+	verilator_coverage --write $(COVERAGE)/merged.dat --write-info $(COVERAGE)/merged.info \
+		$(foreach name,$(COVERAGE_CASES),$(BUILD)/$(name)/coverage.dat)
+	verilator_coverage --annotate $(COVERAGE)/annotated --annotate-min 1 $(COVERAGE)/merged.dat
+	python3 $(ROOT)/tools/coverage_table.py --root $(ROOT) --min 90 $(COVERAGE)/merged.info
+
+# gate-level smoke test: the basic case on the short build's concentrator as
+# synthesized by flow/gate.ys, with Yosys's ECP5 cell models in place and the
+# project's models for the I/O primitives that synthesis keeps as black boxes
+NETLIST := $(ROOT)/build/gate/concentrator_gate.v
+ECP5_CELLS := $(shell yosys-config --datdir)/ecp5
+GATE_SOURCES := $(TB)/tb_top.v $(ROOT)/rtl/sensor_clock_switch.v $(NETLIST) $(ECP5_CELLS)/cells_sim.v $(PRIMITIVES)
+GATE_CASE := $(BUILD)/gate_basic
+
+$(NETLIST): $(RTL) $(ROOT)/flow/gate.ys
+	mkdir -p $(ROOT)/build/gate
+	cd $(ROOT) && yosys -q -l build/gate/yosys.log -s flow/gate.ys
+
+$(BUILD)/tb_gate/Vtb_top: $(GATE_SOURCES) $(HARNESS) $(TB)/Makefile
+	mkdir -p $(BUILD)/tb_gate
+	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/tb_gate -DTB_NETLIST -I$(ECP5_CELLS) \
+		-GSLOT_CYCLES=1024 -GMAX_LEN=58 -GSPILL_RING_BITS=14 -GPHY_RESET_CYCLES=4000 \
+		-CFLAGS "-O2 -I$(TB) -DTB_SLOT_CYCLES=1024 -DTB_MAX_LEN=58" \
+		$(GATE_SOURCES) $(filter %.cpp,$(HARNESS)) -o Vtb_top
+
+build-gate: $(BUILD)/tb_gate/Vtb_top
+
+gate-level: build-gate
+	rm -rf $(GATE_CASE) && mkdir -p $(GATE_CASE)
+	cd $(ROOT) && python3 -m model.gen tests/cases/basic.json $(GATE_CASE) > $(GATE_CASE)/gen.log
+	$(BUILD)/tb_gate/Vtb_top $(GATE_CASE) --no-probes --wall-limit 7200 > $(GATE_CASE)/harness.log 2>&1; \
+		status=$$?; tail -n 15 $(GATE_CASE)/harness.log; exit $$status
+	cd $(ROOT) && python3 -m model.check tests/cases/basic.json $(GATE_CASE) > $(GATE_CASE)/check.log 2>&1; \
+		status=$$?; tail -n 15 $(GATE_CASE)/check.log; exit $$status
 
 # one case: make -C tests/tb run CASE=basic
 run: all
@@ -61,4 +108,4 @@ selftest:
 	bash $(TB)/selftest/run.sh
 
 clean:
-	rm -rf $(BUILD)/tb $(BUILD)/tb_full $(BUILD)/tb_cov $(BUILD)/selftest
+	rm -rf $(BUILD)/tb $(BUILD)/tb_full $(BUILD)/tb_cov $(BUILD)/tb_full_cov $(BUILD)/coverage $(BUILD)/tb_gate $(BUILD)/gate_basic $(BUILD)/selftest

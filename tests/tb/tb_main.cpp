@@ -38,6 +38,7 @@ struct Options {
     double latency_limit_slots = 2;
     bool verbose = false;
     bool trace_sdram = false;
+    bool no_probes = false;
 };
 
 struct ExpectedEvents {
@@ -184,19 +185,21 @@ int main(int argc, char** argv) {
             options.verbose = true;
         else if (arg == "--trace-sdram")
             options.trace_sdram = true;
+        else if (arg == "--no-probes")
+            options.no_probes = true;
 
         else if (arg.rfind("+verilator", 0) == 0)
             continue;
         else if (options.folder.empty())
             options.folder = arg;
         else {
-            std::fprintf(stderr, "usage: %s CASE_FOLDER [--wall-limit S] [--sdram-clock-phase DEG] [--latency-limit SLOTS] [--trace-sdram] [--verbose]\n",
+            std::fprintf(stderr, "usage: %s CASE_FOLDER [--wall-limit S] [--sdram-clock-phase DEG] [--latency-limit SLOTS] [--trace-sdram] [--no-probes] [--verbose]\n",
                          argv[0]);
             return 2;
         }
     }
     if (options.folder.empty()) {
-        std::fprintf(stderr, "usage: %s CASE_FOLDER [--wall-limit S] [--sdram-clock-phase DEG] [--latency-limit SLOTS] [--trace-sdram] [--verbose]\n",
+        std::fprintf(stderr, "usage: %s CASE_FOLDER [--wall-limit S] [--sdram-clock-phase DEG] [--latency-limit SLOTS] [--trace-sdram] [--no-probes] [--verbose]\n",
                      argv[0]);
         return 2;
     }
@@ -604,7 +607,7 @@ int main(int argc, char** argv) {
             uplink.check(now, start_time, expected, slot_time);
             sensor_pulses.check(now);
             sample_pulses.check(now);
-            latency.check(now);
+            if (!options.no_probes) latency.check(now);
             double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
             if (wall > options.wall_limit_s) {
                 Log::error("harness", "wall-clock limit of " + std::to_string(int(options.wall_limit_s)) +
@@ -628,10 +631,15 @@ int main(int argc, char** argv) {
     uplink.check(now, start_time, expected, slot_time);
     sensor_pulses.check(now);
     sample_pulses.check(now);
-    latency.check(now);
-    latency.report();
-    if (expected.count > 0 && latency.decisions == 0 && !stopped)
-        Log::error("latency", "no event classified, " + std::to_string(expected.count) + " expected");
+    // A netlist has no frame timer or controller state to probe.
+    if (options.no_probes) {
+        Log::info("latency", "not checked, no probes in the design");
+    } else {
+        latency.check(now);
+        latency.report();
+        if (expected.count > 0 && latency.decisions == 0 && !stopped)
+            Log::error("latency", "no event classified, " + std::to_string(expected.count) + " expected");
+    }
     if (start_time < 0) Log::error("sensor_start", "no start pulse by " + format_ns(now) + " ns");
     if (expected.count > 0 && uplink.events == 0 && !stopped)
         Log::error("uplink", "no event left the device, " + std::to_string(expected.count) + " expected");

@@ -1,4 +1,11 @@
 // Testbench top: the concentrator with the design's sensor clock switch
+
+// A synthesized netlist has no hierarchy to probe either, so the gate-level
+// build drops the same probes as the self-test's stand-in.
+`ifdef TB_NETLIST
+`define TB_STANDIN
+`endif
+
 module tb_top #(
     parameter SLOT_CYCLES = 1024,
     parameter MAX_LEN = 58,
@@ -131,12 +138,17 @@ module tb_top #(
         end
 `endif
 
+    // The netlist has its parameters set in synthesis.
+`ifdef TB_NETLIST
+    concentrator dut (
+`else
     concentrator #(
         .SLOT_CYCLES(SLOT_CYCLES),
         .MAX_LEN(MAX_LEN),
         .SPILL_RING_BITS(SPILL_RING_BITS),
         .PHY_RESET_CYCLES(PHY_RESET_CYCLES)
     ) dut (
+`endif
         .clk_lo(clk_lo),
         .clk_master(clk_master),
         .clk_core(clk_core),
