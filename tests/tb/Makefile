@@ -62,7 +62,8 @@ coverage: build-coverage
 	verilator_coverage --write $(COVERAGE)/merged.dat --write-info $(COVERAGE)/merged.info \
 		$(foreach name,$(COVERAGE_CASES),$(BUILD)/$(name)/coverage.dat)
 	verilator_coverage --annotate $(COVERAGE)/annotated --annotate-min 1 $(COVERAGE)/merged.dat
-	python3 $(ROOT)/tools/coverage_table.py --root $(ROOT) --min 90 $(COVERAGE)/merged.info
+	python3 $(ROOT)/tools/coverage_table.py --root $(ROOT) --min 90 $(COVERAGE)/merged.dat \
+		--sources $(BUILD)/tb_cov/Vtb_top__verFiles.dat $(BUILD)/tb_full_cov/Vtb_top__verFiles.dat
 
 # gate-level smoke test: the basic case on the short build's concentrator as
 # synthesized by flow/gate.ys, with Yosys's ECP5 cell models in place and the
