@@ -591,13 +591,14 @@ build-full`` the full configuration in build/sim/tb_full.
 ``tests/run_cases.sh [CASE ...]`` runs model, harness and checker for each
 case (all short cases by default, six side by side, ``CASE_JOBS`` to
 change), keeps each case's files and logs in build/sim/CASE and ends with
-``N passed, M failed``. ``make -C tests/tb full_basic`` runs the full case,
-and ``make -C tests/tb coverage`` runs the short cases on a build with line
-coverage and annotates the sources in build/sim/coverage.
+``N passed, M failed``. ``make -C tests/tb full_basic`` runs the full case.
+``make coverage`` and ``make gate-level`` are the release runs that the
+verification data flow chapter describes.
 
 The harness alone is ``build/sim/tb/Vtb_top build/sim/CASE``, with the
 options ``--wall-limit S``, ``--sdram-clock-phase DEG``,
-``--latency-limit SLOTS``, ``--trace-sdram``
+``--latency-limit SLOTS``, ``--no-probes`` (no latency check, for a design
+without the probed signals), ``--trace-sdram``
 (every SDRAM command, and every read of a word never written) and
 ``--verbose`` (every request and reply). Its last lines give the SDRAM
 traffic, the reads of words never written, the longest refresh gap, and the

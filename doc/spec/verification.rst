@@ -104,6 +104,37 @@ The checker passes a run only if all of these hold:
 * The number of events and drops matches what the case expects (every slot
   emitted unless the case allows drops).
 
+Release runs
+------------
+
+Two more runs of the testbench belong to a release and are made outside CI,
+from a clean checkout.
+
+``make coverage`` measures the RTL's line coverage. It builds the harness
+with Verilator's ``--coverage-line`` at the short and at the full frame size,
+runs every short case on the first and the full cases on the second, merges
+the points with ``verilator_coverage`` and prints a table of lines covered
+per RTL file (tools/coverage_table.py). The run fails when the total is
+below 90%, or when the coverage file or Verilator's list of sources is
+missing or cannot be read. A line counts only when Verilator puts a point
+on it, which it does for every procedural block, every branch of an
+``if`` or a conditional operator and every case item. Declarations,
+continuous assignments and instances carry no point, so a file made only
+of those shows no lines. A point is reached when any instance in either
+build reached it, and a line is covered when every point on it was
+reached. clock_gen and concentrator_top are outside the testbench and
+outside the figure.
+
+``make gate-level`` runs the basic case on the synthesized netlist. Yosys
+synthesizes ``concentrator`` with the short build's parameters and the
+release flow's synth_ecp5 steps (flow/gate.ys), and Verilator builds the
+harness against that netlist, Yosys's installed ECP5 cell models and our
+own models of IDDRX1F and ODDRX1F, which synthesis keeps as black boxes.
+The case then goes through model.gen, the harness and model.check as usual.
+A netlist has none of the signals that tb_top probes, so the build defines
+``TB_NETLIST`` and the harness runs with ``--no-probes``. The latency check,
+the reset monitors and the spill ring line are off in that run.
+
 SDRAM timing assumed
 --------------------
 

@@ -67,10 +67,13 @@ coverage: build-coverage
 
 # gate-level smoke test: the basic case on the short build's concentrator as
 # synthesized by flow/gate.ys, with Yosys's ECP5 cell models in place and the
-# project's models for the I/O primitives that synthesis keeps as black boxes
+# project's models for the I/O primitives that synthesis keeps as black boxes.
+# The cell models are read from common_sim.vh and ccu2c_sim.vh rather than
+# cells_sim.v, because its DP16KD has no behaviour; sim/gate has ours.
 NETLIST := $(ROOT)/build/gate/concentrator_gate.v
 ECP5_CELLS := $(shell yosys-config --datdir)/ecp5
-GATE_SOURCES := $(TB)/tb_top.v $(ROOT)/rtl/sensor_clock_switch.v $(NETLIST) $(ECP5_CELLS)/cells_sim.v $(PRIMITIVES)
+GATE_SOURCES := $(TB)/tb_top.v $(ROOT)/rtl/sensor_clock_switch.v $(NETLIST) \
+	$(ECP5_CELLS)/common_sim.vh $(ECP5_CELLS)/ccu2c_sim.vh $(ROOT)/sim/gate/DP16KD.v $(PRIMITIVES)
 GATE_CASE := $(BUILD)/gate_basic
 
 $(NETLIST): $(RTL) $(ROOT)/flow/gate.ys
