@@ -130,6 +130,10 @@ synthesizes ``concentrator`` with the short build's parameters and the
 release flow's synth_ecp5 steps (flow/gate.ys), and Verilator builds the
 harness against that netlist, Yosys's installed ECP5 cell models and our
 own models of IDDRX1F and ODDRX1F, which synthesis keeps as black boxes.
+Yosys installs no behaviour for the DP16KD block RAM, only its ports, so
+sim/gate holds our model of it for the 9, 18 and 36-bit modes that the
+memory mapping uses. That model is part of what the run tests, because a
+mistake in it would look like a netlist fault.
 The case then goes through model.gen, the harness and model.check as usual.
 A netlist has none of the signals that tb_top probes, so the build defines
 ``TB_NETLIST`` and the harness runs with ``--no-probes``. The latency check,
