@@ -57,8 +57,8 @@ rates:
 	$(PYTHON) tools/rates.py build/sim/full_rates --in-min 160 --out-min 100 --fill
 	$(PYTHON) tools/rates.py build/sim/full_peak --in-min 300 --out-min 100 --fill
 
-# release runs outside CI: line coverage of the RTL over the short cases and
-# full_basic, at least 90%, and the basic case on the synthesized netlist
+# release runs outside CI: line coverage of the RTL over the short and the
+# full cases, at least 90%, and the basic case on the synthesized netlist
 coverage:
 	CASE_JOBS=3 $(MAKE) -C tests/tb coverage JOBS=3
 

@@ -112,7 +112,8 @@ from a clean checkout.
 
 ``make coverage`` measures the RTL's line coverage. It builds the harness
 with Verilator's ``--coverage-line`` at the short and at the full frame size,
-runs every short case on the first and the full cases on the second, merges
+runs every short case on the first and full_basic, full_rates and full_peak
+on the second, merges
 the points with ``verilator_coverage`` and prints a table of lines covered
 per RTL file (tools/coverage_table.py). The run fails when the total is
 below 90%, or when the coverage file or Verilator's list of sources is

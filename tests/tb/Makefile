@@ -33,7 +33,7 @@ $(BUILD)/tb_full/Vtb_top: $(SOURCES) $(HARNESS) $(TB)/Makefile
 # line coverage of the RTL: the short cases on the short build, the full cases
 # on a full-size build, merged into one result
 COVERAGE := $(BUILD)/coverage
-COVERAGE_FULL ?= full_basic
+COVERAGE_FULL ?= full_basic full_rates full_peak
 
 $(BUILD)/tb_cov/Vtb_top: $(SOURCES) $(HARNESS) $(TB)/Makefile
 	mkdir -p $(BUILD)/tb_cov
