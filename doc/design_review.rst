@@ -6,7 +6,7 @@ Before any design work the plan was checked against the requirements,
 independently of its making, by working concrete cases through it and
 recomputing its budgets. Only faults that could be shown with a failing case
 were kept. A second review of the revised plan added findings 10 to 14, and
-a reading of the landed design added the findings numbered from R1. Each
+a reading of the landed design added findings 15 to 23. Each
 fix is part of the specification, and each finding is covered by the test or
 run named in the last column.
 
@@ -206,27 +206,28 @@ budgeted with assumed figures in the pin plan.
        sensor_rise_on_sample_rise), tests/unit/sensor/tb_clock_monitor.sv
        (pll_reset_after_switch, pll_reset_held_while_master_absent,
        pll_reset_release_time, pll_reset_again_without_lock). The top-level
-       master-loss cases with PLL_M held low, held high and free-running come
-       from the top-level testbench.
+       master-loss cases with PLL_M held low, held high and free-running
+       pass against the model, which masks the fields that the bit in flight
+       at a switch leaves open (sensor control, What a switch leaves open).
+       The gearbox unit testbench stops clk_sensor for 21 and 45 clk_sample
+       cycles.
    * - 16
-     - The SDRAM read window loses its margin to the routed input spread
-     - The read data were captured in fabric flops on clk_sdram_read. The
-       routed pin-to-register delays of the DQ pins spread by up to 1.4 ns
-       between pins, against the 0.5 ns the read budget allowed, which takes
-       most of the 1.36 and 1.24 ns margins, and the spread changes with
-       every placement. The PLL also gave clk_sdram_read 180 degrees where
-       the clock chapter gives 67.5, which put the capture edge 0.1 ns past
-       the end of the window.
+     - Spill overflow has no top-level test
+     - The overload case drops events only because it writes HWM_LINES 33.
+       In that case the short build's 16,384-word spill ring never holds
+       more than 2,142 words, and a paused link does not fill it, because
+       the MAC goes on sending and the frames are lost. So the drop rule's
+       comparison of spill_free with the event length, the path the
+       requirements name for an uplink that falls behind, is never taken at
+       the top level.
      - Major
-     - Read data are captured in the DQ pins' I/O cells on clk_sdram, next to
-       the output and tristate registers of the same pins, so the input path
-       no longer depends on the placement. The SDRAM clock comes from a PLL_L
-       output 150 degrees after clk_sdram, which centres the read window on
-       the capture edge (margins 1.27 and 1.33 ns) and keeps 1.03 and 2.98
-       ns on the write path.
-     - Spill unit bench and top-level testbench at both ends of the window
-       (runs/sdram-window.md), harness self-test read_phase fault
-   * - R3
+     - No design change. The spill_full case sends more than the uplink
+       carries until the ring is full, with the high-water marks at reset,
+       and checks that the drops are for spill space, that every emitted
+       event is whole and equal to the model's, and that data taking
+       resumes.
+     - tests/cases/spill_full
+   * - 17
      - The first access after a reset has no stated outcome and no test
      - The register reset case sends requests 3 to 23 clk_core cycles after a
        release, and its model places a soft reset 2 us after the write for 16
@@ -248,19 +249,92 @@ budgeted with assumed figures in the pin plan.
        slot are not fixed and stay a listed miss.
      - tests/cases/reset_first, tests/cases/reset_lane (listed
        miss), tests/cases/reset_regs, with the testbench's reset monitors
-   * - R2
-     - Spill overflow has no top-level test
-     - The overload case drops events only because it writes HWM_LINES 33.
-       In that case the short build's 16,384-word spill ring never holds
-       more than 2,142 words, and a paused link does not fill it, because
-       the MAC goes on sending and the frames are lost. So the drop rule's
-       comparison of spill_free with the event length, the path the
-       requirements name for an uplink that falls behind, is never taken at
-       the top level.
+   * - 18
+     - The JTAG bench misses three planted faults
+     - A fault that masks the busy bit makes the bench wait for busy until its
+       watchdog ends the run, so the busy check never fails by name. A fault
+       that offsets every read of the ignored-start count cancels out,
+       because the check compared two reads of the same count.
+     - Minor
+     - The bench compares the ignored-start count with its own count from
+       reset and bounds every wait. A top-level case runs scans on all four
+       masters through the register port while data flow, with four TAPs per
+       chain in the testbench that check the TMS and TDI stream and return
+       TDO, and a start while busy.
+     - tests/unit/sensor (busy_done, ignored_count, ignored_count_wrap now
+       catch their faults), tests/cases/jtag
+   * - 19
+     - The latency rule has no check
+     - No case failed when an event waited in alignment longer than two frame
+       periods past its last expected fragment, so a controller that held
+       events back would have passed every case.
      - Major
-     - No design change. The spill_full case sends more than the uplink
-       carries until the ring is full, with the high-water marks at reset,
-       and checks that the drops are for spill space, that every emitted
-       event is whole and equal to the model's, and that data taking
-       resumes.
-     - tests/cases/spill_full
+     - The testbench takes the end of the latest full frame of slot n as the
+       last expected fragment of event n and fails a case when the event is
+       classified more than two slots later, or when the oldest unclassified
+       slot passes that point. Every case prints its largest wait.
+     - Every top-level case (largest wait 0.146 slot, in overload); seen to
+       fail with the limit set to 0.1 slot
+   * - 20
+     - Release runs allowed timing failures and picked the seed afterwards
+     - The place and route target ran nextpnr with --timing-allow-fail and
+       kept whichever of four seeds did best, so a release could ship a seed
+       chosen after the fact, against the rule of a committed seed and one of
+       three others meeting every clock without that option.
+     - Major
+     - The release seed is committed in the Makefile. `make release-pnr` runs
+       nextpnr without --timing-allow-fail on it and on three other seeds,
+       reports every clock of all four and fails if the committed seed misses
+       or all three others do. The exploratory targets keep reports of failed
+       runs and are named as such.
+     - `make release-pnr` (tools/release_seeds.py, seen to fail on a log with
+       a missed clock and on a cut log)
+   * - 21
+     - Hold is not checked after routing
+     - A flop whose clock passes through eight LUTs captures from a flop on
+       the undelayed clock over a 0.3 ns route. Its routed hold slack is
+       -3.9 ns, and nextpnr-ecp5 0.11 prints no hold violation for it. The
+       sensor clocks reach their globals through the fabric selectors, and
+       the gearbox times clk_sample and clk_sensor as synchronous, so a hold
+       miss between them would go unseen.
+     - Major
+     - ``make pnr`` writes the SDF, and ``make hold`` computes the hold
+       slack of every path within a clock and between the related pairs
+       (clk_sample and clk_sensor, clk_sdram_read to clk_sdram) in the min
+       and max corners. It fails on a negative slack.
+     - tests/cases/hold (``make hold-case``), ``make hold`` on every seed
+       (runs/hold.md)
+   * - 22
+     - Clock crossings are not bounded in the routed design
+     - nextpnr lists the cross-domain paths but does not check them, and
+       its set_false_path has no effect. A Gray index routed with 13 ns
+       between two of its bits into clk_core can be sampled with two bits
+       changed, and a crossing added without a synchronizer would route
+       without notice.
+     - Major
+     - The crossing table of the clocks chapter names the instances and the
+       bound of every crossing. ``make crossings`` times each row from the
+       routed SDF (delay, and bit skew for a multi-bit crossing) and fails on
+       a row over its bound, a row without a path, a path between two clocks
+       that no row names, and a reset from another domain that reaches any
+       register but a reset_sync.
+     - tests/cases/crossing (``make crossing-case``), ``make crossings`` on
+       every seed (runs/crossings.md)
+   * - 23
+     - The SDRAM read window loses its margin to the routed input spread
+     - The read data were captured in fabric flops on clk_sdram_read. The
+       routed pin-to-register delays of the DQ pins spread by up to 1.4 ns
+       between pins, against the 0.5 ns the read budget allowed, which takes
+       most of the 1.36 and 1.24 ns margins, and the spread changes with
+       every placement. The PLL also gave clk_sdram_read 180 degrees where
+       the clock chapter gives 67.5, which put the capture edge 0.1 ns past
+       the end of the window.
+     - Major
+     - Read data are captured in the DQ pins' I/O cells on clk_sdram, next to
+       the output and tristate registers of the same pins, so the input path
+       no longer depends on the placement. The SDRAM clock comes from a PLL_L
+       output 150 degrees after clk_sdram, which centres the read window on
+       the capture edge (margins 1.27 and 1.33 ns) and keeps 1.03 and 2.98
+       ns on the write path.
+     - Spill unit bench and top-level testbench at both ends of the window
+       (runs/sdram-window.md), harness self-test read_phase fault

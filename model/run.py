@@ -4,17 +4,33 @@ import math
 from dataclasses import dataclass, field
 
 from . import chip as chipgen
-from .align import AlignmentController
+from .align import DATA, DISABLED, MISMATCH, AlignmentController
 from . import resets as reset_timing
 from .config import (CASE_CLIENT, CHIPS, CLASSIFY_LATENCY, CLOCK_MARGIN_NS, CLOCK_SWITCH_NS, CONFIGS, CYCLE_NS,
                      EDGE_MARGIN, REGISTER_LATENCY_NS, REGISTER_MARGIN_NS, RX_LATENCY, CaseError)
-from .event import Block, event_words
-from .net import Addresses, arp_reply, arp_request, parse_ip, parse_mac, reply_frame, request_frame
+from .event import SWITCH_OPEN_FLAGS, SWITCH_OPEN_STATUS, Block, event_mask, event_words
+from .net import PIECE_BYTES, Addresses, arp_reply, arp_request, parse_ip, parse_mac, reply_frame, request_frame
 from .periph import Peripherals
 from .receive import Decoder, LaneReceiver
-from .regs import GLOBALS, Protocol, reset_domain, request_payload
+from .regs import (CHIP_BASE, COUNTER_BASE, COUNTER_CONTROL, COUNTER_ENTRIES, EARLY_NS, GLOBALS, LATE_NS,
+                   RX_EXTRA_CYCLES, ChipView, Protocol, Record, RunView, commit_cycle, reset_domain,
+                   request_payload)
 
 DONT_CARE_AFTER = {"sensor": 1, "core": 2}
+STOP_MARGIN = 3
+
+# End of a case with final reads: slots modelled past the chips' last frame, and the request times
+TAIL_SLOTS = 4
+WIRE_NS_PER_BYTE = 8
+FRAME_OVERHEAD = 8 + 12 + 14 + 20 + 8 + 16 + 4
+STOP_WINDOW_NS = 2000
+COMMIT_MARGIN_NS = 1000
+DRAIN_WAIT_NS = 60_000
+COPY_WAIT_NS = 20_000
+READ_SPACING_NS = 12_000
+FINAL_SESSION = 0x00010000
+FINAL_READS = ("counters", "all")
+STATES = {"acquiring": 0, "aligned": 1, "disabled": 2}
 
 
 @dataclass
@@ -32,6 +48,9 @@ class Request:
     effect_ns: float = None
     outcome: str = reset_timing.ANSWERED
     anchor: dict = None
+    addresses_after: object = None
+    window: tuple = None
+    final: bool = False
 
 
 @dataclass
@@ -43,6 +62,7 @@ class Result:
     lane_outputs: list
     descriptors: list
     events: dict = field(default_factory=dict)
+    masks: dict = field(default_factory=dict)
     reasons: dict = field(default_factory=dict)
     dont_care: set = field(default_factory=set)
     requests: list = field(default_factory=list)
@@ -50,6 +70,7 @@ class Result:
     resets: list = field(default_factory=list)
     clock_slots: dict = field(default_factory=dict)
     classify_ns: dict = field(default_factory=dict)
+    view: object = None
 
     def expected(self):
         return [(slot, self.events[slot]) for slot in sorted(self.events)]
@@ -232,9 +253,12 @@ def build_requests(case):
             mark_in_reset(reply, at_ns, frame, windows)
         request = Request("register", base, at_ns, mac, ip, port, payload, frame, reply,
                           None if reply is None else reply_frame(reply.payload(), after, mac, ip, port), effect_ns,
-                          outcome, entry.get("after_reset"))
+                          outcome=outcome, anchor=entry.get("after_reset"), addresses_after=after,
+                          window=None if effect_ns is None else (at_ns, effect_ns))
         requests.append(request)
         for effect in effects:
+            if effect[0] == "snapshot":
+                continue
             if effect[0] == "write":
                 writes.append((effect_ns, effect[1], effect[2]))
             elif effect_ns is not None:
@@ -246,7 +270,107 @@ def build_requests(case):
     for effect_ns, address, value in writes:
         if effect_ns is not None and address == 0x0005 and not value & 1:
             raise CaseError("clearing RUN during the run is not modelled")
-    return requests, writes, resets
+    return requests, writes, resets, protocol
+
+
+def drained_ns(records, stop_ns):
+    """When the last event has left at the latest: the uplink is taken as busy from each event's
+    classification with that event and every later one, all assumed emitted."""
+    wire = [datagram_wire_ns(record.words) for record in records]
+    times = [record.ns for record in records]
+    return max([stop_ns] + [at_ns + sum(wire[number:]) for number, at_ns in enumerate(times)])
+
+
+def datagram_wire_ns(words):
+    size = 8 * words
+    pieces = -(-size // PIECE_BYTES)
+    return (size + pieces * FRAME_OVERHEAD) * WIRE_NS_PER_BYTE
+
+
+def final_requests(case, protocol, stop_ns, records):
+    """RUN cleared after the chips' last frame, then a counter snapshot once every event has left, the
+    copy's status, and the reads."""
+    reads = [[COUNTER_BASE + entry, 0, 0] for entry in range(COUNTER_ENTRIES)]
+    if case["final_reads"] == "all":
+        reads = [[CHIP_BASE + offset, 0, 0] for offset in range(256)] + reads
+    snapshot_ns = drained_ns(records, stop_ns) + DRAIN_WAIT_NS
+    schedule = [(stop_ns, [[0x0005, 1, 0]]), (snapshot_ns, [[COUNTER_CONTROL, 1, 1]]),
+                (snapshot_ns + COPY_WAIT_NS, [[COUNTER_CONTROL, 0, 0]])]
+    for number in range(0, len(reads), 64):
+        schedule.append((snapshot_ns + COPY_WAIT_NS + READ_SPACING_NS * (1 + number // 64), reads[number:number + 64]))
+    mac, ip, port = client_of({})
+    requests = []
+    for sequence, (at_ns, ops) in enumerate(schedule, start=1):
+        payload = request_payload(FINAL_SESSION, sequence, ops, open_session=sequence == 1)
+        before = Addresses.from_registers(protocol.registers.values)
+        reply, _ = protocol.handle(payload, ip, port)
+        after = Addresses.from_registers(protocol.registers.values)
+        requests.append(Request("register", "start", at_ns, mac, ip, port, payload,
+                                request_frame(payload, before, mac, ip, port), reply,
+                                reply_frame(reply.payload(), after, mac, ip, port), at_ns + REGISTER_LATENCY_NS,
+                                addresses_after=after, window=(at_ns, at_ns + REGISTER_LATENCY_NS), final=True))
+    return requests
+
+
+def quiet_stop(records, descriptors, first_slot, slot_cycles):
+    """Send time of the RUN clear, and the last event it lets through. The clear lands in slot j once every
+    chip has decided its slot-j descriptor and event j - 1 has been classified, and before the slot's last
+    cycle. The decoders then hand over the descriptors they hold, so event j is the last one."""
+    by_slot = {record.slot: record for record in records}
+    for slot in range(first_slot, max(by_slot)):
+        heads = [d for chip_descriptors in descriptors for d in chip_descriptors if d.slot == slot]
+        if slot - 1 not in by_slot or slot not in by_slot or len(heads) < CHIPS:
+            continue
+        decided = max(d.time + RX_EXTRA_CYCLES for d in heads) * CYCLE_NS
+        low = max(by_slot[slot - 1].ns + LATE_NS, decided + COMMIT_MARGIN_NS)
+        high = ((slot + 1) * slot_cycles - 1) * CYCLE_NS - COMMIT_MARGIN_NS - STOP_WINDOW_NS
+        if low <= high:
+            return (low + high) / 2, slot
+    raise CaseError("final reads: no slot after the chips' last frame leaves room for clearing RUN")
+
+
+def resolve_replies(requests, view):
+    """Predictions of the per-chip and counter reads, and the reply frames that carry them."""
+    for request in requests:
+        if request.kind != "register" or request.reply is None:
+            continue
+        changed = False
+        for index, op in enumerate(request.reply.operations):
+            if op.deferred is not None and op.opcode in (0, 1):
+                view.resolve(op, request.window, index)
+                changed = True
+        if changed:
+            request.reply_frame = reply_frame(request.reply.payload(), request.addresses_after, request.client_mac,
+                                              request.client_ip, request.client_port)
+
+
+class TracedDecoder(Decoder):
+    """Frame decoder that keeps its tracking state and window centres over time."""
+
+    def run(self, horizon):
+        self.trace = [(0, "acquiring", (0, 0))]
+        return super().run(horizon)
+
+    def note(self, now):
+        entry = (self.state, tuple(self.centres))
+        if entry != self.trace[-1][1:]:
+            self.trace.append((now,) + entry)
+
+    def on_cycle(self, now, batch):
+        super().on_cycle(now, batch)
+        self.note(now)
+
+    def on_after(self, now):
+        super().on_after(now)
+        self.note(now)
+
+    def commit_frame(self, now, kind, timeout=False):
+        super().commit_frame(now, kind, timeout)
+        self.note(now)
+
+    def apply_reset(self, start, cycles):
+        super().apply_reset(start, cycles)
+        self.note(start)
 
 
 def arp_requests(case, addresses_at):
@@ -288,6 +412,16 @@ def check_edges(case, config, streams):
                     if frame.start - EDGE_MARGIN < edge < frame.start + RX_LATENCY + EDGE_MARGIN:
                         raise CaseError(f"{fault['type']} edge at bit {edge} is within {EDGE_MARGIN} cycles of "
                                         f"chip {chip}'s header at bit {frame.start}")
+        if fault["type"] == "master_loss":
+            # The chips' clock stops at the loss (PLL_M held) or at the switch (running on), and the bit
+            # before the last one sent is replaced.
+            first = int(fault["from_ns"] / CYCLE_NS) - STOP_MARGIN
+            last = int((fault["from_ns"] + CLOCK_SWITCH_NS) / CYCLE_NS) + STOP_MARGIN
+            for stream in streams:
+                for frame in stream.frames:
+                    if first < frame.start + 32 and frame.start < last:
+                        raise CaseError(f"master_loss from_ns {fault['from_ns']}: the clock may stop in the header "
+                                        f"or counter word of chip {stream.chip} at bit {frame.start}")
         if fault["type"] == "restart":
             earlier = [f.start for f in streams[fault["chip"]].frames if f.start < fault["bit"]]
             if earlier:
@@ -302,7 +436,10 @@ def check_edges(case, config, streams):
 def simulate(case):
     config = CONFIGS[case["config"]]
     slot_cycles = config.slot_cycles
-    requests, writes, soft_resets = build_requests(case)
+    final = case.get("final_reads")
+    if final is not None and final not in FINAL_READS:
+        raise CaseError(f"final_reads must be one of {FINAL_READS}")
+    requests, writes, soft_resets, protocol = build_requests(case)
 
     address_configs = []
     initial = Addresses.from_registers(register_state(writes, None))
@@ -335,14 +472,20 @@ def simulate(case):
             if reset["domain"] == "core":
                 core_rebase.add(last + 1)
 
+    # With final reads the lanes are followed past their last bit, where they are low.
+    tail = TAIL_SLOTS if final else 0
+    model_bits = total_bits + tail * slot_cycles
     lane_outputs = []
     descriptors = []
-    horizon = total_bits + RX_LATENCY + 64
+    traces = []
+    horizon = model_bits + RX_LATENCY + 64
     for stream in streams:
-        outputs = [LaneReceiver(stream.lanes[side], total_bits, config, sensor_resets).run() for side in (0, 1)]
+        outputs = [LaneReceiver(stream.lanes[side], model_bits, config, sensor_resets).run() for side in (0, 1)]
         lane_outputs += outputs
-        decoder = Decoder(config, outputs, lambda slot: flags.get(slot, (False, False)), sensor_resets)
+        decoder = TracedDecoder(config, outputs, lambda slot: flags.get(slot, (False, False)),
+                                sensor_resets)
         descriptors.append(decoder.run(horizon))
+        traces.append(decoder.trace)
 
     by_slot = [{d.slot: d for d in chip_descriptors} for chip_descriptors in descriptors]
     for chip, chip_descriptors in enumerate(descriptors):
@@ -350,20 +493,26 @@ def simulate(case):
         if len(set(slots)) != len(slots):
             raise AssertionError(f"chip {chip}: two descriptors for one slot")
 
-    result = Result(case, config, total_bits, streams, lane_outputs, descriptors, dont_care=dont_care,
+    result = Result(case, config, total_bits, streams, lane_outputs[:], descriptors, dont_care=dont_care,
                     requests=requests, addresses=address_configs, resets=resets, clock_slots=flags)
     controller = AlignmentController(CHIPS)
+    candidates = [None] * CHIPS
+    records = []
     enable_writes = [(t, v) for t, a, v in writes if a == 0x0006 and t is not None]
-    for slot in range(case["slots"]):
+    switches = {slot for slot, (switch, _) in flags.items() if switch}
+    for slot in range(case["slots"] + tail):
         if slot in core_rebase:
             controller.reset()
+            candidates = [None] * CHIPS
         heads = [chip_slots.get(slot) for chip_slots in by_slot]
         if None in heads:
+            if slot >= case["slots"]:
+                break
             if slot in dont_care:
                 continue
             raise AssertionError(f"slot {slot}: no descriptor from chips "
                                  f"{[c for c, d in enumerate(heads) if d is None]}")
-        classify_ns = (max(d.time for d in heads) + CLASSIFY_LATENCY) * CYCLE_NS
+        classify_ns = (max(commit_cycle(d, slot_cycles) for d in heads) + CLASSIFY_LATENCY) * CYCLE_NS
         result.classify_ns[slot] = classify_ns
         for effect_ns, _ in enable_writes:
             if abs(effect_ns - classify_ns) < REGISTER_MARGIN_NS:
@@ -374,10 +523,71 @@ def simulate(case):
         blocks = [Block(chip, reason, d.flags, d.counter, d.status, d.data if reason == 0 else [])
                   for chip, (reason, d) in enumerate(zip(reasons, heads))]
         event_flags = any(d.local_clock for d in heads) | any(d.clock_switch for d in heads) << 1
-        if slot not in dont_care:
-            result.events[slot] = event_words(slot, blocks, event_flags)
+        words = event_words(slot, blocks, event_flags)
+        open_status = SWITCH_OPEN_STATUS if slot in switches else 0
+        open_flags = SWITCH_OPEN_FLAGS if slot in switches or slot - 1 in switches else 0
+        if slot not in dont_care and slot < case["slots"]:
+            result.events[slot] = words
             result.reasons[slot] = reasons
+            if open_flags:
+                result.masks[slot] = event_mask(blocks, open_status, open_flags)
+        views = chip_views(controller, candidates, reasons, heads, slot, slot in switches, slot - 1 in switches)
+        records.append(Record(slot, classify_ns, reasons, heads, views, len(words), slot in dont_care,
+                              switch=slot in switches, after_switch=slot - 1 in switches))
+
+    result.view = run_view(case, config, records, traces, lane_outputs, descriptors, resets, dont_care)
+    if final:
+        stop_ns, last_slot = quiet_stop(records, descriptors, case["slots"], slot_cycles)
+        # nothing is classified after the stop, and the last event is classified at it
+        records[:] = [record for record in records if record.slot <= last_slot]
+        records[-1].ns = min(records[-1].ns, stop_ns)
+        result.view.stop_ns = stop_ns
+        requests += final_requests(case, protocol, stop_ns, records)
+    resolve_replies(requests, result.view)
     return result
+
+
+def chip_views(controller, candidates, reasons, heads, slot, switch=False, after_switch=False):
+    """Register views after one classified event. Rules 2 to 6 leave the candidate as it is, so a relock
+    keeps a valid candidate until the chip's next data block (the model's controller drops it at once,
+    which changes no reason). A clock switch leaves the fields open that it leaves open in the event, and
+    after a switch slot the state, offset and candidate too, since a relock there makes the chip acquiring."""
+    views = []
+    for chip, (reason, descriptor) in enumerate(zip(reasons, heads)):
+        state = controller.chips[chip]
+        if reason in (DATA, DISABLED):
+            candidates[chip] = None
+        elif reason == MISMATCH:
+            candidates[chip] = state.candidate
+        candidate = candidates[chip]
+        view = ChipView(STATES[state.state], candidate is not None, reason, descriptor.flags, state.offset,
+                        candidate or 0, descriptor.status, descriptor.counter, slot)
+        if switch:
+            view.open = {0: 0x7 | SWITCH_OPEN_FLAGS << 8, 1: 0xFFFFFFFF, 2: 0xFFFFFFFF, 3: SWITCH_OPEN_STATUS}
+        elif after_switch:
+            view.open = {0: SWITCH_OPEN_FLAGS << 8}
+        views.append(view)
+    return views
+
+
+def run_view(case, config, records, traces, lane_outputs, descriptors, resets, dont_care):
+    cores = sorted((r for r in resets if r["domain"] == "core"), key=lambda r: r["at_ns"])
+    cleared = cores[-1]["at_ns"] if cores else None
+    first_counted = 0
+    core_slots = None
+    if cleared is not None:
+        first_counted = ns_to_cycles(cleared) // config.slot_cycles - 1
+        core_slots = (first_counted, (ns_to_cycles(cleared) + cores[-1]["cycles"]) // config.slot_cycles
+                      + DONT_CARE_AFTER["core"])
+    uncertain = {slot for slot in dont_care if slot >= first_counted}
+    losses = [f for f in case["faults"] if f["type"] == "master_loss" and (cleared is None or f["from_ns"] > cleared)]
+    delays = [lambda at_ns, lane=lane: (lane["delay_ps"] + lane["drift_ps_per_ms"] * at_ns / 1e6) / 1000
+              for lane in case["lanes"]]
+    return RunView(records, traces, lane_outputs, descriptors, resets, delays, config.slot_ns, config.max_len,
+                   config.slot_cycles,
+                   allow_drops=case["allow_drops"], master_losses=len(losses), uncertain_slots=uncertain,
+                   cleared_before=cleared, first_counted=max(first_counted, 0), core_slots=core_slots,
+                   tx_reset=any(r["domain"] == "tx" for r in resets))
 
 
 def register_state(writes, at_ns):

@@ -29,6 +29,8 @@ module global_regs (
 
     output reg         run,
     output reg  [15:0] chip_enable,
+    input  wire [15:0] enable_write,
+    input  wire        enable_value,
     output reg  [10:0] hwm_lines,
     output reg  [6:0]  hwm_desc,
 
@@ -124,6 +126,7 @@ module global_regs (
     end
 
     wire do_write = bus_req && bus_write && writable;
+    integer chip;
 
     // bus response, one cycle after the request
     always @(posedge clk_core or posedge rst_core_power) begin
@@ -157,8 +160,12 @@ module global_regs (
             host_mac_lo   <= 32'hFFFFFFFF;
             host_ip_reg   <= 32'hC0A80A01;
             host_port_reg <= 16'h1388;
-        end else if (do_write) begin
-            case (bus_addr)
+        end else begin
+            // per-chip ENABLE, the same bits as CHIP_ENABLE
+            for (chip = 0; chip < 16; chip = chip + 1)
+                if (enable_write[chip])
+                    chip_enable[chip] <= enable_value;
+            if (do_write) case (bus_addr)
                 8'h02: scratch       <= bus_wdata;
                 8'h05: run           <= bus_wdata[0];
                 8'h06: chip_enable   <= bus_wdata[15:0];

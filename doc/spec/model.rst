@@ -58,10 +58,16 @@ margins, and ``model.gen`` refuses a case that breaks one of them:
 * A master loss starts at least 1 µs after a slot edge and 3 µs before the
   next one, and the return time (below) lies at least 3 µs from a slot edge.
   Each earlier loss adds 2 µs and the clock offset adds ``ppm x t`` to both.
+* A master loss must not stop the chips' clock in a header or counter word.
+  No chip's bits from a header bit to that bit + 31 may lie within 3 bits of
+  ``[from_ns, from_ns + 2 µs]``, counted at 12.5 ns a bit.
 * A register write during the run takes effect 2 µs after the harness sends
   it. A ``CHIP_ENABLE`` write must take effect at least 3 µs from the
   classification time of every slot, which the model estimates as the last
-  descriptor commit of that slot plus 32 cycles.
+  descriptor commit of that slot plus 32 cycles. A descriptor is committed
+  when the decoder decides it plus the 4 cycles of the RTL's longer lane
+  latency, but not before the last cycle of its slot, because the decoder's
+  output stage holds a descriptor of the current slot until then.
 * The delay of a lane plus its drift over the run stays below 400 ns.
 
 Chip streams
@@ -141,6 +147,21 @@ into slots at 12.5 ns a cycle.
 
 Every chip's descriptor of a flagged slot carries the flags, so all 16 blocks
 of a switch slot have reason 7 and the chips stay aligned.
+
+The model predicts a switch slot without the bit that the switch replaces,
+so its statuses are clean. The fields that the sensor control chapter leaves
+open at a switch are compared under a mask or as a range:
+
+* In every block of the switch slot, status bits 0, 3 to 15, 30 and 31 and
+  the ``relocked`` and ``lock_lost`` flags are masked. In the next slot only
+  the two flags are.
+* A read of the chip state register after the switch slot's classification
+  masks its flag, state and candidate bits, and a read of the offset or
+  candidate register is not compared. After the next slot only the flag bits
+  are masked.
+* In the counter snapshot, items 0, 1 and 3 to 18 of a switch slot's Frame
+  descriptors and items 19 and 20 of the switch slot and the next one are a
+  range, in which each of these descriptors may count or not.
 
 Resets
 ------
@@ -263,6 +284,10 @@ arp                 ARP requests ``{at_ns, src_mac, src_ip, target_ip}``.
 monitor             Claims on the testbench's reset monitors (below).
 expect_capture      Like ``expect``, checked only on the capture, for
                     slots that the model leaves out around a reset.
+final_reads         ``counters`` or ``all``: the reads of the counter
+                    snapshot, and with ``all`` of the per-chip registers,
+                    after RUN is cleared at the end of the run (testbench
+                    chapter, per-chip registers and counters).
 ==================  =======================================================
 
 A register entry may be timed to a reset instead of ``at_ns``:
@@ -342,7 +367,8 @@ reassembly             Fragments continue their event without interleaving,
                        and every event is completed.
 event structure,       Events parse, have increasing slots, and equal the
 event order,           model's event bit for bit with the drop count set to
-event content          the slots skipped since the previous event.
+event content          the slots skipped since the previous event, except
+                       for the fields a clock switch leaves open.
 drop count             As above, 0 for the first event.
 event count            Every slot arrived, unless drops are allowed.
 expect                 Every ``expect`` entry holds.
@@ -429,11 +455,14 @@ The model has no notion of throughput. The spill buffer, the SDRAM, the
 uplink rate, drops, reorder buffer overflow and the high-water marks are not
 modelled, so the checker takes drop counts from the gaps it sees. Lane
 delay, drift, clock ppm and the phase picker are not modelled, and the edge
-rule keeps them from mattering. Counters, STATUS, per-chip registers and the
-JTAG masters are not predicted, so status 2 (unit in reset) is expected only
-for registers that are predicted. Within a reset window the outcome is left
-open, as described above. Clearing RUN during a run is not modelled and ``model.gen`` refuses
-it.
+rule keeps them from mattering. STATUS is not predicted. The per-chip
+registers, the counter snapshot, the MDIO registers and the JTAG masters are
+predicted as the testbench chapter describes, some fields as a range, and
+status 2 (unit in reset) is expected only for registers that are predicted.
+Within a reset window the outcome is left open, as described above.
+Clearing RUN during a run is not modelled and ``model.gen`` refuses it,
+except for the RUN clear that the ``final_reads`` key adds after the chips'
+last frame.
 
 Open points and the model's choice
 ----------------------------------

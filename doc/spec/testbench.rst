@@ -515,6 +515,10 @@ faults             26     Lost lane (chip 2), counter jump (5), counter bit flip
 master_loss        18     Master lost for 25 µs from slot 5 and locked 5 µs after
                           its return. Slots 5 and 9 flagged (reason 7), local-clock
                           slots in between, every chip good again in slot 10.
+                          The fields a switch leaves open are compared under the
+                          model's mask. The clock stop hits data words of several
+                          chips (and chip 15's length word with PLL_M held), so
+                          their slot 5 statuses carry checker bits.
 master_loss_low    18     As master_loss, with PLL_M's outputs stopped low
                           (``held_low``) during the loss.
 master_loss_high   18     As master_loss, with PLL_M's outputs stopped high
@@ -579,6 +583,14 @@ jtag               15     Three runs on each of the four masters (dividers 4 to 
                           length and divider writes while busy, a start with length
                           0, the length and divider limits, and every vector word
                           read back.
+chip_registers     14     Per-chip registers of chips with a counter jump (5), a
+                          lost lane (2), a stuck chip (9), a chip disabled through
+                          its ENABLE (12) and one disabled through CHIP_ENABLE and
+                          enabled again through its ENABLE (14), each read a few µs
+                          after a classification. The ENABLE alias in both
+                          directions and in both orders within one request, reserved
+                          offsets, writes to read-only registers, every per-chip
+                          register and the counter snapshot at the end.
 full_basic         4      All chips at full occupancy with full-size frames,
                           drifting lanes and clocks, in the full configuration.
 =================  =====  ==========================================================

@@ -500,3 +500,131 @@ delays on the cables beyond the PHY's alternating 0 and 300 ns output delay.
 The model's timing rests on a request executing within 3 us of its time in
 the case; a case closer than that to the end of a frame or run is refused,
 not predicted.
+
+## Per-chip registers and the counter snapshot
+
+The model now predicts the per-chip registers and the counter snapshot (the
+testbench chapter's section on them). The new chip_registers case reads the
+registers of chips with a counter jump, a lost lane, a stuck chip and two
+disabled chips at fixed points of the run and every register at the end, and
+faults, master_loss, overload and resets read all 512 snapshot entries after
+RUN is cleared and every event has left (`"final_reads"`). Runs of
+`tests/run_cases.sh` with three cases side by side, on the RTL of main
+(commit b26d1e0, per-chip registers not built) and of the per-chip register
+branch (commit c0fa4e4) merged into this one:
+
+| Case | main b26d1e0 | with c0fa4e4 |
+|---|---|---|
+| chip_registers | 636 passed, 108 failed: every per-chip register answers status 1, ENABLE writes are not done (chip 3 stays disabled, 11 events differ), items 0 to 20 wrong | pass, 903 checks |
+| faults | 649 passed, 63 failed: items 0 to 20 (item 0 counts every event, items 1 to 20 stay 0) | pass |
+| master_loss | 653 passed, 16 failed, as above | pass |
+| overload | 735 passed, 86 failed, as above | pass |
+| resets | 732 passed, 1 failed: clock switches | 732 passed, 1 failed: clock switches |
+
+The remaining failure is a design fault. After the clk_core soft reset of
+the resets case the snapshot shows one clock switch (global 3, entry 0x021F,
+read 1, expected 0) where none happened: the clk_core side of the switch
+toggle in the concentrator resets its seen bit to 0 while the synchronized
+toggle is already 1 from the power-up switch, so the first compare after the
+reset makes a pulse. It is listed in tests/known_misses.tsv.
+
+A first run with the branch merged failed 121 checks of chip_registers: the
+registers still showed the event before the one the model expected, a few
+microseconds after the model's classification time. The model took a
+descriptor's commit as the moment the decoder decides it, but the decoder
+holds a descriptor of the current slot until the slot's last cycle (receive
+chapter, descriptor and data output), so events were classified up to a slot
+later. With the hold in the model's estimate, and the reads moved to 5 us
+after it, every read is exact or a stated range. The same run showed that
+clearing RUN hands over the descriptors the decoders hold, so the stop was
+moved to land after every chip has decided its slot.
+
+Each new comparison was seen to fail on a bad input, on the captures of the
+passing run:
+
+| Bad input | Result |
+|---|---|
+| LAST_SLOT predicted one high | 23 chip register failures |
+| Window centres predicted 12 cycles late | 7 chip register failures |
+| BUFFER_USE predicted 0 during the run | 4 chip register failures |
+| Reserved offsets predicted status 0 | register reply failures |
+| Item 19 never counted (faults) | 16 counter snapshot failures |
+| One datagram more (overload) | 1 counter snapshot failure |
+| Events dropped above the capture's bound (overload) | 1 counter snapshot failure |
+| Overflow bit predicted set (master_loss) | 1 counter control failure |
+| Chip 7's frames one low in a reply, new FCS (faults) | counter snapshot and counter totals fail |
+| Scratch copy of the RTL: the counters take status bit k + 1 for item 3 + k (faults) | 10 counter snapshot failures |
+| Scratch copy of the RTL: LAST_STATUS reads the frame counter (chip_registers) | 22 chip register failures |
+
+`make sim` with chip_registers added: 10 passed, 2 known misses, 0 problems,
+in 49 s with three cases side by side, and the same after merging the
+branch's commit c10e8e4. Not run: the full-size case with the
+new reads, and CI as a whole.
+
+## Master loss against the model, bit for bit
+
+master_loss, master_loss_low, master_loss_high and master_slow_lock passed
+every harness check but failed the event comparison in slot 5, the slot of
+the loss switch, and master_loss also the counter snapshot. Several chips'
+reason-7 blocks carried data checker bits (for example `event 5 word 11 is
+0xc000200000000005, model 0xc000000000000005`), and with PLL_M stopped chip
+15 carried `relocked` in slot 6.
+
+We printed the lane words around the switch from a scratch copy of the lane
+receiver. In master_loss_low lane 10 (chip 5, D0) sent the data word 0x0C90
+of frame 5 and delivered 0x8C90, two words after the pause: its last bit
+had been replaced by the first bit of the next word. The gearbox did not
+move its write phase and no phase picker moved at that switch. The lost bit
+is the one in flight when the clock stops, which the first capture after
+the pause replaces by the bit that stayed on the lane. Setting every lane
+delay to 0.4 ns or to 12 ns gave the same errors, so the cable is not the
+cause and no change to the receive logic can recover that bit. With PLL_M
+held the clock stops at the loss itself, 3 us into slot 5, which is bit 240
+of the slot and inside chip 15's length word (bits 237 to 252). Its frame
+then ended with bit 7 in place of bit 30 (status 0x80000080), and the next
+header relocked both lanes, hence `relocked` in slot 6. Three bits earlier
+the stop would have hit chip 15's counter word.
+
+The sensor control chapter now names the fields that this leaves open
+(status bits 0, 3 to 15, 30 and 31 and the Frame or Truncated kind of the
+switch slot, `relocked` and `lock_lost` of that slot and the next, and the
+chip registers and counter items that show them), and the model compares
+them under a mask or as a range. `model.gen` refuses a master loss that
+could stop the clock in a header or counter word, where the chip would lose
+its frame.
+
+The gearbox now takes its write phase from the first clk_sensor sighting
+after a stop of three clk_sample cycles, where it used to wait for four
+disagreeing sightings. At the switch back of master_loss_low all 32 lanes took that
+early slip, so every lane had started on the wrong phase. The change did not
+alter any result of the four cases, since the lanes carry the bit held
+through the pause during those captures, but it keeps a lane from reading
+half a bit off for about seven cycles where jitter could flip bits.
+
+| Case | Before | After |
+|---|---|---|
+| master_loss | 9 failed (1 event, 8 counter snapshot) | 669 passed |
+| master_loss_low | 2 failed (events 5 and 6) | 143 passed |
+| master_loss_high | 2 failed (events 5 and 6) | 143 passed |
+| master_slow_lock | 1 failed (event 5) | 256 passed |
+
+Each new comparison was seen to fail on a bad input:
+
+| Bad input | Result |
+|---|---|
+| Status bits 5 to 7 and `relocked` compared (mask 0x4000FF00, flags 0x2) | master_loss fails in event 5 and the counter snapshot, master_loss_low in events 5 and 6 |
+| master_loss with the loss 80 ns earlier | `model.gen` refuses it: the clock may stop in chip 15's counter word |
+| Previous gearbox with the new unit tests (+hold=21, +hold=45) | resync 7 cycles after the switch, FAIL |
+| Model unit test: status bits 1, 2, 16 or 29, the counter, the reason, `clock_switch` or a data line changed under the switch mask | every one reported at its word |
+
+Out of context the lane receiver meets 371.6 MHz on clk_sample (213 MHz
+asked) and 125.8 MHz on clk_sensor (107 MHz), with 251 LUTs and 181 flops,
+against 559.6 MHz, 127.0 MHz, 248 and 179 for the previous gearbox, both
+placed with the lane_rx settings of flow/ooc.sh (seed 1).
+
+With these commits: `make sim` (three cases side by side) 18 passed, 0
+known misses; `make sim-full` full_basic passed in 17 s; `make unit
+UNITS="rx sensor"` 32 and 272 passed; `make cosim` 239 passed; `make
+model-test` 190 passed; `make lint` clean. Not run: the other unit suites,
+synthesis and packing, the four-state run of the whole design, and CI as a
+whole.
