@@ -111,34 +111,33 @@ Two more runs of the testbench belong to a release and are made outside CI,
 from a clean checkout.
 
 ``make coverage`` measures the RTL's line coverage. It builds the harness
-with Verilator's ``--coverage-line`` at the short and at the full frame size,
-runs every short case on the first and full_basic, full_rates and full_peak
-on the second, merges
-the points with ``verilator_coverage`` and prints a table of lines covered
-per RTL file (tools/coverage_table.py). The run fails when the total is
-below 90%, or when the coverage file or Verilator's list of sources is
-missing or cannot be read. A line counts only when Verilator puts a point
-on it, which it does for every procedural block, every branch of an
-``if`` or a conditional operator and every case item. Declarations,
-continuous assignments and instances carry no point, so a file made only
-of those shows no lines. A point is reached when any instance in either
-build reached it, and a line is covered when every point on it was
+with Verilator's ``--coverage-line`` at the short and at the full frame
+size, runs every short case on the first and full_basic, full_rates and
+full_peak on the second, merges the points with ``verilator_coverage`` and
+prints a table of lines covered per RTL file (tools/coverage_table.py). The
+run fails when the total is below 90%, or when the coverage file or
+Verilator's list of sources is missing or cannot be read. A line counts only
+when Verilator puts a point on it, which it does for every procedural block,
+every branch of an ``if`` or a conditional operator and every case item.
+Declarations, continuous assignments and instances carry no point, so a file
+made only of those shows no lines. A point is reached when any instance in
+either build reached it, and a line is covered when every point on it was
 reached. clock_gen and concentrator_top are outside the testbench and
 outside the figure.
 
 ``make gate-level`` runs the basic case on the synthesized netlist. Yosys
 synthesizes ``concentrator`` with the short build's parameters and the
 release flow's synth_ecp5 steps (flow/gate.ys), and Verilator builds the
-harness against that netlist, Yosys's installed ECP5 cell models and our
-own models of IDDRX1F and ODDRX1F, which synthesis keeps as black boxes.
-Yosys installs no behaviour for the DP16KD block RAM, only its ports, so
-sim/gate holds our model of it for the 9, 18 and 36-bit modes that the
-memory mapping uses. That model is part of what the run tests, because a
-mistake in it would look like a netlist fault.
-The case then goes through model.gen, the harness and model.check as usual.
-A netlist has none of the signals that tb_top probes, so the build defines
-``TB_NETLIST`` and the harness runs with ``--no-probes``. The latency check,
-the reset monitors and the spill ring line are off in that run.
+harness against that netlist, Yosys's installed ECP5 cell models and our own
+models of IDDRX1F and ODDRX1F, which synthesis keeps as black boxes. Yosys
+installs no behaviour for the DP16KD block RAM, only its ports, so sim/gate
+holds our model of it for the 9, 18 and 36-bit modes that the memory mapping
+uses. That model is part of what the run tests, because a mistake in it
+would look like a netlist fault. The case then goes through model.gen, the
+harness and model.check as usual. A netlist has none of the signals that
+tb_top probes, so the build defines ``TB_NETLIST`` and the harness runs with
+``--no-probes``. The latency check, the reset monitors and the spill ring
+line are off in that run.
 
 SDRAM timing assumed
 --------------------
