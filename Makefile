@@ -57,6 +57,14 @@ rates:
 	$(PYTHON) tools/rates.py build/sim/full_rates --in-min 160 --out-min 100 --fill
 	$(PYTHON) tools/rates.py build/sim/full_peak --in-min 300 --out-min 100 --fill
 
+# release runs outside CI: line coverage of the RTL over the short and the
+# full cases, at least 90%, and the basic case on the synthesized netlist
+coverage:
+	CASE_JOBS=3 $(MAKE) -C tests/tb coverage JOBS=3
+
+gate-level:
+	$(MAKE) -C tests/tb gate-level JOBS=3
+
 # whole design in Icarus: no unknown control output after reset
 four-state:
 	PYTHON=$(PYTHON) bash tests/fourstate/run.sh
@@ -168,7 +176,7 @@ mutate:
 	$(PYTHON) tools/mutate.py run
 
 # every result from committed files
-results: pinplan lint model-test unit cosim sim sim-full rates four-state synth pack release-pnr model ooc
+results: pinplan lint model-test unit cosim sim sim-full rates coverage gate-level four-state synth pack release-pnr model ooc
 
 clean:
 	rm -rf build/*
