@@ -1,5 +1,41 @@
 # Out-of-context timing of every unit, one run
 
+## RTL of commit a30c698
+
+`make ooc` on the RTL of commit a30c698, seed 1, now eight units side by side
+(flow/ooc.sh gained the counters, the per-chip register window and the MDIO
+master). Every unit meets a third above each of its clocks. counters and
+mdio_master name their one clock clk, so nextpnr times it at the default
+107 MHz and warns that clk_core does not exist.
+
+| Unit | TRELLIS_COMB | DP16KD | Clock | Target MHz | Achieved MHz |
+|---|---|---|---|---|---|
+| lane_rx | 251 | 0 | clk_sample | 213.04 | 371.61 |
+| | | | clk_sensor | 107.01 | 125.77 |
+| frame_decoder | 950 | 0 | clk_sensor | 107.01 | 137.70 |
+| align_array (16 reorder buffers and the merge) | 13,559 | 144 | clk_core | 107.01 | 126.82 |
+| | | | clk_sensor | 107.01 | 119.37 |
+| spill_buffer | 1,868 | 8 | clk_sdram | 178.03 | 185.32 |
+| | | | clk_tx | 167.00 | 192.01 |
+| | | | clk_core | 107.01 | 196.12 |
+| net_top | 4,434 | 5 | clk_rx | 167.00 | 185.67 |
+| | | | clk_tx | 167.00 | 178.54 |
+| | | | clk_core | 107.01 | 132.87 |
+| counters | 905 | 2 | clk | 107.00 | 120.54 |
+| chip_regs | 1,316 | 0 | clk_core | 107.01 | 208.99 |
+| | | | clk_sensor | 107.01 | 375.52 |
+| mdio_master | 225 | 0 | clk | 107.00 | 181.82 |
+
+Two units missed on the way, on the RTL just before:
+
+| Unit | Clock | Before | Cause | Fix | After |
+|---|---|---|---|---|---|
+| spill_buffer | clk_sdram | 174.55 | The power-up wait's 14-bit compare with zero ran through five LUT levels into the step logic and the running flag's enable | The end of the wait is registered a cycle early (wait_over) | 185.32 |
+| net_top | clk_tx | 166.20 | The packetizer's header lookups, a 16-way AND-OR with the ARP select, took seven LUT levels from the one-hot slot to the look-ahead registers. With that fixed, the reply FIFO's empty compare sat in front of the block RAM's read address (164.74) | Each lookup is registered as two halves of eight positions, ORed where the byte is taken, and the async FIFO's empty flag is registered | 178.54 |
+
+The lane receiver's clk_sample figure fell from 559.6 to 371.6 MHz with the
+gearbox's early write phase after a clock stop; it keeps a large margin.
+
 ## Per-chip registers, RTL of commit a9d0d8b
 
 The units that the per-chip registers touch, each run alone with the
