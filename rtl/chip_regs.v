@@ -221,21 +221,23 @@ module chip_regs #(
 
     // sensor handshake, clk_sensor side
     wire       request_seen;
-    reg  [1:0] answer_wait;
+    reg  [2:0] answer_wait;
     wire       answer_due = request_seen != answer_flip;
 
     sync_bits u_sync_request (.clk(clk_sensor), .rst(rst_sensor_power), .in(request_toggle),
                               .out(request_seen));
 
+    // The answer is taken five cycles after the request is seen, once the
+    // selects, the chip terms and both OR stages below have followed it.
     always @(posedge clk_sensor or posedge rst_sensor_power) begin
         if (rst_sensor_power) begin
             answer_flip <= 1'b0;
-            answer_wait <= 2'd0;
+            answer_wait <= 3'd0;
         end else if (answer_due) begin
-            answer_wait <= answer_wait + 2'd1;
-            if (answer_wait == 2'd2) begin
+            answer_wait <= answer_wait + 3'd1;
+            if (answer_wait == 3'd4) begin
                 answer_flip <= request_seen;
-                answer_wait <= 2'd0;
+                answer_wait <= 3'd0;
             end
         end
     end
@@ -257,30 +259,35 @@ module chip_regs #(
         end
     end
 
-    wire [511:0] chip_term;
+    // Each chip's term is registered next to its sources, and four chips of
+    // one side meet in a registered OR before the last OR, so only four
+    // 32-bit words travel to this unit instead of every source bit.
+    reg [511:0] chip_term;
     genvar c;
     generate
         for (c = 0; c < 16; c = c + 1) begin : g_term
-            assign chip_term[32*c +: 32] =
-                ({23'd0, decoder_tracking[c], 2'd0, lane_phase[4*c+2 +: 2], lane_phase[4*c +: 2],
-                  lane_locked[2*c+1], lane_locked[2*c]} & {32{take_lane[c]}}) |
-                ({2'd0, window_centres[28*c+14 +: 14], 2'd0, window_centres[28*c +: 14]} &
-                 {32{take_centres[c]}}) |
-                ({8'd0, desc_used[8*c +: 8], 5'd0, lines_used[11*c +: 11]} & {32{take_buffer[c]}});
+            always @(posedge clk_sensor)
+                chip_term[32*c +: 32] <=
+                    ({23'd0, decoder_tracking[c], 2'd0, lane_phase[4*c+2 +: 2], lane_phase[4*c +: 2],
+                      lane_locked[2*c+1], lane_locked[2*c]} & {32{take_lane[c]}}) |
+                    ({2'd0, window_centres[28*c+14 +: 14], 2'd0, window_centres[28*c +: 14]} &
+                     {32{take_centres[c]}}) |
+                    ({8'd0, desc_used[8*c +: 8], 5'd0, lines_used[11*c +: 11]} &
+                     {32{take_buffer[c]}});
         end
     endgenerate
 
-    // pairs of chips, then all eight pairs
-    reg [255:0] pair;
-    integer     pair_index;
+    reg [127:0] quad;
+    integer     quad_index;
 
     always @(posedge clk_sensor) begin
-        for (pair_index = 0; pair_index < 8; pair_index = pair_index + 1)
-            pair[32*pair_index +: 32] <= chip_term[64*pair_index +: 32] |
-                                         chip_term[64*pair_index+32 +: 32];
+        for (quad_index = 0; quad_index < 4; quad_index = quad_index + 1)
+            quad[32*quad_index +: 32] <= chip_term[128*quad_index +: 32] |
+                                         chip_term[128*quad_index+32 +: 32] |
+                                         chip_term[128*quad_index+64 +: 32] |
+                                         chip_term[128*quad_index+96 +: 32];
         if (answer_due)
-            answer <= pair[31:0] | pair[63:32] | pair[95:64] | pair[127:96] |
-                      pair[159:128] | pair[191:160] | pair[223:192] | pair[255:224];
+            answer <= quad[31:0] | quad[63:32] | quad[95:64] | quad[127:96];
     end
 
 endmodule
