@@ -284,9 +284,10 @@ next classification. A read is answered 3 clk_core cycles after the request.
 
 A read of a clk_sensor register (offsets 6 to 8) is a request and acknowledge
 handshake. clk_core holds the chip and offset and toggles a request bit,
-clk_sensor picks the word through two register stages and toggles an
-acknowledge bit, and clk_core takes the word once the acknowledge has crossed,
-about 12 clk_core cycles after the request. The read answers status 2 with
+clk_sensor picks the word through three register stages (each chip's word
+next to the chip, an OR of four chips, the answer) and toggles an acknowledge
+bit, and clk_core takes the word once the acknowledge has crossed, about 14
+clk_core cycles after the request. The read answers status 2 with
 data 0 when RESET_STATUS shows clk_sensor in reset at the request or at the
 answer, and when no answer has come 32 clk_core cycles after the request, for
 example while the sensor clock is stopped. A request left unanswered stays out,
