@@ -26,6 +26,11 @@ mdio_master name their one clock clk, so nextpnr times it at the default
 | | | | clk_sensor | 107.01 | 375.52 |
 | mdio_master | 225 | 0 | clk | 107.00 | 181.82 |
 
+After this run the per-chip status read gained a register per chip and an OR
+of four chips (commit 5472faf). chip_regs alone on that commit, same command:
+1,355 TRELLIS_COMB, 927 FF, clk_core 203.79 MHz and clk_sensor 325.20 MHz
+against 107.01. No other unit changed.
+
 Two units missed on the way, on the RTL just before:
 
 | Unit | Clock | Before | Cause | Fix | After |
