@@ -90,28 +90,32 @@ pack: build/synth/concentrator.json
 # the static placer does not legalize this many block RAMs (runs/pnr-first.md).
 RELEASE_SEED := 3
 OTHER_SEEDS := 1 2 4
+RELEASE_DIR ?= build/release
+# The heap placer's density limit is lowered from 0.9 to 0.75: at 0.9 router2
+# did not converge on any seed, with its overuse inside the frame decoders and
+# reorder buffers (runs/pnr-release.md).
 PNR_FLAGS = $(DEVICE) --json build/synth/concentrator.json --lpf constraints/concentrator.lpf \
-	--placer heap --router router2 --detailed-timing-report
+	--placer heap --placer-heap-beta 0.75 --router router2 --detailed-timing-report
 
 release-pnr: build/synth/concentrator.json
 	-$(MAKE) -k -j4 $(foreach seed,$(RELEASE_SEED) $(OTHER_SEEDS),release-seed-$(seed))
 	$(PYTHON) tools/release_seeds.py --release $(RELEASE_SEED) \
-		$(foreach seed,$(RELEASE_SEED) $(OTHER_SEEDS),build/release/seed$(seed))
-	ecppack --compress build/release/seed$(RELEASE_SEED)/concentrator.config \
-		build/release/concentrator.bit
-	$(PYTHON) tools/placement_png.py build/release/seed$(RELEASE_SEED)/routed.json \
-		build/release/placement.png
-	$(PYTHON) tools/timing_report.py build/release/seed$(RELEASE_SEED)/report.json
-	$(MAKE) hold crossings io-report SEED_DIR=build/release/seed$(RELEASE_SEED)
+		$(foreach seed,$(RELEASE_SEED) $(OTHER_SEEDS),$(RELEASE_DIR)/seed$(seed))
+	ecppack --compress $(RELEASE_DIR)/seed$(RELEASE_SEED)/concentrator.config \
+		$(RELEASE_DIR)/concentrator.bit
+	$(PYTHON) tools/placement_png.py $(RELEASE_DIR)/seed$(RELEASE_SEED)/routed.json \
+		$(RELEASE_DIR)/placement.png
+	$(PYTHON) tools/timing_report.py $(RELEASE_DIR)/seed$(RELEASE_SEED)/report.json
+	$(MAKE) hold crossings io-report SEED_DIR=$(RELEASE_DIR)/seed$(RELEASE_SEED)
 
 release-seed-%: build/synth/concentrator.json
-	@mkdir -p build/release/seed$*
+	@mkdir -p $(RELEASE_DIR)/seed$*
 	$(STAGE) release-seed$* --inputs build/synth/concentrator.json constraints/concentrator.lpf \
-		--outputs build/release/seed$*/nextpnr.log -- \
+		--outputs $(RELEASE_DIR)/seed$*/nextpnr.log -- \
 		nextpnr-ecp5 $(PNR_FLAGS) --seed $* \
-		--report build/release/seed$*/report.json --write build/release/seed$*/routed.json \
-		--sdf build/release/seed$*/routed.sdf \
-		--textcfg build/release/seed$*/concentrator.config -l build/release/seed$*/nextpnr.log
+		--report $(RELEASE_DIR)/seed$*/report.json --write $(RELEASE_DIR)/seed$*/routed.json \
+		--sdf $(RELEASE_DIR)/seed$*/routed.sdf \
+		--textcfg $(RELEASE_DIR)/seed$*/concentrator.config -l $(RELEASE_DIR)/seed$*/nextpnr.log
 
 # exploratory place and route: timing misses are allowed through nextpnr so
 # that a failed run still leaves its report, routed netlist and bitstream;
@@ -141,7 +145,7 @@ explore-seed-%: build/synth/concentrator.json
 # hold and clock crossings from the routed delays of one run (after
 # make release-pnr). nextpnr-ecp5 prints no hold check and does not time the
 # crossings.
-SEED_DIR ?= build/release/seed$(RELEASE_SEED)
+SEED_DIR ?= $(RELEASE_DIR)/seed$(RELEASE_SEED)
 # The gearbox writes its held register only on the clk_sample edge between
 # two clk_sensor edges, so its hold edge is one clk_sample period later.
 HOLD_RELATED := --related clk_sample:clk_sensor \
