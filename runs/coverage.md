@@ -1,11 +1,14 @@
 # Line coverage of the RTL
 
-`make coverage` in a clean clone of commit a51d7e3 (Verilator 5.046): the
-19 short cases on the short build with `--coverage-line`, and full_basic,
-full_rates and full_peak on the full-size build with it, merged by
-`verilator_coverage` and tabled by tools/coverage_table.py. The target took
-5 min 1 s with three jobs, both builds included. All 22 cases passed.
-The total is 96.31% (3,394 of 3,524 lines) against the 90% required.
+`make coverage` on the RTL of commit 5472faf (Verilator 5.046): the 19 short
+cases on the short build with `--coverage-line`, and full_basic, full_rates
+and full_peak on the full-size build with it, merged by `verilator_coverage`
+and tabled by tools/coverage_table.py. All 22 cases passed. The total is
+96.31% (3,397 of 3,527 lines) against the 90% required. The first run of the
+target, in a clean clone of commit a51d7e3, took 5 min 1 s with three jobs
+and gave 3,394 of 3,524 lines; the per-chip status read's register stages
+(commit 5472faf) added three lines to chip_regs.v, all covered. The table
+below is the later run.
 
 ## How lines are counted
 
@@ -32,7 +35,7 @@ the same data.
 | align_merge.v            |           287 |         324 |   88.58 |
 | async_fifo.v             |            22 |          22 |  100.00 |
 | bus_sync.v               |             8 |           8 |  100.00 |
-| chip_regs.v              |           110 |         118 |   93.22 |
+| chip_regs.v              |           113 |         121 |   93.39 |
 | clock_monitor.v          |            81 |          86 |   94.19 |
 | concentrator.v           |            51 |          53 |   96.23 |
 | counters.v               |           186 |         190 |   97.89 |
@@ -73,7 +76,7 @@ the same data.
 | spill_input.v            |            43 |          43 |  100.00 |
 | spill_output.v           |            60 |          60 |  100.00 |
 | sync_bits.v              |             7 |           7 |  100.00 |
-| total                    |          3394 |        3524 |   96.31 |
+| total                    |          3397 |        3527 |   96.31 |
 
 clock_gen.v and concentrator_top.v are not in the testbench build.
 
