@@ -1,5 +1,25 @@
 # CI on a clean clone
 
+## Commit 5472faf
+
+`.ci/run` on a fresh clone of commit 5472faf, HOME an empty folder and the
+environment otherwise empty but for PATH, while four place-and-route runs of
+the whole device loaded the machine:
+
+| Stage | Result | Time, s |
+|---|---|---|
+| pinplan | pass | 0 |
+| lint | pass | 5 |
+| model-test | pass, 190 tests | 109 |
+| unit | pass: rx 32, spill 25, net 14, sensor 272, align 11, no listed miss | 525 |
+| cosim | pass, 240 cases | 118 |
+| sim (19 short-frame cases) | pass, no listed miss | 47 |
+| synth (background) | pass | 379 |
+| pack (background, after synth) | pass | 32 |
+| four-state (background) | pass, and the planted fault caught | 230 |
+| mutate (background) | 4 of 4 planted faults caught | 774 |
+| total, wall clock | 10 passed, 0 failed | 800 (13 min 35 s with set-up) |
+
 ## Commit 6e1b460
 
 `.ci/run` on a fresh clone of commit 6e1b460, HOME an empty folder and the
