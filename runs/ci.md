@@ -1,8 +1,8 @@
 # CI on a clean clone
 
-## Commit 5472faf
+## Commit c67c351
 
-`.ci/run` on a fresh clone of commit 5472faf, HOME an empty folder and the
+`.ci/run` on a fresh clone of commit c67c351 (RTL of commit 5472faf), HOME an empty folder and the
 environment otherwise empty but for PATH, while four place-and-route runs of
 the whole device loaded the machine:
 
@@ -14,11 +14,11 @@ the whole device loaded the machine:
 | unit | pass: rx 32, spill 25, net 14, sensor 272, align 11, no listed miss | 525 |
 | cosim | pass, 240 cases | 118 |
 | sim (19 short-frame cases) | pass, no listed miss | 47 |
-| synth (background) | pass | 379 |
-| pack (background, after synth) | pass | 32 |
-| four-state (background) | pass, and the planted fault caught | 230 |
-| mutate (background) | 4 of 4 planted faults caught | 774 |
-| total, wall clock | 10 passed, 0 failed | 800 (13 min 35 s with set-up) |
+| synth (background) | pass | 428 |
+| pack (background, after synth) | pass | 27 |
+| four-state (background) | pass, and the planted fault caught | 334 |
+| mutate (background) | 4 of 4 planted faults caught | 779 |
+| total, wall clock | 10 passed, 0 failed | 804 (13 min 35 s with set-up) |
 
 ## Commit 6e1b460
 
