@@ -1,5 +1,9 @@
 # Gate-level smoke test: basic case on the synthesized netlist
 
+`make gate-level` was run again on the RTL of commit 5472faf, the release
+RTL: the basic case passed (168 checks, 0 failed, 1,546,356 evaluations, as
+in the runs below). The rest of this record is the first run.
+
 `make gate-level` in a clean clone of commit 7570023 (Yosys 0.69, Verilator
 5.046), on a machine shared with other jobs. The register_map fix that
 followed (a51d7e3) changes no file that this run reads.
