@@ -3,7 +3,8 @@
 `make rates` builds the full-size testbench (9,216-cycle slots, 570 words per
 lane, 64 MiB spill ring) and runs two cases through the model, the harness
 and the checker, then measures the rates with tools/rates.py. The figures
-below come from the RTL of commit a30c698.
+below come from the RTL of commit a30c698 and were the same, to the
+figure, when the target was run again on the release RTL (commit 5472faf).
 
 The rate into the spill buffer is not read from inside the design. The cases
 read SPILL_USED (words in the ring) every 200 us (full_rates) or 100 us
