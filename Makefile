@@ -91,11 +91,10 @@ pack: build/synth/concentrator.json
 RELEASE_SEED := 3
 OTHER_SEEDS := 1 2 4
 RELEASE_DIR ?= build/release
-# The heap placer's density limit is lowered from 0.9 to 0.75: at 0.9 router2
-# did not converge on any seed, with its overuse inside the frame decoders and
-# reorder buffers (runs/pnr-release.md).
+# router1: router2 did not converge on any seed of the release RTL, with its
+# overuse inside the frame decoders and reorder buffers (runs/pnr-release.md).
 PNR_FLAGS = $(DEVICE) --json build/synth/concentrator.json --lpf constraints/concentrator.lpf \
-	--placer heap --placer-heap-beta 0.75 --router router2 --detailed-timing-report
+	--placer heap --router router1 --detailed-timing-report
 
 release-pnr: build/synth/concentrator.json
 	-$(MAKE) -k -j4 $(foreach seed,$(RELEASE_SEED) $(OTHER_SEEDS),release-seed-$(seed))
