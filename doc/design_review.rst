@@ -298,10 +298,10 @@ budgeted with assumed figures in the pin plan.
        the gearbox times clk_sample and clk_sensor as synchronous, so a hold
        miss between them would go unseen.
      - Major
-     - ``make pnr`` writes the SDF, and ``make hold`` computes the hold
-       slack of every path within a clock and between the related pairs
-       (clk_sample and clk_sensor, clk_sdram_read to clk_sdram) in the min
-       and max corners. It fails on a negative slack.
+     - ``make release-pnr`` writes the SDF, and ``make hold`` computes the
+       hold slack of every path within a clock and between the related
+       clk_sample and clk_sensor in the min and max corners. It fails on a
+       negative slack.
      - tests/cases/hold (``make hold-case``), ``make hold`` on every seed
        (runs/hold.md)
    * - 22

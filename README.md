@@ -59,39 +59,50 @@ and Icarus Verilog 13, with Python 3.11 and pytest.
 
 ## Status
 
-Figures in this section come from the RTL of commit 6908af7 (the last change to
-rtl/) and the run records named in each row; a record gives the commit of
-every figure it holds.
+This is the state of release 1.0: the function is complete at full size and
+every release run except the closure of place and route passes. The RTL of
+the release is commit 5472faf (the last change to rtl/); each row names the
+run record that holds its figures and the commit they come from.
 
 ### Met
 
 | Item | Result | Record |
 |---|---|---|
-| Lint, `verilator --lint-only -Wall`, whole design | no warning | `make lint` |
-| Reference model tests, every data checker error case seen to fail | 159 passed | runs/model-tests.md, runs/ci.md |
-| Receive RTL against the model, bit for bit | 229 of 229 cases | runs/ci.md, runs/tb.md |
-| Top-level testbench, 16 chips, 32 lanes, through SDRAM and RGMII, short frames | 10 of 10 cases pass | runs/tb.md |
-| Top-level testbench, full-size frames (`make sim-full`) | full_basic passes | runs/tb.md |
-| Unit suites: receive, alignment, spill, network, sensor control and counters | pass, 3 listed misses | tests/known_misses.tsv |
-| Murphi models of the alignment, buffer reset, register and pipeline protocols | no error, each under 5 minutes | runs/model-checking.md |
+| Lint, `verilator --lint-only -Wall`, whole design | no warning | runs/ci.md |
+| Reference model tests | 190 passed | runs/ci.md |
+| Receive RTL against the model, bit for bit | 240 of 240 cases | runs/ci.md |
+| Top-level testbench, 16 chips, 32 lanes, through SDRAM and RGMII, short frames, against the model bit for bit: faults, master loss with PLL_M free-running, held low and held high, overload, the spill ring filling, every domain reset alone in mid-traffic with an access in the first cycle after it, registers, per-chip registers, the counter snapshot, MDIO and JTAG | 19 of 19 cases pass, no listed miss | runs/ci.md, runs/tb.md |
+| Latency rule: no event waits in alignment more than two slots past its last expected fragment | checked in every case, largest wait 0.146 slot | runs/tb.md |
+| Full-size frames (`make sim-full`) | full_basic passes | runs/tb.md |
+| Rates at full size (`make rates`) | 166.2 MB/s into the spill buffer and 116.3 MB/s out, the ring filling at 49.9 MB/s; with every lane full 313.7 MB/s in, no drop | runs/rates.md |
+| Line coverage of the RTL by the top-level testbench (`make coverage`) | 96.31% (3,397 of 3,527 lines), table per file | runs/coverage.md |
+| Gate-level smoke test: basic case on the synthesized netlist with the ECP5 cell models (`make gate-level`) | passes, 168 checks | runs/gate-level.md |
+| Four-state run of the whole design in Icarus (`make four-state`) | no unknown control output after reset; fails as it must with the clk_core reset removed | runs/four-state.md |
+| Unit suites: receive, alignment, spill, network, sensor control and counters | rx 32, spill 25, net 14, sensor 272, align 11 pass, no listed miss | runs/ci.md |
+| Murphi models of the alignment, buffer reset, register and pipeline protocols | no error, each under 5 minutes (not run again in this release) | runs/model-checking.md |
 | Pin plan checked against the Trellis database (131 ports, 168 pins) | pass | constraints/pinplan.py |
-| Synthesis of the whole design, synth_ecp5 -nowidelut | 38,326 LUT4, 3,764 CCU2C, 626 distributed-RAM cells, 43,047 FF, 167 EBR | `make synth` |
-| Out-of-context timing at a third above each clock: lane receiver, frame decoder, reorder buffers with merge, spill buffer and SDRAM controller, network | every clock met | runs/ooc-all.md |
-| Place and route of the whole device, real I/O, every clock at its target | all four seeds of `make pnr-seeds` route and meet every clock; the release bitstream is seed 3's, worst margin +8.4% (clk_sensor 86.70 MHz against 80); the thinnest seed has +1.7% (clk_sdram) | runs/pnr-second.md |
-| CI on a clean clone (commit 6908af7) | 9 of 9 stages pass in 16 min 41 s | runs/ci.md |
+| Synthesis of the whole design, synth_ecp5 -nowidelut | 40,229 LUT4, 3,825 CCU2C, 669 distributed-RAM cells, 45,089 FF, 167 EBR, no multiplier | `make synth` |
+| Out-of-context timing at a third above each clock, eight units | every clock met | runs/ooc-all.md |
+| SDRAM read window: capture in the I/O cells, SDRAM clock 150 degrees late | margins 1.27 and 1.33 ns (assumed device figures); testbench correct inside the window and failing outside it | runs/sdram-window.md |
+| I/O timing budget for every external interface | written, assumed figures marked; routed FPGA figures by `make io-report` | specification, pin plan chapter; runs/io-budgets.md |
+| Hold and crossing checks from routed delays (`make hold`, `make crossings`), each seen to fail on a case built to fail it | tools in place; on the four seeds of the earlier routed RTL every checked path met hold, and every crossing but the then unbuilt per-chip status read met its bound | runs/hold.md, runs/crossings.md |
+| CI on a clean clone (commit c67c351) | 10 of 10 stages pass in 13 min 35 s | runs/ci.md |
 | Planted faults in CI (three in RTL, one in constraints) | 4 of 4 caught | tests/mutations.tsv |
 
-Utilization after placement (seed 3): 52,173 TRELLIS_COMB (62.4%), 42,959
-FF (51.4%), 167 of 208 EBR (80.3%), 626 distributed-RAM cells, 131 I/O, 104
-I/O logic cells, 3 of 4 PLLs.
+Utilization after packing (RTL of commit 5472faf): 54,498 TRELLIS_COMB
+(65%), 45,305 FF (54%), 167 of 208 EBR (80%), 669 distributed-RAM cells, 131
+I/O, 3 of 4 PLLs.
 
 CI (`.ci/run`) runs the pin plan check, lint, model tests, the unit suites,
-the receive co-simulation, the short-frame cases, synthesis, packing and the
-planted-fault check. It does not place and route: a bitstream comes from
-`make pnr` or `make pnr-seeds`, outside CI; a seed took 22 to 41 minutes in
-the recorded runs, depending on what else ran on the machine.
+the receive co-simulation, the short-frame cases, synthesis, packing, the
+four-state run and the planted-fault check. Place and route, the rates,
+coverage and gate-level runs are release runs outside CI.
 
-![Placement, seed 3 of make pnr-seeds](runs/placement-second.png)
+### Not met
+
+* **Place and route of the release RTL.** PNR_NOT_MET_TEXT
+
+![Placement, seed 3 of an earlier routed design (commit 6908af7)](runs/placement-second.png)
 
 Colours: lane receivers orange, frame decoders light blue, reorder buffers
 green, alignment and merge dark orange, spill buffer blue, network pink,
@@ -99,96 +110,83 @@ sensor control and counters yellow.
 
 ### Open
 
-These are the known issues, each with its reason. Work has landed with them.
+These are the known issues, each with its reason. The release stands with
+them.
 
-* **Timing margins are thin in places.** All four seeds of `make pnr-seeds`
-  meet every clock, but the thinnest seed has 1.7% on clk_sdram, and the
-  round before this one met every clock on two seeds of four
-  (runs/pnr-second.md). The margins are thin where the placement stretches
-  a unit: the SDRAM controller's issue logic along the top edge
-  (clk_sdram), the register engine's bus across the network area
-  (clk_core), a stretched frame decoder (clk_sensor) and the block RAMs of
-  the network and spill FIFOs (clk_tx). `make pnr-seeds` keeps the best
-  seed that meets every clock and fails when none does.
-* **The static placer is not used.** The plan names `--placer static` for
-  `make pnr`; on this design it stops with 23.7% of the block RAMs
-  overlapping (three attempts, runs/pnr-first.md and runs/pnr-second.md), so
-  the heap placer is used. No region constraints are used either: the heap
-  placer did not legalize with the regions tried.
-* **Hold and crossings are checked with nextpnr's delay model.** nextpnr
-  prints no hold violation for this device even on a case built to miss
-  hold, and its set_false_path has no effect, so `make hold` and `make
-  crossings` compute them from the SDF that `make pnr` writes. On the four
-  seeds of commit 6908af7 every checked path meets hold, and every crossing
-  of the clocks chapter is within its bound except the per-chip status
-  crossing, which is not built (runs/hold.md, runs/crossings.md). nextpnr
-  gives global clock routes zero delay, so global skew is in neither figure.
-  The gearbox toggle's synchronizer input misses hold by 0.88 ns in seed 2
-  (not checked, a synchronizer), and the clocks chapter's 67.5 degree read
-  phase differs from the netlist's CLKOS2 setting (180 degrees).
-* **SDRAM read capture is in the fabric.** An ECP5 I/O cell has one clock for
-  its input and output registers, and the DQ output and tristate registers
-  use clk_sdram, so the capture registers on clk_sdram_read are fabric
-  flops. The routed pin-to-register delays spread by up to 1.4 ns between
-  DQ pins, more than the 0.5 ns the pin plan chapter assumes, which comes off
-  the read window's margins (1.36 and 1.24 ns). The capture phase has not
-  been set from routed delays.
+* **The static placer is not used.** The plan names `--placer static`; on
+  this design it stops with 23.7% of the block RAMs overlapping (three
+  attempts, runs/pnr-first.md and runs/pnr-second.md), so the heap placer is
+  used. No region constraints are used either: the heap placer did not
+  legalize with the regions tried. The floorplan chapter says where the units
+  land without them.
+* **Hold and crossings rest on nextpnr's SDF.** nextpnr-ecp5 prints no hold
+  check, even on a design built to miss hold (runs/hold.md), so hold and the
+  crossing bounds are computed from the SDF it writes. Its global clock
+  routes carry zero delay, so clock skew on the global networks and any
+  on-chip variation are in neither figure, and the skew of a multi-bit
+  crossing is grouped by the bus names synthesis leaves, which can understate
+  it (runs/crossings.md).
 * **No DCSC.** nextpnr-ecp5 0.11 cannot route a DCSC output
-  (runs/dcsc-routing.md), so the two sensor clock selectors are glitch-free
-  selectors in fabric, each followed by a DCCA. This is a deviation from the
-  plan.
-* **Per-chip registers (0x0100 to 0x01FF) are not built.** They answer status
-  1. CHIP_ENABLE in the global window works; the per-chip ENABLE alias does
-  not.
-* **Per-chip counters are incomplete.** The alignment controller does not yet
-  hand the counters each chip's descriptor kind, flags and status, so items 0
-  to 20 of every chip stay zero. Placeholder reasons, events emitted and
-  dropped, datagrams sent, clock switches and the spill high-water mark
-  count.
-* **MDIO is not built.** MDC is held low and MDIO released; the PHY reset is
-  released after power-up.
-* **Register access around soft resets is tested in one case with known
-  gaps.** The reset_regs case runs requests inside each domain's hold and 3
-  to 23 clk_core cycles after each release. Its model cannot expect a
-  missing reply (losses are only allowed through the case's reset list), it
-  never predicts status 2, and its timing is calibrated to the present
-  latencies. The model applies a soft reset 2 us after the write and holds
-  it 16 cycles, while the design fires about 4.8 us after the write and holds
-  40 to 42 clk_core cycles. No bound is stated for a request just after a
-  clk_rx reset: a frame 5 cycles after the release got no reply.
-* **Release runs not done yet:** full-length runs at the stated rates (160
-  MB/s in, 100 MB/s out), 90% line coverage, the gate-level smoke test and
-  the four-state Icarus run of the whole design (done for the receive path
-  only).
+  (runs/dcsc-routing.md), so the sensor clock switch is built in fabric and
+  followed by a DCCA on each output. It completes a switch with PLL_M stopped
+  high, stopped low or free-running (runs/sensor-clock-switch.md). Its
+  assumptions are in the sensor control chapter: PLL_M's outputs stay still
+  while its RST is high, and a PLL_M output slower than 25 MHz, or one that
+  restarts in the 80 ns before its reset, can still give one short pulse.
+* **A clock switch leaves a few fields open.** While the sensor clocks
+  switch, the chips and our capture stop for up to about 1.7 us, so a frame
+  in flight loses a bit. The status bits of that slot's clock-switch
+  placeholders, its Frame or Truncated kind and the lock flags of that slot
+  and the next are not predicted, and the model compares them under a mask
+  or as ranges (model chapter). A loss that would cut a header or counter
+  word costs that frame, and the return switch's position against the chips'
+  bits was not pinned down.
+* **I/O timing rests partly on assumed figures.** tools/io_report.py reads
+  the routed figures of the I/O cells, but nextpnr gives no pin-to-I/O-register
+  delay, clock arrival at the I/O cells or hold at the pins, so those and all
+  board and device figures are assumed (pin plan chapter). The RGMII receive
+  path has no input delay element, and its hold margin is 0.2 ns on an assumed
+  figure. MDIO and TDO need pull-ups on the board.
+* **Estimates exceeded.** The frame decoder takes 870 LUTs against 750, the
+  reorder buffers take 9 EBRs each, 167 in all against the requirement's
+  estimate of 140, and the counters with the per-chip register window take
+  about 2,300 LUT places against 1,500 (runs/ooc-all.md).
 * **Synchronous resets cost LUTs.** Synthesis keeps synchronous set and reset
   in LUTs (flow/synth.ys), because mapping them to the flops' LSR made 339
   control sets and the heap placer could not legalize; this costs about
   5,700 TRELLIS_COMB.
-* **Identical flops inside one unit can still be merged.** The hierarchy of
-  lanes, decoders, buffers and synchronizers is kept, so their copies stay
-  apart, but inside a unit synthesis merges flops with the same input even
-  with a keep attribute; one such merge, the SDRAM controller's reset with
-  the FIFOs' copy, was found by routing and fixed with `keep_flop`. Others may
+* **Identical flops inside one unit can still be merged.** Inside a unit,
+  synthesis merges flops with the same input even with a keep attribute; one
+  such merge was found by routing and fixed with `keep_flop`. Others may
   remain.
-* **The shared async_fifo** (used in the network unit) asserts a reset into
-  the partner domain asynchronously, and its flags are combinational, which
-  limits it to about 166 to 170 MHz out of context. The spill buffer uses its
-  own FIFO for this reason.
+* **Reset corners.** After a clk_sdram reset asserts, the spill input takes
+  words for up to 5 clk_core cycles until the reset has crossed (that event
+  is dropped). A clk_core reset during an MDIO read can leave the PHY driving
+  up to 17 more bits, so the first MDIO command after it may be missed and
+  must be repeated. A receive statistic crossing to clk_core when clk_rx is
+  reset can be lost. The timed reset cases are tuned to the design's exact
+  timing (reset_first was retuned once by one rgmii_rxc cycle).
+* **A paused link loses data.** The MAC does not look at the link state, so
+  datagrams sent while the link is down are lost; the host sees the gap in
+  the datagram sequence numbers.
+* **JTAG start right after a run.** A start accepted within two cycles of the
+  end of a run takes vector word 0 as it was before that run's last TDO
+  write-back.
+* **RUN stop and restart are not tested at the top level.** The model refuses
+  a RUN clear in mid-run. The frame timer now starts a restarted run at the
+  next slot number, as the receive rules give, but no case runs it.
 * **Receive limits** (written in the specification's rules): in a toggling
   gap the first frame after power-up, a reset or a restart off the old word
   grid can be lost, and a lane relocks after more than three net phase moves
   in one direction (about 37 ns of drift).
-* **Estimates exceeded:** the frame decoder takes 870 LUTs (LUT4, carry and
-  distributed RAM) against the 750 estimate, so the receive path takes all of
-  its 21,600; the reorder buffers take 9 EBRs each (8 for the byte-sliced
-  data ring), 167 EBRs in all against the requirement's estimate of 140, and
-  keep a line-end record per descriptor in distributed RAM.
-* **Assumptions not checked on hardware:** PLL_M keeps toggling when its
-  reference is lost (the fabric selector needs both clocks running); the
-  SDRAM and RGMII pin timing rests on assumed data-sheet figures (pin plan
-  chapter of the specification).
-* **Test weaknesses:** three planted faults in the JTAG unit bench are not
-  caught by their named checks (tests/known_misses.tsv). The overload case
-  uses a 128 KiB spill ring in the short-frame build so that the ring fills
-  within the run. Resets in the cases are applied through SOFT_RESET writes,
-  so the case's `cycles` field is not used.
+* **Gate-level run.** Yosys installs only a stub for DP16KD, so the gate-level
+  run uses the project's own block RAM model (sim/gate/DP16KD.v), which has no
+  test of its own beyond that run; the run has zero delay and the latency and
+  reset-monitor probes off (runs/gate-level.md).
+* **Test weaknesses.** Register reads in the cases are predicted with about 5
+  us of slack around the model's classification times, some per-chip fields
+  (window centres, buffer use during a run) as ranges, and lane phases are not
+  compared. The MDIO PHY model answers at one address only. The coverage
+  run's uncovered lines are listed with reasons in runs/coverage.md; the
+  largest gap is the alignment controller's path for chips whose heads lag a
+  slot (88.6%).
