@@ -100,7 +100,22 @@ coverage and gate-level runs are release runs outside CI.
 
 ### Not met
 
-* **Place and route of the release RTL.** PNR_NOT_MET_TEXT
+* **Place and route of the release RTL.** `make release-pnr` does not finish on the release RTL. With router2 no
+seed converged (runs B, D and E of runs/pnr-release.md): the overuse grows
+after 25 minutes of routing, and the router2 heatmap puts 70% of it on nets
+inside the frame decoders and reorder buffers, whose placement is densest.
+Three attempts were made: the per-chip status read was rebuilt so that 128
+instead of 864 wires reach the register window (no effect on the
+congestion), the heap placer's density limit was lowered (no effect on the
+placement), and router1 was tried on the same placement (run F). The best
+routed figures are those of run A, seed 2, on the RTL of commit bd92435 (the
+function complete, before the last timing fixes): every clock met, the
+thinnest clk_sensor at 81.10 MHz against 80 (+1.4%). So the closure targets
+(every clock on the committed seed and on one of three others, hold, the
+crossing bounds and the routed I/O figures on the release seed) are not met
+for this release, and no release bitstream exists. Hold and the crossings
+were checked on the four seeds of the previous routed design (commit
+6908af7), and the I/O report on an exploratory route of commit d9454ce.
 
 ![Placement, seed 3 of an earlier routed design (commit 6908af7)](runs/placement-second.png)
 
