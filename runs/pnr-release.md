@@ -25,3 +25,35 @@ densest units would spread over more routing; it had no effect on this
 design, and the option was taken out again. Run F uses router1, nextpnr's
 other router, which rips up and reroutes net by net instead of negotiating
 all nets at once, on the same placement.
+
+## Run F, router1
+
+Run F (`make release-pnr RELEASE_DIR=build/release-r1`, commit 5472faf,
+router1) had the same placements as runs D and E. router1 works through the
+253,154 arcs of the design with rip-up; on the committed seed 184,005 arcs
+were still to route after 698 s (seed 1: 219,350 after 450 s; seed 2:
+215,793 after 614 s; seed 4: 215,066 after 656 s), at about 90 arcs a second
+on seed 3. This record was written while the run went on, and the release
+was landed without its result.
+
+## What the release has instead
+
+No release seed was routed on the release RTL, so there is no release
+bitstream, and the hold, crossing and I/O reports have not been run on it.
+The closest figures are:
+
+| Run | RTL | Seeds | Every clock met | Thinnest clock |
+|---|---|---|---|---|
+| A (this record) | bd92435 | 2 of 4 finished | seed 2 | clk_sensor 81.10 MHz against 80 (+1.4%) |
+| Exploratory route for the I/O report (runs/io-budgets.md) | d9454ce, before the per-chip registers | seed 3 | yes | clk_sdram +1.4% |
+| runs/pnr-second.md | 6908af7 | 4 of 4 | all four | clk_sdram +1.7% on seed 4 |
+
+The congestion that stops router2 is local to the frame decoders and reorder
+buffers, which grew only slightly since commit 6908af7 routed on every seed;
+the whole design grew by about 2,300 TRELLIS_COMB and 2,300 flops (per-chip
+registers, counters wiring, MDIO master, clock switch, gearbox restart). The
+next steps that follow from the heatmap are to give the decoders and buffers
+room by constraining each chip's decoder and buffer to a region at its lanes
+(regions made the heap legaliser fail in an earlier round, with a different
+netlist), or to take LUTs out of them (the synchronous resets kept in LUTs
+cost about 5,700 TRELLIS_COMB across the design).
