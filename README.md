@@ -128,6 +128,10 @@ sensor control and counters yellow.
 These are the known issues, each with its reason. The release stands with
 them.
 
+* **An empty band in the placement.** No cell is placed in rows 85 to 93 on
+  any of the four seeds of the previous routed design or the exploratory
+  route of runs/io-budgets.md, about 8,900 LUTs of room; the cause was not
+  found.
 * **The static placer is not used.** The plan names `--placer static`; on
   this design it stops with 23.7% of the block RAMs overlapping (three
   attempts, runs/pnr-first.md and runs/pnr-second.md), so the heap placer is
