@@ -107,7 +107,9 @@ inside the frame decoders and reorder buffers, whose placement is densest.
 Three attempts were made: the per-chip status read was rebuilt so that 128
 instead of 864 wires reach the register window (no effect on the
 congestion), the heap placer's density limit was lowered (no effect on the
-placement), and router1 was tried on the same placement (run F). The best
+placement), and router1 was tried on the same placement (run F, which
+after 21 minutes of routing still had 157,880 of 253,154 arcs to route on the
+committed seed, at a falling rate). The best
 routed figures are those of run A, seed 2, on the RTL of commit bd92435 (the
 function complete, before the last timing fixes): every clock met, the
 thinnest clk_sensor at 81.10 MHz against 80 (+1.4%). So the closure targets

@@ -30,11 +30,12 @@ all nets at once, on the same placement.
 
 Run F (`make release-pnr RELEASE_DIR=build/release-r1`, commit 5472faf,
 router1) had the same placements as runs D and E. router1 works through the
-253,154 arcs of the design with rip-up; on the committed seed 184,005 arcs
-were still to route after 698 s (seed 1: 219,350 after 450 s; seed 2:
-215,793 after 614 s; seed 4: 215,066 after 656 s), at about 90 arcs a second
-on seed 3. This record was written while the run went on, and the release
-was landed without its result.
+253,154 arcs of the design with rip-up. On the committed seed 184,005 arcs
+were still to route after 698 s and 157,880 after 1,247 s, the rate falling
+from about 90 to about 45 arcs a second as the rip-ups grew (seed 1: 205,196
+after 1,007 s; seed 2: 202,281 after 1,174 s; seed 4: 205,330 after
+1,203 s). At that rate the committed seed would need more than an hour more,
+so the release was landed without the run's result.
 
 ## What the release has instead
 
