@@ -17,13 +17,15 @@ doc/interface.rst, and the review of the plan in doc/design_review.rst.
 |---|---|
 | rtl/ | Verilog of the design, top level concentrator_top |
 | constraints/ | Pin plan generator and the generated .lpf |
-| flow/ | Synthesis script and the out-of-context flow |
+| flow/ | Synthesis scripts (release and gate-level), the out-of-context flow, and the hold and crossing cases built to fail their checks |
 | model/ | Bit-exact reference model, case generator and run checker (Python) |
 | formal/murphi/ | Murphi models of the alignment and register protocols |
-| tests/tb/ | Top-level Verilator testbench (C++ harness, SDRAM and PHY models) |
+| tests/tb/ | Top-level Verilator testbench (C++ harness, SDRAM, PHY and JTAG chain models) |
 | tests/cases/ | Testbench cases |
 | tests/unit/, tests/cosim/ | Unit testbenches and the receive co-simulation |
+| tests/fourstate/ | Four-state run of the whole design (Icarus) |
 | sim/ecp5/ | Behavioral models of the ECP5 I/O and clock primitives for simulation |
+| sim/gate/ | Block RAM model for the gate-level run |
 | tools/ | Build helpers: content-based stages, planted faults, reports |
 | runs/ | Records of the runs that decided something |
 
@@ -42,10 +44,12 @@ and Icarus Verilog 13, with Python 3.11 and pytest.
 | `make sim` | Builds the short-frame testbench and runs every CI case |
 | `make sim-full` | The full-size frame case, outside CI |
 | `make rates` | Full-size runs at the stated rates and with every lane full, measured by tools/rates.py; fails below 160 MB/s in, 100 MB/s out or 300 MB/s with full lanes |
+| `make coverage` | Line coverage of the RTL over the short and full-size cases, a table per file; fails below 90% |
+| `make gate-level` | The basic case on the synthesized netlist of the short configuration, with the ECP5 cell models |
 | `make four-state` | The whole design in Icarus with every register starting unknown: no unknown control output after reset, and the same run with the clk_core reset removed must fail |
 | `make synth` | synth_ecp5 of the whole design |
 | `make pack` | nextpnr's packer on the synthesized design, with utilization |
-| `make release-pnr` | Release place and route (heap placer, router2, no `--timing-allow-fail`) of the committed seed (`RELEASE_SEED` in the Makefile) and three others side by side, a table of every clock of all four, the bitstream, placement picture and timing summary of the committed seed; fails when the committed seed misses a clock or all three others do |
+| `make release-pnr` | Release place and route (heap placer, router1, no `--timing-allow-fail`) of the committed seed (`RELEASE_SEED` in the Makefile) and three others side by side, a table of every clock of all four, the bitstream, placement picture and timing summary of the committed seed; fails when the committed seed misses a clock or all three others do |
 | `make explore-pnr SEED=n`, `make explore-seeds` | Exploratory place and route with `--timing-allow-fail`, so a failed run keeps its report; not a release run |
 | `make hold SEED_DIR=build/release/seedN` | Worst hold slack per clock pair from the run's SDF; fails on a miss |
 | `make crossings SEED_DIR=build/release/seedN` | Every crossing of the clocks chapter against its bound, from the run's SDF |
