@@ -1,5 +1,14 @@
 # CI on a clean clone
 
+## Commit 3699b8c
+
+`.ci/run` on a fresh clone of commit 3699b8c (RTL of commit 5472faf; the
+commits after c67c351 change the README, the run records and the release
+place-and-route flags only), HOME an empty folder, while four router1 runs
+loaded the machine: 10 of 10 stages passed in 964 s (pinplan 0, lint 7,
+model-test 137, unit 607, cosim 135, sim 78, synth 484, pack 27, four-state
+401, mutate 941 s; 4 of 4 planted faults caught).
+
 ## Commit c67c351
 
 `.ci/run` on a fresh clone of commit c67c351 (RTL of commit 5472faf), HOME an empty folder and the
