@@ -90,7 +90,7 @@ run record that holds its figures and the commit they come from.
 | SDRAM read window: capture in the I/O cells, SDRAM clock 150 degrees late | margins 1.27 and 1.33 ns (assumed device figures); testbench correct inside the window and failing outside it | runs/sdram-window.md |
 | I/O timing budget for every external interface | written, assumed figures marked; routed FPGA figures by `make io-report` | specification, pin plan chapter; runs/io-budgets.md |
 | Hold and crossing checks from routed delays (`make hold`, `make crossings`), each seen to fail on a case built to fail it | tools in place; on the four seeds of the earlier routed RTL every checked path met hold, and every crossing but the then unbuilt per-chip status read met its bound | runs/hold.md, runs/crossings.md |
-| CI on a clean clone (commit c67c351) | 10 of 10 stages pass in 13 min 35 s | runs/ci.md |
+| CI on a clean clone (commits c67c351 and 3699b8c) | 10 of 10 stages pass in 13 min 35 s and 16 min 4 s | runs/ci.md |
 | Planted faults in CI (three in RTL, one in constraints) | 4 of 4 caught | tests/mutations.tsv |
 
 Utilization after packing (RTL of commit 5472faf): 54,498 TRELLIS_COMB
