@@ -86,15 +86,16 @@ pack: build/synth/concentrator.json
 
 # release place and route: the committed seed and three others, without
 # --timing-allow-fail, all four reported. The release fails when the committed
-# seed misses a clock or when all three others do. The heap placer, because
-# the static placer does not legalize this many block RAMs (runs/pnr-first.md).
+# seed misses a clock or when all three others do. The static placer cannot
+# legalize this many block RAMs on its own, so flow/ebr_floorplan.py puts
+# every DP16KD on its site first. The heap placer leaves rows 85 to 93 empty
+# and its placements no longer route (runs/pnr-release.md).
 RELEASE_SEED := 3
 OTHER_SEEDS := 1 2 4
 RELEASE_DIR ?= build/release
-# router1: router2 did not converge on any seed of the release RTL, with its
-# overuse inside the frame decoders and reorder buffers (runs/pnr-release.md).
+PNR_INPUTS := build/synth/concentrator.json constraints/concentrator.lpf flow/ebr_floorplan.py constraints/ebr_sites.txt
 PNR_FLAGS = $(DEVICE) --json build/synth/concentrator.json --lpf constraints/concentrator.lpf \
-	--placer heap --router router1 --detailed-timing-report
+	--pre-place flow/ebr_floorplan.py --placer static --router router2 --detailed-timing-report
 
 release-pnr: build/synth/concentrator.json
 	-$(MAKE) -k -j4 $(foreach seed,$(RELEASE_SEED) $(OTHER_SEEDS),release-seed-$(seed))
@@ -107,9 +108,9 @@ release-pnr: build/synth/concentrator.json
 	$(PYTHON) tools/timing_report.py $(RELEASE_DIR)/seed$(RELEASE_SEED)/report.json
 	$(MAKE) hold crossings io-report SEED_DIR=$(RELEASE_DIR)/seed$(RELEASE_SEED)
 
-release-seed-%: build/synth/concentrator.json
+release-seed-%: build/synth/concentrator.json flow/ebr_floorplan.py constraints/ebr_sites.txt
 	@mkdir -p $(RELEASE_DIR)/seed$*
-	$(STAGE) release-seed$* --inputs build/synth/concentrator.json constraints/concentrator.lpf \
+	$(STAGE) release-seed$* --inputs $(PNR_INPUTS) \
 		--outputs $(RELEASE_DIR)/seed$*/nextpnr.log -- \
 		nextpnr-ecp5 $(PNR_FLAGS) --seed $* \
 		--report $(RELEASE_DIR)/seed$*/report.json --write $(RELEASE_DIR)/seed$*/routed.json \
@@ -120,9 +121,9 @@ release-seed-%: build/synth/concentrator.json
 # that a failed run still leaves its report, routed netlist and bitstream;
 # timing_report.py then fails the target on a missed clock. Not a release run.
 EXPLORE_DIR = build/explore/seed$(SEED)
-explore-pnr: build/synth/concentrator.json
+explore-pnr: build/synth/concentrator.json flow/ebr_floorplan.py constraints/ebr_sites.txt
 	@mkdir -p $(EXPLORE_DIR)
-	$(STAGE) explore-seed$(SEED) --inputs build/synth/concentrator.json constraints/concentrator.lpf \
+	$(STAGE) explore-seed$(SEED) --inputs $(PNR_INPUTS) \
 		--outputs $(EXPLORE_DIR)/concentrator.config $(EXPLORE_DIR)/report.json $(EXPLORE_DIR)/routed.json -- \
 		nextpnr-ecp5 $(PNR_FLAGS) --seed $(SEED) --timing-allow-fail \
 		--report $(EXPLORE_DIR)/report.json --write $(EXPLORE_DIR)/routed.json \
