@@ -483,7 +483,7 @@ steps at once.
      - clk_core
      - Chain and MDIO inputs
      - Two-flop
-     - g_jtag[*].u_jtag.u_sync_tdo
+     - g_jtag[*].u_jtag.u_sync_tdo, u_mdio.u_sync_mdio
      - none
    * - none (reset_btn_n pin)
      - clk_lo
