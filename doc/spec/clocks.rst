@@ -18,7 +18,7 @@ Clock               Frequency   Period     Source                      Used by
 clk_lo              25 MHz      40 ns      Oscillator pin              PLL_L, PLL_E, clock monitor,
                                                                        switch sequencer, power-up
                                                                        reset
-clk_master          80 MHz      12.5 ns    Master clock pin            PLL_M, monitor divider
+clk_master          80 MHz      12.5 ns    master_clk pin              PLL_M, monitor divider
 clk_core            80 MHz      12.5 ns    PLL_L CLKOP                 Alignment, merge, spill write
                                                                        side, registers, counters,
                                                                        JTAG and MDIO masters
