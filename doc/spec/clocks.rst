@@ -206,9 +206,14 @@ crossings``, tools/crossing_report.py). The check reads this table: From and
 To name the launching and capturing clocks ("none" for a start without a
 clock, such as a pin or a PLL lock output, and "any" for every clock), and
 Instances names the synchronizer or the registers on either end of the
-crossing, as instance paths under the concentrator with ``*`` for an index,
-or every instance of a module. A clock that the clock list gives by its
-source pin (clk_master, clk_rx) is found by the pin's name.
+crossing, as instance paths with ``*`` for an index, or every instance of a
+module. A path can start at any level of the routed hierarchy, so
+``u_sync_run`` finds ``u_concentrator.u_sync_run``, and ``u_clocks.u_switch``
+finds the switch in concentrator_top. A register that nextpnr packs into a
+pin's I/O cell is named after the pin's buffer with ``$IOL`` added
+(``g_dq[0].u_dq$IOL`` holds the read capture register of DQ 0). A clock that
+the clock list gives by its source pin (clk_master, clk_rx) is found by the
+pin's name.
 
 The bound of a row is the largest allowed delay from a source register's
 clock pin to the destination register, its setup time included. A bound
@@ -350,7 +355,7 @@ steps at once.
      - clk_sdram
      - SDRAM read data
      - Capture registers in the I/O cells (pin plan budget)
-     - u_spill.u_ctrl.read_capture
+     - g_dq[*].u_dq$IOL
      - none
    * - none (RGMII receive pins)
      - clk_rx
