@@ -287,6 +287,12 @@ steps at once.
      - 12.5 ns
    * - clk_core
      - clk_sensor
+     - Per-chip register read select (chip and word) and request
+     - Held register, toggle request through a two-flop synchronizer
+     - u_chip_regs
+     - 12.5 ns
+   * - clk_core
+     - clk_sensor
      - HWM_LINES, HWM_DESC
      - Two-flop per bit, taken when two samples agree
      - u_sync_hwm
@@ -509,8 +515,16 @@ between its clocks, and its data are written at least one source cycle before
 the index that makes them readable crosses. Every other bound here is the
 shorter period of the pair, and a held register is loaded at least two
 destination cycles after its data last changed, so the same bound covers it
-with room to spare. A row whose instance is "none" is specified but not built
-(the per-chip registers), so the check fails on it until it is.
+with room to spare. A row whose instance is "none" is specified but not
+built, so the check fails on it until it is.
+
+The per-chip read select (chip and word) is a held register that its
+destination samples on every clk_sensor edge, not once per handshake. It
+changes only together with the request toggle and then stays until the
+acknowledge has come back. The answer is taken five clk_sensor cycles after
+the toggle is seen, three register stages behind the select, so it uses a
+sample of the select taken two cycles after the toggle was seen and never one
+caught during the change.
 
 The check also fails on a path between two clocks that no row names, and on a
 reset from another domain that reaches any register other than a reset_sync
