@@ -6,9 +6,10 @@ usage: crossing_report.py RUN_DIR [--spec doc/spec/clocks.rst]
 The crossings and their bounds are the list table of the clocks chapter's
 "Clock crossings" section. RUN_DIR holds routed.sdf, routed.json and
 nextpnr.log of one run. Exits 1 when a crossing is over its bound, a listed
-crossing has no path, a path between two clocks is in no row, or a reset from
-another domain reaches a register other than a reset synchronizer; 2 when the
-run or the table cannot be read.
+crossing has no path, a path between two clocks is in no row, a reset from
+another domain reaches a register other than a reset synchronizer or a clear
+that a row names, or such a clear is driven through logic; 2 when the run or
+the table cannot be read.
 """
 
 import argparse
@@ -116,16 +117,21 @@ def clock_set(text):
 
 
 def pattern(text):
-    """An instance path with * wildcards, or 'module NAME' for every instance of a module."""
+    """An instance path with * wildcards, 'module NAME' for every instance of a module, or
+    'clear PATH' for the asynchronous clear inputs of the registers at a path."""
     words = text.split()
     if words == ["none"]:
         return ("none", None)
     if len(words) == 2 and words[0] == "module":
         return ("module", words[1])
+    kind = "path"
+    if len(words) == 2 and words[0] == "clear":
+        kind = "clear"
+        words = words[1:]
     if len(words) != 1:
-        raise TimingError("instance pattern %r is neither a path nor 'module NAME'" % text)
+        raise TimingError("instance pattern %r is neither a path, 'module NAME' nor 'clear PATH'" % text)
     body = re.escape(words[0]).replace(r"\*", r"[^.]*")
-    return ("path", re.compile(r"(^|\.)" + body + r"(\.|\[|\$|_TRELLIS|$)"))
+    return (kind, re.compile(r"(^|\.)" + body + r"(\.|\[|\$|_TRELLIS|$)"))
 
 
 def module_of(design, cell):
@@ -231,6 +237,7 @@ def main():
                     "late": delay[pin],
                     "early": shortest[pin],
                     "skewed": skewed(worst_source, clock_pin, delay[pin] + setup) if worst_source is not None else None,
+                    "registered": all(source in design.launch for source, _, _ in design.fanin[pin]),
                     "source_cells": {design.pin_names[source][0] for source in sources},
                     "worst_source": design.label(worst_source),
                     "sink": design.label(pin),
@@ -242,6 +249,7 @@ def main():
         return "any" in names or clock in names or any(aliases.get(name) == clock for name in names)
 
     def matches(entry, crossing):
+        """Group name and pattern kind of the row's claim on a crossing, or None."""
         if not named(crossing["launch"], entry["from"]) or not named(crossing["capture"], entry["to"]):
             return None
         for kind, value in entry["patterns"]:
@@ -249,35 +257,35 @@ def main():
                 continue
             if kind == "module":
                 if module_of(design, crossing["cell"]) == value:
-                    return crossing["cell"].rsplit(".", 1)[0]
+                    return crossing["cell"].rsplit(".", 1)[0], kind
+                continue
+            # a clear row claims only the clear input of its own registers
+            if kind == "clear":
+                found = value.search(crossing["cell"]) if crossing["port"] == "LSR" else None
+                if found:
+                    return crossing["cell"][:found.start(2)], kind
                 continue
             for name in [crossing["cell"]] + sorted(crossing["source_cells"]):
                 found = value.search(name)
                 if found:
-                    return name[:found.end()].rstrip("._[")
+                    return name[:found.end()].rstrip("._["), kind
         return None
 
-    # unsynchronized reset release
     failures = []
-    for crossing in crossings:
-        if crossing["port"] == "LSR" and crossing["launch"] != "none" \
-                and module_of(design, crossing["cell"]) != "reset_sync":
-            source = design.cells.get(crossing["cell"], {}).get("attributes", {}).get("src", "?").split("|")[0]
-            failures.append("reset from %s reaches %s (%s, Q net %s) without a reset synchronizer"
-                            % (crossing["launch"], crossing["cell"], source,
-                               design.port_net.get((crossing["cell"], "Q"), "?")))
-
     print("| No. | From | To | What crosses | Synchronizer | Paths | Worst delay, ns | Bit skew, ns "
           "| Bound, ns | Verdict | Worst path |")
     print("|---|---|---|---|---|---|---|---|---|---|---|")
     claimed = set()
+    cleared = set()
     for entry in rows:
         found = []
         for index, crossing in enumerate(crossings):
-            group = matches(entry, crossing)
-            if group is not None:
-                found.append((group, crossing))
+            claim = matches(entry, crossing)
+            if claim is not None:
+                found.append((claim[0], crossing))
                 claimed.add(index)
+                if claim[1] == "clear":
+                    cleared.add(index)
         memories = []
         for instance, pins in design.clock_pins.items():
             clocks = {clock_of[design.pin_index[(instance, pin)]][0] for pin in pins
@@ -330,6 +338,23 @@ def main():
             entry["number"], entry["From"], entry["To"], entry["What crosses"], entry["Synchronizer"],
             len(found), figure, "%.2f" % skew if multi else "", "none" if entry["bound"] is None
             else "%.2f" % entry["bound"], verdict, worst[1]["worst_source"], worst[1]["sink"]))
+
+    # Unsynchronized reset release. A clear that a row names is exempt, but it
+    # must come straight from a register, because a glitch there acts at once.
+    checks = []
+    for index, crossing in enumerate(crossings):
+        if crossing["launch"] == "none":
+            continue
+        if crossing["port"] == "LSR" and index not in cleared \
+                and module_of(design, crossing["cell"]) != "reset_sync":
+            source = design.cells.get(crossing["cell"], {}).get("attributes", {}).get("src", "?").split("|")[0]
+            checks.append("reset from %s reaches %s (%s, Q net %s) without a reset synchronizer"
+                          % (crossing["launch"], crossing["cell"], source,
+                             design.port_net.get((crossing["cell"], "Q"), "?")))
+        if index in cleared and not crossing["registered"]:
+            checks.append("%s/%s from %s is driven through logic, not straight from a register (worst from %s)"
+                          % (crossing["cell"], crossing["port"], crossing["launch"], crossing["worst_source"]))
+    failures[:0] = checks
 
     unlisted = {}
     for index, crossing in enumerate(crossings):

@@ -476,7 +476,7 @@ steps at once.
      - Sensor clock switch enable clears
      - Asynchronous clear, only of an enable already off or of a stopped
        clock
-     - u_clocks.u_switch
+     - clear u_clocks.u_switch.*_enable
      - none
    * - clk_lo
      - none (PLL_M)
@@ -532,6 +532,16 @@ chain, because such a reset would be released without a synchronizer. The
 partner resets of async_fifo and of the reorder buffers go through a
 reset_sync in each domain (the OR of both sides' resets), so they pass this
 rule.
+
+The enable clears of the sensor clock switch are the one exception, and their
+row claims them as ``clear u_clocks.u_switch.*_enable``, which names the
+registers whose asynchronous clear input comes from clk_lo. Such a row claims
+nothing else, and a path row never claims a clear. A clear is released only
+when the select changes again, while the enable's request is still low, so
+both enable flops then hold the value they are cleared to, and a release next
+to their clock edge cannot change them. A named clear must also come
+straight from a register, with no logic between, because a glitch there would
+cut a running clock at once.
 
 A Gray-coded value must move by at most one step per source cycle. The
 reorder buffer keeps to this by releasing one descriptor at a time, drops
