@@ -8,8 +8,8 @@ The crossings and their bounds are the list table of the clocks chapter's
 nextpnr.log of one run. Exits 1 when a crossing is over its bound, a listed
 crossing has no path, a path between two clocks is in no row, a reset from
 another domain reaches a register other than a reset synchronizer or a clear
-that a row names, or such a clear is driven through logic; 2 when the run or
-the table cannot be read.
+that a row names, or a clear or PLL input is driven through logic; 2 when the
+run or the table cannot be read.
 """
 
 import argparse
@@ -184,6 +184,13 @@ def main():
                 continue
             endpoints[pin] = {clock: 0.0 for clock in clocks}
 
+    # PLL inputs: nextpnr gives their routes in the SDF but no check, so they
+    # are endpoints without a capturing clock
+    for pin, (instance, port) in enumerate(design.pin_names):
+        if design.cell_type.get(instance) == "EHXPLLL" and design.fanin[pin] \
+                and design.cells.get(instance, {}).get("port_directions", {}).get(port) == "input":
+            endpoints[pin] = {None: 0.0}
+
     # launch groups: every clock net and edge, and the unclocked starts
     groups = {}
     for output, arcs in design.launch.items():
@@ -225,7 +232,7 @@ def main():
             if delay[pin] == -math.inf:
                 continue
             for clock_pin, setup in clocks.items():
-                capture = clock_of[clock_pin][0]
+                capture = clock_of[clock_pin][0] if clock_pin is not None else "none"
                 if capture == launch:
                     continue
                 instance, port = design.pin_names[pin]
@@ -236,7 +243,8 @@ def main():
                     "delay": delay[pin] + setup,
                     "late": delay[pin],
                     "early": shortest[pin],
-                    "skewed": skewed(worst_source, clock_pin, delay[pin] + setup) if worst_source is not None else None,
+                    "skewed": skewed(worst_source, clock_pin, delay[pin] + setup)
+                    if worst_source is not None and clock_pin is not None else None,
                     "registered": all(source in design.launch for source, _, _ in design.fanin[pin]),
                     "source_cells": {design.pin_names[source][0] for source in sources},
                     "worst_source": design.label(worst_source),
@@ -340,7 +348,8 @@ def main():
             else "%.2f" % entry["bound"], verdict, worst[1]["worst_source"], worst[1]["sink"]))
 
     # Unsynchronized reset release. A clear that a row names is exempt, but it
-    # must come straight from a register, because a glitch there acts at once.
+    # must come straight from a register, as must every PLL input, because a
+    # glitch there acts at once.
     checks = []
     for index, crossing in enumerate(crossings):
         if crossing["launch"] == "none":
@@ -351,7 +360,7 @@ def main():
             checks.append("reset from %s reaches %s (%s, Q net %s) without a reset synchronizer"
                           % (crossing["launch"], crossing["cell"], source,
                              design.port_net.get((crossing["cell"], "Q"), "?")))
-        if index in cleared and not crossing["registered"]:
+        if (index in cleared or crossing["capture"] == "none") and not crossing["registered"]:
             checks.append("%s/%s from %s is driven through logic, not straight from a register (worst from %s)"
                           % (crossing["cell"], crossing["port"], crossing["launch"], crossing["worst_source"]))
     failures[:0] = checks

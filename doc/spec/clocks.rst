@@ -539,9 +539,15 @@ registers whose asynchronous clear input comes from clk_lo. Such a row claims
 nothing else, and a path row never claims a clear. A clear is released only
 when the select changes again, while the enable's request is still low, so
 both enable flops then hold the value they are cleared to, and a release next
-to their clock edge cannot change them. A named clear must also come
-straight from a register, with no logic between, because a glitch there would
-cut a running clock at once.
+to their clock edge cannot change them.
+
+A PLL input is an endpoint without a clock ("none" in To). nextpnr routes the
+net to it, and the SDF gives that route, but nextpnr has no timing check at
+the pin, so the row has no bound and the check only finds the path. The
+``pll_m_reset`` row thus fails when the register or its connection to RST is
+missing. A PLL input and a named clear must also come straight from a
+register, with no logic between, because a glitch there resets the PLL or
+cuts a running clock at once.
 
 A Gray-coded value must move by at most one step per source cycle. The
 reorder buffer keeps to this by releasing one descriptor at a time, drops
