@@ -12,7 +12,8 @@ rows are between related clocks and are timed with both clock insertions
 ("with clock skew" in the chapter). The script fails on a row over its
 bound, on a row without a path, on a path between two clocks that no row
 claims, and on a reset from another domain that reaches any register but a
-reset_sync chain.
+reset_sync chain or a clear that a row names (`clear PATH`). A named clear
+and every PLL input driven from a clock must come straight from a register.
 
 We read the delays from the SDF rather than from the routed JSON or the
 timing report. The routed JSON holds each net's wires and pips but no
@@ -148,6 +149,95 @@ to 2.26 ns).
 | 44 | any | any | Reset assertion, soft resets and the partner resets of the dual-clock FIFOs and reorder buffers | reset_sync, asynchronous assertion, release on the destination clock | 477 | 16.81 | 5.46 | none | no bound | pll_e_lock to g_lane[2].u_lane.rst_sample_local |
 ```
 
+## Static placer, seed 3, RTL commit 5472faf with synchronous resets in the flops
+
+This routed design is the static placer's seed 3 on the netlist of RTL commit
+5472faf synthesized with synchronous resets in the flops (the run's log is
+/var/cache/ohio-daq/exp/sresff/st3/nextpnr.log). We ran `make crossings
+SEED_DIR=/var/cache/ohio-daq/exp/sresff/st3` on it. The first run failed 20
+times. None of the failures was a missing synchronizer or a bound exceeded.
+Each came from a table or a script that had not followed the final RTL and
+its routed names, and each was traced to its paths before the table or the
+script was changed:
+
+| Failures | What the check reported | Cause | Change |
+|---|---|---|---|
+| 8 + 4 | Reset from clk_lo into the eight switch enable flops without a reset synchronizer, and the same paths unlisted | The switch clears its old enables asynchronously from clk_lo by design. No row could claim a clear, and the clear row matched the request paths instead. | Instances can be `clear PATH`, which claims only the clear inputs of those registers. The clear row names `clear u_clocks.u_switch.*_enable`. |
+| 2 | Row "SDRAM read data" without a path, and `none to clk_sdram into g_dq[*]` unlisted | read_capture is packed into the DQ pins' I/O cells, which take the pad's name (`g_dq[k].u_dq$IOL`) | The row names `g_dq[*].u_dq$IOL`, so a capture that leaves the I/O cell fails the row |
+| 2 | Row "Master clock divided by 8" without a path, and `master_clk to clk_lo` unlisted | The clock list gave clk_master's source as "Master clock pin", so the alias to the pin's net `master_clk` was never made | The clock list gives `master_clk pin` |
+| 1 | Row "pll_m_reset" without a path | The script had no endpoint at a PLL input. The SDF has the routed arc from the register to RST (2.68 to 3.10 ns). report.json has no entry for that net. | PLL inputs are endpoints with no clock, and one driven from a clock must come straight from a register. The row has no bound. |
+| 2 | `clk_core to clk_sensor` unlisted into u_chip_regs (48 paths, 7.99 ns) and u_chip_regs.u_sync_request (1 path) | The read select (chip and word) and its request toggle had no row. The RTL changes the select only with the toggle and holds it until the acknowledge is back, so it is a held register. | New row, held register with a two-flop toggle, 12.5 ns |
+| 1 | `none to clk_core` unlisted into u_mdio.u_sync_mdio | The pin input row named only the JTAG synchronizers | The row also names `u_mdio.u_sync_mdio` |
+
+The summary line went from
+
+```
+crossing_report: 44 rows, 1633 paths between clocks, 20 failures
+```
+
+to
+
+```
+crossing_report: 45 rows, 1634 paths between clocks, 0 failures
+```
+
+The new row is number 9, so every later row is one higher than in the first
+run. The one new path is pll_m_reset to PLL_M's RST (3.49 ns from the clock
+pin). The rows closest to their bounds are the slot number (10.69 ns, skew
+8.07 ns, against 12.5 ns, up from at most 6.09 ns on the four seeds of
+commit 6908af7) and the new read select (7.99 ns, skew 6.53 ns, against
+12.5 ns).
+
+```
+| No. | From | To | What crosses | Synchronizer | Paths | Worst delay, ns | Bit skew, ns | Bound, ns | Verdict | Worst path |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | none (lane pins) | clk_sample | Lane bits, unknown phase | IDDRX1F in the lane's I/O cell | 32 | 0.05 |  | none | no bound | lane[4]$TRELLIS_IO_IN to lane[4]$tr_io$IOL/PADDI |
+| 2 | clk_sample | clk_sensor | Four samples per cycle | Held register, 2:1 synchronous | 128 | 3.25 | 1.08 | 6.25 | pass | u_concentrator.g_lane[22].u_lane.u_gearbox.held[2] to u_concentrator.g_lane[22].u_lane.u_gearbox.samples_LUT4_B_A[0] |
+| 3 | clk_sensor | clk_sample | Gearbox phase toggle | Two-flop | 32 | 1.13 |  | 6.25 | pass | u_concentrator.g_lane[6].u_lane.u_gearbox.sensor_toggle to u_concentrator.g_lane[6].u_lane.u_gearbox.u_sync_toggle.meta |
+| 4 | clk_sensor | clk_core | Reorder descriptor write index | Gray, 8 bits, two-flop | 128 | 2.57 | 1.55 | 12.50 | pass | u_concentrator.g_chip[12].u_buffer.write_gray[0] to u_concentrator.g_chip[12].u_buffer.u_sync_write.meta[0] |
+| 5 | clk_sensor | clk_core | Reorder data and descriptor memories | Dual-clock EBR, guarded by the write index | 144 memories, no path | | | none | pass | |
+| 6 | clk_core | clk_sensor | Reorder descriptor read index | Gray, 8 bits, two-flop | 128 | 2.11 | 1.27 | 12.50 | pass | u_concentrator.g_chip[15].u_buffer.read_gray[2] to u_concentrator.g_chip[15].u_buffer.u_sync_read.meta[2] |
+| 7 | clk_sensor | clk_core | above_hwm per chip | Two-flop level | 16 | 2.60 |  | 12.50 | pass | u_concentrator.g_chip[6].u_buffer.above_write to u_concentrator.g_chip[6].u_buffer.u_sync_above.meta |
+| 8 | clk_sensor | clk_core | Per-chip status for registers | Held register, toggle request and acknowledge | 29 | 2.53 | 1.44 | 12.50 | pass | u_concentrator.u_chip_regs.answer[19] to u_concentrator.g_jtag[0].u_jtag.vectors.0.0_DOA11_LUT4_B_Z_LUT4_Z_A_LUT4_Z_D_LUT4_Z_D_LUT4_Z_B_LUT4_D_Z_LUT4_D_Z_LUT4_Z_13_D_LUT4_Z_D[0] |
+| 9 | clk_core | clk_sensor | Per-chip register read select (chip and word) and request | Held register, toggle request through a two-flop synchronizer | 49 | 7.99 | 6.53 | 12.50 | pass | u_concentrator.u_chip_regs.pending_chip_TRELLIS_FF_DI_1_Q[0] to u_concentrator.u_chip_regs.chip_term_TRELLIS_FF_Q_8_DI_LUT4_Z_12_D[1] |
+| 10 | clk_core | clk_sensor | HWM_LINES, HWM_DESC | Two-flop per bit, taken when two samples agree | 18 | 1.62 | 0.64 | 12.50 | pass | u_concentrator.hwm_desc_core[6] to u_concentrator.u_sync_hwm.u_sync.meta[6] |
+| 11 | clk_core | clk_sensor | RUN | Two-flop level | 1 | 3.24 |  | 12.50 | pass | led[2]$TRELLIS_IO_OUT to u_concentrator.u_sync_run.meta |
+| 12 | clk_sensor | clk_core | Slot number | Two-flop per bit, taken when two samples agree | 32 | 10.69 | 8.07 | 12.50 | pass | u_concentrator.slot_number[5] to u_concentrator.u_sync_slot.u_sync.meta[5] |
+| 13 | clk_sensor | clk_core | Slot flags record | Held register, toggle | 11 | 1.36 | 0.60 | 12.50 | pass | u_concentrator.u_slot_flags.record[6] to u_concentrator.u_align.head_valid_LUT4_Z_D_CCU2C_S1_A0 |
+| 14 | clk_core | clk_sdram | Spill write FIFO write pointer and flush flag | Gray FIFO | 12 | 1.20 | 0.36 | 7.50 | pass | u_concentrator.u_spill.u_input.rebased_seen_LUT4_B_Z_LUT4_D_1_Z_TRELLIS_FF_DI_Q_LUT4_B_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1_DI_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D[0] to u_concentrator.u_spill.u_write_fifo.u_sync_wr.meta[10] |
+| 15 | clk_sdram | clk_core | Spill write FIFO read pointer and flush flag | Gray FIFO | 12 | 1.41 | 0.65 | 7.50 | pass | u_concentrator.u_spill.u_write_fifo.rd_gray[4] to u_concentrator.u_spill.u_write_fifo.u_sync_rd.meta[4] |
+| 16 | clk_sdram | clk_tx | Spill read FIFO write pointer and flush flag | Gray FIFO | 12 | 1.32 | 0.64 | 7.50 | pass | u_concentrator.u_spill.u_read_fifo.wr_gray[1] to u_concentrator.u_spill.u_read_fifo.u_sync_wr.meta[1] |
+| 17 | clk_tx | clk_sdram | Spill read FIFO read pointer and flush flag | Gray FIFO | 12 | 1.17 | 0.53 | 7.50 | pass | u_concentrator.u_spill.u_read_fifo.rd_gray[3] to u_concentrator.u_spill.u_read_fifo.u_sync_rd.meta[3] |
+| 18 | clk_tx | clk_core | Spill release count for the free space | Gray, one step per cycle | 24 | 1.34 | 0.71 | 8.00 | pass | u_concentrator.u_spill.release_gray[5] to u_concentrator.u_spill.u_input.u_sync_release.meta[5] |
+| 19 | clk_tx | clk_sdram | Spill read position | Held register, steady while the read FIFO flushes | 24 | 1.33 | 0.69 | 7.50 | pass | u_concentrator.u_spill.read_position[11] to u_concentrator.u_spill.u_ctrl.u_sync_position.meta[11] |
+| 20 | clk_sdram | clk_core | Spill committed write pointer after a flush | Held register, qualifying level | 25 | 2.85 | 2.08 | 7.50 | pass | u_concentrator.u_spill.commit_pointer[12] to u_concentrator.u_spill.u_input.u_sync_commit.meta[12] |
+| 21 | none (DQ pins) | clk_sdram | SDRAM read data | Capture registers in the I/O cells (pin plan budget) | 32 | 0.05 |  | none | no bound | sdram_dq_in[0] to g_dq[0].u_dq$IOL/PADDI |
+| 22 | none (RGMII receive pins) | clk_rx | Receive data and control | IDDRX1F in the pin's I/O cell, clocked by rgmii_rxc | 5 | 0.05 |  | none | no bound | rgmii_rx_ctl$TRELLIS_IO_IN to rgmii_rx_ctl$tr_io$IOL/PADDI |
+| 23 | clk_rx | clk_core | Register request FIFO write pointer | Gray FIFO | 10 | 1.54 | 0.77 | 8.00 | pass | u_concentrator.u_net.u_request_fifo.wr_gray[8] to u_concentrator.u_net.u_request_fifo.u_sync_wr.meta[8] |
+| 24 | clk_core | clk_rx | Register request FIFO read pointer | Gray FIFO | 10 | 1.34 | 0.57 | 8.00 | pass | u_concentrator.u_net.u_request_fifo.rd_gray[9] to u_concentrator.u_net.u_request_fifo.u_sync_rd.meta[9] |
+| 25 | clk_core | clk_tx | Register reply FIFO write pointer | Gray FIFO | 10 | 1.58 | 0.60 | 8.00 | pass | u_concentrator.u_net.u_reg_engine.bus_write_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_C_Z_LUT4_C_Z_LUT4_Z_D_LUT4_Z_1_D_CCU2C_COUT_A0_CCU2C_S0_S1_LUT4_Z_1_D_LUT4_Z_D_LUT4_Z_2_D[0] to u_concentrator.u_net.u_reply_fifo.u_sync_wr.meta[5] |
+| 26 | clk_tx | clk_core | Register reply FIFO read pointer | Gray FIFO | 10 | 1.60 | 0.83 | 8.00 | pass | u_concentrator.u_net.u_reply_fifo.rd_gray[0] to u_concentrator.u_net.u_reply_fifo.u_sync_rd.meta[0] |
+| 27 | clk_tx | clk_core | Reply sent, datagram sent | Toggle | 1 | 1.89 |  | 8.00 | pass | u_concentrator.u_datagram_pulse.toggle_src to u_concentrator.u_datagram_pulse.u_sync.meta |
+| 28 | clk_rx | clk_tx | ARP request FIFO write pointer | Gray FIFO | 3 | 1.40 |  | 8.00 | pass | u_concentrator.u_net.u_arp_fifo.wr_gray[0] to u_concentrator.u_net.u_arp_fifo.u_sync_wr.meta[0] |
+| 29 | clk_tx | clk_rx | ARP request FIFO read pointer | Gray FIFO | 3 | 1.25 | 0.29 | 8.00 | pass | u_concentrator.u_net.u_arp_fifo.rd_gray[0] to u_concentrator.u_net.u_arp_fifo.u_sync_rd.meta[0] |
+| 30 | clk_core | clk_tx, clk_rx | Network address registers and handshake acknowledge | Held register, four-phase handshake | 306 | 2.08 | 1.44 | 8.00 | pass | u_concentrator.u_net.u_tx_config.hold[46] to u_concentrator.u_net.u_packetizer.last_word_LUT4_C_Z_TRELLIS_FF_DI_Q_LUT4_C_Z_TRELLIS_FF_DI_CE_TRELLIS_FF_CE_DI_LUT4_Z_D_LUT4_Z_D_LUT4_Z_1_B_CCU2C_B1_A0_LUT4_C_Z_LUT4_Z_D_CCU2C_A0_S1_CCU2C_S1_B1_LUT4_D_1_Z_LUT4_Z_C_LUT4_Z_1_A_LUT4_B_Z_LUT4_Z_C_LUT4_Z_B_LUT4_B_Z_LUT4_Z_23_C_LUT4_Z_B[0] |
+| 31 | clk_tx, clk_rx | clk_core | Network address handshake request | Two-flop | 2 | 1.16 |  | 8.00 | pass | u_concentrator.u_net.u_rx_config.acknowledge_seen_LUT4_D_Z_LUT4_C_Z_TRELLIS_FF_CE_Q[0] to u_concentrator.u_net.u_rx_config.u_sync_request.meta |
+| 32 | clk_rx | clk_core | Receive counter events | Toggle | 5 | 1.58 |  | 8.00 | pass | u_concentrator.u_net.g_count[4].u_count.toggle_src to u_concentrator.u_net.g_count[4].u_count.u_sync.meta |
+| 33 | clk_sensor, clk_sdram, clk_tx, clk_rx | clk_core | Domain reset levels for the status register | Two-flop level | 4 | 3.00 |  | 7.50 | pass | u_concentrator.rst_rx to u_concentrator.u_sync_resets.meta[3] |
+| 34 | clk_master | clk_lo | Master clock divided by 8 | Two-flop | 1 | 1.85 |  | 12.50 | pass | u_concentrator.u_monitor.master_toggle to u_concentrator.u_monitor.u_sync.meta[3] |
+| 35 | clk_sensor | clk_lo | Slot start event, timer running | Toggle, two-flop level | 2 | 2.03 |  | 12.50 | pass | u_concentrator.slot_toggle_register_TRELLIS_FF_Q_CE_LUT4_Z_D_LUT4_Z_2_D[0] to u_concentrator.u_monitor.u_sync.meta[0] |
+| 36 | clk_lo | clk_sensor | local_clock level, clock switch event | Two-flop, toggle | 2 | 4.90 |  | 12.50 | pass | sensor_clock_local to u_concentrator.u_sync_switch.meta[1] |
+| 37 | clk_lo | clk_core | Monitor status bits | Two-flop | 2 | 4.85 |  | 12.50 | pass | sensor_clock_local to u_concentrator.u_net.u_global_regs.u_sync_status.meta[4] |
+| 38 | clk_lo | clk_core | Clock switch count event | Toggle | 1 | 3.70 |  | 12.50 | pass | u_concentrator.switch_toggle to u_concentrator.u_sync_switch_core.meta |
+| 39 | clk_lo | clk_master_sensor, clk_core, clk_master_sample, clk_local_sample | Sensor clock switch enable requests | Two-flop on the falling edge of each switch input | 4 | 1.59 |  | 6.25 | pass | u_clocks.u_switch.local_sensor_request to u_clocks.u_switch.local_sensor_enable[0] |
+| 40 | clk_lo | clk_master_sensor, clk_core, clk_master_sample, clk_local_sample | Sensor clock switch enable clears | Asynchronous clear, only of an enable already off or of a stopped clock | 8 | 2.03 | 0.20 | none | no bound | u_clocks.u_switch.local_clear to u_clocks.u_switch.local_sensor_enable[0] |
+| 41 | clk_lo | none (PLL_M) | pll_m_reset | PLL RST input | 1 | 3.49 |  | none | no bound | pll_m_reset to u_clocks.u_pll_master/RST |
+| 42 | none (PLL LOCK outputs) | clk_lo, clk_core | pll_l_lock, pll_e_lock, pll_m_lock | Two-flop | 4 | 6.38 |  | none | no bound | pll_m_lock to u_concentrator.u_net.u_global_regs.u_sync_status.meta[2] |
+| 43 | none (jtag_tdo, phy_mdio pins) | clk_core | Chain and MDIO inputs | Two-flop | 5 | 1.21 |  | none | no bound | jtag_tdo[1]$TRELLIS_IO_IN to u_concentrator.g_jtag[1].u_jtag.u_sync_tdo.meta |
+| 44 | none (reset_btn_n pin) | clk_lo | Reset button | Two-flop | 1 | 1.30 |  | none | no bound | reset_btn_n$TRELLIS_IO_IN to u_concentrator.u_resets.u_sync_button.meta |
+| 45 | any | any | Reset assertion, soft resets and the partner resets of the dual-clock FIFOs and reorder buffers | reset_sync, asynchronous assertion, release on the destination clock | 477 | 14.85 | 4.89 | none | no bound | pll_e_lock to u_concentrator.g_lane[15].u_lane.rst_sample_local |
+```
+
 ## Seen to fail
 
 With a copy of the chapter in which row 4 has a 1 ns bound and row 10 names
@@ -174,7 +264,30 @@ PASS crossing case: the reset released without a synchronizer is named
 A table row with a missing cell stops the script with exit status 2
 (`crossing row 9 has 5 cells`).
 
+On the run of commit 5472faf, with copies of its SDF or of the chapter, the
+changed parts fail as follows:
+
+| Copy | Result |
+|---|---|
+| SDF without the arc from pll_m_reset to PLL_M's RST | `FAIL: row 41 (clk_lo to none (PLL_M), pll_m_reset): no matching path` |
+| SDF with RST driven from the register's next-state LUT | `FAIL: u_clocks.u_pll_master/RST from clk_lo is driven through logic, not straight from a register` |
+| SDF with one master sample enable's clear driven from a LUT | `FAIL: u_clocks.u_switch.master_sample_enable_TRELLIS_FF_Q/LSR from clk_lo is driven through logic, not straight from a register` |
+| Chapter with the clear row back on `u_clocks.u_switch` | The 8 resets without a reset synchronizer and the 4 unlisted groups, as in the first run |
+| Chapter with `clear u_clocks.u_switch.local_*_enable` | The 4 master enable resets and their 2 unlisted groups |
+
+`make crossing-case` still fails the script as it should, with the same three
+failures as before the change (the unsynchronized reset, the case's reset_sync
+row without a path, and the unlisted reset crossing), and prints `PASS
+crossing case`.
+
 ## Not checked
+
+The PLL RST row and the switch clears have no bound. The check finds their
+paths and their drivers, but that a clear is released only while its enable's
+request is low is argued from the RTL in the clocks chapter, not checked
+here. For the run of commit 5472faf, `make hold` was not run again (the hold
+report printed with the first crossing run passes) and `make io-report` was
+not run.
 
 The delays are nextpnr's, with zero delay on every global clock route after
 its DCCA, so the skew of a bus includes no global clock skew. The pin rows
