@@ -18,7 +18,7 @@ Clock               Frequency   Period     Source                      Used by
 clk_lo              25 MHz      40 ns      Oscillator pin              PLL_L, PLL_E, clock monitor,
                                                                        switch sequencer, power-up
                                                                        reset
-clk_master          80 MHz      12.5 ns    Master clock pin            PLL_M, monitor divider
+clk_master          80 MHz      12.5 ns    master_clk pin              PLL_M, monitor divider
 clk_core            80 MHz      12.5 ns    PLL_L CLKOP                 Alignment, merge, spill write
                                                                        side, registers, counters,
                                                                        JTAG and MDIO masters
@@ -206,9 +206,14 @@ crossings``, tools/crossing_report.py). The check reads this table: From and
 To name the launching and capturing clocks ("none" for a start without a
 clock, such as a pin or a PLL lock output, and "any" for every clock), and
 Instances names the synchronizer or the registers on either end of the
-crossing, as instance paths under the concentrator with ``*`` for an index,
-or every instance of a module. A clock that the clock list gives by its
-source pin (clk_master, clk_rx) is found by the pin's name.
+crossing, as instance paths with ``*`` for an index, or every instance of a
+module. A path can start at any level of the routed hierarchy, so
+``u_sync_run`` finds ``u_concentrator.u_sync_run``, and ``u_clocks.u_switch``
+finds the switch in concentrator_top. A register that nextpnr packs into a
+pin's I/O cell is named after the pin's buffer with ``$IOL`` added
+(``g_dq[0].u_dq$IOL`` holds the read capture register of DQ 0). A clock that
+the clock list gives by its source pin (clk_master, clk_rx) is found by the
+pin's name.
 
 The bound of a row is the largest allowed delay from a source register's
 clock pin to the destination register, its setup time included. A bound
@@ -282,6 +287,12 @@ steps at once.
      - 12.5 ns
    * - clk_core
      - clk_sensor
+     - Per-chip register read select (chip and word) and request
+     - Held register, toggle request through a two-flop synchronizer
+     - u_chip_regs
+     - 12.5 ns
+   * - clk_core
+     - clk_sensor
      - HWM_LINES, HWM_DESC
      - Two-flop per bit, taken when two samples agree
      - u_sync_hwm
@@ -350,7 +361,7 @@ steps at once.
      - clk_sdram
      - SDRAM read data
      - Capture registers in the I/O cells (pin plan budget)
-     - u_spill.u_ctrl.read_capture
+     - g_dq[*].u_dq$IOL
      - none
    * - none (RGMII receive pins)
      - clk_rx
@@ -465,7 +476,7 @@ steps at once.
      - Sensor clock switch enable clears
      - Asynchronous clear, only of an enable already off or of a stopped
        clock
-     - u_clocks.u_switch
+     - clear u_clocks.u_switch.*_enable
      - none
    * - clk_lo
      - none (PLL_M)
@@ -483,7 +494,7 @@ steps at once.
      - clk_core
      - Chain and MDIO inputs
      - Two-flop
-     - g_jtag[*].u_jtag.u_sync_tdo
+     - g_jtag[*].u_jtag.u_sync_tdo, u_mdio.u_sync_mdio
      - none
    * - none (reset_btn_n pin)
      - clk_lo
@@ -504,8 +515,16 @@ between its clocks, and its data are written at least one source cycle before
 the index that makes them readable crosses. Every other bound here is the
 shorter period of the pair, and a held register is loaded at least two
 destination cycles after its data last changed, so the same bound covers it
-with room to spare. A row whose instance is "none" is specified but not built
-(the per-chip registers), so the check fails on it until it is.
+with room to spare. A row whose instance is "none" is specified but not
+built, so the check fails on it until it is.
+
+The per-chip read select (chip and word) is a held register that its
+destination samples on every clk_sensor edge, not once per handshake. It
+changes only together with the request toggle and then stays until the
+acknowledge has come back. The answer is taken five clk_sensor cycles after
+the toggle is seen, three register stages behind the select, so it uses a
+sample of the select taken two cycles after the toggle was seen and never one
+caught during the change.
 
 The check also fails on a path between two clocks that no row names, and on a
 reset from another domain that reaches any register other than a reset_sync
@@ -513,6 +532,22 @@ chain, because such a reset would be released without a synchronizer. The
 partner resets of async_fifo and of the reorder buffers go through a
 reset_sync in each domain (the OR of both sides' resets), so they pass this
 rule.
+
+The enable clears of the sensor clock switch are the one exception, and their
+row claims them as ``clear u_clocks.u_switch.*_enable``, which names the
+registers whose asynchronous clear input comes from clk_lo. Such a row claims
+nothing else, and a path row never claims a clear. A clear is released only
+when the select changes again, while the enable's request is still low, so
+both enable flops then hold the value they are cleared to, and a release next
+to their clock edge cannot change them.
+
+A PLL input is an endpoint without a clock ("none" in To). nextpnr routes the
+net to it, and the SDF gives that route, but nextpnr has no timing check at
+the pin, so the row has no bound and the check only finds the path. The
+``pll_m_reset`` row thus fails when the register or its connection to RST is
+missing. A PLL input and a named clear must also come straight from a
+register, with no logic between, because a glitch there resets the PLL or
+cuts a running clock at once.
 
 A Gray-coded value must move by at most one step per source cycle. The
 reorder buffer keeps to this by releasing one descriptor at a time, drops
