@@ -284,8 +284,8 @@ next classification. A read is answered 3 clk_core cycles after the request.
 
 A read of a clk_sensor register (offsets 6 to 8) is a request and acknowledge
 handshake. clk_core holds the chip and offset and toggles a request bit,
-clk_sensor picks the word through three register stages (each chip's word
-next to the chip, an OR of four chips, the answer) and toggles an acknowledge
+clk_sensor picks the word through four register stages (the decoded select,
+each chip's word next to the chip, an OR of four chips, the answer) and toggles an acknowledge
 bit, and clk_core takes the word once the acknowledge has crossed, about 14
 clk_core cycles after the request. The read answers status 2 with
 data 0 when RESET_STATUS shows clk_sensor in reset at the request or at the

@@ -1,8 +1,12 @@
 # Gate-level smoke test: basic case on the synthesized netlist
 
 `make gate-level` was run again on the RTL of commit 5472faf, the release
-RTL: the basic case passed (168 checks, 0 failed, 1,546,356 evaluations, as
-in the runs below). The rest of this record is the first run.
+RTL, with flow/gate.ys of commit 92a6d5b, which maps synchronous set and reset
+to the flops' LSR as the release synthesis now does (34,721 LUT4 instead of
+40,228, 45,307 TRELLIS_FF, 3,816 CCU2C, 669 TRELLIS_DPR16X4, 167 DP16KD). The
+basic case passed: 168 checks, 0 failed, 1,546,356 evaluations in 31.8 s, as
+in the runs below. The same case had passed on the earlier mapping of that
+RTL. The rest of this record is the first run.
 
 `make gate-level` in a clean clone of commit 7570023 (Yosys 0.69, Verilator
 5.046), on a machine shared with other jobs. The register_map fix that
