@@ -317,7 +317,7 @@ budgeted with assumed figures in the pin plan.
        routed SDF (delay, and bit skew for a multi-bit crossing) and fails on
        a row over its bound, a row without a path, a path between two clocks
        that no row names, and a reset from another domain that reaches any
-       register but a reset_sync.
+       register but a reset_sync or a clear that a row names.
      - tests/cases/crossing (``make crossing-case``), ``make crossings`` on
        every seed (runs/crossings.md)
    * - 23

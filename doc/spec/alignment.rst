@@ -409,8 +409,8 @@ EBR row, with the controller in the centre; the return trees and request
 registers were left free. With the boxes both clocks closed above 140 MHz on
 three seeds; left free, the read path failed at 107 MHz. The byte slices take
 the select out of that path and have not been timed out of context. The
-whole-device runs use no boxes, because the heap placer does not legalize
-with region constraints on this design (place and route record).
+whole-device runs use no boxes. The static placer places each buffer around
+its block RAM sites, which are fixed (floorplan chapter).
 
 Resources
 ---------

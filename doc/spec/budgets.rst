@@ -4,85 +4,83 @@ Floorplan and budgets
 Floorplan
 ---------
 
-The floorplan follows the pins, and nothing but the pins holds it. Chips 0 to
-7 come in on bank 6 (left, lower) and chips 8 to 15 on bank 2 (right,
-upper), so each half of the die holds eight chips' lane receivers, decoders
-and reorder buffers, and the alignment controller sits between the halves.
-The figures below are from seed 3 of the last round of place and route (RTL
-of commit 6908af7, runs/pnr-second.md), the bitstream that round released.
-Each box holds the middle 80 % of a unit's LUTs (10th to 90th percentile of
-x and of y, in tiles, x 0 at the left and y 0 at the top; the die is 126 by
-95).
+The pins fix the ends of every path. Chips 0 to 7 come in on bank 6 (left
+edge, rows 47 to 92) and chips 8 to 15 on bank 2 (right edge, rows 11 to
+44), the SDRAM on the top edge, and the RGMII, MDIO and JTAG pins in bank 7
+at the upper left. The whole-device runs use nextpnr's static placer, which
+spreads the cells over the whole die. Its one constraint is the site of every
+block RAM, because on its own it leaves about a quarter of this design's 167
+block RAMs overlapping. flow/ebr_floorplan.py binds each DP16KD to its site
+in constraints/ebr_sites.txt before placement, and the placer arranges the
+logic around them. The sites came from an earlier heap placement of this
+design (place and route record). They put the reorder buffers' RAMs in all
+four EBR rows (y 22, 46, 70 and 82), two to four buffers to a row, and the
+network, JTAG, counter and spill RAMs in row 22 near the top.
+
+The figures below are from the committed seed 3 of the release run
+(runs/pnr-release.md). Each box holds the middle 80 % of a unit's LUTs (10th
+to 90th percentile of x and of y, in tiles, x 0 at the left and y 0 at the
+top; the die is 126 by 95).
 
 ==============================  =========  =======  ===============================
 Unit                            x          y        Why it sits there
 ==============================  =========  =======  ===============================
-Lane receivers 0 to 15          5-29       62-80    Pins on the left edge, y 47-92
-Lane receivers 16 to 31         109-122    5-79     Pins on the right edge, y 11-44
-Frame decoders 0 to 7           13-56      44-76    Between their lanes and buffers
-Frame decoders 8 to 15          93-117     12-74    Same, on the right
-Reorder buffers 0 to 7          41-72      18-59    Block RAM rows 22, 46, 70, 82,
-Reorder buffers 8 to 15         80-100     11-69    beside the controller
-Alignment controller and merge  57-97      8-64     Reads all sixteen buffers
-Spill buffer and SDRAM          15-81      2-11     SDRAM pins on the top edge
-controller
-Network (MAC, packetizer,       6-32       5-32     RGMII pins in bank 7, upper
+Lane receivers 0 to 15          5-81       32-85    Pins on the left edge, y 47-92
+Lane receivers 16 to 31         105-123    12-77    Pins on the right edge, y 11-44
+Frame decoders 0 to 7           23-78      14-88    Between their lanes and buffers
+Frame decoders 8 to 15          79-112     19-90    Same, on the right
+Reorder buffers 0 to 7          34-73      25-81    Around their EBR sites
+Reorder buffers 8 to 15         71-104     26-80    Around their EBR sites
+Alignment controller and merge  48-82      26-60    Reads all sixteen buffers
+Spill buffer and SDRAM          63-81      3-19     SDRAM pins on the top edge,
+controller                                          RAMs in row 22
+Network (MAC, packetizer,       7-50       9-40     RGMII pins in bank 7, upper
 register engine)                                    left
-JTAG masters                    4-21       25-41    JTAG pins in bank 7
-Counters and clock monitor      31-62      12-23    Beside the register engine
-Frame timer                     34-68      28-64    Between the decoders it feeds
+JTAG masters                    4-27       25-71    JTAG pins in bank 7
+Counters                        31-58      6-25     Beside the register engine
+Per-chip registers              28-95      28-63    Words picked next to each chip
 ==============================  =========  =======  ===============================
 
-The placement picture of that run (runs/placement-second.png) shows the
-units in colour. Two things differ from what the pins alone would suggest.
-The right lanes spread down the right edge to y 81, although their pins end
-at y 44, and their decoders and buffers take the upper right. No cell at all is
-placed in rows 85 to 93, in any of the four seeds of that round, although
-those rows hold about 1,100 slice tiles (8,900 LUTs). We have not found why
-the heap placer leaves them empty.
+The halves overlap more than the pins alone suggest. A decoder sits between
+its lanes and its buffer's RAMs, and since the RAM sites mix chips of both
+halves in every row, the left decoders reach x 78 and the right ones run from
+y 19 to 90. LUTs fill 13 to 78 % of each row's slots, 58 % over the 85 rows
+that hold logic, and rows 85 to 93, which the heap placer left empty, hold
+4,036 LUTs. The placement picture of the release seed is
+runs/placement-release.png.
 
-No placement constraint is used in the whole-device runs, for two reasons
-found in the place and route records. The heap placer did not legalize with
-the regions tried (a region split a carry chain and placement stopped), and
-the static placer does not legalize this design's block RAMs (23.7 % of them
-stay overlapping). With the pins alone the heap placer gives the arrangement
-above, and seed 1 of the same round, measured the same way, puts every box
-within a few tiles of these.
+What a later change must keep:
 
-The merge is the hardest closure point. Its read requests leave the centre
-through registered paths, and the data come back through a pipelined 8:1
-tree in each half, a 2:1 stage in the centre and a small skid FIFO, so no
-path has to cross half the die in one cycle. Each unit is first timed alone
-(out of context) at a third above its clock, that is 106.7 MHz for the 80 MHz
-units, 213.3 MHz for clk_sample, 177.8 MHz for clk_sdram and 166.7 MHz for
-clk_tx and clk_rx.
+* Every block RAM needs a site. flow/ebr_floorplan.py stops when a DP16KD of
+  the netlist has none or when the list names one that the netlist lacks, and
+  tools/ebr_sites.py writes a new list from any routed netlist. A plan of our
+  own, each unit's RAMs on neighbouring sites of one EBR row next to its pins,
+  routed with about a tenth less wire but met every clock on only two of four seeds
+  (place and route record), so the heap sites were kept.
+* The I/O registers must stay in their I/O cells, which ``make io-report``
+  checks on the routed run.
+* The thinnest clocks of the release seed are clk_tx (+3.6 %, the clk_tx
+  domain reset crossing 55 tiles from its synchronizer at the left edge to a
+  packetizer flop), clk_sdram (+5.4 %, the controller's write slot into the
+  write FIFO's EBR address) and clk_core (+6.0 %, the counters' push index
+  logic).
 
 Room for the field upgrade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The upgrade adds at most 4,940 LUTs, about 310 per decoder, which brings the
-device from 62.4 % to 68.3 % of its LUTs. It must close again on the same
-pins and clocks with no placement constraint, unless one is made to work
-first. What the release run shows about where that logic can go:
+The upgrade adds at most 4,940 LUTs, about 310 per decoder, and 24 block
+RAMs. It must close again on the same pins and clocks. What the release run
+shows about where that logic can go:
 
-* The used rows (up to y 84) hold LUTs in 69.8 % of their slots. Within the
-  boxes above the fill is 75 % for decoders 0 to 7, 68 % for decoders 8 to
-  15, 83 and 76 % for the left and right lanes, and 59 % in the centre (x 56
-  to 112, y 20 to 50) between the buffers and the controller. Rows 85 to 93
-  are empty and lie directly below the left lanes, decoders 0 to 3 and
-  decoders 12 and 13.
-* The decoders are already the stretched units. Their middle 90 % spans 24
-  to 55 tiles (half perimeter), and the worst clk_sensor path of the run is
-  inside decoder 14, 11.53 ns against 12.5 ns (+8.4 %). The added logic must
-  sit in the pipeline stage kept free between decode and the buffer write,
-  so that no present decoder path gets longer.
-* The other thin clocks are outside the decoders, but a larger design moves
-  them too: clk_sdram in the controller's issue logic along the top edge
-  (+1.7 % and +2.3 % on seeds 4 and 1), clk_core on the register bus across
-  the network area (+5.5 % on seed 2) and clk_tx from the reply FIFO's
-  pointer into its EBR (+9.3 % on seed 3).
-* The I/O registers must stay in their I/O cells, which ``make io-report``
-  checks on the routed run.
+* The static placer uses the whole die at 58 % of the LUT slots, so there is
+  no empty region to reserve, and the added logic spreads with the rest. The
+  device goes from 58 % to about 64 % of its LUTs after packing.
+* The 24 new block RAMs need sites. 41 of the 208 are free, and the list must
+  give the new RAMs sites next to the decoders that use them.
+* The decoders are stretched. The worst clk_sensor path of the release seed
+  is inside decoder 12, 11.25 ns against 12.5 ns (+11.1 %). The added logic
+  must sit in the pipeline stage kept free between decode and the buffer
+  write, so that no present decoder path gets longer.
 
 Reorder buffer depth
 --------------------
@@ -206,7 +204,7 @@ Three things are kept free for it:
 * One pipeline stage in every decoder between decode and the buffer write,
   which the mask lookup and histogram update will use without changing the
   decoder's latency.
-* The floorplan margin around each half's decoders.
+* 41 free block RAM sites, of which the upgrade needs 24.
 
 The shipped register map stays exactly as in 1.0, and the same pins, clocks
 and floorplan are used.

@@ -98,7 +98,7 @@ three VCO periods, 3.75 ns (180 degrees); the hold check uses that phase. At
 that phase the bound would be 3.75 ns, and every seed still meets it (1.46
 to 2.26 ns).
 
-## Release seed 3, full report
+## Seed 3 of commit 6908af7, full report
 
 ```
 | No. | From | To | What crosses | Synchronizer | Paths | Worst delay, ns | Bit skew, ns | Bound, ns | Verdict | Worst path |
@@ -150,6 +150,12 @@ to 2.26 ns).
 ```
 
 ## Static placer, seed 3, RTL commit 5472faf with synchronous resets in the flops
+
+The release run (`make release-pnr` at commit 92a6d5b, runs/pnr-release.md)
+placed and routed the committed seed 3 exactly as this run did (same
+netlist, flags and block RAM sites; its SDF and bitstream configuration are
+byte for byte this run's), and its crossing report is the one below: 45 rows, 1,634
+paths, 0 failures.
 
 This routed design is the static placer's seed 3 on the netlist of RTL commit
 5472faf synthesized with synchronous resets in the flops (the run's log is

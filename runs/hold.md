@@ -95,6 +95,41 @@ slack is listed:
 In seed 2 the toggle's change is therefore taken one clk_sample edge early on
 some lanes, so the gearbox sees the middle edges one clk_sample cycle off.
 
+## The four seeds of the release run
+
+`make release-pnr` at commit 92a6d5b runs `make hold` on the committed seed
+3. We ran `make hold SEED_DIR=build/release/seedN` on seeds 1, 2 and 4 as
+well. Every checked path meets hold on every seed. Worst slack per clock, ns:
+
+| Capture | Launch | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | clk_core | +0.317 | +0.317 | +0.314 | +0.314 |
+| clk_lo | clk_lo | +0.394 | +0.394 | +0.396 | +0.394 |
+| clk_sample | clk_sample | +0.394 | +0.394 | +0.394 | +0.394 |
+| clk_sdram | clk_sdram | +0.394 | +0.394 | +0.394 | +0.394 |
+| clk_sensor | clk_sample | +6.616 | +6.526 | +7.597 | +6.233 |
+| clk_sensor | clk_sensor | +0.394 | +0.394 | +0.394 | +0.394 |
+| clk_tx | clk_tx | +0.394 | +0.394 | +0.394 | +0.394 |
+| master_clk | master_clk | +0.396 | +0.394 | +0.396 | +0.488 |
+| rgmii_rxc | rgmii_rxc | +0.394 | +0.394 | +0.394 | +0.394 |
+| clk_local_sample | clk_local_sample | +0.599 | +2.048 | +0.398 | +0.437 |
+| clk_master_sample | clk_master_sample | +1.700 | +1.532 | +0.398 | +0.396 |
+| clk_master_sensor | clk_master_sensor | +0.396 | +0.922 | +0.398 | +0.396 |
+
+The worst clk_core path is now a LUT RAM write address in the per-chip
+registers (`record_chip` to `record_mem`, +0.314 ns on seed 3). The
+clk_sdram_read rows are gone, because the read data are captured in the DQ
+I/O cells on clk_sdram. The unchecked synchronizer input from clk_sensor into
+clk_sample has +0.172, -0.445, -0.861 and +0.451 ns on seeds 1 to 4, so on
+seeds 2 and 3 some lanes take the gearbox toggle one clk_sample edge early.
+Those lanes then write the held register on the clk_sample edge that
+coincides with a clk_sensor edge, not the middle one. The toggle is taken at
+that edge only when the clk_sample edge comes later than the clk_sensor edge
+by more than the toggle's clock-to-output and route less the hold time, so
+the held register still changes after the clk_sensor edge that samples it.
+We worked this out from the gearbox's logic; `make hold` times the held
+register at the middle edge only and did not check this case.
+
 ## Not checked
 
 On-chip variation (no derate between launch and capture), the skew of the

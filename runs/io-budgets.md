@@ -9,12 +9,34 @@ register's clock, its clock-to-output included) stays within 4.0 ns.
 run's `routed.json` (`--write`) and `report.json` (`--report
 --detailed-timing-report`) and checks both.
 
-**Run of record.** Until the release seed is routed on the final RTL, the
-chapter's routed figures are those of seed 3 of the `make pnr-seeds` round
-on the RTL of commit 6908af7 (n7 in runs/pnr-second.md, the bitstream that
-round released). That RTL predates the SDRAM read capture in the I/O cells,
-the forwarded SDRAM clock on clk_sdram_out and the MDIO master, so the check
-fails on it, as it should.
+**Run of record.** The chapter's routed figures are those of the committed
+seed 3 of the release run (`make release-pnr` at commit 92a6d5b, RTL of
+commit 5472faf, runs/pnr-release.md), below. The earlier runs follow it.
+
+## Release run, committed seed 3
+
+`make release-pnr` ran `make io-report SEED_DIR=build/release/seed3`:
+
+| Group | Path | Pins | Min ns | Max ns | Spread ns |
+|---|---|---|---|---|---|
+| SDRAM command, address, masks; DQ out, enable and in; clock on clk_sdram_out | I/O cell | 57 | | | |
+| RGMII TXD, TX_CTL, TXC on clk_tx90, RXD, RX_CTL | I/O cell | 11 | | | |
+| Lanes 0 to 31, sensor clock and start | I/O cell | 36 | | | |
+| JTAG TCK | register clock to pin | 4 | 1.05 | 2.88 | 1.83 |
+| JTAG TMS, TDI | register clock to pin | 8 | 1.11 | 2.96 | 1.85 |
+| JTAG TDO | pin to register | 4 | 0.70 | 1.21 | 0.51 |
+| MDC | register clock to pin | 1 | 2.28 | 2.35 | 0.07 |
+| MDIO out | register clock to pin | 1 | 1.99 | 2.05 | 0.07 |
+| MDIO enable, through the packer's inverter | register clock to pin | 1 | 2.50 | 2.60 | 0.09 |
+| MDIO in | pin to register | 1 | 0.85 | 0.85 | 0 |
+
+```
+io_report: every listed pin found, every figure within its allowance
+```
+
+Every figure is within the 4.0 ns allowance. The static placer puts the
+JTAG and MDIO registers farther from their pins than the exploratory heap
+run below did (TCK up to 2.88 ns against 2.09).
 
 ## Which nextpnr output gives the per-pin delays
 

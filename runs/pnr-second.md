@@ -339,11 +339,10 @@ TRELLIS_FF 42,959 (51.4%), DP16KD 167 of 208 (80.3%), TRELLIS_RAMW 626,
 TRELLIS_IO 131, IOLOGIC 47 and SIOLOGIC 57, EHXPLLL 3 of 4, DCCA 10.
 ecppack wrote each seed's bitstream (1.55 MB compressed).
 
-![Placement, n7, seed 3](placement-second.png)
+The placement picture of this run is no longer kept; runs/ keeps the
+picture of the release run (runs/placement-release.png).
 
-Colours: lane receivers orange, frame decoders light blue, reorder buffers
-green, alignment and merge dark orange, spill buffer blue, network pink,
-sensor control and counters yellow. The lanes sit at the side banks, the
+In that picture the lanes sat at the side banks, the
 decoders inward of them, buffers and the controller in the centre, the
 spill buffer under the top banks and the network at the upper left.
 
