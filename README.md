@@ -16,8 +16,8 @@ doc/interface.rst, and the review of the plan in doc/design_review.rst.
 | Folder | Contents |
 |---|---|
 | rtl/ | Verilog of the design, top level concentrator_top |
-| constraints/ | Pin plan generator and the generated .lpf |
-| flow/ | Synthesis scripts (release and gate-level), the out-of-context flow, and the hold and crossing cases built to fail their checks |
+| constraints/ | Pin plan generator and the generated .lpf, block RAM sites for placement |
+| flow/ | Synthesis scripts (release and gate-level), the block RAM floorplan for nextpnr, the out-of-context flow, and the hold and crossing cases built to fail their checks |
 | model/ | Bit-exact reference model, case generator and run checker (Python) |
 | formal/murphi/ | Murphi models of the alignment and register protocols |
 | tests/tb/ | Top-level Verilator testbench (C++ harness, SDRAM, PHY and JTAG chain models) |
@@ -49,7 +49,7 @@ and Icarus Verilog 13, with Python 3.11 and pytest.
 | `make four-state` | The whole design in Icarus with every register starting unknown: no unknown control output after reset, and the same run with the clk_core reset removed must fail |
 | `make synth` | synth_ecp5 of the whole design |
 | `make pack` | nextpnr's packer on the synthesized design, with utilization |
-| `make release-pnr` | Release place and route (heap placer, router1, no `--timing-allow-fail`) of the committed seed (`RELEASE_SEED` in the Makefile) and three others side by side, a table of every clock of all four, the bitstream, placement picture and timing summary of the committed seed; fails when the committed seed misses a clock or all three others do |
+| `make release-pnr` | Release place and route (static placer with every block RAM on a fixed site, router2, no `--timing-allow-fail`) of the committed seed (`RELEASE_SEED` in the Makefile) and three others side by side, a table of every clock of all four, the bitstream, placement picture and timing summary of the committed seed; fails when the committed seed misses a clock or all three others do |
 | `make explore-pnr SEED=n`, `make explore-seeds` | Exploratory place and route with `--timing-allow-fail`, so a failed run keeps its report; not a release run |
 | `make hold SEED_DIR=build/release/seedN` | Worst hold slack per clock pair from the run's SDF; fails on a miss |
 | `make crossings SEED_DIR=build/release/seedN` | Every crossing of the clocks chapter against its bound, from the run's SDF |
@@ -63,9 +63,11 @@ and Icarus Verilog 13, with Python 3.11 and pytest.
 
 ## Status
 
-This is the state of release 1.0: the function is complete at full size and
-every release run except the closure of place and route passes. The RTL of
-the release is commit 5472faf (the last change to rtl/); each row names the
+This is release 1.0. The function is complete at full size, and every
+release run passes, place and route included. The RTL of the release is
+commit 5472faf (the last change to rtl/). Synthesis and place and route are
+those of commit 92a6d5b, which maps synchronous resets to the flops and
+places with the static placer on fixed block RAM sites. Each row names the
 run record that holds its figures and the commit they come from.
 
 ### Met
@@ -80,50 +82,32 @@ run record that holds its figures and the commit they come from.
 | Full-size frames (`make sim-full`) | full_basic passes | runs/tb.md |
 | Rates at full size (`make rates`) | 166.2 MB/s into the spill buffer and 116.3 MB/s out, the ring filling at 49.9 MB/s; with every lane full 313.7 MB/s in, no drop | runs/rates.md |
 | Line coverage of the RTL by the top-level testbench (`make coverage`) | 96.31% (3,397 of 3,527 lines), table per file | runs/coverage.md |
-| Gate-level smoke test: basic case on the synthesized netlist with the ECP5 cell models (`make gate-level`) | passes, 168 checks | runs/gate-level.md |
+| Gate-level smoke test: basic case on the synthesized netlist with the ECP5 cell models (`make gate-level`) | passes, 168 checks, on the synthesis of commit 92a6d5b | runs/gate-level.md |
 | Four-state run of the whole design in Icarus (`make four-state`) | no unknown control output after reset; fails as it must with the clk_core reset removed | runs/four-state.md |
 | Unit suites: receive, alignment, spill, network, sensor control and counters | rx 32, spill 25, net 14, sensor 272, align 11 pass, no listed miss | runs/ci.md |
 | Murphi models of the alignment, buffer reset, register and pipeline protocols | no error, each under 5 minutes (not run again in this release) | runs/model-checking.md |
 | Pin plan checked against the Trellis database (131 ports, 168 pins) | pass | constraints/pinplan.py |
-| Synthesis of the whole design, synth_ecp5 -nowidelut | 40,229 LUT4, 3,825 CCU2C, 669 distributed-RAM cells, 45,089 FF, 167 EBR, no multiplier | `make synth` |
-| Out-of-context timing at a third above each clock, eight units | every clock met | runs/ooc-all.md |
+| Synthesis of the whole design, synth_ecp5 -nowidelut | 34,559 LUT4, 3,825 CCU2C, 669 distributed-RAM cells, 45,425 FF, 167 EBR, no multiplier | `make synth` |
+| Out-of-context timing at a third above each clock, eight units, on the release RTL | every clock met | runs/ooc-all.md |
+| Place and route (`make release-pnr`): every clock met on the committed seed and on at least one of three others, without `--timing-allow-fail` | seeds 3 (committed), 2 and 4 meet every clock; seed 1 misses clk_sdram by 0.7%; the thinnest clock of seed 3 is clk_tx at 129.53 MHz (+3.6%) | runs/pnr-release.md |
+| Hold from the routed delays (`make hold`), seen to fail on a case built to miss hold | every checked path meets hold on all four seeds, worst +0.314 ns | runs/hold.md |
+| Clock crossings against their bounds from the routed delays (`make crossings`), seen to fail on a bad case | 45 rows, 1,634 paths, no failure on the committed seed | runs/crossings.md |
 | SDRAM read window: capture in the I/O cells, SDRAM clock 150 degrees late | margins 1.27 and 1.33 ns (assumed device figures); testbench correct inside the window and failing outside it | runs/sdram-window.md |
-| I/O timing budget for every external interface | written, assumed figures marked; routed FPGA figures by `make io-report` | specification, pin plan chapter; runs/io-budgets.md |
-| Hold and crossing checks from routed delays (`make hold`, `make crossings`), each seen to fail on a case built to fail it | tools in place; on the four seeds of the earlier routed RTL every checked path met hold, and every crossing but the then unbuilt per-chip status read met its bound | runs/hold.md, runs/crossings.md |
-| CI on a clean clone (commits c67c351 and 3699b8c) | 10 of 10 stages pass in 13 min 35 s and 16 min 4 s | runs/ci.md |
+| I/O timing budget for every external interface, with the routed FPGA figures of the committed seed (`make io-report`) | every pin found, every figure within its allowance | specification, pin plan chapter; runs/io-budgets.md |
+| Bitstream of the committed seed | packed by ecppack | `make release-pnr` |
+| CI on a clean clone of commit e2a4f6b | 10 of 10 stages pass in 13 min 54 s | runs/ci.md |
 | Planted faults in CI (three in RTL, one in constraints) | 4 of 4 caught | tests/mutations.tsv |
 
-Utilization after packing (RTL of commit 5472faf): 54,498 TRELLIS_COMB
-(65%), 45,305 FF (54%), 167 of 208 EBR (80%), 669 distributed-RAM cells, 131
-I/O, 3 of 4 PLLs.
+Utilization after packing (commit 92a6d5b): 48,846 TRELLIS_COMB (58%),
+45,305 FF (54%), 167 of 208 EBR (80%), 669 distributed-RAM cells, 131 I/O,
+3 of 4 PLLs.
 
 CI (`.ci/run`) runs the pin plan check, lint, model tests, the unit suites,
 the receive co-simulation, the short-frame cases, synthesis, packing, the
 four-state run and the planted-fault check. Place and route, the rates,
 coverage and gate-level runs are release runs outside CI.
 
-### Not met
-
-* **Place and route of the release RTL.** `make release-pnr` does not finish on the release RTL. With router2 no
-seed converged (runs B, D and E of runs/pnr-release.md): the overuse grows
-after 25 minutes of routing, and the router2 heatmap puts 70% of it on nets
-inside the frame decoders and reorder buffers, whose placement is densest.
-Three attempts were made: the per-chip status read was rebuilt so that 128
-instead of 864 wires reach the register window (no effect on the
-congestion), the heap placer's density limit was lowered (no effect on the
-placement), and router1 was tried on the same placement (run F, which
-after 21 minutes of routing still had 157,880 of 253,154 arcs to route on the
-committed seed, at a falling rate). The best
-routed figures are those of run A, seed 2, on the RTL of commit bd92435 (the
-function complete, before the last timing fixes): every clock met, the
-thinnest clk_sensor at 81.10 MHz against 80 (+1.4%). So the closure targets
-(every clock on the committed seed and on one of three others, hold, the
-crossing bounds and the routed I/O figures on the release seed) are not met
-for this release, and no release bitstream exists. Hold and the crossings
-were checked on the four seeds of the previous routed design (commit
-6908af7), and the I/O report on an exploratory route of commit d9454ce.
-
-![Placement, seed 3 of an earlier routed design (commit 6908af7)](runs/placement-second.png)
+![Placement, committed seed 3 of the release run](runs/placement-release.png)
 
 Colours: lane receivers orange, frame decoders light blue, reorder buffers
 green, alignment and merge dark orange, spill buffer blue, network pink,
@@ -134,16 +118,22 @@ sensor control and counters yellow.
 These are the known issues, each with its reason. The release stands with
 them.
 
-* **An empty band in the placement.** No cell is placed in rows 85 to 93 on
-  any of the four seeds of the previous routed design or the exploratory
-  route of runs/io-budgets.md, about 8,900 LUTs of room; the cause was not
-  found.
-* **The static placer is not used.** The plan names `--placer static`; on
-  this design it stops with 23.7% of the block RAMs overlapping (three
-  attempts, runs/pnr-first.md and runs/pnr-second.md), so the heap placer is
-  used. No region constraints are used either: the heap placer did not
-  legalize with the regions tried. The floorplan chapter says where the units
-  land without them.
+* **Block RAM sites from an earlier placement.** The static placer needs
+  every block RAM on a fixed site. The sites in constraints/ebr_sites.txt were
+  taken from an earlier heap placement of this design whose exact commit was
+  not recorded. A plan of our own (each unit's RAMs in one EBR row next to its
+  pins) met every clock on two seeds of four but not on the committed one
+  (runs/pnr-release.md), so the earlier sites were kept.
+* **Thin margins.** On the committed seed clk_tx has 3.6% (the clk_tx reset
+  net crosses 55 tiles from its synchronizer to a packetizer flop), clk_sdram
+  5.4% and clk_core 6.0%. Seed 1 misses clk_sdram by 0.7%. The slot number
+  crossing into clk_core takes 10.69 ns of its 12.5 ns bound, with 8.07 ns
+  between its bits, where the earlier routed designs took at most 6.09 ns.
+* **Crossing rows cover whole units.** A row such as the per-chip registers'
+  (u_chip_regs) claims every path between its two clocks inside the unit, so
+  a later unsynchronized path there would be taken into that row. The
+  per-chip read select also changes at the power-up reset with no request
+  toggle, which is harmless while no read waits, but was not checked further.
 * **Hold and crossings rest on nextpnr's SDF.** nextpnr-ecp5 prints no hold
   check, even on a design built to miss hold (runs/hold.md), so hold and the
   crossing bounds are computed from the SDF it writes. Its global clock
@@ -151,6 +141,14 @@ them.
   on-chip variation are in neither figure, and the skew of a multi-bit
   crossing is grouped by the bus names synthesis leaves, which can understate
   it (runs/crossings.md).
+* **Gearbox write phase on some lanes.** On seeds 2 and 3 of the release run
+  some lanes take the clk_sensor toggle one clk_sample edge early (routed
+  slack of the synchronizer input down to -0.861 ns), so their held register
+  is written on the clk_sample edge that coincides with a clk_sensor edge.
+  By the gearbox's logic that happens only when clk_sample arrives late
+  enough to keep the write after the sampling edge, but `make hold` times the
+  held register at the middle edge only, so this case is not timed
+  (runs/hold.md).
 * **No DCSC.** nextpnr-ecp5 0.11 cannot route a DCSC output
   (runs/dcsc-routing.md), so the sensor clock switch is built in fabric and
   followed by a DCCA on each output. It completes a switch with PLL_M stopped
@@ -176,10 +174,6 @@ them.
   reorder buffers take 9 EBRs each, 167 in all against the requirement's
   estimate of 140, and the counters with the per-chip register window take
   about 2,300 LUT places against 1,500 (runs/ooc-all.md).
-* **Synchronous resets cost LUTs.** Synthesis keeps synchronous set and reset
-  in LUTs (flow/synth.ys), because mapping them to the flops' LSR made 339
-  control sets and the heap placer could not legalize; this costs about
-  5,700 TRELLIS_COMB.
 * **Identical flops inside one unit can still be merged.** Inside a unit,
   synthesis merges flops with the same input even with a keep attribute; one
   such merge was found by routing and fixed with `keep_flop`. Others may

@@ -1,5 +1,14 @@
 # CI on a clean clone
 
+## Commit e2a4f6b
+
+`.ci/run` on a fresh clone of commit e2a4f6b (RTL of commit 5472faf, with the
+synthesis of commit 92a6d5b that maps synchronous resets to the flops), HOME
+empty and the environment otherwise empty but for PATH, while `make ooc` ran
+on the machine: 10 of 10 stages passed in 821 s, 13 min 54 s with set-up
+(pinplan 0, lint 6, model-test 137, unit 495, cosim 122, sim 61, synth 430,
+pack 25, four-state 369, mutate 780 s; 4 of 4 planted faults caught).
+
 ## Commit 3699b8c
 
 `.ci/run` on a fresh clone of commit 3699b8c (RTL of commit 5472faf; the

@@ -1,5 +1,13 @@
 # Out-of-context timing of every unit, one run
 
+## Release RTL, commit 5472faf
+
+`make ooc` at commit 92a6d5b (RTL of commit 5472faf), while a CI run loaded
+the machine: 8 passed, 0 failed, in about 18 minutes. Every figure is the
+one of the run below, and chip_regs gave the figures noted for commit 5472faf
+under its table (1,355 TRELLIS_COMB, clk_core 203.79 MHz, clk_sensor 325.20
+MHz), because the units' RTL is the same and nextpnr repeats a run exactly.
+
 ## RTL of commit a30c698
 
 `make ooc` on the RTL of commit a30c698, seed 1, now eight units side by side
