@@ -92,6 +92,13 @@ keeps them in LUTs as before. Routed Fmax in MHz, misses in bold:
   We kept netlist s for its 5,654 LUTs, the same mapping the out-of-context
   flow already used.
 
+Both new scripts stop on bad input. flow/ebr_floorplan.py, run by nextpnr on
+a copy of the site list cut to its first 96 sites (in /tmp, not kept), stops
+before placement with `RuntimeError: ebr_floorplan: no site for 71 block
+RAMs, first u_concentrator.g_chip[0].u_buffer.desc_mem.0.0`.
+tools/ebr_sites.py on a netlist whose one block RAM has no site prints
+`ebr_sites: block RAM a has no site in /tmp/bad.json` and exits 1.
+
 ## Release run
 
 `make release-pnr` at commit 92a6d5b (RTL of commit 5472faf), the four seeds
