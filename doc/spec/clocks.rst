@@ -522,8 +522,9 @@ The per-chip read select (chip and word) is a held register that its
 destination samples on every clk_sensor edge, not once per handshake. It
 changes only together with the request toggle and then stays until the
 acknowledge has come back. The answer is taken five clk_sensor cycles after
-the toggle is seen, three register stages behind the select, so it uses a
-sample of the select taken two cycles after the toggle was seen and never one
+the toggle is seen, three register stages behind the decoded select that
+samples it, so it uses a sample of the select taken two cycles after the
+toggle was seen and never one
 caught during the change.
 
 The check also fails on a path between two clocks that no row names, and on a
