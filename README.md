@@ -95,7 +95,7 @@ run record that holds its figures and the commit they come from.
 | SDRAM read window: capture in the I/O cells, SDRAM clock 150 degrees late | margins 1.27 and 1.33 ns (assumed device figures); testbench correct inside the window and failing outside it | runs/sdram-window.md |
 | I/O timing budget for every external interface, with the routed FPGA figures of the committed seed (`make io-report`) | every pin found, every figure within its allowance | specification, pin plan chapter; runs/io-budgets.md |
 | Bitstream of the committed seed | packed by ecppack | `make release-pnr` |
-| CI on a clean clone of commit e2a4f6b | 10 of 10 stages pass in 13 min 54 s | runs/ci.md |
+| CI on a clean clone of commits e2a4f6b and 387d4a9 | 10 of 10 stages pass in 13 min 54 s and 16 min 23 s | runs/ci.md |
 | Planted faults in CI (three in RTL, one in constraints) | 4 of 4 caught | tests/mutations.tsv |
 
 Utilization after packing (commit 92a6d5b): 48,846 TRELLIS_COMB (58%),

@@ -1,5 +1,14 @@
 # CI on a clean clone
 
+## Commit 387d4a9
+
+`.ci/run` on a fresh clone of commit 387d4a9 (the release; the commits after
+e2a4f6b change the README, the run records and a paragraph of the clocks
+chapter only), HOME empty and the environment otherwise empty but for PATH,
+alone on the machine: 10 of 10 stages passed in 969 s, 16 min 23 s with
+set-up (pinplan 0, lint 6, model-test 156, unit 571, cosim 153, sim 83, synth
+503, pack 23, four-state 441, mutate 946 s).
+
 ## Commit e2a4f6b
 
 `.ci/run` on a fresh clone of commit e2a4f6b (RTL of commit 5472faf, with the
