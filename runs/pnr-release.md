@@ -40,7 +40,7 @@ after 1,007 s; seed 2: 202,281 after 1,174 s; seed 4: 205,330 after
 so the release was landed without the run's result.
 
 
-## Runs G to K: the static placer on fixed block RAM sites
+## Runs G to J: the static placer on fixed block RAM sites
 
 The heap placer fills only rows 0 to 84 of the 95, at about 70% of the LUT
 slots in the rows it uses (no cell in rows 85 to 93 on the four seeds of
