@@ -214,8 +214,12 @@ Side effects and timing of the global registers:
   counts the slots that the stop cut in its drop count, and its blocks are
   usually resynchronizing placeholders (receive and alignment rules, RUN stop
   and restart).
-* CHIP_ENABLE is sampled when an event is classified. An event already
-  classified keeps the enables it was classified with.
+* CHIP_ENABLE is sampled when an event is classified. Event n is classified
+  in slot n+1, at least 32 clk_core cycles after the last of its sixteen
+  descriptors is committed, and no descriptor of slot n is committed before
+  the last cycle of slot n, so a write that has taken effect before the end of
+  slot n acts on event n. An event already classified keeps the enables it
+  was classified with.
 * The network registers cross to clk_tx and clk_rx as whole values and are
   loaded between frames, so no frame mixes old and new values. The crossing
   repeats continuously, and the reply to the request that writes them can
@@ -581,7 +585,7 @@ Network address write against a reply
 
 Clock switch during traffic
     No register access and no transfer of the data path is refused. Frames
-    in flight at the switch become placeholders with reason 7 and every chip
+    of the switch slot become placeholders with reason 7 and every chip
     stays aligned. A per-chip clk_sensor register read, a mask word read or
     a bin read while the sensor clock is stopped (at most 1.25 us after a
     master loss) answers status 2. An ACTION written then is delivered when

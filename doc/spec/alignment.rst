@@ -287,7 +287,12 @@ record_*          One record per chip as it is classified, with
                   ``record_valid`` for one cycle after its fourth step: chip,
                   flags, reason, state (0 acquiring, 1 aligned, 2 disabled),
                   candidate valid, offset (0 unless aligned), candidate (0
-                  unless valid), status word, counter and the event's slot
+                  unless valid), status word, counter and the event's slot.
+                  ``align_array`` packs them into ``record_data[180:0]`` as
+                  chip 180:177, flags 5:2 174:171, reason 170:167, state
+                  166:165, candidate valid 160, offset 159:128, candidate
+                  127:96, status word 95:64, counter 63:32 and slot 31:0,
+                  with bits 176:175 and 164:161 zero
 ================  ==========================================================
 
 The records feed the per-chip registers, and chip_kind, chip_flags and

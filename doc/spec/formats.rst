@@ -276,7 +276,8 @@ The rules are applied in this order.
 * Any other request is executed only if its session is the open one and its
   sequence number is the last executed one plus one.
 * Everything else is rejected (result 2 for another session, 3 otherwise)
-  and not executed.
+  and not executed. While no session is open, every request without OPEN is
+  rejected with result 2.
 * The open session, last sequence and stored reply are cleared only by the
   power-up reset. A request that writes a soft-reset bit is answered before
   the reset takes effect.

@@ -170,7 +170,10 @@ chip_kind[31:0],       out  Kind, flags 5:2 and status word of each
 chip_flags[63:0],           chip's classified descriptor, valid with
 chip_status[511:0]          event_done or event_dropped
 record_*               out  One record per chip as it is classified,
-                            for the per-chip registers
+                            for the per-chip registers (fields and
+                            their bits in ``align_array``'s
+                            ``record_data[180:0]`` in the alignment
+                            chapter, counter outputs)
 =====================  ===  ===========================================
 
 spill_buffer (one)

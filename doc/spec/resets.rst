@@ -169,7 +169,7 @@ clk_sdram
     After the release the controller runs the whole power-up sequence of the
     spill buffer chapter again, 100 us of NOP included, so the ring output
     stops for about 102 us. The controller sees one reset and cannot tell a
-    soft reset from a power-up reset after a loss of PLL_E lock, when the
+    soft reset from a power-up reset after a loss of PLL_L lock, when the
     SDRAM clock has been out of specification and the device needs the wait.
     The wait costs only uplink time: events keep arriving and wait in the
     write FIFO and the reorder buffers, which drop whole frames on every chip

@@ -252,21 +252,20 @@ makes the two levels that the decoders take for the current slot:
   the new clock in either direction and stays high until the end of that
   slot. The monitor sends the event 4 clk_lo cycles after the select
   changes, when the old clock is already gated off, so clk_sensor picks it
-  up only once the new clock runs. A second switch in
-  the same slot (a loss soon after a return) does not raise it again, so a
-  frame whose window opened between the two switches misses the flag.
+  up only once the new clock runs. A second switch in the same slot (a loss
+  soon after a return) does not raise it again.
 * ``local_clock`` is high while the local clocks are selected. It follows
   the select through two flops, so it can change up to 4 cycles of the old
   clock before the switch.
 
-A descriptor carries ``clock_switch`` if that level rose between the opening
-of its header window and its commit, and ``local_clock`` if that level was
-high at any time in the same interval. A frame in flight at a switch thus
-becomes a placeholder with reason 7, a frame whose window opens after the
-switch is clean, and a frame received wholly or partly on the local clock is
-a normal block with the local-clock flag. A frame that ends within 4 cycles
-of a switch may miss the flag, and then shows whatever errors the switch
-caused, if any.
+Every descriptor of a slot carries ``clock_switch`` if that level was high at
+any cycle of the slot, and ``local_clock`` if the local clocks are selected at
+its last cycle (receive and alignment rules, descriptor flags). In the switch
+slot every chip's block is therefore a placeholder with reason 7, whether its
+frame was in flight at the switch or not. In any other slot that ends on the
+local clocks every block carries the local-clock flag. A frame of the slot
+before the switch that is still in flight at the switch carries its own
+slot's flags, so it is a normal block, and the replaced bit can fall into it.
 
 The monitor also sends a toggle per switch to clk_core, where the counters
 count it.

@@ -133,25 +133,23 @@ Case T > D + 8 (new header after the old window):
 =====  =======================  ==========================  ===============
 Slot   Lanes                    Descriptor                  Event
 =====  =======================  ==========================  ===============
-s      Old frame s cut at t,    Truncated at the window     2
-       new header missed        opening of slot s+1
-s+1    Old header missing,      Missing at window close,    1
-       stale, then provisional  then Frame K+1 for slot
-       lock on (s+1)S + T       s+1, relocked
-s+2    Tracking at T            Frame K+2                   Extra s+1 head
-                                                            released, then
-                                                            4, candidate
-s+3    Tracking at T            Frame K+3                   0, adopted
+s      Old frame s cut at t,    Frame, ends at word L+3     3
+       lanes on the old grid,   with status bit 7
+       new header missed
+s+1    Old header missing,      Missing at window close,    5
+       lock lost, then          ``lock_lost``
+       provisional lock on
+       (s+1)S + T, whose frame
+       is ignored because slot
+       s+1 has its descriptor
+s+2    Locked, header at        Frame K+2, relocked,        0, offset
+       (s+2)S + T               acquired                    K+2-(s+2)
 =====  =======================  ==========================  ===============
 
-Back in slot s+3. The first data block is the chip's fourth new frame, whose
-header leaves the chip at t + 3S, so the target of four frame periods is met
-with no margin. The slot is lost because the slot selection releases the
-relocked Frame of slot s+1 without classifying it, so the chip is never put
-into acquiring and has to learn its new offset through the candidate. If the
-``relocked`` and ``lock_lost`` flags of heads released by slot selection were
-applied to the chip's state as in classification rule 2, the chip would be
-back in slot s+2.
+Back in slot s+2. The ``lock_lost`` flag of slot s+1 makes the chip acquiring
+(classification rule 2), so the acquired frame of slot s+2 sets its new
+offset at once. The first data block is the chip's third new frame, whose
+header leaves the chip at t + 2S, within the target of four frame periods.
 
 When the new header falls inside the old window (T within 8 cycles of D) at
 the old bit phase, it is taken as a normal header with a new counter, which
@@ -170,27 +168,27 @@ Q, and switches back after the boundary of slot R = Q+1.
 ==========  ===========================================  ===================
 Slot        What happens                                 Event, every chip
 ==========  ===========================================  ===================
-L-1         Frames still in flight at the switch         7 for those chips,
-                                                         else 0
-L           Frames whose window was open at the switch   7 for those chips,
-                                                         else 0, local flag
+L-1         Frames still in flight at the switch end     0, the frame can
+            under this slot's flags                      hold the replaced
+                                                         bit
+L           Switch to the local clocks                   7, local flag
 L+1 to R-1  Local clock, about 130 slots if PLL_M        0, local flag
-            takes 15 ms
-R-1         Frames still in flight at the switch back    7 for those chips,
-            (50 to 57 cycles into slot R)                else 0, local flag
-R           Frames whose window was open at the switch   7 for those chips,
-                                                         else 0
+            takes 15 ms. Frames of R-1 still in flight
+            at the switch back end under R-1's flags
+R           Switch back, 50 to 57 cycles into the slot   7
 R+1         Master clock                                 0
 ==========  ===========================================  ===================
 
-A full frame ends 32 cycles before the chip's next window opens, so no chip
-has both a frame in flight and a window open at the same moment. Each chip
-therefore loses at most one frame per switch, as a reason 7 placeholder, and
-every chip is back by slot L+1 after the loss and R+1 after the return, which
-is at most 15 ms plus three slots after the master comes back. If a lane
-slips a bit while the gearbox finds its write phase again after a switch,
-that chip follows the lost-lane timeline from the switch and is back one
-or two slots later, still within the target.
+Every descriptor of a slot in which the clock source changed carries
+``clock_switch``, so each switch costs every chip exactly the frame of that
+slot, as a reason 7 placeholder, whether or not the frame was in flight at
+the switch. A frame of the slot before that is still in flight at the switch
+is a normal block, and the bit that the switch replaces (sensor control
+chapter) can fall into it. Every chip is back by slot L+1 after the loss and
+R+1 after the return, which is at most 15 ms plus three slots after the
+master comes back. If a lane slips a bit while the gearbox finds its write
+phase again after a switch, that chip follows the lost-lane timeline from the
+switch and is back one or two slots later, still within the target.
 
 Latency rule
 ------------

@@ -165,8 +165,8 @@ frame is dropped without a descriptor and the slot is filled by acquiring or
 by Missing. A later ``relock`` commits the frame as Truncated, without bit 0.
 The decoder is then acquiring. A frame otherwise ends when both lanes have
 ended or are absent, after its window decision for a tracked frame, and its
-Frame descriptor is committed then. Every chip commits exactly one
-descriptor per slot, in slot order.
+Frame descriptor is committed then, but not before the last cycle of its
+slot. Every chip commits exactly one descriptor per slot, in slot order.
 
 Descriptor flags:
 
