@@ -26,8 +26,9 @@ module sensor_clock_switch (
 
     // The bitstream's initial values are the only reset here. They start the
     // sequencer towards the local clocks with every enable off, and since
-    // every request and clear is a function of target_local and step alone,
-    // any other start state settles within SENSOR_ON + 2 cycles as well.
+    // every request and clear is a function of target_local and step alone
+    // once step reaches SAMPLE_OFF, any other start state settles within
+    // SENSOR_ON + 2 cycles as well.
     /* verilator lint_off PROCASSINIT */
     reg       target_local = 1'b1;
     reg [3:0] step = 4'd0;
@@ -52,12 +53,17 @@ module sensor_clock_switch (
     end
 
     // requests and clears, registered so that the clears never glitch
+    // An old sample request is only held, never raised. A select that comes
+    // back during a switch would otherwise turn on an enable that is off and
+    // not cleared while the other sample enable is still on.
     always @(posedge clk_lo) begin
         master_sensor_request <= !target_local && step >= SENSOR_ON;
-        master_sample_request <= target_local ? step < SAMPLE_OFF : step >= SAMPLE_ON;
+        master_sample_request <= target_local ? step < SAMPLE_OFF && master_sample_request :
+                                                step >= SAMPLE_ON;
         master_clear          <= target_local && step >= CLEAR;
         local_sensor_request  <= target_local && step >= SENSOR_ON;
-        local_sample_request  <= target_local ? step >= SAMPLE_ON : step < SAMPLE_OFF;
+        local_sample_request  <= target_local ? step >= SAMPLE_ON :
+                                                step < SAMPLE_OFF && local_sample_request;
         local_clear           <= !target_local && step >= CLEAR;
     end
 

@@ -119,8 +119,10 @@ and the same for clk_sample with the two 160 MHz inputs. An enable that
 changes on the falling edge of its own clock can only cut or start that clock
 while it is low, so a running clock loses no part of a pulse. A sequencer in
 clk_lo registers the select, counts the cycles since it last changed and
-derives every request and clear from these two alone. Counted in clk_lo
-cycles after ``sensor_clock_local`` changes, a switch goes as follows:
+derives every request and clear from these two. The one exception is an old
+sample request, which stays on until cycle 4 only if it was already on
+(see Reversals below). Counted in clk_lo cycles after
+``sensor_clock_local`` changes, a switch goes as follows:
 
 =====  ===================================================================
 Cycle  Step
@@ -167,18 +169,54 @@ one that starts again while it is held in reset. The sensor control chapter
 lists these assumptions with their reasons. PLL_L never stops, so a switch
 back to the master finds the local enables off long before the clear.
 
+Reversals
+~~~~~~~~~
+
+The select can change back before a switch is complete. The clock monitor
+does this when PLL_M loses its lock just as the return to the master is
+made, and it can then set ``sensor_clock_local`` again one clk_lo cycle after
+clearing it. The sequencer starts its count again at the second change and
+switches from whatever state the first switch has reached. A request that is
+on is dropped as in the table, and a request that is off stays off. The
+only requests ever raised are thus the new ones at cycles 11 and 13, after
+the other side's enables have been cleared at cycle 10. The two enables of
+an output are never on together, and a reversal keeps every pulse-width rule
+above.
+
+What the outputs do depends on how far the first switch had gone. Counted
+in clk_lo cycles from the first change of the select to the second:
+
+=========  ================================================================
+Cycles     Outputs
+=========  ================================================================
+1 to 9     The old pair stops by cycle 4 and starts again as the new pair,
+           11 and 13 cycles after the second change. The other pair never
+           reaches the outputs.
+10, 11     The other pair's clk_sample has started. It runs for three or
+           four cycles, until cycle 4 of the reversal, while clk_sensor
+           stays low.
+12 on      The other pair's clk_sensor has started as well. At 12 it gives
+           three or four pulses before cycle 2 of the reversal stops it.
+           From 13 on the first switch is complete.
+=========  ================================================================
+
+For example, the select going back to local one clk_lo cycle after a switch
+to the master leaves the master enables off. The local clk_sensor stops at
+cycle 2 and the local clk_sample at cycle 3. They start again, clk_sample
+first, 11 and 13 cycles after the select came back.
+
 Reset of the switch
 ~~~~~~~~~~~~~~~~~~~
 
 The switch has no reset input. It would have to act in five clock domains,
 two of which may be stopped. The bitstream's initial values start it with
 the select at local and every enable off, so the local pair comes up 13
-clk_lo cycles after configuration, inside the power-up reset. Every request
-and clear is a function of the registered select and the cycle count, so any
-other start state settles within 13 cycles of a steady select as well: an
-enable left on by a stopped clock is cleared at cycle 10, and one of a
-running clock drops at its falling edges. The top-level testbench starts
-every register at zero, which is such a state.
+clk_lo cycles after configuration, inside the power-up reset. From cycle 4
+on, every request and clear is a function of the registered select and the
+cycle count alone, so any other start state settles within 13 cycles of a
+steady select as well: an enable left on by a stopped clock is cleared at
+cycle 10, and one of a running clock drops at its falling edges. The
+top-level testbench starts every register at zero, which is such a state.
 
 Netlist
 ~~~~~~~
