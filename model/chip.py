@@ -40,14 +40,17 @@ def state_word(column, pixels):
     return (column << 2) | (pixels - 1)
 
 
-def hit_data(rng, occupancy, max_len, full=False):
-    """Data words of one frame: rows in increasing order, each with its states."""
+def hit_data(rng, occupancy, max_len, full=False, filled=False):
+    """Data words of one frame: rows in increasing order, each with its states. A filled frame has exactly
+    2 x max_len words."""
     limit = 2 * max_len
-    target = limit if full else min(limit, int(round(occupancy * limit * rng.uniform(0.5, 1.5))))
+    target = limit if full or filled else min(limit, int(round(occupancy * limit * rng.uniform(0.5, 1.5))))
     counts = []
     remaining = target
     while remaining >= 2 and len(counts) < ROWS:
         states = rng.randint(1, min(MAX_STATES, remaining - 1))
+        if filled and states == remaining - 2:
+            states += 1 if states < MAX_STATES else -1
         counts.append(states)
         remaining -= 1 + states
     rows = sorted(rng.sample(range(ROWS), len(counts)))
@@ -177,7 +180,7 @@ def chip_frames(case, chip, total_bits, restarts=(), margin=0):
         for first, value in spec["occupancy_steps"]:
             if index >= first:
                 occupancy = value
-        data = hit_data(rng, occupancy, max_len, spec["length"] == "full")
+        data = hit_data(rng, occupancy, max_len, spec["length"] == "full", spec["length"] == "filled")
         if spec.get("noisy") and occupancy > 0:
             data = with_noisy(data, [tuple(pixel) for pixel in spec["noisy"]], 2 * max_len)
         length, words = frame_words(counter, data)
@@ -192,7 +195,8 @@ def chip_frames(case, chip, total_bits, restarts=(), margin=0):
         return frames
     extra = []
     for start, counter, stop, run in phantoms:
-        data = hit_data(phantom_rng, spec["occupancy"], max_len, spec["length"] == "full")
+        data = hit_data(phantom_rng, spec["occupancy"], max_len, spec["length"] == "full",
+                        spec["length"] == "filled")
         if spec.get("noisy") and spec["occupancy"] > 0:
             data = with_noisy(data, [tuple(pixel) for pixel in spec["noisy"]], 2 * max_len)
         length, words = frame_words(counter, data)
@@ -240,13 +244,14 @@ def generate(case, total_bits=None, restarts=(), margin=0):
     streams = []
     for chip in range(CHIPS):
         spec = case["chips"][chip]
-        # D1 runs skew bits behind D0, the lane idle before its first bit
-        skew = spec.get("skew_bits", 0)
+        # the lagging lane (D1, or D0 for a negative skew) idle before its first bit
+        skew = abs(spec.get("skew_bits", 0))
+        lagging = 0 if spec.get("skew_bits", 0) < 0 else 1
         if not restarts:
             frames = chip_frames(case, chip, total_bits)
             lanes = [lane_bits(frames, lambda f, side=side: f.words[side], spec["gap"], total_bits, spec["latency"])
                      for side in (0, 1)]
-            lanes[1] = (lanes[1] << skew) & ((1 << total_bits) - 1)
+            lanes[lagging] = (lanes[lagging] << skew) & ((1 << total_bits) - 1)
             streams.append(ChipStream(chip, frames, lanes))
             continue
         frames, phantoms = chip_frames(case, chip, total_bits, restarts, margin)
@@ -265,8 +270,8 @@ def generate(case, total_bits=None, restarts=(), margin=0):
                                    min(cut, end) - begin))
             for side in (0, 1):
                 bits = lane_bits(moved, lambda f, side=side: f.words[side], spec["gap"], end - begin, spec["latency"])
-                if side:
-                    # each run's D1 begins idle, as at the first start
+                if side == lagging:
+                    # each run's lagging lane begins idle, as at the first start
                     bits = (bits << skew) & ((1 << (end - begin)) - 1)
                 segments[side].append((begin, end - begin, bits))
         stream = ChipStream(chip, frames, [])

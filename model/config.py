@@ -104,13 +104,14 @@ def normalize_case(raw):
         entry.update(chip)
         _require(entry["gap"] in GAPS, f"chip {index}: unknown gap {entry['gap']!r}")
         _require(0 <= entry["occupancy"] <= 1, f"chip {index}: occupancy out of range")
-        _require(entry["length"] in ("drawn", "full"), f"chip {index}: length must be drawn or full")
+        _require(entry["length"] in ("drawn", "full", "filled"),
+                 f"chip {index}: length must be drawn, full or filled")
         steps = entry.setdefault("occupancy_steps", [])
         _require(all(len(step) == 2 and 0 <= step[1] <= 1 for step in steps)
                  and [step[0] for step in steps] == sorted(step[0] for step in steps),
                  f"chip {index}: occupancy_steps must be [frame, occupancy] pairs in frame order")
         _require(0 <= entry["latency"] < config.slot_cycles // 4, f"chip {index}: latency must be under a quarter slot")
-        _require(0 <= entry.get("skew_bits", 0) <= 16 * SKEW_WORDS,
+        _require(abs(entry.get("skew_bits", 0)) <= 16 * SKEW_WORDS,
                  f"chip {index}: skew_bits must lie within the lane skew limit of {SKEW_WORDS} words")
         _require(1 <= entry.get("max_length", config.max_len) <= config.max_len,
                  f"chip {index}: max_length must lie between 1 and {config.max_len}")

@@ -40,7 +40,7 @@ def header_offsets(result):
     timer = result.timer
     offsets = [0] * (result.case["slots"] + 1)
     for stream in result.streams:
-        skew = result.case["chips"][stream.chip].get("skew_bits", 0)
+        skew = abs(result.case["chips"][stream.chip].get("skew_bits", 0))
         for frame in stream.frames:
             if not timer.running(frame.start):
                 continue

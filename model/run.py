@@ -509,7 +509,7 @@ def check_edges(case, config, streams, timer=None):
     slot = config.slot_cycles
     timer = timer if timer is not None else FrameTimer(slot)
     for stream in streams:
-        skew = case["chips"][stream.chip].get("skew_bits", 0)
+        skew = abs(case["chips"][stream.chip].get("skew_bits", 0))
         for frame in stream.frames:
             for start in (frame.start, frame.start + skew):
                 # headers that come while the timer is stopped meet no window

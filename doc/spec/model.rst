@@ -88,15 +88,18 @@ and the overflow bit set on half of the rows that have 9 states. A frame with
 an odd N gets the filler 0x0000 as its last D1 data word. The random
 generator of chip c is seeded with ``seed x 65536 + c``.
 
-Three chip keys serve the mask cases. ``max_length`` caps L below MAX_LEN
-(``length: full`` then gives frames of that length). ``noisy`` lists
-``[row, column]`` pixels that fire in every frame with a nonzero occupancy: a
-one-pixel state is added to the pixel's row unless the row already has 9
-states or a state at that column, and other rows are dropped from the end
-where the frame would grow past its cap. ``skew_bits`` (at most 128, the
-lane skew limit of 8 words) delays the whole D1 lane against D0. With 8
+Three chip keys serve the mask and skew cases. ``max_length`` caps L below
+MAX_LEN (``length: full`` then gives frames of that length, and ``length:
+filled`` the same frames with exactly 2L data words, so without the filler).
+``noisy`` lists ``[row, column]`` pixels that fire in every frame with a
+nonzero occupancy: a one-pixel state is added to the pixel's row unless the
+row already has 9 states or a state at that column, and other rows are
+dropped from the end where the frame would grow past its cap. ``skew_bits``
+(at most 128 either way, the lane skew limit of 8 words) delays the whole D1
+lane against D0, and a negative value delays D0 against D1 instead. With 8
 words of skew in the short configuration, a frame with L above 52 ends after
-the next header window opens and is Truncated, so the cases keep L at 50.
+the next header window opens and is Truncated, so the mask cases keep L at
+50.
 
 The gap after the trailer and before the first header carries the chip's gap
 content. ``toggle`` and ``toggle_b`` are kept in phase with the next header,
@@ -127,10 +130,10 @@ own one slot further, with a frame of its own data if one starts there, so
 that the testbench's chips can go on with it when the restart comes late.
 ``lanes.bin`` then holds each run's bit string one after the other, and
 ``restart_bits`` in harness.json gives the bit at which each later run
-begins. ``skew_bits`` delays D1 within each run's bit string, so the D1 lane
-of every run begins low for that many bits, as at the first start, and the
-chip keys ``max_length`` and ``noisy`` also hold for the old sequence's
-frame past the restart.
+begins. ``skew_bits`` delays the lagging lane within each run's bit string,
+so that lane of every run begins low for that many bits, as at the first
+start, and the chip keys ``max_length`` and ``noisy`` also hold for the old
+sequence's frame past the restart.
 
 Receive rules
 -------------

@@ -135,3 +135,33 @@ def test_occupancy_steps():
     assert all(len(frame.data) == 0 for frame in frames[4:])
     with pytest.raises(ValueError):
         short_case(chips=[{"occupancy_steps": [[4, 0.1], [2, 0.5]]}] * 16)
+
+
+@pytest.mark.parametrize("config", [SHORT, FULL])
+def test_filled_frames(config):
+    rng = random.Random(5)
+    for _ in range(200):
+        data = hit_data(rng, 0.3, config.max_len, filled=True)
+        assert len(data) == 2 * config.max_len
+        length, (d0, d1) = frame_words(1, data)
+        assert length == config.max_len and d1[-2] == data[-1]
+    chips = [{"length": "filled", "max_length": 40}] * 16
+    frames = chip_frames(short_case(chips=chips), 4, 10 * SHORT.slot_cycles)
+    assert all(len(frame.data) == 80 and frame.length == 40 for frame in frames)
+
+
+def test_skew_either_way():
+    chips = [{"occupancy": 0.4, "gap": ("zero", "one", "toggle", "toggle_b")[chip % 4],
+              "skew_bits": {1: 48, 2: -80}.get(chip, 0)} for chip in range(16)]
+    _, plain = generate(short_case(slots=4))
+    _, skewed = generate(short_case(slots=4, chips=chips))
+    total_bits = 5 * SHORT.slot_cycles
+    mask = (1 << total_bits) - 1
+    assert skewed[1].lanes == [plain[1].lanes[0], (plain[1].lanes[1] << 48) & mask]
+    assert skewed[2].lanes == [(plain[2].lanes[0] << 80) & mask, plain[2].lanes[1]]
+    frame = skewed[2].frames[1]
+    assert word_at(skewed[2].lanes[1], frame.start) == HEADER
+    assert word_at(skewed[2].lanes[0], frame.start + 80) == HEADER
+    for skew in (129, -129):
+        with pytest.raises(ValueError):
+            short_case(chips=[{"skew_bits": skew}] * 16)

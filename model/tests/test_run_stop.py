@@ -5,7 +5,7 @@ import pytest
 from model.chip import compose, file_lanes, generate
 from model.config import SHORT, CaseError
 from model.receive import KIND_FRAME, KIND_MISSING, Decoder, LaneReceiver
-from model.run import RUN_EARLY_NS, RUN_LATE_NS, simulate
+from model.run import RUN_EARLY_NS, RUN_LATE_NS, check_edges, simulate
 from model.timer import FrameTimer
 
 from .helpers import LATENCY, SLOT, chip_lanes, frames_for, short_case
@@ -198,3 +198,31 @@ def test_an_action_with_run_writes_is_refused():
               run_write(3.45 * SLOT_NS, 3, 0), run_write(6.6 * SLOT_NS, 4, 1)]
     with pytest.raises(CaseError, match="ACTION"):
         simulate(stop_case(registers=writes))
+
+
+def test_d0_skew_holds_in_every_run():
+    chips = [{"occupancy": 0.4, "gap": ("zero", "one", "toggle", "toggle_b")[chip % 4],
+              **({"skew_bits": -64} if chip == 2 else {})} for chip in range(16)]
+    restart = 3 * SLOT + 600
+    _, plain = generate(short_case(slots=6), 7 * SLOT, [restart], SLOT)
+    case = short_case(slots=6, chips=chips)
+    _, skewed = generate(case, 7 * SLOT, [restart], SLOT)
+    for run in (0, 1):
+        _, length, d1 = skewed[2].segments[1][run]
+        assert d1 == plain[2].segments[1][run][2]
+        assert skewed[2].segments[0][run][2] == (plain[2].segments[0][run][2] << 64) & ((1 << length) - 1)
+    latency = case["chips"][2]["latency"]
+    assert word_at(skewed[2].lanes[1], restart + latency) == 0x5555
+    assert word_at(skewed[2].lanes[0], restart + latency + 64) == 0x5555
+
+
+def test_lagging_header_keeps_the_edge_margin():
+    # a restart puts chip 3's leading header 48 + 900 cycles into its slot, just inside the margin
+    restart = [{"type": "restart", "chip": 3, "bit": 3 * SLOT + 900, "counter": 50}]
+    case = short_case(slots=5, faults=restart)
+    check_edges(case, SHORT, generate(case)[1])
+    for skew in (16, -16):
+        chips = [{"occupancy": 0.4, **({"skew_bits": skew} if chip == 3 else {})} for chip in range(16)]
+        case = short_case(slots=5, chips=chips, faults=restart)
+        with pytest.raises(CaseError, match="chip 3 frame 4"):
+            check_edges(case, SHORT, generate(case)[1])
