@@ -152,6 +152,7 @@ def check_events(report, case, result, events):
     lossy = disturbed(case, result)
     previous = None
     reasons = {}
+    words_by_slot = {}
     seen = set()
     for slot, blob, time_ps in events:
         try:
@@ -174,6 +175,7 @@ def check_events(report, case, result, events):
             continue
         seen.add(slot)
         reasons[slot] = [block["reason"] for block in fields["blocks"]]
+        words_by_slot[slot] = [block["words"] for block in fields["blocks"]]
         if slot in result.dont_care:
             continue
         model = expected.get(slot)
@@ -194,7 +196,7 @@ def check_events(report, case, result, events):
     else:
         report.check("event count", not missing,
                      f"{len(missing)} slots never arrived: {missing[:12]}")
-    return reasons
+    return reasons, words_by_slot
 
 
 def check_ring(report, result, reasons):
@@ -476,15 +478,15 @@ def main(argv):
 
     data, _ = split_capture(report, result, capture)
     events = check_data(report, case, result, data)
-    reasons = check_events(report, case, result, events)
+    reasons, words_by_slot = check_events(report, case, result, events)
     tighten_counters(result, data, events)
-    for failure in expectation_failures(case["expect"], reasons, case["slots"]):
+    for failure in expectation_failures(case["expect"], reasons, case["slots"], words_by_slot):
         report.check("expect", False, failure)
     if case["expect"]:
         report.check("expect", True)
     # expectations from the specification on slots the model leaves unchecked
     capture_expect = case.get("expect_capture", {})
-    for failure in expectation_failures(capture_expect, reasons, case["slots"]):
+    for failure in expectation_failures(capture_expect, reasons, case["slots"], words_by_slot):
         report.check("expect", False, failure)
     if capture_expect:
         report.check("expect", True)

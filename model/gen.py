@@ -7,7 +7,7 @@ import sys
 from .chip import file_lanes, write_lanes
 from .config import CYCLE_NS, CaseError, load_case
 from .event import write_expected
-from .expect import expectation_failures
+from .expect import block_words, expectation_failures
 from .net import ip_text, mac_text
 from .periph import harness_config
 from .run import simulate
@@ -101,7 +101,7 @@ def main(argv):
         print(f"model.gen: {error}", file=sys.stderr)
         return 1
 
-    failures = expectation_failures(case["expect"], result.reasons, case["slots"])
+    failures = expectation_failures(case["expect"], result.reasons, case["slots"], block_words(result.events))
     for failure in failures:
         print(f"model.gen: the model itself misses {failure}", file=sys.stderr)
     if failures:

@@ -497,6 +497,9 @@ raw, possibly malformed, payload. The source defaults are 02:00:00:00:00:10,
                        reason.
 ``clean_chips``        List of chips that have reason 0 or 7 in every event of
                        the run.
+``data_blocks``        ``{chips, words}``. In every event of the run each
+                       listed chip has a reason 0 block with exactly ``words``
+                       data words.
 ``events``             Exactly this many events of slots below ``slots``.
 ``all_from_slot``      Every slot from this one to ``slots - 1`` arrives.
 ``spill_drops``        The harness's spill ring line shows at least this many
