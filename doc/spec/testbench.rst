@@ -686,8 +686,19 @@ filter_master_loss  18     The master_loss case at occupancy 0.08 with masks and
                            The fields left open at a switch stay open, and the
                            frames of chips 0 and 1 whose header the return switch
                            meets make their counts and bins ranges.
+skew                8      Frames of L = 58 with exactly 116 data words on every
+                           chip (``length: filled``), with D1 behind D0 by 1, 2,
+                           3, 4.5, 5 and 8 words on six chips, D0 behind D1 by 1,
+                           2, 3, 5, 7.5 and 8 words on six others and no skew on
+                           chips 0, 7, 14 and 15. Every block must have reason 0
+                           and 116 words (``data_blocks``). A listed miss: the
+                           frames of chips with 3 words of skew or more are cut
+                           at the chip's next header window, in the model as in
+                           the RTL.
 full_basic          4      All chips at full occupancy with full-size frames,
                            drifting lanes and clocks, in the full configuration.
+full_skew           4      The skew case in the full configuration, with L = 570
+                           and 1,140 words a block. A listed miss, as skew.
 ==================  =====  ==========================================================
 
 Running
@@ -698,7 +709,8 @@ build-full`` the full configuration in build/sim/tb_full.
 ``tests/run_cases.sh [CASE ...]`` runs model, harness and checker for each
 case (all short cases by default, six side by side, ``CASE_JOBS`` to
 change), keeps each case's files and logs in build/sim/CASE and ends with
-``N passed, M failed``. ``make -C tests/tb full_basic`` runs the full case.
+``N passed, M failed``. ``make -C tests/tb full_basic`` runs the full case,
+and ``make sim-full`` runs full_basic and full_skew against the listed misses.
 ``make coverage`` and ``make gate-level`` are the release runs that the
 verification data flow chapter describes.
 
