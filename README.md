@@ -42,7 +42,7 @@ and Icarus Verilog 13, with Python 3.11 and pytest.
 | `make unit` | The unit suites side by side |
 | `make cosim` | Receive RTL against the model, bit for bit |
 | `make sim` | Builds the short-frame testbench and runs every CI case |
-| `make sim-full` | The full-size frame case, outside CI |
+| `make sim-full` | The full-size frame cases full_basic and full_skew, outside CI |
 | `make rates` | Full-size runs at the stated rates and with every lane full, measured by tools/rates.py; fails below 160 MB/s in, 100 MB/s out or 300 MB/s with full lanes |
 | `make coverage` | Line coverage of the RTL over the short and full-size cases, a table per file; fails below 90% |
 | `make gate-level` | The basic case on the synthesized netlist of the short configuration, with the ECP5 cell models |
@@ -147,6 +147,12 @@ These are the known issues of release 1.1, each with its reason.
   model's chips with the worst list and a full bitmap never made the stage
   hold the decoder (masks chapter, runs/mask-lag.md). The rings were not
   deepened.
+* **Full-length frames with lane skew are cut.** A frame whose lagging lane
+  ends after the chip's next header window opens is committed Truncated and
+  its chip resynchronizes, so at L = MAX_LEN a skew of 3 words or more, well
+  inside the 8-word limit, loses every frame. The model makes the same cut.
+  The skew and full_skew cases show it and are listed misses
+  (runs/skew-case.md).
 * **Thin out-of-context margins in the network unit.** `make ooc` on commit
   1a2a061 gave the network unit 162.34 MHz on clk_tx against the 167 MHz a
   third above its clock (runs/ooc-all.md). The packetizer's reply take and
