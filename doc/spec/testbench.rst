@@ -598,7 +598,7 @@ reset_first         34     In mid-traffic, a frame that starts inside a clk_rx r
                            in the first ready cycle, within 16 cycles).
 reset_lane          16     Chip 0's header reaches its lane in the first clk_sensor
                            cycle after a clk_sensor reset and must be delivered in
-                           its own slot. A listed miss.
+                           its own slot.
 mdio                33     MDIO frames through the register port while data flows:
                            reads and writes of the PHY (each polled after its 27.2
                            us), a command while busy (ignored, counted), a divider
