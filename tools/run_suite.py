@@ -5,12 +5,16 @@ usage: run_suite.py SUITE -- COMMAND...
 
 The command must print one line per failure starting with "FAIL" and end with
 a line "N passed, M failed". tests/known_misses.tsv lists, per suite, the
-failure lines (by prefix) that are known misses, each with its reason. The
-suite passes only when its failures are exactly the listed ones: a new
+failure lines that are known misses, each with its reason. A row covers a
+failure line that equals it or goes on from it with punctuation, at once or
+after a space, so "FAIL straddle lag" covers "FAIL straddle lag, an item
+waited ..." but neither "FAIL straddle lag2" nor "FAIL straddle lag output".
+The suite passes only when its failures are exactly the listed ones: a new
 failure fails it, and so does a listed miss that no longer fails, so the list
 stays true. A listed miss whose test did not run (no PASS or FAIL line starts
 with its first two words, as when make sim runs a few cases) is not required.
-A command that crashes, times out or prints no closing line fails.
+A command that crashes, times out or prints no closing line fails, and so
+does one whose closing line counts failures that no FAIL line shows.
 """
 
 import csv
@@ -20,6 +24,16 @@ import sys
 
 MISSES = "tests/known_misses.tsv"
 CLOSING = re.compile(r"^(\d+) passed, (\d+) failed")
+
+
+def covers(row, failure):
+    listed = row["failure"]
+    if not failure.startswith(listed):
+        return False
+    rest = failure[len(listed):]
+    if rest.startswith(" "):
+        rest = rest[1:]
+    return not rest or not (rest[0].isalnum() or rest[0] in "_ ")
 
 
 def ran(row, lines):
@@ -53,9 +67,11 @@ def main():
         problems.append("no closing 'N passed, M failed' line")
     if result.returncode != 0 and not failures:
         problems.append("exit status %d with no failure line" % result.returncode)
+    if closing and int(closing[-1].group(2)) > 0 and not failures:
+        problems.append("%s failed in the closing line with no failure line" % closing[-1].group(2))
     known = []
     for failure in failures:
-        match = [row for row in listed if failure.startswith(row["failure"])]
+        match = [row for row in listed if covers(row, failure)]
         if match:
             known.append(failure)
         else:
@@ -63,7 +79,7 @@ def main():
     for row in listed:
         if not ran(row, lines):
             continue
-        if not any(f.startswith(row["failure"]) for f in failures):
+        if not any(covers(row, f) for f in failures):
             problems.append("listed miss no longer fails, update %s: %s" % (MISSES, row["failure"]))
 
     for failure in known:

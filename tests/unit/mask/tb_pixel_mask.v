@@ -332,11 +332,13 @@ module tb_pixel_mask;
                         dut.queue_peak, reads_checked);
                 $fclose(capture);
                 if (lag_peak > max_lag)
-                    $display("FAIL tb_pixel_mask, an item waited %0d cycles, more than %0d", lag_peak, max_lag);
-                else if (errors == 0)
-                    $display("PASS tb_pixel_mask");
+                    $display("FAIL tb_pixel_mask lag, an item waited %0d cycles, more than %0d", lag_peak, max_lag);
                 else
-                    $display("FAIL tb_pixel_mask, %0d errors", errors);
+                    $display("PASS tb_pixel_mask lag");
+                if (errors == 0)
+                    $display("PASS tb_pixel_mask checks, 0 errors");
+                else
+                    $display("FAIL tb_pixel_mask checks, %0d errors", errors);
                 $finish;
             end
             if (now > 100 * slot_cycles) begin

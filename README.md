@@ -142,8 +142,10 @@ These are the known issues of release 1.1, each with its reason.
   bitmap word boundary with pixels to judge in both words (with or without
   every column masked), or a list with an entry just below every state of 25
   consecutive rows, makes a lane word wait longer than the 93 cycles that the
-  lane rings leave, so frames would be cut. The mask suite holds these
-  streams as listed misses (straddle, covered, crowded). Streams from the
+  lane rings leave, so frames would be cut. The mask suite lists the lag
+  verdicts of these streams (straddle, covered, crowded) as known misses.
+  Every scenario's output is compared with the reference whatever its lag,
+  and that of these three matches (runs/mask-verdicts.md). Streams from the
   model's chips with the worst list and a full bitmap never made the stage
   hold the decoder (masks chapter, runs/mask-lag.md). The rings were not
   deepened.
