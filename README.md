@@ -149,6 +149,18 @@ These are the known issues of release 1.1, each with its reason.
   model's chips with the worst list and a full bitmap never made the stage
   hold the decoder (masks chapter, runs/mask-lag.md). The rings were not
   deepened.
+* **RGMII and JTAG on the left side.** The requirements put SDRAM, RGMII
+  and JTAG at 3.3 V on the top and bottom. These need 89 pins: the SDRAM 57,
+  the oscillator 1, RGMII with MDC, MDIO and the PHY reset 15, and the four
+  JTAG chains 16. The top banks 0 and 1 hold 60 pins, and bank 8 on the
+  bottom holds 13, all of them configuration pins, five of which stay with a
+  quad SPI flash. That leaves at most 68 pins (73 with all of bank 8), so the
+  SDRAM and the oscillator take 58 of the top 60, and RGMII, MDC, MDIO, the
+  PHY reset and all 16 JTAG pins (31 pins) are placed in bank 7 on the upper
+  left side at 3.3 V. The board must put the PHY and the JTAG connectors on
+  that edge. The LVDS side has room for it, because the 37 pairs need 37 of
+  the 65 full pairs on the left and right, and banks 2, 3 and 6 alone have
+  49 (pins chapter, constraints/pinplan.py).
 * **Thin out-of-context margins in the network unit.** `make ooc` on commit
   1a2a061 gave the network unit 162.34 MHz on clk_tx against the 167 MHz a
   third above its clock (runs/ooc-all.md). The packetizer's reply take and
