@@ -17,9 +17,10 @@ UNITS ?= rx spill net sensor align mask histogram_smoke filter
 
 ci: pinplan lint model-test unit cosim sim synth pack four-state mutate
 
-# constraints
+# constraints, and the clock target checks on good and slowed targets
 pinplan:
 	$(PYTHON) constraints/pinplan.py --check
+	$(PYTHON) -m pytest -q tests/clocks
 
 # lint
 lint:

@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 """Generate the concentrator's .lpf from the pin plan and check it against
-the Trellis I/O database of the LFE5U-85F in the CABGA381 package."""
+the Trellis I/O database of the LFE5U-85F in the CABGA381 package, and its
+clock targets against the clocks chapter."""
 
 import argparse
 import json
 import os
 import sys
+
+import clock_targets
 
 DEVICE_DB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
 PACKAGE = "CABGA381"
@@ -173,16 +176,18 @@ def main():
     errors = check(pins, ports)
     if len(ports) != len({p for p, _, _, _ in ports}):
         errors.append("a port is placed twice")
+    text = render(pins, ports)
+    errors += clock_targets.lpf_errors(text)
     for error in errors:
         print("pinplan: " + error)
     if errors:
         sys.exit(1)
-    text = render(pins, ports)
+    clocks = sum(1 for line in text.splitlines() if line.startswith("FREQUENCY"))
     if args.check:
         with open(args.output) as handle:
             if handle.read() != text:
                 sys.exit("pinplan: %s differs from the pin plan" % args.output)
-        print("pinplan: %d ports checked, %s matches" % (len(ports), args.output))
+        print("pinplan: %d ports and %d clock targets checked, %s matches" % (len(ports), clocks, args.output))
         return
     with open(args.output, "w") as handle:
         handle.write(text)

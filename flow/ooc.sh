@@ -37,7 +37,11 @@ run_unit() {
     nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer "$placer" \
         --json "$dir/$top.json" --freq 107 --seed 1 --pre-pack "$dir/clocks.py" \
         --report "$dir/report.json" -l "$dir/pnr.log" --quiet --timing-allow-fail
-    if python3 "$root/tools/utilization.py" "$dir/report.json" > "$dir/figures.txt" 2>&1; then
+    # every target a third above the clocks chapter's figure
+    expect=$(printf '%s\n' $clocks | cut -d= -f1 | grep -vxF "${untimed:-none}")
+    if python3 "$root/tools/utilization.py" "$dir/report.json" > "$dir/figures.txt" 2>&1 &&
+        python3 "$root/constraints/clock_targets.py" --out-of-context ${nets:+--net "$nets"} \
+            --expect $expect "$dir/report.json" >> "$dir/figures.txt" 2>&1; then
         echo "PASS $name"
     else
         echo "FAIL $name, see $dir/figures.txt"
@@ -58,11 +62,14 @@ chparams="-chparam LOCAL_RESET 1" run_unit spill spill_buffer static "clk_sdram=
 chparams="-chparam LOCAL_RESET 1" run_unit network net_top static "clk_tx=167 clk_rx=167 clk_core=107" \
     net_top packetizer mac_tx mac_rx reg_engine global_regs link_monitor net_config_sync crc32_byte async_fifo keep_flop \
     sync_bits pulse_sync reset_sync reset_stage gray_to_bin > "$out/network.result" &
-run_unit counters counters static "clk_core=107" counters > "$out/counters.result" &
+# counters and mdio_master name their clk_core input clk
+nets="clk=clk_core" run_unit counters counters static "clk_core=107" counters > "$out/counters.result" &
 run_unit chip_regs chip_regs static "clk_core=107 clk_sensor=107" chip_regs sync_bits \
     > "$out/chip_regs.result" &
-run_unit mdio mdio_master static "clk_core=107" mdio_master sync_bits > "$out/mdio.result" &
-run_unit pixel_mask pixel_mask static "clk_sensor=107 clk_core=107" pixel_mask mask_read_select \
+nets="clk=clk_core" run_unit mdio mdio_master static "clk_core=107" mdio_master sync_bits > "$out/mdio.result" &
+# Alone, pixel_mask's clk_core only writes the mask memory from the ports, so
+# nextpnr finds no path to time on it. pixel_filter times it.
+untimed=clk_core run_unit pixel_mask pixel_mask static "clk_sensor=107 clk_core=107" pixel_mask mask_read_select \
     > "$out/pixel_mask.result" &
 run_unit histogram hit_histogram static "clk_sensor=107" hit_histogram > "$out/histogram.result" &
 run_unit pixel_filter pixel_filter static "clk_sensor=107 clk_core=107" \

@@ -6,7 +6,9 @@ usage: pick_seed.py --out BITSTREAM RUN_DIR...
 Each RUN_DIR holds report.json (routed, nextpnr --report) and
 concentrator.bit. Prints every seed's worst clock margin, then copies the
 bitstream of the seed with the largest worst margin among those that meet
-every clock. Exits 1 when no seed meets every clock, 2 when a run's report or
+every clock. A run whose targets are not those that constraints/clock_targets.py
+gives from the clocks chapter, or that lacks a figure of one of them, meets no
+clock. Exits 1 when no seed meets every clock, 2 when a run's report or
 bitstream is missing or lacks its fmax section.
 """
 
@@ -14,6 +16,9 @@ import json
 import os
 import shutil
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "constraints"))
+import clock_targets  # noqa: E402
 
 
 def margins(report_path):
@@ -25,7 +30,9 @@ def margins(report_path):
     result = {}
     for clock, figures in fmax.items():
         result[clock] = 100.0 * (figures["achieved"] - figures["constraint"]) / figures["constraint"]
-    return result
+    errors = clock_targets.target_errors({clock: figures["constraint"] for clock, figures in fmax.items()},
+                                         clock_targets.ROUTED)
+    return result, errors
 
 
 def main():
@@ -47,17 +54,19 @@ def main():
         report = os.path.join(run, "report.json")
         bitstream = os.path.join(run, "concentrator.bit")
         try:
-            clock_margins = margins(report)
+            clock_margins, errors = margins(report)
         except (OSError, ValueError, KeyError, TypeError) as error:
             print("pick_seed: cannot use %s: %s" % (report, error), file=sys.stderr)
             sys.exit(2)
         if not os.path.isfile(bitstream):
             print("pick_seed: no bitstream %s" % bitstream, file=sys.stderr)
             sys.exit(2)
+        for error in errors:
+            print("pick_seed: %s: %s" % (run, error), file=sys.stderr)
         clock, worst = min(clock_margins.items(), key=lambda item: item[1])
-        verdict = "meets every clock" if worst >= 0.0 else "misses"
+        verdict = "meets every clock" if worst >= 0.0 and not errors else "misses"
         print("| %s | %s | %+.1f%% | %s |" % (run, clock, worst, verdict))
-        if worst >= 0.0 and (best is None or worst > best[1]):
+        if worst >= 0.0 and not errors and (best is None or worst > best[1]):
             best = (run, worst)
 
     if best is None:

@@ -6,7 +6,9 @@ usage: release_seeds.py --release SEED RUN_DIR...
 Each RUN_DIR is build/release/seedN and holds nextpnr.log from a run without
 --timing-allow-fail. The clock figures are read from the log after
 "Routing complete", because nextpnr stops before writing its report when a
-clock misses. Prints one row per seed and clock. Exits 0 when the committed
+clock misses. Prints one row per seed and clock. A seed meets its clocks only
+when every target is the one that constraints/clock_targets.py gives from the
+clocks chapter and every clock of it has a figure. Exits 0 when the committed
 seed meets every clock and at least one other seed does too, 1 when not, and
 2 when a log is missing, unfinished or has no routed clock figures.
 """
@@ -14,6 +16,9 @@ seed meets every clock and at least one other seed does too, 1 when not, and
 import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "constraints"))
+import clock_targets  # noqa: E402
 
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 
@@ -67,10 +72,16 @@ def main():
             sys.exit(2)
         for clock, (achieved, target, passed) in sorted(clocks.items()):
             margin = 100.0 * (achieved - target) / target
+            verdict = "pass" if passed else "FAIL"
+            if clock_targets.target_errors({clock: target}):
+                verdict = "FAIL target"
             print("| %d%s | %s | %.2f | %.2f | %+.1f%% | %s |" % (
-                seed, " (release)" if seed == release else "", clock, target, achieved, margin,
-                "pass" if passed else "FAIL"))
-        met[seed] = all(passed for _, _, passed in clocks.values())
+                seed, " (release)" if seed == release else "", clock, target, achieved, margin, verdict))
+        errors = clock_targets.target_errors({clock: target for clock, (_, target, _) in clocks.items()},
+                                             clock_targets.ROUTED)
+        for error in errors:
+            print("release_seeds: seed %d: %s" % (seed, error), file=sys.stderr)
+        met[seed] = all(passed for _, _, passed in clocks.values()) and not errors
 
     if release not in met:
         print("release_seeds: no run of the committed seed %d" % release, file=sys.stderr)

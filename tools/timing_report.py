@@ -6,12 +6,18 @@ usage: timing_report.py REPORT.json [--paths N]
 For every clock: the achieved frequency against its target. For every critical
 path in the report: its clocks, total delay, logic and routing shares, the
 number of cells on it, where it starts and ends, and its longest route with the
-tile distance it covers. Exits 1 when a clock misses its target, 2 when the
-report cannot be read or lacks the fmax or critical_paths section.
+tile distance it covers. Exits 1 when a clock misses its target, when a
+target is not the one that constraints/clock_targets.py gives from the clocks
+chapter or when a clock of it has no figure, 2 when the report cannot be read
+or lacks the fmax or critical_paths section.
 """
 
 import json
+import os
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "constraints"))
+import clock_targets  # noqa: E402
 
 
 def short(name, width=70):
@@ -50,9 +56,16 @@ def main():
         achieved, target = figures["achieved"], figures["constraint"]
         margin = 100.0 * (achieved - target) / target
         verdict = "pass" if achieved >= target else "FAIL"
+        if clock_targets.target_errors({clock: target}):
+            verdict = "FAIL target"
         failed |= achieved < target
         print("| %s | %.2f | %.2f | %+.1f%% | %s |" % (clock, target, achieved, margin, verdict))
     print()
+    errors = clock_targets.target_errors(
+        {clock: figures["constraint"] for clock, figures in report["fmax"].items()}, clock_targets.ROUTED)
+    for error in errors:
+        print("timing_report: " + error, file=sys.stderr)
+    failed |= bool(errors)
 
     for number, path in enumerate(report["critical_paths"][:limit]):
         steps = path.get("path", [])

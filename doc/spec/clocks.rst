@@ -36,6 +36,14 @@ clk_rx              125 MHz     8 ns       rgmii_rxc pin               RGMII RX,
 Note that clk_core and the local clk_sensor are the same PLL_L output. The
 design still treats them as unrelated, because on the master they are.
 
+The frequencies of this list, and those of the three PLL outputs that feed
+the sensor clock switch (clk_master_sensor and clk_master_sample at 80 and
+160 MHz, clk_local_sample at 160 MHz), are typed into
+constraints/clock_targets.py. ``make pinplan`` checks the FREQUENCY lines of
+the constraints against them, and the release and out-of-context timing
+scripts check every target that nextpnr reports, so a clock constrained
+slower than this list fails before its timing is judged.
+
 PLL settings
 ------------
 

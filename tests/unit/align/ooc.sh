@@ -21,3 +21,4 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer "$plac
     --report "$out/report.json" -l "$out/pnr.log" --quiet
 
 grep -A 3 "Max frequency for clock" "$out/pnr.log" | tail -n 8
+python3 "$root/constraints/clock_targets.py" --out-of-context --expect clk_sensor clk_core "$out/report.json"

@@ -22,3 +22,4 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static
 
 # the last three lines are the figures after routing
 grep "Max frequency for clock" "$out/pnr.log" | tail -n 3
+python3 "$root/constraints/clock_targets.py" --out-of-context --expect clk_sdram clk_core clk_tx "$out/report.json"

@@ -23,6 +23,7 @@ doc/interface.rst, and the review of the plan in doc/design_review.rst.
 | tests/tb/ | Top-level Verilator testbench (C++ harness, SDRAM, PHY and JTAG chain models) |
 | tests/cases/ | Testbench cases |
 | tests/unit/, tests/cosim/ | Unit testbenches and the receive co-simulation |
+| tests/clocks/ | Tests of the clock target checks (pytest) |
 | tests/fourstate/ | Four-state run of the whole design (Icarus) |
 | sim/ecp5/ | Behavioral models of the ECP5 I/O and clock primitives for simulation |
 | sim/gate/ | Block RAM model for the gate-level run |
@@ -36,6 +37,7 @@ and Icarus Verilog 13, with Python 3.11 and pytest.
 
 | Command | What it does |
 |---|---|
+| `make pinplan` | The .lpf against its generator and the device database, its clock targets against the clocks chapter's figures (constraints/clock_targets.py), and the tests of the clock target checks |
 | `make ci` | The test command: pin plan check, lint, model tests, unit suites, receive co-simulation, the top-level testbench on the short-frame cases, synthesis, packing onto the device, the four-state run, planted faults. `.ci/run` installs what it needs and runs these same targets one by one, synthesis with packing, the four-state run and the planted faults in the background, with one result line per target |
 | `make lint` | `verilator --lint-only -Wall` on the whole design |
 | `make model-test` | pytest of the reference model |
@@ -49,7 +51,7 @@ and Icarus Verilog 13, with Python 3.11 and pytest.
 | `make four-state` | The whole design in Icarus with every register starting unknown: no unknown control output after reset, and the same run with the clk_core reset removed must fail |
 | `make synth` | synth_ecp5 of the whole design |
 | `make pack` | nextpnr's packer on the synthesized design, with utilization |
-| `make release-pnr` | Release place and route (static placer with every block RAM on a fixed site, router2, no `--timing-allow-fail`) of the committed seed (`RELEASE_SEED` in the Makefile) and three others side by side, a table of every clock of all four, the bitstream, placement picture and timing summary of the committed seed; fails when the committed seed misses a clock or all three others do |
+| `make release-pnr` | Release place and route (static placer with every block RAM on a fixed site, router2, no `--timing-allow-fail`) of the committed seed (`RELEASE_SEED` in the Makefile) and three others side by side, a table of every clock of all four, the bitstream, placement picture and timing summary of the committed seed; fails when the committed seed misses a clock or all three others do, and a seed whose targets differ from the clocks chapter's figures or that lacks a clock meets no clock |
 | `make explore-pnr SEED=n`, `make explore-seeds` | Exploratory place and route with `--timing-allow-fail`, so a failed run keeps its report; not a release run |
 | `make hold SEED_DIR=build/release/seedN` | Worst hold slack per clock pair from the run's SDF, and each lane gearbox's held register at every edge it can be written on; fails on a miss |
 | `make crossings SEED_DIR=build/release/seedN` | Every crossing of the clocks chapter against its bound, from the run's SDF |
