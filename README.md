@@ -23,6 +23,7 @@ doc/interface.rst, and the review of the plan in doc/design_review.rst.
 | tests/tb/ | Top-level Verilator testbench (C++ harness, SDRAM, PHY and JTAG chain models) |
 | tests/cases/ | Testbench cases |
 | tests/unit/, tests/cosim/ | Unit testbenches and the receive co-simulation |
+| tests/clocks/ | Tests of the clock target checks (pytest) |
 | tests/fourstate/ | Four-state run of the whole design (Icarus) |
 | sim/ecp5/ | Behavioral models of the ECP5 I/O and clock primitives for simulation |
 | sim/gate/ | Block RAM model for the gate-level run |
@@ -36,6 +37,7 @@ and Icarus Verilog 13, with Python 3.11 and pytest.
 
 | Command | What it does |
 |---|---|
+| `make pinplan` | The .lpf against its generator and the device database, its clock targets against the clocks chapter's figures (constraints/clock_targets.py), and the tests of the clock target checks |
 | `make ci` | The test command: pin plan check, lint, model tests, unit suites, receive co-simulation, the top-level testbench on the short-frame cases, synthesis, packing onto the device, the four-state run, planted faults. `.ci/run` installs what it needs and runs these same targets one by one, synthesis with packing, the four-state run and the planted faults in the background, with one result line per target |
 | `make lint` | `verilator --lint-only -Wall` on the whole design |
 | `make model-test` | pytest of the reference model |
@@ -49,7 +51,7 @@ and Icarus Verilog 13, with Python 3.11 and pytest.
 | `make four-state` | The whole design in Icarus with every register starting unknown: no unknown control output after reset, and the same run with the clk_core reset removed must fail |
 | `make synth` | synth_ecp5 of the whole design |
 | `make pack` | nextpnr's packer on the synthesized design, with utilization |
-| `make release-pnr` | Release place and route (static placer with every block RAM on a fixed site, router2, no `--timing-allow-fail`) of the committed seed (`RELEASE_SEED` in the Makefile) and three others side by side, a table of every clock of all four, the bitstream, placement picture and timing summary of the committed seed; fails when the committed seed misses a clock or all three others do |
+| `make release-pnr` | Release place and route (static placer with every block RAM on a fixed site, router2, no `--timing-allow-fail`) of the committed seed (`RELEASE_SEED` in the Makefile) and three others side by side, a table of every clock of all four, the bitstream, placement picture and timing summary of the committed seed; fails when the committed seed misses a clock or all three others do, and a seed whose targets differ from the clocks chapter's figures or that lacks a clock meets no clock |
 | `make explore-pnr SEED=n`, `make explore-seeds` | Exploratory place and route with `--timing-allow-fail`, so a failed run keeps its report; not a release run |
 | `make hold SEED_DIR=build/release/seedN` | Worst hold slack per clock pair from the run's SDF, and each lane gearbox's held register at every edge it can be written on; fails on a miss |
 | `make crossings SEED_DIR=build/release/seedN` | Every crossing of the clocks chapter against its bound, from the run's SDF |
@@ -142,8 +144,10 @@ These are the known issues of release 1.1, each with its reason.
   bitmap word boundary with pixels to judge in both words (with or without
   every column masked), or a list with an entry just below every state of 25
   consecutive rows, makes a lane word wait longer than the 93 cycles that the
-  lane rings leave, so frames would be cut. The mask suite holds these
-  streams as listed misses (straddle, covered, crowded). Streams from the
+  lane rings leave, so frames would be cut. The mask suite lists the lag
+  verdicts of these streams (straddle, covered, crowded) as known misses.
+  Every scenario's output is compared with the reference whatever its lag,
+  and that of these three matches (runs/mask-verdicts.md). Streams from the
   model's chips with the worst list and a full bitmap never made the stage
   hold the decoder (masks chapter, runs/mask-lag.md). The rings were not
   deepened.
@@ -153,6 +157,18 @@ These are the known issues of release 1.1, each with its reason.
   inside the 8-word limit, loses every frame. The model makes the same cut.
   The skew and full_skew cases show it and are listed misses
   (runs/skew-case.md).
+* **RGMII and JTAG on the left side.** The requirements put SDRAM, RGMII
+  and JTAG at 3.3 V on the top and bottom. These need 89 pins: the SDRAM 57,
+  the oscillator 1, RGMII with MDC, MDIO and the PHY reset 15, and the four
+  JTAG chains 16. The top banks 0 and 1 hold 60 pins, and bank 8 on the
+  bottom holds 13, all of them configuration pins, five of which stay with a
+  quad SPI flash. That leaves at most 68 pins (73 with all of bank 8), so the
+  SDRAM and the oscillator take 58 of the top 60, and RGMII, MDC, MDIO, the
+  PHY reset and all 16 JTAG pins (31 pins) are placed in bank 7 on the upper
+  left side at 3.3 V. The board must put the PHY and the JTAG connectors on
+  that edge. The LVDS side has room for it, because the 37 pairs need 37 of
+  the 65 full pairs on the left and right, and banks 2, 3 and 6 alone have
+  49 (pins chapter, constraints/pinplan.py).
 * **Thin out-of-context margins in the network unit.** `make ooc` on commit
   1a2a061 gave the network unit 162.34 MHz on clk_tx against the 167 MHz a
   third above its clock (runs/ooc-all.md). The packetizer's reply take and
