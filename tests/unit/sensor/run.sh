@@ -62,6 +62,8 @@ select_80 select +master=12.5 +local=12.5006 +seed=1
 select_free_run select +master=13.125 +local=12.5 +seed=2
 select_one_percent select +master=12.626 +local=12.5 +seed=3
 select_60 select +master=16.667 +local=12.5 +seed=4
+select_reverse_fast select +reverse +phases=8 +master=12.499 +local=12.50025 +seed=5
+select_reverse_slow select +reverse +phases=8 +master=12.5015 +local=12.50025 +seed=6
 bus_8 bus8 +seed=1
 bus_18 bus18 +source=12.37 +seed=2
 reset reset
@@ -146,6 +148,8 @@ select keep_high +switches=20 +rounds=3 : switch_from_stopped_high
 select keep_low +switches=20 +rounds=3 : switch_from_stopped_low
 select slow_hold +switches=20 +rounds=3 : switch_from_slow_master
 select return_hold +switches=20 +rounds=3 : master_return_during_switch
+select other_source +reverse +phases=1 : whole_pulses_at_source_change
+select stuck +reverse +phases=1 : settles_after_reversal
 bus8 mix : never_mixed
 bus8 slow : delivered_within_8_cycles
 bus8 reset_value : reset_value
