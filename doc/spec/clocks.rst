@@ -156,8 +156,13 @@ old input that has stopped low is gated off already, and the clear changes
 nothing at the output. An old input that has stopped high holds its output
 high until the clear, which ends a high phase that began before the reset at
 cycle 6 and has therefore lasted at least 160 ns. The unit testbench checks
-every phase of both outputs against these half periods. The top-level
-testbench checks the ``sensor_clk`` pins against 5 ns.
+every phase of both outputs against these half periods. It also reverses the
+select 1 to 15 clk_lo cycles into a switch, in both directions, with PLL_M at
++100 and -100 ppm and at eight phases, running and stopped. With every input
+running, each pulse must rise and fall with the same input, and where two
+pulses in a row come from different inputs the output must have been low for
+six clk_lo cycles between them. The top-level testbench checks the
+``sensor_clk`` pins against 5 ns.
 
 The clear is the only step that does not wait for a falling edge, so it is
 also where the switch depends on PLL_M. A rising edge of an old input in the

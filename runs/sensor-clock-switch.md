@@ -116,3 +116,61 @@ TRELLIS_FF and 167 DP16KD.
   reset or the clear is outside the assumptions and can have one pulse cut;
   no bench case covers it.
 - The minimum RST pulse width of the data sheet was not checked.
+
+## Switches reversed before they finish
+
+The select can come back while a switch is still in its steps, for example
+when PLL_M loses lock just after a return to the master. tb_clock_select.sv
+with `+reverse` makes such reversals 1 to 15 clk_lo edges after the first
+change, from local and from master, with PLL_M running and with it stopped in
+one of its quarters, at eight master phases across a clk_sample period. Two
+runs of tests/unit/sensor/run.sh take PLL_M 100 ppm fast (select_reverse_fast,
+12.499 ns) and 100 ppm slow (select_reverse_slow, 12.5015 ns) against the
+local pair at 12.50025 ns. The bench now sums its edge times in real, because
+the 1 ps precision had rounded every quarter period to 3.125 ns and so
+removed these offsets, and its pulse-width limits allow 1.5 ps for that
+rounding.
+
+Besides the pulse widths, the bench checks whole_pulses_at_source_change
+(with every input running, every pulse rises and falls with one input, and
+two pulses in a row from different inputs have six clk_lo cycles of low
+output between them) and settles_after_reversal (1 us after the reversal,
+500 ns of the selected clocks at both outputs, or of quiet outputs while the
+selected master is stopped). Their planted faults are other_source (clk_sample
+seen as the other pair's clock for 100 ns, 1.2 us after each reversal) and
+stuck (outputs seen as the master clocks).
+
+On the switch of commit c56cb81, `make unit UNITS=sensor JOBS=4` printed
+`sensor: 288 passed, 0 known misses, 4 problems`, the four being
+
+```
+FAIL select_reverse_fast no_runt_pulse
+FAIL select_reverse_fast whole_pulses_at_source_change
+FAIL select_reverse_slow no_runt_pulse
+FAIL select_reverse_slow whole_pulses_at_source_change
+```
+
+| Run | Reversals | With a rule broken | Shortest clk_sample phase | Shortest low at a change of source |
+|---|---|---|---|---|
+| select_reverse_fast | 480 | 114 | 0.557 ns | 0.557 ns |
+| select_reverse_slow | 480 | 114 | 0.612 ns | 0.612 ns |
+
+Every broken reversal has PLL_M running and comes 1 to 8 edges into the
+switch, in both directions. The sample request of the side that the
+reversal leaves is raised again for two cycles although its enable was off,
+so clk_sample carries a short burst of that side's clock. At 1 and 2 edges
+the burst meets the other side's last pulses, and at some phases the two
+sample enables overlap and clk_sample has runt low phases. From 3 to 8 edges
+the burst comes 40 to 238 ns after the other side's last pulse:
+
+```
+ERROR no_runt_pulse: clk_sample  low phase of 0.557 ns (t=719952000)
+ERROR whole_pulses_at_source_change: clk_sample low for 3.061 ns from a local pulse to a master pulse (t=3153000)
+ERROR whole_pulses_at_source_change: clk_sample low for 121.150 ns from a local pulse to a master pulse (t=9790000)
+ERROR whole_pulses_at_source_change: clk_sample low for 6.156 ns from a master pulse to a local pulse (t=32834000)
+```
+
+clk_sensor kept every rule in all 960 reversals, and every reversal settled
+on the selected source. With PLL_M stopped no rule was broken. Only the
+pulse widths and the settling are checked there, because a stopped-high old
+input legally holds its output high until the clear.
