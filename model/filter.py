@@ -243,6 +243,8 @@ class Taking:
     # The chip shows the action pending until ACTION_DONE holds its slot. Taken at a frame start, that is
     # once the frame's descriptor has passed, so clk_core may see it pending until then.
     shown: float = None
+    # taken at once while the frame timer is stopped
+    stopped: bool = False
 
     @property
     def shown_until(self):
@@ -496,22 +498,44 @@ class FilterModel:
             return
         named = [chip for chip in range(16) if chips >> chip & 1]
         pending = [self.chips[chip].pending(span) for chip in named]
-        if None in pending:
-            raise CaseError(f"ACTION at {span[0]:.0f} ns may meet the end of an earlier action of chips "
-                            f"{[c for c, p in zip(named, pending) if p is None]}, so whether it is ignored is "
-                            f"not predicted")
-        if True in pending:
-            self.ignored = (self.ignored + 1) & 0xFF
-            return
         if bits & FREEZE:
             bits &= ~START
         action = Action(bits, chips, slot, tuple(controls), self.order, span)
+        if None in pending:
+            # A repeat of the last action of every named chip, both taken at once with the timer stopped, leaves
+            # the chips as they are whether it is taken or ignored, so only the ignored count is open from here.
+            if True not in pending and self.repeats(action, named, span):
+                self.ignored_open = True
+            else:
+                raise CaseError(f"ACTION at {span[0]:.0f} ns may meet the end of an earlier action of chips "
+                                f"{[c for c, p in zip(named, pending) if p is None]}, so whether it is ignored is "
+                                f"not predicted")
+        elif True in pending:
+            self.ignored = (self.ignored + 1) & 0xFF
+            return
         for chip in named:
-            action.takings[chip] = self.schedule(self.chips[chip], action, span)
+            if chip not in action.takings:
+                action.takings[chip] = self.schedule(self.chips[chip], action, span)
         for chip in named:
             self.chips[chip].actions.append(action)
             if bits & COMMIT:
                 self.chips[chip].bank ^= 1
+
+    def repeats(self, action, named, span):
+        """Whether action repeats the last action of every chip it names, without a commit and with the same
+        mode, and both are taken at once at one stop with no stage frame between them. The takings are kept
+        in the action."""
+        for chip in named:
+            last = self.chips[chip].last_action()
+            if last is None or last.bits != action.bits or action.bits & COMMIT or \
+                    last.controls[chip] != action.controls[chip]:
+                return False
+            taking = self.schedule(self.chips[chip], action, span)
+            before = last.takings[chip]
+            if not (taking.stopped and before.stopped and taking.position == before.position):
+                return False
+            action.takings[chip] = taking
+        return True
 
     def schedule(self, chip_filter, action, span):
         """A chip takes an action at the first frame start or Missing descriptor of slot S or later that
@@ -587,7 +611,7 @@ class FilterModel:
                 if start <= latest + ACTION_MARGIN_NS and end + ACTION_MARGIN_NS >= arrive_first:
                     raise CaseError(f"{label}: a clk_sensor reset or a clock stop falls while the action is "
                                     f"pending")
-            return Taking(action, after, earliest, latest, stop.next_slot, pixel_list)
+            return Taking(action, after, earliest, latest, stop.next_slot, pixel_list, stopped=True)
         return None
 
     def slot_of(self, ns):
@@ -628,6 +652,8 @@ class FilterModel:
         for chip_filter in self.chips:
             for action in chip_filter.actions:
                 taking = action.takings[chip_filter.chip]
+                if taking.stopped:
+                    continue
                 if taking.position >= len(chip_filter.frames) and taking.earliest > stop_ns - ACTION_MARGIN_NS:
                     if taking.earliest < stop_ns + ACTION_MARGIN_NS:
                         raise CaseError(f"ACTION for slot {action.slot}: RUN is cleared close to its slot start")

@@ -9,7 +9,7 @@ from . import resets as reset_timing
 from .config import (CASE_CLIENT, CHIPS, CLASSIFY_LATENCY, CLOCK_MARGIN_NS, CLOCK_SWITCH_NS, CONFIGS, CYCLE_NS,
                      EDGE_MARGIN, REGISTER_LATENCY_NS, REGISTER_MARGIN_NS, RX_LATENCY, CaseError)
 from .event import SWITCH_OPEN_FLAGS, SWITCH_OPEN_STATUS, Block, event_mask, event_words
-from .filter import FilterModel, stage_frames
+from .filter import FilterModel, RunStop, stage_frames
 from .link import LinkModel
 from .net import PIECE_BYTES, Addresses, arp_reply, arp_request, parse_ip, parse_mac, reply_frame, request_frame
 from .periph import Peripherals
@@ -611,15 +611,18 @@ def simulate(case):
             raise AssertionError(f"chip {chip}: two descriptors for one slot")
 
     filters = filter_model(case, config, streams, descriptors, resets, sensor_slots, timer)
+    cut = cut_frames(streams, descriptors, timer) if changes else []
     for request in requests:
         if request.kind != "register" or request.reply is None or request.reply.result != EXECUTED:
             continue
         for index, op in enumerate(request.reply.operations):
             if op.deferred is not None and op.deferred[0] in FILTER_KINDS:
-                # Refuse ACTIONs once RUN changes, because the filter model is given neither the timer's
-                # stops nor what a frame cut by a RUN clear leaves in the counters.
-                if op.deferred[0] == "action" and changes:
-                    raise CaseError("an ACTION in a case that clears or sets RUN during the run is not modelled")
+                # Refuse ACTIONs in a case that sets RUN again, whose stage frames after the restart are not
+                # followed, or whose RUN clear cuts a frame with hits, because the words of that frame that
+                # passed the stage stay counted and the model does not know how many did.
+                if op.deferred[0] == "action" and (timer.restarts or cut):
+                    raise CaseError("an ACTION in a case that sets RUN again during the run, or whose RUN clear "
+                                    f"cuts a frame with hits (chips {cut}), is not modelled")
                 window = None if request.window is None else (request.window[0],
                                                               request.window[1] + index * OP_NS)
                 anchor = request.anchor or {}
@@ -773,7 +776,32 @@ def filter_model(case, config, streams, descriptors, resets, sensor_slots, timer
                for domain in ("sensor", "core")}
     stop_ns = [(first * CYCLE_NS, last * CYCLE_NS) for first, last in stops]
     horizon = (case["slots"] + TAIL_SLOTS + 1) * config.slot_ns
-    return FilterModel(config, frames, windows["sensor"], stop_ns, windows["core"], horizon)
+    return FilterModel(config, frames, windows["sensor"], stop_ns, windows["core"], horizon, run_stops(timer))
+
+
+def run_stops(timer):
+    """The timer's stops as the filter model takes them: the window in which each stop lands, the earliest
+    landing of the restart after it and the slot with which the next run begins. The timer places every
+    RUN write in the middle of its window."""
+    half = (RUN_LATE_NS - RUN_EARLY_NS) / 2
+    restarts = [cycle * CYCLE_NS - half for cycle, _ in timer.restarts]
+    restarts += [None] * (len(timer.stops) - len(restarts))
+    return [RunStop(cycle * CYCLE_NS - half, cycle * CYCLE_NS + half, restart, slot + 1)
+            for (cycle, slot), restart in zip(timer.stops, restarts)]
+
+
+def cut_frames(streams, descriptors, timer):
+    """Chips with a frame that carries hits and that a RUN clear cuts: its header arrives while the timer
+    runs, and its slot gets no descriptor."""
+    chips = []
+    for chip, (stream, chip_descriptors) in enumerate(zip(streams, descriptors)):
+        slots = {descriptor.slot for descriptor in chip_descriptors}
+        for frame in stream.frames:
+            header = frame.start + RX_LATENCY
+            if frame.data and timer.running(header) and timer.slot_of(header) not in slots:
+                chips.append(chip)
+                break
+    return chips
 
 
 class Receive:

@@ -253,11 +253,13 @@ depend on the exact landing. When the case's last RUN write clears the bit,
 the case ends with it: ``slots`` may reach at most the slot it cuts, and
 ``final_reads`` sends no RUN clear of its own.
 
-The model does not follow a master loss or an ACTION in a case with RUN
-writes, or a reset, a restart fault or a forced lane after the first RUN
-clear, and refuses such cases. ACTIONs are left out because the case model
-gives ``FilterModel`` neither the timer's stops nor the frames that a stop
-cuts, whose words the stage has counted.
+The model does not follow a master loss in a case with RUN writes, or a
+reset, a restart fault or a forced lane after the first RUN clear, and
+refuses such cases. It refuses an ACTION in a case that sets RUN again,
+because the stage frames after a restart are not followed, and in a case
+whose RUN clear cuts a frame with hits on any chip, because the stage has
+counted the words of that frame that passed it and the model does not know
+how many did.
 
 Registers
 ---------
@@ -367,15 +369,13 @@ request's window, and a commit's list scan takes at most 256 cycles more.
 Each named chip takes the ACTION at its first frame start or Missing
 descriptor of slot S or later that reaches the stage after the ACTION, as
 the masks chapter gives it, and ACTION_DONE is the slot of that step.
-``FilterModel`` also takes the stops of the frame timer (``run_stops``), and
+``FilterModel`` also takes the stops of the frame timer (``run_stops``), each
+landing within 1 µs either side of the middle of its RUN write's window, and
 an ACTION that surely reaches a chip while the timer is stopped, or that is
 still pending at a stop, is then taken at once with the slot of the next run
 when its slot is at most that one. It refuses an ACTION that may reach the
 chip within 1 µs of the stop's landing, and a stop near which or during
-which a frame may reach the stage. The cases do not use this yet, because
-ACTIONs in cases with RUN writes are refused (below), and the final RUN
-clear of a case refuses an ACTION still pending then whose slot is at most
-that of the next run. The
+which a frame may reach the stage. The
 model takes an ACTION only when, for every named chip, each such step either
 surely passed the stage at least 1 µs before the ACTION's earliest arrival or
 surely comes at least 1 µs after its latest, and the step that takes it and
@@ -388,7 +388,13 @@ not known. A chip is pending from the ACTION until its action is taken, seen
 the frame it was taken with has passed. An ACTION
 naming a chip that is surely pending is ignored and counted, and a mask
 window access then answers status 2 with data 0. An ACTION or a window access
-that may meet the end of a pending action is refused. The window reads and
+that may meet the end of a pending action is refused, with one exception. An
+ACTION without a commit that repeats the last action of every chip it names,
+with the same mode, where both are taken at once at one stop of the timer,
+leaves the chips as they are whether it is taken or ignored. The model takes
+it, and from then on it compares ACTION_STATUS without the ignored count
+(bits 23:16). Several histogram clears in one request while RUN is clear are
+such repeats. The window reads and
 writes the shadow bank as the host side's own copy of both banks gives it.
 The commit takes the shadow list as it stands when the ACTION arrives.
 

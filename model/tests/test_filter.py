@@ -392,6 +392,44 @@ def test_actions_written_while_run_is_clear_are_taken_at_once():
     assert done.data == 5
 
 
+def test_repeated_clears_while_run_is_clear_leave_only_the_ignored_count_open():
+    # RUN cleared in slot 4 after its frames, the run ends there; chip 0 counted slots 1 to 4
+    stop = RunStop(62000, 64000, None, 5)
+    model = two_chip_model([NOISE] * 5, run_stops=[stop])
+    model.host_op(action_op(1, CLEAR | START, 1), (-100000, -98000))
+    status = op(("action_status",))
+    model.host_op(status, (80000, 82000))
+    model.host_op(action_op(1, CLEAR, 0), (80000, 82800))
+    # each further clear may meet the end of the one before: taken or ignored, the histogram is the same
+    for number in range(15):
+        model.host_op(action_op(1, CLEAR, 0), (80000, 83600 + 800 * number))
+    assert len(model.chips[0].actions) == 17 and model.ignored_open
+    later = op(("action_status",))
+    model.host_op(later, (100000, 102000))
+
+    # reads once every op has been through the host side
+    counted = op(("bin", 0, 2))
+    model.resolve(counted, (70000, 72000))
+    assert counted.data == 8
+    model.resolve(status, (80000, 82000))
+    model.resolve(later, (100000, 102000))
+    assert status.data_mask == 0xFFFFFFFF and later.data_mask == 0xFF00FFFF and later.data == 0
+    frames = op(("chip", 0, 15))
+    model.resolve(frames, (100000, 102000))
+    assert frames.data == 0 and frames.allowed is None
+    cleared = op(("bin", 0, 2))
+    model.resolve(cleared, (100000, 102000))
+    assert cleared.data == 0 and cleared.allowed is None
+
+    # a repeat that would change the chip is still refused: another mode, or a commit
+    with pytest.raises(CaseError):
+        model.host_op(action_op(1, CLEAR, 0, (4,) * 16), (80000, 96000))
+    commits = two_chip_model([NOISE] * 5, run_stops=[stop])
+    commits.host_op(action_op(1, COMMIT, 0), (80000, 82000))
+    with pytest.raises(CaseError):
+        commits.host_op(action_op(1, COMMIT, 0), (80000, 82800))
+
+
 def test_action_near_a_run_clear_is_refused():
     model = two_chip_model([NOISE] * 5, run_stops=[RunStop(62000, 64000, 100000, 5)])
     with pytest.raises(CaseError):
