@@ -9,7 +9,7 @@ from .config import CaseError, load_case
 from .event import first_difference, from_bytes, parse_event, read_expected, set_drop_count
 from .expect import expectation_failures
 from .net import PIECE_BYTES, parse_fragment, parse_frame, udp_frame
-from .regs import HEADER, IN_RESET, OPERATION, counter_totals, tighten_counters
+from .regs import HEADER, IN_RESET, OK, OPERATION, counter_totals, tighten_counters
 from .resets import ANSWERED
 from .run import simulate
 from .spill import DROPPED, SENT, outcomes_of
@@ -258,6 +258,28 @@ def check_replies(report, case, result, frames):
         report.check("ARP reply count", arp_index >= len(arps), f"{len(arps) - arp_index} ARP replies never arrived")
 
 
+def check_expected_data(report, case, frames):
+    """The values that a case itself gives for some operations of a request (``expect_data``), against the
+    reply alone, so that a fault that the model shares with the design cannot pass."""
+    for entry in case["registers"]:
+        if "expect_data" not in entry:
+            continue
+        key = (entry["session"], entry["sequence"])
+        payloads = [fields["payload"] for _, _, fields in frames if fields["kind"] == "udp"
+                    and len(fields["payload"]) >= HEADER.size and HEADER.unpack_from(fields["payload"])[3:] == key]
+        if not report.check("expected data", bool(payloads), f"no reply to session {key[0]} sequence {key[1]}"):
+            continue
+        operations = reply_operations(payloads[0])
+        for index, value in entry["expect_data"]:
+            if not report.check("expected data", index < len(operations),
+                                f"session {key[0]} sequence {key[1]}: the reply has no operation {index}"):
+                continue
+            address, _, status, data = operations[index]
+            report.check("expected data", status == OK and data == value,
+                         f"session {key[0]} sequence {key[1]} operation {index} at {address:#06x}: status "
+                         f"{status}, {data:#x}; the case expects status 0, {value:#x}")
+
+
 def reply_operations(payload):
     count = (len(payload) - HEADER.size) // OPERATION.size
     return [OPERATION.unpack_from(payload, HEADER.size + index * OPERATION.size) for index in range(count)]
@@ -502,6 +524,7 @@ def main(argv):
         except ValueError as error:
             report.check("reply frame", False, f"reply at {time_ps} ps: {error}")
     check_replies(report, case, result, reply_frames)
+    check_expected_data(report, case, reply_frames)
     if "events_after_stop" in case["expect"]:
         check_after_stop(report, case["expect"]["events_after_stop"], result, reply_frames, events)
     check_monitor(report, case, outdir)

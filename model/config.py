@@ -145,7 +145,14 @@ def normalize_case(raw):
         _require(reset.get("domain") in RESET_DOMAINS, f"unknown reset domain {reset.get('domain')!r}")
         _require(reset.get("at_ns", -1) >= 0 and reset.get("cycles", 0) >= 1, "reset needs at_ns >= 0 and cycles >= 1")
 
-    case.setdefault("registers", [])
+    for entry in case.setdefault("registers", []):
+        if "expect_data" in entry:
+            count = len(entry.get("ops", []))
+            _require("session" in entry and "sequence" in entry and "payload_hex" not in entry,
+                     "expect_data needs a request given by session, sequence and ops")
+            _require(all(len(pair) == 2 and 0 <= pair[0] < count and 0 <= pair[1] <= 0xFFFFFFFF
+                         for pair in entry["expect_data"]),
+                     "expect_data must list [operation index, value] pairs of the request's own operations")
     case.setdefault("arp", [])
     pauses = case.setdefault("uplink_pause_ns", [])
     _require(all(len(pause) == 2 and 0 <= pause[0] < pause[1] for pause in pauses)

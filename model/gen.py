@@ -10,6 +10,7 @@ from .event import write_expected
 from .expect import expectation_failures
 from .net import ip_text, mac_text
 from .periph import harness_config
+from .regs import OK
 from .run import simulate
 from .spill import outcomes_of
 from .spill import summary as ring_summary
@@ -101,7 +102,7 @@ def main(argv):
         print(f"model.gen: {error}", file=sys.stderr)
         return 1
 
-    failures = expectation_failures(case["expect"], result.reasons, case["slots"])
+    failures = expectation_failures(case["expect"], result.reasons, case["slots"]) + data_failures(case, result)
     for failure in failures:
         print(f"model.gen: the model itself misses {failure}", file=sys.stderr)
     if failures:
@@ -133,6 +134,22 @@ def main(argv):
     if case["uplink_pause_ns"] or case["expect"].get("ring"):
         print(ring_summary(outcomes_of(result)))
     return 0
+
+
+def data_failures(case, result):
+    """The case's expect_data values that the model's own replies do not allow."""
+    replies = {}
+    for request in result.requests:
+        if request.kind == "register" and request.reply is not None and not request.final:
+            replies[(request.reply.session, request.reply.sequence)] = request.reply
+    failures = []
+    for entry in case["registers"]:
+        reply = replies.get((entry.get("session"), entry.get("sequence")))
+        for index, value in entry.get("expect_data", []):
+            if reply is None or not reply.operations[index].accepts(OK, value):
+                failures.append(f"expect_data: session {entry['session']} sequence {entry['sequence']} "
+                                f"operation {index} reads {value:#x}")
+    return failures
 
 
 def prediction_summary(result):

@@ -485,6 +485,13 @@ frame presented in cycles 1 to 16 may be lost, and at ``core_request`` and
 ``ready`` and ``cycle`` (exact), ``ready_max`` and ``cycle_max`` (bounds) and
 ``taken_when_ready`` (the first transfer in the first ready cycle).
 
+A register entry may give ``expect_data``, a list of ``[operation index,
+value]`` pairs. ``model.check`` requires the reply to the request to carry
+each of these operations with status 0 and exactly that value, from the
+capture alone, so that a fault that the model shares with the design still
+fails the case, and ``model.gen`` refuses a case whose model does not allow
+the value.
+
 A register entry may give ``payload_hex`` instead of its fields to send a
 raw, possibly malformed, payload. The source defaults are 02:00:00:00:00:10,
 192.168.10.1 and port 6000.
@@ -577,6 +584,8 @@ bin, action status     status and a value it allows (one value, one of
                        several, or a range).
 reset monitor          Every ``monitor`` and ``lands`` claim matches a line
                        of the testbench's reset monitors in harness.log.
+expected data          The reply to every request with ``expect_data``
+                       carries those values with status 0.
 =====================  ======================================================
 
 Sequence gaps, incomplete events and lower drop counts are accepted only when

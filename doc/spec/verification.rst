@@ -39,7 +39,9 @@ resets              List of ``{domain, at_ns, cycles}``, domain one of
                     core, sensor, sdram, tx, rx
 registers           List of ``{at_ns, src_ip, src_port, src_mac, session,
                     sequence, open, ops}`` requests, ops as
-                    ``[address, opcode, data]``
+                    ``[address, opcode, data]``, and ``expect_data``
+                    (``[operation index, value]`` pairs) for reads whose
+                    value the case itself fixes
 uplink_pause_ns     List of ``[from, to]`` intervals in which the PHY model
                     holds its link down (frames on the wire then are lost)
 pause_rxc           ``running`` (default) or ``stopped``: whether RXC
@@ -104,6 +106,8 @@ The checker passes a run only if all of these hold:
 * Every event equals the model's event for its slot, bit for bit, with the
   drop count equal to the slots skipped since the previous event.
 * Every register reply equals the model's reply.
+* Every value that a case fixes in ``expect_data`` is in the reply, with
+  status 0, whatever the model predicts.
 * The number of events and drops matches what the case expects (every slot
   emitted unless the case allows drops, except the slots that a RUN clear
   cut).
