@@ -686,6 +686,13 @@ filter_master_loss  18     The master_loss case at occupancy 0.08 with masks and
                            The fields left open at a switch stay open, and the
                            frames of chips 0 and 1 whose header the return switch
                            meets make their counts and bins ranges.
+hist_clears         6      Chip 0 counting by column from slot 2, RUN cleared at
+                           the end of slot 5, and 30 us after that write one request
+                           with sixteen histogram clears of chip 0, each followed by a
+                           read of ACTION_STATUS, then HIST_FRAMES and the 29 bins
+                           that held counts. The clears come closer together than
+                           one sweep pass. HIST_FRAMES and every bin must read 0
+                           (``expect_data``), and all 512 bins are read at the end.
 full_basic          4      All chips at full occupancy with full-size frames,
                            drifting lanes and clocks, in the full configuration.
 ==================  =====  ==========================================================

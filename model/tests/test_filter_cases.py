@@ -2,20 +2,24 @@
 
 import contextlib
 import io
+import json
 import os
+import struct
 
 import pytest
 
 from model import check, gen
-from model.config import load_case
+from model.config import CaseError, load_case, normalize_case
 from model.event import parse_event
 from model.net import parse_fragment, parse_frame, with_fcs
+from model.regs import HEADER, OPERATION
 from model.run import simulate
 
 from .bench import perfect_capture, write_frames
 
 CASES = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases")
-FILTER_CASES = ("mask_pixels", "mask_commit", "mask_worst", "histogram", "filter_resets", "filter_master_loss")
+FILTER_CASES = ("mask_pixels", "mask_commit", "mask_worst", "histogram", "filter_resets", "filter_master_loss",
+                "hist_clears")
 
 
 def case_path(name):
@@ -113,6 +117,40 @@ def test_a_wrong_register_answer_fails(pixels_case):
     capture(out, frames, replies)
     status, text = run_check(name, out)
     assert status != 0
+
+
+def test_expected_data_is_checked_on_the_reply_alone(tmp_path):
+    _, _, case, _, _, replies = generate("hist_clears", tmp_path)
+    entry = next(entry for entry in case["registers"] if "expect_data" in entry)
+    index = entry["expect_data"][1][0]
+    parsed = [(time_ps, frame, parse_frame(frame)) for time_ps, frame in replies]
+    report = check.Report()
+    check.check_expected_data(report, case, parsed)
+    assert (report.passed, report.failed) == (1 + 2 * len(entry["expect_data"]), 0)
+
+    # a bin that reads 29 fails, although the model is not asked
+    damaged = []
+    for time_ps, frame, fields in parsed:
+        payload = fields["payload"]
+        if fields["kind"] == "udp" and HEADER.unpack_from(payload)[3:] == (entry["session"], entry["sequence"]):
+            body = bytearray(frame[:-4])
+            struct.pack_into("<I", body, 42 + HEADER.size + OPERATION.size * index + 4, 29)
+            frame = with_fcs(bytes(body))
+        damaged.append((time_ps, frame, parse_frame(frame)))
+    report = check.Report()
+    with contextlib.redirect_stdout(io.StringIO()) as text:
+        check.check_expected_data(report, case, damaged)
+    assert report.failed == 1 and f"operation {index} " in text.getvalue()
+
+
+def test_action_with_a_run_clear_that_cuts_a_frame_with_hits_is_refused():
+    with open(case_path("hist_clears")) as handle:
+        raw = json.load(handle)
+    # chip 15's full frame of slot 5 is still arriving when RUN is cleared
+    raw["chips"][15].update(occupancy=1.0, length="full")
+    raw["registers"][1]["at_ns"] = 72000
+    with pytest.raises(CaseError, match=r"cuts a frame with hits \(chips \[15\]\)"):
+        simulate(normalize_case(raw))
 
 
 @pytest.mark.parametrize("line, counts", [("decoder rings: largest wait 255 cycles of 256, lane 3", (2, 1)),

@@ -20,6 +20,7 @@ CHIPS = 16
 ACTION_SLOT, ACTION, ACTION_STATUS = 0x0050, 0x0051, 0x0052
 COMMIT, CLEAR, START, FREEZE = 1 << 16, 1 << 17, 1 << 18, 1 << 19
 SOFT_RESET = 0x0003
+RUN = 0x0005
 CORE, SENSOR = 1, 2
 PIXEL_STATUS, ACTION_DONE, PIXELS_REMOVED, PIXELS_KEPT, HIST_CONTROL, HIST_FRAMES = range(10, 16)
 
@@ -468,6 +469,41 @@ def filter_master_loss():
     dump("filter_master_loss", case)
 
 
+# hist_clears
+
+def hist_clears():
+    # chip 0 counts slots 2 to 5 and RUN is cleared at the end of slot 5. One request then clears the
+    # histogram sixteen times while the timer is stopped, each clear taken at once, all within one sweep pass
+    case = {"config": "short", "slots": 6, "seed": 239, "final_reads": "all", "final_bins": [0],
+            "chips": base_chips(0.2)}
+    case["chips"][0]["occupancy"] = 0.08
+    frames = case_frames(case)
+    counted = set()
+    for frame in frames[0][2:6]:
+        for row, _, states in rows(frame.data):
+            for column, pixels in states:
+                counted.update(pixel // 4 for _, pixel in run_pixels(row, column, pixels))
+    # 29 bins fit into the request after the clears
+    bins = sorted(counted)[:29]
+    reads = [read(chip_register(0, HIST_FRAMES))] + [read(bin_address(0, number)) for number in bins]
+    client = Client()
+    client.send(-20000, [write(chip_register(0, HIST_CONTROL), 0), write(ACTION_SLOT, 2),
+                         write(ACTION, CLEAR | START | 0x0001), read(ACTION_STATUS)])
+    client.run_request()
+    stop_ns = 5 * SLOT_NS + 10000
+    client.send(stop_ns, [write(RUN, 0)])
+    client.send(stop_ns + 10000, reads)
+    ops = [write(ACTION_SLOT, 0), read(ACTION_STATUS)]
+    for _ in range(16):
+        ops += [write(ACTION, CLEAR | 0x0001), read(ACTION_STATUS)]
+    # the frame count and every bin read 0 after the clears, whatever the model predicts
+    expect = [[index, 0] for index in range(len(ops), len(ops) + len(reads))]
+    client.send(stop_ns + 30000, ops + reads, expect_data=expect)
+    case["registers"] = client.entries
+    case["expect"] = {"events": 6, "clean_chips": list(range(CHIPS))}
+    dump("hist_clears", case)
+
+
 def main():
     mask_pixels()
     mask_commit()
@@ -475,6 +511,7 @@ def main():
     histogram()
     filter_resets()
     filter_master_loss()
+    hist_clears()
 
 
 if __name__ == "__main__":

@@ -239,10 +239,12 @@ These are the known issues of release 1.1, each with its reason.
   a stop leaves in the buffers wait there, with their lines, until the run is
   restarted. The model takes a RUN write to land 0.5 to 2.5 us after it is
   sent (about 0.9 us in the testbench) and refuses a case whose outcome
-  depends on where in that window it lands, and it does not follow a master
-  loss or a mask or histogram ACTION in such a case, or a reset or forced
-  lane after a RUN clear. So an ACTION taken while RUN is clear is checked by
-  the mask and filter unit suites and the model's own tests only
+  depends on where in that window it lands. It does not follow a master
+  loss in such a case, a mask or histogram ACTION in a case that sets RUN
+  again or whose RUN clear cuts a frame with hits, or a reset or forced lane
+  after a RUN clear. So an ACTION taken while RUN is clear after the last run
+  is checked at the top level (hist_clears), and one taken between two runs
+  only by the mask and filter unit suites and the model's own tests
   (runs/action-stopped.md).
 * **Receive limits** (written in the specification's rules): in a toggling
   gap the first frame after power-up, a reset or a restart off the old word
