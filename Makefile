@@ -42,10 +42,12 @@ unit:
 cosim:
 	$(SUITE) cosim -- bash tests/cosim/run.sh
 
-# top-level testbench, short frames
+# top-level testbench, short frames, and a power-up with arbitrary register
+# values
 sim:
 	$(MAKE) -C tests/tb build
 	PYTHON=$(PYTHON) $(SUITE) cases -- bash tests/run_cases.sh $(CASES)
+	PYTHON=$(PYTHON) $(SUITE) power_up -- bash tests/power_up.sh
 
 sim-full:
 	$(MAKE) -C tests/tb build-full

@@ -709,10 +709,21 @@ change), keeps each case's files and logs in build/sim/CASE and ends with
 ``make coverage`` and ``make gate-level`` are the release runs that the
 verification data flow chapter describes.
 
+``tests/power_up.sh``, the last step of ``make sim``, powers the design up
+with arbitrary register values, as a simulator without the device's global
+set and reset would. It runs the harness on the basic case's files with
+``--power-up-only 20000`` and ``+verilator+rand+reset+2`` for seeds 1 to 3.
+The chips then never start, and the run ends 20 us after every domain has
+left its power-up reset. Failed design checks and harness errors before that
+point are counted but not held against the run, because the registers only
+then hold their reset values. Any check that fails after it fails the run,
+so a simulation check of the design that looks at a register not yet in use
+is caught. The script ends with ``N passed, M failed``.
+
 The harness alone is ``build/sim/tb/Vtb_top build/sim/CASE``, with the
 options ``--wall-limit S``, ``--sdram-clock-phase DEG``,
 ``--latency-limit SLOTS``, ``--no-probes`` (no latency check, for a design
-without the probed signals), ``--trace-sdram``
+without the probed signals), ``--power-up-only NS`` (above), ``--trace-sdram``
 (every SDRAM command, and every read of a word never written) and
 ``--verbose`` (every request and reply). Its last lines give the SDRAM
 traffic, the reads of words never written, the longest refresh gap, and the

@@ -6,6 +6,8 @@
 fs_t Log::now = 0;
 int Log::errors = 0;
 bool Log::verbose = false;
+bool Log::muted = false;
+int Log::muted_errors = 0;
 std::map<std::string, int> Log::per_source;
 
 namespace {
@@ -13,6 +15,10 @@ constexpr int PRINT_LIMIT = 20;
 }
 
 void Log::error(const std::string& source, const std::string& message) {
+    if (muted) {
+        muted_errors++;
+        return;
+    }
     errors++;
     int& count = per_source[source];
     count++;

@@ -51,6 +51,9 @@ class Log {
     static fs_t now;
     static int errors;
     static bool verbose;
+    // While muted an error is only counted in muted_errors.
+    static bool muted;
+    static int muted_errors;
 
     // Every error fails the run. Printing is limited per source, the count is not.
     static void error(const std::string& source, const std::string& message);

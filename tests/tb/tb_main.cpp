@@ -39,6 +39,8 @@ struct Options {
     bool verbose = false;
     bool trace_sdram = false;
     bool no_probes = false;
+    // power-up only: the run ends this long after the power-up reset
+    fs_t power_up_window = -1;
 };
 
 struct ExpectedEvents {
@@ -199,19 +201,21 @@ int main(int argc, char** argv) {
             options.trace_sdram = true;
         else if (arg == "--no-probes")
             options.no_probes = true;
+        else if (arg == "--power-up-only" && i + 1 < argc)
+            options.power_up_window = fs_t(std::llround(std::atof(argv[++i]) * double(FS_PER_NS)));
 
         else if (arg.rfind("+verilator", 0) == 0)
             continue;
         else if (options.folder.empty())
             options.folder = arg;
         else {
-            std::fprintf(stderr, "usage: %s CASE_FOLDER [--wall-limit S] [--sdram-clock-phase DEG] [--latency-limit SLOTS] [--trace-sdram] [--no-probes] [--verbose]\n",
+            std::fprintf(stderr, "usage: %s CASE_FOLDER [--wall-limit S] [--sdram-clock-phase DEG] [--latency-limit SLOTS] [--trace-sdram] [--no-probes] [--power-up-only NS] [--verbose]\n",
                          argv[0]);
             return 2;
         }
     }
     if (options.folder.empty()) {
-        std::fprintf(stderr, "usage: %s CASE_FOLDER [--wall-limit S] [--sdram-clock-phase DEG] [--latency-limit SLOTS] [--trace-sdram] [--no-probes] [--verbose]\n",
+        std::fprintf(stderr, "usage: %s CASE_FOLDER [--wall-limit S] [--sdram-clock-phase DEG] [--latency-limit SLOTS] [--trace-sdram] [--no-probes] [--power-up-only NS] [--verbose]\n",
                      argv[0]);
         return 2;
     }
@@ -450,6 +454,14 @@ int main(int argc, char** argv) {
     SdramPins pins{};
     bool mdio_level = true;
 
+    // In a power-up run the registers start with arbitrary values
+    // (+verilator+rand+reset+2), so the design's checks and the harness's
+    // own count only once every domain is out of its power-up reset.
+    bool power_up_only = options.power_up_window >= 0;
+    fs_t power_up_end = -1;
+    int early_design_errors = 0;
+    Log::muted = power_up_only;
+
     auto wall_start = std::chrono::steady_clock::now();
     uint64_t evaluations = 0;
     bool stopped = false;
@@ -524,6 +536,21 @@ int main(int argc, char** argv) {
         top->eval();
         evaluations++;
 
+        if (power_up_only && power_up_end < 0) {
+            if (context->gotError() || context->gotFinish()) {
+                early_design_errors++;
+                context->gotError(false);
+                context->gotFinish(false);
+            }
+            if (now > reset_release && top->domain_reset == 0) {
+                power_up_end = now;
+                Log::muted = false;
+                Log::info("harness", "power-up reset ended; before it the design's checks failed in " +
+                                         std::to_string(early_design_errors) + " evaluations and the harness saw " +
+                                         std::to_string(Log::muted_errors) + " errors, none counted");
+            }
+        }
+
         if (context->gotError()) {
             Log::error("design", "$error, $stop or $fatal in the design");
             stopped = true;
@@ -536,6 +563,7 @@ int main(int argc, char** argv) {
             stop_reason = "design finish";
             break;
         }
+        if (power_up_only && power_up_end >= 0 && now > power_up_end + options.power_up_window) break;
 
         reset_edges(top->domain_reset);
 
@@ -557,7 +585,8 @@ int main(int argc, char** argv) {
                 }
                 c.last_rise = now;
                 bool start = previous_start >> s & 1;
-                chips.clock_edge(s, now, start);
+                // no frames on the lanes in a power-up run
+                chips.clock_edge(s, now, start && !power_up_only);
                 if (s == 0 && start_time < 0 && chips.started(0)) on_start(now);
                 if (start) {
                     if (c.start_run == 0) c.pulse_time = now;
@@ -674,8 +703,11 @@ int main(int argc, char** argv) {
     uplink.check(now, start_time < 0 ? start_time : start_time + stopped_total, expected, slot_time);
     sensor_pulses.check(now);
     sample_pulses.check(now);
-    // A netlist has no frame timer or controller state to probe.
-    if (options.no_probes) {
+    Log::muted = false;
+    if (power_up_only) {
+        if (power_up_end < 0) Log::error("harness", "power-up reset still asserted at " + format_ns(now) + " ns");
+    } else if (options.no_probes) {
+        // A netlist has no frame timer or controller state to probe.
         Log::info("latency", "not checked, no probes in the design");
     } else {
         latency.check(now);
@@ -683,8 +715,8 @@ int main(int argc, char** argv) {
         if (expected.count > 0 && latency.decisions == 0 && !stopped)
             Log::error("latency", "no event classified, " + std::to_string(expected.count) + " expected");
     }
-    if (start_time < 0) Log::error("sensor_start", "no start pulse by " + format_ns(now) + " ns");
-    if (expected.count > 0 && uplink.events == 0 && !stopped)
+    if (start_time < 0 && !power_up_only) Log::error("sensor_start", "no start pulse by " + format_ns(now) + " ns");
+    if (expected.count > 0 && uplink.events == 0 && !stopped && !power_up_only)
         Log::error("uplink", "no event left the device, " + std::to_string(expected.count) + " expected");
 
     // Master loss: the switch to the local clocks within 2 us, the switch back

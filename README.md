@@ -41,7 +41,7 @@ and Icarus Verilog 13, with Python 3.11 and pytest.
 | `make model-test` | pytest of the reference model |
 | `make unit` | The unit suites side by side |
 | `make cosim` | Receive RTL against the model, bit for bit |
-| `make sim` | Builds the short-frame testbench and runs every CI case |
+| `make sim` | Builds the short-frame testbench, runs every CI case and powers the design up with arbitrary register values |
 | `make sim-full` | The full-size frame case, outside CI |
 | `make rates` | Full-size runs at the stated rates and with every lane full, measured by tools/rates.py; fails below 160 MB/s in, 100 MB/s out or 300 MB/s with full lanes |
 | `make coverage` | Line coverage of the RTL over the short and full-size cases, a table per file; fails below 90% |
