@@ -6,7 +6,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.v))
 DEVICE := --85k --package CABGA381 --speed 8
 SEED ?= 1
-CASES ?= basic gaps alias faults master_loss master_loss_low master_loss_high master_slow_lock overload spill_full link_down resets registers reset_regs reset_first reset_lane mdio jtag chip_registers register_map run_restart mask_pixels mask_commit mask_worst histogram filter_resets filter_master_loss skew
+CASES ?= basic gaps alias faults master_loss master_loss_low master_loss_high master_slow_lock overload spill_full link_down resets registers reset_regs reset_first reset_lane mdio jtag chip_registers register_map run_restart mask_pixels mask_commit mask_worst histogram filter_resets filter_master_loss skew hist_clears
 
 PLACED_SOURCE ?= the committed seed of the release run
 
@@ -43,10 +43,12 @@ unit:
 cosim:
 	$(SUITE) cosim -- bash tests/cosim/run.sh
 
-# top-level testbench, short frames
+# top-level testbench, short frames, and a power-up with arbitrary register
+# values
 sim:
 	$(MAKE) -C tests/tb build
 	PYTHON=$(PYTHON) $(SUITE) cases -- bash tests/run_cases.sh $(CASES)
+	PYTHON=$(PYTHON) $(SUITE) power_up -- bash tests/power_up.sh
 
 sim-full:
 	$(MAKE) -C tests/tb build-full

@@ -686,6 +686,13 @@ filter_master_loss  18     The master_loss case at occupancy 0.08 with masks and
                            The fields left open at a switch stay open, and the
                            frames of chips 0 and 1 whose header the return switch
                            meets make their counts and bins ranges.
+hist_clears         6      Chip 0 counting by column from slot 2, RUN cleared at
+                           the end of slot 5, and 30 us after that write one request
+                           with sixteen histogram clears of chip 0, each followed by a
+                           read of ACTION_STATUS, then HIST_FRAMES and the 29 bins
+                           that held counts. The clears come closer together than
+                           one sweep pass. HIST_FRAMES and every bin must read 0
+                           (``expect_data``), and all 512 bins are read at the end.
 skew                8      Frames of L = 58 with exactly 116 data words on every
                            chip (``length: filled``), with D1 behind D0 by 1, 2,
                            3, 4.5, 5 and 8 words on six chips, D0 behind D1 by 1,
@@ -714,10 +721,21 @@ and ``make sim-full`` runs full_basic and full_skew against the listed misses.
 ``make coverage`` and ``make gate-level`` are the release runs that the
 verification data flow chapter describes.
 
+``tests/power_up.sh``, the last step of ``make sim``, powers the design up
+with arbitrary register values, as a simulator without the device's global
+set and reset would. It runs the harness on the basic case's files with
+``--power-up-only 20000`` and ``+verilator+rand+reset+2`` for seeds 1 to 3.
+The chips then never start, and the run ends 20 us after every domain has
+left its power-up reset. Failed design checks and harness errors before that
+point are counted but not held against the run, because the registers only
+then hold their reset values. Any check that fails after it fails the run,
+so a simulation check of the design that looks at a register not yet in use
+is caught. The script ends with ``N passed, M failed``.
+
 The harness alone is ``build/sim/tb/Vtb_top build/sim/CASE``, with the
 options ``--wall-limit S``, ``--sdram-clock-phase DEG``,
 ``--latency-limit SLOTS``, ``--no-probes`` (no latency check, for a design
-without the probed signals), ``--trace-sdram``
+without the probed signals), ``--power-up-only NS`` (above), ``--trace-sdram``
 (every SDRAM command, and every read of a word never written) and
 ``--verbose`` (every request and reply). Its last lines give the SDRAM
 traffic, the reads of words never written, the longest refresh gap, and the
