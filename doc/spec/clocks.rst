@@ -160,12 +160,15 @@ Pulse widths
 
 Every high and low phase of clk_sensor and clk_sample is at least the
 shorter nominal half period of its two inputs, 6.25 ns and 3.125 ns, as long
-as the inputs themselves keep it. The last old pulse is whole, the output is
-then low for at least six clk_lo cycles, and the first new pulse is whole. An
-old input that has stopped low is gated off already, and the clear changes
-nothing at the output. An old input that has stopped high holds its output
-high until the clear, which ends a high phase that began before the reset at
-cycle 6 and has therefore lasted at least 160 ns. The unit testbench checks
+as the inputs themselves keep it. With the old input running, the last old
+pulse is whole, the output is then low for at least six clk_lo cycles, and
+the first new pulse is whole. An old input that has stopped low is gated off
+already, and the clear changes nothing at the output. An old input that has
+stopped high holds its output high until the input falls or the clear comes,
+which ends a high phase that began before the reset at cycle 6 and has
+therefore lasted at least 160 ns. The output is then low for at least one
+clk_lo cycle on clk_sample and three on clk_sensor before the first new
+pulse. The unit testbench checks
 every phase of both outputs against these half periods. It also reverses the
 select 1 to 15 clk_lo cycles into a switch, in both directions, with PLL_M at
 +100 and -100 ppm and at eight phases, running and stopped. With every input
