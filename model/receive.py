@@ -7,11 +7,14 @@ from array import array
 from dataclasses import dataclass, field
 
 from .config import (FILLER, HEADER, MAX_STATES, ROWS, COLUMNS, RX_LATENCY, SKEW_WORDS, TRAILER,
-                     WINDOW)
+                     WINDOW, CaseError)
 from .timer import FrameTimer
 
 KIND_FRAME, KIND_TRUNCATED, KIND_MISSING = 0, 1, 2
 SKEW_CYCLES = 16 * SKEW_WORDS
+
+# The decoder's back end commits a frame up to this many cycles after the model decides it.
+FRAME_COMMIT_LAG = 3
 
 # The lane pipeline loses the bits of the first two cycles after a sensor reset.
 RESET_LOST_BITS = 2
@@ -354,7 +357,7 @@ def check_frame(lanes, max_len, absent=None, timeout=False, ended=(True, True)):
             if (index >> 1) >= len(source):
                 break
             sequence.append(source[index >> 1])
-        status |= parse_data(sequence, length, data)
+        status |= parse_data(sequence, length, data, all(ended))
 
     if absent is None and all(trailer_ok):
         status |= 1 << 30
@@ -363,7 +366,7 @@ def check_frame(lanes, max_len, absent=None, timeout=False, ended=(True, True)):
     return status, counter, data
 
 
-def parse_data(sequence, length, stored):
+def parse_data(sequence, length, stored, ended=True):
     status = 0
     expect = 0
     previous_row = None
@@ -398,9 +401,29 @@ def parse_data(sequence, length, stored):
                 status |= 1 << 15
             previous_column = column
             expect -= 1
-    if len(sequence) == 2 * length and expect > 0:
+    if ended and len(sequence) == 2 * length and expect > 0:
         status |= 1 << 5
     return status
+
+
+def read_before_cut(frame, max_len):
+    """The words of a cut frame that the back end reads, D0 word k then D1 word k, until the next one is
+    not before the cut. A lane is skipped once it has ended, so with skew the leading lane's last words
+    can stay unread."""
+    kept = [[], []]
+    done = [side == frame.absent for side in (0, 1)]
+    index = 0
+    while not all(done):
+        for side in (0, 1):
+            if done[side]:
+                continue
+            words = frame.lanes[side]
+            if words is None or index >= len(words):
+                return kept, tuple(done)
+            kept[side].append(words[index])
+            done[side] = lane_end(kept[side], max_len)
+        index += 1
+    return kept, tuple(done)
 
 
 # Frame decoder
@@ -480,7 +503,7 @@ class Decoder:
             elif stop_time == now:
                 self.stop(now)
                 stop_index += 1
-            elif before == now:
+            elif before == now and not self.relock_at(stream, index, now):
                 self.commit_frame(now, KIND_TRUNCATED, timeout=True)
             elif word_time == now:
                 batch = []
@@ -493,11 +516,21 @@ class Decoder:
                 self.on_after(now)
         return self.descriptors
 
+    def relock_at(self, stream, index, now):
+        """A relock in this cycle cuts the frame instead of its deadline."""
+        while index < len(stream) and stream[index][0] == now:
+            if stream[index][3] and now >= self.blocked_until:
+                return True
+            index += 1
+        return False
+
     def reset_state(self):
         self.state = "acquiring"
         self.history = [[], []]
         self.latest = [None, None]
         self.frame = None
+        self.queued = None
+        self.acquire_from = -1
         self.window_slot = None
         self.centres = [0, 0]
         self.relock_seen = False
@@ -515,6 +548,7 @@ class Decoder:
         """A RUN clear ends tracking, and a frame not yet committed is discarded. No slot up to the one the
         stop cuts gets a Missing descriptor afterwards."""
         self.frame = None
+        self.queued = None
         self.state = "acquiring"
         self.window_slot = None
         self.missing_floor = self.slot_of(now) + 1
@@ -537,13 +571,26 @@ class Decoder:
         if self.frame is not None:
             following = timer.slot_start(self.frame.slot + 1)
             if following is not None:
-                deadline = following + min(self.centres) - WINDOW
+                deadline = following + max(self.centres) - WINDOW
         close = None
-        if self.frame is None or not self.frame.closed:
+        current = self.window_frame()
+        if current is None or not current.closed:
             start = timer.slot_start(self.window_slot)
             if start is not None:
                 close = start + max(self.centres) + WINDOW
         return deadline, close
+
+    def window_frame(self):
+        """The frame of the window slot, which takes that slot's headers."""
+        if self.queued is not None:
+            return self.queued
+        if self.frame is not None and self.frame.slot == self.window_slot:
+            return self.frame
+        return None
+
+    def window_opening(self, slot):
+        start = self.timer.slot_start(slot)
+        return None if start is None else start + min(self.centres) - WINDOW
 
     def on_after(self, now):
         if self.state == "acquiring":
@@ -552,11 +599,11 @@ class Decoder:
                     self.commit(Descriptor(KIND_MISSING, missing, lock_lost=not self.locked(now)), now)
             return
         lock_lost = not self.locked(now)
-        if self.frame is None:
-            self.commit(Descriptor(KIND_MISSING, self.window_slot, lock_lost=lock_lost), now)
-            self.window_slot += 1
+        frame = self.window_frame()
+        self.window_slot += 1
+        if frame is None:
+            self.commit(Descriptor(KIND_MISSING, self.window_slot - 1, lock_lost=lock_lost), now)
             return
-        frame = self.frame
         frame.closed = True
         frame.lock_lost = lock_lost
         for side in (0, 1):
@@ -564,7 +611,7 @@ class Decoder:
                 frame.absent = side
                 frame.lanes[side] = []
                 frame.ended[side] = True
-        if all(frame.ended):
+        if frame is self.frame and all(frame.ended):
             self.commit_frame(now, KIND_FRAME)
 
     def on_cycle(self, now, batch):
@@ -573,7 +620,14 @@ class Decoder:
         for side, _, relock in batch:
             relocked[side] = relocked[side] or relock
         if any(relocked):
+            # The back end commits a few cycles after the model, and a relock in between flags that frame.
+            last = self.descriptors[-1] if self.descriptors else None
+            if (last is not None and (last.kind == KIND_FRAME or last.status & 1)
+                    and 0 < now - last.time <= FRAME_COMMIT_LAG):
+                raise CaseError(f"relock at cycle {now}, {now - last.time} cycles after the decoder decided slot "
+                                f"{last.slot}, which it may still be committing")
             self.relock_seen = True
+            self.queued = None
             if self.frame is not None:
                 first = min(t for t in self.frame.header_time if t is not None)
                 if now - first <= SKEW_CYCLES:
@@ -601,31 +655,46 @@ class Decoder:
             if len(history) >= 3 and history[-3][1] == HEADER and word <= self.config.max_len:
                 self.latest[side] = (history[-3][0], word, len(history) - 3)
                 fresh = True
-        acquiring = self.state == "acquiring" or (self.frame is not None and self.frame.acquired)
+        # An acquired frame is replaced only until the next slot's first lane window opens.
+        frame = self.frame
+        if self.state == "acquiring":
+            acquiring = now >= self.acquire_from
+        else:
+            opening = self.window_opening(self.window_slot) if frame is not None and frame.acquired else None
+            acquiring = opening is not None and now < opening
         if fresh and acquiring and self.try_acquire(now):
             return
 
+        # A lane word goes to the frame still running on that lane and to the frame of the window slot,
+        # which can take its header before the frame before it has ended on the other lane.
         for side, word, _ in batch:
             frame = self.frame
-            if frame is not None and frame.lanes[side] is not None:
-                if not frame.ended[side]:
-                    self.feed(now, side, word)
+            if (frame is not None and frame.slot != self.window_slot and frame.lanes[side] is not None
+                    and not frame.ended[side]):
+                self.feed(frame, now, side, word)
+            current = self.window_frame()
+            if current is not None and current.lanes[side] is not None:
+                if not current.ended[side]:
+                    self.feed(current, now, side, word)
                 continue
             if self.state == "tracking" and word == HEADER:
                 start = self.timer.slot_start(self.window_slot)
                 if start is not None and abs(now - (start + self.centres[side])) <= WINDOW:
-                    if frame is None:
-                        frame = self.frame = RxFrame(self.window_slot, acquired=False)
-                    frame.lanes[side] = [word]
-                    frame.header_time[side] = now
+                    if current is None:
+                        current = RxFrame(self.window_slot, acquired=False)
+                        if self.frame is None:
+                            self.frame = current
+                        else:
+                            self.queued = current
+                    current.lanes[side] = [word]
+                    current.header_time[side] = now
                     self.centres[side] = now - start
 
-    def feed(self, now, side, word):
-        frame = self.frame
+    def feed(self, frame, now, side, word):
         frame.lanes[side].append(word)
         if lane_end(frame.lanes[side], self.config.max_len):
             frame.ended[side] = True
-            if all(frame.ended) and frame.closed:
+            if frame is self.frame and all(frame.ended) and frame.closed:
                 self.commit_frame(now, KIND_FRAME)
 
     def try_acquire(self, now):
@@ -647,19 +716,22 @@ class Decoder:
             running = self.timer.running(frame.header_time[side])
             self.centres[side] = frame.header_time[side] - start if running else 0
         self.state = "tracking"
-        self.window_slot = slot
+        self.window_slot = slot + 1
         self.first_after_lock = True
         for side in (0, 1):
             for _, word in self.history[side][starts[side]:]:
                 if self.frame is frame and not frame.ended[side]:
-                    self.feed(now, side, word)
+                    self.feed(frame, now, side, word)
         return True
 
     def commit_frame(self, now, kind, timeout=False):
         frame = self.frame
         self.frame = None
-        lanes = [frame.lanes[side] or [] for side in (0, 1)]
-        status, counter, data = check_frame(lanes, self.config.max_len, frame.absent, timeout, tuple(frame.ended))
+        if kind == KIND_FRAME:
+            lanes, ended = [frame.lanes[side] or [] for side in (0, 1)], tuple(frame.ended)
+        else:
+            lanes, ended = read_before_cut(frame, self.config.max_len)
+        status, counter, data = check_frame(lanes, self.config.max_len, frame.absent, timeout, ended)
         if (not self.first_after_lock and self.previous_frame is not None
                 and self.previous_frame[0] == frame.slot - 1
                 and counter != (self.previous_frame[1] + 1) & 0xFFFFFFFF):
@@ -674,10 +746,13 @@ class Decoder:
             self.first_after_lock = False
         self.commit(descriptor, now)
         if frame.acquired and not status & 1 << 30:
+            # At the deadline the decoder is still tracking in that cycle and acquires from the next one.
             self.state = "acquiring"
             self.window_slot = None
-        if self.state == "tracking":
-            self.window_slot = frame.slot + 1
+            self.queued = None
+            if timeout:
+                self.acquire_from = now + 1
+        self.frame, self.queued = self.queued, None
 
     def commit(self, descriptor, now):
         descriptor.relocked = descriptor.relocked or self.relock_seen

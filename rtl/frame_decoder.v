@@ -7,9 +7,13 @@
 // decides each slot. The frame is read back from the two rings in lock step,
 // D0 then D1 for every word index, which puts the data words in sequence order.
 //
-// The back end reads only while the mask stage behind it is ready, and a frame
-// does not start while a descriptor waits for the end of its slot, so frame
-// starts, words and descriptors leave in the order they were decoded.
+// A frame runs until the later lane window of the next slot opens, so with
+// skew the next round can take the leading lane's header while the back end
+// still reads the frame before on the lagging lane. The back end reads only
+// while the mask stage behind it is ready, and a frame does not start while
+// the one before it is read or its descriptor waits for the end of its slot,
+// so frame starts, words and descriptors leave in the order they were
+// decoded.
 //
 // The hierarchy is kept so that synthesis does not merge the identical slot
 // and cycle registers of the sixteen decoders. With LOCAL_RESET set, rst_sensor
@@ -259,14 +263,24 @@ module frame_decoder #(
 
     // tracking rounds, one header window per slot
     reg [1:0]  seen;
+    reg [1:0]  lane_opened;
     reg [1:0]  lane_closed;
     reg [3:0]  chip_slot;
 
     wire       leave_tracking = tracking && (relock_any || !running);
     wire       window_opens = !round_active && window_open != 2'b00;
     wire       open_event = tracking && !leave_tracking && window_opens;
+    // The deadline of the frame before the round is the opening of the later
+    // lane window, so that a full frame still ends on the lagging lane of a
+    // skewed chip. A frame begun after the round opened is the round's own
+    // and is not due.
+    reg        frame_due;
+    wire       deadline_event = tracking && !leave_tracking &&
+                                (round_active ? frame_due && lane_opened != 2'b11 &&
+                                                (lane_opened | window_open) == 2'b11 :
+                                                window_open == 2'b11);
     wire       acquired_deadline;
-    wire       round_on = round_active || (open_event && !acquired_deadline);
+    wire       round_on = (round_active || open_event) && !acquired_deadline;
     wire       acquire = running && (!tracking || (acquired_open && !window_opens)) && !relock_any &&
                          found_new != 2'b00 && found == 2'b11 && found_length[9:0] == found_length[19:10] &&
                          found_stale == 2'b00 && ages_close && acquired_new;
@@ -385,10 +399,10 @@ module frame_decoder #(
     wire truncate = truncate_wanted && out_ready;
     wire finish = finish_wanted && out_ready;
 
-    // An acquired frame still running when the next window opens, or ending
-    // without both trailers at L+3, was taken on the wrong words, so the
-    // decoder goes back to acquiring instead of tracking it.
-    assign acquired_deadline = open_event && frame_busy && frame_acquired && !truncating;
+    // An acquired frame still running at its deadline, or ending without both
+    // trailers at L+3, was taken on the wrong words, so the decoder goes back
+    // to acquiring and drops the round it had begun.
+    assign acquired_deadline = deadline_event && frame_busy && frame_acquired && !truncating;
     wire   acquired_bad = finish && frame_acquired && trailer_ok != 2'b11;
     // A frame starts only once a held descriptor has left, and a Missing
     // descriptor waits until the commit before it has reached the stage,
@@ -400,9 +414,6 @@ module frame_decoder #(
     // slots of one chip never differ by more than a few here
     wire [3:0] missing_ahead = step4(missing_slot, committed_slot, 1'b1);
     wire missing_ordered = !committed_any || (missing_ahead != 4'd0 && !missing_ahead[3]);
-
-    // a frame that the front end still counts as running
-    wire frame_running = frame_busy || start_pending != 2'b00;
 
     always @* begin
         checker_clear = begin_frame || finish || truncate;
@@ -438,12 +449,18 @@ module frame_decoder #(
     wire        dropped = truncate && discard;
     wire        commit_now = (missing_due && missing_ordered) || finish || (truncate && !discard);
 
-    // The back end stops a frame at a relock, a window opening, a newer
+    // The back end stops a frame at a relock, its deadline, a newer
     // acquisition or a stop of the timer, after the words that came before
     // it. A replaced frame, one cut early by a relock and one cut by a stop
     // are read to that point and then discarded.
     wire replace = acquire && acquired_open;
-    wire cut_start = (leave_tracking || open_event || replace) && frame_busy && !truncating;
+    wire cut_start = (leave_tracking || deadline_event || replace) && frame_busy && !truncating;
+
+    // The first header of a round can come while the frame before it still
+    // runs, and frame_age then counts for the waiting frame. The running one
+    // is more than 128 cycles old by then, which running_older records.
+    wire round_first = accept != 2'b00 && (open_event || seen == 2'b00);
+    reg  running_older;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -451,6 +468,7 @@ module frame_decoder #(
             acquired_open <= 1'b0;
             round_active <= 1'b0;
             seen <= 2'b00;
+            lane_opened <= 2'b00;
             lane_closed <= 2'b00;
             start_pending <= 2'b00;
             absent_pending <= 2'b00;
@@ -481,6 +499,8 @@ module frame_decoder #(
             committed_slot <= 4'd0;
             chain <= 1'b0;
             relock_seen <= 1'b0;
+            running_older <= 1'b0;
+            frame_due <= 1'b0;
             decoded_start <= 1'b0;
             decoded_valid <= 1'b0;
             decoded_commit <= 1'b0;
@@ -507,22 +527,18 @@ module frame_decoder #(
             end
 
             // tracking
-            if (leave_tracking || acquired_deadline || acquired_bad) begin
-                tracking <= 1'b0;
-                acquired_open <= 1'b0;
-                round_active <= 1'b0;
-                start_pending <= 2'b00;
-                absent_pending <= 2'b00;
-            end
-
             if (open_event && !acquired_deadline) begin
                 acquired_open <= 1'b0;
                 round_active <= 1'b1;
                 seen <= 2'b00;
+                frame_due <= 1'b1;
+                lane_opened <= window_open;
                 lane_closed <= 2'b00;
                 pending_acquired <= 1'b0;
-            end else if (round_active)
+            end else if (round_active) begin
+                lane_opened <= lane_opened | window_open;
                 lane_closed <= closed_next;
+            end
 
             if (accept[0]) begin
                 seen[0] <= 1'b1;
@@ -544,11 +560,21 @@ module frame_decoder #(
                 frame_lock_lost <= lock_lost_now;
             end
 
+            // Leaving tracking comes last, so it also undoes a header that
+            // the round took in the same cycle.
+            if (leave_tracking || acquired_deadline || acquired_bad) begin
+                tracking <= 1'b0;
+                acquired_open <= 1'b0;
+                round_active <= 1'b0;
+                start_pending <= 2'b00;
+                absent_pending <= 2'b00;
+            end
+
             // stopping a frame
             if (cut_start) begin
                 truncating <= 1'b1;
-                deadline <= open_event;
-                discard <= replace || (leave_tracking && (!running || (relock_any && !frame_age[7])));
+                deadline <= deadline_event;
+                discard <= replace || (leave_tracking && (!running || (relock_any && !frame_age[7] && !running_older)));
                 if (!frame_lock_valid || !frame_busy) begin
                     frame_lock_valid <= 1'b1;
                     frame_lock_lost <= lock_lost_now;
@@ -562,8 +588,14 @@ module frame_decoder #(
                     chain <= 1'b0;
             end
 
+            if (round_first && frame_busy)
+                running_older <= 1'b1;
+
             // frame begin
+            if (begin_frame && !open_event)
+                frame_due <= 1'b0;
             if (begin_frame) begin
+                running_older <= 1'b0;
                 frame_busy <= 1'b1;
                 decoded_start <= 1'b1;
                 turn <= 1'b0;
@@ -712,10 +744,10 @@ module frame_decoder #(
         if (cut_start)
             snapshot <= seen_index;
 
-        // age of the frame's first header word less one, stopping at 128
+        // age of the newest frame's first header word less one, stopping at 128
         if (acquire)
             frame_age <= age_older;
-        else if (accept != 2'b00 && !frame_running)
+        else if (round_first)
             frame_age <= 8'd0;
         else if (!frame_age[7])
             frame_age <= frame_age + 8'd1;
