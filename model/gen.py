@@ -36,7 +36,7 @@ def run_length_ns(result):
 
 
 def header_offsets(result):
-    """Largest header offset of any chip's frame in each slot, for the latency check."""
+    """Largest header offset of any lane's frame in each slot, D1 with its skew, for the latency check."""
     timer = result.timer
     offsets = [0] * (result.case["slots"] + 1)
     for stream in result.streams:

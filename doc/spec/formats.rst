@@ -80,8 +80,8 @@ are the lengths on D0 and D1.
 Bit   Set when
 ====  =====================================================================
 0     Timeout. The frame has not ended on both lanes when its deadline
-      passes (the next header window of that chip opens). The descriptor is
-      Truncated.
+      passes, which is when the later of the chip's two lane windows of the
+      next slot opens. The descriptor is Truncated.
 1     Header not where expected. A header was accepted on one lane and the
       other lane had no header within the lane skew limit (8 words).
 2     Frame counter not ascending. The counter differs from the previous

@@ -217,6 +217,16 @@ mask_worst case, with 8 words of skew and a stage that never held the
 decoder, measured a largest ring wait of 163 cycles (runs/mask-lag.md). A
 word may therefore wait at most 256 - 163 = 93 cycles more for the stage.
 
+The same bound holds where one frame follows another. The next header on the
+leading lane can come while the back end still reads the frame before on the
+lagging lane, but that frame ends at least 32 cycles before the lagging
+lane's own next header. The new frame therefore begins before the partner of
+its header word has come, and that word waits no longer than any other. With
+D1 8 words behind, a frame of L = 58 ends on D1 96 cycles after the next D0
+header and the next D1 header comes at 128. A run of full-length frames with
+8 words of skew measured the same largest wait of 163 cycles
+(runs/frame-deadline.md).
+
 At full occupancy the two lanes bring one data word every 8 cycles, so a row
 of nine states, ten words, arrives in 80 cycles. The stage spends on it:
 

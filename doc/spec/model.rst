@@ -69,6 +69,12 @@ margins, and ``model.gen`` refuses a case that breaks one of them:
   latency, but not before the last cycle of its slot, because the decoder's
   output stage holds a descriptor of the current slot until then.
 * The delay of a lane plus its drift over the run stays below 400 ns.
+* No ``relock`` comes 1 to 3 cycles after the model has decided a Frame, or a
+  Truncated frame at its deadline, because the decoder's back end commits
+  that descriptor up to 3 cycles later and the ``relock`` would then flag it
+  instead of the next one. With skew this can happen when the lagging lane's
+  frame ends just before the leading lane relocks at its next header. The
+  decoder model checks this as it runs.
 * A RUN write during the run lands between 0.5 and 2.5 µs after the harness
   sends it (the testbench takes about 0.9 µs). RUN writes that change the bit
   must be at least 10 µs apart, and the model's descriptors of the case's
@@ -94,9 +100,8 @@ Three chip keys serve the mask cases. ``max_length`` caps L below MAX_LEN
 one-pixel state is added to the pixel's row unless the row already has 9
 states or a state at that column, and other rows are dropped from the end
 where the frame would grow past its cap. ``skew_bits`` (at most 128, the
-lane skew limit of 8 words) delays the whole D1 lane against D0. With 8
-words of skew in the short configuration, a frame with L above 52 ends after
-the next header window opens and is Truncated, so the cases keep L at 50.
+lane skew limit of 8 words) delays the whole D1 lane against D0. A frame of
+any length up to ``MAX_LEN`` still ends 24 cycles before its deadline on D1.
 
 The gap after the trailer and before the first header carries the chip's gap
 content. ``toggle`` and ``toggle_b`` are kept in phase with the next header,

@@ -210,11 +210,16 @@ Acquiring and tracking
 ``acquire`` compares the two lanes' latest structures: equal lengths, ages at
 most 128 apart, neither one stale, and a D0 slot stamp ahead of the last
 committed slot. A replacement comes only while the acquired frame is still
-being read and no header window is open. An acquired frame that ends without
-both trailers, or is still running when the next window opens, takes the
-decoder out of tracking at that point instead of starting a round. While
-tracking, a round runs from the first open lane window to the later window's
-last open cycle, and the chip's slot is kept as 4 bits.
+being read and no header window has opened since. While tracking, a round
+runs from the first open lane window to the later window's last open cycle,
+and the chip's slot is kept as 4 bits. The round notes which lane windows
+have opened (``lane_opened``), and the cycle in which the second one opens
+is the deadline (``deadline_event``) of a frame that the back end began
+before the round (``frame_due``). An acquired frame that ends without both
+trailers, or is still running at its deadline, takes the decoder out of
+tracking at that point and drops the round it had begun. Leaving tracking is
+the last assignment of the cycle, so it also undoes a header that the round
+took in the same cycle.
 
 Reading the frame
 ~~~~~~~~~~~~~~~~~
@@ -226,13 +231,26 @@ and absorbs any skew between the lanes. It reads a word only after the
 decision stage has seen it. A lane that has not had its header yet makes the
 lock step wait, and a lane that has ended or is absent is skipped.
 
-A relock, a window opening or a replacement becomes a ring index, the point
-at which the frame is cut. The back end reads the words before it. If both
-lanes end there, the frame is a Frame after all, and otherwise it is
-committed as Truncated or, for a frame cut by a relock within 128 cycles of
-its first header word or by a replacement, discarded. A frame age counter,
-loaded from the older header's age at acquisition or from zero at the first
-header a window takes, stops at 128 and gives that test.
+The round can take the leading lane's next header while the back end still
+reads the frame before on the lagging lane. The header's ring index then
+waits in ``start_index`` like any other, and the frame begins once the one
+before it has been committed. Its words stay in the leading lane's ring
+meanwhile, and since the frame before ends on the lagging lane at least 32
+cycles before that lane's next header, the header word still waits no
+longer than for its partner on the other lane.
+
+A relock, the deadline or a replacement becomes a ring index, the point at
+which the frame is cut. The back end reads the words before it in lock step
+and stops at the first one at the cut, so with skew the leading lane's last
+words before the cut stay unread. If both lanes end there, the frame is a
+Frame after all, and otherwise it is committed as Truncated or, for a frame
+cut by a relock within 128 cycles of its first header word or by a
+replacement, discarded. A frame age counter, loaded from the older header's
+age at acquisition or from zero at the first header a round takes, stops at
+128 and gives that test. When that header comes while the frame before is
+still being read, the counter belongs to the waiting frame, and
+``running_older`` marks the running one, which began a slot earlier, as
+older than 128 cycles.
 
 The counter check keeps the previous Frame's counter and compares the new one
 with it plus one. The data checker runs on the data words in sequence order

@@ -462,11 +462,11 @@ decision state (``S_DECIDE``), in which every classified event is either
 emitted or dropped. The harness notes the time at which the frame timer
 enters each slot. The last expected fragment of event n is at cycle
 ``S + D(n) - 32`` of slot n, where ``D(n)`` is the largest header offset of
-any chip's frame in slot n and S the slot length, both in sensor cycles: a
-full frame ends 32 cycles before the chip's next header (recovery timelines
-chapter), so no fragment of slot n can come later. ``D(n)`` comes from the
-model's frame plan, restarts included, as ``header_offset_cycles`` in
-harness.json. Cycles are counted at the nominal 12.5 ns from the start of
+any lane's frame in slot n (D1 with its ``skew_bits``) and S the slot length,
+both in sensor cycles: a full frame ends 32 cycles before its lane's next
+header (recovery timelines chapter), so no fragment of slot n can come
+later. ``D(n)`` comes from the model's frame plan, restarts included, as
+``header_offset_cycles`` in harness.json. Cycles are counted at the nominal 12.5 ns from the start of
 slot n, so a sensor clock that stops does not stop the check, and the
 receive pipeline (a few cycles) is not added.
 

@@ -18,9 +18,10 @@ Why no other chip loses a frame
 -------------------------------
 
 Every decoder commits a descriptor for every slot, whatever its lanes do. A
-Frame is committed at its trailer, a Truncated one at the chip's next window
-opening and a Missing one when the window closes. So a dead lane, a stuck
-chip or a restarted chip delays no event beyond the latency bound below.
+Frame is committed at its trailer, a Truncated one at its deadline, when the
+later of the chip's lane windows of the next slot opens, and a Missing one
+when the window closes. So a dead lane, a stuck chip or a restarted chip
+delays no event beyond the latency bound below.
 Classification of one chip never changes another chip's state, and drops
 happen only under overload and then on all chips together. In none of the
 timelines below does another chip get anything but reason 0.
@@ -43,6 +44,10 @@ f-1    D0 unlocked              Frame, bit 1, lock_lost     3, acquiring
 f      D0 locks provisionally   Frame, relocked, good,      0, offset
        on header f              acquired at once            adopted
 =====  =======================  ==========================  ===============
+
+When D1 runs three words or more behind D0 and the frames are full, D0's
+``relock`` at header f comes while D1 is still sending frame f-1, so that
+frame is Truncated (reason 5) instead.
 
 The chip is back in slot f, the first slot after the fault. It takes one slot
 more (f+1) when the decoder acquires only on the next frame, which happens if
@@ -117,8 +122,8 @@ Case T < D - 8 (new header before the old window):
 =====  =======================  ==========================  ===============
 Slot   Lanes                    Descriptor                  Event
 =====  =======================  ==========================  ===============
-s-1    Old frame cut at t       Truncated at the window     2
-                                opening of slot s
+s-1    Old frame cut at t       Truncated at its deadline   2
+                                in slot s
 s      New header at t missed   Missing at window close     1
        (lock alive), old
        header missing, stale
@@ -133,8 +138,8 @@ Case T > D + 8 (new header after the old window):
 =====  =======================  ==========================  ===============
 Slot   Lanes                    Descriptor                  Event
 =====  =======================  ==========================  ===============
-s      Old frame s cut at t,    Truncated at the window     2
-       new header missed        opening of slot s+1
+s      Old frame s cut at t,    Truncated at its deadline   2
+       new header missed        in slot s+1
 s+1    Old header missing,      Missing at window close,    1
        stale, then provisional  then Frame K+1 for slot
        lock on (s+1)S + T       s+1, relocked
@@ -183,11 +188,16 @@ R           Frames whose window was open at the switch   7 for those chips,
 R+1         Master clock                                 0
 ==========  ===========================================  ===================
 
-A full frame ends 32 cycles before the chip's next window opens, so no chip
-has both a frame in flight and a window open at the same moment. Each chip
-therefore loses at most one frame per switch, as a reason 7 placeholder, and
-every chip is back by slot L+1 after the loss and R+1 after the return, which
-is at most 15 ms plus three slots after the master comes back. If a lane
+On each lane a full frame ends 32 cycles before that lane's next header, 24
+cycles before its window opens, so no lane has both a frame in flight and a
+window open at the same moment. Each chip whose lanes are at most a word
+apart therefore loses at most one frame per switch, as a reason 7
+placeholder, and every chip is back by slot L+1 after the loss and R+1 after
+the return, which is at most 15 ms plus three slots after the master comes
+back. A chip whose D1 is s words behind D0 (or D0 behind D1) still sends a
+full frame on its lagging lane for 16s - 24 cycles after the leading lane's
+window has opened, up to 104 cycles at 8 words. A switch in that interval
+can cost such a chip the frame in flight as well as the next one. If a lane
 slips a bit while the gearbox finds its write phase again after a switch,
 that chip follows the lost-lane timeline from the switch and is back one
 or two slots later, still within the target.
@@ -199,12 +209,14 @@ No event may wait in alignment more than two frame periods past its last
 expected fragment.
 
 In normal running this holds with a large margin. Every chip's slot-n
-descriptor is committed at the latest at the chip's window opening in slot
-n+1, 24 cycles after the latest end of a full frame, and it reaches clk_core
-within 4 cycles. The previous event started about a slot earlier, and at the
-required 160 MB/s its merge takes 0.64 slot at the guaranteed write share
-(see the budgets), so it is finished and event n starts within about 30
-cycles of its last fragment.
+descriptor is committed at the latest at its deadline in slot n+1, when the
+later of its lane windows opens. That is 24 cycles after the latest end of a
+full frame on its lagging lane, whatever the skew, and the descriptor
+reaches clk_core within 4 cycles. Skew moves the commit later by up to 128
+cycles, together with the last fragment it waits for. The previous event
+started about a slot earlier, and at the required 160 MB/s its merge takes
+0.64 slot at the guaranteed write share (see the budgets), so it is finished
+and event n starts within about 30 cycles of its last fragment.
 
 Under sustained overload the events queue behind merges that the SDRAM slows
 down, and only the drop rule bounds the wait. A buffer holding more than

@@ -126,9 +126,10 @@ Frame decoder
 -------------
 
 The decoder sees the words of each lane at the cycles they are sent. Within
-one cycle it handles, in order: the deadline of a running frame, ``relock``,
-new lane structures and acquiring, the frame's words and the header windows,
-and then the window decision and the Missing descriptor at the end of a slot.
+one cycle it handles, in order: the deadline of a running frame (unless a
+``relock`` comes in that cycle), ``relock``, new lane structures and
+acquiring, the frame's words and the header windows, and then the window
+decision and the Missing descriptor at the end of a slot.
 
 A *lane structure* is three words ``(0x5555, C, L)`` with ``L <= MAX_LEN``,
 one after the other on a lane since that lane's last ``relock``. The decoder
@@ -140,32 +141,53 @@ chip is acquired when the latest structures of the two lanes have equal L and
 header cycles at most 128 cycles (8 words) apart. The frame belongs to the
 slot of the D0 header word, and when that slot already has a descriptor the
 pair is ignored. A newer matching pair that comes before the acquired frame
-has ended replaces it, and the replaced frame gets no descriptor. This picks
-the real header over the gap word one word before it (a D1 counter half of
-L+1 in a toggling gap). An acquired frame that does not end with the trailer
+has ended, and before the first lane window of the next slot opens, replaces
+it, and the replaced frame gets no descriptor. This picks the real header
+over the gap word one word before it (a D1 counter half of L+1 in a toggling
+gap). An acquired frame that does not end with the trailer
 at word L+3 on both lanes (status bit 30 clear, Truncated included) was taken
 on the wrong words, for example on the counter word 0x5555 one word after the
-header, and the decoder is acquiring again after its descriptor. While
-acquiring, the last cycle of every slot that has no descriptor yet commits a
-Missing descriptor.
+header, and the decoder is acquiring again after its descriptor. A header
+that the next slot's window has taken by then is dropped, and when the
+acquired frame was cut at its deadline the decoder acquires from the next
+cycle on. While acquiring, the last cycle of every slot that has no
+descriptor yet commits a Missing descriptor.
 
 Tracking. Each lane's window centre is its header's cycle in the slot, and it
 moves to every header that the window takes, which follows phase drift. A
 lane's window is open from 8 cycles before to 8 cycles after its centre and
 takes the first 0x5555 word in it. The chip's window opens with the first
-lane window, and its slot is the slot of the chip's previous descriptor plus
-one. The window decision is made after the last open cycle of the later lane
-window. No header gives Missing, and one header gives a one-lane frame (see
-the data checker). A frame that has not ended when the chip's next window
-opens is committed as Truncated with bit 0, before the words of that cycle.
+lane window, and its slot is one after the slot of the chip's previous window
+or acquired frame. The window decision is made after the last open cycle of
+the later lane window. No header gives Missing, and one header gives a
+one-lane frame (see the data checker).
+
+The deadline of a frame is the opening of the later of the chip's two lane
+windows of the next slot. A frame that has not ended by then is committed as
+Truncated with bit 0, before the words of that cycle. Each lane thus has at
+least until its own next window, whatever the skew. A lane frame of L words
+ends 16 x (L + 4) cycles after its header, and the lane's next window opens
+``SLOT_CYCLES`` - 8 cycles after it, so with ``MAX_LEN = SLOT_WORDS - 6`` a
+frame of full length ends 24 cycles before its deadline on the lagging lane
+and earlier on the other. For example, in the full configuration with D1 8
+words behind D0, a frame of L = 570 ends on D1 9,312 cycles after the D0
+header, and its deadline falls at 9,336.
+
+With skew, the leading lane's window can open, and take the next header,
+while the frame before is still running on the lagging lane. A word of the
+leading lane then goes to both frames: the running one reads it until that
+lane has ended, and the next one starts from the header. The next frame is
+read once the one before it has been committed, in slot order.
 
 A ``relock`` during a frame ends it before the words of that cycle. If the
 ``relock`` comes within 128 cycles of the frame's first header word, the
 frame is dropped without a descriptor and the slot is filled by acquiring or
-by Missing. A later ``relock`` commits the frame as Truncated, without bit 0.
-The decoder is then acquiring. A frame otherwise ends when both lanes have
-ended or are absent, after its window decision for a tracked frame, and its
-Frame descriptor is committed then. Every chip commits exactly one
+by Missing. A later ``relock`` commits the frame as Truncated, without bit 0,
+also in the cycle of its deadline. A frame of the next slot whose header the
+window took while the frame before was still running is dropped. The decoder
+is then acquiring. A frame otherwise ends when both lanes have ended or are
+absent, after its window decision for a tracked frame, and its Frame
+descriptor is committed then. Every chip commits exactly one
 descriptor per slot, in slot order.
 
 Descriptor flags:
@@ -186,12 +208,17 @@ Data checker
 Each lane ends at its trailer, at an early 0x8001 (bit 6), or at word L+3
 when that word is not 0x8001 (bit 7). A lane with ``L > MAX_LEN`` ends only at
 a 0x8001 word, which then also sets bit 6. The status word is built at the
-commit from the words received:
+commit from the words received. A frame cut by a ``relock`` or its deadline
+keeps the words read in the order D0 word k, D1 word k, k = 0, 1, ..., up to
+the first word that did not come before the cut, a lane that has ended being
+passed over. With skew, the last words of the leading lane before the cut can
+thus be left out.
 
 * Bits 3 and 4 need the length words. The data sequence is parsed only when
   both lanes have headers and ``L0 = L1 <= MAX_LEN``.
 * The sequence stops at the first word that has not arrived or lies after an
-  early trailer. Bit 5 is checked only when all 2L words were parsed.
+  early trailer. Bit 5 is checked only in a frame that ended on both lanes,
+  when all 2L words were parsed.
 * At index 2L-1, when no states are pending, the word is the filler: bit 14
   if it is not 0x0000, and it is not stored. Otherwise it is a state word.
 * Every row word is checked for bits 8, 9, 10 and 12, also one with 0 or more

@@ -18,9 +18,9 @@ LatencyCheck::LatencyCheck(fs_t cycle_time, int cycles, std::vector<int> header_
     : cycle(cycle_time), slot_cycles(cycles), offsets(std::move(header_offsets)),
       limit(fs_t(std::llround(limit_slots * double(cycles) * double(cycle_time)))) {}
 
-// A full frame ends 32 cycles before the chip's next header, so the last
+// A full frame ends 32 cycles before its lane's next header, so the last
 // fragment of event n is due at cycle S + D - 32 of slot n, with D the
-// latest header offset of the slot. Slot n's own start is used with nominal
+// latest lane header offset of the slot. Slot n's own start is used with nominal
 // cycles, so a sensor clock that stops still lets the deadline pass.
 fs_t LatencyCheck::reference(uint32_t slot) const {
     int offset = offsets.empty() ? slot_cycles / 4 : offsets[std::min<size_t>(slot, offsets.size() - 1)];
