@@ -698,14 +698,11 @@ skew                8      Frames of L = 58 with exactly 116 data words on every
                            3, 4.5, 5 and 8 words on six chips, D0 behind D1 by 1,
                            2, 3, 5, 7.5 and 8 words on six others and no skew on
                            chips 0, 7, 14 and 15. Every block must have reason 0
-                           and 116 words (``data_blocks``). A listed miss: the
-                           frames of chips with 3 words of skew or more are cut
-                           at the chip's next header window, in the model as in
-                           the RTL.
+                           and 116 words (``data_blocks``).
 full_basic          4      All chips at full occupancy with full-size frames,
                            drifting lanes and clocks, in the full configuration.
 full_skew           4      The skew case in the full configuration, with L = 570
-                           and 1,140 words a block. A listed miss, as skew.
+                           and 1,140 words a block.
 ==================  =====  ==========================================================
 
 Running
@@ -717,7 +714,7 @@ build-full`` the full configuration in build/sim/tb_full.
 case (all short cases by default, six side by side, ``CASE_JOBS`` to
 change), keeps each case's files and logs in build/sim/CASE and ends with
 ``N passed, M failed``. ``make -C tests/tb full_basic`` runs the full case,
-and ``make sim-full`` runs full_basic and full_skew against the listed misses.
+and ``make sim-full`` runs full_basic and full_skew.
 ``make coverage`` and ``make gate-level`` are the release runs that the
 verification data flow chapter describes.
 

@@ -151,12 +151,6 @@ These are the known issues of release 1.1, each with its reason.
   model's chips with the worst list and a full bitmap never made the stage
   hold the decoder (masks chapter, runs/mask-lag.md). The rings were not
   deepened.
-* **Full-length frames with lane skew are cut.** A frame whose lagging lane
-  ends after the chip's next header window opens is committed Truncated and
-  its chip resynchronizes, so at L = MAX_LEN a skew of 3 words or more, well
-  inside the 8-word limit, loses every frame. The model makes the same cut.
-  The skew and full_skew cases show it and are listed misses
-  (runs/skew-case.md).
 * **RGMII and JTAG on the left side.** The requirements put SDRAM, RGMII
   and JTAG at 3.3 V on the top and bottom. These need 89 pins: the SDRAM 57,
   the oscillator 1, RGMII with MDC, MDIO and the PHY reset 15, and the four

@@ -64,9 +64,19 @@ comes with the leading lane's window. The lagging lane of a full frame is
 still sending its last words then, so the frame is committed Truncated
 (status bit 0 alone), and because an acquired frame that does not end with
 both trailers takes the decoder out of tracking, every event has the chip as
-a resynchronizing placeholder. The cases are listed misses in
-tests/known_misses.tsv until the receive rules, the RTL and the model let a
-frame within both limits end normally.
+a resynchronizing placeholder.
+
+## After the deadline change
+
+The deadline became the opening of the later lane window of the chip's next
+slot (runs/frame-deadline.md), in the rules, the RTL and the model. On the
+merge of that change (commit 150461c) both cases pass and their rows left
+tests/known_misses.tsv:
+
+```
+make sim CASES="skew faults master_loss"   skew: 174 passed, 0 failed (check.log)
+make sim-full                              full_skew: 367 passed, 0 failed; full_basic passes
+```
 
 ## Other runs
 
