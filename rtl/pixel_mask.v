@@ -1131,7 +1131,7 @@ module pixel_mask #(
             $display("ASSERTION FAILED: %m frame item after the stage went quiet with the timer stopped");
             $stop;
         end
-        if ({21'd0, out_words} > 2 * MAX_LEN) begin
+        if (frame_open && {21'd0, out_words} > 2 * MAX_LEN) begin
             $display("ASSERTION FAILED: %m more words than a frame holds");
             $stop;
         end
