@@ -526,9 +526,9 @@ synthesis (budgets chapter).
      - Major
      - Each bin carries a 4-bit clear generation. A bin of an older
        generation reads as zero and is written back with the current one,
-       and a sweep rewrites stale bins in free cycles before the generation
-       can wrap.
-     - tests/cases/histogram
+       a sweep rewrites stale bins in free cycles, and a clear waits while
+       some bin may still hold the generation it would take.
+     - tests/cases/histogram, tests/unit/filter (histogram burst)
    * - U5
      - The new counts have no counter entries and no path
      - Counter items 28 to 31 are free only for chips 4 to 15, since for

@@ -386,10 +386,16 @@ ACTION_SLOT or later, never by a running frame timer alone, as the masks
 chapter of the specification gives. While RUN is clear, a chip whose mask
 stage is empty takes an action at once when ACTION_SLOT is at most the slot
 with which the next run begins, so a crew can commit masks and then clear and
-start the histograms in separate ACTION writes before it sets RUN. A freeze
-named together with a start wins. ACTION_SLOT is configuration, set only by the
-power-up reset, and an action keeps the slot that ACTION_SLOT held when its
-ACTION was written. ACTION_STATUS bits 15:0 show the chips whose action has
+start the histograms in separate ACTION writes before it sets RUN. A
+histogram clear that comes within three passes of the histogram's sweep after
+fifteen advances of the chip's generation (clears and the power-up reset)
+stays pending until the sweep has made room, at most three passes after the
+first of the fifteen. A pass takes 512 clk_sensor cycles in which no update or
+bin read enters the histogram. The masks chapter gives the rule and shows
+that no clear waits while RUN is set, except one right after such a burst. A
+freeze named together with a start wins. ACTION_SLOT is configuration, set
+only by the power-up reset, and an action keeps the slot that ACTION_SLOT held
+when its ACTION was written. ACTION_STATUS bits 15:0 show the chips whose action has
 not yet been taken. A chip counts as pending from the ACTION write on, so
 the read-back in the write's reply already shows it. An ACTION write that
 names a chip with an action pending is ignored as a whole and counted in bits

@@ -3,6 +3,8 @@
 // pipeline that also carries the host's reads and, in every free cycle, a
 // sweep. A clear only advances the generation held in bits 35:32 of each word,
 // and a bin of an older generation counts as zero until it is written back.
+// clear_ready is low while the next generation may still be held by a bin
+// that the sweep has not rewritten, and the mask stage holds a clear until then.
 module hit_histogram (
     input  wire        clk_sensor,
     input  wire        rst_power,
@@ -25,6 +27,7 @@ module hit_histogram (
     input  wire        feed_start,
     input  wire        feed_freeze,
     output wire        feed_ready,
+    output reg         clear_ready,
 
     // HIST_CONTROL, taken at each clear
     input  wire [1:0]  mode,
@@ -46,12 +49,16 @@ module hit_histogram (
     // The sweep and the access stage run on through every reset, so their
     // loop and the generation start from power-up values.
     /* verilator lint_off PROCASSINIT */
-    reg [3:0]  generation   = 4'd0;
-    reg        power_seen   = 1'b0;
-    reg [8:0]  sweep_state  = 9'd0;
-    reg        read_pending = 1'b0;
-    reg        source_split = 1'b0;
-    reg        access_valid = 1'b0;
+    reg [3:0]  generation          = 4'd0;
+    reg [3:0]  pass_generation     = 4'd0;
+    reg [3:0]  previous_generation = 4'd0;
+    reg [3:0]  oldest_generation   = 4'd0;
+    reg        power_seen          = 1'b0;
+    reg        power_waiting       = 1'b0;
+    reg [8:0]  sweep_state         = 9'd0;
+    reg        read_pending        = 1'b0;
+    reg        source_split        = 1'b0;
+    reg        access_valid        = 1'b0;
     /* verilator lint_on PROCASSINIT */
 
     reg [8:0]  read_bin;
@@ -225,19 +232,44 @@ module hit_histogram (
             bin_memory[access_bin] <= {generation, value};
     end
 
-    // the answer is zero outside host_read_done
+    // The answer is zero outside host_read_done, and also while a power-up
+    // reset waits for its generation, when every bin counts as zero.
     wire answer_lost = hold || !answer;
+    wire answer_zero = answer_lost || power_waiting;
 
     always @(posedge clk_sensor) begin
         host_read_done <= answer_lost ? 1'b0 : 1'b1;
-        host_read_data <= answer_lost ? 32'd0 : value;
+        host_read_data <= answer_zero ? 32'd0 : value;
     end
 
-    // generation, also advanced once by every power-up reset
+    // Generation. A pass of the sweep starts whenever it takes bin 0, and we
+    // note the generation then. Every bin has been rewritten since the start
+    // of the pass before last, so none is older than oldest_generation, and
+    // an advance onto it would bring old counts back. A power-up reset also
+    // advances the generation, and one that finds no room waits for it.
+    wire pass_start  = load_sweep && sweep_state == 9'd0;
+    wire room        = generation + 4'd1 != oldest_generation;
+    wire power_edge  = rst_power && !power_seen;
+    wire power_clear = room && (power_edge || power_waiting);
+
     always @(posedge clk_sensor) begin
         power_seen <= rst_power;
-        if ((rst_power && !power_seen) || clear_taken)
+        if (power_clear || clear_taken)
             generation <= generation + 4'd1;
+
+        if (power_edge && !room)
+            power_waiting <= 1'b1;
+        else if (room)
+            power_waiting <= 1'b0;
+
+        if (pass_start) begin
+            oldest_generation   <= previous_generation;
+            previous_generation <= pass_generation;
+            pass_generation     <= generation;
+        end
+
+        // low for a cycle after each advance, so it never lags one
+        clear_ready <= room && !power_edge && !power_waiting && !clear_taken;
     end
 
     // frame count
@@ -299,5 +331,23 @@ module hit_histogram (
                 counting <= 1'b1;
         end
     end
+
+`ifndef SYNTHESIS
+    // generation checks
+    wire [3:0] word_age   = generation - word[35:32];
+    wire [3:0] oldest_age = generation - oldest_generation;
+
+    always @(posedge clk_sensor) begin
+        if (clear_taken && !room) begin
+            $display("ASSERTION FAILED: %m clear taken with no free generation");
+            $stop;
+        end
+        if (access_valid && word_age > oldest_age) begin
+            $display("ASSERTION FAILED: %m bin %0d of generation %0d is older than generation %0d",
+                     access_bin, word[35:32], oldest_generation);
+            $stop;
+        end
+    end
+`endif
 
 endmodule

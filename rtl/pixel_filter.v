@@ -138,6 +138,7 @@ module pixel_filter #(
     wire        feed_start;
     wire        feed_freeze;
     wire        feed_ready;
+    wire        clear_ready;
 
     pixel_mask #(.MAX_LEN(MAX_LEN)) u_mask (
         .clk_sensor(clk_sensor), .rst(rst), .rst_power(rst_power),
@@ -161,7 +162,7 @@ module pixel_filter #(
         .feed_frame(feed_frame), .feed_frame_before(feed_frame_before),
         .feed_frame_after(feed_frame_after),
         .feed_clear(feed_clear), .feed_start(feed_start), .feed_freeze(feed_freeze),
-        .feed_ready(feed_ready)
+        .feed_ready(feed_ready), .clear_ready(clear_ready)
     );
 
     // histogram
@@ -180,7 +181,7 @@ module pixel_filter #(
         .feed_frame(feed_frame), .feed_frame_before(feed_frame_before),
         .feed_frame_after(feed_frame_after),
         .feed_clear(feed_clear), .feed_start(feed_start), .feed_freeze(feed_freeze),
-        .feed_ready(feed_ready),
+        .feed_ready(feed_ready), .clear_ready(clear_ready),
         .mode(chip_mode), .after_mask(chip_after),
         .host_read(bin_request), .host_read_bin(read_index),
         .host_read_done(bin_read_done), .host_read_data(bin_read_data),

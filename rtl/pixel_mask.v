@@ -71,7 +71,8 @@ module pixel_mask #(
     output reg          feed_clear,
     output reg          feed_start,
     output reg          feed_freeze,
-    input  wire         feed_ready
+    input  wire         feed_ready,
+    input  wire         clear_ready
 );
 
     localparam [1:0] ITEM_DATA = 2'd0, ITEM_START = 2'd1, ITEM_COMMIT = 2'd2;
@@ -305,6 +306,7 @@ module pixel_mask #(
     // actions
     reg  [3:0]  action_kind;
     reg         action_taken;
+    reg         clear_blocked;
     reg         done_wait;
     reg         done_known;
     reg  [1:0]  switch_age;
@@ -460,8 +462,10 @@ module pixel_mask #(
     wire feed_busy = feed_state || feed_frame || feed_clear || feed_start || feed_freeze;
     wire feed_free = !feed_busy || feed_ready;
 
-    // action at a frame start, or at a descriptor that comes with no frame open
-    wire action_due = action_pending && !action_taken && (!action_kind[0] || !scan_busy);
+    // Action at a frame start, or at a descriptor that comes with no frame
+    // open. A commit waits for its list scan and a clear for a free histogram
+    // generation.
+    wire action_due = action_pending && !action_taken && (!action_kind[0] || !scan_busy) && !clear_blocked;
     wire take_allowed = action_kind[3:1] == 3'd0 || feed_free;
     wire commit_kind_frame = in_desc[1:0] == 2'd0;
     wire descriptor_boundary = action_due && desc_reached && !frame_open;
@@ -968,6 +972,7 @@ module pixel_mask #(
             active_bank <= 1'b0;
             action_kind <= 4'd0;
             action_taken <= 1'b0;
+            clear_blocked <= 1'b0;
             done_wait <= 1'b0;
             done_known <= 1'b0;
             switch_age <= 2'd0;
@@ -996,6 +1001,10 @@ module pixel_mask #(
                 done_wait <= 1'b0;
                 done_known <= 1'b0;
             end
+
+            // clear_ready falls only when this clear or a power-up reset is
+            // taken, so its value one cycle late is safe
+            clear_blocked <= (action_new && !action_pending ? action_bits[1] : action_kind[1]) && !clear_ready;
 
             // list scan of the shadow bank
             if (action_new && !action_pending && action_bits[0]) begin

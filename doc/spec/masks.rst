@@ -132,7 +132,8 @@ under one setting.
 
 A chip takes the action at the first frame start or descriptor whose slot is
 S or later and that reaches its stage while the action is pending (for a
-commit, once its list scan is done). The action then applies to that frame
+commit, once its list scan is done, and for a clear, once the histogram has a
+free generation, as given under "Histogram" below). The action then applies to that frame
 and to everything after it. A frame start carries the low four bits of its
 slot, which the stage widens with the frame timer, and a descriptor carries
 its whole slot. Every slot gives each chip exactly one descriptor (Frame,
@@ -304,18 +305,53 @@ A clear does not walk the bins. It advances the generation (4 bits), and an
 update or a read that finds a bin of an older generation takes it as zero and
 writes it back with the current one. A sweep takes every cycle in which no
 update or read enters the histogram's pipeline and rewrites one bin with the
-current generation, so a pass over the 512 bins needs 512 such cycles. A bin
-could only show an old count again after sixteen advances of the generation
-without a pass, and because clears are at least one slot apart, a pass must
-fit into fifteen slots. In fifteen slots the feed brings the states of at most
-sixteen frames, each state taking at most two cycles and each Frame
-descriptor one, and a host read takes one cycle and comes at most every five
-cycles, because only one is out at a time and it takes at least four. That
-leaves at least 15,360 - 3,712 - 16 - 3,072 = 8,560 sweep cycles
-(16 passes) in the short build, with slots of 1,024 cycles and frames of at
-most 116 data words, and 138,240 - 36,480 - 16 - 27,648 = 74,096 (144 passes)
-at full size. The power-up reset also advances the generation, and the sweep
-runs on through every reset.
+current generation, so a pass over the 512 bins needs 512 such cycles. The
+sweep runs on through every reset.
+
+An advance onto a generation that some bin still holds would bring that bin's
+old count back, so the histogram keeps the oldest generation that a bin can
+hold. A pass starts each time the sweep reaches bin 0, and the histogram notes
+the generation then. Every bin has been rewritten since the pass before last
+started, so the generation noted then is the oldest. The generation advances
+only while the next value is not the oldest, so an advance waits only after
+fifteen others since the pass before last started, which is at most three
+passes back.
+
+A clear that finds no free generation stays pending in the mask stage, as a
+commit does during its list scan. It is taken at the first frame start or
+descriptor that comes once the sweep has made room, or at once while the
+timer is stopped, and it waits at most three passes after the first of the
+fifteen advances before it. Until then the chip shows the action pending in
+ACTION_STATUS, its mask window answers status 2, a start or freeze named with
+the clear waits with it, and reads of the bins and of HIST_FRAMES return the
+counts from before it. ACTION_DONE gives the slot at which the clear is
+taken. For example, sixteen clears of a chip written one after the other
+while RUN is clear, each polled in ACTION_STATUS and none within 20 us of an
+earlier clear, are taken at once up to the fifteenth. When no bin is read,
+every cycle is a sweep cycle, and the sixteenth is taken at most 1,536 cycles
+(19.2 us) after the first. An ACTION naming the chip meanwhile is ignored and
+counted.
+
+While the timer runs, no clear waits. A chip then takes its actions at frame
+starts and Missing descriptors of ever later slots, each less than three
+slots after its own slot began, so fifteen advances span more than eleven
+slots, and three passes fit into five. In five slots the feed brings the
+states of at most six frames, each state taking at most two cycles and each
+Frame descriptor one, and a host read takes one cycle and comes at most every
+five cycles, because only one is out at a time and it takes at least four.
+That leaves at least 5,120 - 1,392 - 6 - 1,024 = 2,698 sweep cycles
+(5 passes) in the short build, with slots of 1,024 cycles and frames of at
+most 116 data words, and 46,080 - 13,680 - 6 - 9,216 = 23,178 (45 passes) at
+full size. Only clears taken at once while RUN is clear come closer together.
+After a burst of them, a clear for the slot with which the run begins can
+still find no free generation at the first frame start of the run, and it is
+then taken at a later frame start or descriptor, as a late action is.
+
+The power-up reset also advances the generation. One that finds no free
+generation waits for it, at most three passes, and the histogram answers
+every read of a bin with 0 meanwhile. No update meets that wait, because the
+histogram is stopped after the reset and the host cannot start it before the
+PHY leaves its reset 10 ms later (resets chapter).
 
 A host read of bin b of chip c at 0x2000 + 512c + b is served by the
 histogram's own clk_sensor logic through the per-chip read request (below).
@@ -333,7 +369,9 @@ The histogram takes one feed item a cycle. It holds the mask stage
 (``feed_ready`` low) for one cycle after each counted state whose run crosses
 into the next group of four columns (modes 0 and 1), and for one or two cycles
 while a host read enters its pipeline. Every item, the actions included, is
-taken only in a cycle with ``feed_ready`` high. A clear, start or freeze in the
+taken only in a cycle with ``feed_ready`` high. The mask stage offers a clear
+only while ``clear_ready`` is high, which is low while no generation is free
+and in the cycle after every advance. A clear, start or freeze in the
 same cycle as a state or a Frame descriptor is taken after it, so a state that
 comes with a clear is erased with the other bins.
 

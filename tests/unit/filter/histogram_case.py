@@ -245,6 +245,35 @@ def case_wrap(case):
     case.pause_and_read()
 
 
+def case_burst(case):
+    """Forty clears a few cycles apart, each after a hit to a bin of its own.
+    More than fifteen clears come within a pass of the sweep, so some must
+    wait for clear_ready, and no bin of an earlier generation may count again
+    when the generation comes round."""
+    rng = case.rng
+    case.item(100, clear=1, start=1, mode=(0, 0))
+    for clear in range(40):
+        column = 4 * (clear * 7 % 288)
+        case.item(rng.randint(0, 3), state=(1, column, 1, column, 1))
+        case.item(rng.randint(0, 3), clear=1)
+    case.expect.append("clear held")
+    case.pause_and_read()
+    # Fifteen clears leave no free generation, so the power-up reset that
+    # follows must wait for one, while reads of the bin hit before it give 0.
+    for clear in range(15):
+        case.item(2, clear=1)
+    case.item(0, state=(1, 40, 1, 40, 1))
+    case.focus(10, 10)
+    case.options["read_rate"] = 30
+    case.background(True)
+    case.item(20, state=(3, 8, 1, 8, 1), reset="power", reset_cycles=5, read_after=1)
+    case.item(2000, state=(3, 8, 1, 8, 1))
+    case.background(False)
+    case.expect.append("power held")
+    case.focus(0, 511)
+    case.pause_and_read()
+
+
 def case_actions(case):
     """Counting only while started, clear keeps the counting state, the mode
     is taken only at a clear, and actions in the cycle of a state or frame
@@ -353,7 +382,7 @@ def case_random(case, seed):
     case.pause_and_read(freeze=1)
 
 
-CASES = ["modes", "range", "saturate", "clear", "wrap", "actions", "frames", "torn", "resets"] + \
+CASES = ["modes", "range", "saturate", "clear", "wrap", "burst", "actions", "frames", "torn", "resets"] + \
     ["random%d" % s for s in range(1, 5)]
 
 
@@ -373,7 +402,7 @@ def generate(name, directory):
 # ---------------------------------------------------------------------------
 
 FIELDS = {"T": "ii", "H": "iii", "X": "iwi", "A": "ii", "R": "iihii", "O": "iiiii", "B": "i",
-          "Y": "i", "Z": "i", "V": "iii", "E": "iiiii"}
+          "Y": "i", "Z": "i", "V": "iii", "W": "ii", "E": "iiiii"}
 
 
 def parse(path):
@@ -534,6 +563,13 @@ class Checker:
         self.check_outputs(expected_outputs)
         self.check_frames()
         self.check_stalls()
+        held = sum(clears for clears, _ in events["W"])
+        power = sum(resets for _, resets in events["W"])
+        if "clear held" in self.meta["expect"]:
+            self.check(held > 0, "no clear waited for clear_ready")
+        if "power held" in self.meta["expect"]:
+            self.check(power > 0, "no power-up reset waited for a free generation")
+        self.notes.append("clears held %d cycles, a power-up reset %d cycles" % (held, power))
         for c, in events["Y"]:
             self.fail("feed_ready high at cycle %d while in reset" % c)
             break

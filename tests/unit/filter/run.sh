@@ -64,6 +64,9 @@ no_sweep|hit_histogram.v|wire load_sweep    = !advance && !load_read && !load_up
 no_saturation|hit_histogram.v|(sum[32] ? 32'hFFFFFFFF : sum[31:0]);|sum[31:0];|histogram saturate
 no_merge|hit_histogram.v|wire merge = access_valid && issue_bin == access_bin;|wire merge = 1'b0;|histogram torn
 no_stale|hit_histogram.v|wire        stale     = word[35:32] != generation;|wire        stale     = 1'b0;|histogram clear
+no_room|hit_histogram.v|wire room        = generation + 4'd1 != oldest_generation;|wire room        = 1'b1;|histogram burst
+power_no_wait|hit_histogram.v|            power_waiting <= 1'b1;|            power_waiting <= 1'b0;|histogram burst
+power_reads_bins|hit_histogram.v|host_read_data <= answer_zero ? 32'd0 : value;|host_read_data <= answer_lost ? 32'd0 : value;|histogram burst
 "
 
 planted=""

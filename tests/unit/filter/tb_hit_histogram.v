@@ -24,6 +24,7 @@ module tb_hit_histogram;
     reg         feed_start = 1'b0;
     reg         feed_freeze = 1'b0;
     wire        feed_ready;
+    wire        clear_ready;
     reg  [1:0]  mode = 2'd0;
     reg         after_mask = 1'b0;
     wire        host_read;
@@ -43,7 +44,7 @@ module tb_hit_histogram;
         .feed_frame(feed_frame), .feed_frame_before(feed_frame_before),
         .feed_frame_after(feed_frame_after),
         .feed_clear(feed_clear), .feed_start(feed_start), .feed_freeze(feed_freeze),
-        .feed_ready(feed_ready), .mode(mode), .after_mask(after_mask),
+        .feed_ready(feed_ready), .clear_ready(clear_ready), .mode(mode), .after_mask(after_mask),
         .host_read(host_read), .host_read_bin(host_read_bin),
         .host_read_done(host_read_done), .host_read_data(host_read_data),
         .counting(counting), .mode_in_use(mode_in_use), .after_in_use(after_in_use),
@@ -62,7 +63,8 @@ module tb_hit_histogram;
 
     // Feed. An item waits its gap in idle cycles after the one before was
     // taken, can set HIST_CONTROL and reset the unit first, and is then held
-    // until feed_ready takes it.
+    // until feed_ready takes it. A clear is presented only with clear_ready,
+    // as the mask stage does.
     integer    next_item = 0;
     integer    gap = -1;
     integer    reset_left = 0;
@@ -71,8 +73,13 @@ module tb_hit_histogram;
     reg        reset_power_kind = 1'b0;
     reg        reset_read = 1'b0;
     reg [127:0] item;
+    integer    clear_waits = 0;
+    integer    power_waits = 0;
+    reg        clear_taken_now = 1'b0;
 
     always @(posedge clk_sensor) begin
+        if (dut.power_waiting)
+            power_waits = power_waits + 1;
         reset_read <= 1'b0;
         if (reset_left > 0) begin
             reset_left = reset_left - 1;
@@ -83,6 +90,8 @@ module tb_hit_histogram;
                 reset_read <= item[15];
             end
         end else if (!rst && !rst_power) begin
+            // clear_ready does not yet show a clear taken at this edge
+            clear_taken_now = presenting && feed_ready && item[93];
             if (presenting && feed_ready) begin
                 $fwrite(log, "T %0d %0d\n", cycle, next_item);
                 next_item = next_item + 1;
@@ -103,6 +112,8 @@ module tb_hit_histogram;
                     reset_left = item[19:16];
                     reset_done = 1'b1;
                     $fwrite(log, "X %0d %0s 1\n", cycle + 1, item[20] ? "power" : "soft");
+                end else if (item[93] && (!clear_ready || clear_taken_now)) begin
+                    clear_waits = clear_waits + 1;
                 end else begin
                     reset_done = 1'b0;
                     presenting = 1'b1;
@@ -268,6 +279,7 @@ module tb_hit_histogram;
                         $fwrite(log, "ERROR %0d no end, item %0d\n", cycle, next_item);
                     background <= 1'b0;
                     repeat (200) @(posedge clk_sensor);
+                    $fwrite(log, "W %0d %0d\n", clear_waits, power_waits);
                     $fwrite(log, "E %0d %0d %0d %0d %0d\n", cycle, counting, mode_in_use,
                             after_in_use, frames);
                     $fclose(log);

@@ -56,6 +56,7 @@ module tb_pixel_mask;
     wire         host_read_done;
     wire [31:0]  host_read_data;
     reg          feed_ready = 1'b1;
+    reg          clear_ready = 1'b1;
 
     wire         frame_start;
     wire         data_valid;
@@ -104,7 +105,7 @@ module tb_pixel_mask;
         .feed_frame(feed_frame), .feed_frame_before(feed_frame_before),
         .feed_frame_after(feed_frame_after),
         .feed_clear(feed_clear), .feed_start(feed_start), .feed_freeze(feed_freeze),
-        .feed_ready(feed_ready)
+        .feed_ready(feed_ready), .clear_ready(clear_ready)
     );
 
     // Frame timer. A stop holds the slot number, and a restart waits for a

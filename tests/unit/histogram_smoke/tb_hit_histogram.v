@@ -22,6 +22,7 @@ module tb_hit_histogram;
     reg         feed_start = 1'b0;
     reg         feed_freeze = 1'b0;
     wire        feed_ready;
+    wire        clear_ready;
     reg  [1:0]  mode = 2'd0;
     reg         after_mask = 1'b0;
     reg         host_read = 1'b0;
@@ -41,7 +42,7 @@ module tb_hit_histogram;
         .feed_frame(feed_frame), .feed_frame_before(feed_frame_before),
         .feed_frame_after(feed_frame_after),
         .feed_clear(feed_clear), .feed_start(feed_start), .feed_freeze(feed_freeze),
-        .feed_ready(feed_ready), .mode(mode), .after_mask(after_mask),
+        .feed_ready(feed_ready), .clear_ready(clear_ready), .mode(mode), .after_mask(after_mask),
         .host_read(host_read), .host_read_bin(host_read_bin),
         .host_read_done(host_read_done), .host_read_data(host_read_data),
         .counting(counting), .mode_in_use(mode_in_use), .after_in_use(after_in_use),
@@ -342,10 +343,22 @@ module tb_hit_histogram;
         end
     endtask
 
+    // A clear waits for clear_ready, as in the mask stage.
     task put_clear;
         input [1:0] new_mode;
         input       new_after;
+        integer     waited;
         begin
+            waited = 0;
+            while (!clear_ready && waited < 100000) begin
+                @(negedge clk);
+                waited = waited + 1;
+            end
+            if (!clear_ready) begin
+                $display("ERROR clear_ready low for 100000 cycles");
+                $display("RESULT: FAIL, %0d errors", errors + 1);
+                $finish;
+            end
             mode = new_mode;
             after_mask = new_after;
             feed_clear = 1'b1;

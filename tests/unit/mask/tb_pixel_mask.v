@@ -55,6 +55,7 @@ module tb_pixel_mask;
     wire [31:0] host_read_data;
 
     reg         feed_ready;
+    wire        clear_ready = 1'b1;
 
     wire         frame_start;
     wire         data_valid;
@@ -102,7 +103,7 @@ module tb_pixel_mask;
         .feed_column_after(feed_column_after), .feed_pixels_after(feed_pixels_after),
         .feed_frame(feed_frame), .feed_frame_before(feed_frame_before), .feed_frame_after(feed_frame_after),
         .feed_clear(feed_clear), .feed_start(feed_start), .feed_freeze(feed_freeze),
-        .feed_ready(feed_ready)
+        .feed_ready(feed_ready), .clear_ready(clear_ready)
     );
 
     integer now;
