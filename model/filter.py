@@ -34,6 +34,11 @@ ACTION_MARGIN_NS = 1000
 # A stopped timer's action is taken 8 cycles after the stop at the earliest,
 # once the stage is empty.
 STOP_SETTLE_NS = 8 * CYCLE_NS
+# A clear waits for a free histogram generation when the chip's last
+# GENERATIONS - 1 advances came within three sweep passes, and three passes
+# fit into HOLD_SLOTS slots (masks chapter, histogram).
+GENERATIONS = 16
+HOLD_SLOTS = 5
 READ_MARGIN_NS = 1000
 NEVER = math.inf
 BEFORE_RUN = -1e18
@@ -523,7 +528,8 @@ class FilterModel:
         slot_start = action.slot * self.slot_ns
         pixel_list = read_list(chip_filter.memory[chip_filter.bank ^ 1]) if action.bits & COMMIT else None
         label = f"ACTION for slot {action.slot} at {span[0]:.0f} ns, chip {chip_filter.chip}"
-        stopped = self.stopped_take(frames, action, arrive_first, arrive_last, pixel_list, label)
+        free = self.generation_free(chip_filter, action, arrive_first)
+        stopped = self.stopped_take(frames, action, arrive_first, arrive_last, pixel_list, label, free)
         if stopped is not None:
             return stopped
         if slot_start > self.horizon_ns:
@@ -548,13 +554,30 @@ class FilterModel:
                 raise CaseError(f"{label}: the frame of slot {frame.slot} next to the action is not "
                                 f"predicted, so neither is the action")
         earliest, latest = later.start
+        if free + ACTION_MARGIN_NS > earliest:
+            raise CaseError(f"{label}: the clear may wait for a free histogram generation past the frame start "
+                            f"or descriptor of slot {later.slot}, so where it is taken is not predicted")
         for start, end in self.sensor_resets + self.stops:
             if start <= latest + ACTION_MARGIN_NS and end + ACTION_MARGIN_NS >= arrive_first:
                 raise CaseError(f"{label}: a clk_sensor reset or a clock stop falls while the action is pending")
         shown = later.descriptor[1] if later.kind != KIND_MISSING else None
         return Taking(action, position, earliest, latest, later.slot, pixel_list, shown)
 
-    def stopped_take(self, frames, action, arrive_first, arrive_last, pixel_list, label):
+    def generation_free(self, chip_filter, action, arrive_first):
+        """The time from which a clear surely finds a free histogram generation, BEFORE_RUN when it surely finds
+        one on arrival. Only a clear behind GENERATIONS - 1 advances of the chip within HOLD_SLOTS slots can wait,
+        and it waits at most HOLD_SLOTS slots past the first of those advances."""
+        if not action.bits & CLEAR:
+            return BEFORE_RUN
+        window = HOLD_SLOTS * self.slot_ns
+        advances = sorted(earlier.takings[chip_filter.chip].latest for earlier in chip_filter.actions
+                          if earlier.bits & CLEAR and earlier.takings[chip_filter.chip].latest < NEVER)
+        recent = [latest for latest in advances if latest >= arrive_first - window]
+        if len(recent) < GENERATIONS - 1:
+            return BEFORE_RUN
+        return recent[-(GENERATIONS - 1)] + window
+
+    def stopped_take(self, frames, action, arrive_first, arrive_last, pixel_list, label, free):
         """The taking of an action at once while the frame timer is stopped, or None. The action must reach
         the chip surely after the stop has landed, or be pending through the stop with no frame start or
         descriptor of slot S or later before it, and the stage must surely be empty before the restart."""
@@ -579,7 +602,7 @@ class FilterModel:
                                 f"ns or while it lasts, so the stopped take is not predicted")
             empty = max([stop.last + STOP_SETTLE_NS] + [frames[number].descriptor[1] for number in before])
             earliest = max(arrive_first, stop.first + STOP_SETTLE_NS)
-            latest = max(arrive_last, empty) + ACTION_MARGIN_NS
+            latest = max(arrive_last, empty, free) + ACTION_MARGIN_NS
             if latest + ACTION_MARGIN_NS > restart:
                 raise CaseError(f"{label}: the stage may not be empty before the restart, so the stopped take "
                                 f"is not predicted")

@@ -392,6 +392,42 @@ def test_actions_written_while_run_is_clear_are_taken_at_once():
     assert done.data == 5
 
 
+def test_clear_behind_fifteen_in_a_burst_may_wait_for_the_sweep():
+    # RUN cleared in slot 4 after its frames and not set again
+    model = two_chip_model([NOISE] * 5, run_stops=[RunStop(62000, 64000, None, 5)])
+    begin = 70000
+    for clear in range(16):
+        model.host_op(action_op(1, CLEAR, 0), (begin + 2500 * clear, begin + 2500 * clear + 500))
+    takings = [action.takings[0] for action in model.chips[0].actions]
+    assert model.ignored == 0 and len(takings) == 16
+    assert all(taking.latest < taking.earliest + 3000 for taking in takings[:15])
+    assert takings[15].latest > takings[0].latest + 5 * SLOT_NS
+    # whether an ACTION meanwhile is ignored is not predicted, and ACTION_STATUS leaves chip 0 open
+    after = begin + 2500 * 16
+    read = op(("action_status",))
+    model.host_op(read, (after, after + 500))
+    model.resolve(read, (after, after + 500))
+    assert read.data_mask & 1 == 0
+    with pytest.raises(CaseError):
+        model.host_op(action_op(1, START, 0), (after, after + 500))
+
+
+def test_clear_that_may_wait_past_its_frame_start_is_refused():
+    # fifteen clears while RUN is clear, and one more for the slot the restart begins with
+    restart = 104000
+    later = [StageFrame(slot, 0, EXACT, NOISE, (begin, begin + 5000), begin + 8000, (begin + 7000, begin + 12000))
+             for slot, begin in ((slot, restart + (slot - 5) * SLOT_NS + 2000) for slot in range(5, 10))]
+    frames = [[frame(slot, NOISE) for slot in range(5)] + later for _ in range(2)]
+    model = FilterModel(SHORT, frames + [[] for _ in range(14)], run_stops=[RunStop(62000, 64000, restart, 5)])
+    for clear in range(15):
+        model.host_op(action_op(1, CLEAR, 0), (70000 + 2100 * clear, 70500 + 2100 * clear))
+    with pytest.raises(CaseError):
+        model.host_op(action_op(1, CLEAR, 6), (102000, 102500))
+    # a start is not held
+    model.host_op(action_op(1, START, 6), (102000, 102500))
+    assert model.chips[0].actions[-1].takings[0].done_slot == 6
+
+
 def test_action_near_a_run_clear_is_refused():
     model = two_chip_model([NOISE] * 5, run_stops=[RunStop(62000, 64000, 100000, 5)])
     with pytest.raises(CaseError):
