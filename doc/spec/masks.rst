@@ -446,9 +446,9 @@ would expect from a mask that only ever removes pixels.
   clear it is taken once the stage is empty, as given above, when S is R or
   earlier, and otherwise it waits for the restart.
 * An action that reaches a chip inside a frame of slot S or later (written
-  late, or a commit whose list scan ends after that frame started) is not
-  taken at that frame's descriptor, which would split the frame between two
-  settings. It is taken at the next frame start or descriptor, and
+  late, a commit whose list scan ends after that frame started, or a clear
+  that waited for a free generation) is not taken at that frame's
+  descriptor, which would split the frame between two settings. It is taken at the next frame start or descriptor, and
   ACTION_DONE gives that slot.
 * A descriptor that comes with no frame open takes the action whatever its
   kind. Besides Missing descriptors this happens only when a clk_sensor reset

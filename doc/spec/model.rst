@@ -391,10 +391,10 @@ window access then answers status 2 with data 0. An ACTION or a window access
 that may meet the end of a pending action is refused. A clear can wait for a
 free histogram generation only behind fifteen clears of the same chip whose
 windows end within five slots before its arrival, because three sweep passes
-fit into five slots (masks chapter). Taken at once while the timer is
-stopped, such a clear may then be taken up to five slots after the end of the
-first of those fifteen windows, and taken at a frame start or Missing
-descriptor that may come sooner, it is refused. The window reads and
+fit into five slots (masks chapter). While the timer is stopped, such a
+clear may be taken up to five slots after the end of the first of those
+fifteen windows. One that would be taken at a frame start or Missing
+descriptor that may come sooner is refused. The window reads and
 writes the shadow bank as the host side's own copy of both banks gives it.
 The commit takes the shadow list as it stands when the ACTION arrives.
 
