@@ -402,8 +402,13 @@ with the same mode, where both are taken at once at one stop of the timer,
 leaves the chips as they are whether it is taken or ignored. The model takes
 it, and from then on it compares ACTION_STATUS without the ignored count
 (bits 23:16). Several histogram clears in one request while RUN is clear are
-such repeats. The window reads and
-writes the shadow bank as the host side's own copy of both banks gives it.
+such repeats. A clear can wait for a free histogram generation only behind
+fifteen clears of the same chip whose windows end within five slots before
+its arrival, because three sweep passes fit into five slots (masks chapter).
+While the timer is stopped, such a clear may be taken up to five slots after
+the end of the first of those fifteen windows. One that would be taken at a
+frame start or Missing descriptor that may come sooner is refused. The window
+reads and writes the shadow bank as the host side's own copy of both banks gives it.
 The commit takes the shadow list as it stands when the ACTION arrives.
 
 Reads are then predicted from the chip's state after each step that may have
