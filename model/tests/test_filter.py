@@ -413,7 +413,8 @@ def test_repeated_clears_while_run_is_clear_leave_only_the_ignored_count_open():
     assert counted.data == 8
     model.resolve(status, (80000, 82000))
     model.resolve(later, (100000, 102000))
-    assert status.data_mask == 0xFFFFFFFF and later.data_mask == 0xFF00FFFF and later.data == 0
+    # the sixteenth clear may still wait for a free generation, so chip 0's pending bit is open too
+    assert status.data_mask == 0xFFFFFFFF and later.data_mask == 0xFF00FFFE and later.data == 0
     frames = op(("chip", 0, 15))
     model.resolve(frames, (100000, 102000))
     assert frames.data == 0 and frames.allowed is None
