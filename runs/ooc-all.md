@@ -183,3 +183,42 @@ clk_tx by 2.8% on a path from the MAC's ready through the ARP FIFO's empty
 copy into the packetizer's payload read (runs/tx-loop.md). The spill unit's
 clk_sdram margin is 1.2%, and pixel_filter passes on seed 1 with 5.7%
 (runs/ooc-mask.md has seeds 2 and 3, down to 0.03%).
+
+## RTL of commit 83d405d
+
+`make ooc`'s units on the RTL after the later deadline, the clock switch
+reversal fix and the histogram clear's wait, seed 1. The nine units that
+these changes leave alone but for the decoder ran on commit a73cede, whose
+RTL of those units is the same, and pixel_mask, hit_histogram and
+pixel_filter on commit 83d405d. Every target now comes from
+constraints/clock_targets.py. Every unit meets every clock.
+
+| Unit | TRELLIS_COMB | Clock | Target MHz | Achieved MHz |
+|---|---|---|---|---|
+| lane_rx | 251 | clk_sample | 213.04 | 371.61 |
+| | | clk_sensor | 107.01 | 125.77 |
+| frame_decoder | 961 | clk_sensor | 107.01 | 136.28 |
+| align_array | 13,857 | clk_core | 107.01 | 112.06 |
+| | | clk_sensor | 107.01 | 119.03 |
+| spill_buffer | 1,863 | clk_sdram | 178.03 | 180.18 |
+| | | clk_core | 107.01 | 181.55 |
+| | | clk_tx | 167.00 | 195.81 |
+| net_top | 4,593 | clk_tx | 167.00 | 181.55 |
+| | | clk_rx | 167.00 | 190.26 |
+| | | clk_core | 107.01 | 143.74 |
+| counters | 905 | clk_core | 107.00 | 120.54 |
+| chip_regs | 1,426 | clk_core | 107.01 | 208.03 |
+| | | clk_sensor | 107.01 | 325.41 |
+| mdio_master | 225 | clk_core | 107.00 | 181.82 |
+| hit_histogram | 228 | clk_sensor | 107.01 | 117.30 |
+| pixel_mask | 1,543 | clk_sensor | 107.01 | 118.86 |
+| pixel_filter | 1,821 | clk_sensor | 107.01 | 112.46 |
+| | | clk_core | 107.01 | 612.00 |
+| action_unit | 153 | clk_core | 107.01 | 170.53 |
+| | | clk_sensor | 107.01 | 452.49 |
+
+The decoder gains 14 TRELLIS_COMB for the later deadline and keeps 27% over
+its target. The network unit now meets clk_tx with 8.7%, after the reply
+take and FIFO compare changes (runs/tx-loop.md). The thinnest margins are
+the spill unit's clk_sdram (1.2%, unchanged) and pixel_filter's clk_sensor
+(5.1%, 5.7% before the clear's wait).
