@@ -219,7 +219,17 @@ These are the known issues of release 1.1, each with its reason.
   and the next are not predicted, and the model compares them under a mask
   or as ranges (model chapter). A loss that would cut a header or counter
   word costs that frame, and the return switch's position against the chips'
-  bits was not pinned down.
+  bits was not pinned down. A frame of the slot before a switch that is still
+  in flight at the switch carries that slot's flags, so the replaced bit can
+  fall into a normal block, where it shows as a format error or a wrong data
+  bit. The model predicts such a frame clean, and no case has one.
+* **Clock switch reversals.** A select that comes back 10 to 12 clk_lo cycles
+  into a switch lets a short burst of whole pulses of the other pair through
+  (clk_sample at 10 and 11, three or four clk_sensor pulses at 12), so the
+  chips see two clock stops. With PLL_M stopped low, a switch to the master
+  that is reversed gives a short burst of whole local clk_sample pulses. The
+  unit testbench checks the six clk_lo cycles of low output between the two
+  pairs only with every input running (clocks chapter, runs/sensor-clock-switch.md).
 * **I/O timing rests partly on assumed figures.** tools/io_report.py reads
   the routed figures of the I/O cells, but nextpnr gives no pin-to-I/O-register
   delay, clock arrival at the I/O cells or hold at the pins, so those and all
@@ -262,6 +272,27 @@ These are the known issues of release 1.1, each with its reason.
   is checked at the top level (hist_clears), and one taken between two runs
   only by the mask and filter unit suites and the model's own tests
   (runs/action-stopped.md).
+* **Edges the model refuses.** The decoder's back end commits up to 3
+  cycles after the model decides, so a relock in that gap flags another
+  descriptor in the RTL than in the model. With lane skew it can happen
+  when the lagging lane ends just before the leading lane relocks at its next
+  header, and `model.gen` refuses such a case (model chapter). A frame cut at
+  its deadline keeps its lock flags only if the mask stage holds the decoder
+  for at most 8 cycles there; no run has shown the stage holding the decoder
+  (runs/frame-deadline.md).
+* **Histogram clear's wait.** A clear waits for a free generation only in a
+  burst of clears while RUN is clear. That none waits while the timer runs
+  rests on each action being taken within three slots of its slot's start,
+  which is argued in the masks chapter and not checked in simulation. The
+  mask stage's unit testbenches tie the histogram's clear_ready high, so the
+  wait is tested at the top level (hist_clears) and by the histogram's own
+  unit case, and the model's window for it (five slots) is coarse
+  (runs/histogram-clear.md).
+* **Clock targets in CI.** `make pinplan` checks the five clocks that have a
+  FREQUENCY line in the .lpf against the clocks chapter. clk_core, clk_sdram,
+  clk_tx and the switch inputs get their targets from the PLL settings and
+  are first judged in a routed report, which release 1.1 does not have
+  (runs/clock-targets.md).
 * **Receive limits** (written in the specification's rules): in a toggling
   gap the first frame after power-up, a reset or a restart off the old word
   grid can be lost, and a lane relocks after more than three net phase moves
@@ -270,7 +301,11 @@ These are the known issues of release 1.1, each with its reason.
   run uses the project's own block RAM model (sim/gate/DP16KD.v), which has no
   test of its own beyond that run; the run has zero delay and the latency and
   reset-monitor probes off (runs/gate-level.md).
-* **Test weaknesses.** Register reads in the cases are predicted with about 5
+* **Test weaknesses.** The power-up run with arbitrary register values has
+  no frames, because the device starts the mask lists and histograms at zero
+  and random ones would differ from the model. In the top-level cases one
+  FAIL line stands for any failure in a step, so a listed miss there would
+  cover every failure of that step. Register reads in the cases are predicted with about 5
   us of slack around the model's classification times, some per-chip fields
   (window centres, buffer use during a run) as ranges, and lane phases are not
   compared. The MDIO PHY model answers at one address only. The coverage

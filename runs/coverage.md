@@ -174,3 +174,20 @@ the 90% required. The files of the upgrade and of the review fixes:
 | packetizer.v | 287 | 293 | 97.95 |
 | pixel_filter.v | 40 | 40 | 100.00 |
 | pixel_mask.v | 476 | 494 | 96.36 |
+
+
+## RTL of commit 83d405d
+
+`make coverage` after the later frame deadline, the clock switch reversal
+fix and the histogram clear's wait, with the two new short cases (skew,
+hist_clears) in the list: 32 cases, all passing, 96.89% (4,326 of 4,465
+lines). The changed files:
+
+| File | Lines covered | Lines total | Percent |
+|---|---|---|---|
+| action_unit.v | 70 | 77 | 90.91 |
+| frame_decoder.v | 341 | 356 | 95.79 |
+| hit_histogram.v | 115 | 118 | 97.46 |
+| pixel_filter.v | 40 | 40 | 100.00 |
+| pixel_mask.v | 478 | 496 | 96.37 |
+| sensor_clock_switch.v | 43 | 43 | 100.00 |
