@@ -63,3 +63,10 @@ The rate out is about 1.5 MB/s below that of release 1.0 (116.3 MB/s),
 because a data datagram now waits for the link check after its last byte
 (runs/link-down.md). The same figures came from commit aae5b62, before the
 area changes and the reply FIFO fix.
+
+## RTL of commit 83d405d
+
+`make rates` after the later frame deadline, the clock switch reversal fix
+and the histogram clear's wait. Both cases passed with the same figures as
+on commit 1a2a061: full_rates 165.5 MB/s in, 114.8 MB/s out, the ring
+filling at 50.8 MB/s, and full_peak 317.7 MB/s in, 114.9 MB/s out.
