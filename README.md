@@ -73,35 +73,41 @@ field upgrade (a noisy-pixel mask stage and a hit-rate histogram in every
 frame decoder) and the fixes of the 1.0 review: RUN stop and restart, events
 held while the link is down, the gearbox's early edge timed, narrow crossing
 rows, the JTAG start after a run, shorter reset nets and the reply FIFO's
-read loop. Release 1.1 is complete in function and passes every test but three
-listed misses of the mask stage's lag, but it does not fit the device: it packs to 93% of the LUTs, far over the
+read loop. After it came four corrections: a frame's deadline is the later
+lane window of the chip's next slot, so full-length frames with up to 8
+words of lane skew end normally; a select that reverses an unfinished clock
+switch gives no runt pulse; a histogram clear waits for a free generation,
+so no count from before a clear comes back; and the mask stage's word-count
+check looks only while a frame is open. Release 1.1 is complete in function
+and passes every test but three listed lag verdicts of the mask stage, but
+it does not fit the device: it packs to 93% of the LUTs, far over the
 requirements' limit of a tenth more than 1.0, and it cannot be placed, so it
 has no routed result and no bitstream. Figures of 1.1 come from the RTL of
-commit 1a2a061 unless a row says otherwise. The RTL after it changes only the
-packetizer's reply take and the dual-clock FIFO's full compare (commits
-2fabbdd and 2d52615), with the same behaviour at the ports.
+commit 83d405d unless a row says otherwise.
 
 ### Met
 
 | Item | Result | Record |
 |---|---|---|
 | Lint, `verilator --lint-only -Wall`, whole design | no warning | `make lint` |
-| Reference model tests | 269 passed | `make model-test` |
-| Receive RTL against the model, bit for bit | 272 of 272 cases | runs/cosim-receive.md |
-| Top-level testbench, 16 chips, 32 lanes, through SDRAM and RGMII, short frames, against the model bit for bit: the 19 cases of 1.0 with the mask lists empty and the histograms stopped as the upgrade resets them (two changed: jtag gains a start right after each run, and the uplink pause of registers starts 0.5 us later so that its request is on the wire before the link goes down, since the PHY model now loses a frame in a pause), RUN stop and restart, a link that goes down in mid-event, masked pixels, rows, runs, columns and overflow rows, a commit in mid-run with an out-of-order list, the worst list at full occupancy and the largest skew, every histogram mode with a clear and a freeze, clk_sensor and clk_core resets with masks and histograms active and an access to each new register and window in the first cycle after each reset, master-clock loss with masks and histograms active | 27 of 27 cases pass, no listed miss | runs/tb.md, runs/link-down.md, runs/filter-resets.md |
+| Reference model tests | 282 passed | `make model-test` |
+| Receive RTL against the model, bit for bit | 275 of 275 cases | runs/cosim-receive.md, runs/frame-deadline.md |
+| Top-level testbench, 16 chips, 32 lanes, through SDRAM and RGMII, short frames, against the model bit for bit: the 19 cases of 1.0 with the mask lists empty and the histograms stopped as the upgrade resets them (two changed: jtag gains a start right after each run, and the uplink pause of registers starts 0.5 us later so that its request is on the wire before the link goes down, since the PHY model now loses a frame in a pause), RUN stop and restart, a link that goes down in mid-event, masked pixels, rows, runs, columns and overflow rows, a commit in mid-run with an out-of-order list, the worst list at full occupancy and the largest skew, every histogram mode with a clear and a freeze, clk_sensor and clk_core resets with masks and histograms active and an access to each new register and window in the first cycle after each reset, master-clock loss with masks and histograms active, full-length frames with up to 8 words of lane skew either way (skew), sixteen histogram clears while RUN is clear (hist_clears) | 29 of 29 cases pass, no listed miss | runs/tb.md, runs/link-down.md, runs/filter-resets.md, runs/skew-case.md, runs/filter-faults.md |
 | Latency rule: no event waits in alignment more than two slots past its last expected fragment | checked in every case | runs/tb.md |
-| Unit suites | rx 37, spill 25, net 16, sensor 276, align 14, mask 20, histogram_smoke 13, filter 65 pass; mask has 3 listed misses (below) | runs/unit-filter.md, runs/mask-lag.md, runs/unit-sensor.md |
+| Power-up with arbitrary register values (`make sim`, last step), no design check may fire after the power-up reset | 3 of 3 seeds pass | runs/filter-faults.md |
+| Unit suites | rx 37, spill 25, net 16, sensor 292 (select reversals included), align 14, mask 20, histogram_smoke 13, filter 69 pass; mask has 3 listed lag verdicts (below), and every mask scenario's output is compared | runs/unit-filter.md, runs/mask-lag.md, runs/mask-verdicts.md, runs/unit-sensor.md, runs/sensor-clock-switch.md |
 | Rates at full size (`make rates`) | 165.5 MB/s into the spill buffer and 114.8 MB/s out, the ring filling at 50.8 MB/s; with every lane full 317.7 MB/s in, no drop | runs/rates.md |
-| Line coverage of the RTL by the top-level testbench (`make coverage`) | 96.91% (4,297 of 4,434 lines), 30 cases; pixel_mask.v 96.36%, action_unit.v 90.91% | runs/coverage.md |
+| Line coverage of the RTL by the top-level testbench (`make coverage`) | 96.89% (4,326 of 4,465 lines), 32 cases; frame_decoder.v 95.79%, pixel_mask.v 96.37%, action_unit.v 90.91% | runs/coverage.md |
 | Gate-level smoke test: basic case on the synthesized netlist with the ECP5 cell models (`make gate-level`) | passes, 171 checks | runs/gate-level.md |
 | Four-state run of the whole design in Icarus (`make four-state`) | no unknown control output after reset (91,200 samples); fails as it must with the clk_core reset removed | runs/four-state.md |
-| Out-of-context timing at a third above each clock (`make ooc`, seed 1, commit 1a2a061), 12 units | 11 units meet every clock; the network unit missed clk_tx by 2.8% and meets every clock on seeds 1 to 4 after commit 2d52615 (below) | runs/ooc-all.md, runs/ooc-mask.md |
+| Out-of-context timing at a third above each clock (`make ooc`, seed 1), 12 units, targets from the clocks chapter | all 12 meet every clock; thinnest the spill unit's clk_sdram (1.2%) and pixel_filter's clk_sensor (5.1%); on other seeds of earlier commits the network unit's clk_rx had 0.35% (seed 2) and pixel_filter's clk_sensor 0.03% (seed 3) | runs/ooc-all.md, runs/ooc-mask.md |
 | Block RAMs: 199 of 208, the 167 sites of 1.0 unchanged | constraints/ebr_sites.txt gains 32 sites and a comment line and loses none (`make ebr-sites-add`) | runs/pnr-upgrade.md |
 | No new pin, clock or PLL | 131 ports, 168 pins, 3 PLLs as in 1.0 | constraints/pinplan.py |
 | Register map: every 1.0 register unchanged, new ones only where 1.0 answered status 1, ID 0x0DA00101 | checked by the register cases against the model | doc/interface.rst |
 | Review findings U1 to U5, R10 to R15 | each with its test in the review table | doc/design_review.rst |
 | Hold, crossings and the gearbox edge on the 1.0 release seeds with the narrow crossing rows and the gearbox timed at every edge | pass on all four seeds; planted paths fail | runs/hold.md, runs/crossings.md |
 | CI on a clean clone of commit 2588780 | 10 of 10 stages pass in 16 min 18 s | runs/ci.md |
+| Clock targets: the .lpf's FREQUENCY lines, the out-of-context targets and the release timing report checked against the clocks chapter's table | `make pinplan` passes, 17 tests; a slowed clock fails | runs/clock-targets.md |
 | Planted faults in CI (six in RTL, one in constraints; rows 5 to 7 drawn for this release) | 7 of 7 caught | tests/mutations.tsv |
 
 Utilization after packing: 77,750 TRELLIS_COMB (93.0%), 66,322 FF (79.3%),
@@ -163,13 +169,6 @@ These are the known issues of release 1.1, each with its reason.
   that edge. The LVDS side has room for it, because the 37 pairs need 37 of
   the 65 full pairs on the left and right, and banks 2, 3 and 6 alone have
   49 (pins chapter, constraints/pinplan.py).
-* **Thin out-of-context margins in the network unit.** `make ooc` on commit
-  1a2a061 gave the network unit 162.34 MHz on clk_tx against the 167 MHz a
-  third above its clock (runs/ooc-all.md). The packetizer's reply take and
-  the FIFO's full compare were shortened after that run (commits 2fabbdd and
-  2d52615), and the unit's flow/ooc.sh commands then met every clock on seeds
-  1 to 4, the thinnest clk_rx on seed 2 with 0.35% (runs/tx-loop.md). `make
-  ooc`, coverage, the rates and the gate-level run were not repeated on them.
 * **Timing of the review fixes rests on the design without the upgrade.**
   The reset copies and the FIFO and packetizer changes were placed and routed
   only on the 1.0 design with the review fixes (no filters), by exploratory

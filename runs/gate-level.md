@@ -10,6 +10,14 @@ datagrams, 1,555,081 evaluations in 62.0 s. The Verilator build took 48 min
 on a machine loaded with other runs (load average up to 79 on 15 cores), so
 that time says nothing of the target's own.
 
+## RTL of commit 83d405d
+
+`make gate-level` after the later frame deadline, the clock switch reversal
+fix and the histogram clear's wait. Synthesis gave 52,820 LUT4, 66,628
+TRELLIS_FF, 7,806 CCU2C, 817 TRELLIS_DPR16X4 and 199 DP16KD. The basic case
+passed: 171 checks, 0 failed, 41 events in 41 data datagrams, 1,555,081
+evaluations in 95.9 s.
+
 ## Release 1.0
 
 `make gate-level` was run again on the RTL of commit 5472faf, the release
