@@ -221,8 +221,8 @@ Upgrade as built
 The upgrade as built is about six times its LUT budget, and the whole design
 does not fit the limit. The units below were synthesized alone
 (``synth_ecp5 -nowidelut``, TRELLIS_COMB counted as LUT4 plus two for each
-CCU2C and distributed-RAM cell), and the whole design was packed with ``make
-pack`` at the commit that the README names:
+CCU2C and distributed-RAM cell) at an earlier commit than the whole design,
+which was packed with ``make pack`` at the commit that the README names:
 
 ================================================  ==========  ==========  ==========
 Part                                              Budget      Built       Flip-flops
@@ -232,7 +232,7 @@ Histogram (hit_histogram), per chip               70          212         223
 Wrapper (pixel_filter less the two above)         10          42          259
 Per chip                                          305         1,622       1,219
 Host side (chip_regs and action_unit growth)      0           about 300   about 1,380
-Whole design after packing                        53,730      77,750      66,322
+Whole design after packing                        53,730      78,306      66,626
 ================================================  ==========  ==========  ==========
 
 Block RAMs are as budgeted, 199 of 208.

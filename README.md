@@ -110,9 +110,10 @@ commit 83d405d unless a row says otherwise.
 | Clock targets: the .lpf's FREQUENCY lines, the out-of-context targets and the release timing report checked against the clocks chapter's table | `make pinplan` passes, 17 tests; a slowed clock fails | runs/clock-targets.md |
 | Planted faults in CI (six in RTL, one in constraints; rows 5 to 7 drawn for this release) | 7 of 7 caught | tests/mutations.tsv |
 
-Utilization after packing: 77,750 TRELLIS_COMB (93.0%), 66,322 FF (79.3%),
+Utilization after packing: 78,306 TRELLIS_COMB (93.6%), 66,626 FF (79.7%),
 199 of 208 EBR, 817 distributed-RAM cells, 131 I/O, 3 of 4 PLLs (commit
-1a2a061; the budgets chapter splits it by part).
+83d405d, the pack stage of CI; the budgets chapter splits the design by part
+from unit runs on commit 1a2a061).
 
 CI (`.ci/run`) runs the pin plan check, lint, model tests, the unit suites,
 the receive co-simulation, the short-frame cases, synthesis, packing, the
@@ -133,7 +134,7 @@ These are the known issues of release 1.1, each with its reason.
 
 * **Over the LUT limit, and not placed.** The requirements allow at most a
   tenth more LUTs than 1.0, 53,730 TRELLIS_COMB after packing. Release 1.1
-  packs to 77,750. The filter of one chip takes 1,622 TRELLIS_COMB and 1,219
+  packs to 78,306. The filter of one chip takes 1,622 TRELLIS_COMB and 1,219
   flip-flops against the 305 LUTs budgeted, and its mask stage alone 1,368
   (budgets chapter). Three attempts cut little: other synthesis options (at
   most 2%), the wrapper, histogram and host side (273 TRELLIS_COMB, 804 FF,
