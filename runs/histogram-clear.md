@@ -26,7 +26,7 @@ polled until it was no longer pending, and a read of the 15 bins.
 | RTL | Clears 1 to 15 pending | Clear 16 pending | Bins read back non-zero |
 |---|---|---|---|
 | c56cb81 | 5 cycles each | 5 cycles | 7 of 15 (bin 12 reads 23, bin 52 reads 33) |
-| This branch | 5 cycles each | 965 cycles | 0 of 15 |
+| fe9c0e4 | 5 cycles each | 965 cycles | 0 of 15 |
 
 The unit suite `filter` gained the case `histogram burst`: forty clears a few
 cycles apart, each after a hit to a bin of its own, then fifteen clears and a
@@ -54,21 +54,21 @@ width. flow/ooc.sh, seed 1:
 | Unit | RTL | TRELLIS_COMB | TRELLIS_FF | clk_sensor MHz (target 107.01) |
 |---|---|---|---|---|
 | pixel_filter | c56cb81 | 1,808 | 1,219 | 113.08 |
-| | This branch | 1,821 | 1,234 | 112.46 |
+| | fe9c0e4 | 1,821 | 1,234 | 112.46 |
 | pixel_mask | c56cb81 | 1,541 | 737 | 118.75 |
-| | This branch | 1,543 | 738 | 118.86 |
+| | fe9c0e4 | 1,543 | 738 | 118.86 |
 | hit_histogram | c56cb81 | 226 | 223 | 115.42 |
-| | This branch | 228 | 237 | 117.30 |
+| | fe9c0e4 | 228 | 237 | 117.30 |
 
 Both `pixel_filter` critical paths lie in the mask stage's list walk and
 queue, which the change does not touch. The same histogram RTL gave 241 and
 228 TRELLIS_COMB in two runs, so the LUT figures move by about that much with
-mapping alone. `make pack` on this branch and on an export of c56cb81:
+mapping alone. `make pack` on commit 288a782 and on an export of c56cb81:
 
 | RTL | TRELLIS_COMB | TRELLIS_FF |
 |---|---|---|
 | c56cb81 | 77,721 | 66,322 |
-| This branch | 77,821 | 66,562 |
+| 288a782 | 77,821 | 66,562 |
 
 That is 15 flip-flops a chip (three 4-bit generations, the power-up wait,
 `clear_ready` and `clear_blocked`) and about 6 LUTs.
@@ -83,7 +83,7 @@ clock edge, no frames) ran three seeds:
 | RTL | Seed 1 | Seed 7 (out_words 1,165) | Seed 42 |
 |---|---|---|---|
 | c56cb81 | no check | "more words than a frame holds" at the first edge | no check |
-| This branch | no check in 2,000 cycles | no check in 2,000 cycles | no check in 2,000 cycles |
+| ae70213 | no check in 2,000 cycles | no check in 2,000 cycles | no check in 2,000 cycles |
 
 The check now looks only while `frame_open` is set. The other simulation
 checks in rtl/ (mask stage, frame decoder, reorder buffer, gearbox) were read

@@ -83,7 +83,7 @@ make sim-full                              full_skew: 367 passed, 0 failed; full
 The generator changes (negative ``skew_bits``, ``length: filled``) leave
 every other case as it was: model.gen on the 30 other case files gives
 byte-identical lanes.bin, harness.json, expected_events.bin and log on
-commit c56cb81 and on this branch. ``make model-test``: 276 passed.
+commit c56cb81 and on commit a284ee9. ``make model-test``: 276 passed.
 ``make sim CASE_JOBS=4``: 27 passed, 1 known miss (skew), 0 problems, 1 min
 14 s. ``make sim-full``: full_basic passes (16 s), full_skew is the known
 miss. Coverage, gate-level and the rates were not run.
