@@ -93,7 +93,7 @@ in `hit_histogram` look at `word` only with `access_valid`. A Verilator probe
 of `hit_histogram` with the same options and forty clears as fast as
 `clear_ready` allowed fired no check with seeds 1, 7, 42 and 99.
 
-## Runs on commit ef27011
+## Runs on the RTL of commit fe9c0e4
 
 | Command | Result |
 |---|---|
