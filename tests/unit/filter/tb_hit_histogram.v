@@ -74,6 +74,7 @@ module tb_hit_histogram;
     reg        reset_read = 1'b0;
     reg [127:0] item;
     integer    clear_waits = 0;
+    integer    clear_wait_run = 0;
     integer    power_waits = 0;
     reg        clear_taken_now = 1'b0;
 
@@ -114,7 +115,16 @@ module tb_hit_histogram;
                     $fwrite(log, "X %0d %0s 1\n", cycle + 1, item[20] ? "power" : "soft");
                 end else if (item[93] && (!clear_ready || clear_taken_now)) begin
                     clear_waits = clear_waits + 1;
+                    clear_wait_run = clear_wait_run + 1;
+                    // A clear held for 100,000 cycles has outlasted any sweep,
+                    // so the run ends here instead of at the time-out.
+                    if (clear_wait_run == 100000) begin
+                        $fwrite(log, "ERROR %0d clear_ready low for 100000 cycles, item %0d\n", cycle, next_item);
+                        $fclose(log);
+                        $finish;
+                    end
                 end else begin
+                    clear_wait_run = 0;
                     reset_done = 1'b0;
                     presenting = 1'b1;
                     if (item[22]) begin

@@ -114,3 +114,13 @@ benches tie `clear_ready` high, so its hold is seen only in the probe. The
 power-up wait was not run at the top level, where the host cannot reach the
 chip for 10 ms after a power-up reset. Coverage, the gate-level run and
 place and route were not run.
+
+## Filter suite time
+
+With the clear's wait, the filter suite's planted fault no_sweep (the sweep
+never runs) left a clear waiting for clear_ready forever, and the bench ran
+into the 1,200 s time-out, so `make unit UNITS=filter` took 20 min 56 s and
+CI's planted-fault stage ran it once per mutant. The bench now ends a run
+with an error when one clear has waited 100,000 cycles, far beyond any
+sweep. On commit 85aeece plus this change the suite takes 35 s, 69 passed,
+and no_sweep fails with "clear_ready low for 100000 cycles, item 3159".
