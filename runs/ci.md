@@ -1,5 +1,23 @@
 # CI on a clean clone
 
+## Commit 47a474e
+
+`.ci/run` on a fresh clone of commit 47a474e (release 1.1 with the later
+frame deadline, the clock switch reversal fix, the histogram clear's wait and
+the stronger checks), HOME empty, alone on the machine: 10 of 10 stages passed
+in 830 s, 13 min 50 s (pinplan 1, lint 7, model-test 234, unit 397, cosim 87,
+sim 95, synth 721, pack 14, four-state 396, mutate 830 s; 7 of 7 planted
+faults caught). Packing gave 78,306 TRELLIS_COMB (93.6%).
+
+Two runs before it decided something. A clone of commit 83d405d passed every
+stage, in 2,774 s while the coverage, rates, gate-level and out-of-context
+runs loaded the machine, and its unit stage alone took 1,327 s. The filter
+suite's no_sweep planted fault (the histogram's sweep never runs) left a
+clear waiting for clear_ready, so its bench ran into the 1,200 s time-out,
+once in the unit stage and once for every mutant. A clone of commit 85aeece
+was stopped for the same reason. The bench now ends a run when a clear has
+waited 100,000 cycles (commit 47a474e), and the suite takes 35 s.
+
 ## Commit 2588780
 
 `.ci/run` on a fresh clone of commit 2588780 (release 1.1), HOME empty and
