@@ -83,7 +83,9 @@ and passes every test but three listed lag verdicts of the mask stage, but
 it does not fit the device: it packs to 93% of the LUTs, far over the
 requirements' limit of a tenth more than 1.0, and it cannot be placed, so it
 has no routed result and no bitstream. Figures of 1.1 come from the RTL of
-commit 83d405d unless a row says otherwise.
+commit 83d405d unless a row says otherwise. The commits after it change
+documents, run records and the filter testbench, not the RTL or the
+constraints.
 
 ### Met
 
