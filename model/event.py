@@ -49,10 +49,14 @@ def event_words(slot, blocks, flags, drop_count=0):
 
 
 def event_mask(blocks, open_status, open_flags):
-    """Compare mask of an event's words, with the open status and flag bits of every block cleared."""
+    """Compare mask of an event's words, with the open status and flag bits of each block cleared: one value
+    for every block, or a list of one per block."""
+    count = len(blocks)
+    statuses = open_status if isinstance(open_status, list) else [open_status] * count
+    flags = open_flags if isinstance(open_flags, list) else [open_flags] * count
     mask = [ALL_BITS, ALL_BITS]
-    for block in blocks:
-        mask += [ALL_BITS & ~(open_flags << 44), ALL_BITS & ~(open_status << 32)]
+    for block, status, flag in zip(blocks, statuses, flags):
+        mask += [ALL_BITS & ~(flag << 44), ALL_BITS & ~(status << 32)]
         mask += [ALL_BITS] * block.lines
     return mask
 

@@ -436,6 +436,9 @@ class Descriptor:
     lock_lost: bool = False
     clock_switch: bool = False
     local_clock: bool = False
+    # the decoder's own clock_switch: the back end read a word with the switch tag (None: the model cannot
+    # tell, which a descriptor of a switch slot allows)
+    frame_switch: bool = False
     counter: int = 0
     status: int = 0
     data: list = field(default_factory=list)
@@ -457,6 +460,8 @@ class RxFrame:
     acquired: bool
     lanes: list = field(default_factory=lambda: [None, None])
     header_time: list = field(default_factory=lambda: [None, None])
+    # the cycle of every word in lanes, for the clock switch tags
+    times: list = field(default_factory=lambda: [[], []])
     ended: list = field(default_factory=lambda: [False, False])
     absent: int = None
     closed: bool = False
@@ -464,12 +469,15 @@ class RxFrame:
 
 
 class Decoder:
-    """Acquiring and tracking rules of one chip's frame decoder."""
+    """Acquiring and tracking rules of one chip's frame decoder. switch_tag(side, time), where given, says
+    whether the lane word of that cycle carries the clock switch tag: True, False, or None where the model
+    cannot tell."""
 
-    def __init__(self, config, outputs, clock_flags, resets=(), timer=None):
+    def __init__(self, config, outputs, clock_flags, resets=(), timer=None, switch_tag=None):
         self.config = config
         self.outputs = outputs
         self.clock_flags = clock_flags
+        self.switch_tag = switch_tag
         self.resets = sorted(resets)
         self.timer = timer if timer is not None else FrameTimer(config.slot_cycles)
 
@@ -671,11 +679,11 @@ class Decoder:
             frame = self.frame
             if (frame is not None and frame.slot != self.window_slot and frame.lanes[side] is not None
                     and not frame.ended[side]):
-                self.feed(frame, now, side, word)
+                self.feed(frame, now, side, word, now)
             current = self.window_frame()
             if current is not None and current.lanes[side] is not None:
                 if not current.ended[side]:
-                    self.feed(current, now, side, word)
+                    self.feed(current, now, side, word, now)
                 continue
             if self.state == "tracking" and word == HEADER:
                 start = self.timer.slot_start(self.window_slot)
@@ -687,15 +695,31 @@ class Decoder:
                         else:
                             self.queued = current
                     current.lanes[side] = [word]
+                    current.times[side] = [now]
                     current.header_time[side] = now
                     self.centres[side] = now - start
 
-    def feed(self, frame, now, side, word):
+    def feed(self, frame, now, side, word, time):
         frame.lanes[side].append(word)
+        frame.times[side].append(time)
         if lane_end(frame.lanes[side], self.config.max_len):
             frame.ended[side] = True
             if frame is self.frame and all(frame.ended) and frame.closed:
                 self.commit_frame(now, KIND_FRAME)
+
+    def frame_switch(self, frame, counts):
+        """Whether the back end reads a tagged word of the frame, the first counts[side] words of each lane
+        from the header on, or None where the model cannot tell."""
+        if self.switch_tag is None:
+            return False
+        unsure = False
+        for side in (0, 1):
+            for time in frame.times[side][:counts[side]]:
+                tag = self.switch_tag(side, time)
+                if tag:
+                    return True
+                unsure = unsure or tag is None
+        return None if unsure else False
 
     def try_acquire(self, now):
         if None in self.latest or not self.timer.running(now):
@@ -719,9 +743,9 @@ class Decoder:
         self.window_slot = slot + 1
         self.first_after_lock = True
         for side in (0, 1):
-            for _, word in self.history[side][starts[side]:]:
+            for time, word in self.history[side][starts[side]:]:
                 if self.frame is frame and not frame.ended[side]:
-                    self.feed(frame, now, side, word)
+                    self.feed(frame, now, side, word, time)
         return True
 
     def commit_frame(self, now, kind, timeout=False):
@@ -737,7 +761,8 @@ class Decoder:
                 and counter != (self.previous_frame[1] + 1) & 0xFFFFFFFF):
             status |= 1 << 2
         descriptor = Descriptor(kind, frame.slot, counter=counter, status=status,
-                                data=data if kind == KIND_FRAME else [])
+                                data=data if kind == KIND_FRAME else [],
+                                frame_switch=self.frame_switch(frame, [len(words) for words in lanes]))
         descriptor.relocked = frame.acquired
         if not frame.acquired:
             descriptor.lock_lost = frame.lock_lost if frame.closed else not self.locked(now)
@@ -758,6 +783,10 @@ class Decoder:
         descriptor.relocked = descriptor.relocked or self.relock_seen
         self.relock_seen = False
         descriptor.clock_switch, descriptor.local_clock = self.clock_flags(descriptor.slot)
+        if descriptor.frame_switch is None and not descriptor.clock_switch:
+            raise CaseError(f"slot {descriptor.slot}: the model cannot tell whether a word of the frame came in "
+                            f"the clock switch tag window")
+        descriptor.clock_switch = descriptor.clock_switch or bool(descriptor.frame_switch)
         descriptor.time = now
         self.descriptors.append(descriptor)
         self.last_slot = descriptor.slot

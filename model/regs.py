@@ -375,7 +375,8 @@ class Record:
     words: int
     uncertain: bool = False
     emitted: bool = True
-    switch: bool = False
+    # per chip: the descriptor leaves open what a switch slot's descriptors leave open
+    switch: list = field(default_factory=lambda: [False] * 16)
     after_switch: bool = False
 
 
@@ -626,7 +627,7 @@ def counter_bounds(view):
         emitted = None if view.allow_drops else record.emitted
         for chip in range(16):
             items = descriptor_items(record.heads[chip])
-            loose = open_items(record.heads[chip], record.switch, record.after_switch)
+            loose = open_items(record.heads[chip], record.switch[chip], record.after_switch)
             for item in set(items) | loose:
                 low[ITEMS * chip + item] += item in items and item not in loose
                 high[ITEMS * chip + item] += 1

@@ -24,7 +24,19 @@ DONT_CARE_AFTER = {"sensor": 1, "core": 2}
 # commit times may be a few cycles off the design's.
 FLUSH_MARGIN_CYCLES = 8
 STOP_MARGIN = 3
-RETURN_STOP = (50, 57)
+# The chips' first clock edge after the pause of a switch, in bits (which are frame timer cycles): on a
+# return to the master 12 to 23 cycles into the return slot, and at a loss within LOSS_STOP_NS of from_ns,
+# because the testbench's PLL_M drops its lock at once (sensor control chapter, clock monitor).
+RETURN_STOP = (12, 23)
+LOSS_STOP_NS = 300
+# A later loss may find the chips' bits behind the start pulse's time by the pauses of each loss before it.
+EARLIER_LOSS_BITS = 200
+# From that edge to the cycle in which the decoders take the switch event, and from a lane word's cycle in
+# the model to the cycle in which the RTL writes it into the decoder's ring, less the lane's own delay.
+SWITCH_EVENT_CYCLES = 2
+RING_WRITE_CYCLES = 6
+# Ring words written this many cycles after the switch event carry the tag (frame decoder).
+SWITCH_TAG_CYCLES = (28, 99)
 
 # End of a case with final reads: slots modelled past the chips' last frame, and the request times
 TAIL_SLOTS = 4
@@ -122,6 +134,58 @@ def clock_slots(case, config):
             flags[slot] = (slot == first, True)
         flags[back] = (True, flags.get(back, (False, False))[1])
     return flags
+
+
+def clock_pauses(case, config):
+    """(first, last) bit of the chips' first clock edge after each pause that a master loss gives: at the
+    loss, and at the return to the master."""
+    slot_ns = config.slot_ns
+    master = case["clocks"]["master_ppm"] * 1e-6
+    ppm = max(abs(case["clocks"]["master_ppm"]), abs(case["clocks"]["lo_ppm"])) * 1e-6
+    pauses = []
+    losses = sorted((f for f in case["faults"] if f["type"] == "master_loss"), key=lambda f: f["from_ns"])
+    for number, loss in enumerate(losses):
+        # Up to the first loss the chips count the master's cycles since the start pulse.
+        pauses.append((math.floor(loss["from_ns"] / CYCLE_NS * (1 + master)) - EARLIER_LOSS_BITS * number,
+                       math.ceil((loss["from_ns"] + LOSS_STOP_NS) / CYCLE_NS * (1 + ppm))))
+        back = int((loss["to_ns"] + loss["lock_ns"] + slot_ns) // slot_ns) + 1
+        pauses.append((back * config.slot_cycles + RETURN_STOP[0], back * config.slot_cycles + RETURN_STOP[1]))
+    return pauses
+
+
+def lane_delay_cycles(case, lane, total_ns):
+    """Lowest and highest delay of a lane over the run, in whole cycles that the RTL's ring write may take
+    on top of the model's word time."""
+    spec = case["lanes"][lane]
+    ends = [spec["delay_ps"], spec["delay_ps"] + spec["drift_ps_per_ms"] * total_ns * 1e-6]
+    return math.floor(min(ends) / (CYCLE_NS * 1000)), math.ceil(max(ends) / (CYCLE_NS * 1000)) + 1
+
+
+def switch_tagger(case, config, chip, events, total_ns, delays=None):
+    """switch_tag(side, time) for one chip's decoder model, for switch events given as (first, last)
+    decoder cycle, or None when there is no switch. delays, where given, replaces both lanes' delays."""
+    if not events:
+        return None
+    delays = [delays or lane_delay_cycles(case, 2 * chip + side, total_ns) for side in (0, 1)]
+    first_tag, last_tag = SWITCH_TAG_CYCLES
+
+    def switch_tag(side, time):
+        low, high = delays[side]
+        result = False
+        for first, last in events:
+            since_low = time + RING_WRITE_CYCLES + low - last
+            since_high = time + RING_WRITE_CYCLES + high - first
+            if first_tag <= since_low and since_high <= last_tag:
+                return True
+            if since_high >= first_tag and since_low <= last_tag:
+                result = None
+        return result
+    return switch_tag
+
+
+def switch_events(case, config):
+    """(first, last) decoder cycle of each switch event of the case's master losses."""
+    return [(first + SWITCH_EVENT_CYCLES, last + SWITCH_EVENT_CYCLES) for first, last in clock_pauses(case, config)]
 
 
 def check_margin(first_ns, last_ns, slot_ns, margin, what):
@@ -527,16 +591,6 @@ def check_edges(case, config, streams, timer=None):
                     if frame.start - EDGE_MARGIN < edge < frame.start + RX_LATENCY + EDGE_MARGIN:
                         raise CaseError(f"{fault['type']} edge at bit {edge} is within {EDGE_MARGIN} cycles of "
                                         f"chip {chip}'s header at bit {frame.start}")
-        if fault["type"] == "master_loss":
-            # The chips' clock stops at the loss (PLL_M held) or at the switch (running on), and the bit
-            # before the last one sent is replaced.
-            first = int(fault["from_ns"] / CYCLE_NS) - STOP_MARGIN
-            last = int((fault["from_ns"] + CLOCK_SWITCH_NS) / CYCLE_NS) + STOP_MARGIN
-            for stream in streams:
-                for frame in stream.frames:
-                    if first < frame.start + 32 and frame.start < last:
-                        raise CaseError(f"master_loss from_ns {fault['from_ns']}: the clock may stop in the header "
-                                        f"or counter word of chip {stream.chip} at bit {frame.start}")
         if fault["type"] == "restart":
             earlier = [f.start for f in streams[fault["chip"]].frames if f.start < fault["bit"]]
             if earlier:
@@ -544,6 +598,16 @@ def check_edges(case, config, streams, timer=None):
                 if 0 < min(offset, slot - offset) < RX_LATENCY + EDGE_MARGIN:
                     raise CaseError(f"restart at bit {fault['bit']} is within {RX_LATENCY + EDGE_MARGIN} bits of "
                                     f"the old header grid")
+    # A pause of the chips' clock replaces the bit before the last one sent, which must not lie in a header
+    # or counter word of either lane.
+    for first, last in clock_stops(case, config):
+        for stream in streams:
+            skew = abs(case["chips"][stream.chip].get("skew_bits", 0))
+            for frame in stream.frames:
+                for start in (frame.start, frame.start + skew):
+                    if first < start + 32 and start <= last:
+                        raise CaseError(f"a master loss may stop the chips' clock in the header or counter word "
+                                        f"of chip {stream.chip} at bit {start}")
 
 
 # The run
@@ -600,7 +664,9 @@ def simulate(case):
     # With final reads the lanes are followed past their last bit, where they are low.
     tail = TAIL_SLOTS if final else 0
     model_bits = total_bits + tail * slot_cycles
-    receive = Receive(config, model_bits, sensor_resets, flags)
+    events = switch_events(case, config)
+    tags = [switch_tagger(case, config, chip, events, model_bits * CYCLE_NS) for chip in range(CHIPS)]
+    receive = Receive(config, model_bits, sensor_resets, flags, tags)
     lane_outputs, descriptors, traces = receive.run([stream.lanes for stream in streams], timer)
     check_run_windows(receive, streams, changes, descriptors, lane_outputs, case["slots"] + 1)
 
@@ -676,16 +742,23 @@ def simulate(case):
                   for chip, (reason, d) in enumerate(zip(reasons, heads))]
         event_flags = any(d.local_clock for d in heads) | any(d.clock_switch for d in heads) << 1
         words = event_words(slot, blocks, event_flags)
-        open_status = SWITCH_OPEN_STATUS if slot in switches else 0
-        open_flags = SWITCH_OPEN_FLAGS if slot in switches or slot - 1 in switches else 0
+        # A descriptor flagged by its own frame leaves the fields open that a switch slot's do. Its frame
+        # was being received at a switch of the next slot, which the next slot's descriptors carry.
+        switched = [slot in switches or d.frame_switch for d in heads]
+        if any(d.frame_switch for d in heads) and slot not in switches and slot + 1 not in switches:
+            raise AssertionError(f"slot {slot}: a frame flagged at a clock switch that is in neither this "
+                                 f"slot nor the next")
+        open_status = [SWITCH_OPEN_STATUS if chip_switched else 0 for chip_switched in switched]
+        open_flags = [SWITCH_OPEN_FLAGS if chip_switched or slot - 1 in switches else 0
+                      for chip_switched in switched]
         if slot not in dont_care and slot < case["slots"]:
             result.events[slot] = words
             result.reasons[slot] = reasons
-            if open_flags:
+            if any(open_flags):
                 result.masks[slot] = event_mask(blocks, open_status, open_flags)
-        views = chip_views(controller, candidates, reasons, heads, slot, slot in switches, slot - 1 in switches)
+        views = chip_views(controller, candidates, reasons, heads, slot, switched, slot - 1 in switches)
         records.append(Record(slot, classify_ns, reasons, heads, views, len(words), slot in dont_care,
-                              switch=slot in switches, after_switch=slot - 1 in switches))
+                              switch=switched, after_switch=slot - 1 in switches))
 
     result.timer = timer
     result.view = run_view(case, config, records, traces, lane_outputs, descriptors, resets, dont_care, timer)
@@ -754,18 +827,10 @@ def rebase_slot(reset, compared, by_slot, timer, enable_at, stopped):
 
 
 def clock_stops(case, config):
-    """Bits (first, last) of the chips that the clock stops of each master loss may replace: around the loss,
-    and where the switch back lands, 50 to 57 cycles into the return slot."""
-    stops = []
-    for loss in case["faults"]:
-        if loss["type"] != "master_loss":
-            continue
-        stops.append((int(loss["from_ns"] / CYCLE_NS) - STOP_MARGIN,
-                      int((loss["from_ns"] + CLOCK_SWITCH_NS) / CYCLE_NS) + STOP_MARGIN))
-        back = int((loss["to_ns"] + loss["lock_ns"] + config.slot_ns) // config.slot_ns) + 1
-        stops.append((back * config.slot_cycles + RETURN_STOP[0] - STOP_MARGIN,
-                      back * config.slot_cycles + RETURN_STOP[1] + STOP_MARGIN))
-    return stops
+    """Bits (first, last) of the chips that the clock pauses of each master loss may replace: the bit two
+    before the first edge after each pause (clock_pauses), with STOP_MARGIN bits either side. The first edge
+    comes at least one bit after from_ns, so the margin keeps a bit to spare."""
+    return [(first - STOP_MARGIN, last + STOP_MARGIN) for first, last in clock_pauses(case, config)]
 
 
 def filter_model(case, config, streams, descriptors, resets, sensor_slots, timer):
@@ -807,11 +872,12 @@ def cut_frames(streams, descriptors, timer):
 class Receive:
     """Lane receivers and decoders of all chips under one frame timer."""
 
-    def __init__(self, config, model_bits, sensor_resets, flags):
+    def __init__(self, config, model_bits, sensor_resets, flags, switch_tags=None):
         self.config = config
         self.model_bits = model_bits
         self.sensor_resets = sensor_resets
         self.flags = flags
+        self.switch_tags = switch_tags or [None] * CHIPS
 
     def run(self, lanes, timer, outputs=None):
         """(lane outputs, descriptors, decoder traces), with the lanes run again unless outputs are given."""
@@ -825,7 +891,7 @@ class Receive:
                 chip_outputs = outputs[2 * chip:2 * chip + 2]
             lane_outputs += chip_outputs
             decoder = TracedDecoder(self.config, chip_outputs, lambda slot: self.flags.get(slot, (False, False)),
-                                    self.sensor_resets, timer)
+                                    self.sensor_resets, timer, self.switch_tags[chip])
             descriptors.append(decoder.run(horizon))
             traces.append(decoder.trace)
         return lane_outputs, descriptors, traces
@@ -865,7 +931,7 @@ def stop_traces(traces, cycle):
             trace.append((cycle, "acquiring", trace[-1][2]))
 
 
-def chip_views(controller, candidates, reasons, heads, slot, switch=False, after_switch=False):
+def chip_views(controller, candidates, reasons, heads, slot, switch=None, after_switch=False):
     """Register views after one classified event. Rules 2 to 6 leave the candidate as it is, so a relock
     keeps a valid candidate until the chip's next data block (the model's controller drops it at once,
     which changes no reason). A clock switch leaves the fields open that it leaves open in the event, and
@@ -880,7 +946,7 @@ def chip_views(controller, candidates, reasons, heads, slot, switch=False, after
         candidate = candidates[chip]
         view = ChipView(STATES[state.state], candidate is not None, reason, descriptor.flags, state.offset,
                         candidate or 0, descriptor.status, descriptor.counter, slot)
-        if switch:
+        if switch and switch[chip]:
             view.open = {0: 0x7 | SWITCH_OPEN_FLAGS << 8, 1: 0xFFFFFFFF, 2: 0xFFFFFFFF, 3: SWITCH_OPEN_STATUS}
         elif after_switch:
             view.open = {0: SWITCH_OPEN_FLAGS << 8}

@@ -15,6 +15,13 @@
 // so frame starts, words and descriptors leave in the order they were
 // decoded.
 //
+// A pause of the sensor clock at a clock switch replaces the bit then in
+// flight on every lane, and the word that holds it reaches the decoder 35 to
+// 51 cycles after the switch event, later by the lane's delay. Every word
+// written into a ring 28 to 99 cycles after the event is tagged, and a frame
+// whose back end reads a tagged word, on either lane from the header on,
+// carries clock_switch in its descriptor.
+//
 // The hierarchy is kept so that synthesis does not merge the identical slot
 // and cycle registers of the sixteen decoders. With LOCAL_RESET set, rst_sensor
 // is the stage before the last of the domain synchronizer and the decoder holds
@@ -122,25 +129,29 @@ module frame_decoder #(
             slot_previous <= slot_now;
     end
 
-    // Clock flags of a slot: a switch at any cycle of it, and the local clock
-    // as it is at its last cycle. The flags of the slot before are kept.
+    // The local clock flag of a slot is the level at its last cycle. The flag
+    // of the slot before is kept.
     wire       slot_end = cycle_now == LAST_CYCLE;
-    reg        switch_slot;
-    reg        switch_before;
     reg        local_before;
-    wire       switch_so_far = switch_slot || switch_now;
     always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            switch_slot <= 1'b0;
-            switch_before <= 1'b0;
+        if (rst)
             local_before <= 1'b0;
-        end else if (slot_end) begin
-            switch_slot <= 1'b0;
-            switch_before <= switch_so_far;
+        else if (slot_end)
             local_before <= local_now;
-        end else
-            switch_slot <= switch_so_far;
     end
+
+    // Cycles since the last clock switch event, held at 127. A word written
+    // 28 to 99 cycles after the event gets the tag.
+    reg  [6:0] switch_age;
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            switch_age <= 7'd127;
+        else if (switch_now)
+            switch_age <= 7'd1;
+        else if (switch_age != 7'd127)
+            switch_age <= switch_age + 7'd1;
+    end
+    wire       switch_tag = switch_age >= 7'd28 && switch_age <= 7'd99;
 
     // lane fronts
     reg  [13:0] cycle_seen;
@@ -149,6 +160,8 @@ module frame_decoder #(
     reg  [3:0]  read_index1;
     wire [15:0] read_word0;
     wire [15:0] read_word1;
+    wire        read_tag0;
+    wire        read_tag1;
     wire [1:0]  found;
     wire [1:0]  found_new;
     wire [19:0] found_length;
@@ -163,10 +176,10 @@ module frame_decoder #(
     wire [1:0]  is_header;
 
     rx_decoder_lane #(.MAX_LEN(MAX_LEN)) u_lane0 (
-        .clk(clk), .rst(rst), .word_valid(in_valid[0]), .word(in_word0),
+        .clk(clk), .rst(rst), .word_valid(in_valid[0]), .word(in_word0), .word_tag(switch_tag),
         .relock(in_relock[0]), .now(now), .cycle(cycle_now), .cycle_seen(cycle_seen), .slot(slot_now[3:0]),
         .running(running),
-        .is_header(is_header[0]), .write_index(write_index[3:0]), .read_index(read_index0), .read_word(read_word0),
+        .is_header(is_header[0]), .write_index(write_index[3:0]), .read_index(read_index0), .read_word(read_word0), .read_tag(read_tag0),
         .found(found[0]), .found_new(found_new[0]), .found_length(found_length[9:0]),
         .found_index(found_index[3:0]), .found_age(found_age[7:0]), .found_stale(found_stale[0]), .found_slot(found_slot),
         .centre_here(centre_here[0]), .centre_from_found(centre_from_found),
@@ -177,10 +190,10 @@ module frame_decoder #(
     // left unconnected.
     /* verilator lint_off PINCONNECTEMPTY */
     rx_decoder_lane #(.MAX_LEN(MAX_LEN)) u_lane1 (
-        .clk(clk), .rst(rst), .word_valid(in_valid[1]), .word(in_word1),
+        .clk(clk), .rst(rst), .word_valid(in_valid[1]), .word(in_word1), .word_tag(switch_tag),
         .relock(in_relock[1]), .now(now), .cycle(cycle_now), .cycle_seen(cycle_seen), .slot(slot_now[3:0]),
         .running(running),
-        .is_header(is_header[1]), .write_index(write_index[7:4]), .read_index(read_index1), .read_word(read_word1),
+        .is_header(is_header[1]), .write_index(write_index[7:4]), .read_index(read_index1), .read_word(read_word1), .read_tag(read_tag1),
         .found(found[1]), .found_new(found_new[1]), .found_length(found_length[19:10]),
         .found_index(found_index[7:4]), .found_age(found_age[15:8]), .found_stale(found_stale[1]), .found_slot(),
         .centre_here(centre_here[1]), .centre_from_found(centre_from_found),
@@ -325,6 +338,7 @@ module frame_decoder #(
     reg        frame_acquired;
     reg        frame_lock_valid;
     reg        frame_lock_lost;
+    reg        frame_switch;
     reg        truncating;
     reg        deadline;
     reg        discard;
@@ -338,6 +352,7 @@ module frame_decoder #(
     // current lane of the lock step
     wire [1:0]  stage = turn ? lane_stage1 : lane_stage0;
     wire [15:0] lane_word = turn ? read_word1 : read_word0;
+    wire        lane_tag = turn ? read_tag1 : read_tag0;
     wire [3:0]  lane_read = turn ? read_index1 : read_index0;
     wire [3:0]  lane_write = turn ? seen_index[7:4] : seen_index[3:0];
     wire [3:0]  lane_snapshot = turn ? snapshot[7:4] : snapshot[3:0];
@@ -361,12 +376,12 @@ module frame_decoder #(
     reg         decoded_valid;
     reg [15:0]  decoded_word;
     reg         decoded_commit;
-    reg [125:0] decoded_desc;
+    reg [126:0] decoded_desc;
 
     // Output stage state, needed here: a descriptor of the current slot
     // waits in it until the slot's last cycle.
     reg  holding;
-    wire current_slot = decoded_desc[33:30] == slot_now[3:0];
+    wire current_slot = decoded_desc[34:31] == slot_now[3:0];
     wire send = (decoded_commit && !current_slot) || ((decoded_commit || holding) && (slot_end || !running));
     wire flags_now = (decoded_commit && current_slot) || holding;
     wire hold_next = flags_now && !send;
@@ -446,6 +461,7 @@ module frame_decoder #(
     wire        desc_lock_lost = missing_due ? missing_lock_lost : !frame_acquired && frame_lock_lost;
     wire        desc_relocked = (!missing_due && frame_acquired) | relock_seen | relock_any;
     wire [10:0] desc_words = finish ? words_stored : 11'd0;
+    wire        desc_switch = !missing_due && frame_switch;
     wire        dropped = truncate && discard;
     wire        commit_now = (missing_due && missing_ordered) || finish || (truncate && !discard);
 
@@ -492,6 +508,7 @@ module frame_decoder #(
             frame_acquired <= 1'b0;
             frame_lock_valid <= 1'b0;
             frame_lock_lost <= 1'b0;
+            frame_switch <= 1'b0;
             truncating <= 1'b0;
             deadline <= 1'b0;
             discard <= 1'b0;
@@ -608,6 +625,7 @@ module frame_decoder #(
                 start_pending <= accept;
                 absent_pending <= 2'b00;
                 cut <= 1'b0;
+                frame_switch <= 1'b0;
                 frame_acquired <= pending_acquired;
                 frame_lock_valid <= pending_acquired || close_event;
                 frame_lock_lost <= !pending_acquired && lock_lost_now;
@@ -647,6 +665,7 @@ module frame_decoder #(
             end
 
             if (consume) begin
+                frame_switch <= frame_switch | lane_tag;
                 if (turn)
                     read_index1 <= step4(read_index1, 4'd1, 1'b0);
                 else
@@ -781,11 +800,11 @@ module frame_decoder #(
 
         if (commit_now)
             decoded_desc <= {status, frame_counter, desc_slot, 2'b00, 11'd0, desc_words,
-                             2'b00, desc_lock_lost, desc_relocked, desc_kind};
+                             2'b00, desc_switch, desc_lock_lost, desc_relocked, desc_kind};
     end
 
     // Output stage. A descriptor of the current slot waits here until the
-    // slot's last cycle, because only then are its clock flags known.
+    // slot's last cycle, because only then is its local clock flag known.
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             frame_start <= 1'b0;
@@ -804,8 +823,7 @@ module frame_decoder #(
         data_word <= decoded_word;
         start_slot <= frame_slot;
         if (send)
-            commit_desc <= {decoded_desc[125:4], flags_now ? local_now : local_before,
-                            flags_now ? switch_so_far : switch_before, decoded_desc[3:0]};
+            commit_desc <= {decoded_desc[126:5], flags_now ? local_now : local_before, decoded_desc[4:0]};
     end
 
 `ifndef SYNTHESIS

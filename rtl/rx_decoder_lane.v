@@ -1,6 +1,6 @@
 // Decoder lane front: deskew ring, latest frame structure and header window.
 // Every word goes into a 16-word ring, which the decoder reads from a frame's
-// header on. The latest structure (0x5555, C, L <= MAX_LEN) since the lane's
+// header on, with the decoder's clock switch tag beside it. The latest structure (0x5555, C, L <= MAX_LEN) since the lane's
 // last relock is kept with its ring index, the age of its header word and the
 // slot and slot cycle it arrived in, for acquiring. While the frame timer is
 // stopped no structure is kept, so one counts only when its header word comes
@@ -13,6 +13,7 @@ module rx_decoder_lane #(
     input  wire        rst,
     input  wire        word_valid,
     input  wire [15:0] word,
+    input  wire        word_tag,
     input  wire        relock,
     input  wire [7:0]  now,
     input  wire [13:0] cycle,
@@ -24,6 +25,7 @@ module rx_decoder_lane #(
     output reg  [3:0]  write_index,
     input  wire [3:0]  read_index,
     output wire [15:0] read_word,
+    output wire        read_tag,
 
     output reg         found,
     output reg         found_new,
@@ -45,12 +47,13 @@ module rx_decoder_lane #(
     localparam [15:0] LENGTH_LIMIT = LIMIT[15:0];
 
     // ring
-    reg [15:0] ring [0:15];
+    reg [16:0] ring [0:15];
     always @(posedge clk) begin
         if (word_valid)
-            ring[write_index] <= word;
+            ring[write_index] <= {word_tag, word};
     end
-    assign read_word = ring[read_index];
+    assign read_word = ring[read_index][15:0];
+    assign read_tag = ring[read_index][16];
 
     // last two words since the relock
     reg        back1_header;

@@ -4,7 +4,8 @@
 // hands the record to clk_core when the slot ends. Each head descriptor is
 // held back until the record of its slot has arrived and is shown with that
 // slot's flags, so every chip of an event carries the same flags whatever
-// the time of its own commit.
+// the time of its own commit. A decoder's own clock_switch, set on a frame
+// that was being received at a switch of the next slot, is kept as well.
 module slot_flags #(
     parameter SLOT_CYCLES = 9216
 ) (
@@ -110,7 +111,7 @@ module slot_flags #(
                 default: slot_flag = 2'b00;
             endcase
             head_valid_out[chip] = head_valid_in[chip] && latest_valid && !age[7];
-            head_desc_out[128 * chip + 4] = slot_flag[1];
+            head_desc_out[128 * chip + 4] = slot_flag[1] | head_desc_in[128 * chip + 4];
             head_desc_out[128 * chip + 5] = slot_flag[0];
         end
     end

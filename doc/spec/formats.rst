@@ -129,7 +129,9 @@ Bits       Field         Meaning
                          offset must be learned again
 3          lock_lost     A lane of this chip was unlocked when the slot's
                          header window closed
-4          clock_switch  The sensor clock source changed during the slot
+4          clock_switch  The sensor clock source changed during the slot,
+                         or the frame was arriving when the clock paused
+                         for a switch of the next slot
 5          local_clock   The sensor clock came from the local oscillator
 7:6        reserved      0
 18:8       words         Data words N stored for this frame, 0 to 1,140
@@ -163,7 +165,7 @@ Word    Bits     Field
 0       63:48    Marker 0xEB01 (event header, format version 1)
 0       47:40    Number of chips, 16
 0       39:32    Flags: bit 0 local clock during the slot (any chip), bit 1
-                 clock switch during the slot (any chip)
+                 clock switch (any chip's descriptor)
 0       31:0     Event length in 64-bit words, headers included
 1       63:32    Drop count: slots skipped since the previous emitted
                  event, saturating at 0xFFFFFFFF

@@ -41,7 +41,7 @@ d0_*, d1_*              in   clk_sensor  word_valid, word, locked, relock of
 slot_number[31:0]       in   clk_sensor  From the frame timer
 slot_cycle[13:0]        in   clk_sensor  0 to SLOT_CYCLES-1
 timer_running           in   clk_sensor  Frame timer is counting
-clock_switch            in   clk_sensor  Pulse at each sensor clock switch
+clock_switch            in   clk_sensor  One-cycle pulse at each sensor clock switch
 local_clock             in   clk_sensor  Level for the current slot
 frame_start             out  clk_sensor  Pulse before the first data word
 data_valid              out  clk_sensor  One data word d[i]

@@ -59,8 +59,9 @@ margins, and ``model.gen`` refuses a case that breaks one of them:
   next one, and the return time (below) lies at least 3 µs from a slot edge.
   Each earlier loss adds 2 µs and the clock offset adds ``ppm x t`` to both.
 * A master loss must not stop the chips' clock in a header or counter word.
-  No chip's bits from a header bit to that bit + 31 may lie within 3 bits of
-  ``[from_ns, from_ns + 2 µs]``, counted at 12.5 ns a bit.
+  No chip's bits from a header bit to that bit + 31, on either lane, may lie
+  within 3 bits of the window of a pause of the chips' clock (Master clock
+  loss, below), at the loss or at the return.
 * A register write during the run takes effect 2 µs after the harness sends
   it. A ``CHIP_ENABLE`` write must take effect at least 3 µs from the
   classification time of every slot, which the model estimates as the last
@@ -183,20 +184,49 @@ into slots at 12.5 ns a cycle.
 Every chip's descriptor of a flagged slot carries the flags, so all 16 blocks
 of a switch slot have reason 7 and the chips stay aligned.
 
-The model predicts a switch slot without the bit that the switch replaces,
-so its statuses are clean. The fields that the sensor control chapter leaves
-open at a switch are compared under a mask or as a range:
+A frame can also carry ``clock_switch`` of its own (receive and alignment
+rules, descriptor flags). The model places each pause of the chips' clock,
+as the bit of their first edge after it, which is also the frame timer's
+cycle:
 
-* In every block of the switch slot, status bits 0, 3 to 15, 30 and 31 and
-  the ``relocked`` and ``lock_lost`` flags are masked. In the next slot only
-  the two flags are.
-* A read of the chip state register after the switch slot's classification
+* At a loss, from the bit of ``from_ns`` (at the master's ppm) to 0.3 µs
+  later. The testbench's PLL_M drops its lock at once, so the monitor
+  selects the local clocks within about 160 ns and the old clock stops two
+  clk_lo cycles and two of its own falling edges later (about 270 ns in
+  all; 1 to 17 bits in the master-loss cases). Each earlier loss widens the
+  window by 200 bits towards the start, for the pauses before it.
+* At the return, 12 to 23 bits into slot ``r`` (sensor control chapter,
+  Return).
+
+The decoders take the switch event 2 cycles after that bit, and the RTL
+writes a lane word into a decoder's ring 6 cycles after the model's word
+time, plus 0 or 1 cycle and the lane's delay in whole cycles. A word is
+tagged when that write falls 28 to 99 cycles after the event, and a Frame
+or Truncated descriptor is flagged when a word that the back end reads for
+it, the first words of each lane up to the cut for a Truncated one, is
+tagged. Where the window of the pause makes a tag uncertain and no tagged
+word settles the frame, the model refuses the case (``model.gen`` gives the
+slot), except in a switch slot, whose flag is set anyway. Such frames lie
+in the slot before a switch slot, or in the switch slot itself, which the
+model checks.
+
+The model predicts a switch slot and a flagged frame without the bit that
+the switch replaces, so their statuses are clean. The fields that the sensor
+control chapter leaves open at a switch are compared under a mask or as a
+range:
+
+* In every block of the switch slot, and in the block of every descriptor
+  flagged by its own frame, status bits 0, 3 to 15, 30 and 31 and the
+  ``relocked`` and ``lock_lost`` flags are masked. In the slot after the
+  switch slot only the two flags are.
+* A read of the chip state register after such a block's classification
   masks its flag, state and candidate bits, and a read of the offset or
-  candidate register is not compared. After the next slot only the flag bits
-  are masked.
-* In the counter snapshot, items 0, 1 and 3 to 18 of a switch slot's Frame
-  descriptors and items 19 and 20 of the switch slot and the next one are a
-  range, in which each of these descriptors may count or not.
+  candidate register is not compared. After the slot after the switch slot
+  only the flag bits are masked.
+* In the counter snapshot, items 0, 1 and 3 to 18 of these descriptors when
+  they are Frames, and items 19 and 20 of these and of the slot after the
+  switch slot, are a range, in which each of these descriptors may count or
+  not.
 
 Resets
 ------
@@ -427,8 +457,9 @@ Some frames are not known exactly:
   part or not at all, so every count and every bin is a range from without
   them to with the whole frame, and HIST_FRAMES and the frame's mode 2 bin
   may or may not count it.
-* A clock switch stops the chips for up to about 1.7 µs, within 2 µs from
-  ``from_ns`` and 50 to 57 cycles into the slot where the clock returns. A
+* A clock switch stops the chips for up to about 1.7 µs, within 0.3 µs of
+  ``from_ns`` and 12 to 23 cycles into the slot where the clock returns
+  (Master clock loss, below). A
   frame whose header or counter word a stop may meet passes whole or not at
   all and is taken as a range like the frames above. A frame whose later
   words it may meet, and a Truncated frame, pass an unknown part of their

@@ -268,12 +268,23 @@ words in sequence order, and a Frame's ``words`` field equals their count.
 ``start_line`` and the reserved bits are zero.
 
 A descriptor of the current slot waits in the output stage until the slot's
-last cycle, because only then are its clock flags known. The stage keeps
-``clock_switch`` as the OR over the slot of the input (a one-cycle event from
-the clock monitor, or a level), and ``local_clock`` as the level at the last
-cycle, for the current and the previous slot. A descriptor of the previous
-slot leaves at once. No descriptor is more than one slot behind the timer at
-its commit, so the full slot number is the timer's or the one before.
+last cycle, because only then is its ``local_clock`` flag known. The stage
+keeps ``local_clock`` as the level at the last cycle, for the current and the
+previous slot. A descriptor of the previous slot leaves at once. No
+descriptor is more than one slot behind the timer at its commit, so the full
+slot number is the timer's or the one before.
+
+The decoder's own ``clock_switch`` is the frame's, not the slot's. The
+``clock_switch`` input is a one-cycle event. The decoder counts the cycles
+since the last one and writes a tag bit beside every lane word in its ring,
+set for a word that comes 28 to 99 cycles after the event. The back end ORs
+the tags of the words it reads for a frame, and a Frame or Truncated
+descriptor carries the result as ``clock_switch``. The slot flags stage then
+adds the slot's own flag (units chapter, descriptor flags). The word that
+holds the replaced bit of a pause comes 35 to 51 cycles after the event at
+the top level with lane delays up to 12.4 ns (runs/inflight-switch.md), and
+later by a longer lane delay, so the window keeps 7 cycles before it and
+room for 48 cycles (600 ns) of lane delay after it.
 
 Decoded words pass one more register stage before the outputs. That stage
 holds no logic of its own and is kept for the noisy-pixel mask of the field

@@ -169,8 +169,13 @@ A master that comes back is qualified before it is used:
    it, 2 to 4 clk_lo cycles after the slot boundary. The first master edge
    reaches clk_sensor 13 clk_lo cycles and up to two and a half master
    periods after that, so the switch lands 50 to 57 clk_sensor cycles after
-   the slot boundary. When the frame timer is not running there are no slot
-   starts, and the switch is made as soon as the master is qualified.
+   the slot boundary. The local clock stops at its second falling edge after
+   the sequencer drops its request two clk_lo cycles after the select, so
+   the chips and the frame timer pause after 12 to 23 cycles of the slot,
+   counted in frame timer cycles, which stand still in the pause (15 to 17
+   in the master-loss cases, runs/inflight-switch.md). When the frame timer
+   is not running there are no slot starts, and the switch is made as soon
+   as the master is qualified.
 
 PLL_M may take up to 15 ms to lock after the master returns (*ECP5 and
 ECP5-5G Family Data Sheet*, sysCLOCK PLL timing). For all that time, about
@@ -263,9 +268,19 @@ any cycle of the slot, and ``local_clock`` if the local clocks are selected at
 its last cycle (receive and alignment rules, descriptor flags). In the switch
 slot every chip's block is therefore a placeholder with reason 7, whether its
 frame was in flight at the switch or not. In any other slot that ends on the
-local clocks every block carries the local-clock flag. A frame of the slot
-before the switch that is still in flight at the switch carries its own
-slot's flags, so it is a normal block, and the replaced bit can fall into it.
+local clocks every block carries the local-clock flag.
+
+A frame of the slot before the switch can still be arriving when the clock
+pauses: a full frame runs until D - 32 cycles into the next slot, and a
+chip's header offset D may be anything under a quarter slot. Each decoder
+therefore also flags the frame itself. It tags every lane word that comes 28
+to 99 cycles after the switch event, which takes in the word holding the
+replaced bit, and a frame with a tagged word, on either lane from the header
+to the last word read, carries ``clock_switch`` (receive chapter, frame
+decoder). Its block is then a reason 7 placeholder as well, and the chip
+stays aligned. A frame that ended more than about a word before the pause,
+or that began more than about three words after it, is not flagged, and no
+bit of it is replaced.
 
 The monitor also sends a toggle per switch to clk_core, where the counters
 count it.
@@ -276,8 +291,11 @@ What a switch leaves open
 Where the replaced bit falls depends on when the master goes and on the
 monitor's timing, so the fields that it can change are not defined. They are
 the following, for the switch slot (the slot whose descriptors carry
-``clock_switch``) and the slot after it. The event blocks and the chip
-registers that show these descriptors leave the same fields open.
+``clock_switch``) and the slot after it. A descriptor of the slot before the
+switch slot that carries ``clock_switch`` because its frame was arriving at
+the pause leaves open what a switch slot's descriptor leaves open. The event
+blocks and the chip registers that show these descriptors leave the same
+fields open.
 
 =================  ===========================================  ========================================
 Slot               Field                                        Why

@@ -173,23 +173,31 @@ Q, and switches back after the boundary of slot R = Q+1.
 ==========  ===========================================  ===================
 Slot        What happens                                 Event, every chip
 ==========  ===========================================  ===================
-L-1         Frames still in flight at the switch end     0, the frame can
-            under this slot's flags                      hold the replaced
-                                                         bit
+L-1         Frames still arriving at the pause are       7 where the frame
+            flagged by their decoder                     was arriving, else
+                                                         0
 L           Switch to the local clocks                   7, local flag
-L+1 to R-1  Local clock, about 130 slots if PLL_M        0, local flag
-            takes 15 ms. Frames of R-1 still in flight
-            at the switch back end under R-1's flags
-R           Switch back, 50 to 57 cycles into the slot   7
+L+1 to R-2  Local clock, about 130 slots if PLL_M        0, local flag
+            takes 15 ms
+R-1         Local clock. Frames still arriving at the    7 where the frame
+            pause of the return are flagged              was arriving, else
+                                                         0, local flag
+R           Switch back: the clock pauses 12 to 23       7
+            cycles into the slot, and the master runs
+            50 to 57 cycles after the boundary
 R+1         Master clock                                 0
 ==========  ===========================================  ===================
 
 Every descriptor of a slot in which the clock source changed carries
-``clock_switch``, so each switch costs every chip exactly the frame of that
-slot, as a reason 7 placeholder, whether or not the frame was in flight at
-the switch. A frame of the slot before that is still in flight at the switch
-is a normal block, and the bit that the switch replaces (sensor control
-chapter) can fall into it. Every chip is back by slot L+1 after the loss and
+``clock_switch``, so each switch costs every chip the frame of that slot, as
+a reason 7 placeholder, whether or not the frame was in flight at the
+switch. A full frame of the slot before runs until D - 32 cycles into the
+switch slot, so with a large header offset D it is still arriving when the
+clock pauses, and the bit that the switch replaces (sensor control chapter)
+falls into it. Its decoder flags it, and it too becomes a reason 7
+placeholder. So a switch costs a chip two frames where its frame of the
+slot before was arriving at the pause, and one otherwise. In either case
+every chip stays aligned. Every chip is back by slot L+1 after the loss and
 R+1 after the return, which is at most 15 ms plus three slots after the
 master comes back. If a lane slips a bit while the gearbox finds its write
 phase again after a switch, that chip follows the lost-lane timeline from the

@@ -199,8 +199,14 @@ Descriptor flags:
   cycle of the slot for Missing while acquiring. It is never set on an
   acquired frame.
 * ``clock_switch`` is set when the sensor clock source changed at any cycle of
-  the descriptor's slot, and ``local_clock`` when the local clock is in use at
-  the slot's last cycle.
+  the descriptor's slot, and also on a Frame or Truncated descriptor whose
+  back end read a word that came 28 to 99 cycles after a switch event, on
+  either lane from the header on. Those are the words that can hold the bit
+  that the switch replaced (sensor control, Why the lanes keep their
+  phase), so a frame still arriving when the clock pauses is flagged, and so
+  is one that ended at most about a word before the pause or began up to
+  about three words after it. ``local_clock`` is set when the local clock is
+  in use at the slot's last cycle.
 
 Data checker
 ------------

@@ -15,11 +15,15 @@ sys.path.insert(0, ROOT)
 from model import chip as chipgen  # noqa: E402
 from model.config import CHIPS, CONFIGS, GAPS, RX_LATENCY, CaseError, load_case, normalize_case  # noqa: E402
 from model.receive import KIND_MISSING, KIND_TRUNCATED, Decoder, LaneReceiver  # noqa: E402
-from model.run import (build_requests, check_edges, clock_slots, ns_to_cycles, run_changes, run_timer,  # noqa: E402
-                       total_cycles)
+from model.run import (SWITCH_EVENT_CYCLES, build_requests, check_edges, clock_pauses, clock_slots,  # noqa: E402
+                       ns_to_cycles, run_changes, run_timer, switch_tagger, total_cycles)
 
 # RTL cycle of a lane word minus the model's, with the sample phases below
 LATENCY = 4
+# The harness gives each switch event LATENCY cycles after the model's, in the middle of the window the
+# model allows at the top level. The RTL writes a lane word into the decoder's ring this many cycles after
+# the model's word time, less the top level's ring delay, which the model's tags assume.
+COSIM_RING_SHIFT = 5
 PHASES = (2, 3)
 SHORT_SLOT = CONFIGS["short"].slot_cycles
 
@@ -258,6 +262,8 @@ class CountingDecoder(Decoder):
 
     def commit(self, descriptor, now):
         super().commit(descriptor, now)
+        if descriptor.frame_switch:
+            self.count("decoder frame tagged at a clock switch")
         if descriptor.kind == KIND_MISSING:
             self.count("decoder Missing")
         elif descriptor.kind == KIND_TRUNCATED:
@@ -278,6 +284,7 @@ def model_run(case, counts=None):
     total_bits, streams = chipgen.generate(case, total_cycles(case, config, timer), restarts,
                                            config.slot_cycles if restarts else 0)
     flags = clock_slots(case, config)
+    events = switch_times(case, config)
     resets = [(ns_to_cycles(r["at_ns"]), r["cycles"]) for r in case["resets"] if r["domain"] == "sensor"]
     lanes, descriptors = [], []
     horizon = total_bits + RX_LATENCY + 64
@@ -286,10 +293,17 @@ def model_run(case, counts=None):
         outputs = [CountingLane(stream.lanes[side], total_bits, config, resets, counts=counts).run()
                    for side in (0, 1)]
         lanes += outputs
+        tagger = switch_tagger(case, config, stream.chip, [(e + COSIM_RING_SHIFT, e + COSIM_RING_SHIFT)
+                                                            for e in events], 0, delays=(0, 0))
         decoder = CountingDecoder(config, outputs, lambda slot: flags.get(slot, (False, False)), resets, timer,
-                                  counts=counts)
+                                  counts=counts, switch_tag=tagger)
         descriptors.append(decoder.run(horizon))
     return total_bits, streams, flags, resets, lanes, descriptors, timer
+
+
+def switch_times(case, config):
+    """Model cycle of each switch event that the harness gives: the middle of the top level's window."""
+    return [(first + last) // 2 + SWITCH_EVENT_CYCLES for first, last in clock_pauses(case, config)]
 
 
 def write_stimulus(path, case, total_bits, flags, resets, timer):
@@ -304,7 +318,8 @@ def write_stimulus(path, case, total_bits, flags, resets, timer):
         for cycle, _ in timer.restarts:
             handle.write(f"restart {cycle + LATENCY}\n")
         handle.write("phases " + " ".join(str(rng.choice(PHASES)) for _ in range(2 * CHIPS)) + "\n")
-        handle.write("switch " + " ".join(str(s) for s, (switch, _) in sorted(flags.items()) if switch) + "\n")
+        handle.write("switch_at " + " ".join(str(e + LATENCY) for e in switch_times(case, CONFIGS[case["config"]]))
+                     + "\n")
         handle.write("local " + " ".join(str(s) for s, (_, local) in sorted(flags.items()) if local) + "\n")
         # The RTL sees a bit LATENCY cycles after the model does, so its
         # reset comes as much later to clear the same bits.
@@ -403,7 +418,9 @@ def compare(case, model, trace):
             previous_commit = got[index - 1][0] if index else -1
             last_start = max([s for s in starts if previous_commit < s <= commit_time], default=None)
             streamed = [w for t, w in words if last_start is not None and last_start < t < commit_time]
-            fields = {"kind": want.kind, "flags": want.flags, "slot": want.slot, "counter": want.counter,
+            # The decoder's own clock_switch is the frame's tag, not the slot's flag.
+            flags = want.relocked | want.lock_lost << 1 | bool(want.frame_switch) << 2 | want.local_clock << 3
+            fields = {"kind": want.kind, "flags": flags, "slot": want.slot, "counter": want.counter,
                       "status": want.status, "words": want.words, "reserved": 0}
             bad = [name for name, value in fields.items() if have[name] != value]
             if not bad and want.kind == 0 and streamed != list(want.data):

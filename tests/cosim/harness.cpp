@@ -17,7 +17,7 @@ static const int LANES = 2 * CHIPS;
 struct Stimulus {
     long run_cycles = 0;
     int phase[LANES] = {};
-    std::vector<int> switch_slots;
+    std::vector<long> switch_at;
     std::vector<int> local_slots;
     std::vector<std::pair<long, long>> resets;
     // cycles at which timer_running falls and rises again
@@ -64,9 +64,9 @@ static bool read_stimulus(const std::string& path, Stimulus& stimulus) {
             words >> stimulus.run_cycles;
         } else if (key == "phases") {
             for (int lane = 0; lane < LANES; lane++) words >> stimulus.phase[lane];
-        } else if (key == "switch") {
-            int slot;
-            while (words >> slot) stimulus.switch_slots.push_back(slot);
+        } else if (key == "switch_at") {
+            long at;
+            while (words >> at) stimulus.switch_at.push_back(at);
         } else if (key == "local") {
             int slot;
             while (words >> slot) stimulus.local_slots.push_back(slot);
@@ -87,9 +87,10 @@ static bool read_stimulus(const std::string& path, Stimulus& stimulus) {
     return true;
 }
 
-static bool contains(const std::vector<int>& list, long value) {
-    for (int item : list)
-        if (item == value) return true;
+template <typename T>
+static bool contains(const std::vector<T>& list, long value) {
+    for (T item : list)
+        if (long(item) == value) return true;
     return false;
 }
 
@@ -230,9 +231,10 @@ int main(int argc, char** argv) {
             }
         }
 
-        // clock flags of the slot now shown by the timer
+        // a one-cycle clock switch event, taken at the edge that ends cycle t = at, as the top level gives
+        // it, and the local clock flag of the slot now shown by the timer
         long slot = top.timer_running ? long(top.slot_number) : -1;
-        top.clock_switch = slot >= 0 && contains(stimulus.switch_slots, slot);
+        top.clock_switch = start >= 0 && contains(stimulus.switch_at, cycle + 1 - start);
         top.local_clock = slot >= 0 && contains(stimulus.local_slots, slot);
 
         top.clk_sample = 0;
