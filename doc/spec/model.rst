@@ -701,11 +701,18 @@ the run bit so that the RTL's timer stops and restarts the lane latency after
 the model's. Because the RTL decides a frame a few cycles after the model, a
 RUN case moves a stop that falls within 16 cycles of a descriptor decision,
 or a restart that puts a lane's lock change within 16 cycles of a slot end,
-on by 500 ns. The script ends with
-``N passed, M failed``.
+on by 500 ns. Each switch of a master loss is a one-cycle ``clock_switch``
+pulse at the middle of the pause window that the model allows at the top
+level (Master clock loss, above), and ``local_clock`` a level per slot. With
+the co-simulation's fixed lane phases the tag of a word follows exactly from
+its time in the model, the decoder's own ``clock_switch`` is compared bit
+for bit, and the slot's flag, which the slot flags stage adds, is not part
+of it. The script ends with ``N passed, M failed``.
 
 ``tests/cosim/plant.sh`` plants one-line rule changes in copies of the RTL
-and fails unless the co-simulation catches each of them.
+and fails unless the co-simulation catches each of them, among them a
+decoder that never flags a frame and one whose tag window opens 4 cycles
+late.
 ``tests/cosim/recovery.py`` runs the model alone on the random fault cases
 and checks the recovery requirement: the faulted chip gives data again within
 four slots of the fault clearing, and every other chip keeps reason 0 (or 7

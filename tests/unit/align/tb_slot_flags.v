@@ -1,4 +1,5 @@
-// Clock flags of the slots around a RUN clear in the last cycle of a slot
+// Clock flags of the slots around a RUN clear in the last cycle of a slot, and
+// a decoder's own clock_switch kept beside the slot's
 `timescale 1ns / 1ps
 module tb_slot_flags;
 
@@ -49,10 +50,12 @@ module tb_slot_flags;
 
     task expect_switch;
         input [7:0] head_slot;
+        input       frame_switch;
         input       switch;
         begin
             head_valid_in[0] = 1'b1;
             head_desc_in[39:32] = head_slot;
+            head_desc_in[4] = frame_switch;
             #1;
             if (!head_valid_out[0] || head_desc_out[4] !== switch) begin
                 $display("FAIL slot %0d: valid %b, clock_switch %b, expected %b", head_slot, head_valid_out[0],
@@ -82,9 +85,12 @@ module tb_slot_flags;
         slot_number <= 6;
         repeat (12) @(posedge clk_core);
 
-        expect_switch(3, 1'b1);
-        expect_switch(4, 1'b0);
-        expect_switch(5, 1'b0);
+        expect_switch(3, 1'b0, 1'b1);
+        expect_switch(4, 1'b0, 1'b0);
+        expect_switch(5, 1'b0, 1'b0);
+        // a decoder's own flag on a frame that was arriving at a switch is kept
+        expect_switch(2, 1'b1, 1'b1);
+        expect_switch(4, 1'b1, 1'b1);
         if (errors == 0)
             $display("PASS tb_slot_flags");
         $finish;

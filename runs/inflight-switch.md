@@ -1,0 +1,68 @@
+# Frames in flight at a clock switch
+
+A full frame of slot n-1 runs until D - 32 cycles into slot n, so with a
+large header offset D it is still arriving when the sensor clock pauses for
+a switch in slot n. The pause replaces the bit then in flight (sensor
+control chapter). The design gave such a frame its own slot's flags, so it
+reached its event as a reason 0 block with a wrong data bit or as a format
+error, and the model predicted it clean.
+
+## Where the pause and the event fall
+
+A probe build of the short testbench (Verilator 5.046, RTL of commit
+b66c652, not committed) printed, in the three master-loss cases, the frame
+timer's cycle at the first clk_sensor edge after each pause, the chips'
+first edge after it (chips model of the harness), the cycle in which the
+decoders take the switch event (their registered ``cycle_now``), and the
+``cycle_now`` at which each chip's header words of slot 1 enter the
+decoders. The loss is at 67,000 ns, bit 5,360, 240 bits into slot 5.
+
+| Case | PLL_M | Loss: first edge after the pause | Event | Return: first edge after the pause | Event |
+|---|---|---|---|---|---|
+| master_loss | free-running | slot 5 cycle 257 (bit 5,377) | cycle 259 | slot 9 cycle 17 | cycle 19 |
+| master_loss_low | held low | slot 5 cycle 241 (bit 5,361) | cycle 243 | slot 9 cycle 17 | cycle 19 |
+| master_loss_high | held high | slot 5 cycle 242 (bit 5,362) | cycle 244 | slot 9 cycle 15 | cycle 17 |
+
+- The chips' edge count equals the frame timer's cycle at the same
+  clk_sensor edge, so a pause at timer cycle P stops the chips at bit P.
+- The decoders take the event 2 cycles after the first edge after the
+  pause in every run.
+- Every header word of slot 1 entered its decoder 54 or 55 cycles after its
+  first bit (chips 0 to 15, lane delays 0.4 to 12.4 ns; 55 on chips 2, 3,
+  6, 7, 10, 11, 14 and 15). The model's word time is 48 cycles after the
+  first bit, so the ring write is the model's time plus 6 or 7.
+- The return pause comes 15 to 17 cycles into the return slot, not at the
+  50 to 57 cycles at which the master's first edge arrives. The model had
+  placed the return's replaced bit at 50 to 57, about 35 bits late.
+
+The replaced bit is the one before the last bit sent, P - 2, so the word
+that holds it begins at bit P - 17 to P - 2 and enters the decoder 35 to 51
+cycles after the event. The decoder tags words written 28 to 99 cycles after
+the event, which leaves 7 cycles before and 48 cycles (600 ns) of further
+lane delay after.
+
+## The mend
+
+Each decoder counts the cycles since the last switch event and writes a tag
+bit beside every lane word in its ring, set 28 to 99 cycles after it. The
+back end ORs the tags of the words it reads for a frame, and the Frame or
+Truncated descriptor carries the result as ``clock_switch``; the slot flags
+stage ORs in the slot's own flag. The decoder no longer keeps a per-slot
+switch flag of its own.
+
+The model places each pause (at the loss, from the bit of ``from_ns`` to
+0.3 us later; at the return, 12 to 23 bits into the return slot), tags the
+words the same way and flags the same descriptors. Where the window of a
+pause leaves a frame's flag open, it refuses the case, except in a switch
+slot. A flagged descriptor leaves open the fields that a switch slot's do.
+
+The receive co-simulation now drives one ``clock_switch`` pulse per switch,
+at the middle of the model's window, and compares the decoder's own flag.
+With the model's word time 6 cycles on, as at the top level, one case
+(master_slow_lock, chip 3, slot 5) differed: the RTL tagged the trailer at
+age 28 where the model gave 27 (probe build of the co-simulation). The
+harness's pulse and its fixed lane phases put the ring write one cycle later
+against the event than the top level's figure, so the co-simulation takes 5
+(COSIM_RING_SHIFT). Then 275 of 275 cases pass, 417 descriptors
+tagged. The planted faults no_switch_tag (no frame flag) and
+late_switch_tag (window from 32) are caught (89 and 98 passed of 100).
