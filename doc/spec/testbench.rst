@@ -548,6 +548,14 @@ master_loss_high    18     As master_loss, with PLL_M's outputs stopped high
                            (``held_high``) during the loss.
 master_slow_lock    34     As master_loss, with PLL_M locking 250 µs after the
                            master returns. Slots 5 and 28 flagged.
+switch_inflight     10     Full frames on every chip with header offsets from 28 to
+                           252 cycles, and the master lost 1.5 µs into slot 4 and
+                           back in slot 7. The slot 3 frames of the seven chips above
+                           170 cycles and the slot 6 frames of the twelve above 50
+                           cycles are still arriving at the pause, so they must be
+                           reason 7 placeholders, as is every block of slots 4 and 7.
+                           The four chips at 28 to 32 cycles keep their data in slots
+                           3 and 6, and every chip is good again in slots 5 and 8.
 overload            64     Every chip at full occupancy, a 120 µs uplink pause,
                            HWM_LINES 33 and HWM_DESC 2. Drops allowed, each must
                            remove a whole event. 64 slots of full frames wrap the
@@ -703,6 +711,14 @@ full_basic          4      All chips at full occupancy with full-size frames,
                            drifting lanes and clocks, in the full configuration.
 full_skew           4      The skew case in the full configuration, with L = 570
                            and 1,140 words a block.
+full_switch         6      Frames of L = 570 with 1,140 data words on every chip,
+                           header offsets from 190 to 2,200 cycles, and the master
+                           lost 3 µs into slot 2 and back in slot 4, in the full
+                           configuration. The slot 1 frames of the fifteen chips
+                           above 400 cycles and every slot 3 frame are still arriving
+                           at the pause, so slots 1 to 4 have reason 7 on every chip
+                           but chip 0 in slot 1, and every chip is good again in slot
+                           5.
 ==================  =====  ==========================================================
 
 Running
@@ -714,7 +730,7 @@ build-full`` the full configuration in build/sim/tb_full.
 case (all short cases by default, six side by side, ``CASE_JOBS`` to
 change), keeps each case's files and logs in build/sim/CASE and ends with
 ``N passed, M failed``. ``make -C tests/tb full_basic`` runs the full case,
-and ``make sim-full`` runs full_basic and full_skew.
+and ``make sim-full`` runs full_basic, full_skew and full_switch.
 ``make coverage`` and ``make gate-level`` are the release runs that the
 verification data flow chapter describes.
 
