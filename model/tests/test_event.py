@@ -111,3 +111,35 @@ def test_clock_stop_in_a_header_is_refused():
     case["faults"][0]["from_ns"] -= 80
     with pytest.raises(CaseError, match="header or counter word of chip 15"):
         simulate(case)
+
+
+def test_frames_arriving_at_a_pause_are_flagged_with_open_fields():
+    result = simulate(load_case(os.path.join(CASES, "switch_inflight.json")))
+    # loss in slot 4, return in slot 7: the frames of slots 3 and 6 still arriving at the pauses
+    flagged = {slot: [chip for chip in range(16) if result.reasons[slot][chip] == 7] for slot in (3, 6)}
+    assert flagged[3] == [1, 3, 6, 7, 9, 12, 15]
+    assert flagged[6] == [1, 2, 3, 5, 6, 7, 8, 9, 11, 12, 14, 15]
+    by_slot = [{d.slot: d for d in chip} for chip in result.descriptors]
+    for slot, chips in flagged.items():
+        for chip in range(16):
+            descriptor = by_slot[chip][slot]
+            assert descriptor.frame_switch == (chip in chips)
+            assert descriptor.clock_switch == (chip in chips)
+    events = dict(result.expected())
+    position, opened = 2, []
+    for block in parse_event(events[3])["blocks"]:
+        mask = result.masks[3]
+        opened.append((~mask[position] >> 44 & 0xF, ~mask[position + 1] >> 32 & 0xFFFFFFFF))
+        position += 2 + block["lines"]
+    assert opened == [(SWITCH_OPEN_FLAGS, SWITCH_OPEN_STATUS) if chip in flagged[3] else (0, 0)
+                      for chip in range(16)]
+    # the event header's switch flag is the OR of the descriptors
+    assert events[3][0] >> 33 & 1 == 1 and events[2][0] >> 33 & 1 == 0
+
+
+def test_uncertain_frame_flag_is_refused():
+    case = load_case(os.path.join(CASES, "switch_inflight.json"))
+    # chip 0's slot-6 frame then ends inside the return's pause window
+    case["chips"][0]["latency"] = 40
+    with pytest.raises(CaseError, match="clock switch tag window"):
+        simulate(case)

@@ -73,36 +73,37 @@ field upgrade (a noisy-pixel mask stage and a hit-rate histogram in every
 frame decoder) and the fixes of the 1.0 review: RUN stop and restart, events
 held while the link is down, the gearbox's early edge timed, narrow crossing
 rows, the JTAG start after a run, shorter reset nets and the reply FIFO's
-read loop. After it came four corrections: a frame's deadline is the later
+read loop. After it came five corrections: a frame's deadline is the later
 lane window of the chip's next slot, so full-length frames with up to 8
 words of lane skew end normally; a select that reverses an unfinished clock
 switch gives no runt pulse; a histogram clear waits for a free generation,
-so no count from before a clear comes back; and the mask stage's word-count
-check looks only while a frame is open. Release 1.1 is complete in function
+so no count from before a clear comes back; the mask stage's word-count
+check looks only while a frame is open; and a frame still arriving when the
+sensor clock pauses for a switch is flagged by its decoder, so it becomes a
+reason 7 placeholder instead of a block with the replaced bit. Release 1.1 is complete in function
 and passes every test but three listed lag verdicts of the mask stage, but
-it does not fit the device: it packs to 93% of the LUTs, far over the
+it does not fit the device: it packs to 95% of the LUTs, far over the
 requirements' limit of a tenth more than 1.0, and it cannot be placed, so it
 has no routed result and no bitstream. Figures of 1.1 come from the RTL of
-commit 83d405d unless a row says otherwise. The commits after it change
-documents, run records and the filter testbench, not the RTL or the
-constraints.
+commit cbc71b1 unless a row says otherwise; the commits after it add cases,
+tests and documents, not RTL or constraints.
 
 ### Met
 
 | Item | Result | Record |
 |---|---|---|
 | Lint, `verilator --lint-only -Wall`, whole design | no warning | `make lint` |
-| Reference model tests | 282 passed | `make model-test` |
-| Receive RTL against the model, bit for bit | 275 of 275 cases | runs/cosim-receive.md, runs/frame-deadline.md |
-| Top-level testbench, 16 chips, 32 lanes, through SDRAM and RGMII, short frames, against the model bit for bit: the 19 cases of 1.0 with the mask lists empty and the histograms stopped as the upgrade resets them (two changed: jtag gains a start right after each run, and the uplink pause of registers starts 0.5 us later so that its request is on the wire before the link goes down, since the PHY model now loses a frame in a pause), RUN stop and restart, a link that goes down in mid-event, masked pixels, rows, runs, columns and overflow rows, a commit in mid-run with an out-of-order list, the worst list at full occupancy and the largest skew, every histogram mode with a clear and a freeze, clk_sensor and clk_core resets with masks and histograms active and an access to each new register and window in the first cycle after each reset, master-clock loss with masks and histograms active, full-length frames with up to 8 words of lane skew either way (skew), sixteen histogram clears while RUN is clear (hist_clears) | 29 of 29 cases pass, no listed miss | runs/tb.md, runs/link-down.md, runs/filter-resets.md, runs/skew-case.md, runs/filter-faults.md |
+| Reference model tests | 284 passed | `make model-test` |
+| Receive RTL against the model, bit for bit, the decoder's own clock switch flag included | 275 of 275 cases; 5 of 5 planted rule changes caught (`tests/cosim/plant.sh`) | runs/cosim-receive.md, runs/frame-deadline.md, runs/inflight-switch.md |
+| Top-level testbench, 16 chips, 32 lanes, through SDRAM and RGMII, short frames, against the model bit for bit: the 19 cases of 1.0 with the mask lists empty and the histograms stopped as the upgrade resets them (two changed: jtag gains a start right after each run, and the uplink pause of registers starts 0.5 us later so that its request is on the wire before the link goes down, since the PHY model now loses a frame in a pause), RUN stop and restart, a link that goes down in mid-event, masked pixels, rows, runs, columns and overflow rows, a commit in mid-run with an out-of-order list, the worst list at full occupancy and the largest skew, every histogram mode with a clear and a freeze, clk_sensor and clk_core resets with masks and histograms active and an access to each new register and window in the first cycle after each reset, master-clock loss with masks and histograms active, full-length frames with up to 8 words of lane skew either way (skew), sixteen histogram clears while RUN is clear (hist_clears), full-length frames still arriving at the pause of a loss and of a return (switch_inflight) | 30 of 30 cases pass, no listed miss; full size full_basic, full_skew and full_switch pass (`make sim-full`) | runs/tb.md, runs/link-down.md, runs/filter-resets.md, runs/skew-case.md, runs/filter-faults.md, runs/inflight-switch.md |
 | Latency rule: no event waits in alignment more than two slots past its last expected fragment | checked in every case | runs/tb.md |
 | Power-up with arbitrary register values (`make sim`, last step), no design check may fire after the power-up reset | 3 of 3 seeds pass | runs/filter-faults.md |
 | Unit suites | rx 37, spill 25, net 16, sensor 292 (select reversals included), align 14, mask 20, histogram_smoke 13, filter 69 pass; mask has 3 listed lag verdicts (below), and every mask scenario's output is compared | runs/unit-filter.md, runs/mask-lag.md, runs/mask-verdicts.md, runs/unit-sensor.md, runs/sensor-clock-switch.md |
-| Rates at full size (`make rates`) | 165.5 MB/s into the spill buffer and 114.8 MB/s out, the ring filling at 50.8 MB/s; with every lane full 317.7 MB/s in, no drop | runs/rates.md |
-| Line coverage of the RTL by the top-level testbench (`make coverage`) | 96.89% (4,326 of 4,465 lines), 32 cases; frame_decoder.v 95.79%, pixel_mask.v 96.37%, action_unit.v 90.91% | runs/coverage.md |
+| Rates at full size (`make rates`) | 165.5 MB/s into the spill buffer and 114.8 MB/s out, the ring filling at 50.8 MB/s; with every lane full 317.7 MB/s in and 114.9 MB/s out, no drop, RTL of commit cbc71b1 | runs/rates.md |
+| Line coverage of the RTL by the top-level testbench (`make coverage`) | 96.96% (4,334 of 4,470 lines), 33 cases, RTL of commit cbc71b1; frame_decoder.v 96.40%, pixel_mask.v 96.37%, action_unit.v 90.91% | runs/coverage.md |
 | Gate-level smoke test: basic case on the synthesized netlist with the ECP5 cell models (`make gate-level`) | passes, 171 checks | runs/gate-level.md |
 | Four-state run of the whole design in Icarus (`make four-state`) | no unknown control output after reset (91,200 samples); fails as it must with the clk_core reset removed | runs/four-state.md |
-| Out-of-context timing at a third above each clock (`make ooc`, seed 1), 12 units, targets from the clocks chapter | all 12 meet every clock; thinnest the spill unit's clk_sdram (1.2%) and pixel_filter's clk_sensor (5.1%); on other seeds of earlier commits the network unit's clk_rx had 0.35% (seed 2) and pixel_filter's clk_sensor 0.03% (seed 3) | runs/ooc-all.md, runs/ooc-mask.md |
+| Out-of-context timing at a third above each clock (`make ooc`, seed 1), 12 units, targets from the clocks chapter | all 12 meet every clock (frame_decoder and align_array run again on the RTL of commit cbc71b1, decoder 133.17 MHz against 107.01); thinnest the spill unit's clk_sdram (1.2%) and pixel_filter's clk_sensor (5.1%); on other seeds of earlier commits the network unit's clk_rx had 0.35% (seed 2) and pixel_filter's clk_sensor 0.03% (seed 3) | runs/ooc-all.md, runs/ooc-mask.md |
 | Block RAMs: 199 of 208, the 167 sites of 1.0 unchanged | constraints/ebr_sites.txt gains 32 sites and a comment line and loses none (`make ebr-sites-add`) | runs/pnr-upgrade.md |
 | No new pin, clock or PLL | 131 ports, 168 pins, 3 PLLs as in 1.0 | constraints/pinplan.py |
 | Register map: every 1.0 register unchanged, new ones only where 1.0 answered status 1, ID 0x0DA00101 | checked by the register cases against the model | doc/interface.rst |
@@ -112,9 +113,9 @@ constraints.
 | Clock targets: the .lpf's FREQUENCY lines, the out-of-context targets and the release timing report checked against the clocks chapter's table | `make pinplan` passes, 17 tests; a slowed clock fails | runs/clock-targets.md |
 | Planted faults in CI (six in RTL, one in constraints; rows 5 to 7 drawn for this release) | 7 of 7 caught | tests/mutations.tsv |
 
-Utilization after packing: 78,306 TRELLIS_COMB (93.6%), 66,626 FF (79.7%),
-199 of 208 EBR, 817 distributed-RAM cells, 131 I/O, 3 of 4 PLLs (commit
-83d405d, the pack stage of CI; the budgets chapter splits the design by part
+Utilization after packing: 79,200 TRELLIS_COMB (94.7%), 66,738 FF (79.8%),
+199 of 208 EBR, 849 distributed-RAM cells, 131 I/O, 3 of 4 PLLs (RTL of
+commit cbc71b1, `make pack`; the budgets chapter splits the design by part
 from unit runs on commit 1a2a061).
 
 CI (`.ci/run`) runs the pin plan check, lint, model tests, the unit suites,
@@ -136,7 +137,7 @@ These are the known issues of release 1.1, each with its reason.
 
 * **Over the LUT limit, and not placed.** The requirements allow at most a
   tenth more LUTs than 1.0, 53,730 TRELLIS_COMB after packing. Release 1.1
-  packs to 78,306. The filter of one chip takes 1,622 TRELLIS_COMB and 1,219
+  packs to 79,200 (78,306 before the decoders' clock switch flag). The filter of one chip takes 1,622 TRELLIS_COMB and 1,219
   flip-flops against the 305 LUTs budgeted, and its mask stage alone 1,368
   (budgets chapter). Three attempts cut little: other synthesis options (at
   most 2%), the wrapper, histogram and host side (273 TRELLIS_COMB, 804 FF,
@@ -216,15 +217,29 @@ These are the known issues of release 1.1, each with its reason.
   restarts in the 80 ns before its reset, can still give one short pulse.
 * **A clock switch leaves a few fields open.** While the sensor clocks
   switch, the chips and our capture stop for up to about 1.7 us, so a frame
-  in flight loses a bit. The status bits of that slot's clock-switch
-  placeholders, its Frame or Truncated kind and the lock flags of that slot
-  and the next are not predicted, and the model compares them under a mask
-  or as ranges (model chapter). A loss that would cut a header or counter
-  word costs that frame, and the return switch's position against the chips'
-  bits was not pinned down. A frame of the slot before a switch that is still
-  in flight at the switch carries that slot's flags, so the replaced bit can
-  fall into a normal block, where it shows as a format error or a wrong data
-  bit. The model predicts such a frame clean, and no case has one.
+  in flight loses a bit. The status bits of the clock-switch placeholders,
+  their Frame or Truncated kind and the lock flags of the switch slot and
+  the next are not predicted, and the model compares them under a mask or
+  as ranges (model chapter). A loss that would cut a header or counter word
+  costs that frame as a lost lane would, and the model refuses such a case.
+* **A switch can cost a frame that kept its bits.** A decoder flags every
+  frame with a word that came 28 to 99 cycles after the switch event, which
+  takes in the word holding the replaced bit for lane delays up to 600 ns. A
+  frame that ended up to about a word before the pause, or began up to about
+  three words after it, is flagged too, though no bit of it was replaced.
+  The window's lower edge keeps 7 cycles to the earliest word that can hold
+  the bit, measured at the top level with lane delays up to 12.4 ns only
+  (runs/inflight-switch.md). The flag costs 51 TRELLIS_COMB a decoder
+  (frame_decoder alone: 1,012 against 961).
+* **The model's pause windows are the testbench's.** The model places the
+  pause at a loss within 0.3 us of ``from_ns``, because the testbench's
+  PLL_M drops its lock at once; a PLL_M whose lock fell later would pause
+  the clock up to the 1 us silence later, which the RTL's flag follows but
+  the model does not. Each earlier loss widens a later loss's window by 200
+  bits, so a case with several losses is mostly refused. Where the window
+  leaves a frame's flag open, the model refuses the case, and that band is
+  narrow at a return: in switch_inflight only header offsets of 27 to 33
+  cycles keep their slot-6 data.
 * **Clock switch reversals.** A select that comes back 10 to 12 clk_lo cycles
   into a switch lets a short burst of whole pulses of the other pair through
   (clk_sample at 10 and 11, three or four clk_sensor pulses at 12), so the

@@ -66,3 +66,30 @@ against the event than the top level's figure, so the co-simulation takes 5
 (COSIM_RING_SHIFT). Then 275 of 275 cases pass, 417 descriptors
 tagged. The planted faults no_switch_tag (no frame flag) and
 late_switch_tag (window from 32) are caught (89 and 98 passed of 100).
+
+## Cases
+
+switch_inflight (short, in `make sim`) and full_switch (full size, in `make
+sim-full`) put full-length frames on every chip with header offsets spread
+up to a quarter slot, a master loss a few microseconds into a slot and the
+return after qualification; the testbench case table gives their slots and
+expected reasons. They were written from the rules and the defect's
+description, and checked on both designs (Verilator 5.046):
+
+| Design | switch_inflight | full_switch |
+|---|---|---|
+| Mended (branch of commit cbc71b1) | PASS, checker 169 passed, 0 failed | PASS, checker 215 passed, 0 failed |
+| Before the mend, its own model | refused at model.gen: the old 2 us loss window meets chip 1's header at bit 4281 | FAIL at model.gen: 31 lines "the model itself misses expect reasons", e.g. slot 1 chip 1 reason 0, expected 7 |
+| Before the mend, RTL against the mended model's stimulus and checker | 176 passed, 29 failed, first "event 3 word 0 is 0xeb0110000000017e, model 0xeb01100200000127"; several chips reason 3 in slot 3 | 303 passed, 42 failed, first "event 1 word 0 is 0xeb01100000000c61, model 0xeb0110020000013f"; slot 1 chip 4 reason 3 |
+| Before the mend, RTL against the old model, full_switch without its expectations | | 317 passed, 2 failed: events 1 and 3 differ |
+
+In that last run the old RTL gave exactly the defect: event 1 chip 1 a
+reason 0 block with data word 1014 = 0x09bf where the chip sent 0x09bd, chip
+13 word 966 = 0x0c81 for 0x0ca1, and reason 3 placeholders for correctly
+sent frames (chip 8 status 0xc0002000, chip 9 0xc0003800).
+
+On the mended design the whole short set passed, 30 of 30, and `make
+sim-full` 3 of 3. At the return of switch_inflight only header offsets of
+27 to 33 cycles give a slot-6 frame that the model can call unflagged:
+lower ones meet the pause window with their header, higher ones leave the
+flag open, so the case's four unflagged chips sit in that band.

@@ -222,3 +222,21 @@ its target. The network unit now meets clk_tx with 8.7%, after the reply
 take and FIFO compare changes (runs/tx-loop.md). The thinnest margins are
 the spill unit's clk_sdram (1.2%, unchanged) and pixel_filter's clk_sensor
 (5.1%, 5.7% before the clear's wait).
+
+## RTL of commit cbc71b1
+
+`bash flow/ooc.sh frame_decoder align`, seed 1, after the decoders gained
+the clock switch tag of their lane words. No other unit's RTL changed, so
+the table above stands for the other ten. slot_flags, which also changed,
+is in none of the units.
+
+| Unit | TRELLIS_COMB | Clock | Target MHz | Achieved MHz |
+|---|---|---|---|---|
+| frame_decoder | 1,012 | clk_sensor | 107.01 | 133.17 |
+| align_array | 13,857 | clk_core | 107.01 | 112.06 |
+| | | clk_sensor | 107.01 | 119.03 |
+
+The decoder gains 51 TRELLIS_COMB for the tag (a 7-bit age counter, its
+window compare, a flag per frame and one more distributed-RAM cell a lane,
+10 in all) and keeps 24% over its target. align_array is
+unchanged.

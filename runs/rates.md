@@ -70,3 +70,9 @@ area changes and the reply FIFO fix.
 and the histogram clear's wait. Both cases passed with the same figures as
 on commit 1a2a061: full_rates 165.5 MB/s in, 114.8 MB/s out, the ring
 filling at 50.8 MB/s, and full_peak 317.7 MB/s in, 114.9 MB/s out.
+
+## RTL of commit cbc71b1
+
+`make rates` after the decoders' clock switch tag: both cases passed with
+the same figures, full_rates 165.5 MB/s in, 114.8 MB/s out, the ring
+filling at 50.8 MB/s, and full_peak 317.7 MB/s in, 114.9 MB/s out.
