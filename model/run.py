@@ -29,8 +29,6 @@ STOP_MARGIN = 3
 # because the testbench's PLL_M drops its lock at once (sensor control chapter, clock monitor).
 RETURN_STOP = (12, 23)
 LOSS_STOP_NS = 300
-# A later loss may find the chips' bits behind the start pulse's time by the pauses of each loss before it.
-EARLIER_LOSS_BITS = 200
 # From that edge to the cycle in which the decoders take the switch event, and from a lane word's cycle in
 # the model to the cycle in which the RTL writes it into the decoder's ring, less the lane's own delay.
 SWITCH_EVENT_CYCLES = 2
@@ -143,10 +141,14 @@ def clock_pauses(case, config):
     master = case["clocks"]["master_ppm"] * 1e-6
     ppm = max(abs(case["clocks"]["master_ppm"]), abs(case["clocks"]["lo_ppm"])) * 1e-6
     pauses = []
-    losses = sorted((f for f in case["faults"] if f["type"] == "master_loss"), key=lambda f: f["from_ns"])
-    for number, loss in enumerate(losses):
-        # Up to the first loss the chips count the master's cycles since the start pulse.
-        pauses.append((math.floor(loss["from_ns"] / CYCLE_NS * (1 + master)) - EARLIER_LOSS_BITS * number,
+    losses = [f for f in case["faults"] if f["type"] == "master_loss"]
+    # After a loss the chips' bits fall behind the start pulse's time by pauses and the local clock's
+    # offset, which the model does not follow.
+    if len(losses) > 1:
+        raise CaseError("the model takes one master loss per case")
+    for loss in losses:
+        # Up to the loss the chips count the master's cycles since the start pulse.
+        pauses.append((math.floor(loss["from_ns"] / CYCLE_NS * (1 + master)),
                        math.ceil((loss["from_ns"] + LOSS_STOP_NS) / CYCLE_NS * (1 + ppm))))
         back = int((loss["to_ns"] + loss["lock_ns"] + slot_ns) // slot_ns) + 1
         pauses.append((back * config.slot_cycles + RETURN_STOP[0], back * config.slot_cycles + RETURN_STOP[1]))
@@ -184,8 +186,14 @@ def switch_tagger(case, config, chip, events, total_ns, delays=None):
 
 
 def switch_events(case, config):
-    """(first, last) decoder cycle of each switch event of the case's master losses."""
-    return [(first + SWITCH_EVENT_CYCLES, last + SWITCH_EVENT_CYCLES) for first, last in clock_pauses(case, config)]
+    """(first, last) decoder cycle of each switch event of the case's master losses. The decoder tags a run
+    of events less than 100 cycles apart as one, which the model does not follow, so such cases are refused."""
+    events = sorted((first + SWITCH_EVENT_CYCLES, last + SWITCH_EVENT_CYCLES)
+                    for first, last in clock_pauses(case, config))
+    for (_, last), (first, _) in zip(events, events[1:]):
+        if first - last <= SWITCH_TAG_CYCLES[1] + 1:
+            raise CaseError("two clock switches less than 100 cycles apart are not modelled")
+    return events
 
 
 def check_margin(first_ns, last_ns, slot_ns, margin, what):

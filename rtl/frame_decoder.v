@@ -140,18 +140,29 @@ module frame_decoder #(
             local_before <= local_now;
     end
 
-    // Cycles since the last clock switch event, held at 127. A word written
-    // 28 to 99 cycles after the event gets the tag.
+    // Cycles since the last clock switch event and since the first event of
+    // a run of them less than 100 cycles apart, both held at 127. Words get
+    // the tag from 28 cycles after the run's first event to 99 after its
+    // last, so a second switch soon after a first keeps the first one's
+    // words tagged.
     reg  [6:0] switch_age;
+    reg  [6:0] run_age;
     always @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
             switch_age <= 7'd127;
-        else if (switch_now)
-            switch_age <= 7'd1;
-        else if (switch_age != 7'd127)
-            switch_age <= switch_age + 7'd1;
+            run_age <= 7'd127;
+        end else begin
+            if (switch_now)
+                switch_age <= 7'd1;
+            else if (switch_age != 7'd127)
+                switch_age <= switch_age + 7'd1;
+            if (switch_now && switch_age > 7'd99)
+                run_age <= 7'd1;
+            else if (run_age != 7'd127)
+                run_age <= run_age + 7'd1;
+        end
     end
-    wire       switch_tag = switch_age >= 7'd28 && switch_age <= 7'd99;
+    wire       switch_tag = run_age >= 7'd28 && switch_age <= 7'd99;
 
     // lane fronts
     reg  [13:0] cycle_seen;

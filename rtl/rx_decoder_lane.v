@@ -1,7 +1,8 @@
 // Decoder lane front: deskew ring, latest frame structure and header window.
 // Every word goes into a 16-word ring, which the decoder reads from a frame's
-// header on, with the decoder's clock switch tag beside it. The latest structure (0x5555, C, L <= MAX_LEN) since the lane's
-// last relock is kept with its ring index, the age of its header word and the
+// header on, with the decoder's clock switch tag beside it. The latest
+// structure (0x5555, C, L <= MAX_LEN) since the lane's last relock is kept
+// with its ring index, the age of its header word and the
 // slot and slot cycle it arrived in, for acquiring. While the frame timer is
 // stopped no structure is kept, so one counts only when its header word comes
 // with the timer running. The header window is +-8 cycles around the slot

@@ -13,7 +13,9 @@ The model works in clk_sensor cycles. Bit i of a lane in ``lanes.bin`` is
 driven in cycle i, counted from the cycle in which slot 0 of the frame timer
 begins, and slot n covers cycles ``[n x SLOT_CYCLES, (n+1) x SLOT_CYCLES)``.
 Cable delays, lane skew, drift and the phase picker are not modelled, and
-the edge rule below keeps them from changing any outcome.
+the edge rule below keeps them from changing any outcome. Only the clock
+switch tags (Master clock loss) take each lane's delay and drift, and the
+clocks' ppm, as bounds, and a case whose tags they leave open is refused.
 
 Tools
 -----
@@ -193,15 +195,18 @@ cycle:
   later. The testbench's PLL_M drops its lock at once, so the monitor
   selects the local clocks within about 160 ns and the old clock stops two
   clk_lo cycles and two of its own falling edges later (about 270 ns in
-  all; 1 to 17 bits in the master-loss cases). Each earlier loss widens the
-  window by 200 bits towards the start, for the pauses before it.
+  all; 1 to 17 bits in the master-loss cases). After a loss the chips' bits
+  fall behind the start pulse's time by the pauses and the local clock's
+  offset, so the model takes one master loss per case.
 * At the return, 12 to 23 bits into slot ``r`` (sensor control chapter,
   Return).
 
 The decoders take the switch event 2 cycles after that bit, and the RTL
 writes a lane word into a decoder's ring 6 cycles after the model's word
 time, plus 0 or 1 cycle and the lane's delay in whole cycles. A word is
-tagged when that write falls 28 to 99 cycles after the event, and a Frame
+tagged when that write falls 28 to 99 cycles after the event (the model
+refuses two switch events less than 100 cycles apart, which the decoder
+tags as one run), and a Frame
 or Truncated descriptor is flagged when a word that the back end reads for
 it, the first words of each lane up to the cut for a Truncated one, is
 tagged. Where the window of the pause makes a tag uncertain and no tagged
@@ -459,7 +464,7 @@ Some frames are not known exactly:
   may or may not count it.
 * A clock switch stops the chips for up to about 1.7 µs, within 0.3 µs of
   ``from_ns`` and 12 to 23 cycles into the slot where the clock returns
-  (Master clock loss, below). A
+  (Master clock loss, above). A
   frame whose header or counter word a stop may meet passes whole or not at
   all and is taken as a range like the frames above. A frame whose later
   words it may meet, and a Truncated frame, pass an unknown part of their
@@ -763,7 +768,8 @@ uplink rate, drops, reorder buffer overflow and the high-water marks are not
 modelled, so the checker takes drop counts from the gaps it sees. The spill
 ring bounds above only say which events must arrive or must be dropped. Lane
 delay, drift, clock ppm and the phase picker are not modelled, and the edge
-rule keeps them from mattering. STATUS is not predicted. The per-chip
+rule keeps them from mattering; the clock switch tags take them as bounds
+and refuse a case they leave open. STATUS is not predicted. The per-chip
 registers, the counter snapshot, the MDIO registers and the JTAG masters are
 predicted as the testbench chapter describes, some fields as a range, and
 status 2 (unit in reset) is expected only for registers that are predicted.

@@ -277,7 +277,10 @@ slot number is the timer's or the one before.
 The decoder's own ``clock_switch`` is the frame's, not the slot's. The
 ``clock_switch`` input is a one-cycle event. The decoder counts the cycles
 since the last one and writes a tag bit beside every lane word in its ring,
-set for a word that comes 28 to 99 cycles after the event. The back end ORs
+set for a word that comes 28 to 99 cycles after the event. Events less than
+100 cycles apart form one run, tagged from 28 cycles after its first event
+to 99 after its last, so a second switch soon after a first does not cut
+the first one's window short. The back end ORs
 the tags of the words it reads for a frame, and a Frame or Truncated
 descriptor carries the result as ``clock_switch``. The slot flags stage then
 adds the slot's own flag (units chapter, descriptor flags). The word that

@@ -251,20 +251,21 @@ Flags
 
 The monitor tells clk_sensor about every switch through a toggle, and about
 the selected source through a two-flop level. From these the sensor side
-makes the two levels that the decoders take for the current slot:
+makes a one-cycle switch event and a level:
 
-* ``clock_switch`` rises within 4 clk_sensor cycles after the first edge of
-  the new clock in either direction and stays high until the end of that
-  slot. The monitor sends the event 4 clk_lo cycles after the select
-  changes, when the old clock is already gated off, so clk_sensor picks it
-  up only once the new clock runs. A second switch in the same slot (a loss
-  soon after a return) does not raise it again.
+* The switch event comes within 4 clk_sensor cycles after the first edge of
+  the new clock in either direction. The monitor sends it 4 clk_lo cycles
+  after the select changes, when the old clock is already gated off, so
+  clk_sensor picks it up only once the new clock runs. The slot flags stage
+  records for each slot whether an event came in it, so a second switch in
+  the same slot (a loss soon after a return) changes nothing there, and
+  every decoder takes the event for the tags of its lane words.
 * ``local_clock`` is high while the local clocks are selected. It follows
   the select through two flops, so it can change up to 4 cycles of the old
   clock before the switch.
 
-Every descriptor of a slot carries ``clock_switch`` if that level was high at
-any cycle of the slot, and ``local_clock`` if the local clocks are selected at
+Every descriptor of a slot carries ``clock_switch`` if an event came at any
+cycle of the slot, and ``local_clock`` if the local clocks are selected at
 its last cycle (receive and alignment rules, descriptor flags). In the switch
 slot every chip's block is therefore a placeholder with reason 7, whether its
 frame was in flight at the switch or not. In any other slot that ends on the
@@ -273,14 +274,10 @@ local clocks every block carries the local-clock flag.
 A frame of the slot before the switch can still be arriving when the clock
 pauses: a full frame runs until D - 32 cycles into the next slot, and a
 chip's header offset D may be anything under a quarter slot. Each decoder
-therefore also flags the frame itself. It tags every lane word that comes 28
-to 99 cycles after the switch event, which takes in the word holding the
-replaced bit, and a frame with a tagged word, on either lane from the header
-to the last word read, carries ``clock_switch`` (receive chapter, frame
-decoder). Its block is then a reason 7 placeholder as well, and the chip
-stays aligned. A frame that ended more than about a word before the pause,
-or that began more than about three words after it, is not flagged, and no
-bit of it is replaced.
+therefore also flags the frame itself, when a word of it came in the window
+after the switch event that holds the word with the replaced bit (receive
+and alignment rules, descriptor flags; receive chapter, frame decoder). Its
+block is then a reason 7 placeholder as well, and the chip stays aligned.
 
 The monitor also sends a toggle per switch to clk_core, where the counters
 count it.

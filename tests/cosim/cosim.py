@@ -79,7 +79,9 @@ def random_fault(rng, config, chips):
             "lock_ns": rng.choice((1000, 3000))}
 
 
-def generated_case(seed, config_name="short", slots=10, faults=1):
+def generated_case(seed, config_name="short", slots=10, faults=1, accept=None):
+    """A random case that keeps the model's edge rules; accept(case), where given, may refuse a draw too by
+    raising CaseError."""
     rng = random.Random(seed)
     config = CONFIGS[config_name]
     for _ in range(100):
@@ -91,6 +93,8 @@ def generated_case(seed, config_name="short", slots=10, faults=1):
             total_bits, streams = chipgen.generate(case)
             check_edges(case, config, streams)
             clock_slots(case, config)
+            if accept is not None:
+                accept(case)
             return case
         except CaseError:
             continue

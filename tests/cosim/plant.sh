@@ -35,7 +35,8 @@ plant relock_age frame_decoder.v "relock_any && !frame_age[7]" "relock_any && !f
 plant trailer_grid rx_word_aligner.v "!(on_grid && match_back2 && phase != grid)" "1'b1" || failed=$((failed + 1))
 plant second_header rx_word_aligner.v "if (second_due && trailer) begin" "if (1'b0) begin" || failed=$((failed + 1))
 plant no_switch_tag frame_decoder.v "frame_switch <= frame_switch | lane_tag;" "frame_switch <= frame_switch;" || failed=$((failed + 1))
-plant late_switch_tag frame_decoder.v "switch_age >= 7'd28 &&" "switch_age >= 7'd32 &&" || failed=$((failed + 1))
+plant late_switch_tag frame_decoder.v "run_age >= 7'd28 &&" "run_age >= 7'd32 &&" || failed=$((failed + 1))
+plant short_switch_tag frame_decoder.v "switch_age <= 7'd99;" "switch_age <= 7'd80;" || failed=$((failed + 1))
 
 if [ $failed -ne 0 ]; then
     echo "$failed plants not caught"

@@ -31,9 +31,11 @@ def fault_slots(case, fault, slot_cycles):
 
 
 def check(seed):
-    case = cosim.generated_case(seed)
+    # A draw whose frame flags at a clock switch the whole-run model cannot tell is drawn again.
+    results = []
+    case = cosim.generated_case(seed, accept=lambda drawn: results.append(simulate(drawn)))
     slot_cycles = CONFIGS[case["config"]].slot_cycles
-    result = simulate(case)
+    result = results[-1]
     fault = case["faults"][0]
     if fault["type"] == "master_loss":
         chip, first, clear = None, 2, None

@@ -428,6 +428,31 @@ module tb_receive;
 
     // run
     integer slot, seed;
+    // The decoder's ring tag runs from 28 cycles after the first of the two
+    // switch events to 99 cycles after the second.
+    integer event_count = 0;
+    integer first_event = 0;
+    integer second_event = 0;
+    integer sensor_cycle = 0;
+    always @(posedge clk_sensor) begin
+        sensor_cycle <= sensor_cycle + 1;
+        if (u_decoder.switch_now) begin
+            if (event_count == 0)
+                first_event <= sensor_cycle;
+            else
+                second_event <= sensor_cycle;
+            event_count <= event_count + 1;
+        end
+        if (event_count > 0 && sensor_cycle > first_event && sensor_cycle <= first_event + 250 &&
+                u_decoder.switch_tag !== (sensor_cycle >= first_event + 28 &&
+                                          (event_count == 1 ? sensor_cycle <= first_event + 99
+                                                            : sensor_cycle <= second_event + 99))) begin
+            $display("ERROR switch tag %b at %0d cycles after the first switch event", u_decoder.switch_tag,
+                     sensor_cycle - first_event);
+            errors = errors + 1;
+        end
+    end
+
     initial begin
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         seed = $urandom(seed);
@@ -506,9 +531,13 @@ module tb_receive;
         #1000000;
         run = 1'b1;
 
-        // a one-cycle clock switch event inside slot 5, as the top level gives it
+        // a one-cycle clock switch event inside slot 5, as the top level gives
+        // it, and a second one 60 cycles later, as a loss soon after a return
         wait (slot_number == 32'd5 && slot_cycle == 14'd300);
         @(posedge clk_sensor) clock_switch <= 1'b1;
+        @(posedge clk_sensor) clock_switch <= 1'b0;
+        repeat (59) @(posedge clk_sensor);
+        clock_switch <= 1'b1;
         @(posedge clk_sensor) clock_switch <= 1'b0;
 
         wait (slot_number == STREAM_SLOTS - 1);

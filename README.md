@@ -235,11 +235,14 @@ These are the known issues of release 1.1, each with its reason.
   pause at a loss within 0.3 us of ``from_ns``, because the testbench's
   PLL_M drops its lock at once; a PLL_M whose lock fell later would pause
   the clock up to the 1 us silence later, which the RTL's flag follows but
-  the model does not. Each earlier loss widens a later loss's window by 200
-  bits, so a case with several losses is mostly refused. Where the window
-  leaves a frame's flag open, the model refuses the case, and that band is
-  narrow at a return: in switch_inflight only header offsets of 27 to 33
-  cycles keep their slot-6 data.
+  the model does not. The model takes one master loss per case, since after
+  a loss the chips' bits fall behind the start pulse's time by amounts it
+  does not follow, and it refuses two switch events less than 100 cycles
+  apart. Where the window leaves a frame's flag open, the model refuses the
+  case, and that band is narrow at a return: in switch_inflight only header
+  offsets of 27 to 33 cycles keep their slot-6 data. The window's far edge
+  (99 cycles, room for 600 ns of lane delay) is not exercised by any case:
+  every case's lanes are delayed by at most 12.4 ns.
 * **Clock switch reversals.** A select that comes back 10 to 12 clk_lo cycles
   into a switch lets a short burst of whole pulses of the other pair through
   (clk_sample at 10 and 11, three or four clk_sensor pulses at 12), so the
@@ -247,6 +250,10 @@ These are the known issues of release 1.1, each with its reason.
   that is reversed gives a short burst of whole local clk_sample pulses. The
   unit testbench checks the six clk_lo cycles of low output between the two
   pairs only with every input running (clocks chapter, runs/sensor-clock-switch.md).
+  The monitor's two switch toggles of a reversal come one clk_lo cycle
+  apart, inside the pause of clk_sensor, so the sensor side can see no
+  change at all: then neither the slot nor a frame in flight is flagged,
+  although the chips' clock paused (read from the RTL, not simulated).
 * **I/O timing rests partly on assumed figures.** tools/io_report.py reads
   the routed figures of the I/O cells, but nextpnr gives no pin-to-I/O-register
   delay, clock arrival at the I/O cells or hold at the pins, so those and all

@@ -48,7 +48,13 @@ bit beside every lane word in its ring, set 28 to 99 cycles after it. The
 back end ORs the tags of the words it reads for a frame, and the Frame or
 Truncated descriptor carries the result as ``clock_switch``; the slot flags
 stage ORs in the slot's own flag. The decoder no longer keeps a per-slot
-switch flag of its own.
+switch flag of its own. A second count, from the first event of a run of
+events less than 100 cycles apart, keeps the window open from 28 cycles
+after the first to 99 after the last, so a loss soon after a return does
+not cut the return's window short. The receive unit bench (tb_receive)
+gives two events 60 cycles apart and checks the tag cycle by cycle against
+that window; with one count restarted at each event it fails at 61 cycles
+after the first event (tag 0), and passes with the two counts.
 
 The model places each pause (at the loss, from the bit of ``from_ns`` to
 0.3 us later; at the return, 12 to 23 bits into the return slot), tags the
