@@ -716,8 +716,8 @@ of it. The script ends with ``N passed, M failed``.
 
 ``tests/cosim/plant.sh`` plants one-line rule changes in copies of the RTL
 and fails unless the co-simulation catches each of them, among them a
-decoder that never flags a frame and one whose tag window opens 4 cycles
-late.
+decoder that never flags a frame, one whose tag window opens 4 cycles late
+and one whose window closes 19 cycles early.
 ``tests/cosim/recovery.py`` runs the model alone on the random fault cases
 and checks the recovery requirement: the faulted chip gives data again within
 four slots of the fault clearing, and every other chip keeps reason 0 (or 7

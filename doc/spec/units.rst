@@ -202,12 +202,13 @@ Descriptor flags:
   the descriptor's slot, and also on a Frame or Truncated descriptor whose
   back end read a word that came 28 to 99 cycles after a switch event, on
   either lane from the header on (for events less than 100 cycles apart,
-  from 28 cycles after the first to 99 after the last). Those are the words that can hold the bit
-  that the switch replaced (sensor control, Why the lanes keep their
-  phase), so a frame still arriving when the clock pauses is flagged, and so
-  is one that ended at most about a word before the pause or began up to
-  about three words after it. ``local_clock`` is set when the local clock is
-  in use at the slot's last cycle.
+  from 28 cycles after the first to 99 after the last). Those are the words
+  that can hold the bit that the switch replaced (sensor control, Why the
+  lanes keep their phase), so a frame still arriving when the clock pauses
+  is flagged, and so is one that ended at most about a word before the
+  pause, or more with a long lane delay, or began up to about three words
+  after it. ``local_clock`` is set when the local clock is in use at the
+  slot's last cycle.
 
 Data checker
 ------------

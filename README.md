@@ -85,8 +85,8 @@ and passes every test but three listed lag verdicts of the mask stage, but
 it does not fit the device: it packs to 95% of the LUTs, far over the
 requirements' limit of a tenth more than 1.0, and it cannot be placed, so it
 has no routed result and no bitstream. Figures of 1.1 come from the RTL of
-commit cbc71b1 unless a row says otherwise; the commits after it add cases,
-tests and documents, not RTL or constraints.
+commit 651c0f5 unless a row says otherwise; the commits after it change
+run records and the README, not RTL, constraints or tests.
 
 ### Met
 
@@ -94,16 +94,16 @@ tests and documents, not RTL or constraints.
 |---|---|---|
 | Lint, `verilator --lint-only -Wall`, whole design | no warning | `make lint` |
 | Reference model tests | 284 passed | `make model-test` |
-| Receive RTL against the model, bit for bit, the decoder's own clock switch flag included | 275 of 275 cases; 5 of 5 planted rule changes caught (`tests/cosim/plant.sh`) | runs/cosim-receive.md, runs/frame-deadline.md, runs/inflight-switch.md |
+| Receive RTL against the model, bit for bit, the decoder's own clock switch flag included | 277 of 277 cases, 484 descriptors tagged at a switch; the model's recovery check on 300 random fault cases passes; 6 of 6 planted rule changes caught (`tests/cosim/plant.sh`) | runs/cosim-receive.md, runs/frame-deadline.md, runs/inflight-switch.md |
 | Top-level testbench, 16 chips, 32 lanes, through SDRAM and RGMII, short frames, against the model bit for bit: the 19 cases of 1.0 with the mask lists empty and the histograms stopped as the upgrade resets them (two changed: jtag gains a start right after each run, and the uplink pause of registers starts 0.5 us later so that its request is on the wire before the link goes down, since the PHY model now loses a frame in a pause), RUN stop and restart, a link that goes down in mid-event, masked pixels, rows, runs, columns and overflow rows, a commit in mid-run with an out-of-order list, the worst list at full occupancy and the largest skew, every histogram mode with a clear and a freeze, clk_sensor and clk_core resets with masks and histograms active and an access to each new register and window in the first cycle after each reset, master-clock loss with masks and histograms active, full-length frames with up to 8 words of lane skew either way (skew), sixteen histogram clears while RUN is clear (hist_clears), full-length frames still arriving at the pause of a loss and of a return (switch_inflight) | 30 of 30 cases pass, no listed miss; full size full_basic, full_skew and full_switch pass (`make sim-full`) | runs/tb.md, runs/link-down.md, runs/filter-resets.md, runs/skew-case.md, runs/filter-faults.md, runs/inflight-switch.md |
 | Latency rule: no event waits in alignment more than two slots past its last expected fragment | checked in every case | runs/tb.md |
 | Power-up with arbitrary register values (`make sim`, last step), no design check may fire after the power-up reset | 3 of 3 seeds pass | runs/filter-faults.md |
 | Unit suites | rx 37, spill 25, net 16, sensor 292 (select reversals included), align 14, mask 20, histogram_smoke 13, filter 69 pass; mask has 3 listed lag verdicts (below), and every mask scenario's output is compared | runs/unit-filter.md, runs/mask-lag.md, runs/mask-verdicts.md, runs/unit-sensor.md, runs/sensor-clock-switch.md |
 | Rates at full size (`make rates`) | 165.5 MB/s into the spill buffer and 114.8 MB/s out, the ring filling at 50.8 MB/s; with every lane full 317.7 MB/s in and 114.9 MB/s out, no drop, RTL of commit cbc71b1 | runs/rates.md |
-| Line coverage of the RTL by the top-level testbench (`make coverage`) | 96.96% (4,334 of 4,470 lines), 33 cases, RTL of commit cbc71b1; frame_decoder.v 96.40%, pixel_mask.v 96.37%, action_unit.v 90.91% | runs/coverage.md |
-| Gate-level smoke test: basic case on the synthesized netlist with the ECP5 cell models (`make gate-level`) | passes, 171 checks | runs/gate-level.md |
+| Line coverage of the RTL by the top-level testbench (`make coverage`) | 96.96% (4,340 of 4,476 lines), 33 cases; frame_decoder.v 96.46%, pixel_mask.v 96.37%, action_unit.v 90.91% | runs/coverage.md |
+| Gate-level smoke test: basic case on the synthesized netlist with the ECP5 cell models (`make gate-level`) | passes, 171 checks (the basic case has no clock switch) | runs/gate-level.md |
 | Four-state run of the whole design in Icarus (`make four-state`) | no unknown control output after reset (91,200 samples); fails as it must with the clk_core reset removed | runs/four-state.md |
-| Out-of-context timing at a third above each clock (`make ooc`, seed 1), 12 units, targets from the clocks chapter | all 12 meet every clock (frame_decoder and align_array run again on the RTL of commit cbc71b1, decoder 133.17 MHz against 107.01); thinnest the spill unit's clk_sdram (1.2%) and pixel_filter's clk_sensor (5.1%); on other seeds of earlier commits the network unit's clk_rx had 0.35% (seed 2) and pixel_filter's clk_sensor 0.03% (seed 3) | runs/ooc-all.md, runs/ooc-mask.md |
+| Out-of-context timing at a third above each clock (`make ooc`, seed 1), 12 units, targets from the clocks chapter | all 12 meet every clock (frame_decoder run again on the RTL of commit 651c0f5, 139.74 MHz against 107.01); thinnest the spill unit's clk_sdram (1.2%) and pixel_filter's clk_sensor (5.1%); on other seeds of earlier commits the network unit's clk_rx had 0.35% (seed 2) and pixel_filter's clk_sensor 0.03% (seed 3) | runs/ooc-all.md, runs/ooc-mask.md |
 | Block RAMs: 199 of 208, the 167 sites of 1.0 unchanged | constraints/ebr_sites.txt gains 32 sites and a comment line and loses none (`make ebr-sites-add`) | runs/pnr-upgrade.md |
 | No new pin, clock or PLL | 131 ports, 168 pins, 3 PLLs as in 1.0 | constraints/pinplan.py |
 | Register map: every 1.0 register unchanged, new ones only where 1.0 answered status 1, ID 0x0DA00101 | checked by the register cases against the model | doc/interface.rst |
@@ -113,9 +113,9 @@ tests and documents, not RTL or constraints.
 | Clock targets: the .lpf's FREQUENCY lines, the out-of-context targets and the release timing report checked against the clocks chapter's table | `make pinplan` passes, 17 tests; a slowed clock fails | runs/clock-targets.md |
 | Planted faults in CI (six in RTL, one in constraints; rows 5 to 7 drawn for this release) | 7 of 7 caught | tests/mutations.tsv |
 
-Utilization after packing: 79,200 TRELLIS_COMB (94.7%), 66,738 FF (79.8%),
+Utilization after packing: 79,324 TRELLIS_COMB (94.8%), 66,850 FF (79.9%),
 199 of 208 EBR, 849 distributed-RAM cells, 131 I/O, 3 of 4 PLLs (RTL of
-commit cbc71b1, `make pack`; the budgets chapter splits the design by part
+commit 651c0f5, `make pack`, runs/inflight-switch.md; the budgets chapter splits the design by part
 from unit runs on commit 1a2a061).
 
 CI (`.ci/run`) runs the pin plan check, lint, model tests, the unit suites,
@@ -137,7 +137,7 @@ These are the known issues of release 1.1, each with its reason.
 
 * **Over the LUT limit, and not placed.** The requirements allow at most a
   tenth more LUTs than 1.0, 53,730 TRELLIS_COMB after packing. Release 1.1
-  packs to 79,200 (78,306 before the decoders' clock switch flag). The filter of one chip takes 1,622 TRELLIS_COMB and 1,219
+  packs to 79,324 (78,306 before the decoders' clock switch flag). The filter of one chip takes 1,622 TRELLIS_COMB and 1,219
   flip-flops against the 305 LUTs budgeted, and its mask stage alone 1,368
   (budgets chapter). Three attempts cut little: other synthesis options (at
   most 2%), the wrapper, histogram and host side (273 TRELLIS_COMB, 804 FF,
@@ -229,8 +229,8 @@ These are the known issues of release 1.1, each with its reason.
   three words after it, is flagged too, though no bit of it was replaced.
   The window's lower edge keeps 7 cycles to the earliest word that can hold
   the bit, measured at the top level with lane delays up to 12.4 ns only
-  (runs/inflight-switch.md). The flag costs 51 TRELLIS_COMB a decoder
-  (frame_decoder alone: 1,012 against 961).
+  (runs/inflight-switch.md). The flag costs 73 TRELLIS_COMB a decoder
+  (frame_decoder alone: 1,034 against 961), 1,018 in the packed design.
 * **The model's pause windows are the testbench's.** The model places the
   pause at a loss within 0.3 us of ``from_ns``, because the testbench's
   PLL_M drops its lock at once; a PLL_M whose lock fell later would pause

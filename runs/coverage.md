@@ -192,14 +192,14 @@ lines). The changed files:
 | pixel_mask.v | 478 | 496 | 96.37 |
 | sensor_clock_switch.v | 43 | 43 | 100.00 |
 
-## RTL of commit cbc71b1
+## RTL of commit 651c0f5
 
 `make coverage` after the decoders' clock switch tag, with switch_inflight
-in the list: 33 cases, all passing, 96.96% (4,334 of 4,470 lines). The
-changed files:
+in the list: 33 cases, all passing, 96.96% (4,340 of 4,476 lines; on commit
+cbc71b1, with one age counter, 4,334 of 4,470). The changed files:
 
 | File | Lines covered | Lines total | Percent |
 |---|---|---|---|
-| frame_decoder.v | 348 | 361 | 96.40 |
+| frame_decoder.v | 354 | 367 | 96.46 |
 | rx_decoder_lane.v | 66 | 66 | 100.00 |
 | slot_flags.v | 42 | 43 | 97.67 |

@@ -107,3 +107,9 @@ also passed (40 events, 168 checks).
   the RTL build starts every register at zero. GSR is not modelled.
 - The DP16KD behaviour is our own model, written from the documented modes,
   and has been tested only by this run and the small test above.
+
+## RTL of commit 651c0f5
+
+`make gate-level` after the decoders' clock switch tag: the basic case on
+the synthesized short netlist passes, 171 passed, 0 failed. The basic case
+has no clock switch, so the tag logic is only built, not exercised, here.

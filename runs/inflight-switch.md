@@ -71,7 +71,7 @@ harness's pulse and its fixed lane phases put the ring write one cycle later
 against the event than the top level's figure, so the co-simulation takes 5
 (COSIM_RING_SHIFT). Then 275 of 275 cases pass, 417 descriptors
 tagged. The planted faults no_switch_tag (no frame flag) and
-late_switch_tag (window from 32) are caught (89 and 98 passed of 100).
+late_switch_tag (window from 32) were caught (89 and 98 passed of 100).
 
 ## Cases
 
@@ -99,3 +99,30 @@ sim-full` 3 of 3. At the return of switch_inflight only header offsets of
 27 to 33 cycles give a slot-6 frame that the model can call unflagged:
 lower ones meet the pause window with their header, higher ones leave the
 flag open, so the case's four unflagged chips sit in that band.
+
+## Figures on the RTL of commit 651c0f5
+
+After the second age counter (runs of events) the following ran on commit
+651c0f5 or on a tree with its RTL:
+
+| Run | Result |
+|---|---|
+| `make model-test` | 284 passed |
+| `make lint` | no warning |
+| receive unit suite (`tests/unit/rx/run.sh`) | 37 passed; the two-event tag check fails at 61 cycles with one restarted count |
+| `tests/cosim/run.sh` | 277 passed, 0 failed, 484 descriptors tagged |
+| `tests/cosim/plant.sh` | every plant caught: relock_age 94/7, trailer_grid 53/48, second_header 34/67, no_switch_tag 89/12, late_switch_tag 99/2, short_switch_tag (window to 80) 90/11 (passed/failed) |
+| `tests/cosim/recovery.py` | 300 passed, 0 failed (it crashed on 3 seeds of commit d982a0f, whose draws the whole-run model refused; it now draws again) |
+| `bash tests/run_cases.sh` (short set) | 30 passed, 0 failed |
+| `make sim-full` | full_basic, full_skew, full_switch pass (3 of 3) |
+| `bash flow/ooc.sh frame_decoder` | 1,034 TRELLIS_COMB, clk_sensor 139.74 MHz against 107.01 |
+| `make synth pack` | 79,324 TRELLIS_COMB (94.8%), 66,850 FF (79.9%), 849 TRELLIS_RAMW, 199 DP16KD |
+
+`.ci/run` on a clean clone of commit d982a0f (one age counter), HOME
+empty, with rates, coverage and gate-level runs loading the machine: 10 of
+10 stages in 1,197 s (unit 628, synth 1,008, four-state 505, mutate 1,174 s).
+
+Not run: reversals of a switch at the top level (the testbench's monitor
+does not reverse in any case), lane delays above 12.4 ns, a case with two
+losses (the model refuses it), and place and route (release 1.1 does not
+place).

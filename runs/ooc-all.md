@@ -223,20 +223,21 @@ take and FIFO compare changes (runs/tx-loop.md). The thinnest margins are
 the spill unit's clk_sdram (1.2%, unchanged) and pixel_filter's clk_sensor
 (5.1%, 5.7% before the clear's wait).
 
-## RTL of commit cbc71b1
+## RTL of commit 651c0f5
 
 `bash flow/ooc.sh frame_decoder align`, seed 1, after the decoders gained
 the clock switch tag of their lane words. No other unit's RTL changed, so
 the table above stands for the other ten. slot_flags, which also changed,
-is in none of the units.
+is in none of the units. align_array ran on commit cbc71b1, whose RTL of
+that unit is the same.
 
 | Unit | TRELLIS_COMB | Clock | Target MHz | Achieved MHz |
 |---|---|---|---|---|
-| frame_decoder | 1,012 | clk_sensor | 107.01 | 133.17 |
+| frame_decoder | 1,034 | clk_sensor | 107.01 | 139.74 |
 | align_array | 13,857 | clk_core | 107.01 | 112.06 |
 | | | clk_sensor | 107.01 | 119.03 |
 
-The decoder gains 51 TRELLIS_COMB for the tag (a 7-bit age counter, its
-window compare, a flag per frame and one more distributed-RAM cell a lane,
-10 in all) and keeps 24% over its target. align_array is
-unchanged.
+The decoder gains 73 TRELLIS_COMB for the tag (two 7-bit age counters,
+the window compare, a flag per frame and one more distributed-RAM cell a
+lane, 10 in all) and keeps 31% over its target. With one age counter
+(commit cbc71b1) it took 1,012 at 133.17 MHz. align_array is unchanged.
