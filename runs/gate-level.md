@@ -18,6 +18,12 @@ TRELLIS_FF, 7,806 CCU2C, 817 TRELLIS_DPR16X4 and 199 DP16KD. The basic case
 passed: 171 checks, 0 failed, 41 events in 41 data datagrams, 1,555,081
 evaluations in 95.9 s.
 
+## RTL of commit 651c0f5
+
+`make gate-level` after the decoders' clock switch tag: the basic case on
+the synthesized short netlist passes, 171 passed, 0 failed. The basic case
+has no clock switch, so the tag logic is only built, not exercised, here.
+
 ## Release 1.0
 
 `make gate-level` was run again on the RTL of commit 5472faf, the release
@@ -107,9 +113,3 @@ also passed (40 events, 168 checks).
   the RTL build starts every register at zero. GSR is not modelled.
 - The DP16KD behaviour is our own model, written from the documented modes,
   and has been tested only by this run and the small test above.
-
-## RTL of commit 651c0f5
-
-`make gate-level` after the decoders' clock switch tag: the basic case on
-the synthesized short netlist passes, 171 passed, 0 failed. The basic case
-has no clock switch, so the tag logic is only built, not exercised, here.
