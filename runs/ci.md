@@ -1,5 +1,18 @@
 # CI on a clean clone
 
+## Commit 7a2d990
+
+`.ci/run` on a fresh clone of commit 7a2d990 (the decoders' clock switch
+tag of frames in flight at a switch, with switch_inflight in the short
+cases), HOME empty and the environment otherwise empty but for PATH, alone
+on the machine: 10 of 10 stages passed in 1,129 s, 18 min 49 s (pinplan 1,
+lint 8, model-test 234, unit 574, cosim 147, sim 100, synth 848, pack 25,
+four-state 372, mutate 1,129 s; 7 of 7 planted faults caught; sim 30 of 30
+cases and 3 of 3 power-up seeds). Packing gave 79,324 TRELLIS_COMB (94.8%).
+An earlier clone of commit d982a0f (one age counter in the decoder) passed
+10 of 10 in 1,197 s with coverage, rates and gate-level runs loading the
+machine.
+
 ## Commit 47a474e
 
 `.ci/run` on a fresh clone of commit 47a474e (release 1.1 with the later
