@@ -86,7 +86,8 @@ it does not fit the device: it packs to 95% of the LUTs, far over the
 requirements' limit of a tenth more than 1.0, and it cannot be placed, so it
 has no routed result and no bitstream. Figures of 1.1 come from the RTL of
 commit 651c0f5 unless a row says otherwise; the commits after it change
-run records and the README, not RTL, constraints or tests. CI ran on a
+run records, the README and the wording of the units chapter's clock_switch
+rule, not RTL, constraints or tests. CI ran on a
 clean clone of commit 7a2d990; the commit after it changes only the README
 and the CI record.
 
