@@ -88,7 +88,7 @@ has no routed result and no bitstream. Figures of 1.1 come from the RTL of
 commit 651c0f5 unless a row says otherwise; the commits after it change
 run records, the README and the wording of the units chapter's clock_switch
 rule, not RTL, constraints or tests. CI ran on a
-clean clone of commit 7a2d990; the commit after it changes only the README
+clean clone of commit 7a2d990; the commits after it change only the README
 and the CI record.
 
 ### Met
