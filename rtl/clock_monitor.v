@@ -19,7 +19,7 @@ module clock_monitor #(
     input  wire timer_running,
     output reg  select_local,
     output reg  master_qualified,
-    output wire switch_toggle,
+    output wire [1:0] switch_count,
     output reg  pll_m_reset
 );
 
@@ -135,20 +135,25 @@ module clock_monitor #(
     wire        count_good = (count_final >= EXPECTED_EDGES - EDGE_TOLERANCE) &&
                              (count_final <= EXPECTED_EDGES + EDGE_TOLERANCE);
 
-    // The switch event goes out four cycles after the select changes, when
+    // Every change of the select steps a two-bit Gray count of switches
+    // (00, 01, 11, 10), which goes out four cycles after the change, when
     // the old sensor clock has already been cut. clk_sensor then sees it only
     // after the new clock has started, so the flags follow the real switch.
-    reg       switch_request;
-    reg [3:0] switch_delay;
+    // A reversed switch steps the count twice while clk_sensor is stopped,
+    // and the count still differs from the value seen before the pause,
+    // where a single toggle would have come back to it.
+    reg  [1:0] switch_request;
+    reg  [7:0] switch_delay;
+    wire [1:0] switch_next = {switch_request[0], ~switch_request[1]};
 
     always @(posedge clk_lo or posedge rst_lo) begin
         if (rst_lo)
-            switch_delay <= 4'd0;
+            switch_delay <= 8'd0;
         else
-            switch_delay <= {switch_delay[2:0], switch_request};
+            switch_delay <= {switch_delay[5:0], switch_request};
     end
 
-    assign switch_toggle = switch_delay[3];
+    assign switch_count = switch_delay[7:6];
 
     always @(posedge clk_lo or posedge rst_lo) begin
         if (rst_lo) begin
@@ -160,7 +165,7 @@ module clock_monitor #(
             count_edges      <= 16'd0;
             master_qualified <= 1'b0;
             select_local     <= 1'b1;
-            switch_request   <= 1'b0;
+            switch_request   <= 2'b00;
         end else begin
             divided_seen     <= divided_lo;
             slot_toggle_seen <= slot_toggle_lo;
@@ -175,7 +180,7 @@ module clock_monitor #(
                 master_qualified <= 1'b0;
                 if (!select_local) begin
                     select_local  <= 1'b1;
-                    switch_request <= ~switch_request;
+                    switch_request <= switch_next;
                 end
             end else if (!master_qualified) begin
                 if (!counting) begin
@@ -193,7 +198,7 @@ module clock_monitor #(
                 end
             end else if (select_local && (slot_start || !running_lo)) begin
                 select_local  <= 1'b0;
-                switch_request <= ~switch_request;
+                switch_request <= switch_next;
             end
         end
     end

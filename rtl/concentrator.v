@@ -143,31 +143,32 @@ module concentrator #(
 
     // clock monitor and switch-over
     wire master_qualified;
-    wire switch_toggle;
+    wire [1:0] switch_count;
 
     clock_monitor #(.SLOT_CYCLES(SLOT_CYCLES)) u_monitor (
         .clk_master(clk_master), .rst_master(rst_master),
         .clk_lo(clk_lo), .rst_lo(rst_lo), .pll_m_lock(pll_m_lock),
         .slot_toggle(slot_toggle), .timer_running(timer_running),
         .select_local(sensor_clock_local), .master_qualified(master_qualified),
-        .switch_toggle(switch_toggle), .pll_m_reset(pll_m_reset)
+        .switch_count(switch_count), .pll_m_reset(pll_m_reset)
     );
 
     // clock flags, per slot
     wire local_sensor;
-    wire switch_sensor;
-    reg  switch_seen;
-    wire clock_switch_event = switch_sensor ^ switch_seen;
+    wire [1:0] switch_sensor;
+    reg  [1:0] switch_seen;
+    // any change of the Gray count of switches, one step or two
+    wire clock_switch_event = |(switch_sensor ^ switch_seen);
 
     // The switch history is kept through soft resets. A soft reset that
-    // cleared it would turn the current toggle level into a clock switch.
-    sync_bits #(.WIDTH(2), .RESET_VALUE(2'b10)) u_sync_switch (
+    // cleared it would turn the current count into a clock switch.
+    sync_bits #(.WIDTH(3), .RESET_VALUE(3'b100)) u_sync_switch (
         .clk(clk_sensor), .rst(rst_sensor_por),
-        .in({sensor_clock_local, switch_toggle}), .out({local_sensor, switch_sensor}));
+        .in({sensor_clock_local, switch_count}), .out({local_sensor, switch_sensor}));
 
     always @(posedge clk_sensor or posedge rst_sensor_por) begin
         if (rst_sensor_por)
-            switch_seen <= 1'b0;
+            switch_seen <= 2'b00;
         else
             switch_seen <= switch_sensor;
     end
@@ -619,18 +620,19 @@ module concentrator #(
     pulse_sync u_datagram_pulse (.clk_src(clk_tx), .rst_src(rst_tx), .pulse_in(datagram_sent),
                                  .clk_dst(clk_core), .rst_dst(rst_core), .pulse_out(datagram_core));
 
-    wire switch_toggle_core;
-    reg  switch_toggle_seen;
-    // kept through soft resets, as the clk_sensor copy
-    sync_bits u_sync_switch_core (.clk(clk_core), .rst(rst_core_por), .in(switch_toggle),
-                                  .out(switch_toggle_core));
+    wire [1:0] switch_count_core;
+    reg  [1:0] switch_count_seen;
+    // kept through soft resets, as the clk_sensor copy; clk_core samples the
+    // count faster than clk_lo can step it, so every select change counts
+    sync_bits #(.WIDTH(2)) u_sync_switch_core (.clk(clk_core), .rst(rst_core_por),
+                                               .in(switch_count), .out(switch_count_core));
     always @(posedge clk_core or posedge rst_core_por) begin
         if (rst_core_por)
-            switch_toggle_seen <= 1'b0;
+            switch_count_seen <= 2'b00;
         else
-            switch_toggle_seen <= switch_toggle_core;
+            switch_count_seen <= switch_count_core;
     end
-    assign switch_core = switch_toggle_core ^ switch_toggle_seen;
+    assign switch_core = |(switch_count_core ^ switch_count_seen);
 
     counters u_counters (
         .clk(clk_core), .rst(rst_core),
