@@ -246,10 +246,11 @@ budgeted with assumed figures in the pin plan.
        kept, because the controller cannot tell a soft reset from one after a
        loss of PLL_E lock. The model places each reset in a window from these
        figures and expects missing replies and status 2 where they are
-       allowed. The clock flags that a clk_sensor reset raises in the first
-       slot are not fixed and stay a listed miss.
-     - tests/cases/reset_first, tests/cases/reset_lane (listed
-       miss), tests/cases/reset_regs, with the testbench's reset monitors
+       allowed. A clk_sensor soft reset keeps the switch history, so it
+       raises no clock flag, and reset_lane expects the chip's frame of the
+       reset slot with reason 0.
+     - tests/cases/reset_first, tests/cases/reset_lane,
+       tests/cases/reset_regs, with the testbench's reset monitors
    * - 18
      - The JTAG bench misses three planted faults
      - A fault that masks the busy bit makes the bench wait for busy until its

@@ -591,8 +591,9 @@ Network address write against a reply
 
 Clock switch during traffic
     No register access and no transfer of the data path is refused. Frames
-    of the switch slot, and frames of the slot before that were still
-    arriving when the sensor clock paused, become placeholders with reason 7,
+    of the switch slot, frames of the slot before that were still arriving
+    when the sensor clock paused, and frames of the next slot that began just
+    after the pause become placeholders with reason 7,
     and every chip stays aligned. A per-chip clk_sensor register read, a mask word read or
     a bin read while the sensor clock is stopped (at most 1.25 us after a
     master loss) answers status 2. An ACTION written then is delivered when

@@ -8,10 +8,10 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 out=$root/build/ooc
 mkdir -p "$out"
 
-units="lane_rx frame_decoder align spill network counters chip_regs mdio pixel_mask histogram pixel_filter actions"
+units="lane_rx frame_decoder frame_timer align spill network counters chip_regs mdio pixel_mask histogram pixel_filter actions"
 [ $# -gt 0 ] && units="$*"
 for unit in $units; do
-    case " lane_rx frame_decoder align spill network counters chip_regs mdio pixel_mask histogram pixel_filter actions " in
+    case " lane_rx frame_decoder frame_timer align spill network counters chip_regs mdio pixel_mask histogram pixel_filter actions " in
         *" $unit "*) ;;
         *) echo "FAIL no unit $unit"; exit 1 ;;
     esac
@@ -52,6 +52,7 @@ run_unit lane_rx lane_rx static "clk_sample=213 clk_sensor=107" \
     lane_rx rx_gearbox rx_phase_picker rx_word_aligner sync_bits reset_sync > "$out/lane_rx.result" &
 run_unit frame_decoder frame_decoder static "clk_sensor=107" \
     frame_decoder rx_decoder_lane rx_data_checker reset_sync > "$out/frame_decoder.result" &
+run_unit frame_timer frame_timer static "clk_sensor=107" frame_timer sync_bits > "$out/frame_timer.result" &
 run_unit align align_array heap "clk_sensor=107 clk_core=107" \
     align_array align_merge merge_tree merge_fifo reorder_buffer sync_bits gray_to_bin reset_sync \
     > "$out/align.result" &

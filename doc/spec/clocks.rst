@@ -221,6 +221,16 @@ to the master leaves the master enables off. The local clk_sensor stops at
 cycle 2 and the local clk_sample at cycle 3. They start again, clk_sample
 first, 11 and 13 cycles after the select came back.
 
+A reversal pauses clk_sensor and the chips' clock like any other switch, so
+it must be flagged like one. The monitor steps its Gray count of switches at
+each of the two changes (sensor control chapter, Flags). When clk_sensor runs
+again it finds the count two steps on and makes one switch event, so the
+slot's descriptors and the frames arriving at the pause are flagged under the
+descriptor flag rule. A reversal 12 or more cycles after the first change
+can make two events, the first in the other pair's few pulses and the second
+once the new pair runs. The slot flags and the decoders' tags take them as
+they take a loss soon after a return.
+
 Reset of the switch
 ~~~~~~~~~~~~~~~~~~~
 
@@ -722,8 +732,8 @@ steps at once.
    * - clk_lo
      - clk_sensor
      - local_clock level, clock switch event
-     - Two-flop, toggle
-     - ``u_monitor.select_local``, ``u_monitor.switch_toggle``
+     - Two-flop, Gray count stepping at most once per clk_lo cycle
+     - ``u_monitor.select_local``, ``u_monitor.switch_delay``
      - ``u_sync_switch.meta``
      - 12.5 ns
    * - clk_lo
@@ -736,8 +746,8 @@ steps at once.
    * - clk_lo
      - clk_core
      - Clock switch count event
-     - Toggle
-     - ``u_monitor.switch_toggle``
+     - Gray count
+     - ``u_monitor.switch_delay``
      - ``u_sync_switch_core.meta``
      - 12.5 ns
    * - clk_lo

@@ -66,7 +66,9 @@ the pulse. The descriptors have already crossed from clk_sensor inside the
 reorder buffers, so no per-chip count crosses a clock domain on its own.
 
 The global counts arrive as single pulses in clk_core. Datagrams sent cross
-from clk_tx, and clock switches from clk_lo, through toggle synchronizers.
+from clk_tx through a toggle synchronizer. Clock switches cross from clk_lo
+as the monitor's two-bit Gray count of select changes, and every change of
+it makes a pulse, so a reversed switch counts two.
 Each pulse source has a pending count that holds up to 15 pulses until the
 engine takes them. The high-water mark is updated once per emitted event from the
 spill buffer's free space.

@@ -130,8 +130,9 @@ Bits       Field         Meaning
 3          lock_lost     A lane of this chip was unlocked when the slot's
                          header window closed
 4          clock_switch  The sensor clock source changed during the slot,
-                         or the frame was arriving when the clock paused
-                         for a switch of the next slot
+                         or a word of the frame came in the window after a
+                         switch event (receive and alignment rules,
+                         descriptor flags)
 5          local_clock   The sensor clock came from the local oscillator
 7:6        reserved      0
 18:8       words         Data words N stored for this frame, 0 to 1,140

@@ -299,18 +299,17 @@ Resources and timing
 Each unit was placed and routed alone with ``--out-of-context`` at a third
 above its clock (the run record gives the commands):
 
-=============  ==========  =====  ==================  ==============================
-Unit           LUT4        FF     Budget              Fmax
-=============  ==========  =====  ==================  ==============================
-lane_rx        240         179    300                 clk_sample 488 MHz,
-                                                      clk_sensor 136 MHz
-frame_decoder  870         854    750                 clk_sensor 130 MHz
-frame_timer    126         50                         clk_sensor 227 MHz
-=============  ==========  =====  ==================  ==============================
+=============  ============  =====  ======  ==============================
+Unit           TRELLIS_COMB  FF     Budget  Fmax
+=============  ============  =====  ======  ==============================
+lane_rx        251           181    300     clk_sample 371.6 MHz,
+                                            clk_sensor 125.8 MHz
+frame_decoder  1,034         876    750     clk_sensor 139.7 MHz
+frame_timer    100           52             clk_sensor 288.9 MHz
+=============  ============  =====  ======  ==============================
 
-The decoder's count includes 48 LUTs of distributed RAM for the two rings and
-202 of carry logic; the three window differences per lane, which let the
-window flags be registered, account for most of the rise from 778. Its
-figures are from the RTL of commit c16eed8 (out-of-context run record).
-Thirty-two lanes need 7,680 LUTs against 9,600, and sixteen decoders 13,920
-against 12,000, so the receive path as a whole takes all of its 21,600.
+The figures are from the RTL of commit 48944b0 (out-of-context run record).
+Of the decoder's 1,034 TRELLIS_COMB, 224 are carry logic (112 CCU2C) and 20
+hold the distributed RAM of the two rings. Thirty-two lanes need 8,032 against 9,600, and
+sixteen decoders 16,544 against 12,000, so the receive path as a whole takes
+24,576, which is 2,976 more than its 21,600.

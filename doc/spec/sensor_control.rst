@@ -249,9 +249,11 @@ requires the samples to follow again within 5 cycles.
 Flags
 ~~~~~
 
-The monitor tells clk_sensor about every switch through a toggle, and about
-the selected source through a two-flop level. From these the sensor side
-makes a one-cycle switch event and a level:
+The monitor tells clk_sensor about every switch through a two-bit Gray count
+of select changes (00, 01, 11, 10, from 00 at the clk_lo reset), and about
+the selected source through a two-flop level. The sensor side's copy resets
+to 00 as well, so power-up makes no event.
+From these the sensor side makes a one-cycle switch event and a level:
 
 * The switch event comes within 4 clk_sensor cycles after the first edge of
   the new clock in either direction. The monitor sends it 4 clk_lo cycles
@@ -260,6 +262,10 @@ makes a one-cycle switch event and a level:
   records for each slot whether an event came in it, so a second switch in
   the same slot (a loss soon after a return) changes nothing there, and
   every decoder takes the event for the tags of its lane words.
+  The event is made from any change of the count, one step or two. A
+  reversed return (clocks chapter, Reversals) steps the count twice while
+  clk_sensor is stopped, and the sensor side then finds it two steps on and
+  makes one event, so the pause of a reversal is flagged like any other.
 * ``local_clock`` is high while the local clocks are selected. It follows
   the select through two flops, so it can change up to 4 cycles of the old
   clock before the switch.
@@ -279,8 +285,9 @@ after the switch event that holds the word with the replaced bit (receive
 and alignment rules, descriptor flags; receive chapter, frame decoder). Its
 block is then a reason 7 placeholder as well, and the chip stays aligned.
 
-The monitor also sends a toggle per switch to clk_core, where the counters
-count it.
+clk_core takes the same count through its own two flops, and the counters
+count every change of it. clk_core samples faster than clk_lo can step the
+count, so each select change counts once and a reversal counts two.
 
 What a switch leaves open
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -177,7 +177,13 @@ L-1         Frames still arriving at the pause are       7 where the frame
             flagged by their decoder                     was arriving, else
                                                          0
 L           Switch to the local clocks                   7, local flag
-L+1 to R-2  Local clock, about 130 slots if PLL_M        0, local flag
+L+1         Local clock. A frame that began within       7 where the frame
+            about three words after a switch late in     began within the
+            slot L is flagged by its decoder             window after a
+                                                         switch late in slot
+                                                         L, else 0, local
+                                                         flag
+L+2 to R-2  Local clock, about 130 slots if PLL_M        0, local flag
             takes 15 ms
 R-1         Local clock. Frames still arriving at the    7 where the frame
             pause of the return are flagged              was arriving, else
@@ -196,12 +202,21 @@ switch slot, so with a large header offset D it is still arriving when the
 clock pauses, and the bit that the switch replaces (sensor control chapter)
 falls into it. Its decoder flags it, and it too becomes a reason 7
 placeholder. So a switch costs a chip two frames where its frame of the
-slot before was arriving at the pause, and one otherwise. In either case
-every chip stays aligned. Every chip is back by slot L+1 after the loss and
-R+1 after the return, which is at most 15 ms plus three slots after the
-master comes back. If a lane slips a bit while the gearbox finds its write
+slot before was arriving at the pause, and one otherwise. A loss in the
+last cycles of a slot can also cost the frame of the slot after, where it
+began within about three words of the pause. In every case every chip stays
+aligned. Every chip is back by slot L+2 after the loss (L+1 unless the loss
+came in the last cycles of slot L) and R+1 after the return, which is at
+most 15 ms plus three slots after the master comes back. If a lane slips a bit while the gearbox finds its write
 phase again after a switch, that chip follows the lost-lane timeline from the
 switch and is back one or two slots later, still within the target.
+
+PLL_M can lose its lock just as the return is made, and the monitor then
+reverses the switch (clocks chapter, Reversals). The clock pauses in slot R
+as for a return, so slot R and the frames still arriving at the pause are
+flagged as in the table, but the local clocks stay selected. Slot R's
+blocks carry the local flag as well, and every slot after it gives 0 with
+the local flag until the master is qualified again.
 
 Latency rule
 ------------

@@ -241,3 +241,21 @@ The decoder gains 73 TRELLIS_COMB for the tag (two 7-bit age counters,
 the window compare, a flag per frame and one more distributed-RAM cell a
 lane, 10 in all) and keeps 31% over its target. With one age counter
 (commit cbc71b1) it took 1,012 at 133.17 MHz. align_array is unchanged.
+
+## Receive units, RTL of commit 48944b0
+
+`bash flow/ooc.sh lane_rx frame_decoder frame_timer`, seed 1, for the
+receive chapter's resources table, whose figures were older. frame_timer
+joined flow/ooc.sh for this run. The clock monitor's change in this commit
+is in none of these units. Wall time 17 s for the three side by side.
+
+| Unit | TRELLIS_COMB | FF | Clock | Target MHz | Achieved MHz |
+|---|---|---|---|---|---|
+| lane_rx | 251 | 181 | clk_sample | 213.04 | 371.61 |
+| | | | clk_sensor | 107.01 | 125.77 |
+| frame_decoder | 1,034 | 876 | clk_sensor | 107.01 | 139.74 |
+| frame_timer | 100 | 52 | clk_sensor | 107.01 | 288.93 |
+
+The decoder's synthesis gives 664 LUT4, 112 CCU2C, 10 TRELLIS_DPR16X4 and
+876 flip-flops, and its figures match the run on commit 651c0f5. lane_rx
+keeps 17.5% over its clk_sensor target, the thinnest of the three.
