@@ -131,7 +131,12 @@ monitor1024 far_master : near_frequency_accepted
 monitor1024 ready_early : qualification_window
 monitor1024 slot_shift : return_at_slot_start
 monitor1024 timer_on : return_with_timer_stopped
-monitor1024 toggle_extra : switch_toggle_per_switch
+monitor1024 count_extra : switch_count_no_step_without_change
+monitor1024 count_binary : switch_count_gray_order
+monitor1024 count_late : switch_count_4_cycles_after_change reversal_count_two_steps
+monitor1024 count_early : switch_count_4_cycles_after_change reversal_count_two_steps
+monitor1024 count_toggle : reversal_count_two_steps switch_count_gray_order
+monitor1024 count_lost : switch_count_step_per_change
 monitor1024 select_early : powerup_on_local
 monitor1024 master_gap : no_false_loss
 monitor1024 qual_stuck : qualified_cleared_on_loss

@@ -1,4 +1,4 @@
-// Clock monitor: loss, qualification and return of the master clock
+// Clock monitor: loss, qualification, return and reversal of the master clock
 `timescale 1ns/1ps
 module tb_clock_monitor;
 
@@ -9,7 +9,7 @@ module tb_clock_monitor;
     localparam C_POWERUP_LOCAL   = 0;
     localparam C_QUALIFY_TIME    = 1;
     localparam C_SWITCH_AT_SLOT  = 2;
-    localparam C_SWITCH_TOGGLE   = 3;
+    localparam C_COUNT_PER_CHANGE = 3;
     localparam C_LOSS_2US        = 4;
     localparam C_LOSS_BUDGET     = 5;
     localparam C_NO_FALSE_LOSS   = 6;
@@ -24,12 +24,19 @@ module tb_clock_monitor;
     localparam C_RESET_HELD      = 15;
     localparam C_RESET_RELEASE   = 16;
     localparam C_LOCK_RETRY      = 17;
+    localparam C_COUNT_NO_EXTRA  = 18;
+    localparam C_COUNT_GRAY      = 19;
+    localparam C_COUNT_DELAY     = 20;
+    localparam C_REVERSAL        = 21;
 
     initial begin
         declare_check(C_POWERUP_LOCAL,   "powerup_on_local");
         declare_check(C_QUALIFY_TIME,    "qualification_window");
         declare_check(C_SWITCH_AT_SLOT,  "return_at_slot_start");
-        declare_check(C_SWITCH_TOGGLE,   "switch_toggle_per_switch");
+        declare_check(C_COUNT_PER_CHANGE, "switch_count_step_per_change");
+        declare_check(C_COUNT_NO_EXTRA,  "switch_count_no_step_without_change");
+        declare_check(C_COUNT_GRAY,      "switch_count_gray_order");
+        declare_check(C_COUNT_DELAY,     "switch_count_4_cycles_after_change");
         declare_check(C_LOSS_2US,        "loss_within_2us");
         declare_check(C_LOSS_BUDGET,     "loss_within_budget_1_2us");
         declare_check(C_NO_FALSE_LOSS,   "no_false_loss");
@@ -46,8 +53,10 @@ module tb_clock_monitor;
         declare_check(C_RESET_AFTER,     "pll_reset_after_switch");
         declare_check(C_RESET_HELD,      "pll_reset_held_while_master_absent");
         declare_check(C_RESET_RELEASE,   "pll_reset_release_time");
-        if (SLOT == 1024)
+        if (SLOT == 1024) begin
             declare_check(C_LOCK_RETRY,  "pll_reset_again_without_lock");
+            declare_check(C_REVERSAL,    "reversal_count_two_steps");
+        end
     end
 
     localparam real LO_PERIOD = 40.0008;
@@ -59,8 +68,9 @@ module tb_clock_monitor;
 
     // fault flags
     reg f_late_select, f_lock_hidden, f_nominal_master, f_far_master, f_ready_early, f_slot_shift;
-    reg f_timer_on, f_toggle_extra, f_select_early, f_master_gap, f_qual_stuck;
+    reg f_timer_on, f_select_early, f_master_gap, f_qual_stuck;
     reg f_reset_early, f_reset_dropped, f_release_late, f_no_retry;
+    reg f_count_extra, f_count_binary, f_count_late, f_count_early, f_count_toggle, f_count_lost;
     initial begin
         f_late_select    = fault == "late_select";
         f_lock_hidden    = fault == "lock_hidden";
@@ -69,7 +79,6 @@ module tb_clock_monitor;
         f_ready_early    = fault == "ready_early";
         f_slot_shift     = fault == "slot_shift";
         f_timer_on       = fault == "timer_on";
-        f_toggle_extra   = fault == "toggle_extra";
         f_select_early   = fault == "select_early";
         f_master_gap     = fault == "master_gap";
         f_qual_stuck     = fault == "qual_stuck";
@@ -77,6 +86,12 @@ module tb_clock_monitor;
         f_reset_dropped  = fault == "reset_dropped";
         f_release_late   = fault == "release_late";
         f_no_retry       = fault == "no_retry";
+        f_count_extra    = fault == "count_extra";
+        f_count_binary   = fault == "count_binary";
+        f_count_late     = fault == "count_late";
+        f_count_early    = fault == "count_early";
+        f_count_toggle   = fault == "count_toggle";
+        f_count_lost     = fault == "count_lost";
     end
 
     // clocks
@@ -120,7 +135,8 @@ module tb_clock_monitor;
         end
 
     reg pll_m_lock = 1'b1;
-    wire select_local, master_qualified, switch_toggle, pll_m_reset;
+    wire select_local, master_qualified, pll_m_reset;
+    wire [1:0] switch_count;
     reg model_lock = 1'b0;
     reg rst_lo = 1'b1;
     reg rst_master = 1'b1;
@@ -141,7 +157,7 @@ module tb_clock_monitor;
         .clk_lo(clk_lo), .rst_lo(rst_lo),
         .pll_m_lock(dut_lock), .slot_toggle(dut_slot), .timer_running(dut_timer),
         .select_local(select_local), .master_qualified(master_qualified),
-        .switch_toggle(switch_toggle), .pll_m_reset(pll_m_reset));
+        .switch_count(switch_count), .pll_m_reset(pll_m_reset));
 
     // PLL_M as the top-level testbench models it: no lock while in reset,
     // lock LOCK_TIME after the release if the master runs
@@ -164,30 +180,117 @@ module tb_clock_monitor;
     reg qualified_once = 1'b0;
     always @(posedge master_qualified)
         qualified_once = 1'b1;
-    reg toggle_flip = 1'b0;
     wire select_seen = f_late_select ? select_late :
                        (f_select_early && $realtime < 1000.0) ? 1'b0 : select_local;
     wire qualified_seen = master_qualified | (f_qual_stuck & qualified_once);
-    wire toggle_seen = switch_toggle ^ toggle_flip;
+
+    // switch count order 00, 01, 11, 10
+    function automatic [1:0] gray_next(input [1:0] value);
+        case (value)
+            2'b00:   gray_next = 2'b01;
+            2'b01:   gray_next = 2'b11;
+            2'b11:   gray_next = 2'b10;
+            2'b10:   gray_next = 2'b00;
+            default: gray_next = 2'bxx;
+        endcase
+    endfunction
+
+    function automatic [1:0] gray_advance(input [1:0] value, input integer steps);
+        integer n;
+        gray_advance = value;
+        for (n = 0; n < ((steps % 4) + 4) % 4; n = n + 1)
+            gray_advance = gray_next(gray_advance);
+    endfunction
+
+    // switch count as the checks see it
+    integer    count_offset = 0;
+    integer    count_raw_steps = 0;
+    reg  [1:0] count_lo_late = 2'b00;
+    reg        select_lo_late = 1'b1;
+    wire [1:0] count_shifted = gray_advance(switch_count, count_offset);
+    wire [1:0] count_seen = f_count_binary ? {count_shifted[1], ^count_shifted} :
+                            f_count_toggle ? {1'b0, ^count_shifted} :
+                            f_count_late ? count_lo_late : count_shifted;
+    wire       count_select = f_count_early ? select_lo_late : select_local;
+
+    always @(posedge clk_lo) begin
+        count_lo_late  <= count_shifted;
+        select_lo_late <= select_local;
+    end
+
+    always @(switch_count)
+        if (f_count_lost && !rst_lo) begin
+            count_raw_steps = count_raw_steps + 1;
+            if (count_raw_steps == 3)
+                count_offset = count_offset - 1;
+        end
+
+    // select changes and count steps, in clk_lo cycles, sampled mid-cycle
+    integer    lo_cycle = 0;
+    integer    change_cycles [$];
+    integer    step_cycles [$];
+    reg  [1:0] step_values [$];
+    integer    pending [$];
+    integer    changes_total = 0, matched_total = 0, unmatched_total = 0;
+    integer    change;
+    reg  [1:0] count_q = 2'b00;
+    reg        count_select_q = 1'b1;
+
+    always @(posedge clk_lo)
+        lo_cycle <= lo_cycle + 1;
+
+    always @(negedge clk_lo)
+        if (rst_lo) begin
+            count_q = count_seen;
+            count_select_q = count_select;
+        end else begin
+            if (count_select !== count_select_q) begin
+                change_cycles.push_back(lo_cycle);
+                pending.push_back(lo_cycle);
+                changes_total = changes_total + 1;
+                count_select_q = count_select;
+            end
+
+            if (count_seen !== count_q) begin
+                check_that(C_COUNT_GRAY, count_seen === gray_next(count_q),
+                           $sformatf("count stepped from %b to %b", count_q, count_seen));
+                step_cycles.push_back(lo_cycle);
+                step_values.push_back(count_seen);
+                check_that(C_COUNT_NO_EXTRA, pending.size() > 0,
+                           $sformatf("count stepped from %b to %b with no select change waiting",
+                                     count_q, count_seen));
+                if (pending.size() > 0) begin
+                    change = pending.pop_front();
+                    check_that(C_COUNT_DELAY, lo_cycle - change == 4,
+                               $sformatf("count stepped %0d clk_lo cycles after its select change",
+                                         lo_cycle - change));
+                    check_that(C_COUNT_PER_CHANGE, 1'b1, "");
+                    matched_total = matched_total + 1;
+                end else begin
+                    unmatched_total = unmatched_total + 1;
+                end
+                count_q = count_seen;
+            end
+
+            // a change not followed by a step
+            while (pending.size() > 0 && lo_cycle - pending[0] >= 8) begin
+                change = pending.pop_front();
+                check_that(C_COUNT_PER_CHANGE, 1'b0,
+                           $sformatf("no count step in the 8 clk_lo cycles after the select change at cycle %0d",
+                                     change));
+            end
+        end
 
     // event times
     realtime select_rise_time = 0, select_fall_time = 0, qualified_rise_time = 0;
     realtime lock_fall_time = -1.0e9;
-    integer  select_changes = 0, toggle_changes = 0;
-    reg      select_q = 1'b1;
 
     always @(select_seen) begin
         if (select_seen === 1'b1)
             select_rise_time = $realtime;
         if (select_seen === 1'b0)
             select_fall_time = $realtime;
-        if (select_seen !== select_q && $realtime > 0)
-            select_changes = select_changes + 1;
-        select_q = select_seen;
     end
-    always @(toggle_seen)
-        if ($realtime > 0 && !rst_lo)
-            toggle_changes = toggle_changes + 1;
     always @(posedge qualified_seen)
         qualified_rise_time = $realtime;
     always @(negedge pll_m_lock)
@@ -251,11 +354,14 @@ module tb_clock_monitor;
                        $sformatf("switched to local with the master running %0b, %0.1f ns after its last edge",
                                  master_on, $realtime - last_master_rise));
 
-    task automatic check_toggles(input string where);
-        repeat (6) @(posedge clk_lo);
-        check_that(C_SWITCH_TOGGLE, select_changes == toggle_changes,
-                   $sformatf("%s: %0d switches, %0d switch_toggle changes", where, select_changes,
-                             toggle_changes));
+    task automatic check_counts(input string where);
+        repeat (10) @(posedge clk_lo);
+        check_that(C_COUNT_PER_CHANGE, matched_total == changes_total,
+                   $sformatf("%s: %0d select changes, %0d count steps that follow one", where,
+                             changes_total, matched_total));
+        check_that(C_COUNT_NO_EXTRA, unmatched_total == 0,
+                   $sformatf("%s: %0d count steps so far without a select change", where,
+                             unmatched_total));
     endtask
 
     // qualification and return, measured from the time the master was ready
@@ -332,7 +438,7 @@ module tb_clock_monitor;
                        $sformatf("%s: a slot start %0.1f ns after qualification was skipped", where,
                                  previous - qualified_rise_time));
         end
-        check_toggles(where);
+        check_counts(where);
     endtask
 
     task automatic stop_master(input bit level, output realtime stopped);
@@ -372,7 +478,96 @@ module tb_clock_monitor;
         repeat (2) @(posedge clk_lo);
         check_that(C_QUAL_CLEARED, qualified_seen === 1'b0, $sformatf("%s: still qualified after the loss", where));
         $display("INFO %s: loss seen %0.1f ns after the last master edge", where, dt);
-        check_toggles(where);
+        check_counts(where);
+    endtask
+
+    // A return to the master that a loss of lock reverses. The lock drops
+    // drop clk_lo cycles after the edge on which the select falls, or before
+    // that edge when drop is negative.
+    task automatic reversal(input integer drop);
+        string    where, summary;
+        integer   first_change, first_step, fall, rise;
+        reg [1:0] initial_count, first_count, second_count;
+        reg       ok;
+        where = $sformatf("lock drop %0d", drop);
+
+        fork : reversal_qualified
+            begin
+                wait (qualified_seen === 1'b1);
+                disable reversal_qualified;
+            end
+            begin
+                #(RESET_HOLD * LO_PERIOD + LOCK_TIME + 3 * WINDOW * LO_PERIOD);
+                disable reversal_qualified;
+            end
+        join
+        first_change = change_cycles.size();
+        first_step = step_cycles.size();
+        initial_count = count_seen;
+
+        // the slot start reaches the monitor through two flops, and the
+        // select falls on the third clk_lo edge after the slot toggle
+        if (drop < 0) begin
+            fork : reversal_slot
+                begin
+                    @(slot_toggle);
+                    disable reversal_slot;
+                end
+                begin
+                    #(2 * SLOT * 12.5);
+                    disable reversal_slot;
+                end
+            join
+            repeat (3 + drop) @(posedge clk_lo);
+        end else begin
+            fork : reversal_return
+                begin
+                    wait (select_local === 1'b0);
+                    disable reversal_return;
+                end
+                begin
+                    #(2 * SLOT * 12.5 + 2000.0);
+                    disable reversal_return;
+                end
+            join
+            repeat (drop) @(posedge clk_lo);
+        end
+        #5;
+        pll_m_lock = 1'b0;
+
+        fork : reversal_back
+            begin
+                wait (select_local === 1'b1 && changes_total >= first_change + 2);
+                disable reversal_back;
+            end
+            begin
+                #2000;
+                disable reversal_back;
+            end
+        join
+        repeat (10) @(posedge clk_lo);
+        pll_m_lock = 1'b1;
+        repeat (4) @(posedge clk_lo);
+
+        // two steps in order, each 4 cycles after its change
+        ok = change_cycles.size() == first_change + 2 && step_cycles.size() == first_step + 2;
+        summary = $sformatf("%0d select changes, %0d count steps, count %b before and %b after",
+                            change_cycles.size() - first_change, step_cycles.size() - first_step,
+                            initial_count, count_seen);
+        if (ok) begin
+            fall = change_cycles[first_change];
+            rise = change_cycles[first_change + 1];
+            first_count = step_values[first_step];
+            second_count = step_values[first_step + 1];
+            ok = first_count === gray_next(initial_count) && second_count === gray_next(first_count) &&
+                 (second_count ^ initial_count) === 2'b11 &&
+                 step_cycles[first_step] == fall + 4 && step_cycles[first_step + 1] == rise + 4;
+            summary = $sformatf("select back after %0d clk_lo cycles, count %b -> %b -> %b, steps %0d and %0d cycles after their changes",
+                                rise - fall, initial_count, first_count, second_count,
+                                step_cycles[first_step] - fall, step_cycles[first_step + 1] - rise);
+            $display("INFO %s: %s", where, summary);
+        end
+        check_that(C_REVERSAL, ok, $sformatf("%s: %s", where, summary));
     endtask
 
     integer  i, seed;
@@ -402,7 +597,14 @@ module tb_clock_monitor;
                 check_that(C_POWERUP_LOCAL, select_seen === 1'b1, "left the local clocks before qualification");
             end
         join
+        check_that(C_COUNT_GRAY, count_seen === 2'b00,
+                   $sformatf("count %b after the power-up reset", count_seen));
         expect_return(ready, 1'b1, "power-up");
+
+        if (f_count_extra) begin
+            #1000;
+            count_offset = count_offset + 1;
+        end
 
         if (f_master_gap) begin
             #3000;
@@ -441,7 +643,7 @@ module tb_clock_monitor;
                 check_that(C_LOCK_LOSS_TIME, select_seen === 1'b1 && select_rise_time - lock_fall_time <= 4 * LO_PERIOD + 1.0,
                            $sformatf("lock loss %0d: switch %0.1f ns after the lock fell (select %b)", i,
                                      select_rise_time - lock_fall_time, select_seen));
-                check_toggles("lock loss");
+                check_counts("lock loss");
                 // no qualification while the lock is out, for three windows
                 fork : no_lock
                     begin
@@ -485,7 +687,7 @@ module tb_clock_monitor;
                        $sformatf("lock glitch in mid-count: qualified %0.0f clk_lo cycles after it (window %0d)",
                                  (qualified_rise_time - glitch_end) / LO_PERIOD, WINDOW));
             wait (select_seen === 1'b0);
-            check_toggles("lock glitch");
+            check_counts("lock glitch");
 
             // a master stop during the count restarts it
             #3000;
@@ -513,7 +715,7 @@ module tb_clock_monitor;
                        $sformatf("master stop in mid-count: qualified %0.0f clk_lo cycles after the restart",
                                  (qualified_rise_time - glitch_end) / LO_PERIOD));
             wait (select_seen === 1'b0);
-            check_toggles("stop in mid-count");
+            check_counts("stop in mid-count");
 
             // return with the frame timer stopped
             #2000;
@@ -558,6 +760,16 @@ module tb_clock_monitor;
             lock_broken = 1'b0;
             ready = $realtime;
             expect_return(ready, 1'b1, "after a lock retry");
+            #2000;
+
+            // returns reversed by a loss of lock 1 to 23 cycles later
+            loss_by_stop("before the reversals");
+            #2000;
+            start_master;
+            for (i = -2; i <= 20; i = i + 1)
+                if (i <= 10 || i == 14 || i == 20)
+                    reversal(i);
+            expect_return($realtime, 1'b1, "after the reversals");
             #2000;
         end
 
@@ -608,10 +820,8 @@ module tb_clock_monitor;
         join
         check_that(C_NEAR_FREQUENCY, qualified_seen === 1'b1,
                    $sformatf("master at %0.4f MHz not qualified in three windows", 500.0 / master_half));
-        if (f_toggle_extra)
-            toggle_flip = 1'b1;
         #(3 * SLOT * 12.5);
-        check_toggles("end");
+        check_counts("end");
 
         report_checks;
     end
