@@ -12,16 +12,19 @@ hierarchical name (`dut.live`), because 2^32 increments cannot be simulated.
 tests/unit/sensor/run.sh
 ```
 
-The script builds eight Icarus Verilog 13 configurations (`iverilog -g2012`),
-runs 13 clean simulations and 67 simulations with a planted fault in
-parallel, and prints one line per check and per planted fault. It fails on a
-missing tool, an Icarus older than 13, a build error, a simulation that does
-not reach its `DONE` line, an unknown output line and a check that never ran.
-The last run printed `168 passed, 36 failed` after 69 s on the shared 15-core
-machine, which other jobs held at a load average of about 60. All 67 planted faults were caught
-(84 lines, one per fault and check), so the 36 failures are all places where the RTL disagrees with the documents.
+The script builds nine Icarus Verilog 13 configurations (`iverilog -g2012`),
+runs 16 clean simulations and 97 simulations with a planted fault in
+parallel (JOBS at a time, 14 by default), and prints one line per check and
+per planted fault. It fails on a missing tool, an Icarus older than 13, a
+build error, a simulation that does not reach its `DONE` line, an unknown
+output line and a check that never ran. The latest run, on commit 0689e73,
+printed `307 passed, 0 failed` (Switch count and reversals, at the end).
 
-The RTL tested is commit 0117c38 for jtag_master.v, counters.v,
+The first run printed `168 passed, 36 failed` after 69 s on the shared
+15-core machine, which other jobs held at a load average of about 60. Its
+67 planted faults were all caught (84 lines, one per fault and check), so the
+36 failures were all places where the RTL disagreed with the documents. The
+RTL of that run is commit 0117c38 for jtag_master.v, counters.v,
 clock_monitor.v, clock_select.v and bus_sync.v. reset_ctrl.v was taken from
 the working tree (blob b5448621), which differs from that commit.
 
@@ -31,13 +34,13 @@ the working tree (blob b5448621), which differs from that commit.
 |---|---|---|
 | tb_jtag_master.sv | jtag_master | Four-chip chain (3, 5, 7 and 9 bit shift registers, shift on TCK rising, TDO on falling), 40 ns TDO cable delay. Runs of 1, 16, 17, 20, 33, 40, 64 and 8,192 cycles at half periods 4 to 255. `+wrap_only` runs 65,537 starts during one 8,192-cycle run |
 | tb_counters.sv | counters | Reference count of all 512 entries. Random and worst-case records, global pulses, snapshots under traffic, request sweep near the end of a copy, flood, resets |
-| tb_clock_monitor.sv | clock_monitor | SLOT_CYCLES 1,024 for every case, 9,216 for power-up, one loss, a master 1% off and one 300 ppm off |
+| tb_clock_monitor.sv | clock_monitor | SLOT_CYCLES 1,024 for every case, 9,216 for power-up, one loss, a master 1% off and one 300 ppm off. With 1,024, 15 returns to the master are reversed by a loss of PLL_M's lock |
 | tb_clock_select.sv | clock_select | 300 switches at random times and phases per clock pair |
 | tb_bus_sync.sv | bus_sync | 1,000 changes with a random delay per bit up to 0.9 of the shorter period, widths 8 and 18 |
 | tb_reset_ctrl.sv | reset_ctrl | Eight clocks that can each be stopped, button, PLL locks, soft requests of 1 to 7 clk_core cycles as the register engine gives them |
 | check.vh | | Check bookkeeping and fault selection |
 
-## Results
+## Results of the first run
 
 | Run | Passed | Failed |
 |---|---|---|
@@ -170,10 +173,19 @@ every check listed fails, and it fails any check that has no fault.
 | monitor | ready_early | Master taken as ready 2 us earlier | qualification_window |
 | monitor | slot_shift | Slot toggle reaches the monitor 300 ns late | return_at_slot_start |
 | monitor | timer_on | timer_running held high at the monitor | return_with_timer_stopped |
-| monitor | toggle_extra | switch_toggle seen with one extra change | switch_toggle_per_switch |
+| monitor | count_extra | switch_count seen one Gray step ahead from 1 us after the first return, with the select steady | switch_count_no_step_without_change |
+| monitor | count_binary | switch_count seen as a binary count (00, 01, 10, 11) | switch_count_gray_order |
+| monitor | count_late | switch_count seen one clk_lo cycle late | switch_count_4_cycles_after_change, reversal_count_two_steps |
+| monitor | count_early | select_local seen by the count checks one clk_lo cycle late, so the count comes 3 cycles after the change | switch_count_4_cycles_after_change, reversal_count_two_steps |
+| monitor | count_toggle | switch_count seen as a single toggle (bit 0 changes at every switch, bit 1 stays 0), so a reversal cancels | reversal_count_two_steps, switch_count_gray_order |
+| monitor | count_lost | The third step of switch_count never seen | switch_count_step_per_change |
 | monitor | select_early | select_local seen low in the first microsecond | powerup_on_local |
 | monitor | master_gap | 1.5 us gap in the master at the monitor only | no_false_loss |
 | monitor | qual_stuck | master_qualified seen high once it has risen | qualified_cleared_on_loss |
+| monitor | reset_early | pll_m_reset seen high as soon as the select is local | pll_reset_after_switch |
+| monitor | reset_dropped | pll_m_reset seen low while the master is stopped | pll_reset_held_while_master_absent |
+| monitor | release_late | pll_m_reset seen high for another 800 ns after each fall | pll_reset_release_time |
+| monitor | no_retry | The reset after a lock wait without lock hidden | pll_reset_again_without_lock |
 | select | runt | 0.5 ns pulse added after each select change | no_runt_pulse |
 | select | stuck | Output seen as clk0 | follows_selected_clock |
 | select | xout | Output seen as X at the end | output_known |
@@ -273,3 +285,78 @@ top-level jtag case on that copy fails with 4 errors, all on chain 0 (chips
 0 to 3 load instructions they do not have, TCK cycle 649). The other three
 masters pass there, so the case alone catches the fault on one master of
 four.
+
+## Switch count and reversals
+
+Commit 48944b0 replaced the monitor's switch_toggle with switch_count, a
+two-bit Gray count of select changes (00, 01, 11, 10) that steps at every
+change of select_local and goes out 4 clk_lo cycles after it. A return to the
+master that a loss of PLL_M's lock reverses changes the select twice within
+a few cycles, and a toggle came back to its old level, while the count ends
+two steps on. The monitor bench still used the toggle, so on 48944b0 the
+suite failed to build both monitor configurations and printed
+`243 passed, 22 failed` (2 builds, 2 runs not built, 18 monitor fault lines
+not caught).
+
+The bench now samples select_local and switch_count in the middle of every
+clk_lo cycle and pairs each step with the oldest select change that has no
+step yet. switch_toggle_per_switch is replaced by five checks:
+
+| Check | Rule |
+|---|---|
+| switch_count_step_per_change | Every select change is followed by a step within 8 cycles, and the totals agree at every quiet point |
+| switch_count_no_step_without_change | No step without a select change waiting for one |
+| switch_count_gray_order | 00 after reset, then each step to the next of 00, 01, 11, 10 |
+| switch_count_4_cycles_after_change | Each step exactly 4 clk_lo cycles after its change |
+| reversal_count_two_steps | In each reversed return, exactly two changes and two steps, in order, each 4 cycles after its change, and the count then differs from its value before the return in both bits |
+
+The reversals run with SLOT_CYCLES 1,024 only. After a loss, each of 15
+returns is reversed by dropping PLL_M's lock from 2 cycles before to 20
+cycles after the clk_lo edge on which the select falls (-2 to 10, 14 and
+20). The select then comes back 1 to 13, 17 and 23 clk_lo cycles after the
+return, and the monitor requalifies the master before the next one. The
+drops before the fall are timed from the slot toggle, on the RTL's timing of
+the slot start through two flops, and the reported intervals show that they
+came out as intended.
+
+`make unit UNITS=sensor` on commit 0689e73 (RTL of 48944b0), with JOBS=4,
+printed `sensor: 307 passed, 0 known misses, 0 problems` after 60 s at a load
+average of about 7. All 97 planted faults were caught (117 lines).
+
+| | 48944b0, toggle bench | 0689e73 |
+|---|---|---|
+| Builds | 7 of 9 | 9 of 9 |
+| Clean-run lines passed | 152 of 156 | 190 of 190 |
+| Planted-fault lines caught | 91 of 109 | 117 of 117 |
+| Result line | `243 passed, 22 failed` | `307 passed, 0 failed` |
+
+```
+INFO lock drop -2: select back after 1 clk_lo cycles, count 11 -> 10 -> 00, steps 4 and 4 cycles after their changes
+INFO lock drop 9: select back after 12 clk_lo cycles, count 00 -> 01 -> 11, steps 4 and 4 cycles after their changes
+INFO lock drop 20: select back after 23 clk_lo cycles, count 11 -> 10 -> 00, steps 4 and 4 cycles after their changes
+CHECK switch_count_4_cycles_after_change PASS runs=63 fails=0
+CHECK reversal_count_two_steps PASS runs=15 fails=0
+```
+
+Each new planted fault fails the checks of its row, and only count_binary
+fails another (reversal_count_two_steps). With count_toggle, which shows the
+old single-toggle behaviour, every reversal fails:
+
+```
+ERROR reversal_count_two_steps: lock drop -2: select back after 1 clk_lo cycles, count 00 -> 01 -> 00, steps 4 and 4 cycles after their changes
+ERROR switch_count_gray_order: count stepped from 01 to 00 (t=31920000)
+```
+
+Seeds 2 and 3 were run by hand on the 1,024 build, with every check passing
+and the same reversal intervals.
+
+Not checked here:
+
+- The sensor side of the count (the clk_sensor switch event from a change of
+  one or two bits, and the clk_core counter counting every change) is in the
+  concentrator, outside this suite.
+- Before a return the select has changed an even number of times, so the
+  reversals start from 00 or 11 only. Every Gray step still occurs in them.
+- The clocks and sensor control chapters still describe a single toggle, and
+  row 38 of runs/crossings.md names switch_toggle from its run on the earlier
+  RTL. Neither was changed here.
