@@ -128,6 +128,17 @@ itself makes no runt pulse except where a reset cuts a high phase. The
 free-run ratio, the stopping levels and the instant drop of lock are
 assumptions, not data-sheet figures.
 
+A loss can also reverse the return to the master that follows it. With
+``reverse_ns`` in the loss, the harness takes the first fall of the design's
+``sensor_clock_local`` after ``from_ns`` as the return, and ``reverse_ns``
+after that fall the master pin stops low and ``pll_m_lock`` drops again, for
+the rest of the run. PLL_M's outputs do what the loss's ``pll_output`` says,
+and the harness checks this second loss like the first. The monitor sees the
+lock drop through its synchronizer and sets the select again 3 clk_lo cycles
+after the return for ``reverse_ns`` up to 40 ns, and one cycle later for every
+further 40 ns. A loss with ``reverse_ns`` whose
+return never comes fails the run.
+
 Chips
 -----
 
@@ -417,7 +428,8 @@ Master loss               No switch to the local clocks within 2 µs of the
                           loss, a switch back before PLL_M locks again or
                           more than two slots after, no lock within two
                           slots of the master's return plus ``lock_ns``, a
-                          switch to the local clocks with the master present
+                          switch to the local clocks with the master present,
+                          a reversal whose return never came
 Latency                   An event classified more than two slots after its
                           last expected fragment, or still waiting then
                           (below), or no event classified

@@ -17,6 +17,7 @@
 #include <cmath>
 #include <cstring>
 #include <fstream>
+#include <limits>
 #include <memory>
 #include <stdexcept>
 #include <string>
@@ -377,6 +378,18 @@ int main(int argc, char** argv) {
     for (const Json& request : requests.items)
         if (request.get_str("base", "start") == "power_up") send_request(request, 0);
 
+    // A reversal stops the master and drops PLL_M's lock reverse_ns after the
+    // first return to the master that follows its loss, for the rest of the run.
+    struct Reversal {
+        fs_t after;
+        fs_t delay;
+        fs_t lock;
+        MasterPll::Output output;
+        fs_t at;
+    };
+    std::vector<Reversal> reversals;
+    const fs_t never = std::numeric_limits<fs_t>::max() / 4;
+
     static const char* domains[] = {"core", "sensor", "sdram", "tx", "rx"};
     auto on_start = [&](fs_t start) {
         start_time = start;
@@ -404,6 +417,10 @@ int main(int argc, char** argv) {
                 Log::error("harness", "unknown pll_output '" + output + "'");
             losses.push_back(l);
             master->gaps.push_back({l.from, l.to});
+            if (loss.has("reverse_ns")) {
+                if (loss.get("reverse_ns", 0) < 0) Log::error("harness", "negative reverse_ns");
+                reversals.push_back({l.from, ns(loss.get("reverse_ns", 0)), l.lock, l.output, -1});
+            }
         }
         pll_m.losses = losses;
         phy.rxc_stops = harness.get_str("pause_rxc", "running") == "stopped";
@@ -607,6 +624,16 @@ int main(int argc, char** argv) {
         if (local != previous_local) {
             switches.push_back({now, local != 0});
             last_switch = now;
+            for (Reversal& reversal : reversals) {
+                if (local || reversal.at >= 0 || now < reversal.after) continue;
+                reversal.at = now + reversal.delay;
+                MasterPll::Loss loss{reversal.at, never, reversal.lock, reversal.output};
+                losses.push_back(loss);
+                pll_m.losses.push_back(loss);
+                master->gaps.push_back({loss.from, loss.to});
+                Log::info("clock", "master stops and PLL_M loses lock at " + format_ns(reversal.at) +
+                                       " ns, reversing the return");
+            }
             Log::info("clock", local ? "sensor clocks switched to the local oscillator"
                                      : "sensor clocks switched to the master");
             previous_local = local;
@@ -722,6 +749,10 @@ int main(int argc, char** argv) {
     // Master loss: the switch to the local clocks within 2 us, the switch back
     // within two slots of re-lock. Switches before the start pulse belong to
     // the power-up, which starts on the local clocks.
+    for (const Reversal& reversal : reversals)
+        if (reversal.at < 0 && !stopped)
+            Log::error("clock", "no return to the master after the loss at " + format_ns(reversal.after) +
+                                    " ns, so its reversal was never made");
     for (const auto& loss : losses) {
         fs_t away = -1;
         fs_t back = -1;
