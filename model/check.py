@@ -7,7 +7,7 @@ import sys
 
 from .config import CaseError, load_case
 from .event import first_difference, from_bytes, parse_event, read_expected, set_drop_count
-from .expect import expectation_failures
+from .expect import expectation_failures, sent_data, sent_or_switch_failures
 from .net import PIECE_BYTES, parse_fragment, parse_frame, udp_frame
 from .regs import HEADER, IN_RESET, OK, OPERATION, counter_totals, tighten_counters
 from .resets import ANSWERED
@@ -504,6 +504,16 @@ def main(argv):
     tighten_counters(result, data, events)
     for failure in expectation_failures(case["expect"], reasons, case["slots"], words_by_slot):
         report.check("expect", False, failure)
+    if "sent_or_switch" in case["expect"]:
+        captured = {}
+        for slot, blob, _ in events:
+            try:
+                captured.setdefault(slot, from_bytes(blob))
+            except ValueError:
+                continue
+        for failure in sent_or_switch_failures(case["expect"], captured,
+                                               sent_data(result.streams, result.config.slot_cycles), case["slots"]):
+            report.check("expect", False, failure)
     if case["expect"]:
         report.check("expect", True)
     # expectations from the specification on slots the model leaves unchecked

@@ -61,6 +61,7 @@ CHIP_DEFAULTS = {"gap": "zero", "occupancy": 0.3, "length": "drawn", "counter_st
 LANE_DEFAULTS = {"delay_ps": 0.0, "drift_ps_per_ms": 0.0}
 CLOCK_DEFAULTS = {"master_ppm": 0.0, "lo_ppm": 0.0, "phy_ppm": 0.0}
 GAPS = ("zero", "one", "toggle", "toggle_b")
+PLL_OUTPUTS = ("free_running", "held_low", "held_high")
 RESET_DOMAINS = ("core", "sensor", "sdram", "tx", "rx")
 
 FAULT_FIELDS = {
@@ -140,6 +141,10 @@ def normalize_case(raw):
         _require(kind in FAULT_FIELDS, f"unknown fault type {kind!r}")
         for field in FAULT_FIELDS[kind]:
             _require(field in fault, f"fault {kind} needs {field}")
+        if kind == "master_loss":
+            _require(fault.get("pll_output", "free_running") in PLL_OUTPUTS,
+                     f"master_loss pll_output must be one of {PLL_OUTPUTS}")
+            _require(fault.get("reverse_ns", 0) >= 0, "master_loss reverse_ns must not be negative")
     case["faults"] = faults
 
     for reset in case.setdefault("resets", []):

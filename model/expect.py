@@ -3,6 +3,7 @@
 from .event import parse_event
 
 CLOCK = 7
+CLOCK_SWITCH_FLAG = 0x4
 
 
 def block_words(events):
@@ -56,3 +57,60 @@ def expectation_failures(expect, reasons_by_slot, slots, words_by_slot=None):
         if count != expect["events"]:
             failures.append(f"expect events: {count} events, expected {expect['events']}")
     return failures
+
+
+def block_data(words, block, position):
+    """Data words of the block whose header is words[position]."""
+    lines = words[position + 2:position + 2 + block["lines"]]
+    data = [line >> (16 * index) & 0xFFFF for line in lines for index in range(4)]
+    return data[:block["words"]]
+
+
+def sent_or_switch_failures(expect, events_by_slot, sent, slots):
+    """Messages for every block of the slots listed in expect sent_or_switch that is neither a reason 7
+    placeholder with clock_switch nor a reason 0 block with exactly the data words that its chip sent for
+    the slot. sent[chip] maps a slot to those words (None where the chip sent no frame)."""
+    failures = []
+    for slot in expect.get("sent_or_switch", []):
+        if slot >= slots:
+            continue
+        words = events_by_slot.get(slot)
+        if words is None:
+            failures.append(f"expect sent_or_switch: no event for slot {slot}")
+            continue
+        try:
+            blocks = parse_event(words)["blocks"]
+        except ValueError as error:
+            failures.append(f"expect sent_or_switch: slot {slot} event does not parse: {error}")
+            continue
+        position = 2
+        for block in blocks:
+            chip = block["chip"]
+            if block["reason"] == CLOCK:
+                if not block["flags"] & CLOCK_SWITCH_FLAG:
+                    failures.append(f"expect sent_or_switch: slot {slot} chip {chip} reason 7 without "
+                                    f"clock_switch (flags {block['flags']:#x})")
+            elif block["reason"] != 0:
+                failures.append(f"expect sent_or_switch: slot {slot} chip {chip} has reason {block['reason']}")
+            else:
+                data = block_data(words, block, position)
+                frame = sent[chip].get(slot)
+                if frame is None or data != frame:
+                    first = next((index for index, (got, want) in enumerate(zip(data, frame or []))
+                                  if got != want), min(len(data), len(frame or [])))
+                    failures.append(f"expect sent_or_switch: slot {slot} chip {chip} reason 0 block of "
+                                    f"{len(data)} words differs from the {len(frame or [])} words sent, "
+                                    f"first at word {first}")
+            position += 2 + block["lines"]
+    return failures
+
+
+def sent_data(streams, slot_cycles):
+    """{slot: data words} of every chip's frames, by the slot of each header."""
+    sent = []
+    for stream in streams:
+        frames = {}
+        for frame in stream.frames:
+            frames[frame.start // slot_cycles] = list(frame.data)
+        sent.append(frames)
+    return sent

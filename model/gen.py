@@ -7,7 +7,7 @@ import sys
 from .chip import file_lanes, write_lanes
 from .config import CYCLE_NS, CaseError, load_case
 from .event import write_expected
-from .expect import block_words, expectation_failures
+from .expect import block_words, expectation_failures, sent_data, sent_or_switch_failures
 from .net import ip_text, mac_text
 from .periph import harness_config
 from .regs import OK
@@ -78,7 +78,8 @@ def harness_json(result, restart_bits, lane_bits):
         "lanes": case["lanes"],
         "start_request_ns": case["start_ns"],
         "run_ns": run_length_ns(result),
-        "master_loss": [{key: fault[key] for key in ("from_ns", "to_ns", "lock_ns", "pll_output") if key in fault}
+        "master_loss": [{key: fault[key] for key in ("from_ns", "to_ns", "lock_ns", "pll_output", "reverse_ns")
+                         if key in fault}
                         for fault in case["faults"] if fault["type"] == "master_loss"],
         "header_offset_cycles": header_offsets(result),
         "resets": [{key: reset[key] for key in ("domain", "at_ns", "cycles")}
@@ -103,6 +104,8 @@ def main(argv):
         return 1
 
     failures = (expectation_failures(case["expect"], result.reasons, case["slots"], block_words(result.events))
+                + sent_or_switch_failures(case["expect"], result.events,
+                                          sent_data(result.streams, result.config.slot_cycles), case["slots"])
                 + data_failures(case, result))
     for failure in failures:
         print(f"model.gen: the model itself misses {failure}", file=sys.stderr)

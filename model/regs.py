@@ -396,6 +396,7 @@ class RunView:
     stop_ns: float = None
     allow_drops: bool = False
     master_losses: int = 0
+    master_reversals: int = 0
     uncertain_slots: set = field(default_factory=set)
     cleared_before: int = None
     first_counted: int = 0
@@ -651,7 +652,8 @@ def counter_bounds(view):
             high[global_entry(number)] += 1
         words += 2 + 32 + 16 * ((2 * view.max_len + 3) // 4)
 
-    switches = 2 * view.master_losses + (view.cleared_before is None)
+    # every select change counts: the power-up return, a loss and its return, and a reversal of that return
+    switches = 2 * view.master_losses + view.master_reversals + (view.cleared_before is None)
     low[global_entry(3)] = high[global_entry(3)] = switches
     emitted_surely = low[global_entry(0)] > 0
     low[global_entry(4)] = 1 if emitted_surely else 0

@@ -35,6 +35,11 @@ SWITCH_EVENT_CYCLES = 2
 RING_WRITE_CYCLES = 6
 # Ring words written this many cycles after the switch event carry the tag (frame decoder).
 SWITCH_TAG_CYCLES = (28, 99)
+# A reversal drops PLL_M's lock this long after the return to the master at most. The monitor then sets
+# the select again 3 to 8 clk_lo cycles after clearing it, or 9 with a late lock synchronizer, which keeps
+# the reversal in the first row of the clock chapter's Reversals table, where the local pair stops at the
+# return's own pause and starts again without the master ever reaching the outputs.
+REVERSE_LATEST_NS = 240
 
 # End of a case with final reads: slots modelled past the chips' last frame, and the request times
 TAIL_SLOTS = 4
@@ -131,7 +136,24 @@ def clock_slots(case, config):
         for slot in range(first, back):
             flags[slot] = (slot == first, True)
         flags[back] = (True, flags.get(back, (False, False))[1])
+        if "reverse_ns" in loss:
+            check_reversal(case, loss, back)
+            # The local clocks stay selected from the return slot to the end of the run.
+            flags[back] = (True, True)
+            for slot in range(back + 1, case["slots"] + TAIL_SLOTS + 2):
+                flags[slot] = (False, True)
     return flags
+
+
+def check_reversal(case, loss, back):
+    """Refuse a reversal whose outcome the model does not know."""
+    if loss["reverse_ns"] > REVERSE_LATEST_NS:
+        raise CaseError(f"master_loss reverse_ns {loss['reverse_ns']} ns: a lock drop more than "
+                        f"{REVERSE_LATEST_NS} ns after the return can change the select back more than 9 clk_lo "
+                        f"cycles after the first change, where the switch has gone further")
+    if back >= case["slots"]:
+        raise CaseError(f"master_loss reverse_ns: the return to the master in slot {back} lies outside the "
+                        f"case's {case['slots']} slots, so the reversal would not be made")
 
 
 def clock_pauses(case, config):
@@ -977,7 +999,8 @@ def run_view(case, config, records, traces, lane_outputs, descriptors, resets, d
               for lane in case["lanes"]]
     return RunView(records, traces, lane_outputs, descriptors, resets, delays, config.slot_ns, config.max_len,
                    config.slot_cycles,
-                   allow_drops=case["allow_drops"], master_losses=len(losses), uncertain_slots=uncertain,
+                   allow_drops=case["allow_drops"], master_losses=len(losses),
+                   master_reversals=sum(1 for f in losses if "reverse_ns" in f), uncertain_slots=uncertain,
                    cleared_before=cleared, first_counted=max(first_counted, 0), core_slots=core_slots,
                    tx_reset=any(r["domain"] == "tx" for r in resets), timer=timer)
 

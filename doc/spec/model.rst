@@ -186,6 +186,26 @@ into slots at 12.5 ns a cycle.
 Every chip's descriptor of a flagged slot carries the flags, so all 16 blocks
 of a switch slot have reason 7 and the chips stay aligned.
 
+A loss with ``reverse_ns`` takes the master away again just after the return
+(testbench chapter, clocks). The monitor then sets the select again 3 to 8
+clk_lo cycles after clearing it, so the reversal falls in the first row of
+the clock chapter's Reversals table: the local clocks stop at the return's
+own pause and start again without the master ever reaching the outputs. Slot
+r then gets ``clock_switch`` and ``local_clock``, and every later slot
+``local_clock``. The clock switch counter counts every select change, so a
+run expects one for the return after power-up, two per loss and one more for
+a reversal.
+
+The model refuses what it cannot predict here:
+
+* a ``reverse_ns`` above 240 ns, because with one more cycle in the lock
+  synchronizer the select could come back more than 9 clk_lo cycles after
+  the return, where the other pair's clocks have started (Reversals table),
+* a reversal whose return slot r is not one of the case's slots, because the
+  testbench would then never make it,
+* a negative ``reverse_ns``, a ``pll_output`` other than those of the
+  testbench chapter, and a second master loss (below).
+
 A frame can also carry ``clock_switch`` of its own (receive and alignment
 rules, descriptor flags). The model places each pause of the chips' clock,
 as the bit of their first edge after it, which is also the frame timer's
@@ -199,7 +219,11 @@ cycle:
   fall behind the start pulse's time by the pauses and the local clock's
   offset, so the model takes one master loss per case.
 * At the return, 12 to 23 bits into slot ``r`` (sensor control chapter,
-  Return).
+  Return). A reversed return stops the chips at the same bit, only for
+  longer, and gives one switch event after the pause, because the
+  monitor's count of switches has moved two steps by then. The testbench
+  gave the chips' first edge at cycle 16 of slot r and the event at 18 for
+  every ``reverse_ns`` from 0 to 240 ns (Switch reversal run record).
 
 The decoders take the switch event 2 cycles after that bit, and the RTL
 writes a lane word into a decoder's ring 6 cycles after the model's word
@@ -556,6 +580,11 @@ raw, possibly malformed, payload. The source defaults are 02:00:00:00:00:10,
                        reason.
 ``clean_chips``        List of chips that have reason 0 or 7 in every event of
                        the run.
+``sent_or_switch``     List of slots. Each chip's block there is a reason 7
+                       placeholder with ``clock_switch``, or a reason 0 block
+                       whose data words are exactly those the chip sent for
+                       the slot. Checked against the chips' frames, not the
+                       decoder model.
 ``data_blocks``        ``{chips, words}``. In every event of the run each
                        listed chip has a reason 0 block with exactly ``words``
                        data words.
