@@ -6,7 +6,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.v))
 DEVICE := --85k --package CABGA381 --speed 8
 SEED ?= 1
-CASES ?= basic gaps alias faults master_loss master_loss_low master_loss_high master_slow_lock switch_inflight overload spill_full link_down resets registers reset_regs reset_first reset_lane mdio jtag chip_registers register_map run_restart mask_pixels mask_commit mask_worst histogram filter_resets filter_master_loss skew hist_clears
+CASES ?= basic gaps alias faults master_loss master_loss_low master_loss_high master_slow_lock switch_inflight reversal overload spill_full link_down resets registers reset_regs reset_first reset_lane mdio jtag chip_registers register_map run_restart mask_pixels mask_commit mask_worst histogram filter_resets filter_master_loss skew hist_clears
 
 PLACED_SOURCE ?= the committed seed of the release run
 
@@ -52,7 +52,7 @@ sim:
 
 sim-full:
 	$(MAKE) -C tests/tb build-full
-	PYTHON=$(PYTHON) $(SUITE) cases -- bash tests/run_cases.sh full_basic full_skew full_switch
+	PYTHON=$(PYTHON) $(SUITE) cases -- bash tests/run_cases.sh full_basic full_skew full_switch full_reversal
 
 # full-size runs at the stated rates, outside CI: 160 MB/s into the spill
 # buffer and 100 MB/s out with the ring filling, and every lane full

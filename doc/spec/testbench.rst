@@ -568,6 +568,16 @@ switch_inflight     10     Full frames on every chip with header offsets from 28
                            reason 7 placeholders, as is every block of slots 4 and 7.
                            The four chips at 28 to 32 cycles keep their data in slots
                            3 and 6, and every chip is good again in slots 5 and 8.
+reversal            10     switch_inflight with other hit data and the return
+                           reversed: PLL_M drops its lock 40 ns after the select
+                           goes back to the master, and the select returns to the
+                           local clocks 3 clk_lo cycles later. Slots 3, 4, 6 and 7
+                           have the reasons of switch_inflight, and each of their
+                           blocks must also be a reason 7 placeholder with
+                           ``clock_switch`` or hold exactly the data its chip sent.
+                           Slots 7 to 9 carry the local-clock flag, every chip is
+                           good again in slot 8, and the counter snapshot holds
+                           four clock switches.
 overload            64     Every chip at full occupancy, a 120 µs uplink pause,
                            HWM_LINES 33 and HWM_DESC 2. Drops allowed, each must
                            remove a whole event. 64 slots of full frames wrap the
@@ -731,6 +741,15 @@ full_switch         6      Frames of L = 570 with 1,140 data words on every chip
                            at the pause, so slots 1 to 4 have reason 7 on every chip
                            but chip 0 in slot 1, and every chip is good again in slot
                            5.
+full_reversal       7      full_switch with other hit data, chips 0 and 8 at 30 and
+                           32 cycles, and the return in slot 4 reversed 200 ns after
+                           the select's change (select back 7 clk_lo cycles later).
+                           Slots 1 and 3 have reason 7 on every chip but 0 and 8,
+                           slots 2 and 4 on every chip, and every block of slots 1
+                           to 4 must be a reason 7 placeholder with
+                           ``clock_switch`` or hold exactly the data its chip sent.
+                           Slots 4 to 6 carry the local-clock flag, and every chip
+                           is good again in slot 5.
 ==================  =====  ==========================================================
 
 Running
@@ -742,7 +761,8 @@ build-full`` the full configuration in build/sim/tb_full.
 case (all short cases by default, six side by side, ``CASE_JOBS`` to
 change), keeps each case's files and logs in build/sim/CASE and ends with
 ``N passed, M failed``. ``make -C tests/tb full_basic`` runs the full case,
-and ``make sim-full`` runs full_basic, full_skew and full_switch.
+and ``make sim-full`` runs full_basic, full_skew, full_switch and
+full_reversal.
 ``make coverage`` and ``make gate-level`` are the release runs that the
 verification data flow chapter describes.
 

@@ -65,7 +65,10 @@ restart            chip, bit, counter: the chip stops at that bit and
                    starts a new frame sequence with that counter, its first
                    header starting at that bit
 master_loss        from_ns, to_ns, lock_ns: master clock absent, then
-                   PLL_M locks lock_ns after it returns
+                   PLL_M locks lock_ns after it returns. Optional
+                   pll_output (PLL_M's outputs during the loss) and
+                   reverse_ns (the master goes again that long after the
+                   return to it, for the rest of the run)
 =================  ========================================================
 
 Files
@@ -105,6 +108,10 @@ The checker passes a run only if all of these hold:
   whole events in increasing slot order.
 * Every event equals the model's event for its slot, bit for bit, with the
   drop count equal to the slots skipped since the previous event.
+* In the slots that a case lists under ``sent_or_switch`` (reversal,
+  full_reversal), each block is a reason 7 placeholder with ``clock_switch``
+  or a reason 0 block with exactly the data words its chip sent, whatever the
+  model predicts.
 * Every register reply equals the model's reply.
 * Every value that a case fixes in ``expect_data`` is in the reply, with
   status 0, whatever the model predicts.

@@ -44,7 +44,7 @@ and Icarus Verilog 13, with Python 3.11 and pytest.
 | `make unit` | The unit suites side by side |
 | `make cosim` | Receive RTL against the model, bit for bit |
 | `make sim` | Builds the short-frame testbench, runs every CI case and powers the design up with arbitrary register values |
-| `make sim-full` | The full-size frame cases full_basic, full_skew and full_switch, outside CI |
+| `make sim-full` | The full-size frame cases full_basic, full_skew, full_switch and full_reversal, outside CI |
 | `make rates` | Full-size runs at the stated rates and with every lane full, measured by tools/rates.py; fails below 160 MB/s in, 100 MB/s out or 300 MB/s with full lanes |
 | `make coverage` | Line coverage of the RTL over the short and full-size cases, a table per file; fails below 90% |
 | `make gate-level` | The basic case on the synthesized netlist of the short configuration, with the ECP5 cell models |
