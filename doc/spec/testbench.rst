@@ -128,6 +128,17 @@ itself makes no runt pulse except where a reset cuts a high phase. The
 free-run ratio, the stopping levels and the instant drop of lock are
 assumptions, not data-sheet figures.
 
+A loss can also reverse the return to the master that follows it. With
+``reverse_ns`` in the loss, the harness takes the first fall of the design's
+``sensor_clock_local`` after ``from_ns`` as the return, and ``reverse_ns``
+after that fall the master pin stops low and ``pll_m_lock`` drops again, for
+the rest of the run. PLL_M's outputs do what the loss's ``pll_output`` says,
+and the harness checks this second loss like the first. The monitor sees the
+lock drop through its synchronizer and sets the select again 3 clk_lo cycles
+after the return for ``reverse_ns`` up to 40 ns, and one cycle later for every
+further 40 ns. A loss with ``reverse_ns`` whose
+return never comes fails the run.
+
 Chips
 -----
 
@@ -417,7 +428,8 @@ Master loss               No switch to the local clocks within 2 µs of the
                           loss, a switch back before PLL_M locks again or
                           more than two slots after, no lock within two
                           slots of the master's return plus ``lock_ns``, a
-                          switch to the local clocks with the master present
+                          switch to the local clocks with the master present,
+                          a reversal whose return never came
 Latency                   An event classified more than two slots after its
                           last expected fragment, or still waiting then
                           (below), or no event classified
@@ -556,6 +568,16 @@ switch_inflight     10     Full frames on every chip with header offsets from 28
                            reason 7 placeholders, as is every block of slots 4 and 7.
                            The four chips at 28 to 32 cycles keep their data in slots
                            3 and 6, and every chip is good again in slots 5 and 8.
+reversal            10     switch_inflight with other hit data and the return
+                           reversed: PLL_M drops its lock 40 ns after the select
+                           goes back to the master, and the select returns to the
+                           local clocks 3 clk_lo cycles later. Slots 3, 4, 6 and 7
+                           have the reasons of switch_inflight, and each of their
+                           blocks must also be a reason 7 placeholder with
+                           ``clock_switch`` or hold exactly the data its chip sent.
+                           Slots 7 to 9 carry the local-clock flag, every chip is
+                           good again in slot 8, and the counter snapshot holds
+                           four clock switches.
 overload            64     Every chip at full occupancy, a 120 µs uplink pause,
                            HWM_LINES 33 and HWM_DESC 2. Drops allowed, each must
                            remove a whole event. 64 slots of full frames wrap the
@@ -719,6 +741,15 @@ full_switch         6      Frames of L = 570 with 1,140 data words on every chip
                            at the pause, so slots 1 to 4 have reason 7 on every chip
                            but chip 0 in slot 1, and every chip is good again in slot
                            5.
+full_reversal       7      full_switch with other hit data, chips 0 and 8 at 30 and
+                           32 cycles, and the return in slot 4 reversed 200 ns after
+                           the select's change (select back 7 clk_lo cycles later).
+                           Slots 1 and 3 have reason 7 on every chip but 0 and 8,
+                           slots 2 and 4 on every chip, and every block of slots 1
+                           to 4 must be a reason 7 placeholder with
+                           ``clock_switch`` or hold exactly the data its chip sent.
+                           Slots 4 to 6 carry the local-clock flag, and every chip
+                           is good again in slot 5.
 ==================  =====  ==========================================================
 
 Running
@@ -730,7 +761,8 @@ build-full`` the full configuration in build/sim/tb_full.
 case (all short cases by default, six side by side, ``CASE_JOBS`` to
 change), keeps each case's files and logs in build/sim/CASE and ends with
 ``N passed, M failed``. ``make -C tests/tb full_basic`` runs the full case,
-and ``make sim-full`` runs full_basic, full_skew and full_switch.
+and ``make sim-full`` runs full_basic, full_skew, full_switch and
+full_reversal.
 ``make coverage`` and ``make gate-level`` are the release runs that the
 verification data flow chapter describes.
 
