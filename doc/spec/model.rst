@@ -189,7 +189,7 @@ of a switch slot have reason 7 and the chips stay aligned.
 A loss with ``reverse_ns`` takes the master away again just after the return
 (testbench chapter, clocks). The monitor then sets the select again 3 to 8
 clk_lo cycles after clearing it, so the reversal falls in the first row of
-the clock chapter's Reversals table: the local clocks stop at the return's
+the clocks chapter's Reversals table: the local clocks stop at the return's
 own pause and start again without the master ever reaching the outputs. Slot
 r then gets ``clock_switch`` and ``local_clock``, and every later slot
 ``local_clock``. The clock switch counter counts every select change, so a

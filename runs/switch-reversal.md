@@ -4,7 +4,7 @@
 
 When PLL_M loses its lock just as the monitor returns to the master, the
 monitor sets `sensor_clock_local` again a few clk_lo cycles after clearing
-it. In the first row of the clock chapter's Reversals table the local pair
+it. In the first row of the clocks chapter's Reversals table the local pair
 stops at the return's own pause and starts again 13 cycles after the second
 change, so the chips, the frame timer and the lanes see one pause at the
 return, as at any switch. The pause replaces the bit in flight on each
