@@ -37,7 +37,7 @@ RING_WRITE_CYCLES = 6
 SWITCH_TAG_CYCLES = (28, 99)
 # A reversal drops PLL_M's lock this long after the return to the master at most. The monitor then sets
 # the select again 3 to 8 clk_lo cycles after clearing it, or 9 with a late lock synchronizer, which keeps
-# the reversal in the first row of the clock chapter's Reversals table, where the local pair stops at the
+# the reversal in the first row of the clocks chapter's Reversals table, where the local pair stops at the
 # return's own pause and starts again without the master ever reaching the outputs.
 REVERSE_LATEST_NS = 240
 

@@ -73,21 +73,22 @@ field upgrade (a noisy-pixel mask stage and a hit-rate histogram in every
 frame decoder) and the fixes of the 1.0 review: RUN stop and restart, events
 held while the link is down, the gearbox's early edge timed, narrow crossing
 rows, the JTAG start after a run, shorter reset nets and the reply FIFO's
-read loop. After it came five corrections: a frame's deadline is the later
+read loop. After it came six corrections: a frame's deadline is the later
 lane window of the chip's next slot, so full-length frames with up to 8
 words of lane skew end normally; a select that reverses an unfinished clock
 switch gives no runt pulse; a histogram clear waits for a free generation,
 so no count from before a clear comes back; the mask stage's word-count
 check looks only while a frame is open; and a frame still arriving when the
 sensor clock pauses for a switch is flagged by its decoder, so it becomes a
-reason 7 placeholder instead of a block with the replaced bit. Release 1.1 is complete in function
+reason 7 placeholder instead of a block with the replaced bit; and the
+clock monitor tells the sensor side of switches through a Gray count that
+two select changes cannot cancel, so a return to the master that PLL_M's
+loss of lock reverses is flagged like any other switch. Release 1.1 is complete in function
 and passes every test but three listed lag verdicts of the mask stage, but
 it does not fit the device: it packs to 95% of the LUTs, far over the
 requirements' limit of a tenth more than 1.0, and it cannot be placed, so it
-has no routed result and no bitstream. Figures of 1.1 come from the RTL of
-commit 651c0f5 unless a row says otherwise; the commits after it change
-run records, the README and the wording of the units chapter's clock_switch
-rule, not RTL, constraints or tests. CI ran on a
+has no routed result and no bitstream. Figures of 1.1 come from runs on commit
+fd19d65 (RTL of commit 48944b0) unless a row says otherwise. CI ran on a
 clean clone of commit 7a2d990; the commits after it change only the README
 and the CI record.
 
@@ -96,17 +97,17 @@ and the CI record.
 | Item | Result | Record |
 |---|---|---|
 | Lint, `verilator --lint-only -Wall`, whole design | no warning | `make lint` |
-| Reference model tests | 284 passed | `make model-test` |
-| Receive RTL against the model, bit for bit, the decoder's own clock switch flag included | 277 of 277 cases, 484 descriptors tagged at a switch; the model's recovery check on 300 random fault cases passes; 6 of 6 planted rule changes caught (`tests/cosim/plant.sh`) | runs/cosim-receive.md, runs/frame-deadline.md, runs/inflight-switch.md |
-| Top-level testbench, 16 chips, 32 lanes, through SDRAM and RGMII, short frames, against the model bit for bit: the 19 cases of 1.0 with the mask lists empty and the histograms stopped as the upgrade resets them (two changed: jtag gains a start right after each run, and the uplink pause of registers starts 0.5 us later so that its request is on the wire before the link goes down, since the PHY model now loses a frame in a pause), RUN stop and restart, a link that goes down in mid-event, masked pixels, rows, runs, columns and overflow rows, a commit in mid-run with an out-of-order list, the worst list at full occupancy and the largest skew, every histogram mode with a clear and a freeze, clk_sensor and clk_core resets with masks and histograms active and an access to each new register and window in the first cycle after each reset, master-clock loss with masks and histograms active, full-length frames with up to 8 words of lane skew either way (skew), sixteen histogram clears while RUN is clear (hist_clears), full-length frames still arriving at the pause of a loss and of a return (switch_inflight) | 30 of 30 cases pass, no listed miss; full size full_basic, full_skew and full_switch pass (`make sim-full`) | runs/tb.md, runs/link-down.md, runs/filter-resets.md, runs/skew-case.md, runs/filter-faults.md, runs/inflight-switch.md |
+| Reference model tests | 291 passed | `make model-test` |
+| Receive RTL against the model, bit for bit, the decoder's own clock switch flag included | 279 of 279 cases, with the reversal cases; the model's recovery check on 300 random fault cases passes; 6 of 6 planted rule changes caught (`tests/cosim/plant.sh`) | runs/cosim-receive.md, runs/frame-deadline.md, runs/inflight-switch.md |
+| Top-level testbench, 16 chips, 32 lanes, through SDRAM and RGMII, short frames, against the model bit for bit: the 19 cases of 1.0 with the mask lists empty and the histograms stopped as the upgrade resets them (two changed: jtag gains a start right after each run, and the uplink pause of registers starts 0.5 us later so that its request is on the wire before the link goes down, since the PHY model now loses a frame in a pause), RUN stop and restart, a link that goes down in mid-event, masked pixels, rows, runs, columns and overflow rows, a commit in mid-run with an out-of-order list, the worst list at full occupancy and the largest skew, every histogram mode with a clear and a freeze, clk_sensor and clk_core resets with masks and histograms active and an access to each new register and window in the first cycle after each reset, master-clock loss with masks and histograms active, full-length frames with up to 8 words of lane skew either way (skew), sixteen histogram clears while RUN is clear (hist_clears), full-length frames still arriving at the pause of a loss and of a return (switch_inflight), a return to the master reversed by PLL_M's loss of lock, every block of the slot before and of the return slot exact or a reason 7 placeholder (reversal) | 31 of 31 cases pass, no listed miss; full size full_basic, full_skew, full_switch and full_reversal pass (`make sim-full`); reversal and full_reversal fail on the RTL before the Gray count | runs/tb.md, runs/link-down.md, runs/filter-resets.md, runs/skew-case.md, runs/filter-faults.md, runs/inflight-switch.md, runs/switch-reversal.md |
 | Latency rule: no event waits in alignment more than two slots past its last expected fragment | checked in every case | runs/tb.md |
 | Power-up with arbitrary register values (`make sim`, last step), no design check may fire after the power-up reset | 3 of 3 seeds pass | runs/filter-faults.md |
-| Unit suites | rx 37, spill 25, net 16, sensor 292 (select reversals included), align 14, mask 20, histogram_smoke 13, filter 69 pass; mask has 3 listed lag verdicts (below), and every mask scenario's output is compared | runs/unit-filter.md, runs/mask-lag.md, runs/mask-verdicts.md, runs/unit-sensor.md, runs/sensor-clock-switch.md |
+| Unit suites | rx 37, spill 25, net 16, sensor 307 (select reversals and the switch count of reversed returns included), align 14, mask 20, histogram_smoke 13, filter 69 pass; mask has 3 listed lag verdicts (below), and every mask scenario's output is compared | runs/unit-filter.md, runs/mask-lag.md, runs/mask-verdicts.md, runs/unit-sensor.md, runs/sensor-clock-switch.md |
 | Rates at full size (`make rates`) | 165.5 MB/s into the spill buffer and 114.8 MB/s out, the ring filling at 50.8 MB/s; with every lane full 317.7 MB/s in and 114.9 MB/s out, no drop, RTL of commit cbc71b1 | runs/rates.md |
-| Line coverage of the RTL by the top-level testbench (`make coverage`) | 96.96% (4,340 of 4,476 lines), 33 cases; frame_decoder.v 96.46%, pixel_mask.v 96.37%, action_unit.v 90.91% | runs/coverage.md |
-| Gate-level smoke test: basic case on the synthesized netlist with the ECP5 cell models (`make gate-level`) | passes, 171 checks (the basic case has no clock switch) | runs/gate-level.md |
-| Four-state run of the whole design in Icarus (`make four-state`) | no unknown control output after reset (91,200 samples); fails as it must with the clk_core reset removed | runs/four-state.md |
-| Out-of-context timing at a third above each clock (`make ooc`, seed 1), 12 units, targets from the clocks chapter | all 12 meet every clock (frame_decoder run again on the RTL of commit 651c0f5, 139.74 MHz against 107.01); thinnest the spill unit's clk_sdram (1.2%) and pixel_filter's clk_sensor (5.1%); on other seeds of earlier commits the network unit's clk_rx had 0.35% (seed 2) and pixel_filter's clk_sensor 0.03% (seed 3) | runs/ooc-all.md, runs/ooc-mask.md |
+| Line coverage of the RTL by the top-level testbench (`make coverage`) | 96.96% (4,340 of 4,476 lines), 34 cases; frame_decoder.v 96.46%, pixel_mask.v 96.37%, action_unit.v 90.91% | runs/coverage.md |
+| Gate-level smoke test: basic case on the synthesized netlist with the ECP5 cell models (`make gate-level`) | passes, 171 checks, on commit e7881c6 (the basic case has no clock switch) | runs/gate-level.md |
+| Four-state run of the whole design in Icarus (`make four-state`) | no unknown control output after reset (91,200 samples), on commit e7881c6; fails as it must with the clk_core reset removed | runs/four-state.md |
+| Out-of-context timing at a third above each clock (`make ooc`, seed 1), 13 units, targets from the clocks chapter | all 13 meet every clock (lane_rx, frame_decoder and frame_timer run on the RTL of commit 48944b0: 125.77, 139.74 and 288.93 MHz against 107.01 on clk_sensor); thinnest the spill unit's clk_sdram (1.2%) and pixel_filter's clk_sensor (5.1%); on other seeds of earlier commits the network unit's clk_rx had 0.35% (seed 2) and pixel_filter's clk_sensor 0.03% (seed 3) | runs/ooc-all.md, runs/ooc-mask.md |
 | Block RAMs: 199 of 208, the 167 sites of 1.0 unchanged | constraints/ebr_sites.txt gains 32 sites and a comment line and loses none (`make ebr-sites-add`) | runs/pnr-upgrade.md |
 | No new pin, clock or PLL | 131 ports, 168 pins, 3 PLLs as in 1.0 | constraints/pinplan.py |
 | Register map: every 1.0 register unchanged, new ones only where 1.0 answered status 1, ID 0x0DA00101 | checked by the register cases against the model | doc/interface.rst |
@@ -116,9 +117,9 @@ and the CI record.
 | Clock targets: the .lpf's FREQUENCY lines, the out-of-context targets and the release timing report checked against the clocks chapter's table | `make pinplan` passes, 17 tests; a slowed clock fails | runs/clock-targets.md |
 | Planted faults in CI (six in RTL, one in constraints; rows 5 to 7 drawn for this release) | 7 of 7 caught | tests/mutations.tsv |
 
-Utilization after packing: 79,324 TRELLIS_COMB (94.8%), 66,850 FF (79.9%),
+Utilization after packing: 79,340 TRELLIS_COMB (94.9%), 66,861 FF (79.9%),
 199 of 208 EBR, 849 distributed-RAM cells, 131 I/O, 3 of 4 PLLs (RTL of
-commit 651c0f5, `make pack`, runs/inflight-switch.md; the budgets chapter splits the design by part
+commit 48944b0, `make pack`, runs/switch-reversal.md; the budgets chapter splits the design by part
 from unit runs on commit 1a2a061).
 
 CI (`.ci/run`) runs the pin plan check, lint, model tests, the unit suites,
@@ -140,7 +141,7 @@ These are the known issues of release 1.1, each with its reason.
 
 * **Over the LUT limit, and not placed.** The requirements allow at most a
   tenth more LUTs than 1.0, 53,730 TRELLIS_COMB after packing. Release 1.1
-  packs to 79,324 (78,306 before the decoders' clock switch flag). The filter of one chip takes 1,622 TRELLIS_COMB and 1,219
+  packs to 79,340 (78,306 before the decoders' clock switch flag). The filter of one chip takes 1,622 TRELLIS_COMB and 1,219
   flip-flops against the 305 LUTs budgeted, and its mask stage alone 1,368
   (budgets chapter). Three attempts cut little: other synthesis options (at
   most 2%), the wrapper, histogram and host side (273 TRELLIS_COMB, 804 FF,
@@ -243,7 +244,14 @@ These are the known issues of release 1.1, each with its reason.
   does not follow, and it refuses two switch events less than 100 cycles
   apart. Where the window leaves a frame's flag open, the model refuses the
   case, and that band is narrow at a return: in switch_inflight only header
-  offsets of 27 to 33 cycles keep their slot-6 data. The window's far edge
+  offsets of 27 to 33 cycles keep their slot-6 data. A reversed return is
+  predicted only where PLL_M's lock drops within 240 ns of the return, so
+  that the select comes back within 9 clk_lo cycles; reversals later than
+  that, where the master's clocks have started, are refused and not run at
+  the top level. The model's wait before the final counter reads takes the
+  wire's rate, so with every lane full, where the design sends about 100
+  MB/s, its snapshot comes about three datagrams early, and no full-size
+  case reads the counters at its end (runs/switch-reversal.md). The window's far edge
   (99 cycles, room for 600 ns of lane delay) is not exercised by any case:
   every case's lanes are delayed by at most 12.4 ns.
 * **Clock switch reversals.** A select that comes back 10 to 12 clk_lo cycles
@@ -253,17 +261,13 @@ These are the known issues of release 1.1, each with its reason.
   that is reversed gives a short burst of whole local clk_sample pulses. The
   unit testbench checks the six clk_lo cycles of low output between the two
   pairs only with every input running (clocks chapter, runs/sensor-clock-switch.md).
-  The monitor's two switch toggles of a reversal come one clk_lo cycle
-  apart, inside the pause of clk_sensor, so the sensor side can see no
-  change at all: then neither the slot nor a frame in flight is flagged,
-  although the chips' clock paused (read from the RTL, not simulated).
 * **I/O timing rests partly on assumed figures.** tools/io_report.py reads
   the routed figures of the I/O cells, but nextpnr gives no pin-to-I/O-register
   delay, clock arrival at the I/O cells or hold at the pins, so those and all
   board and device figures are assumed (pin plan chapter). The RGMII receive
   path has no input delay element, and its hold margin is 0.2 ns on an assumed
   figure. MDIO and TDO need pull-ups on the board.
-* **Estimates exceeded.** The frame decoder takes 870 LUTs against 750, the
+* **Estimates exceeded.** The frame decoder takes 1,034 TRELLIS_COMB against 750, the
   reorder buffers take 9 EBRs each, 167 in all against the requirement's
   estimate of 140, and the counters with the per-chip register window take
   about 2,300 LUT places against 1,500 (runs/ooc-all.md).

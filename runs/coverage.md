@@ -203,3 +203,18 @@ cbc71b1, with one age counter, 4,334 of 4,470). The changed files:
 | frame_decoder.v | 354 | 367 | 96.46 |
 | rx_decoder_lane.v | 66 | 66 | 100.00 |
 | slot_flags.v | 42 | 43 | 97.67 |
+
+## RTL of commit 48944b0
+
+`make coverage` on commit fd19d65, after the clock monitor's Gray count of
+switches, with the reversal case in the list: 34 cases, all passing, 96.96%
+(4,340 of 4,476 lines), 6 min 29 s. The line counts of the changed files
+stay as they were, since the count replaced the toggle line for line:
+
+| File | Lines covered | Lines total | Percent |
+|---|---|---|---|
+| clock_monitor.v | 81 | 86 | 94.19 |
+| concentrator.v | 53 | 55 | 96.36 |
+
+Line coverage does not tell a reversal's double step from a single one;
+the sensor unit suite checks the count step by step.

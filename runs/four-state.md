@@ -25,6 +25,11 @@ reset cannot pass by doing nothing.
 
 Both variants run side by side in about 75 s, so the run is part of CI.
 
+On the RTL of commit 48944b0 (clock monitor with the Gray count of
+switches, run on commit e7881c6) the clean variant passed again, 91,200
+samples with none unknown, and the variant without the clk_core reset
+failed with 91,200, in 1 min 23 s.
+
 ## Findings on the way
 
 The first clean runs failed for reasons of the bench, each fixed there: the

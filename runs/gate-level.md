@@ -18,6 +18,15 @@ TRELLIS_FF, 7,806 CCU2C, 817 TRELLIS_DPR16X4 and 199 DP16KD. The basic case
 passed: 171 checks, 0 failed, 41 events in 41 data datagrams, 1,555,081
 evaluations in 95.9 s.
 
+## RTL of commit 48944b0
+
+`make gate-level` on commit e7881c6 after the clock monitor's Gray count
+of switches. Synthesis gave 53,184 LUT4, 66,863 TRELLIS_FF, 7,981 CCU2C,
+849 TRELLIS_DPR16X4 and 199 DP16KD. The basic case passed: 171 passed, 0
+failed, 41 events in 41 data datagrams, 1,555,081 evaluations in 56.4 s,
+18 min 33 s with the build. The basic case has no clock switch, so the
+count is only built here.
+
 ## RTL of commit 651c0f5
 
 `make gate-level` after the decoders' clock switch tag: the basic case on

@@ -102,6 +102,26 @@ failed once on a copy of the reversal run whose `to_ns` was moved past the
 end of the run (`no return to the master after the loss at 253562.724 ns, so
 its reversal was never made`).
 
+## Integrated runs
+
+The branch merged with the unit suite's switch count checks, on commit
+fd19d65 (RTL of commit 48944b0) unless the row says otherwise.
+
+| Run | Result |
+|---|---|
+| `make lint` | no warning |
+| `make model-test` | 291 passed in 28.06 s |
+| `make unit` | rx 37, spill 25, net 16, sensor 307, align 14, mask 20 (3 listed lag verdicts), histogram_smoke 13, filter 69 passed |
+| `make cosim` | 279 passed |
+| `make sim` | `cases: 31 passed, 0 known misses, 0 problems`, `power_up: 3 passed` |
+| `make sim-full` | `cases: 4 passed` (full_basic, full_skew, full_switch, full_reversal) |
+| `make four-state` (commit e7881c6) | clean 0 of 91,200 samples unknown; without the clk_core reset 91,200, fails as it must |
+| `make gate-level` (commit e7881c6) | 171 passed, 0 failed |
+| `make pack` (RTL of commit 48944b0) | 79,340 TRELLIS_COMB (94.9%), 66,861 FF (79.9%), 849 TRELLIS_RAMW, 199 DP16KD |
+
+The count adds 16 TRELLIS_COMB and 11 flip-flops to the packed design
+(79,324 and 66,850 on the RTL of commit 651c0f5).
+
 ## Not checked
 
 - The reversal cases use the first row of the Reversals table only (select
@@ -123,5 +143,6 @@ its reversal was never made`).
   model, not from the monitor, so it passes the reversal cases on either
   RTL. Only the top-level cases test the mend.
 - The probe ran in the short configuration only, and on the testbench's
-  PLL_M and monitor timing. Lint, synthesis, the unit suites and the
-  crossing check were not run, as the RTL is that of commit 48944b0.
+  PLL_M and monitor timing.
+- Release 1.1 is not placed, so the crossing rows of the count (clocks
+  chapter) have not been checked against routed delays.
