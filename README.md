@@ -88,9 +88,10 @@ and passes every test but three listed lag verdicts of the mask stage, but
 it does not fit the device: it packs to 95% of the LUTs, far over the
 requirements' limit of a tenth more than 1.0, and it cannot be placed, so it
 has no routed result and no bitstream. Figures of 1.1 come from runs on commit
-fd19d65 (RTL of commit 48944b0) unless a row says otherwise. CI ran on a
-clean clone of commit 7a2d990; the commits after it change only the README
-and the CI record.
+fd19d65 (RTL of commit 48944b0) unless a row says otherwise; the commits
+after it change comments, run records and the README. CI ran on a clean
+clone of commit 8b81a63; the commits after it change only the README and
+the CI record.
 
 ### Met
 
@@ -113,7 +114,7 @@ and the CI record.
 | Register map: every 1.0 register unchanged, new ones only where 1.0 answered status 1, ID 0x0DA00101 | checked by the register cases against the model | doc/interface.rst |
 | Review findings U1 to U5, R10 to R15 | each with its test in the review table | doc/design_review.rst |
 | Hold, crossings and the gearbox edge on the 1.0 release seeds with the narrow crossing rows and the gearbox timed at every edge | pass on all four seeds; planted paths fail | runs/hold.md, runs/crossings.md |
-| CI on a clean clone of commit 7a2d990 | 10 of 10 stages pass in 18 min 49 s | runs/ci.md |
+| CI on a clean clone of commit 8b81a63 | 10 of 10 stages pass in 9 min 46 s, 7 of 7 planted faults caught | runs/ci.md |
 | Clock targets: the .lpf's FREQUENCY lines, the out-of-context targets and the release timing report checked against the clocks chapter's table | `make pinplan` passes, 17 tests; a slowed clock fails | runs/clock-targets.md |
 | Planted faults in CI (six in RTL, one in constraints; rows 5 to 7 drawn for this release) | 7 of 7 caught | tests/mutations.tsv |
 

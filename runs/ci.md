@@ -1,5 +1,15 @@
 # CI on a clean clone
 
+## Commit 8b81a63
+
+`.ci/run` on a fresh clone of commit 8b81a63 (the clock monitor's Gray count
+of switches, with the reversal case in the short cases), HOME an empty
+folder and the environment otherwise empty but for PATH, alone on the
+machine: 10 of 10 stages passed in 582 s, 9 min 46 s with set-up (pinplan 1,
+lint 10, model-test 156, unit 285, cosim 49, sim 81, synth 471, pack 10,
+four-state 238, mutate 554 s; 7 of 7 planted faults caught; sim 31 of 31
+cases and 3 of 3 power-up seeds). Packing gave 79,340 TRELLIS_COMB (94.9%).
+
 ## Commit 7a2d990
 
 `.ci/run` on a fresh clone of commit 7a2d990 (the decoders' clock switch
